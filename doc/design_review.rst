@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: rates, buffer depths, clock crossings, resources and pins.
+A second review of the plan added DR-11 to DR-14. Each finding below
+has its failing case, its severity, the fix now in the specification,
+and the test or run that covers it. The status column says what has been
+run, and ``open`` means the covering test or run does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A noisy static scene with secondary components always present
+       codes to 53% to 71% of raw, above the dual1080 break-even of 63%
+       at 70% channel efficiency.
+     - critical
+     - The controller is designed for 85% with whole-slot row-length
+       bursts (break-even 87% and 76%). Empty components take a
+       canonical form that codes in one bit per field. The ratio is
+       measured per scene before coding RTL.
+     - ``runs/coded_ratio``; full-length runs in both images with no
+       skipped write-back
+     - see ``runs/coded_ratio``
+   * - DR-2
+     - dual1080 at 66% coded needs 385 MB/s at the line rate, which the
+       frame-mean budget (limit 67%) accepted.
+     - major
+     - Budgets at the line rate and at the external 33 Mpix/s, with the
+       arithmetic in the specification.
+     - specification "Rates"; per-line channel occupancy in the
+       full-length runs
+     - arithmetic done, runs open
+   * - DR-3
+     - A dual1080 slot of 2,160 words is 4.22 rows, so the read of line
+       n+1 and the write of line n share a bank 78% of the time.
+     - major
+     - Line n in bank n mod 4, slots rounded to whole rows.
+     - address-map unit test; controller efficiency in the SDRAM unit
+       testbench and the full-length dual1080 run
+     - open
+   * - DR-4
+     - A lane reset after 900 of 1,584 words of a write-back leaves an
+       entry that says coded, 1,500 words, over a torn slot.
+     - critical
+     - The entry is cleared before the first word and set when the last
+       word is accepted. Queued words of an aborted line are dropped.
+       The table is cleared on lane reset, channel reset and frame-size
+       writes.
+     - Murphi models; testbench resets of each domain in mid write-back
+       with an exact decode afterwards
+     - open
+   * - DR-5
+     - A 1280-pixel line that codes to 2,879 words is known raw only at
+       its last pixel, and a single raw buffer is overrun by 503 words.
+     - major
+     - Ping-pong raw line buffers, the coded length counted during the
+       line, nothing written before the choice.
+     - testbench incompressible line and frame with exact decode; the
+       incompressible scene
+     - open
+   * - DR-6
+     - In dual1080 a single difference at column 961 changes the mask at
+       column 959, which the left lane cannot see.
+     - critical
+     - The seam link carries the differences of two columns each way.
+     - dual1080 seam scene (a), masks equal to the whole-frame model
+     - model only
+   * - DR-7
+     - A seam store updated at write-back is read after the update by
+       the other lane.
+     - critical
+     - The pre-update edge component is sent live, and the right lane
+       matches one line behind.
+     - dual1080 seam scene (b) over many frames, masks and stored state
+       equal to the model
+     - model only
+   * - DR-8
+     - A camera lost mid-line in dual1080 lets one lane commit a line
+       that the other invalidates.
+     - critical
+     - The left lane makes every decision for the pair, and a reset of
+       either lane resets both.
+     - Murphi pair variant; dual1080 testbench cases for camera loss,
+       a skip on one channel and a reset of each lane
+     - open
+   * - DR-9
+     - A dropout shorter than the timeout shifts every later line of the
+       frame by one, and an uncut line overruns its slot.
+     - major
+     - Every line is validated and cut at the width register, and a
+       failed line abandons the frame.
+     - receiver unit testbench dropouts at several points of a line and
+       a receiver reset mid-line; the same in the top-level testbench
+     - open
+   * - DR-10
+     - Counting every buffer the plan needs gives about 36 EBR per lane,
+       above the estimate's 29.
+     - major
+     - The plan carries its own count, and the read buffer is sized by
+       flow control.
+     - synthesis reports of EBR per unit in both images
+     - open
+   * - DR-11
+     - With all lines raw in quad720, line 0 is still being written when
+       line 1 ends, so lines 1 to 719 skip in every frame and never learn.
+     - major
+     - After a frame that skipped from line S, the next frame passes over
+       lines 0 to S-1 and resumes at S. The passed lines are counted.
+     - model test of the resume rule; Murphi pipeline model; testbench
+       overload case
+     - open
+   * - DR-12
+     - A MAC reset alone returns the mask FIFO's read pointer to zero
+       while its write pointer stays, and an asynchronous reset moves
+       several Gray bits at once.
+     - major
+     - Every dual-clock FIFO has one asynchronous reset for both sides,
+       asserted whenever either side's logic is reset, and each side is
+       released on its own clock. A channel reset abandons the frame.
+     - unit testbenches of the FIFO users with a reset of each side in
+       mid-traffic; top-level reset cases
+     - open
+   * - DR-13
+     - A frame abandoned at line 300 leaves open which lines are
+       committed, which masks are sent and whether the partial
+       statistics count.
+     - major
+     - Lines up to y-2 are committed, masks up to y-4 are sent, the
+       partial statistics are discarded and the frame decisions kept.
+     - model tests of the abandon rule; testbench camera loss cases
+     - open
+   * - DR-14
+     - Adding block counts to the mask packets after release changes the
+       packetizer, which is in the locked shell.
+     - major
+     - Lanes send whole payloads with a type and a length, and the MAC
+       adds only network headers and the frame check sequence.
+     - interface document; MAC unit testbench with payloads of any type
+       and length
+     - open

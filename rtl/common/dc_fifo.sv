@@ -1,0 +1,102 @@
+// Dual-clock FIFO with Gray pointers. One asynchronous reset clears both
+// sides together and each side leaves reset on its own clock, so the two
+// pointers never disagree about where the FIFO starts. While a side is in
+// reset its handshake is low. The read side registers its output, and
+// rd_valid means rd_data is valid now.
+module dc_fifo #(
+    parameter int WIDTH = 32,
+    parameter int DEPTH_LOG2 = 9
+) (
+    input  logic             arst,
+
+    input  logic             wr_clk,
+    input  logic             wr_valid,
+    output logic             wr_ready,
+    input  logic [WIDTH-1:0] wr_data,
+    output logic [DEPTH_LOG2:0] wr_level,
+    output logic             wr_in_reset,
+
+    input  logic             rd_clk,
+    output logic             rd_valid,
+    input  logic             rd_ready,
+    output logic [WIDTH-1:0] rd_data,
+    output logic [DEPTH_LOG2:0] rd_level,
+    output logic             rd_in_reset
+);
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    logic wr_rst, rd_rst;
+    reset_bridge u_wr_bridge (.clk(wr_clk), .arst(arst), .rst(wr_rst));
+    reset_bridge u_rd_bridge (.clk(rd_clk), .arst(arst), .rst(rd_rst));
+    assign wr_in_reset = wr_rst;
+    assign rd_in_reset = rd_rst;
+
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] b);
+        return b ^ (b >> 1);
+    endfunction
+
+    function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
+        logic [DEPTH_LOG2:0] b;
+        b[DEPTH_LOG2] = g[DEPTH_LOG2];
+        for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+        return b;
+    endfunction
+
+    // write side
+    logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_wsync, rd_gray_meta, rd_bin_w;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst) {rd_gray_wsync, rd_gray_meta} <= '0;
+        else        {rd_gray_wsync, rd_gray_meta} <= {rd_gray_meta, rd_gray};
+
+    assign rd_bin_w = from_gray(rd_gray_wsync);
+    assign wr_level = wr_bin - rd_bin_w;
+    assign wr_ready = !wr_rst && (wr_level != DEPTH[DEPTH_LOG2:0]);
+
+    always_ff @(posedge wr_clk)
+        if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst) begin
+            wr_bin  <= '0;
+            wr_gray <= '0;
+        end else if (wr_valid && wr_ready) begin
+            wr_bin  <= wr_bin + 1'b1;
+            wr_gray <= to_gray(wr_bin + 1'b1);
+        end
+
+    // read side
+    logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_rsync, wr_gray_meta, wr_bin_r;
+    logic [DEPTH_LOG2:0] rd_next;
+    logic                fetch;
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) {wr_gray_rsync, wr_gray_meta} <= '0;
+        else        {wr_gray_rsync, wr_gray_meta} <= {wr_gray_meta, wr_gray};
+
+    assign wr_bin_r = from_gray(wr_gray_rsync);
+    assign rd_level = wr_bin_r - rd_bin + {{DEPTH_LOG2{1'b0}}, rd_valid};
+
+    // rd_bin counts words taken out of the memory into the output register
+    assign fetch   = !rd_rst && (wr_bin_r != rd_bin) && (!rd_valid || rd_ready);
+    assign rd_next = rd_bin + 1'b1;
+
+    always_ff @(posedge rd_clk)
+        if (fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
+            rd_bin   <= '0;
+            rd_gray  <= '0;
+            rd_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rd_bin  <= rd_next;
+                rd_gray <= to_gray(rd_next);
+            end
+            if (fetch)         rd_valid <= 1'b1;
+            else if (rd_ready) rd_valid <= 1'b0;
+        end
+endmodule

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Run the CI check set and print one closing line of counts."""
+import argparse
+import os
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
+
+# name, command, timeout in seconds
+CHECKS = [
+    ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
+]
+
+
+def run(check):
+    name, command, timeout = check
+    log_dir = BUILD / "test-logs"
+    log_dir.mkdir(parents=True, exist_ok=True)
+    log = log_dir / f"{name}.log"
+    start = time.time()
+    env = dict(os.environ, BUILD_DIR=str(BUILD))
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=timeout, env=env)
+            ok = result.returncode == 0
+            why = f"exit {result.returncode}"
+        except subprocess.TimeoutExpired:
+            ok, why = False, f"timed out after {timeout} s"
+        except OSError as error:
+            ok, why = False, str(error)
+    return name, ok, why, time.time() - start, log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("only", nargs="*")
+    args = parser.parse_args()
+
+    checks = [c for c in CHECKS if not args.only or c[0] in args.only]
+    missing = set(args.only) - {c[0] for c in CHECKS}
+    if missing:
+        print(f"unknown checks: {sorted(missing)}")
+        return 2
+
+    passed = failed = 0
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, ok, why, seconds, log in pool.map(run, checks):
+            if ok:
+                passed += 1
+                print(f"PASS {name} ({seconds:.0f} s)")
+            else:
+                failed += 1
+                print(f"FAIL {name} ({why}, {seconds:.0f} s), last lines of {log.name}:")
+                lines = log.read_text(errors="replace").splitlines()[-25:]
+                print("\n".join("    " + line for line in lines))
+            sys.stdout.flush()
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
