@@ -14,6 +14,8 @@ BUILD = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
 # name, command, timeout in seconds
 CHECKS = [
     ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
+    ("top_io", ["python3", "-m", "pytest", "-q", "tests/top_io"], 900),
+    ("lpf", ["python3", "scripts/check_lpf.py"], 120),
 ]
 
 

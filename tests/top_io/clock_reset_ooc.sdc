@@ -1,0 +1,10 @@
+# clock and reset unit alone, targets a third above the clocks
+create_clock -period 40.0 [get_ports ref_clk]
+create_clock -period 8.333 [get_nets clk_lane]
+create_clock -period 5.625 [get_nets clk_sdram]
+create_clock -period 6.0 [get_nets clk_eth]
+create_clock -period 6.0 [get_ports rx_clk]
+create_clock -period 10.1 [get_ports {camera_clk[0]}]
+create_clock -period 10.1 [get_ports {camera_clk[1]}]
+create_clock -period 10.1 [get_ports {camera_clk[2]}]
+create_clock -period 10.1 [get_ports {camera_clk[3]}]

@@ -1,0 +1,10 @@
+`verilator_config
+// cell models are simulation stand-ins, not design code
+lint_off -file "*tests/top_io/ecp5_models.sv"
+lint_off -rule ZERODLY -file "*tests/top_io/ecp5_models.sv"
+lint_off -rule DECLFILENAME
+lint_off -rule PINCONNECTEMPTY
+// reset outputs are also sampled on purpose, by the done synchronizers
+lint_off -rule SYNCASYNCNET
+// lane resets and FIFO reset sources wait for the lane region
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/kbgs_top.sv"
