@@ -8,7 +8,8 @@ The algorithm and the stored formats are in ``specification.rst``.
 Board ports
 -----------
 
-Both images have the same 318 ports. Pin numbers and I/O standards come
+Both images have the same 318 ports. ``K`` is the camera (0 to 3) and
+``C`` the SDRAM channel (0 to 3) in the port names. Pin numbers and I/O standards come
 from the generated constraint file (``constraints/board.lpf``), which
 is written by ``scripts/gen_lpf.py`` from the package database and the
 bank plan in that script.
@@ -31,42 +32,42 @@ bank plan in that script.
      - in
      - LVCMOS33
      - board reset, active low
-   * - ``cam_clk[k]``
+   * - ``camK_clk``
      - 4 x 1
      - in
      - LVCMOS18
      - camera k pixel clock, 74.25 MHz, on a PCLK pin
-   * - ``cam_data[k]``
+   * - ``camK_data[15:0]``
      - 4 x 16
      - in
      - LVCMOS18
      - BT.1120, Y on bits 15..8, Cb/Cr on bits 7..0
-   * - ``sd_clk[c]``
+   * - ``sdC_clk``
      - 4 x 1
      - out
      - LVCMOS33
      - forwarded SDRAM clock, through an output DDR cell
-   * - ``sd_cke[c]``, ``sd_cs_n[c]``, ``sd_ras_n[c]``, ``sd_cas_n[c]``, ``sd_we_n[c]``
+   * - ``sdC_cke``, ``sdC_cs_n``, ``sdC_ras_n``, ``sdC_cas_n``, ``sdC_we_n``
      - 4 x 5
      - out
      - LVCMOS33
      - SDRAM command
-   * - ``sd_ba[c]``
+   * - ``sdC_ba[1:0]``
      - 4 x 2
      - out
      - LVCMOS33
      - bank address
-   * - ``sd_a[c]``
+   * - ``sdC_a[12:0]``
      - 4 x 13
      - out
      - LVCMOS33
      - row and column address
-   * - ``sd_dqm[c]``
+   * - ``sdC_dqm[3:0]``
      - 4 x 4
      - out
      - LVCMOS33
      - byte masks
-   * - ``sd_dq[c]``
+   * - ``sdC_dq[31:0]``
      - 4 x 32
      - inout
      - LVCMOS33
@@ -424,9 +425,10 @@ writes.
    * - 0x0100 + 0x20 k
      - FRAME_SIZE
      - RW
-     - 1280 x 720 or 960 x 1080
-     - camera or lane k: bits 11..0 width, 27..16 height. A write
-       clears lane k's line table
+     - 1280 x 720, or 1920 x 1080 in dual1080
+     - camera k: bits 11..0 width, 27..16 height, the whole camera
+       line in dual1080. A write clears the line table of lane k (of
+       both lanes of a pair)
    * - 0x0101 + 0x20 k
      - RX_CONTROL
      - RW

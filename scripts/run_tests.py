@@ -16,6 +16,7 @@ CHECKS = [
     ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
     ("top_io", ["python3", "-m", "pytest", "-q", "tests/top_io"], 900),
     ("lpf", ["python3", "scripts/check_lpf.py"], 120),
+    ("rx", ["tests/rx/run.sh"], 600),
 ]
 
 

@@ -44,8 +44,10 @@ module dc_fifo #(
         return b;
     endfunction
 
-    // write side
     logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_wsync, rd_gray_meta, rd_bin_w;
+    logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_rsync, wr_gray_meta, wr_bin_r;
+
+    // write side
 
     always_ff @(posedge wr_clk or posedge wr_rst)
         if (wr_rst) {rd_gray_wsync, rd_gray_meta} <= '0;
@@ -68,7 +70,6 @@ module dc_fifo #(
         end
 
     // read side
-    logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_rsync, wr_gray_meta, wr_bin_r;
     logic [DEPTH_LOG2:0] rd_next;
     logic                fetch;
 
