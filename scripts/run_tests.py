@@ -14,6 +14,7 @@ BUILD = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
 # name, command, timeout in seconds
 CHECKS = [
     ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
+    ("model", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], 900),
     ("top_io", ["python3", "-m", "pytest", "-q", "tests/top_io"], 900),
     ("lpf", ["python3", "scripts/check_lpf.py"], 120),
     ("rx", ["tests/rx/run.sh"], 600),

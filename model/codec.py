@@ -1,0 +1,233 @@
+"""Raw and coded line formats of the stored state."""
+
+import numpy as np
+
+from .params import CODE_BITS, COMPONENTS, FIELDS, MEAN_BITS, RECORD_BITS
+
+STREAMS = COMPONENTS * FIELDS
+STREAM_BITS = np.array([MEAN_BITS, CODE_BITS, CODE_BITS] * COMPONENTS, dtype=np.int64)
+WORD_BITS = 32
+
+# z = u + 1 never exceeds 2^12 + 1, so a table gives the bit length
+_BIT_LENGTH32 = np.array([value.bit_length() for value in range(1 << (MEAN_BITS + 1))], dtype=np.int32)
+
+
+def raw_words(width):
+    return -(-RECORD_BITS * width // WORD_BITS)
+
+
+# Raw line
+
+def pack_raw(records):
+    records = np.asarray(records, dtype=np.int64)
+    width = records.shape[0]
+
+    # one component is 24 bits, so a record is exactly nine bytes
+    component = (records[..., 0] << 12) | (records[..., 1] << 6) | records[..., 2]
+    data = np.empty((width, COMPONENTS, 3), dtype=np.uint8)
+    data[..., 0] = component >> 16
+    data[..., 1] = (component >> 8) & 0xFF
+    data[..., 2] = component & 0xFF
+
+    padded = np.zeros(4 * raw_words(width), dtype=np.uint8)
+    padded[:data.size] = data.ravel()
+    return padded.view(">u4").astype(np.uint32)
+
+
+def unpack_raw(words, width):
+    words = np.asarray(words, dtype=np.uint32)
+    if words.size < raw_words(width):
+        raise ValueError(f"raw line of {width} pixels needs {raw_words(width)} words, got {words.size}")
+
+    data = words[:raw_words(width)].astype(">u4").view(np.uint8)[:9 * width]
+    data = data.reshape(width, COMPONENTS, 3).astype(np.int64)
+    component = (data[..., 0] << 16) | (data[..., 1] << 8) | data[..., 2]
+    records = np.empty((width, COMPONENTS, FIELDS), dtype=np.int64)
+    records[..., 0] = component >> 12
+    records[..., 1] = (component >> 6) & 0x3F
+    records[..., 2] = component & 0x3F
+    return records
+
+
+# Prediction and codes
+
+def exp_golomb(u):
+    z = int(u) + 1
+    return z, 2 * z.bit_length() - 1
+
+
+def map_residual(value, prediction, nbits):
+    size = 1 << nbits
+    signed = (int(value) - int(prediction)) % size
+    if signed >= size // 2:
+        signed -= size
+    return 2 * signed - 1 if signed > 0 else -2 * signed
+
+
+def stream_values(records):
+    """Stored fields of (..., W, 3, 3) records as (..., W, 9) in stream order."""
+    records = np.asarray(records)
+    return records.reshape(records.shape[:-2] + (STREAMS,)).astype(np.int32)
+
+
+def _code_table():
+    table = []
+    for bits in (MEAN_BITS, CODE_BITS):
+        size = 1 << bits
+        table += [map_residual(residual, 0, bits) for residual in range(size)]
+    return np.array(table, dtype=np.int32)
+
+
+_CODE_NUMBER = _code_table()
+_TABLE_BASE = np.where(STREAM_BITS == MEAN_BITS, 0, 1 << MEAN_BITS).astype(np.int32)
+_FIELD_MASK = ((1 << STREAM_BITS) - 1).astype(np.int32)
+
+
+def code_numbers(records):
+    values = stream_values(records)
+    predicted = np.zeros_like(values)
+    predicted[..., 1:, :] = values[..., :-1, :]
+    for stream in (3, 4, 6, 7):
+        predicted[..., stream] = values[..., stream - 3]
+    return _CODE_NUMBER[((values - predicted) & _FIELD_MASK) + _TABLE_BASE]
+
+
+def code_lengths(records, numbers=None):
+    numbers = code_numbers(records) if numbers is None else numbers
+    return 2 * _BIT_LENGTH32[numbers + 1] - 1
+
+
+def coded_lengths(records, numbers=None):
+    """Coded word count of every line of (..., W, 3, 3) records."""
+    stream_bits = code_lengths(records, numbers).sum(axis=-2)
+    return ((stream_bits + WORD_BITS - 1) // WORD_BITS).sum(axis=-1)
+
+
+def coded_length(records):
+    return int(coded_lengths(records))
+
+
+# Coded line
+
+def encode_lines(records, numbers=None):
+    """Coded words of every line of (H, W, 3, 3) records, as a list of arrays."""
+    records = np.asarray(records)
+    lines = records.shape[0]
+    numbers = code_numbers(records) if numbers is None else numbers
+    z = np.ascontiguousarray((numbers + 1).transpose(0, 2, 1))
+    if z.size == 0:
+        return [np.zeros(0, dtype=np.uint32) for _ in range(lines)]
+    length = 2 * _BIT_LENGTH32[z] - 1
+    end = np.cumsum(length, axis=2, dtype=np.int32)
+    start = end - length
+    words_before = (start + (WORD_BITS - 1)) >> 5
+    takes = (end + (WORD_BITS - 1)) >> 5 > words_before
+
+    # Words are numbered here stream by stream within each line, so the codes that share a
+    # word are adjacent and one reduceat sums their disjoint bits.
+    groups = lines * STREAMS
+    taken = takes.reshape(groups, -1).sum(axis=1)
+    base = np.cumsum(taken) - taken
+    first = start >> 5
+    over = end - (first << 5) - WORD_BITS
+    code = z.astype(np.uint32)
+    head = (code << np.maximum(-over, 0).astype(np.uint32)) >> np.maximum(over, 0).astype(np.uint32)
+    head_word = (base[:, None] + first.reshape(groups, -1)).ravel()
+    starts_word = np.ones(first.shape, dtype=bool)
+    starts_word[..., 1:] = first[..., 1:] != first[..., :-1]
+    boundaries = np.flatnonzero(starts_word)
+    words = np.zeros(int(taken.sum()), dtype=np.uint32)
+    words[head_word[boundaries]] = np.add.reduceat(head.ravel(), boundaries)
+
+    # bits shifted past the top of a uint32 are dropped, which is the tail wanted
+    spills = over > 0
+    tail_word = head_word.reshape(over.shape)[spills] + 1
+    words[tail_word] += code[spills] << (WORD_BITS - over[spills]).astype(np.uint32)
+
+    # taking order is pixel by pixel, then stream order
+    line, pixel, stream = np.nonzero(takes.transpose(0, 2, 1))
+    ordered = words[base[line * STREAMS + stream] + words_before[line, stream, pixel]]
+    counts = np.bincount(line, minlength=lines)
+    return np.split(ordered, np.cumsum(counts)[:-1])
+
+
+def encode_coded(records):
+    return encode_lines(np.asarray(records)[None])[0]
+
+
+_BIT_LENGTH16 = np.array([value.bit_length() for value in range(1 << 16)], dtype=np.int64)
+
+
+def decode_lines(lines, width):
+    """Decode a list of coded lines of the same width together, pixel by pixel."""
+    count = len(lines)
+    sizes = np.array([len(words) for words in lines], dtype=np.int64)
+    table = np.zeros((count, int(sizes.max(initial=0)) + 1), dtype=np.int64)
+    for index, words in enumerate(lines):
+        table[index, :len(words)] = np.asarray(words, dtype=np.uint32)
+
+    # state arrays are (stream, line)
+    row_base = np.arange(count) * table.shape[1] - 1
+    flat = table.ravel()
+    longest = (2 * STREAM_BITS + 1)[:, None]
+    buffer = np.zeros((STREAMS, count), dtype=np.int64)
+    free = np.zeros((STREAMS, count), dtype=np.int64)
+    taken = np.zeros(count, dtype=np.int64)
+    invalid = np.zeros((STREAMS, count), dtype=bool)
+    numbers = np.empty((width, STREAMS, count), dtype=np.int64)
+
+    # The buffer holds the free bits of the current word (at most 31 of them) and, after a
+    # fetch, the new word below them, so it stays under 2^63 in int64. A code of M leading
+    # zeros fits in r free bits when 2M + 1 <= r, that is when the free bits are at least
+    # 2^(r // 2). No code has 16 leading zeros, so the top 16 bits give M.
+    for pixel in range(width):
+        need = buffer < (1 << (free >> 1))
+        after = taken + np.cumsum(need, axis=0)
+        taken = after[-1]
+        if np.any(taken > sizes):
+            raise ValueError(f"coded line ran out of words at pixel {pixel}")
+        fetched = flat.take(row_base + after, mode="clip")
+        buffer = np.where(need, (buffer << WORD_BITS) | fetched, buffer)
+        free += WORD_BITS * need
+
+        top = (buffer >> np.maximum(free - 16, 0)) << np.maximum(16 - free, 0)
+        length = 2 * (16 - _BIT_LENGTH16[top]) + 1
+        invalid |= (top == 0) | (length > longest) | (length > free)
+        free = np.maximum(free - length, 0)
+        np.right_shift(buffer, free, out=numbers[pixel])
+        buffer &= (1 << free) - 1
+
+    if np.any(invalid):
+        raise ValueError("coded line holds an invalid code")
+
+    # residuals, then the running sums along the line and down the components
+    signed = np.where(numbers % 2 == 0, numbers // 2, -(numbers // 2))
+    half = (1 << STREAM_BITS)[:, None] // 2
+    if np.any((signed < -half) | (signed >= half)):
+        raise ValueError("coded line holds an out-of-range residual")
+    values = signed
+    for stream in (0, 1, 2, 5, 8):
+        np.cumsum(signed[:, stream], axis=0, out=values[:, stream])
+    for stream in (3, 4, 6, 7):
+        values[:, stream] += values[:, stream - 3]
+    values &= 2 * half - 1
+    return np.ascontiguousarray(values.transpose(2, 0, 1)).reshape(count, width, COMPONENTS, FIELDS)
+
+
+def decode_coded(words, width):
+    return decode_lines([words], width)[0]
+
+
+# Stored form
+
+def store_line(records):
+    width = np.asarray(records).shape[0]
+    if coded_length(records) < raw_words(width):
+        return False, encode_coded(records)
+    return True, pack_raw(records)
+
+
+def load_line(is_raw, words, width):
+    if is_raw:
+        return unpack_raw(words, width)
+    return decode_coded(words, width)

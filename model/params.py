@@ -1,0 +1,38 @@
+"""Register parameters and the variance-code table."""
+
+from dataclasses import dataclass
+from decimal import ROUND_HALF_UP, Decimal
+
+import numpy as np
+
+MEAN_BITS = 12
+CODE_BITS = 6
+CODE_MAX = (1 << CODE_BITS) - 1
+COMPONENTS = 3
+FIELDS = 3
+MEAN, VARIANCE, WEIGHT = 0, 1, 2
+FIELD_BITS = (MEAN_BITS, CODE_BITS, CODE_BITS)
+RECORD_BITS = COMPONENTS * sum(FIELD_BITS)
+
+
+def _sigma_table():
+    # Round half away from zero on the exact decimal form of the double, not on a float sum.
+    table = [Decimal(8 * 2 ** (code / 9)).quantize(Decimal(1), rounding=ROUND_HALF_UP)
+             for code in range(1 << CODE_BITS)]
+    return np.array([int(value) for value in table], dtype=np.int64)
+
+
+SIGMA = _sigma_table()
+SIGMA.setflags(write=False)
+
+
+@dataclass(frozen=True)
+class Params:
+    k1: int = 20
+    k2: int = 28
+    kbf: int = 24
+    vinit: int = 39
+    winit: int = 1
+    q: tuple = (10, 14, 20)
+    a: int = 26
+    f: int = 77
