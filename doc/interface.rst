@@ -214,7 +214,13 @@ dual-clock FIFO toward the MAC. The FIFO hands a payload to the MAC only
 after its last word has been written. The MAC does not look inside a
 payload. It takes the first word as the payload header, uses its length
 for the UDP and IP lengths, and adds the Ethernet, IPv4 and UDP headers
-and the frame check sequence. The packet formats are therefore set by
+and the frame check sequence. A length that is not a multiple of 4, below
+4 or above 1472 drops the payload whole and counts it. When ``pay_last``
+and the length disagree, the length wins: an early end is padded with
+zero words and words past the length are dropped. While transmit is
+disabled, payloads are dropped whole and counted. The lane sees
+``pay_fifo_in_reset`` while its payload FIFO is in reset and drops the
+payload it is writing. The packet formats are therefore set by
 the lanes alone, and a new payload type changes no shell logic.
 
 .. list-table:: Payload header word
@@ -399,7 +405,39 @@ writes.
      - ETH_CONTROL
      - RW
      - 0
-     - bit 0 transmit enable
+     - bit 0 transmit enable, bit 1 PHY reset (``phy_rst_n`` low while
+       set, and while the register file is in reset)
+   * - 0x0010
+     - MDIO
+     - RW
+     - 0
+     - a write while idle sends 32 preamble bits and then the written
+       word as a clause 22 frame (bits 31..30 start, 29..28 op, 1 write
+       and 2 read, 27..23 PHY, 22..18 register, 17..16 turnaround,
+       15..0 data). Reads give bit 31 busy and bits 15..0 from the last
+       read. A write while busy is ignored. MDC is the lane clock
+       divided by 40 (2.25 MHz)
+   * - 0x0011
+     - ETH_TX_FRAMES
+     - RO
+     - 0
+     - frames sent, cleared by a MAC reset
+   * - 0x0012
+     - ETH_TX_DROPPED
+     - RO
+     - 0
+     - bits 15..0 payloads dropped while transmit is disabled, bits
+       31..16 payloads with a bad length word
+   * - 0x0013
+     - ETH_RX_FRAMES
+     - RO
+     - 0
+     - good frames received
+   * - 0x0014
+     - ETH_RX_ERRORS
+     - RO
+     - 0
+     - bad frames received
    * - 0x0020
      - MATCH
      - RW
@@ -470,7 +508,7 @@ writes.
      - THRESHOLD_NOW
      - RO
      - Q1
-     - threshold for the current frame
+     - bits 7..0 threshold for the current frame
    * - 0x0109 + 0x20 k
      - DMA_WORDS
      - RO
@@ -483,8 +521,14 @@ writes.
      - SDRAM clocks in which channel k was not idle
 
 Counters wrap. In dual1080 the lane-level registers of lanes 1 and 3
-mirror the pair decisions of lanes 0 and 2, and FRAME_SIZE of a pair is
-written through the left lane's address.
+mirror the pair decisions of lanes 0 and 2. FRAME_SIZE of lanes 1 and 3
+reads the left lane's value and ignores writes, and a write to FRAME_SIZE
+0 or 2 clears the line tables of both lanes of the pair. Undefined
+register bits read as zero and ignore writes. The read snapshot is taken
+5 to 7 lane clocks after the last address bit. The host must keep SCK high
+and low, CS setup and CS high each at least 22.2 ns, and hold MOSI 25 ns
+after the rising SCK edge. After reset the port ignores a transfer until
+it has seen chip select high.
 
 Requests that meet
 ------------------
@@ -511,3 +555,7 @@ Requests that meet
      - the read goes first at every burst boundary
    * - Two lanes' payloads ready at the MAC
      - round robin by lane, whole packets
+   * - Transmit enable or an address changed while a frame is sent
+     - the frame finishes, and the change applies from the next payload
+   * - MAC reset while a frame is on the wire
+     - the frame is cut short

@@ -18,6 +18,8 @@ CHECKS = [
     ("top_io", ["python3", "-m", "pytest", "-q", "tests/top_io"], 900),
     ("lpf", ["python3", "scripts/check_lpf.py"], 120),
     ("rx", ["tests/rx/run.sh"], 600),
+    ("mac", ["tests/mac/run.sh"], 600),
+    ("spi", ["tests/spi/run.sh"], 600),
 ]
 
 

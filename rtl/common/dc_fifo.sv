@@ -49,11 +49,11 @@ module dc_fifo #(
 
     // write side
 
+    // The Gray decode gets its own stage to keep it off the full and
+    // empty compares, which costs one clock of pointer latency.
     always_ff @(posedge wr_clk or posedge wr_rst)
-        if (wr_rst) {rd_gray_wsync, rd_gray_meta} <= '0;
-        else        {rd_gray_wsync, rd_gray_meta} <= {rd_gray_meta, rd_gray};
-
-    assign rd_bin_w = from_gray(rd_gray_wsync);
+        if (wr_rst) {rd_bin_w, rd_gray_wsync, rd_gray_meta} <= '0;
+        else        {rd_bin_w, rd_gray_wsync, rd_gray_meta} <= {from_gray(rd_gray_wsync), rd_gray_meta, rd_gray};
     assign wr_level = wr_bin - rd_bin_w;
     assign wr_ready = !wr_rst && (wr_level != DEPTH[DEPTH_LOG2:0]);
 
@@ -74,10 +74,8 @@ module dc_fifo #(
     logic                fetch;
 
     always_ff @(posedge rd_clk or posedge rd_rst)
-        if (rd_rst) {wr_gray_rsync, wr_gray_meta} <= '0;
-        else        {wr_gray_rsync, wr_gray_meta} <= {wr_gray_meta, wr_gray};
-
-    assign wr_bin_r = from_gray(wr_gray_rsync);
+        if (rd_rst) {wr_bin_r, wr_gray_rsync, wr_gray_meta} <= '0;
+        else        {wr_bin_r, wr_gray_rsync, wr_gray_meta} <= {from_gray(wr_gray_rsync), wr_gray_meta, wr_gray};
     assign rd_level = wr_bin_r - rd_bin + {{DEPTH_LOG2{1'b0}}, rd_valid};
 
     // rd_bin counts words taken out of the memory into the output register

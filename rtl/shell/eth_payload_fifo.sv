@@ -1,0 +1,109 @@
+// Payload FIFO from one lane to the MAC. Words cross in a dc_fifo, and a
+// Gray-coded count of completed payloads crosses beside it, so the MAC
+// starts a payload only once its last word is in the FIFO. Both sides
+// leave reset through the dc_fifo's own bridges, and the counters use
+// the same resets, so they always agree with the word pointers. The read
+// side adds one register after the block RAM.
+module eth_payload_fifo #(
+    parameter int DEPTH_LOG2 = 9
+) (
+    input  logic        arst,
+
+    input  logic        lane_clk,
+    input  logic        pay_valid,
+    output logic        pay_ready,
+    input  logic [31:0] pay_data,
+    input  logic        pay_last,
+    output logic        pay_in_reset,
+
+    input  logic        eth_clk,
+    output logic        rd_valid,
+    input  logic        rd_ready,
+    output logic [31:0] rd_data,
+    output logic        rd_last,
+    output logic        rd_packet,
+    output logic        rd_in_reset
+);
+    localparam int CW = DEPTH_LOG2 + 1;
+
+    logic        wr_rst, rd_rst;
+    logic        ram_valid, ram_ready, ram_last;
+    logic [31:0] ram_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [DEPTH_LOG2:0] wr_level, rd_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    dc_fifo #(.WIDTH(33), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
+        .arst        (arst),
+        .wr_clk      (lane_clk),
+        .wr_valid    (pay_valid),
+        .wr_ready    (pay_ready),
+        .wr_data     ({pay_last, pay_data}),
+        .wr_level    (wr_level),
+        .wr_in_reset (wr_rst),
+        .rd_clk      (eth_clk),
+        .rd_valid    (ram_valid),
+        .rd_ready    (ram_ready),
+        .rd_data     ({ram_last, ram_data}),
+        .rd_level    (rd_level),
+        .rd_in_reset (rd_rst)
+    );
+
+    assign pay_in_reset = wr_rst;
+    assign rd_in_reset  = rd_rst;
+
+    // The block RAM output is slow (about 4 ns), so it feeds only this
+    // register and the MAC never sees it directly.
+    assign ram_ready = !rd_valid || rd_ready;
+
+    always_ff @(posedge eth_clk or posedge rd_rst)
+        if (rd_rst) begin
+            rd_valid <= 1'b0;
+            rd_data  <= '0;
+            rd_last  <= 1'b0;
+        end else if (ram_ready) begin
+            rd_valid <= ram_valid;
+            rd_data  <= ram_data;
+            rd_last  <= ram_last;
+        end
+
+    // completed payloads, lane side
+    logic [CW-1:0] done_bin, done_gray;
+
+    always_ff @(posedge lane_clk or posedge wr_rst)
+        if (wr_rst) begin
+            done_bin  <= '0;
+            done_gray <= '0;
+        end else if (pay_valid && pay_ready && pay_last) begin
+            done_bin  <= done_bin + 1'b1;
+            done_gray <= (done_bin + 1'b1) ^ ((done_bin + 1'b1) >> 1);
+        end
+
+    // Completed and taken payloads, eth side. rd_packet is registered. It
+    // drops in the clock a payload is taken, and a newly completed payload
+    // shows a clock late, which is safe.
+    (* keep *) logic [CW-1:0] done_meta;
+    logic [CW-1:0] done_sync, done_eth, taken, taken_plus_one;
+    logic          take_last;
+
+    assign take_last = rd_valid && rd_ready && rd_last;
+
+    always_ff @(posedge eth_clk or posedge rd_rst)
+        if (rd_rst) begin
+            done_meta      <= '0;
+            done_sync      <= '0;
+            done_eth       <= '0;
+            taken          <= '0;
+            taken_plus_one <= CW'(1);
+            rd_packet      <= 1'b0;
+        end else begin
+            done_meta <= done_gray;
+            done_sync <= done_meta;
+            for (int i = 0; i < CW; i++) done_eth[i] <= ^(done_sync >> i);
+            if (take_last) begin
+                taken          <= taken_plus_one;
+                taken_plus_one <= taken_plus_one + 1'b1;
+            end
+            rd_packet <= take_last ? (done_eth != taken_plus_one) : (done_eth != taken);
+        end
+endmodule

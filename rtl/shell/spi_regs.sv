@@ -1,0 +1,367 @@
+// Register file behind the SPI port, on the lane clock. Writes land one
+// clock after the last data bit. A read samples its register once, a few
+// clocks after the last address bit, and the dummy byte covers the read
+// pipeline. Configuration is driven out as quasi-static fields.
+module spi_regs #(
+    parameter logic [7:0] VERSION = 8'h01
+) (
+    input  logic             clk,
+    input  logic             rst,
+
+    // pins, through plain buffers
+    input  logic             spi_sck_in,
+    input  logic             spi_cs_n_in,
+    input  logic             spi_mosi_in,
+    output logic             spi_miso_out,
+    output logic             spi_irq,
+    output logic             phy_rst_n_out,
+    output logic             mdc_out,
+    output logic             mdio_out,
+    output logic             mdio_oe,
+    input  logic             mdio_in,
+
+    input  logic             split_mode,
+
+    // soft resets and interrupts
+    output logic [12:0]      soft_reset_start,
+    input  logic [12:0]      soft_reset_done,
+    input  logic [11:0]      irq_event,
+
+    // network settings
+    output logic [47:0]      mac_dst,
+    output logic [47:0]      mac_src,
+    output logic [31:0]      ip_src,
+    output logic [31:0]      ip_dst,
+    output logic [15:0]      udp_src_port,
+    output logic [15:0]      udp_dst_port,
+    output logic             tx_enable,
+
+    // lane settings
+    output logic [7:0]       match_k1,
+    output logic [7:0]       match_k2,
+    output logic [5:0]       model_kbf,
+    output logic [5:0]       model_init_variance,
+    output logic [5:0]       model_init_weight,
+    output logic [7:0]       threshold_q0,
+    output logic [7:0]       threshold_q1,
+    output logic [7:0]       threshold_q2,
+    output logic [7:0]       adapt_noise_gain,
+    output logic [7:0]       adapt_sudden_fraction,
+
+    output logic [3:0][31:0] frame_size,
+    output logic [3:0]       frame_size_write,
+    output logic [3:0][31:0] rx_control,
+
+    // status
+    input  logic [3:0][31:0] lane_frames,
+    input  logic [3:0][31:0] lane_abandoned,
+    input  logic [3:0][31:0] lane_lines_skipped,
+    input  logic [3:0][31:0] lane_lines_passed,
+    input  logic [3:0][31:0] lane_lines_raw,
+    input  logic [3:0][31:0] rx_errors,
+    input  logic [3:0][7:0]  threshold_now,
+    input  logic [3:0][31:0] dma_words,
+    input  logic [3:0][31:0] dma_busy,
+
+    input  logic [31:0]      eth_tx_frames,
+    input  logic [15:0]      eth_tx_dropped,
+    input  logic [15:0]      eth_tx_bad,
+    input  logic [31:0]      eth_rx_good,
+    input  logic [31:0]      eth_rx_bad
+);
+    localparam logic [31:0] ID_VALUE = 32'h4B424753;
+
+    localparam logic [15:0] A_ID          = 16'h0000;
+    localparam logic [15:0] A_IMAGE       = 16'h0001;
+    localparam logic [15:0] A_SOFT_RESET  = 16'h0002;
+    localparam logic [15:0] A_IRQ_STATUS  = 16'h0003;
+    localparam logic [15:0] A_IRQ_ENABLE  = 16'h0004;
+    localparam logic [15:0] A_MAC_DST_HI  = 16'h0008;
+    localparam logic [15:0] A_MAC_DST_LO  = 16'h0009;
+    localparam logic [15:0] A_MAC_SRC_HI  = 16'h000A;
+    localparam logic [15:0] A_MAC_SRC_LO  = 16'h000B;
+    localparam logic [15:0] A_IP_SRC      = 16'h000C;
+    localparam logic [15:0] A_IP_DST      = 16'h000D;
+    localparam logic [15:0] A_UDP_PORTS   = 16'h000E;
+    localparam logic [15:0] A_ETH_CONTROL = 16'h000F;
+    localparam logic [15:0] A_MDIO        = 16'h0010;
+    localparam logic [15:0] A_TX_FRAMES   = 16'h0011;
+    localparam logic [15:0] A_TX_DROPPED  = 16'h0012;
+    localparam logic [15:0] A_RX_FRAMES   = 16'h0013;
+    localparam logic [15:0] A_RX_ERRORS   = 16'h0014;
+    localparam logic [15:0] A_MATCH       = 16'h0020;
+    localparam logic [15:0] A_MODEL       = 16'h0021;
+    localparam logic [15:0] A_THRESHOLD   = 16'h0022;
+    localparam logic [15:0] A_ADAPT       = 16'h0023;
+
+    // per lane k at 0x0100 + 0x20 k + offset
+    localparam logic [4:0] L_FRAME_SIZE    = 5'h00;
+    localparam logic [4:0] L_RX_CONTROL    = 5'h01;
+
+    // serial port
+    logic [15:0] address;
+    logic [31:0] write_data, read_data;
+    logic        write_strobe, read_strobe;
+
+    spi_port u_port (
+        .clk          (clk),
+        .rst          (rst),
+        .spi_sck      (spi_sck_in),
+        .spi_cs_n     (spi_cs_n_in),
+        .spi_mosi     (spi_mosi_in),
+        .spi_miso     (spi_miso_out),
+        .address      (address),
+        .write_strobe (write_strobe),
+        .write_data   (write_data),
+        .read_strobe  (read_strobe),
+        .read_data    (read_data)
+    );
+
+    // address decode
+    logic       lane_space;
+    logic [1:0] lane;
+    logic [4:0] offset;
+
+    assign lane_space = (address[15:7] == 9'h002);
+    assign lane       = address[6:5];
+    assign offset     = address[4:0];
+
+    // Address of this clock's write, 0xFFFF (unlisted) when there is none.
+    // Plain compares against it keep every decode sensitive to its inputs.
+    logic [15:0] write_at;
+
+    assign write_at = write_strobe ? address : 16'hFFFF;
+
+    function automatic logic [15:0] lane_address(input int k, input logic [4:0] target);
+        return 16'h0100 + 16'(32 * k) + 16'(target);
+    endfunction
+
+    // soft resets
+    logic [12:0] soft_busy, soft_request;
+
+    assign soft_request = (write_at == A_SOFT_RESET) ? (write_data[12:0] & ~soft_busy) : '0;
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            soft_busy        <= '0;
+            soft_reset_start <= '0;
+        end else begin
+            soft_busy        <= (soft_busy & ~soft_reset_done) | soft_request;
+            soft_reset_start <= soft_request;
+        end
+
+    // interrupts, a new event wins over a clear in the same clock
+    logic [11:0] irq_status, irq_enable;
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            irq_status   <= '0;
+            irq_enable   <= '0;
+            spi_irq <= 1'b0;
+        end else begin
+            irq_status   <= (irq_status & ~((write_at == A_IRQ_STATUS) ? write_data[11:0] : 12'h000)) | irq_event;
+            spi_irq <= |(irq_status & irq_enable);
+            if (write_at == A_IRQ_ENABLE) irq_enable <= write_data[11:0];
+        end
+
+    // management
+    logic [1:0]  eth_control;
+    logic        mdio_busy;
+    logic [15:0] mdio_read_data;
+
+    mdio u_mdio (
+        .clk       (clk),
+        .rst       (rst),
+        .start     (write_at == A_MDIO),
+        .frame     (write_data),
+        .busy      (mdio_busy),
+        .read_data (mdio_read_data),
+        .mdc       (mdc_out),
+        .mdio_out  (mdio_out),
+        .mdio_oe   (mdio_oe),
+        .mdio_in   (mdio_in)
+    );
+
+    assign tx_enable = eth_control[0];
+
+    // global settings
+    always_ff @(posedge clk)
+        if (rst) begin
+            mac_dst               <= 48'hFFFF_FFFFFFFF;
+            mac_src               <= 48'h0200_00000001;
+            ip_src                <= 32'hC0A80102;
+            ip_dst                <= 32'hFFFFFFFF;
+            udp_src_port          <= 16'h1770;
+            udp_dst_port          <= 16'h1770;
+            eth_control           <= '0;
+            phy_rst_n_out         <= 1'b0;
+            match_k1              <= 8'h14;
+            match_k2              <= 8'h1C;
+            model_kbf             <= 6'h18;
+            model_init_variance   <= 6'h27;
+            model_init_weight     <= 6'h01;
+            threshold_q0          <= 8'h10;
+            threshold_q1          <= 8'h14;
+            threshold_q2          <= 8'h20;
+            adapt_noise_gain      <= 8'h1A;
+            adapt_sudden_fraction <= 8'h4D;
+        end else begin
+            phy_rst_n_out <= !eth_control[1];
+            if (write_at == A_MAC_DST_HI) mac_dst[47:32] <= write_data[15:0];
+            if (write_at == A_MAC_DST_LO) mac_dst[31:0]  <= write_data;
+            if (write_at == A_MAC_SRC_HI) mac_src[47:32] <= write_data[15:0];
+            if (write_at == A_MAC_SRC_LO) mac_src[31:0]  <= write_data;
+            if (write_at == A_IP_SRC)     ip_src         <= write_data;
+            if (write_at == A_IP_DST)     ip_dst         <= write_data;
+            if (write_at == A_UDP_PORTS)  {udp_src_port, udp_dst_port} <= write_data;
+            if (write_at == A_ETH_CONTROL) eth_control   <= write_data[1:0];
+            if (write_at == A_MATCH)      {match_k2, match_k1} <= write_data[15:0];
+            if (write_at == A_MODEL) begin
+                model_kbf           <= write_data[5:0];
+                model_init_variance <= write_data[13:8];
+                model_init_weight   <= write_data[21:16];
+            end
+            if (write_at == A_THRESHOLD) {threshold_q2, threshold_q1, threshold_q0} <= write_data[23:0];
+            if (write_at == A_ADAPT) {adapt_sudden_fraction, adapt_noise_gain} <= write_data[15:0];
+        end
+
+    // per camera settings
+    // In dual1080 camera 0 feeds lanes 0 and 1 and camera 2 lanes 2 and 3.
+    // FRAME_SIZE 1 and 3 then show the left lane's register, ignore their
+    // own writes, and a write to 0 or 2 clears the line table of both lanes.
+    logic [3:0][31:0] size_reg;
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+        localparam int LEFT = k & 2;
+
+        logic size_write, own_write;
+
+        assign own_write  = (write_at == lane_address(k, L_FRAME_SIZE)) && (k % 2 == 0 || !split_mode);
+        assign size_write = (k % 2 == 0 || !split_mode) ? own_write
+                                                          : (write_at == lane_address(LEFT, L_FRAME_SIZE));
+
+        always_ff @(posedge clk)
+            if (rst) begin
+                size_reg[k]         <= split_mode ? {4'h0, 12'd1080, 4'h0, 12'd1920}
+                                                  : {4'h0, 12'd720, 4'h0, 12'd1280};
+                frame_size_write[k] <= 1'b0;
+                rx_control[k]       <= 32'h00040001;
+            end else begin
+                frame_size_write[k] <= size_write;
+                if (own_write)
+                    size_reg[k] <= write_data & 32'h0FFF0FFF;
+                if (write_at == lane_address(k, L_RX_CONTROL))
+                    rx_control[k] <= write_data & 32'hFFFF0003;
+            end
+
+        assign frame_size[k] = (k % 2 == 1 && split_mode) ? size_reg[LEFT] : size_reg[k];
+    end
+
+    // readable registers
+    localparam int GLOBALS = 22;
+    localparam int OFFSETS = 11;
+
+    // listed last to first, so entry i of global_source is register i
+    function automatic logic [15:0] global_address(input int i);
+        case (i)
+            0:       return A_ID;
+            1:       return A_IMAGE;
+            2:       return A_SOFT_RESET;
+            3:       return A_IRQ_STATUS;
+            4:       return A_IRQ_ENABLE;
+            5:       return A_MAC_DST_HI;
+            6:       return A_MAC_DST_LO;
+            7:       return A_MAC_SRC_HI;
+            8:       return A_MAC_SRC_LO;
+            9:       return A_IP_SRC;
+            10:      return A_IP_DST;
+            11:      return A_UDP_PORTS;
+            12:      return A_ETH_CONTROL;
+            13:      return A_MDIO;
+            14:      return A_TX_FRAMES;
+            15:      return A_TX_DROPPED;
+            16:      return A_RX_FRAMES;
+            17:      return A_RX_ERRORS;
+            18:      return A_MATCH;
+            19:      return A_MODEL;
+            20:      return A_THRESHOLD;
+            default: return A_ADAPT;
+        endcase
+    endfunction
+
+    logic [32*GLOBALS-1:0]   global_source;
+    logic [32*4*OFFSETS-1:0] lane_source;
+
+    assign global_source = {
+        {16'h0, adapt_sudden_fraction, adapt_noise_gain},
+        {8'h0, threshold_q2, threshold_q1, threshold_q0},
+        {10'h0, model_init_weight, 2'h0, model_init_variance, 2'h0, model_kbf},
+        {16'h0, match_k2, match_k1},
+        eth_rx_bad,
+        eth_rx_good,
+        {eth_tx_bad, eth_tx_dropped},
+        eth_tx_frames,
+        {mdio_busy, 15'h0, mdio_read_data},
+        {30'h0, eth_control},
+        {udp_src_port, udp_dst_port},
+        ip_dst,
+        ip_src,
+        mac_src[31:0],
+        {16'h0, mac_src[47:32]},
+        mac_dst[31:0],
+        {16'h0, mac_dst[47:32]},
+        {20'h0, irq_enable},
+        {20'h0, irq_status},
+        {19'h0, soft_busy},
+        {16'h0, VERSION, 7'h0, split_mode},
+        ID_VALUE};
+
+    for (genvar k = 0; k < 4; k++) begin : g_source
+        assign lane_source[32*OFFSETS*k +: 32*OFFSETS] = {
+            dma_busy[k],
+            dma_words[k],
+            {24'h0, threshold_now[k]},
+            rx_errors[k],
+            lane_lines_raw[k],
+            lane_lines_passed[k],
+            lane_lines_skipped[k],
+            lane_abandoned[k],
+            lane_frames[k],
+            rx_control[k],
+            frame_size[k]};
+    end
+
+    // Read as a one-hot select and an AND-OR, which maps to about half the
+    // LUTs of a case mux. The value is taken once, two clocks after the
+    // address is complete, and held while it is shifted out.
+    logic [GLOBALS-1:0]   global_select;
+    logic [4*OFFSETS-1:0] lane_select;
+    logic                  capture;
+    logic [31:0]           read_value;
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            global_select <= '0;
+            lane_select   <= '0;
+            capture       <= 1'b0;
+            read_data     <= '0;
+        end else begin
+            capture <= read_strobe;
+            if (read_strobe) begin
+                for (int i = 0; i < GLOBALS; i++)
+                    global_select[i] <= (address == global_address(i));
+                for (int k = 0; k < 4; k++)
+                    for (int r = 0; r < OFFSETS; r++)
+                        lane_select[OFFSETS*k + r] <= lane_space && lane == 2'(k) && offset == 5'(r);
+            end
+            if (capture) read_data <= read_value;
+        end
+
+    always_comb begin
+        read_value = '0;
+        for (int i = 0; i < GLOBALS; i++)
+            read_value |= global_source[32*i +: 32] & {32{global_select[i]}};
+        for (int i = 0; i < 4 * OFFSETS; i++)
+            read_value |= lane_source[32*i +: 32] & {32{lane_select[i]}};
+    end
+endmodule
