@@ -20,6 +20,7 @@ CHECKS = [
     ("rx", ["tests/rx/run.sh"], 600),
     ("mac", ["tests/mac/run.sh"], 600),
     ("spi", ["tests/spi/run.sh"], 600),
+    ("detect", ["tests/detect/run.sh"], 600),
 ]
 
 
