@@ -404,12 +404,35 @@ The lane counts skipped lines, passed-over lines, raw lines and learned
 lines, and reports the first skipped line and the resume line in the
 frame statistics.
 
+The Murphi models in ``murphi/`` check these rules (``protocol_check.rst``)
+and settled the points below.
+
+* The abort marker replaces only words that have not been queued yet. If
+  every word of the write is already queued, no marker is sent and the
+  completion (code 2) is discarded, so the cleared entry stays invalid.
+* A write whose command has not been issued when the table is cleared is
+  dropped.
+* A read in flight at an abandon or a table clear is drained to its
+  completion before the next read is issued. At most two reads are in
+  flight.
+* Code 2 means the last word has been written to the SDRAM, because reads
+  may overtake queued writes.
+* The DMA holds a command while the other open transfer uses the same
+  bank.
+* The lookup of a line's entry and the check for an open write-back of
+  that line are made in the same clock.
+* A ping-pong buffer is handed over by ownership, not by line parity, and
+  is released when its last word has been queued.
+* The line at a nonzero resume line is never skipped.
+* When a read and a write command are ready in the same clock, either may
+  go first.
+
 Camera loss and failed lines
 ----------------------------
 
 A frame is abandoned at line ``y`` when line ``y`` fails validation, when
-the camera is lost during line ``y``, or when the receiver or the SDRAM
-channel is reset during line ``y``. Line ``y`` is the first line that was
+the camera is lost during line ``y``, or when the receiver is reset during
+line ``y``. Line ``y`` is the first line that was
 not received whole. Because the surrounding check of line ``y - 1`` needs
 row ``y``, and the mask of line ``r`` needs the updated background of rows
 ``r - 2`` to ``r + 2``, the outcome is:
@@ -425,8 +448,15 @@ row ``y``, and the mask of line ``r`` needs the updated background of rows
   and otherwise ``max(RL, y - 1)``;
 * a statistics payload is sent with the abandoned bit set.
 
-The lane then waits for the next frame start. An SDRAM channel reset also
-clears the line table, so the next frame learns every line.
+The lane then waits for the next frame start.
+
+A table clear during a frame (an SDRAM channel reset or a frame-size
+write) gives up the frame at once, because the reads it needs are lost
+and every stored line becomes invalid anyway. The frame is abandoned at
+the line ``y`` whose stored state was being read, so lines up to ``y - 2``
+are matched and masks up to ``y - 4`` are sent as above. No write-back
+completes after the clear, and the resume line becomes 0. The next frame
+learns every line.
 
 A failed line in frame 0 before any line completes is abandoned at
 ``y = 0``, and nothing is sent but the statistics payload.
@@ -484,7 +514,8 @@ matches one line behind the left lane and keeps two decoded lines.
 The left lane makes every decision for both: the decision of line ``n``
 is taken when both lanes hold the last record of line ``n``, and skips when
 either channel still has an earlier write-back open. Abandon and table
-clears apply to both lanes. A reset of either lane resets both. Every
+clears apply to both lanes, so a reset of either channel ends the
+write-backs of both and the two halves of a line always agree at lookup. A reset of either lane resets both. Every
 frame statistic is a sum, a histogram or a sorted set of three, so the
 merge is exact.
 
