@@ -21,6 +21,7 @@ CHECKS = [
     ("mac", ["tests/mac/run.sh"], 600),
     ("spi", ["tests/spi/run.sh"], 600),
     ("detect", ["tests/detect/run.sh"], 600),
+    ("sdram", ["tests/sdram/run.sh"], 900),
 ]
 
 
