@@ -452,7 +452,7 @@ writes.
    * - 0x0022
      - THRESHOLD
      - RW
-     - 0x00140E0A
+     - 0x00110C08
      - levels Q0 7..0, Q1 15..8, Q2 23..16
    * - 0x0023
      - ADAPT

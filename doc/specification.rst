@@ -47,7 +47,7 @@ range. Register fields named here (k1, k2, kbf and so on) are listed in
      - 1
    * - ``Q0``, ``Q1``, ``Q2``
      - threshold levels
-     - 10, 14, 20
+     - 8, 12, 17
    * - ``A``
      - noise gain, a = A/256
      - 26 (0.102)
@@ -188,16 +188,18 @@ The frame is divided into threshold blocks of 64 by 64 pixels starting at
 bottom, ``K`` blocks in all. Block ``k`` has a 32-bin histogram of
 ``min(D, 31)``, split into ``L = 4`` sections of eight bins. The peak
 ``g[k][l]`` of section ``l`` is its bin with the largest count, the lowest
-such bin on a tie, so an empty section's peak is its first bin. With
-``mu[k] = sum(D) // count`` over the block::
+such bin on a tie, so an empty section's peak is its first bin. With the
+block mean rounded half up, ``mu[k] = (2 * sum(D) + count) // (2 * count)``,
+and ``G`` the sum over all blocks of ``g[k][0] + g[k][1] + g[k][2] + g[k][3]
++ mu[k]``, the global threshold is also rounded half up::
 
-    Tg = sum over k of (g[k][0] + g[k][1] + g[k][2] + g[k][3] + mu[k]) // (5 * K)
+    Tg = (2 * G + 5 * K) // (10 * K)
 
 This is equation 8 of the paper with ``L = 4``. The noise adaptation of
 equation 9 uses the noise variance ``NV`` below, kept in sixteenths of a
 grey level squared::
 
-    T1 = Tg + (A * NV) // 4096
+    T1 = Tg + (A * NV + 2048) // 4096
 
 ``T1`` is quantized to the nearest register level, the lower one on a
 tie::
@@ -208,6 +210,13 @@ The threshold moves at most one level per frame: when ``Tq`` lies above
 the current level, the next threshold is the next level up, when below,
 the next level down, and otherwise it stays. The threshold decided at the
 end of frame ``n`` is used by frame ``n + 1``. After a reset it is ``Q1``.
+
+The three divisions round to nearest rather than down because the
+thresholds sit close to a level boundary, where a bias of half a grey
+level moves a whole frame to another level. The reset levels are placed
+so that the quiet-scene operating point (``T1`` of 11 to 13 on the static
+scenes, from the model runs in ``runs/fixed_vs_float``) lies inside the
+interval of ``Q1`` and not on a boundary.
 
 Noise estimate
 ~~~~~~~~~~~~~~
@@ -289,12 +298,21 @@ v2, w2``. The prediction of each value is:
      - the same field of the previous pixel of the line
    * - ``w0``, ``w1``, ``w2``
      - the same field of the previous pixel of the line
-   * - ``m1``, ``v1``
-     - ``m0``, ``v0`` of the same pixel
-   * - ``m2``, ``v2``
-     - ``m1``, ``v1`` of the same pixel
+   * - ``m1``
+     - ``m0`` of the same pixel plus ``m1 - m0`` of the previous pixel
+   * - ``m2``
+     - ``m1`` of the same pixel plus ``m2 - m1`` of the previous pixel
+   * - ``v1``, ``v2``
+     - ``v0``, ``v1`` of the same pixel
 
-At the first pixel of a line the previous pixel is taken as all zeros.
+At the first pixel of a line the previous pixel is taken as all zeros,
+so ``m1`` and ``m2`` are then predicted from the component before them
+alone. All sums are modulo 4096. The secondary means are predicted with
+the previous pixel's offset because after an illumination step every
+pixel holds two live components a similar distance apart. Predicting
+from the component before alone took the dual1080 illumination scene to
+a frame mean of 0.70 and a worst line of 0.85, both above break-even
+(``runs/coded_ratio``).
 The residual is taken modulo the field width ``n`` (12 or 6 bits),
 read as a signed value ``s`` in ``[-2^(n-1), 2^(n-1))`` and mapped to a
 code number ``u = 2s - 1`` for ``s > 0`` and ``u = -2s`` otherwise. The code

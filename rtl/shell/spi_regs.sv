@@ -200,9 +200,9 @@ module spi_regs #(
             model_kbf             <= 6'h18;
             model_init_variance   <= 6'h27;
             model_init_weight     <= 6'h01;
-            threshold_q0          <= 8'h10;
-            threshold_q1          <= 8'h14;
-            threshold_q2          <= 8'h20;
+            threshold_q0          <= 8'd8;
+            threshold_q1          <= 8'd12;
+            threshold_q2          <= 8'd17;
             adapt_noise_gain      <= 8'h1A;
             adapt_sudden_fraction <= 8'h4D;
         end else begin
@@ -245,7 +245,7 @@ module spi_regs #(
                 size_reg[k]         <= split_mode ? {4'h0, 12'd1080, 4'h0, 12'd1920}
                                                   : {4'h0, 12'd720, 4'h0, 12'd1280};
                 frame_size_write[k] <= 1'b0;
-                rx_control[k]       <= 32'h00040001;
+                rx_control[k]       <= 32'h0B000001;
             end else begin
                 frame_size_write[k] <= size_write;
                 if (own_write)

@@ -210,12 +210,12 @@ module tb_spi_regs;
         add(16'h0014, 32'h74000004, 32'h0, RO, "ETH_RX_ERRORS");
         add(16'h0020, 32'h00001C14, 32'h0000FFFF, RW, "MATCH");
         add(16'h0021, 32'h00012718, 32'h003F3F3F, RW, "MODEL");
-        add(16'h0022, 32'h00201410, 32'h00FFFFFF, RW, "THRESHOLD");
+        add(16'h0022, 32'h00110C08, 32'h00FFFFFF, RW, "THRESHOLD");
         add(16'h0023, 32'h00004D1A, 32'h0000FFFF, RW, "ADAPT");
         for (int k = 0; k < 4; k++) begin
             logic [15:0] base = 16'h0100 + 16'(32 * k);
             add(base + 0, size, (split_mode && k % 2 == 1) ? 32'h0 : 32'h0FFF0FFF, RW, $sformatf("FRAME_SIZE %0d", k));
-            add(base + 1, 32'h00040001, 32'hFFFF0003, RW, $sformatf("RX_CONTROL %0d", k));
+            add(base + 1, 32'h0B000001, 32'hFFFF0003, RW, $sformatf("RX_CONTROL %0d", k));
             if (k != 1) add(base + 2, {8'h10 + 8'(k), 24'h2}, 32'h0, RO, $sformatf("FRAMES %0d", k));
             for (int r = 3; r <= 10; r++)
                 if (r != 8) add(base + 16'(r), {8'h10 + 8'(k), 24'(r)}, 32'h0, RO, $sformatf("lane %0d status %0d", k, r));
