@@ -85,9 +85,12 @@ _FIELD_MASK = ((1 << STREAM_BITS) - 1).astype(np.int32)
 
 def code_numbers(records):
     values = stream_values(records)
-    predicted = np.zeros_like(values)
-    predicted[..., 1:, :] = values[..., :-1, :]
-    for stream in (3, 4, 6, 7):
+    previous = np.zeros_like(values)
+    previous[..., 1:, :] = values[..., :-1, :]
+    predicted = previous.copy()
+    for stream in (3, 6):
+        predicted[..., stream] = values[..., stream - 3] + previous[..., stream] - previous[..., stream - 3]
+    for stream in (4, 7):
         predicted[..., stream] = values[..., stream - 3]
     return _CODE_NUMBER[((values - predicted) & _FIELD_MASK) + _TABLE_BASE]
 
@@ -205,8 +208,10 @@ def decode_lines(lines, width):
     half = (1 << STREAM_BITS)[:, None] // 2
     if np.any((signed < -half) | (signed >= half)):
         raise ValueError("coded line holds an out-of-range residual")
+
+    # m1 - m0 and m2 - m1 run along the line like the other pixel-to-pixel streams
     values = signed
-    for stream in (0, 1, 2, 5, 8):
+    for stream in (0, 1, 2, 3, 5, 6, 8):
         np.cumsum(signed[:, stream], axis=0, out=values[:, stream])
     for stream in (3, 4, 6, 7):
         values[:, stream] += values[:, stream - 3]

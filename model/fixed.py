@@ -166,8 +166,9 @@ def threshold_from_blocks(histogram, sums, counts):
     width = HISTOGRAM_BINS // SECTIONS
     sections = histogram.reshape(histogram.shape[:-1] + (SECTIONS, width))
     peaks = sections.argmax(axis=-1) + width * np.arange(SECTIONS)
-    total = int(peaks.sum()) + int((sums // counts).sum())
-    return total // (5 * counts.size)
+    means = (2 * sums + counts) // (2 * counts)
+    total = int(peaks.sum()) + int(means.sum())
+    return (2 * total + 5 * counts.size) // (10 * counts.size)
 
 
 def threshold_stats(d):
@@ -178,7 +179,7 @@ def threshold_stats(d):
 
 def decide(tg, nv, t_index_prev, params):
     q0, q1, q2 = params.q
-    t1 = tg + (params.a * nv) // 4096
+    t1 = tg + (params.a * nv + 2048) // 4096
     if 2 * t1 <= q0 + q1:
         level = 0
     elif 2 * t1 <= q1 + q2:

@@ -98,11 +98,20 @@ def sent_mask_lines(height, abandon_at):
     return range(max(abandon_at - 3, 0))
 
 
-def check_frame_arguments(height, skip_from, abandon_at):
-    if abandon_at is not None and not 0 <= abandon_at < height:
-        raise ValueError(f"abandon_at must be a line of the frame, got {abandon_at}")
+def check_frame_arguments(height, skip_from, abandon_at, clear_at=None):
+    """The line at which the frame is given up, or None for a whole frame."""
+    for name, line in (("abandon_at", abandon_at), ("clear_at", clear_at)):
+        if line is not None and not 0 <= line < height:
+            raise ValueError(f"{name} must be a line of the frame, got {line}")
+    if abandon_at is not None and clear_at is not None:
+        raise ValueError("a frame is given up once, so give abandon_at or clear_at, not both")
     if skip_from is not None and skip_from < 0:
         raise ValueError(f"skip_from must not be negative, got {skip_from}")
+    return abandon_at if clear_at is None else clear_at
+
+
+def after_clear(lines):
+    return dataclasses.replace(lines, resume=0)
 
 
 def statistics(frame_number, abandoned, lines_completed, decisions_before, decisions_after, result,
@@ -220,13 +229,17 @@ class Lane:
             pre[line] = records
         return pre, [line for line in range(self.height) if not self.store.valid[line]]
 
-    def run_frame(self, luma, skip_from=None, abandon_at=None, table_clear=False):
+    def clear_table(self):
+        self.store.clear()
+        self.decisions = dataclasses.replace(self.decisions, resume=0)
+
+    def run_frame(self, luma, skip_from=None, abandon_at=None, table_clear=False, clear_at=None):
         luma = np.asarray(luma)
         if luma.shape != (self.height, self.width):
             raise ValueError(f"frame is {luma.shape}, lane is {(self.height, self.width)}")
-        check_frame_arguments(self.height, skip_from, abandon_at)
+        abandon_at = check_frame_arguments(self.height, skip_from, abandon_at, clear_at)
         if table_clear:
-            self.store.clear()
+            self.clear_table()
         frame_number = self.frames_started
         self.frames_started += 1
 
@@ -239,6 +252,12 @@ class Lane:
         learned = [line for line in invalid if line < lines.matched]
         counts = {"raw": 0, "learned": len(learned)}
         counts["raw"], coded_written = write_back(self.store, result.post, lines.written, stored, numbers)
+
+        # The lines written before the clear are counted in the payload as decided, but none
+        # of them keeps a valid entry.
+        if clear_at is not None:
+            self.store.clear()
+            lines = after_clear(lines)
 
         masks = {line: result.mask[line].copy() for line in sent_mask_lines(self.height, abandon_at)}
         before = self.decisions

@@ -33,6 +33,6 @@ class Params:
     kbf: int = 24
     vinit: int = 39
     winit: int = 1
-    q: tuple = (10, 14, 20)
+    q: tuple = (8, 12, 17)
     a: int = 26
     f: int = 77

@@ -12,8 +12,8 @@ from dataclasses import dataclass
 import numpy as np
 
 from . import codec, fixed
-from .lane import (LineStore, check_frame_arguments, line_decisions, load_stores, sent_mask_lines,
-                   statistics, stored_forms, write_back)
+from .lane import (LineStore, after_clear, check_frame_arguments, line_decisions, load_stores,
+                   sent_mask_lines, statistics, stored_forms, write_back)
 from .params import WEIGHT, Params
 
 SEAM_ALIGN = 320
@@ -138,14 +138,18 @@ class Pair:
                                     resume=decisions.resume)
         return {"tg": tg, "t1": decision["t1"], "fg": fg, "selected": nv_count, "next": following}
 
-    def run_frame(self, luma, skip_from=None, abandon_at=None, table_clear=False):
+    def clear_table(self):
+        for store in self.stores:
+            store.clear()
+        self.decisions = dataclasses.replace(self.decisions, resume=0)
+
+    def run_frame(self, luma, skip_from=None, abandon_at=None, table_clear=False, clear_at=None):
         luma = np.asarray(luma, dtype=np.int64)
         if luma.shape != (self.height, self.width):
             raise ValueError(f"frame is {luma.shape}, pair is {(self.height, self.width)}")
-        check_frame_arguments(self.height, skip_from, abandon_at)
+        abandon_at = check_frame_arguments(self.height, skip_from, abandon_at, clear_at)
         if table_clear:
-            for store in self.stores:
-                store.clear()
+            self.clear_table()
         frame_number = self.frames_started
         self.frames_started += 1
 
@@ -169,6 +173,10 @@ class Pair:
             coded_written += words
             stored.append(forms)
             coded_words.append(coded)
+        if clear_at is not None:
+            for store in self.stores:
+                store.clear()
+            lines = after_clear(lines)
 
         sent = sent_mask_lines(self.height, abandon_at)
         lane_masks = [{line: half.mask[line].copy() for line in sent} for half in (left, right)]

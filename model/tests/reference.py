@@ -55,10 +55,13 @@ def stream_codes(records):
     lines = []
     for record in as_records(records):
         values = [record[component][field] for component in range(3) for field in range(3)]
+        # offsets of the previous pixel, zero at the first
+        offset1 = previous[1][MEAN] - previous[0][MEAN]
+        offset2 = previous[2][MEAN] - previous[1][MEAN]
         predictions = [
             previous[0][MEAN], previous[0][VARIANCE], previous[0][WEIGHT],
-            record[0][MEAN], record[0][VARIANCE], previous[1][WEIGHT],
-            record[1][MEAN], record[1][VARIANCE], previous[2][WEIGHT],
+            (record[0][MEAN] + offset1) % 4096, record[0][VARIANCE], previous[1][WEIGHT],
+            (record[1][MEAN] + offset2) % 4096, record[1][VARIANCE], previous[2][WEIGHT],
         ]
         lines.append([code_string(code_number(value, prediction, nbits))
                       for value, prediction, nbits in zip(values, predictions, STREAM_BITS)])
@@ -229,7 +232,8 @@ def block_terms(values):
             if histogram[index] > histogram[best]:
                 best = index
         peaks.append(best)
-    return peaks, sum(values) // len(values)
+    count = len(values)
+    return peaks, (2 * sum(values) + count) // (2 * count)
 
 
 def global_threshold(d):
@@ -243,12 +247,12 @@ def global_threshold(d):
             peaks, mu = block_terms(values)
             total += sum(peaks) + mu
             blocks += 1
-    return total // (5 * blocks)
+    return (2 * total + 5 * blocks) // (10 * blocks)
 
 
 def decide(tg, nv, t_index, params):
     q0, q1, q2 = params.q
-    t1 = tg + (params.a * nv) // 4096
+    t1 = tg + (params.a * nv + 2048) // 4096
     if 2 * t1 <= q0 + q1:
         level = 0
     elif 2 * t1 <= q1 + q2:

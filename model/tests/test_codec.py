@@ -143,18 +143,19 @@ HAND_LINE = [
     [2048, 63, 0, 0, 63, 0, 0, 63, 0],
 ]
 
-# The m0 code of every pixel and the m1 codes of pixels 1 and 2 are the
-# 25-bit code of -2048 (twelve zeros, then 1000000000001). Pixel 0 takes
-# words 0 to 8 in stream order. In pixel 1 the m0 code leaves 7 bits in
-# word 0 and goes on in word 9. In pixel 2 the m0 code leaves 14 bits in
-# word 9 and goes on in word 10, then the m1 code leaves 6 bits in word 3
-# and goes on in word 11. v0 carries 010 1 00101, w0 carries 011 1 010,
-# and every other stream three 1-bit codes.
+# The m0 code of every pixel and the m1 code of pixel 1 are the 25-bit
+# code of -2048 (twelve zeros, then 1000000000001). The m1 of pixel 2 is
+# predicted as 2048 + (2048 - 0), which wraps to 0, so its code is 1.
+# Pixel 0 takes words 0 to 8 in stream order. In pixel 1 the m0 code
+# leaves 7 bits in word 0 and goes on in word 9, and the m1 code leaves 6
+# bits in word 3. In pixel 2 the m0 code leaves 14 bits in word 9 and goes
+# on in word 10. v0 carries 010 1 00101, w0 carries 011 1 010, m1 carries
+# 1, the 25-bit code and 1, and every other stream three codes of one bit.
 HAND_WORDS = [
     0x00080080,
     0x52800000,
     0x74000000,
-    0x80040040,
+    0x80040060,
     0xE0000000,
     0xE0000000,
     0xE0000000,
@@ -162,7 +163,6 @@ HAND_WORDS = [
     0xE0000000,
     0x04004002,
     0x00200000,
-    0x02002000,
 ]
 
 
@@ -170,12 +170,60 @@ def test_coded_line_by_hand():
     records = records_of(HAND_LINE)
     words = [int(word) for word in codec.encode_coded(records)]
     assert words == HAND_WORDS
-    assert codec.coded_length(records) == 12
+    assert codec.coded_length(records) == 11
     np.testing.assert_array_equal(codec.decode_coded(HAND_WORDS, 3), records)
 
 
 def test_coded_line_hand_words_agree_with_scalar_encoder():
     assert reference.encode_line(records_of(HAND_LINE)) == HAND_WORDS
+
+
+# Pixel 0 predicts m1 from m0 and m2 from m1 alone. In pixel 1 the m1
+# prediction 4094 + (4093 - 4090) wraps up to 1 and the m2 prediction
+# 1 + (4089 - 4093) wraps down to 4093.
+OFFSET_LINE = [
+    [4090, 2, 3, 4093, 2, 1, 4089, 3, 1],
+    [4094, 2, 3, 1, 3, 1, 4092, 3, 0],
+]
+
+OFFSET_CODES = [
+    ["0001101", "00100", "00110", "00110", "1", "010", "0001001", "010", "010"],
+    ["0001000", "1", "1", "1", "010", "1", "011", "1", "011"],
+]
+
+# one word per stream, first pixel's code then the second's
+OFFSET_WORDS = [
+    0x1A200000,
+    0x24000000,
+    0x34000000,
+    0x34000000,
+    0xA0000000,
+    0x50000000,
+    0x12C00000,
+    0x50000000,
+    0x4C000000,
+]
+
+
+def test_secondary_means_use_previous_offset():
+    records = records_of(OFFSET_LINE)
+    assert reference.stream_codes(records) == OFFSET_CODES
+    assert [int(word) for word in codec.encode_coded(records)] == OFFSET_WORDS
+    assert reference.encode_line(records) == OFFSET_WORDS
+    assert codec.coded_length(records) == 9
+    np.testing.assert_array_equal(codec.decode_coded(OFFSET_WORDS, 2), records)
+
+
+def test_secondary_mean_predictions_wrap():
+    # an exact offset prediction costs one bit whichever way the sum wraps
+    for m0, m1, m2 in ((4000, 50, 4080), (30, 4070, 20), (2048, 0, 2048), (0, 4095, 0)):
+        records = np.zeros((2, 3, 3), dtype=np.int64)
+        records[:, :, 0] = [m0, m1, m2]
+        records[1, :, 0] = [(m0 + 200) % 4096, (m1 + 200) % 4096, (m2 + 200) % 4096]
+        words = [int(word) for word in codec.encode_coded(records)]
+        assert words == reference.encode_line(records)
+        assert [len(code) for code in reference.stream_codes(records)[1]] == [17] + [1] * 8
+        np.testing.assert_array_equal(codec.decode_coded(words, 2), records)
 
 
 def test_coded_words_match_scalar_encoder_on_random_lines():
@@ -211,10 +259,10 @@ def extreme_lines():
     alternating[0::2, :, 1:] = 63
     lines.append(alternating)
 
-    # every residual is -2048 or -32, the longest codes
+    # every residual is -2048 or -32, the longest codes, because m0 and both
+    # mean offsets alternate between 2048 and 0
     longest = np.zeros((width, 3, 3), dtype=np.int64)
-    longest[0::2, 0, 0], longest[0::2, 1, 0], longest[0::2, 2, 0] = 2048, 0, 2048
-    longest[1::2, 0, 0], longest[1::2, 1, 0], longest[1::2, 2, 0] = 0, 2048, 0
+    longest[0::2, 0, 0], longest[0::2, 2, 0] = 2048, 2048
     longest[0::2, 0, 1:], longest[0::2, 1, 1], longest[0::2, 2, 1] = 32, 0, 32
     longest[1::2, 0, 1:], longest[1::2, 1, 1], longest[1::2, 2, 1] = 0, 32, 0
     longest[0::2, 1:, 2] = 32

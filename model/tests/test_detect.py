@@ -116,8 +116,8 @@ def test_max_on_random_frames(shape):
 
 # Mask comparison
 
-@pytest.mark.parametrize("t_index, step, expected", [(1, 14, False), (1, 15, True), (0, 10, False),
-                                                     (0, 11, True), (2, 20, False), (2, 21, True)])
+@pytest.mark.parametrize("t_index, step, expected", [(1, 12, False), (1, 13, True), (0, 8, False),
+                                                     (0, 9, True), (2, 17, False), (2, 18, True)])
 def test_mask_is_strictly_above_threshold(t_index, step, expected):
     background = np.full((8, 8), 100)
     pre = fixed.learned_records(background)
@@ -131,31 +131,52 @@ def test_mask_is_strictly_above_threshold(t_index, step, expected):
 # Threshold
 
 def test_threshold_ties_take_the_lower_bin():
-    # bins 3 and 4 hold 32 each, so the peaks are 3, 8, 16, 24 and mu is 224 // 64
+    # bins 3 and 4 hold 32 each, so the peaks are 3, 8, 16, 24 and mu is 3.5, rounded to 4
     d = np.array([3] * 32 + [4] * 32).reshape(8, 8)
-    assert fixed.threshold_stats(d)["tg"] == (3 + 8 + 16 + 24 + 3) // 5
+    assert fixed.threshold_stats(d)["tg"] == (2 * (3 + 8 + 16 + 24 + 4) + 5) // 10 == 11
 
 
 def test_threshold_empty_sections_take_their_first_bin():
-    assert fixed.threshold_stats(np.zeros((8, 8), dtype=np.int64))["tg"] == (0 + 8 + 16 + 24 + 0) // 5
+    # 48 / 5 is 9.6
+    assert fixed.threshold_stats(np.zeros((8, 8), dtype=np.int64))["tg"] == (2 * 48 + 5) // 10 == 10
 
 
-def test_threshold_mean_is_floored_and_not_clipped():
+def test_threshold_mean_is_rounded_and_not_clipped():
+    # mu is 240 / 64 = 3.75
     d = np.array([3] * 30 + [4] * 20 + [5] * 14).reshape(8, 8)
-    assert fixed.threshold_stats(d)["tg"] == (3 + 8 + 16 + 24 + 240 // 64) // 5 == 10
+    assert fixed.threshold_stats(d)["tg"] == (2 * (3 + 8 + 16 + 24 + 4) + 5) // 10 == 11
 
     d = np.full((8, 8), 100)
-    assert fixed.threshold_stats(d)["tg"] == (0 + 8 + 16 + 31 + 100) // 5 == 31
+    assert fixed.threshold_stats(d)["tg"] == (2 * (0 + 8 + 16 + 31 + 100) + 5) // 10 == 31
 
 
-def test_threshold_mean_is_floored_per_block():
-    # mu is 3.75 in the 8x64 block and 250 / 64 in the 8x8 block, and the two fractions would add up
+@pytest.mark.parametrize("threes, tg", [(31, 10), (32, 11), (33, 11)])
+def test_threshold_mean_rounds_half_up(threes, tg):
+    # bin 2 stays the peak up to the tie at 32, and mu is 2.48, 2.5 or 2.52, so G is 52, 53 or 54
+    d = np.array([2] * (64 - threes) + [3] * threes).reshape(8, 8)
+    assert fixed.threshold_stats(d)["tg"] == tg
+
+
+def test_threshold_mean_is_rounded_per_block():
+    # every mu is about 2.6, so rounding each block gives 158 and 10.53 rounds up to 11, where
+    # floored means (155) or rounding only the sum of exact means (156.8) would give 10
+    d = np.zeros((8, 136), dtype=np.int64)
+    d[:, :64] = np.array([2] * 451 + [7] * 61).reshape(8, 64)
+    d[:, 64:128] = np.array([2] * 450 + [7] * 62).reshape(8, 64)
+    d[:, 128:] = np.array([1] * 47 + [7] * 17).reshape(8, 8)
+    means = [(2 * 1329 + 512) // 1024, (2 * 1334 + 512) // 1024, (2 * 166 + 64) // 128]
+    assert means == [3, 3, 3]
+    total = (2 + 48 + 3) + (2 + 48 + 3) + (1 + 48 + 3)
+    assert fixed.threshold_stats(d)["tg"] == (2 * total + 15) // 30 == 11
+
+
+@pytest.mark.parametrize("right, tg", [(0, 10), (2, 11)])
+def test_threshold_rounds_half_up(right, tg):
+    # G is 56 + 48 = 104 or 56 + 49 = 105 over two blocks, and 105 / 10 is exactly 10.5
     d = np.zeros((8, 72), dtype=np.int64)
-    d[:, :64] = np.array([3] * 240 + [4] * 160 + [5] * 112).reshape(8, 64)
-    d[:, 64:] = np.array([3] * 20 + [4] * 30 + [5] * 14).reshape(8, 8)
-    sums = [3 + 8 + 16 + 24 + 1920 // 512, 4 + 8 + 16 + 24 + 250 // 64]
-    assert sums == [54, 55]
-    assert fixed.threshold_stats(d)["tg"] == 109 // 10
+    d[:, :64] = 4
+    d[:, 64:] = np.array([0] * 32 + [right] * 32).reshape(8, 8)
+    assert fixed.threshold_stats(d)["tg"] == tg
 
 
 def test_threshold_four_blocks_by_hand():
@@ -171,9 +192,10 @@ def test_threshold_four_blocks_by_hand():
     d[64:, 64:] = 250
 
     # peaks and mu per block: 3 12 16 24 | 4, 0 8 16 28 | 33, 0 8 20 24 | 20, 0 8 16 31 | 250
+    # where mu is 17152 / 4096 and 34000 / 1024, the nearest integers being 4 and 33
     sums = [3 + 12 + 16 + 24 + 4, 0 + 8 + 16 + 28 + 33, 0 + 8 + 20 + 24 + 20, 0 + 8 + 16 + 31 + 250]
     assert sums == [59, 85, 72, 305]
-    assert fixed.threshold_stats(d)["tg"] == 521 // 20 == 26
+    assert fixed.threshold_stats(d)["tg"] == (2 * 521 + 20) // 40 == 26
 
 
 @pytest.mark.parametrize("shape", [(8, 16), (64, 64), (65, 130), (100, 70)])
@@ -183,13 +205,22 @@ def test_threshold_on_random_frames(shape):
     assert fixed.threshold_stats(d)["tg"] == reference.global_threshold(d.tolist())
 
 
-@pytest.mark.parametrize("nv, t1", [(0, 10), (157, 10), (158, 11), (1575, 19), (1576, 20)])
+# 26 * NV / 4096 passes 0.5 between 78 and 79, 1.5 between 236 and 237, and is 6.5 at 1024
+@pytest.mark.parametrize("nv, t1", [(0, 10), (78, 10), (79, 11), (236, 11), (237, 12), (1023, 16),
+                                    (1024, 17)])
 def test_noise_term_of_t1(nv, t1):
     assert fixed.decide(10, nv, 1, PARAMS)["t1"] == t1
 
 
-@pytest.mark.parametrize("tg, tq", [(0, 10), (12, 10), (13, 14), (17, 14), (18, 20), (200, 20)])
+@pytest.mark.parametrize("a, nv, term", [(128, 15, 0), (128, 16, 1), (128, 48, 2), (256, 7, 0),
+                                         (256, 8, 1), (256, 24, 2), (1, 2047, 0), (1, 2048, 1)])
+def test_noise_term_rounds_half_up(a, nv, term):
+    assert fixed.decide(5, nv, 1, Params(a=a))["t1"] == 5 + term
+
+
+@pytest.mark.parametrize("tg, tq", [(0, 8), (10, 8), (11, 12), (14, 12), (15, 17), (200, 17)])
 def test_quantization_takes_lower_level_on_tie(tg, tq):
+    # 10 lies exactly between 8 and 12, while 12 and 17 have no integer midpoint
     assert fixed.decide(tg, 0, 1, PARAMS)["tq"] == tq
 
 
@@ -199,8 +230,8 @@ def test_quantization_follows_levels():
 
 
 @pytest.mark.parametrize("previous, tg, index", [(0, 30, 1), (1, 30, 2), (2, 30, 2), (2, 0, 1),
-                                                  (1, 0, 0), (0, 0, 0), (0, 15, 1), (2, 15, 1),
-                                                  (1, 15, 1)])
+                                                  (1, 0, 0), (0, 0, 0), (0, 12, 1), (2, 12, 1),
+                                                  (1, 12, 1)])
 def test_threshold_moves_one_level(previous, tg, index):
     result = fixed.decide(tg, 0, previous, PARAMS)
     assert result["t_index"] == index
@@ -209,12 +240,25 @@ def test_threshold_moves_one_level(previous, tg, index):
 
 def test_threshold_held_over_frames():
     index = fixed.Decisions().t_index
-    assert PARAMS.q[index] == 14
     thresholds = []
-    for tg in (30, 30, 30, 0, 0, 0, 15, 15):
+    for tg in (30, 30, 30, 0, 0, 0, 12, 12):
         index = fixed.decide(tg, 0, index, PARAMS)["t_index"]
         thresholds.append(PARAMS.q[index])
-    assert thresholds == [20, 20, 20, 14, 10, 10, 14, 14]
+    assert thresholds == [17, 17, 17, 12, 8, 8, 12, 12]
+
+
+def test_reset_levels_and_threshold():
+    assert Params().q == (8, 12, 17)
+    assert PARAMS.q[fixed.Decisions().t_index] == 12
+
+
+@pytest.mark.parametrize("step, expected", [(12, False), (13, True)])
+def test_reset_threshold_on_a_frame(step, expected):
+    background = np.full((8, 8), 100)
+    result = fixed.frame(background + step, fixed.learned_records(background), fixed.Decisions(), PARAMS)
+    assert result.t == 12
+    np.testing.assert_array_equal(np.asarray(result.d), np.full((8, 8), step))
+    assert np.all(np.asarray(result.mask) == expected)
 
 
 # Noise estimate
@@ -389,7 +433,7 @@ def patch_frame():
 def test_foreground_count_by_hand():
     background, luma = patch_frame()
     result = run_frame(luma, fixed.learned_records(background))
-    # AD is 160 on the 4x3 patch, so even one patch pixel in a window lifts A above T = 14
+    # AD is 160 on the 4x3 patch, so even one patch pixel in a window lifts A above T = 12
     # and the mean and max together spread the patch to 8x7
     mask = np.asarray(result.mask)
     assert result.fg == int(mask.sum()) == 56

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from model import fixed
-from model.lane import Lane
+from model.lane import Lane, statistics_payload
 from model.params import Params
 from model.tests import reference
 
@@ -81,8 +81,10 @@ def test_first_frame_learns_every_line():
     assert sorted(frame.masks) == list(range(height))
     assert not any(mask.any() for mask in frame.masks.values())
     assert stats["foreground"] == 0
-    assert (stats["threshold_used"], stats["tg"], stats["t1"], stats["threshold_next"]) == (14, 9, 9, 10)
+    # D is zero everywhere, so Tg is 48 / 5 rounded, and T1 = 10 ties between 8 and 12
+    assert (stats["threshold_used"], stats["tg"], stats["t1"], stats["threshold_next"]) == (12, 10, 10, 8)
     assert (stats["nv"], stats["flag"]) == (0, False)
+    assert statistics_payload(stats)[2] == 0x0C080A0A
 
 
 def test_first_frame_noise_decisions():
@@ -261,7 +263,7 @@ def test_abandon_sends_early_masks_and_keeps_decisions(line):
     frames = scene(5)
     lane, twin, history = lanes_with_history(frames[:3])
     before = history[-1]
-    assert before["flag"] or before["threshold_next"] != 14 or before["nv"] != 0
+    assert before["flag"] or before["threshold_next"] != PARAMS.q[1] or before["nv"] != 0
     stored = snapshot(lane, height)
 
     # rows from the failed line on must not matter
@@ -392,3 +394,118 @@ def test_table_clear_learns_every_line():
     np.testing.assert_array_equal(np.asarray(frame.pre), learned)
     np.testing.assert_array_equal(np.asarray(frame.pre), np.asarray(fixed.learned_records(frames[3])))
     assert frame.stats["threshold_used"] == previous["threshold_next"]
+
+
+def test_table_clear_drops_resume_line():
+    height, width, start = 12, 20, 5
+    frames = scene(4)
+    lane = Lane(width, height, PARAMS)
+    lane.run_frame(frames[0])
+    assert lane.run_frame(frames[1], skip_from=start).stats["resume_line"] == start
+
+    frame = lane.run_frame(frames[2], table_clear=True)
+    stats = frame.stats
+    assert (stats["lines_passed"], stats["lines_skipped"], stats["lines_learned"]) == (0, 0, height)
+    assert list(frame.written) == list(range(height))
+    assert (stats["first_skipped"], stats["resume_line"]) == (NO_LINE, 0)
+    post = np.asarray(frame.result.post)
+    for line in range(height):
+        np.testing.assert_array_equal(np.asarray(lane.stored_state(line)), post[line])
+
+    following = lane.run_frame(frames[3])
+    assert following.stats["lines_passed"] == 0
+    assert list(following.written) == list(range(height))
+
+
+# Line table cleared during a frame
+
+def lanes_with_resume(frames, start, height=12, width=20):
+    # the last frame skips from start, so the frame after it resumes there
+    lane, twin = Lane(width, height, PARAMS), Lane(width, height, PARAMS)
+    history = []
+    for index, luma in enumerate(frames):
+        skip_from = start if index == len(frames) - 1 else None
+        history.append(lane.run_frame(luma, skip_from=skip_from).stats)
+        twin.run_frame(luma, skip_from=skip_from)
+    return lane, twin, history
+
+
+@pytest.mark.parametrize("line", [0, 3, 7, 11])
+def test_clear_during_frame(line):
+    height, start = 12, 8
+    frames = scene(5)
+    lane, twin, history = lanes_with_resume(frames[:3], start)
+    before = history[-1]
+    assert before["resume_line"] == start
+    assert before["flag"] or before["threshold_next"] != PARAMS.q[1] or before["nv"] != 0
+
+    # rows from the cleared line on must not matter
+    damaged = frames[3].copy()
+    damaged[line:] = 255 - damaged[line:]
+    frame = lane.run_frame(damaged, clear_at=line)
+    complete = twin.run_frame(frames[3])
+    stats = frame.stats
+
+    assert sorted(frame.masks) == list(range(max(line - 3, 0)))
+    for row in range(line - 3):
+        np.testing.assert_array_equal(frame.masks[row], complete.masks[row])
+
+    # lines 0 to line - 2 are matched, and those below the old resume line are passed over
+    assert stats["lines_passed"] == min(start, max(line - 1, 0))
+    assert stats["lines_skipped"] == 0
+    assert all(lane.stored_state(row) is None for row in range(height))
+
+    assert stats["abandoned"]
+    assert stats["frame_number"] == 3
+    assert stats["threshold_used"] == before["threshold_next"]
+    assert stats["threshold_next"] == before["threshold_next"]
+    for name in ("nv", "hc", "vr", "flag"):
+        assert stats[name] == before[name], name
+    assert stats["resume_line"] == 0
+    payload = statistics_payload(stats)
+    assert payload[1] & 0x8000
+    assert payload[10] & 0xFFFF == 0
+
+    following = lane.run_frame(frames[4])
+    assert following.stats["lines_passed"] == 0
+    assert following.stats["lines_learned"] == height
+    assert list(following.learned) == list(range(height))
+    assert list(following.written) == list(range(height))
+    assert following.stats["resume_line"] == 0
+
+
+def test_frame_after_clear_learns_with_held_decisions():
+    height = 12
+    frames = scene(5)
+    lane, _, history = lanes_with_resume(frames[:3], 8)
+    before = history[-1]
+    lane.run_frame(frames[3], clear_at=6)
+
+    pre = [[reference.learned_record(value, PARAMS) for value in row] for row in frames[4].tolist()]
+    state = {"t_index": PARAMS.q.index(before["threshold_next"]), "hc": before["hc"], "vr": before["vr"],
+             "nv": before["nv"], "flag": before["flag"]}
+    expected = reference.run_frame(frames[4], pre, state, PARAMS)
+
+    frame = lane.run_frame(frames[4])
+    for row in range(height):
+        np.testing.assert_array_equal(frame.masks[row], np.array(expected["mask"][row]))
+    assert frame.stats["threshold_used"] == before["threshold_next"]
+    assert frame.stats["threshold_next"] == PARAMS.q[expected["next"]["t_index"]]
+    assert frame.stats["flag"] == expected["next"]["flag"]
+    post = np.array(expected["post"])
+    for row in range(height):
+        np.testing.assert_array_equal(np.asarray(lane.stored_state(row)), post[row])
+
+
+def test_clear_during_skipping_frame_still_resumes_at_zero():
+    height = 12
+    frames = scene(3)
+    lane = Lane(20, height, PARAMS)
+    lane.run_frame(frames[0])
+    frame = lane.run_frame(frames[1], skip_from=2, clear_at=8)
+    assert frame.stats["lines_skipped"] == 5
+    assert frame.stats["resume_line"] == 0
+    assert all(lane.stored_state(row) is None for row in range(height))
+    following = lane.run_frame(frames[2])
+    assert following.stats["lines_passed"] == 0
+    assert following.stats["lines_learned"] == height

@@ -97,14 +97,17 @@ def test_halves_are_coded_separately():
     assert frame.stats["coded_words"] == coded_words
 
 
-@pytest.mark.parametrize("skip_from, abandon_at", [(4, None), (None, 6), (3, 8), (None, 2)])
-def test_pair_equals_lane_with_skips_and_abandons(skip_from, abandon_at):
+@pytest.mark.parametrize("options", [{"skip_from": 4}, {"abandon_at": 6}, {"skip_from": 3, "abandon_at": 8},
+                                     {"abandon_at": 2}, {"clear_at": 6}, {"skip_from": 3, "clear_at": 8}])
+def test_pair_equals_lane_with_skips_and_abandons(options):
     pair, lane = Pair(WIDTH, HEIGHT, PARAMS), Lane(WIDTH, HEIGHT, PARAMS)
     frames = scene(5)
     for index, luma in enumerate(frames):
-        options = {"skip_from": skip_from, "abandon_at": abandon_at} if index == 2 else {}
-        compare(pair.run_frame(luma, **options), lane.run_frame(luma, **options))
-        if index == 2:
+        given = options if index == 2 else {}
+        compare(pair.run_frame(luma, **given), lane.run_frame(luma, **given))
+        if index == 2 and "clear_at" in options:
+            assert all(pair.stored_state(line) is None for line in range(HEIGHT))
+        elif index == 2:
             for line in range(HEIGHT):
                 np.testing.assert_array_equal(np.asarray(pair.stored_state(line)),
                                               np.asarray(lane.stored_state(line)))
@@ -114,6 +117,21 @@ def test_pair_table_clear_learns_every_line():
     pair, lane = Pair(WIDTH, HEIGHT, PARAMS), Lane(WIDTH, HEIGHT, PARAMS)
     frames = scene(3)
     for index, luma in enumerate(frames):
-        pair_frame = pair.run_frame(luma, table_clear=index == 2)
-        compare(pair_frame, lane.run_frame(luma, table_clear=index == 2))
+        options = {"skip_from": 5} if index == 1 else {"table_clear": index == 2}
+        pair_frame = pair.run_frame(luma, **options)
+        compare(pair_frame, lane.run_frame(luma, **options))
     assert pair_frame.stats["lines_learned"] == HEIGHT
+    assert (pair_frame.stats["lines_passed"], pair_frame.stats["resume_line"]) == (0, 0)
+
+
+def test_pair_clear_during_frame():
+    pair = Pair(WIDTH, HEIGHT, PARAMS)
+    frames = scene(3)
+    pair.run_frame(frames[0])
+    frame = pair.run_frame(frames[1], clear_at=7)
+    assert frame.stats["abandoned"]
+    assert frame.stats["resume_line"] == 0
+    assert sorted(frame.masks) == list(range(4))
+    assert all(pair.stored_state(line) is None for line in range(HEIGHT))
+    following = pair.run_frame(frames[2])
+    assert (following.stats["lines_learned"], following.stats["lines_passed"]) == (HEIGHT, 0)

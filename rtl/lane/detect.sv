@@ -368,12 +368,14 @@ module detect #(
     logic                     flag_next, abandoned, report_wanted;
     logic [$clog2(SETTLE_CLOCKS+1)-1:0] settle;
 
-    detect_divide #(.DIVIDEND_BITS(TOTAL_BITS), .DIVISOR_BITS(THRESHOLD_BLOCKS + 3), .QUOTIENT_BITS(8)) u_tg (
+    // Tg rounded half up, (2G + 5K) / 10K
+    detect_divide #(.DIVIDEND_BITS(TOTAL_BITS + 2), .DIVISOR_BITS(THRESHOLD_BLOCKS + 4), .QUOTIENT_BITS(8)) u_tg (
         .clk,
         .rst,
         .start(tg_start),
-        .dividend(block_total),
-        .divisor(((THRESHOLD_BLOCKS + 3)'(threshold_blocks) << 2) + (THRESHOLD_BLOCKS + 3)'(threshold_blocks)),
+        .dividend(((TOTAL_BITS + 2)'(block_total) << 1)
+                  + ((TOTAL_BITS + 2)'(threshold_blocks) << 2) + (TOTAL_BITS + 2)'(threshold_blocks)),
+        .divisor(((THRESHOLD_BLOCKS + 4)'(threshold_blocks) << 3) + ((THRESHOLD_BLOCKS + 4)'(threshold_blocks) << 1)),
         .busy(tg_busy),
         .done(tg_done),
         .quotient(tg_quotient)
@@ -522,7 +524,7 @@ module detect #(
                 end
 
                 RAISE: begin
-                    t1    <= 15'(tg) + 15'(scaled >> 12);
+                    t1    <= 15'(tg) + 15'(((NV_BITS + 9)'(scaled) + (NV_BITS + 9)'(2048)) >> 12);
                     phase <= DECIDE;
                 end
 

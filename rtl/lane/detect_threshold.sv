@@ -233,12 +233,13 @@ module detect_threshold #(
             if (divide_done) mean_total <= mean_total + TOTAL_BITS'(mean);
         end
 
-    detect_divide #(.DIVIDEND_BITS(20), .DIVISOR_BITS(13), .QUOTIENT_BITS(8)) u_mean (
+    // block mean rounded half up, (2 sum + count) / 2 count
+    detect_divide #(.DIVIDEND_BITS(21), .DIVISOR_BITS(14), .QUOTIENT_BITS(8)) u_mean (
         .clk,
         .rst(rst || start),
         .start(pop),
-        .dividend(queue_sum[0]),
-        .divisor(queue_pixels[0]),
+        .dividend({queue_sum[0], 1'b0} + 21'(queue_pixels[0])),
+        .divisor({queue_pixels[0], 1'b0}),
         .busy(divide_busy),
         .done(divide_done),
         .quotient(mean)
