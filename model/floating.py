@@ -117,7 +117,8 @@ def quantize(t1, levels):
     return 2
 
 
-def masks(frames, params=Params()):
+def masks(frames, params=Params(), thresholds=None):
+    """Masks of every frame. The threshold used by each frame is appended to thresholds if given."""
     frames = np.asarray(frames)
     count, height, width = frames.shape
     result = np.zeros((count, height, width), dtype=bool)
@@ -128,6 +129,8 @@ def masks(frames, params=Params()):
         d = filtered_difference(luma, bk)
         mask = d > params.q[t_index]
         result[index] = mask
+        if thresholds is not None:
+            thresholds.append(params.q[t_index])
 
         hc_next, vr_next, nv = noise(luma, hc, vr, nv)
         t1 = global_threshold(d) + params.a / 256 * nv

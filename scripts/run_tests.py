@@ -15,6 +15,8 @@ BUILD = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
 CHECKS = [
     ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
     ("model", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], 900),
+    ("model-tools", ["sh", "-c", "python3 tools/ratio.py --self-test && python3 tools/fixed_vs_float.py --self-test"
+                     " && python3 tools/occupancy.py --self-test"], 600),
     ("top_io", ["python3", "-m", "pytest", "-q", "tests/top_io"], 900),
     ("lpf", ["python3", "scripts/check_lpf.py"], 120),
     ("rx", ["tests/rx/run.sh"], 600),
