@@ -355,7 +355,9 @@ writes.
      - 0
      - bits 3..0 receiver, 7..4 lane, 11..8 SDRAM channel, 12 MAC.
        A written one starts that reset, the bit reads one until the
-       reset has finished, and writing zero has no effect
+       reset has finished, and writing zero has no effect. For a lane
+       the bit clears when the lane has left reset, a few clocks before
+       its DMA port reports ``dma_up``
    * - 0x0003
      - IRQ_STATUS
      - RW1C
@@ -427,7 +429,8 @@ writes.
      - RO
      - 0
      - bits 15..0 payloads dropped while transmit is disabled, bits
-       31..16 payloads with a bad length word
+       31..16 payloads whose length word was illegal (dropped) or
+       disagreed with ``pay_last`` (sent padded or cut to the length)
    * - 0x0013
      - ETH_RX_FRAMES
      - RO
@@ -466,7 +469,10 @@ writes.
      - 1280 x 720, or 1920 x 1080 in dual1080
      - camera k: bits 11..0 width, 27..16 height, the whole camera
        line in dual1080. A write clears the line table of lane k (of
-       both lanes of a pair)
+       both lanes of a pair). A write outside the specification's range
+       (odd width, width outside 16 to 1280 in quad720 or other than
+       640, 1280 or 1920 in dual1080, height outside 8 to 1080) is
+       ignored and clears nothing
    * - 0x0101 + 0x20 k
      - RX_CONTROL
      - RW

@@ -668,9 +668,13 @@ channel or the MAC. Every dual-clock FIFO takes one asynchronous reset,
 which clears both of its sides together, and each side leaves reset on its
 own clock, so the two pointers always agree. A FIFO is reset whenever the
 logic on either side of it is reset. While either side is in reset, the
-FIFO's handshakes are low, so no port accepts a transfer while the logic
-behind it is in reset. A stopped camera clock keeps only its own side in
-reset, and that side then waits for a frame start.
+FIFO's handshakes are low and both sides report the FIFO in reset, so no
+port accepts a transfer while the logic behind it is in reset. A side
+counts as out of reset one clock after its own release, seen through a
+two-flop synchronizer on the other side. A stopped camera clock therefore
+keeps its line FIFO in reset on both sides until the clock returns, while
+the lane itself carries on, and the camera side then waits for a frame
+start.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,18 @@ module dc_fifo #(
     logic wr_rst, rd_rst;
     reset_bridge u_wr_bridge (.clk(wr_clk), .arst(arst), .rst(wr_rst));
     reset_bridge u_rd_bridge (.clk(rd_clk), .arst(arst), .rst(rd_rst));
-    assign wr_in_reset = wr_rst;
-    assign rd_in_reset = rd_rst;
+
+    // Each side also waits for the other to leave reset, so neither port
+    // takes a transfer while the logic behind the FIFO is still in reset.
+    // A side counts as up one clock after its own reset releases.
+    logic wr_down, rd_down, rd_down_w, wr_down_r;
+    reset_bridge #(.STAGES(4)) u_wr_up (.clk(wr_clk), .arst(arst), .rst(wr_down));
+    reset_bridge #(.STAGES(4)) u_rd_up (.clk(rd_clk), .arst(arst), .rst(rd_down));
+    sync_bit #(.RESET_VALUE(1'b1)) u_rd_down_w (.clk(wr_clk), .rst(arst), .d(rd_down), .q(rd_down_w));
+    sync_bit #(.RESET_VALUE(1'b1)) u_wr_down_r (.clk(rd_clk), .rst(arst), .d(wr_down), .q(wr_down_r));
+
+    assign wr_in_reset = wr_rst || rd_down_w;
+    assign rd_in_reset = rd_rst || wr_down_r;
 
     logic [WIDTH-1:0] mem [DEPTH];
 
@@ -55,7 +65,7 @@ module dc_fifo #(
         if (wr_rst) {rd_bin_w, rd_gray_wsync, rd_gray_meta} <= '0;
         else        {rd_bin_w, rd_gray_wsync, rd_gray_meta} <= {from_gray(rd_gray_wsync), rd_gray_meta, rd_gray};
     assign wr_level = wr_bin - rd_bin_w;
-    assign wr_ready = !wr_rst && (wr_level != DEPTH[DEPTH_LOG2:0]);
+    assign wr_ready = !wr_in_reset && (wr_level != DEPTH[DEPTH_LOG2:0]);
 
     always_ff @(posedge wr_clk)
         if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -79,7 +89,7 @@ module dc_fifo #(
     assign rd_level = wr_bin_r - rd_bin + {{DEPTH_LOG2{1'b0}}, rd_valid};
 
     // rd_bin counts words taken out of the memory into the output register
-    assign fetch   = !rd_rst && (wr_bin_r != rd_bin) && (!rd_valid || rd_ready);
+    assign fetch   = !rd_in_reset && (wr_bin_r != rd_bin) && (!rd_valid || rd_ready);
     assign rd_next = rd_bin + 1'b1;
 
     always_ff @(posedge rd_clk)

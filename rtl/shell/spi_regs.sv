@@ -231,14 +231,25 @@ module spi_regs #(
     // own writes, and a write to 0 or 2 clears the line table of both lanes.
     logic [3:0][31:0] size_reg;
 
+    // frame sizes outside the specification's range are ignored
+    logic [11:0] write_width, write_height;
+    logic        size_legal;
+
+    assign write_width  = write_data[11:0];
+    assign write_height = write_data[27:16];
+    assign size_legal   = !write_width[0] && write_height >= 12'd8 && write_height <= 12'd1080
+                          && (split_mode ? (write_width == 12'd640 || write_width == 12'd1280 || write_width == 12'd1920)
+                                         : (write_width >= 12'd16 && write_width <= 12'd1280));
+
     for (genvar k = 0; k < 4; k++) begin : g_lane
         localparam int LEFT = k & 2;
 
         logic size_write, own_write;
 
-        assign own_write  = (write_at == lane_address(k, L_FRAME_SIZE)) && (k % 2 == 0 || !split_mode);
+        assign own_write  = (write_at == lane_address(k, L_FRAME_SIZE)) && (k % 2 == 0 || !split_mode)
+                            && size_legal;
         assign size_write = (k % 2 == 0 || !split_mode) ? own_write
-                                                          : (write_at == lane_address(LEFT, L_FRAME_SIZE));
+                                                          : (write_at == lane_address(LEFT, L_FRAME_SIZE)) && size_legal;
 
         always_ff @(posedge clk)
             if (rst) begin

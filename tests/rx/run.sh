@@ -144,8 +144,9 @@ run lane_a_reset_mid_line $Q64 +run=4 +event0=lane_a,1,3,20,0,200 +reset_checks=
 run lane_b_reset_quad $Q64 +run=4 +event0=lane_b,1,3,20,0,200 +reset_checks=0 +expect="$ALL"
 run lane_b_reset_split $D640 +run=4 +event0=lane_b,1,3,100,0,200 +reset_checks=1 +expect="0:C 1:T3 2:C 3:C" \
     +expect_b="0:C 1:T2 2:C 3:C"
+# the line FIFO stays in reset on both sides until the camera clock returns, so one release
 run soft_reset_clock_stopped $Q64 +run=4 +cam_unplug=1,3,20,40000 +event0=soft,1,3,20,3000,200 \
-    +lost=1 +reset_checks=2 +expect="0:C 1:T3 2:C 3:C"
+    +lost=1 +reset_checks=1 +expect="0:C 1:T3 2:C 3:C"
 
 # unplug and replug
 run unplug $Q64 +run=4 +cam_unplug=1,3,20,30000 +lost=1 +reset_checks=1 +expect="0:C 1:T3 2:C 3:C"

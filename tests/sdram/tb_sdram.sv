@@ -697,9 +697,11 @@ module tb_sdram;
         if (plant == "handshake") begin
             force u_dut.u_dma.u_port_up.q = 1'b1;
             force u_dut.u_dma.u_cmd_fifo.u_wr_bridge.chain = '0;
+            force u_dut.u_dma.u_cmd_fifo.u_rd_down_w.q = 1'b0;
             reset_lane(4);
             release u_dut.u_dma.u_port_up.q;
             release u_dut.u_dma.u_cmd_fifo.u_wr_bridge.chain;
+            release u_dut.u_dma.u_cmd_fifo.u_rd_down_w.q;
         end
 
         compare_all(words, mismatches);

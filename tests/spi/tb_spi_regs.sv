@@ -214,7 +214,8 @@ module tb_spi_regs;
         add(16'h0023, 32'h00004D1A, 32'h0000FFFF, RW, "ADAPT");
         for (int k = 0; k < 4; k++) begin
             logic [15:0] base = 16'h0100 + 16'(32 * k);
-            add(base + 0, size, (split_mode && k % 2 == 1) ? 32'h0 : 32'h0FFF0FFF, RW, $sformatf("FRAME_SIZE %0d", k));
+            // all ones and all zeros are illegal sizes, so the generic access test must see no change
+            add(base + 0, size, 32'h0, RW, $sformatf("FRAME_SIZE %0d", k));
             add(base + 1, 32'h0B000001, 32'hFFFF0003, RW, $sformatf("RX_CONTROL %0d", k));
             if (k != 1) add(base + 2, {8'h10 + 8'(k), 24'h2}, 32'h0, RO, $sformatf("FRAMES %0d", k));
             for (int r = 3; r <= 10; r++)
@@ -291,27 +292,47 @@ module tb_spi_regs;
 
     task automatic test_frame_size();
         int earlier [4];
+        logic [11:0] width_a, width_b, width_c;
+        logic [31:0] kept [4];
+        logic [31:0] illegal [$];
         $display("%t frame size writes", $realtime);
+        width_a = split_mode ? 12'd640 : 12'd96;
+        width_b = split_mode ? 12'd1280 : 12'd98;
+        width_c = split_mode ? 12'd1920 : 12'd100;
         foreach (size_pulses[k]) earlier[k] = size_pulses[k];
-        host.write(16'h0100, {4'h0, 12'd64, 4'h0, 12'd96});
-        host.write(16'h0120, {4'h0, 12'd65, 4'h0, 12'd97});
-        host.write(16'h0160, {4'h0, 12'd66, 4'h0, 12'd98});
+        host.write(16'h0100, {4'h0, 12'd64, 4'h0, width_a});
+        host.write(16'h0120, {4'h0, 12'd65, 4'h0, width_b});
+        host.write(16'h0160, {4'h0, 12'd66, 4'h0, width_c});
         #(100);
         if (!split_mode) begin
             if (size_pulses[0] - earlier[0] != 1 || size_pulses[1] - earlier[1] != 1 ||
                 size_pulses[2] - earlier[2] != 0 || size_pulses[3] - earlier[3] != 1)
                 fail("frame-size pulses");
-            if (frame_size[1] !== {4'h0, 12'd65, 4'h0, 12'd97} || frame_size[3][27:16] !== 12'd66)
+            if (frame_size[1] !== {4'h0, 12'd65, 4'h0, width_b} || frame_size[3][27:16] !== 12'd66)
                 fail("frame size outputs");
         end else begin
             // lane 1 follows lane 0, writes to lanes 1 and 3 are ignored
             if (size_pulses[0] - earlier[0] != 1 || size_pulses[1] - earlier[1] != 1 ||
                 size_pulses[2] - earlier[2] != 0 || size_pulses[3] - earlier[3] != 0)
                 fail("frame-size pulses in dual1080");
-            if (frame_size[1] !== {4'h0, 12'd64, 4'h0, 12'd96}) fail("lane 1 frame size in dual1080");
-            expect_read(16'h0120, {4'h0, 12'd64, 4'h0, 12'd96}, "FRAME_SIZE 1 mirror");
+            if (frame_size[1] !== {4'h0, 12'd64, 4'h0, width_a}) fail("lane 1 frame size in dual1080");
+            expect_read(16'h0120, {4'h0, 12'd64, 4'h0, width_a}, "FRAME_SIZE 1 mirror");
             if (frame_size[3][11:0] !== 12'd1920) fail("lane 3 frame size in dual1080");
         end
+
+        // sizes outside the range are ignored, with no pulse
+        illegal = '{{4'h0, 12'd64, 4'h0, 12'd97}, {4'h0, 12'd7, 4'h0, 12'd640}, {4'h0, 12'd1081, 4'h0, 12'd640},
+                    {4'h0, 12'd64, 4'h0, 12'd1922}, {4'h0, 12'd64, 4'h0, 12'd14},
+                    {4'h0, 12'd64, 4'h0, split_mode ? 12'd960 : 12'd1282}};
+        foreach (size_pulses[k]) begin
+            earlier[k] = size_pulses[k];
+            kept[k] = frame_size[k];
+        end
+        foreach (illegal[i]) host.write(16'h0100, illegal[i]);
+        #(100);
+        foreach (size_pulses[k])
+            if (size_pulses[k] != earlier[k] || frame_size[k] !== kept[k])
+                fail($sformatf("illegal frame size accepted on lane %0d", k));
     endtask
 
     task automatic test_soft_reset();
