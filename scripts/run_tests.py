@@ -24,6 +24,8 @@ CHECKS = [
     ("spi", ["tests/spi/run.sh"], 600),
     ("detect", ["tests/detect/run.sh"], 600),
     ("sdram", ["tests/sdram/run.sh"], 900),
+    ("codec", ["tests/codec/run.sh"], 900),
+    ("lane", ["tests/lane/run.sh"], 900),
     ("mutants", ["python3", "scripts/mutants.py", "run"], 2400),
 ]
 

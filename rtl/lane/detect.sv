@@ -6,7 +6,9 @@
 // they give the next frame's threshold, noise state and sudden-illumination flag.
 module detect #(
     parameter int MAX_WIDTH  = 1280,
-    parameter int MAX_HEIGHT = 1080
+    parameter int MAX_HEIGHT = 1080,
+    parameter bit PAIRED     = 1'b0,
+    parameter bit RIGHT      = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -40,8 +42,15 @@ module detect #(
     output logic [15:0] stat_hc,
     output logic [15:0] stat_selected,
     output logic [31:0] stat_vr,
-    output logic [31:0] stat_foreground
+    output logic [31:0] stat_foreground,
+    output logic        edge_valid,
+    output logic [7:0]  edge_value
 );
+    // In a pair each line has two more columns, the other lane's differences
+    // beyond the seam, after the lane's own columns (left) or before them (right).
+    localparam int EXTRA  = PAIRED ? 2 : 0;
+    localparam int OFFSET = PAIRED && RIGHT ? 2 : 0;
+
     localparam int BLOCK_COLUMNS    = (MAX_WIDTH + 63) / 64;
     localparam int BLOCK_ROWS       = (MAX_HEIGHT + 63) / 64;
     localparam int THRESHOLD_BLOCKS = $clog2(BLOCK_COLUMNS * BLOCK_ROWS + 1);
@@ -116,6 +125,39 @@ module detect #(
         distance   = offset[12] ? -offset : offset;
         rounded    = 9'((distance + 13'd8) >> 4);
         difference = rounded[8] ? 8'd255 : rounded[7:0];
+    end
+
+    // ------------------------------------------------------------------
+    // Own columns of a pair lane, the only ones that give masks and statistics
+
+    logic [11:0] own_last_column, pixel_own_column, d_own_column;
+    logic        pixel_own, d_own;
+    logic [11:0] d_column;
+
+    if (PAIRED) begin : g_own
+        always_ff @(posedge clk)
+            if (rst || frame_start) own_last_column <= width - 1'b1;
+
+        assign pixel_own_column = pixel_column - 12'(OFFSET);
+        assign d_own_column     = d_column - 12'(OFFSET);
+        assign pixel_own        = pixel_own_column <= own_last_column;
+        assign d_own            = d_own_column <= own_last_column;
+
+        // differences of the two columns next to the seam, for the other lane
+        always_ff @(posedge clk) begin
+            edge_valid <= !rst && offset_valid
+                          && (RIGHT ? offset_column == 12'd2 || offset_column == 12'd3
+                                    : offset_column == own_last_column || offset_column + 1'b1 == own_last_column);
+            edge_value <= difference;
+        end
+    end else begin : g_whole
+        assign own_last_column  = last_column;
+        assign pixel_own_column = pixel_column;
+        assign d_own_column     = d_column;
+        assign pixel_own        = 1'b1;
+        assign d_own            = 1'b1;
+        assign edge_valid       = 1'b0;
+        assign edge_value       = '0;
     end
 
     // ------------------------------------------------------------------
@@ -273,7 +315,7 @@ module detect #(
     );
 
     logic        d_valid;
-    logic [11:0] d_row, d_column;
+    logic [11:0] d_row;
     logic [7:0]  d_value;
 
     always_ff @(posedge clk) begin
@@ -290,14 +332,14 @@ module detect #(
 
     always_ff @(posedge clk) begin
         if (rst) mask_valid <= 1'b0;
-        else mask_valid <= d_valid;
+        else mask_valid <= d_valid && d_own;
         mask_bit       <= d_value > threshold;
         mask_line      <= d_row;
-        mask_column    <= d_column;
-        mask_line_last <= d_column == last_column;
+        mask_column    <= d_own_column;
+        mask_line_last <= d_own_column == own_last_column;
 
         if (frame_start) foreground <= '0;
-        else if (d_valid && d_value > threshold) foreground <= foreground + 1'b1;
+        else if (d_valid && d_own && d_value > threshold) foreground <= foreground + 1'b1;
     end
 
     // ------------------------------------------------------------------
@@ -312,10 +354,10 @@ module detect #(
         .rst,
         .start(frame_start),
         .last_row,
-        .last_column,
-        .in_valid(d_valid),
+        .last_column(own_last_column),
+        .in_valid(d_valid && d_own),
         .in_row(d_row),
-        .in_column(d_column),
+        .in_column(d_own_column),
         .in_value(d_value),
         .clear(threshold_clear),
         .clearing(threshold_clearing),
@@ -334,9 +376,9 @@ module detect #(
         .clk,
         .rst,
         .start(frame_start),
-        .last_column,
-        .in_valid(pixel_valid),
-        .in_column(pixel_column),
+        .last_column(own_last_column),
+        .in_valid(pixel_valid && pixel_own),
+        .in_column(pixel_own_column),
         .in_luma(pixel_luma),
         .cutoff_previous(cutoff_held),
         .reference_previous(reference_held),
@@ -355,7 +397,7 @@ module detect #(
 
     always_ff @(posedge clk)
         if (frame_start) fraction_total <= '0;
-        else if (pixel_valid) fraction_total <= fraction_total + (PIXEL_BITS + 8)'(fraction);
+        else if (pixel_valid && pixel_own) fraction_total <= fraction_total + (PIXEL_BITS + 8)'(fraction);
 
     // ------------------------------------------------------------------
     // Frame decisions
@@ -438,7 +480,7 @@ module detect #(
             level_value[2]  <= q2;
             gain            <= a_gain;
             fraction        <= f_frac;
-            last_column     <= width - 1'b1;
+            last_column     <= width + 12'(EXTRA) - 1'b1;
             last_row        <= height - 1'b1;
             stat_threshold_next <= q1;
             stat_tg         <= '0;
@@ -468,7 +510,7 @@ module detect #(
                 RUN:
                     if (frame_start) begin
                         frame_active <= 1'b1;
-                        last_column  <= width - 1'b1;
+                        last_column  <= width + 12'(EXTRA) - 1'b1;
                         last_row     <= height - 1'b1;
                         level_value[0] <= q0;
                         level_value[1] <= q1;

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Replay a lane testbench case on model/lane.py and compare payloads, line table and slots."""
+import argparse
+import copy
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import codec  # noqa: E402
+from model.lane import (MASK_PAYLOAD, NO_LINE, STATISTICS_PAYLOAD, Lane, mask_payload,  # noqa: E402
+                        statistics_payload)
+
+STATISTICS_FIELDS = ["header", "frame, abandoned, flag, lines", "thresholds", "NV", "foreground",
+                     "skipped, passed", "raw, learned", "coded words", "HC, selected", "VR",
+                     "first skipped, resume"]
+
+
+class Mismatch(Exception):
+    pass
+
+
+def read_payloads(path):
+    """Captured payloads in order, with the lane resets between them as None."""
+    items = []
+    for line in path.read_text().splitlines():
+        if line == "r":
+            items.append(None)
+        elif line in ("m", "m cut"):
+            items.append(line)
+        elif line.startswith("p "):
+            items.append([int(word, 16) for word in line.split()[1:]])
+        else:
+            raise Mismatch(f"unparsed capture line {line!r}")
+    return items
+
+
+def read_dump(path):
+    table, counters = {}, None
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields[0] == "t":
+            number, valid, raw, count = (int(value) for value in fields[1:5])
+            words = np.array([int(word, 16) for word in fields[5:]], dtype=np.uint32)
+            table[number] = (bool(valid), bool(raw), count, words)
+        elif fields[0] == "c":
+            counters = [int(value) for value in fields[1:]]
+        else:
+            raise Mismatch(f"unparsed dump line {line!r}")
+    if counters is None:
+        raise Mismatch("dump has no counter line")
+    return table, counters
+
+
+def read_waits(directory):
+    """Clocks in which the testbench saw a read held back for an open write-back."""
+    for line in (directory / "events.txt").read_text().splitlines():
+        if line.startswith("read waits "):
+            return int(line.split()[2])
+    raise Mismatch("events.txt has no read-wait count")
+
+
+def payload_kind(words):
+    return words[0] >> 24
+
+
+def compare_words(label, got, want, names=None):
+    got = [int(word) for word in got]
+    want = [int(word) for word in want]
+    if got == want:
+        return
+    lines = [f"{label}: {len(got)} words, expected {len(want)}"]
+    for index in range(max(len(got), len(want))):
+        left = got[index] if index < len(got) else None
+        right = want[index] if index < len(want) else None
+        if left != right:
+            name = names[index] if names and index < len(names) else f"word {index}"
+            lines.append(f"  {name}: got {left if left is None else f'{left:08x}'}, "
+                         f"expected {right if right is None else f'{right:08x}'}")
+    raise Mismatch("\n".join(lines))
+
+
+def new_lane(width, height, previous=None):
+    lane = Lane(width, height)
+    if previous is not None:
+        lane.decisions = copy.deepcopy(previous.decisions)
+        lane.frames_started = previous.frames_started
+        lane.counters = dict(previous.counters)
+    return lane
+
+
+def check(directory, corrupt=False):
+    case = json.loads((directory / "case.json").read_text())
+    videos = {path.stem[len("video_"):]: np.load(path) for path in directory.glob("video_*.npy")}
+    payloads = read_payloads(directory / "payloads.txt")
+    table, counters = read_dump(directory / "dump.txt")
+    lane_id, camera = case["lane"], case["camera"]
+
+    if corrupt:
+        # the negative test: one flipped mask bit must be caught
+        for words in payloads:
+            if words is not None and payload_kind(words) == MASK_PAYLOAD and len(words) > 3:
+                words[3] ^= 1 << 17
+                break
+
+    lane = None
+    position = 0
+    frames = {"done": 0, "abandoned": 0}
+    seen = {"skip": 0, "pass": 0, "raw": 0, "abandon": 0, "cut": 0, "read_wait": read_waits(directory)}
+    summary = []
+
+    def take_masks(frame_number):
+        """Mask payloads up to the statistics, and how many a payload FIFO reset may have cut."""
+        nonlocal position
+        taken, cut = [], 0
+        while position < len(payloads) and payloads[position] is not None \
+                and (isinstance(payloads[position], str) or payload_kind(payloads[position]) == MASK_PAYLOAD):
+            if isinstance(payloads[position], str):
+                cut += payloads[position] == "m cut"
+                position += 1
+                continue
+            words = payloads[position]
+            if words[1] >> 16 != frame_number:
+                raise Mismatch(f"mask payload for frame {words[1] >> 16} while frame {frame_number} runs")
+            taken.append(words)
+            position += 1
+        return taken, cut
+
+    for number, frame in enumerate(case["frames"]):
+        width, height = frame["width"], frame["height"]
+        luma = videos[frame["video"]][frame["index"]]
+        if lane is None or frame["lane_reset_before"]:
+            if frame["lane_reset_before"]:
+                if position >= len(payloads) or payloads[position] is not None:
+                    raise Mismatch(f"frame {number}: no lane reset in the capture where one was applied")
+                position += 1
+                frames = {"done": 0, "abandoned": 0}
+            lane = new_lane(width, height)
+        elif (width, height) != (lane.width, lane.height):
+            lane = new_lane(width, height, lane)
+        frame_number = lane.frames_started % 65536
+        label = f"frame {number} (lane frame {frame_number})"
+
+        if frame["cut_by_reset"]:
+            # masks sent before the reset are a prefix of the frame's masks
+            expected = copy.deepcopy(lane).run_frame(luma).masks
+            taken, _ = take_masks(frame_number)
+            for line, words in enumerate(taken):
+                compare_words(f"{label} mask line {line} before the reset", words,
+                              mask_payload(frame_number, line, 0, expected[line], lane_id, camera))
+            summary.append(f"{label}: cut by a lane reset after {len(taken)} mask lines")
+            continue
+
+        taken, cut = take_masks(frame_number)
+        seen["cut"] += cut
+        if position >= len(payloads) or payloads[position] is None \
+                or payload_kind(payloads[position]) != STATISTICS_PAYLOAD:
+            raise Mismatch(f"{label}: no statistics payload after {len(taken)} mask lines")
+        statistics = payloads[position]
+        position += 1
+        if len(statistics) != 11:
+            raise Mismatch(f"{label}: statistics payload of {len(statistics)} words")
+
+        # skip_from is the lane's own, and must be one the decision rule allows: a throttled
+        # channel, or a line decided after a table clear gave the frame up
+        first_skipped = statistics[10] >> 16
+        skip_from = None if first_skipped == NO_LINE else first_skipped
+        if skip_from is not None:
+            cleared = frame["clear_at"] is not None and skip_from >= frame["clear_at"] - 2
+            if frame["index"] not in case["throttled"] and not cleared:
+                raise Mismatch(f"{label}: write-back skipped from line {skip_from} at full bandwidth")
+            if skip_from < lane.decisions.resume or skip_from >= height:
+                raise Mismatch(f"{label}: first skipped line {skip_from} below the resume line "
+                               f"{lane.decisions.resume} or outside the frame")
+
+        result = lane.run_frame(luma, skip_from=skip_from, abandon_at=frame["abandon_at"],
+                                clear_at=frame["clear_at"])
+
+        # a payload cut by a payload FIFO reset is lost whole, and nothing else is
+        expected_lines = sorted(result.masks)
+        got_lines = [words[1] & 0xFFFF for words in taken]
+        lost = [line for line in expected_lines if line not in got_lines]
+        if [line for line in expected_lines if line in got_lines] != got_lines or len(lost) != cut:
+            raise Mismatch(f"{label}: mask lines {got_lines}, expected {expected_lines} with {cut} cut")
+        for words, line in zip(taken, got_lines):
+            compare_words(f"{label} mask line {line}", words,
+                          mask_payload(frame_number, line, 0, result.masks[line], lane_id, camera))
+        compare_words(f"{label} statistics", statistics, statistics_payload(result.stats, lane_id, camera),
+                      STATISTICS_FIELDS)
+
+        stats = result.stats
+        frames["abandoned" if stats["abandoned"] else "done"] += 1
+        seen["skip"] += stats["lines_skipped"]
+        seen["pass"] += stats["lines_passed"]
+        seen["raw"] += stats["lines_raw"]
+        seen["abandon"] += int(stats["abandoned"])
+        summary.append(f"{label}: {len(taken)} masks, T {stats['threshold_used']}, fg {stats['foreground']}, "
+                       f"raw {stats['lines_raw']}, learned {stats['lines_learned']}, skipped "
+                       f"{stats['lines_skipped']}, passed {stats['lines_passed']}, resume {stats['resume_line']}"
+                       + (f", given up at {stats['lines_completed']}" if stats["abandoned"] else ""))
+
+    if position != len(payloads):
+        raise Mismatch(f"{len(payloads) - position} payloads left over after the last frame")
+
+    # line table and slots against the model's store
+    store = lane.store
+    for line in range(lane.height):
+        if line not in table:
+            raise Mismatch(f"dump lacks line {line}")
+        valid, raw, count, words = table[line]
+        if valid != bool(store.valid[line]):
+            raise Mismatch(f"line {line}: table valid {valid}, model {bool(store.valid[line])}")
+        if not valid:
+            continue
+        if raw != bool(store.raw[line]) or count != int(store.count[line]):
+            raise Mismatch(f"line {line}: table raw {raw} count {count}, model raw {bool(store.raw[line])} "
+                           f"count {int(store.count[line])}")
+        compare_words(f"slot of line {line}", words, store.slots[line][:count])
+        decoded = codec.load_line(raw, words, lane.width)
+        if not np.array_equal(decoded, store.state(line)):
+            raise Mismatch(f"line {line}: decoded slot differs from the model's state")
+
+    want = [frames["done"], frames["abandoned"], lane.counters["skipped"], lane.counters["passed"],
+            lane.counters["raw"], lane.counters["learned"]]
+    if counters != want:
+        raise Mismatch(f"counters (done, abandoned, skipped, passed, raw, learned) {counters}, model {want}")
+
+    missing = [feature for feature in case["expect"] if seen[feature] == 0]
+    if missing:
+        raise Mismatch(f"the case never showed: {', '.join(missing)}")
+    valid_lines = sum(1 for line in range(lane.height) if table[line][0])
+    summary.append(f"table: {valid_lines} of {lane.height} lines valid, all equal to the model")
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", type=pathlib.Path)
+    parser.add_argument("--corrupt", action="store_true", help="flip one captured mask bit first")
+    args = parser.parse_args()
+    name = args.case.name
+    try:
+        summary = check(args.case, args.corrupt)
+    except (Mismatch, OSError, ValueError, KeyError) as error:
+        print(f"FAIL {name}: {error}")
+        return 1
+    for line in summary:
+        print(f"  {line}")
+    print(f"PASS {name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

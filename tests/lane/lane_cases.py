@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Write the lane testbench programs: stream words, events and the schedule the checker replays."""
+import argparse
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model.params import Params  # noqa: E402
+from tests.cases.scenes import generate  # noqa: E402
+
+# Events sit at (frame, line, column): column pixels of the line have been sent,
+# and a column one past the width means after the line end.
+CASES = {
+    "steady_64x16": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 30, "pay_stall": 30,
+    },
+    "steady_128x24": {
+        "scene": "sensor_noise", "size": (128, 24), "frames": 6, "stall": 20, "pay_stall": 50, "latency": 20,
+    },
+    "incompressible": {
+        "scene": "incompressible", "size": (64, 16), "frames": 12, "stall": 10, "pay_stall": 10,
+        "bandwidth": {0: (1, 1, 2), 10: (1, 1, 1)}, "blanking": {0: 4, 10: 1},
+        "throttled": list(range(12)), "expect": ["raw", "skip"],
+    },
+    "skip_resume": {
+        "scene": "moving_objects", "size": (128, 24), "frames": 6, "stall": 0, "pay_stall": 0,
+        "bandwidth": {0: (1, 12, 1), 3: (1, 1, 1)}, "throttled": [0, 1, 2],
+        "expect": ["skip", "pass"],
+    },
+    "slow_write": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 4, "stall": 0, "pay_stall": 0,
+        "bandwidth": {0: (1, 120, 1), 2: (1, 1, 1)}, "throttled": [0, 1, 2], "expect": ["skip", "read_wait"],
+    },
+    "line_failures": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 20, "pay_stall": 20,
+        "events": [{"frame": 2, "line": 7, "column": 40, "kind": "fail"},
+                   {"frame": 4, "line": 9, "column": 30, "kind": "lost"}],
+        "expect": ["abandon"],
+    },
+    "stream_reset": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 4, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 1, "line": 5, "column": 65, "kind": "stream"}],
+        "expect": ["abandon"],
+    },
+    "size_write": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 6, "column": 20, "kind": "size", "size": (48, 12)}],
+        "expect": ["abandon"],
+    },
+    "lane_reset": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 5, "column": 20, "kind": "reset"}],
+    },
+    "mac_reset": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 4, "stall": 0, "pay_stall": 85,
+        "events": [{"frame": 1, "line": 9, "column": 2, "kind": "mac"}], "expect": ["cut"],
+    },
+    "channel_reset": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 8, "column": 30, "kind": "channel"}],
+        "expect": ["abandon"],
+    },
+}
+
+PIXEL, FRAME_START, LINE_END = 0x000, 0x100, 0x200
+
+
+def frame_program(luma, event=None, blanking=1):
+    """Program lines of one frame, and how the frame ends for the model."""
+    height, width = luma.shape
+    lines = [f"w {FRAME_START:03x}"]
+    outcome = {"abandon_at": None, "clear_at": None, "reset": False, "size": None}
+    for y in range(height):
+        for x in range(width + 2):
+            if event is not None and event["line"] == y and event["column"] == x:
+                kind = event["kind"]
+                outcome["abandon_at"] = y if x <= width else y + 1
+                if kind == "fail":
+                    lines.append(f"w {LINE_END:03x}")
+                    return lines, outcome
+                if kind == "lost":
+                    lines.append("l")
+                    return lines, outcome
+                if kind == "stream":
+                    lines.append("x 20")
+                    return lines, outcome
+                # a table clear gives the frame up at once, at the same line
+                if kind == "size":
+                    lines.append("s {} {}".format(*event["size"]))
+                    outcome["size"] = tuple(event["size"])
+                    outcome["clear_at"], outcome["abandon_at"] = outcome["abandon_at"], None
+                    return lines, outcome
+                if kind == "mac":
+                    lines.append("m 6")
+                    outcome["abandon_at"] = None
+                elif kind == "channel":
+                    lines.append("c 40")
+                    outcome["clear_at"], outcome["abandon_at"] = outcome["abandon_at"], None
+                elif kind == "reset":
+                    lines.append("r 8")
+                    outcome["abandon_at"] = None
+                    outcome["reset"] = True
+                    return lines, outcome
+                else:
+                    raise ValueError(f"unknown event {kind}")
+            if x < width:
+                lines.append(f"w {PIXEL | int(luma[y, x]):03x}")
+            elif x == width:
+                lines.append(f"w {LINE_END | 1 | (2 if y == height - 1 else 0):03x}")
+                # Horizontal blanking, by default about what a 720p line leaves (3,300 samples
+                # for 1,280), and never under 128 clocks, since a short line still carries the
+                # codec's fixed cost per line.
+                lines.append(f"h {blanking * max(width, 128)}")
+    return lines, outcome
+
+
+def register_arguments(params):
+    """Testbench plusargs for the register fields, so the lane runs with the model's values."""
+    fields = {"k1": params.k1, "k2": params.k2, "kbf": params.kbf, "vinit": params.vinit,
+              "winit": params.winit, "q0": params.q[0], "q1": params.q[1], "q2": params.q[2],
+              "a_gain": params.a, "f_frac": params.f}
+    return " ".join(f"+{name}={value}" for name, value in fields.items())
+
+
+def build(name, out):
+    case = CASES[name]
+    width, height = case["size"]
+    frames = case["frames"]
+    events = {event["frame"]: event for event in case.get("events", [])}
+    bandwidth = case.get("bandwidth", {})
+    blanking = 1
+
+    videos = {}
+    video, _ = generate(case["scene"], width, height, frames)
+    videos[f"{width}x{height}"] = video
+
+    program = []
+    schedule = []
+    lane_reset = False
+    for index in range(frames):
+        if index in bandwidth:
+            program += ["q", "b {} {} {}".format(*bandwidth[index])]
+        blanking = case.get("blanking", {}).get(index, blanking)
+        key = f"{width}x{height}"
+        lines, outcome = frame_program(videos[key][index], events.get(index), blanking)
+        program += lines
+        schedule.append({"video": key, "index": index, "width": width, "height": height,
+                         "abandon_at": outcome["abandon_at"], "clear_at": outcome["clear_at"],
+                         "lane_reset_before": lane_reset, "cut_by_reset": outcome["reset"]})
+        lane_reset = outcome["reset"]
+        if outcome["size"] is not None:
+            width, height = outcome["size"]
+            key = f"{width}x{height}"
+            if key not in videos:
+                videos[key], _ = generate(case["scene"], width, height, frames)
+    program.append("e")
+
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "program.txt").write_text("\n".join(program) + "\n")
+    for key, video in videos.items():
+        np.save(out / f"video_{key}.npy", video)
+    description = {"name": name, "lane": 1, "camera": 2, "first_size": list(case["size"]),
+                   "throttled": case.get("throttled", []), "expect": case.get("expect", []),
+                   "stall": case["stall"], "pay_stall": case["pay_stall"], "latency": case.get("latency", 4),
+                   "registers": register_arguments(Params()),
+                   "frames": schedule}
+    (out / "case.json").write_text(json.dumps(description, indent=1) + "\n")
+    return description
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, required=True, help="one folder per case is made here")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    for name in args.cases:
+        if name not in CASES:
+            print(f"unknown case {name}, known: {', '.join(CASES)}")
+            return 2
+        description = build(name, args.out / name)
+        print(f"{name}: {len(description['frames'])} frames")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

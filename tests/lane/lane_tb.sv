@@ -1,0 +1,430 @@
+// Lane testbench: plays a program of stream words and events into one lane,
+// serves its DMA port from dma_model, writes every payload to a file and
+// dumps the line table and the valid slots at the end
+module lane_tb;
+    import lane_pkg::*;
+
+    localparam int MAX_WIDTH  = 1280;
+    localparam int MAX_HEIGHT = 1080;
+    localparam longint TIMEOUT = 64'd2_000_000;
+
+    logic clk = 1'b0;
+    always #5 clk = ~clk;
+
+    // lane inputs under program control
+    logic        lane_reset = 1'b1, channel_up = 1'b1;
+    logic        s_valid = 1'b0, stream_in_reset = 1'b0, cam_lost = 1'b0;
+    logic [9:0]  s_data = '0;
+    logic [11:0] width = 12'd64, height = 12'd16;
+    logic        frame_size_write = 1'b0;
+    logic [7:0]  k1, k2, q0, q1, q2, a_gain, f_frac;
+    logic [5:0]  kbf, vinit, winit;
+    logic        pay_ready = 1'b0, pay_fifo_in_reset = 1'b0;
+
+    logic        s_ready;
+    logic        cmd_valid, cmd_ready, wr_valid, wr_ready, wr_abort, rd_valid, rd_ready, done_valid, dma_up;
+    logic [31:0] cmd_data, wr_data, rd_data;
+    logic [1:0]  done_code;
+    logic        pay_valid, pay_last;
+    logic [31:0] pay_data;
+    logic [31:0] frames_done, frames_abandoned, lines_skipped, lines_passed, lines_raw, lines_learned;
+    logic [7:0]  threshold_now;
+    logic        event_done, event_abandoned, event_skip;
+
+    lane #(.LANE(1), .CAMERA(2), .MAX_WIDTH(MAX_WIDTH), .MAX_HEIGHT(MAX_HEIGHT)) u_lane (
+        .clk,
+        .rst(lane_reset),
+        .s_valid,
+        .s_ready,
+        .s_data,
+        .stream_in_reset,
+        .cam_lost,
+        .width,
+        .height,
+        .frame_size_write,
+        .k1,
+        .k2,
+        .kbf,
+        .vinit,
+        .winit,
+        .q0,
+        .q1,
+        .q2,
+        .a_gain,
+        .f_frac,
+        .cmd_valid,
+        .cmd_ready,
+        .cmd_data,
+        .wr_valid,
+        .wr_ready,
+        .wr_data,
+        .wr_abort,
+        .rd_valid,
+        .rd_ready,
+        .rd_data,
+        .done_valid,
+        .done_code,
+        .dma_up,
+        .pay_valid,
+        .pay_ready,
+        .pay_data,
+        .pay_last,
+        .pay_fifo_in_reset,
+        .frames_done,
+        .frames_abandoned,
+        .lines_skipped,
+        .lines_passed,
+        .lines_raw,
+        .lines_learned,
+        .threshold_now,
+        .event_done,
+        .event_abandoned,
+        .event_skip
+    );
+
+    // a lane reset also resets its DMA and FIFOs
+    dma_model u_dma (
+        .clk,
+        .rst(lane_reset),
+        .up(channel_up),
+        .dma_up,
+        .cmd_valid,
+        .cmd_ready,
+        .cmd_data,
+        .wr_valid,
+        .wr_ready,
+        .wr_data,
+        .wr_abort,
+        .rd_valid,
+        .rd_ready,
+        .rd_data,
+        .done_valid,
+        .done_code
+    );
+
+    longint cycle = 0;
+    int     errors = 0;
+    int     stall_percent = 0, pay_stall_percent = 0;
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // Ports stay quiet in reset: no ready at all, and no valid after the first clock,
+    // which may still show a registered valid from before.
+    int reset_clocks = 0;
+    always @(posedge clk) begin
+        reset_clocks <= lane_reset ? reset_clocks + 1 : 0;
+        if (lane_reset && (s_ready || rd_ready || (reset_clocks > 0 && (cmd_valid || wr_valid || pay_valid)))) begin
+            errors++;
+            $display("ERROR at %0d: a lane port handshakes in reset", cycle);
+        end
+    end
+
+    // detection takes at most one pixel every two clocks
+    logic pixel_seen;
+    always @(posedge clk) begin
+        pixel_seen <= u_lane.u_detect.pix_valid;
+        if (pixel_seen && u_lane.u_detect.pix_valid) begin
+            errors++;
+            $display("ERROR at %0d: two pixels to detection in consecutive clocks", cycle);
+        end
+    end
+
+    // Address map, worked out here apart from the RTL: line n in bank n mod 4, from
+    // row (n div 4) times the rows a raw line needs
+    function automatic int slot_rows(input int frame_width);
+        return ((72 * frame_width + 31) / 32 + 511) / 512;
+    endfunction
+
+    always @(posedge clk)
+        if (cmd_valid && cmd_ready) begin
+            automatic int bank = cmd_data[29:28], row = cmd_data[27:15], count = cmd_data[11:0];
+            automatic int rows = slot_rows(u_lane.frame_width);
+            if (row % rows != 0 || (row / rows) * 4 + bank >= int'(u_lane.frame_height)
+                || count > (72 * int'(u_lane.frame_width) + 31) / 32) begin
+                errors++;
+                $display("ERROR at %0d: command %h is outside the slot map", cycle, cmd_data);
+            end
+        end
+
+    // clocks in which the read-ahead holds a line back for its open write-back
+    longint read_waits = 0;
+    always @(posedge clk)
+        if (u_lane.ra_state == 0 && u_lane.wb_open && u_lane.wb_line == u_lane.ra_line
+            && u_lane.ra_line < u_lane.frame_height && u_lane.state inside {1, 2, 3})
+            read_waits++;
+
+    // the codec units flag a line whose words do not fit its count
+    always @(posedge clk) begin
+        if (u_lane.decoder_done && u_lane.decoder_error != 0) begin
+            errors++;
+            $display("ERROR at %0d: decoder reports %b on a line", cycle, u_lane.decoder_error);
+        end
+        if (u_lane.encoder_done && u_lane.encoder_error) begin
+            errors++;
+            $display("ERROR at %0d: encoder reports an error on a line", cycle);
+        end
+    end
+
+    // payload capture: the shell FIFO keeps whole payloads only
+    int          capture;
+    logic [31:0] payload [$];
+    logic        pay_reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        pay_ready <= !pay_fifo_in_reset && $urandom_range(99) >= pay_stall_percent;
+        if (pay_fifo_in_reset && !pay_reset_seen) begin
+            if (payload.size() != 0) $fwrite(capture, "m cut\n");
+            else $fwrite(capture, "m\n");
+        end
+        pay_reset_seen <= pay_fifo_in_reset;
+        if (lane_reset || pay_fifo_in_reset) payload.delete();
+        else if (pay_valid && pay_ready) begin
+            payload.push_back(pay_data);
+            if (pay_last) begin
+                $fwrite(capture, "p");
+                foreach (payload[i]) $fwrite(capture, " %08x", payload[i]);
+                $fwrite(capture, "\n");
+                payload.delete();
+            end
+        end
+    end
+
+    // program
+    int    program_file, log_file;
+    string op;
+
+    // The program drives every input just after a falling edge, so nothing it does
+    // races the rising edge at which the lane samples.
+    task automatic next_cycle();
+        @(negedge clk);
+        #1;
+    endtask
+
+    task automatic send_word(input logic [9:0] word);
+        s_data  = word;
+        s_valid = 1'b1;
+        #1;
+        while (!s_ready) next_cycle();
+        next_cycle();
+        s_valid = 1'b0;
+        while ($urandom_range(99) < stall_percent) next_cycle();
+    endtask
+
+    function automatic bit lane_quiet();
+        return u_lane.state == 0 && u_lane.wb_state == 0 && !u_lane.detect_busy && !u_lane.clearing
+               && !u_dma.write_open && !u_dma.read_open && u_dma.write_queue.size() == 0;
+    endfunction
+
+    task automatic wait_quiet();
+        automatic int quiet = 0;
+        while (quiet < 64) begin
+            next_cycle();
+            quiet = lane_quiet() && !pay_valid ? quiet + 1 : 0;
+        end
+    endtask
+
+    // lane reset while the DMA holds part of a write-back
+    task automatic reset_in_write(input int cycles);
+        automatic longint start = cycle;
+        while (!(u_dma.write_open && u_dma.write_left > 0 && u_dma.write_left < u_dma.write_count)) begin
+            next_cycle();
+            if (cycle - start > 100000) $fatal(1, "no write-back to interrupt");
+        end
+        $fwrite(log_file, "reset in write bank %0d row %0d with %0d words left\n", u_dma.write_bank,
+                u_dma.write_row, u_dma.write_left);
+        $fwrite(capture, "r\n");
+        lane_reset = 1'b1;
+        repeat (cycles) next_cycle();
+        lane_reset = 1'b0;
+    endtask
+
+    // payload FIFO reset once a payload is halfway out, while the stream goes on
+    task automatic cut_payload(input int cycles);
+        fork
+            begin
+                automatic longint start = cycle;
+                while (payload.size() == 0) begin
+                    next_cycle();
+                    if (cycle - start > 100000) $fatal(1, "no payload to cut");
+                end
+                pay_fifo_in_reset = 1'b1;
+                repeat (cycles) next_cycle();
+                pay_fifo_in_reset = 1'b0;
+            end
+        join_none
+    endtask
+
+    task automatic dump(input string path);
+        automatic int file = $fopen(path, "w");
+        automatic int rows = slot_rows(width);
+        for (int line = 0; line < int'(height); line++) begin
+            automatic logic [13:0] entry = u_lane.u_line_table.memory[line];
+            $fwrite(file, "t %0d %0d %0d %0d", line, entry[13], entry[12], entry[11:0]);
+            if (entry[13]) begin
+                automatic int base = ((line % 4) * 8192 + (line / 4) * rows) * 512;
+                for (int word = 0; word < int'(entry[11:0]); word++)
+                    $fwrite(file, " %08x", u_dma.storage.exists(base + word) ? u_dma.storage[base + word] : 32'hDEADBEEF);
+            end
+            $fwrite(file, "\n");
+        end
+        $fwrite(file, "c %0d %0d %0d %0d %0d %0d\n", frames_done, frames_abandoned, lines_skipped, lines_passed,
+                lines_raw, lines_learned);
+        $fclose(file);
+    endtask
+
+    initial begin
+        string directory;
+        int value, second, third;
+
+        if (!$value$plusargs("case=%s", directory)) $fatal(1, "no +case");
+        void'($value$plusargs("stall=%d", stall_percent));
+        void'($value$plusargs("pay_stall=%d", pay_stall_percent));
+        if ($value$plusargs("seed=%d", value)) void'($urandom(value));
+        if ($value$plusargs("latency=%d", value)) u_dma.latency = value;
+
+        // register fields, every one of them required
+        if (!$value$plusargs("k1=%d", value)) $fatal(1, "no +k1");
+        k1 = 8'(value);
+        if (!$value$plusargs("k2=%d", value)) $fatal(1, "no +k2");
+        k2 = 8'(value);
+        if (!$value$plusargs("kbf=%d", value)) $fatal(1, "no +kbf");
+        kbf = 6'(value);
+        if (!$value$plusargs("vinit=%d", value)) $fatal(1, "no +vinit");
+        vinit = 6'(value);
+        if (!$value$plusargs("winit=%d", value)) $fatal(1, "no +winit");
+        winit = 6'(value);
+        if (!$value$plusargs("q0=%d", value)) $fatal(1, "no +q0");
+        q0 = 8'(value);
+        if (!$value$plusargs("q1=%d", value)) $fatal(1, "no +q1");
+        q1 = 8'(value);
+        if (!$value$plusargs("q2=%d", value)) $fatal(1, "no +q2");
+        q2 = 8'(value);
+        if (!$value$plusargs("a_gain=%d", value)) $fatal(1, "no +a_gain");
+        a_gain = 8'(value);
+        if (!$value$plusargs("f_frac=%d", value)) $fatal(1, "no +f_frac");
+        f_frac = 8'(value);
+        if ($value$plusargs("width=%d", value)) width = 12'(value);
+        if ($value$plusargs("height=%d", value)) height = 12'(value);
+        program_file = $fopen({directory, "/program.txt"}, "r");
+        if (program_file == 0) $fatal(1, "no program in %s", directory);
+        capture  = $fopen({directory, "/payloads.txt"}, "w");
+        log_file = $fopen({directory, "/events.txt"}, "w");
+
+        repeat (4) next_cycle();
+        lane_reset = 1'b0;
+
+        while ($fscanf(program_file, "%s", op) == 1) begin
+            case (op)
+                "w": begin
+                    void'($fscanf(program_file, "%h", value));
+                    send_word(10'(value));
+                end
+                "h": begin
+                    void'($fscanf(program_file, "%d", value));
+                    repeat (value) next_cycle();
+                end
+                "m": begin
+                    void'($fscanf(program_file, "%d", value));
+                    cut_payload(value);
+                end
+                "l": begin
+                    cam_lost = 1'b1;
+                    next_cycle();
+                    cam_lost = 1'b0;
+                end
+                "x": begin
+                    void'($fscanf(program_file, "%d", value));
+                    stream_in_reset = 1'b1;
+                    repeat (value) next_cycle();
+                    stream_in_reset = 1'b0;
+                end
+                "s": begin
+                    void'($fscanf(program_file, "%d %d", value, second));
+                    width            = 12'(value);
+                    height           = 12'(second);
+                    frame_size_write = 1'b1;
+                    next_cycle();
+                    frame_size_write = 1'b0;
+                end
+                "r": begin
+                    void'($fscanf(program_file, "%d", value));
+                    reset_in_write(value);
+                end
+                "c": begin
+                    void'($fscanf(program_file, "%d", value));
+                    $fwrite(log_file, "channel down at %0d\n", cycle);
+                    channel_up = 1'b0;
+                    repeat (value) next_cycle();
+                    channel_up = 1'b1;
+                end
+                "b": begin
+                    void'($fscanf(program_file, "%d %d %d", value, second, third));
+                    u_dma.read_period     = value;
+                    u_dma.write_period    = second;
+                    u_dma.words_per_clock = third;
+                end
+                "q": wait_quiet();
+                "e": break;
+                default: $fatal(1, "unknown program op %s", op);
+            endcase
+        end
+
+        wait_quiet();
+        $fwrite(log_file, "read waits %0d\n", read_waits);
+        dump({directory, "/dump.txt"});
+        $fclose(capture);
+        $fclose(log_file);
+        errors += u_dma.errors;
+        if (errors != 0) $display("FAIL lane testbench: %0d errors", errors);
+        else $display("PASS lane testbench: %0d cycles, %0d words read, %0d written, %0d writes, %0d aborted",
+                      cycle, u_dma.words_read, u_dma.words_written, u_dma.writes_done, u_dma.writes_aborted);
+        if (errors != 0) $fatal(1);
+        $finish;
+    end
+
+    // Planted faults, each of which one of the checks above must report
+    string inject;
+    initial begin
+        if ($value$plusargs("inject=%s", inject)) begin
+            wait (cycle > 3000 && u_lane.state == 2);
+            @(negedge clk);
+            case (inject)
+                "abort": begin
+                    wait (u_dma.write_open == 0 && u_lane.wb_state == 0);
+                    force u_lane.wr_valid = 1'b1;
+                    force u_lane.wr_abort = 1'b1;
+                end
+                "read": begin
+                    wait (u_dma.write_open && u_dma.write_left > 1);
+                    force u_lane.cmd_valid = 1'b1;
+                    force u_lane.cmd_data = {2'd1, 2'(u_dma.write_bank), 13'(u_dma.write_row), 3'd0, 12'd4};
+                end
+                "address": begin
+                    force u_lane.cmd_valid = 1'b1;
+                    force u_lane.cmd_data = {2'd1, 2'd0, 13'h1FFF, 3'd0, 12'd4};
+                end
+                "reset": begin
+                    force lane_reset = 1'b1;
+                    force u_lane.s_ready = 1'b1;
+                end
+                "pixels": force u_lane.detect_pixel = 1'b1;
+                default: $fatal(1, "unknown fault %s", inject);
+            endcase
+            @(negedge clk);
+            @(negedge clk);
+            release u_lane.wr_valid;
+            release u_lane.wr_abort;
+            release u_lane.cmd_valid;
+            release u_lane.cmd_data;
+            release lane_reset;
+            release u_lane.s_ready;
+            release u_lane.detect_pixel;
+            $display("planted fault %s at %0d", inject, cycle);
+        end
+    end
+
+    initial begin
+        wait (cycle > TIMEOUT);
+        $fatal(1, "timed out at %0d cycles", cycle);
+    end
+endmodule

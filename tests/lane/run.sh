@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Lane unit tests: mixture against model vectors, then every lane case against the lane model
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+out=${LANE_BUILD:-build/lane}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+failed=0
+passed=0
+
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1"; failed=$((failed + 1)); }
+
+# a check fed a bad input passes only if it fails with the expected report
+expect_fail() {
+    local name=$1 pattern=$2; shift 2
+    if "$@" >"$out/$name.log" 2>&1; then
+        fail "$name (a bad input was accepted)"
+    elif grep -q -E "$pattern" "$out/$name.log"; then
+        pass "$name"
+    else
+        fail "$name (failed without reporting: $pattern)"
+        tail -5 "$out/$name.log"
+    fi
+}
+
+run() {
+    local name=$1; shift
+    if "$@" >"$out/$name.log" 2>&1; then pass "$name"; else fail "$name"; tail -20 "$out/$name.log"; fi
+}
+
+packages="rtl/lane/lane_sigma.sv rtl/lane/lane_pkg.sv rtl/lane/codec_pkg.sv"
+units=$(ls rtl/lane/*.sv | grep -v -e _pkg.sv -e lane_sigma.sv)
+lint_off="-Wno-fatal -Wno-ASCRANGE -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY"
+
+run sigma_table python3 tests/lane/gen_sigma.py --check
+
+# mixture and background flag
+run mixture_vectors python3 tests/lane/mixture_vectors.py --out "$out/mixture"
+python3 tests/lane/mixture_vectors.py --out "$out/mixture_bad" --corrupt 777 >/dev/null
+vectors=$(wc -l < "$out/mixture/stimulus.hex")
+rm -rf "$out/obj_mixture" "$out/obj_lane"
+run mixture_build verilator --binary --timing -j 2 $lint_off --Mdir "$out/obj_mixture" --top-module mixture_tb \
+    -o mixture_tb rtl/lane/lane_sigma.sv rtl/lane/lane_pkg.sv rtl/lane/mixture.sv rtl/lane/lane_flag.sv \
+    tests/lane/mixture_tb.sv
+for pacing in 0 1 2; do
+    run mixture_pacing$pacing "$out/obj_mixture/mixture_tb" +vectors=$vectors +dir="$out/mixture" +pacing=$pacing
+done
+expect_fail mixture_negative "MISMATCH vector 777" "$out/obj_mixture/mixture_tb" +vectors=$vectors +dir="$out/mixture_bad"
+
+# lane cases
+run lane_cases python3 tests/lane/lane_cases.py --out "$out/cases"
+run lane_build verilator --binary --timing -j 2 $lint_off --Mdir "$out/obj_lane" --top-module lane_tb -o lane_tb \
+    $packages $units tests/lane/dma_model.sv tests/lane/lane_tb.sv
+seed=1
+for case_dir in "$out"/cases/*/; do
+    name=$(basename "$case_dir")
+    read -r width height stall pay_stall latency registers < <(python3 -c "import json,sys; c=json.load(open(sys.argv[1]));
+print(*c['first_size'], c['stall'], c['pay_stall'], c['latency'], c['registers'])" "$case_dir/case.json")
+    rm -f "$case_dir/payloads.txt" "$case_dir/dump.txt"
+    if "$out/obj_lane/lane_tb" +case="$case_dir" +width=$width +height=$height +stall=$stall \
+        +pay_stall=$pay_stall +latency=$latency +seed=$seed $registers >"$out/$name.sim.log" 2>&1; then
+        run "lane_$name" python3 tests/lane/check_lane.py "$case_dir"
+    else
+        fail "lane_$name (simulation)"
+        tail -20 "$out/$name.sim.log"
+    fi
+    seed=$((seed + 1))
+done
+expect_fail lane_check_negative "FAIL steady_64x16: .*mask line" python3 tests/lane/check_lane.py --corrupt "$out/cases/steady_64x16"
+
+# planted faults that the testbench's own checks must report
+rm -rf "$out/fault" && cp -r "$out/cases/steady_64x16" "$out/fault"
+report_abort="abort marker without an open write"
+report_read="while its write-back is open"
+report_address="outside the slot map"
+report_reset="handshakes in reset"
+report_pixels="two pixels to detection"
+for fault in abort read address reset pixels; do
+    report=report_$fault
+    expect_fail "lane_fault_$fault" "${!report}" "$out/obj_lane/lane_tb" +case="$out/fault" +width=64 +height=16 \
+        $registers +inject=$fault
+done
+tampered="$out/lane_sigma_tampered.sv"
+sed 's/11.d1024;/11'"'"'d1023;/' rtl/lane/lane_sigma.sv > "$tampered"
+expect_fail sigma_table_negative "is not what gen_sigma.py writes" python3 tests/lane/gen_sigma.py --check --out "$tampered"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
