@@ -14,9 +14,13 @@ writes registers over SPI.
 | --- | --- |
 | [doc/specification.rst](doc/specification.rst) | algorithm in fixed point, stored state, coded line, line-slot protocol, split, rates, clocks, resets |
 | [doc/interface.rst](doc/interface.rst) | board ports, shell-to-lane ports, packets, register map |
-| [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
-| [doc/lane.rst](doc/lane.rst) | lane structure |
+| [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes, covering tests and status |
+| [doc/lane.rst](doc/lane.rst), [doc/codec.rst](doc/codec.rst), [doc/detect.rst](doc/detect.rst) | lane, state codec, change detection |
+| [doc/receiver.rst](doc/receiver.rst), [doc/sdram.rst](doc/sdram.rst), [doc/mac_regs.rst](doc/mac_regs.rst) | shell units, with the SDRAM I/O budget |
+| [doc/pins_clocks.rst](doc/pins_clocks.rst) | pin and bank plan, PLLs, resets, crossings |
+| [doc/model.rst](doc/model.rst), [doc/protocol_check.rst](doc/protocol_check.rst) | bit-exact model, Murphi models of the line-slot protocol |
 | [doc/scenes.rst](doc/scenes.rst) | acceptance scenes |
+| [runs/](runs) | figures and run records |
 
 ## Testing
 
@@ -25,14 +29,80 @@ The CI check set runs with
     make test
 
 It prints one line per check and closes with a count of passed and
-failed checks. `.ci/run` installs what the checks need and calls it.
-Build output goes to `build/`.
+failed checks. `.ci/run` installs what the checks need and calls it. The
+set covers the scene generator, the model's 551 unit tests and the
+tools' self-tests, the constraint checker, the clock, reset and I/O
+layer, the unit testbenches of the receiver, SDRAM channel, MAC,
+register file, change detection, state codec and lane (each against the
+model where the model has the answer, each with runs that must fail),
+and the planted-fault table (`tests/mutants/table.json`, every row must
+be caught). Build output goes to `build/`.
+
+Outside CI:
+
+| Target | Runs |
+| --- | --- |
+| `make model` | the Murphi models of the line-slot protocol, about 4 minutes |
+| `make ratio` | coded ratio, line-rate channel load and fixed against floating point on full-size scenes, about 25 minutes on 4 cores |
 
 ## Status
 
-Work in progress. What is met and what is open is listed below, each
-figure with the run it comes from.
+Figures come from the runs named in each row, recorded in `runs/` and in
+the unit documents, on the commit that landed each run.
+
+### Met
+
+| Target | Figure | Run |
+| --- | --- | --- |
+| decode of encode exact on every frame | every line of every frame of every scene, 22,320 to 118,075 line decodes per scene | `runs/coded_ratio` |
+| coded state below break-even on the acceptance scenes | mean 0.24 to 0.46 of raw per scene, worst frame mean 0.603, against 0.72 (quad720) and 0.63 (dual1080) at 70% channel efficiency | `runs/coded_ratio` |
+| line-rate channel load on the acceptance scenes | at most 0.836 of the channel per line period, under the 85% design point | `runs/channel_occupancy` |
+| SDRAM controller efficiency of at least 85% | 86.5 to 97.4% on the line pattern | `tests/sdram`, `doc/sdram.rst` |
+| two-lane split equal to the whole frame (model) | 0 differences at 1920 x 1080 and 640 x 360 | `runs/coded_ratio` split check |
+| line-slot protocol model-checked | five configurations without error or deadlock, nine seeded faults caught | `make model`, `doc/protocol_check.rst` |
+| every port has its pin and I/O standard | 318 ports on 318 balls, checked against the package database | `scripts/check_lpf.py` |
+| shell units and lane units timed alone | see the table | `runs/ooc` |
+
+### Open
+
+- **Top level.** The shell assembly, the quad720 top with four lanes, the
+  top-level testbench, synthesis and packing in CI and the first full
+  place and route are being integrated and have not landed. The committed
+  top level builds only with the test placeholder shell of
+  `tests/top_io`.
+- **dual1080.** The lane pair (seam link, one-line lag, shared decisions,
+  statistics merge) is not built. The lane carries its parameters.
+- **Release runs.** No full-length 1280 x 720 or 1920 x 1080 run in
+  Verilator, no four-state Icarus run of the top level, no line coverage
+  figure and no netlist smoke test yet.
 
 ### Known issues
 
-- Most units are not built yet.
+- Fixed against floating point misses the 1% bar on the illumination
+  scene: 1.39% of pixels (2.86% before the threshold rounding was
+  settled). The rest comes from the variance-code law during the ramp
+  before the step (`runs/fixed_vs_float`, DR-18). Two attempts are
+  recorded.
+- The worst line of the dual1080 illumination scene codes to 0.770 of
+  raw, above the 0.76 break-even at 85%. Its line period still loads the
+  channel to 0.836 only, because the line read in the same period is
+  cheaper.
+- The noise variance in the statistics payload saturates at 65,535
+  (DR-17).
+- Out of context, the SDRAM channel reaches 168 to 176 MHz against its
+  177 MHz aim (limited by the unregistered write-FIFO read), the MAC's
+  eth clock misses 166 MHz on one seed of three (159.5 MHz), and the lane
+  meets 120 MHz with no margin on one seed.
+- The first synthesis of the whole quad720 image needed 116% of the
+  device's logic cells. The time-shared state codec brought the lanes
+  from about 18k to about 14.5k LUT sites each; the whole image is about
+  86% at that point, so the placement margin is small (DR-19).
+- The register file takes 1.5k LUTs against the 1k estimate, mostly its
+  read multiplexer over the lane status wires.
+- Paths between unrelated clocks are not bounded by the constraints, so
+  the skew of Gray-coded buses is checked only in the receiver's own
+  out-of-context run.
+- The MISO timing at 15 MHz leaves 2.3 ns with assumed host and board
+  figures.
+- Payloads dropped for a full payload FIFO, and frames taken while an
+  SDRAM channel is down, are not counted.
