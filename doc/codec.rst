@@ -24,10 +24,55 @@ bits. If pixel 1 again has a 25-bit m0 code, it does not fit in those 7
 bits. Its first 7 bits (all zeros, since a 25-bit code starts with 12
 zeros) fill word 0, m0 takes word 9, and the remaining 18 bits go to the
 top of word 9. Word 0 is now full, but word 8 (stream w2) is not, and with
-1-bit codes it is full only 31 pixels later. The encoder must
-therefore hold finished words until every earlier word is finished too,
-and the decoder must know, before it decodes pixel 1 of m0, that word 9
-belongs to m0.
+1-bit codes it is full only 31 pixels later. The encoder must therefore
+hold finished words until every earlier word is finished too, and the
+decoder must know, before it decodes pixel 1 of m0, that word 9 belongs to
+m0.
+
+Time-shared engines
+-------------------
+
+The lane issues at most one pixel every two clocks, so both coding units
+work on a pixel in two halves and share five engines among the nine
+streams. Streams 0 to 4 (m0 v0 w0 m1 v1) are coded in the first half and
+streams 5 to 8 (w1 m2 v2 w2) in the second. Because the halves follow the
+stream order, words are still taken in the order of the specification. A
+half takes one clock when at most two of its streams take a word and
+nothing else holds it back, so an ordinary pixel takes two clocks.
+
+.. list-table:: Engines and the streams they serve
+   :header-rows: 1
+
+   * - Engine
+     - Field width
+     - First half
+     - Second half
+   * - 0
+     - 12
+     - m0
+     - m2
+   * - 1
+     - 12
+     - m1
+     - idle
+   * - 2
+     - 6
+     - v0
+     - w1
+   * - 3
+     - 6
+     - w0
+     - v2
+   * - 4
+     - 6
+     - v1
+     - w2
+
+The state of every stream (its current word or free bits) stays in the
+stream's own registers. An engine's inputs are registers that are loaded
+with the state of the stream it serves next while the other half runs, so
+each step starts from registers and a stream never moves between the load
+and its step. The decoder testbench checks this for every step.
 
 State decoder
 -------------
@@ -44,48 +89,55 @@ Raw lines
 Four records end in words 2, 4, 6 and 8 of a group of nine, so the unpacker
 keeps the last two words and emits a record at every even word after the
 first. Words arrive at one per clock and records leave at four every nine
-clocks, so a raw line of 1280 pixels takes 2,880 clocks plus a few for the
+clocks, so a raw line of 1280 pixels takes 2,880 clocks plus 6 for the
 pipeline.
 
 Coded lines
 ~~~~~~~~~~~
 
-Each of the nine streams has its own decoder that runs ahead on its current
-word. It holds the free bits left-aligned with zeros below them, finds the
-leading zeros of the next code among the top bits, and shifts the window by
-the code length, which also shifts the code number out into an upper word.
-A code that fits is decoded in one clock. A code that does not fit makes
-the stream wait, and while it waits it already holds the split: how many
-bits of the code are in the old word, and where the rest will end in the
-next one. When the stream is given its next word, the rest of the code is
-finished in the same clock.
+Each stream keeps the free bits of its current word left-aligned with zeros
+below them, with their count. From these a look-ahead finds the leading
+zeros of the next code among the top bits and tells whether the code fits.
+The fit test uses a registered mask of the free count (bit k is set when
+2k + 1 bits are free), which the engine works out with the new free count,
+so the look-ahead needs no comparison. A code that fits is decoded by
+shifting the free bits left by its length, which also brings the code
+number into the bits above them.
 
-The dispatcher decides which stream gets the next word. It walks the
-pixels in order and, within a pixel, the streams in stream order, which is
-the order the encoder took the words in. A stream has cleared a pixel when
-it has decoded that pixel's code. The first stream of the current pixel
-that has not cleared it either waits for a word, and gets the head word, or
-is still decoding, and the dispatcher holds until it has decided. When the last pending stream of a pixel gets its word, the
-dispatcher moves to the next pixel in the same clock. Each stream counts
-how many pixels it is ahead of the dispatcher instead of keeping a pixel
-number, so clearing is a registered flag.
+A code that does not fit takes the next word, and there are two cases. When
+the leading one is among the free bits, the code number's head comes from
+the old bits and its tail from the top of the new word, and the new free
+bits are the word shifted past that tail. When the free bits are all zeros,
+the code's leading zeros run on into the new word, and the engine shifts the
+word past the free count plus one, plus twice the word's own leading zeros.
+Those are counted as the word arrives.
 
-Words come through a two-entry prefetch FIFO into two head slots that take
-turns, so a grant only flips the slot pointer, and the emptied slot refills
-on the next clock. The leading zeros of each word are counted as it enters
-the prefetch FIFO, and the head slot also holds the word shifted past its
-first ``2c + 1`` bits, for a code that lies wholly in the new word.
+Words come through a two-entry prefetch FIFO into two head words, the older
+in slot 0. Up to two streams take a word in one clock. A taker runs when
+there are at least as many head words as takers before it and itself, and
+it takes the head word numbered by the takers before it in stream order.
+This count is worked out a clock ahead for the streams that will be pending
+next, which is possible because those streams have not moved since.
 
-Each stream also keeps a second copy of its state, loaded on every clock
-with what a grant would give. The grant itself only sets one flip-flop,
-which selects that copy on the next clock. This keeps the dispatcher's
-output off the wide register enables.
+The codes of a pixel are all in the stream registers in the clock after its
+second half. Three record stages then add the signed residuals. m0, v0 and
+the weights are running sums along the line, and so are the offsets m1 - m0
+and m2 - m1. v1 is v0 plus its residual, m1 is m0 plus its offset, and m2
+and v2 follow from m1 and v1 in the last stage.
 
-Code numbers go into a four-entry FIFO per stream. The record stage pops
-all nine FIFOs together, undoes the prediction from the previous pixel for
-m0, v0 and the three weights, and adds the component before for m1, v1, m2
-and v2. The pop is decided a clock ahead from the FIFO fills, so it leaves
-a flip-flop.
+Stall rules
+~~~~~~~~~~~
+
+* A pixel's first half starts only when the record FIFO (8 records) has room
+  for it and for every pixel still in the record stages, counted one clock
+  early.
+* In a clock, every stream of the half whose code fits runs. The takers run
+  in stream order, as many as there are head words and at most two.
+* A half ends in the clock in which its last stream runs, and the other
+  half starts in the next clock. After the start of a line the engines are
+  loaded for one clock first.
+* The prefetch FIFO takes at most one word per clock and never reads past
+  the count. The head words are refilled at one per clock.
 
 Errors
 ~~~~~~
@@ -94,9 +146,10 @@ The decoder never stops early and never reads past the count. Once the
 count is used up, a stream that still needs a word gets a zero word and
 the line is flagged as run out. A code without a leading one in its first
 13 bits (7 for a 6-bit field), or with a code number above ``2^n + 1``, is
-decoded as the longest code and flagged as invalid. After the last record,
-words still left of the count are read and dropped, and the line is flagged
-as left over. Every line still gives exactly its width in records.
+flagged as invalid. Such a code still moves its stream by a length that
+depends only on the bits, so the line ends after its width in records.
+After the last record, words still left of the count are read and dropped,
+and the line is flagged as left over.
 
 .. list-table:: State decoder ports
    :header-rows: 1
@@ -139,20 +192,17 @@ as left over. Every line still gives exactly its width in records.
      - with ``done_valid``: bit 2 invalid code, bit 1 words ran out, bit 0
        words left over
 
-Records can leave at up to one per clock when the consumer takes them. The
-lane matches at most one pixel every two clocks, but on a line whose long
-codes sit together the decoder meets the line period only because it can
-run faster than that on the light stretches (see Throughput).
-
 Coded length
 ------------
 
-The codes of each stream are contiguous, so a coded line takes the sum over
-the streams of ``ceil(bits / 32)`` words. The unit predicts and maps each
-record exactly as the encoder does, adds the code lengths per stream, and
-at the last record adds up the words. It also compares the sum with the raw
-size of the line and gives the choice, raw on a tie, and the word count to
-store.
+The coded length unit follows the encoder's word taking without building
+any word. Each stream keeps only the free bits of its current word. For
+every record it predicts and maps each field as the encoder does, takes the
+code length, and subtracts it from the free count, a take being the borrow.
+The line's word count is the number of takes, so one 14-bit counter adds
+up to nine takes per record. At the last record the count is compared with
+the raw size of the line, raw on a tie. The unit takes a record every
+clock.
 
 .. list-table:: Coded length ports
    :header-rows: 1
@@ -194,34 +244,51 @@ the lane's line buffer. It issues a read only when its input FIFO has room
 for that record and every record still on its way, so the read port needs
 no ready.
 
-Raw lines are packed by a nine-phase packer. It holds the last record and
-makes each word either from inside it or from its tail and the head of the
-next one. The last word of a line is padded with zeros.
+Raw lines go through a FIFO of their own to a nine-phase packer. It holds
+the last record and makes each word either from inside it or from its tail
+and the head of the next one. The last word of a line is padded with zeros.
 
 Coded lines
 ~~~~~~~~~~~
 
-The records first pass a prediction stage and a code-length stage, and
-their nine code numbers and lengths wait in the input FIFO. The pack stage
-takes one pixel per clock. For each stream one subtraction of the code
-length from the free bits gives both the new free count and whether the
-code takes a word, and that is the only one-pixel loop. A clock later the
-code is placed into a 64-bit window made of the stream's current word and
-its next one. At the same time the words just taken are numbered, by
-counting the takes before each stream, off the loop.
+Each record first passes a prediction stage and a stage that finds the
+leading zeros of every code. The code numbers and leading zeros of the
+first half go into one FIFO and those of the second half into another, so
+that the next pixel's first half can be looked at while this pixel's
+second half is packed. Each FIFO has its head in a register.
 
-A word is finished when its stream takes the next word, or at the end of
-the line. It then waits in that stream's ``done`` register until the
-reorder buffer takes it, one word per clock. The reorder buffer is one EBR
-of 512 words indexed by the word number. Words leave in number order, and
-word ``h`` may leave once every stream has moved past it, that is, once
-``h`` is below the lowest number that any stream still holds open or has
-not yet written. That minimum is taken over four pipelined stages. The
-delayed minimum is never too high, because the true minimum only rises.
+Packing a code has two steps a clock apart. The first numbers it: the free
+count of the stream's current word less the code length gives the new free
+count, and the borrow says the code takes a word, which gets the next word
+number. The code is also shifted so that its last bit lands that many bits
+above bit 0 of a 45-bit value (39 bits for a 6-bit field). A code that fits
+then lies wholly in the low 32 bits. A code that takes a word has its head
+in the upper bits and its rest in the low 32 bits. In the second step the
+low bits are ORed into the stream's current word, or start the next one,
+and on a take the old word with the head ORed in is finished. The current
+words of an engine's two streams sit in a small LUT RAM.
 
-A pixel is held back when a stream that takes a word still holds a
-finished word (in ``done``, or about to be placed there), or when the
-reorder buffer could overflow.
+A finished word waits in its engine's hold register until the reorder
+buffer takes it, one word per clock. The reorder buffer is one EBR of 512
+words indexed by the word number. Words leave in number order, and word
+``h`` may leave once it was numbered a clock ago or more and it is neither a
+stream's current word nor in a hold register.
+
+Stall rules
+~~~~~~~~~~~
+
+* A half starts when its FIFO head is valid and the engines hold its
+  inputs. They are loaded as the previous half ends.
+* Streams whose code fits run at once. Takers run in stream order, at most
+  two per clock, and only while the span from the next word to leave to the
+  next word number is below 496.
+* A taker is busy when its engine's hold register may still be full as its
+  word is finished. The writer always empties such a register first, so
+  only one busy taker may run per clock and a second one waits.
+* A half that is not done in one clock drops the engines' inputs for a
+  clock and loads the rest of the half again.
+* After the last pixel every stream with a word closes it, which takes one
+  more pixel of two halves.
 
 Reorder buffer bound
 ~~~~~~~~~~~~~~~~~~~~
@@ -229,13 +296,14 @@ Reorder buffer bound
 Every code is at least one bit, so a word taken in pixel ``p`` is finished
 by pixel ``p + 32`` at the latest, and at most nine words are taken per
 pixel. From the pixel that takes the oldest open word to the pixel that
-finishes it, at most ``9 * 33 = 297`` words are taken. The encoder stops taking words while the
-span from the next word to leave to the next word to be numbered exceeds
-``512 - 18``, which leaves room for two pixels of takes, one in the pack
-stage and one being numbered. Because 297 is below that limit, the oldest
-open word can always be finished without waiting for space, so the buffer
-can neither overflow nor deadlock, even when the write FIFO holds the output
-back for a long time.
+finishes it, at most ``9 * 33 = 297`` words are taken. The encoder stops
+numbering while the span from the next word to leave to the next word
+number is 496 or more. The span is registered, so up to four more words
+can be numbered before it stops them, and 16 covers that. Because 297 is
+below 496, the oldest open word can always be finished without waiting for
+space, so the buffer can neither overflow nor deadlock, even when the write
+FIFO holds the output back for a long time. While a line is packed the
+span stays below 512, so it is worked out in ten bits.
 
 Word count and abort
 ~~~~~~~~~~~~~~~~~~~~
@@ -295,102 +363,209 @@ abort marker itself.
 Throughput
 ----------
 
-The decoder reads at most one word per clock, so a line of ``N`` words
-takes at least ``N`` clocks, and its streams decode one code per clock, so
-a line of ``W`` pixels takes at least ``W``. Two things add to that. A
-pixel in which several streams take a word needs a clock per word, because
-the head word goes to one stream at a time. And a stream that has just been
-given a word needs one more clock to decide about the next pixel, during
-which the dispatcher may have to wait. On ordinary coded lines this comes
-to about 1.9 clocks per pixel.
+Two limits set the line time of both coding units. Nine codes per pixel on
+five engines take at least two clocks per pixel, and words move at one per
+clock (the decoder's read port, the encoder's single reorder-buffer write
+port). A half in which more than two streams take a word, or whose words or
+hold registers are not ready, takes more clocks. On lines whose codes are
+spread evenly this comes to 2.1 to 2.3 clocks per pixel, below the 2.5
+clocks per record we require of ordinary lines and of even lines up to the
+specification's break-even (76% of raw at 960 pixels, 87% at 1280). A raw
+line takes one word per clock and 6 or 7 clocks more.
 
-The hard case is a line that is coded only because its long codes all sit
-at one end. Take 960 pixels of which the first 418 have the longest codes
-(153 bits, 4.8 words per pixel) and the rest have one-bit codes. The line
-codes to 2,154 words against 2,160 raw. The first part needs about 2,000
-words at one per clock, and the second needs about 540 more clocks for its
-pixels, so even a decoder without any of the losses above needs about
-2,550 clocks, close to the 2,667-clock line period. Ours takes 2,785. The
-same shape at 1280 pixels takes 3,713 clocks against 4,000.
+A line whose long codes all sit at its start is the hard case. Take the
+960-pixel line coded at break-even with 304 pixels of longest codes (153
+bits each) and one-bit codes after them. Its long pixels need 1,458 words
+and the rest two clocks each, so even a unit with unlimited engines that
+gives the lane a record every two clocks needs at least 2,770 clocks,
+above the 2,667-clock line period. The lane takes no more than one record
+every two clocks, so no decoder can bring this line through the lane in a
+line period. We therefore measure such lines but do not limit them. The
+encoder could in principle go faster, but at two clocks per pixel it takes
+2,923 clocks for this line, so its write-back overruns the line period and
+the next line is skipped. The same shape at 1280 pixels misses the
+4,000-clock period by 11 clocks in the decoder and 23 in the encoder.
 
-Such a line is coded at nearly the raw size, so its write-back and next
-read-ahead need close to raw traffic, which the channel cannot carry in a
-line period (the break-even ratio at 85% efficiency is 76% for 960 pixels
-and 87% for 1280). We therefore hold both codec units to the line period
-for lines up to the break-even ratio, and measure but do not require it
-above that.
-
-The encoder packs one pixel per clock when the pixel takes few words, and
-otherwise is limited by its single reorder-buffer write port. Ordinary
-coded lines leave at about 0.8 words per clock.
-
-.. list-table:: Line times measured without stalls, in lane clocks
+.. list-table:: Line times of the rate set without stalls, in lane clocks
    :header-rows: 1
 
    * - Line
      - Pixels
      - Words
+     - Of raw
      - Decoder
      - Encoder
-     - Line period
+     - Floor
+     - Limit
    * - ordinary background
      - 960
-     - 1,042
-     - 1,814
-     - 1,256
-     - 2,667
+     - 1,213
+     - 56%
+     - 2,034
+     - 2,072
+     - 1,927
+     - 2,400
+   * - even, at break-even
+     - 960
+     - 1,641
+     - 76%
+     - 2,119
+     - 2,118
+     - 1,927
+     - 2,400
+   * - long codes in the first third
+     - 960
+     - 1,830
+     - 85%
+     - 2,970
+     - 2,971
+     - 2,817
+     - none
    * - front-loaded at break-even
      - 960
      - 1,638
-     - 2,361
-     - 2,397
-     - 2,667
+     - 76%
+     - 2,927
+     - 2,923
+     - 2,770
+     - none
    * - front-loaded just under raw
      - 960
      - 2,154
-     - 2,785
-     - 2,929
-     - 2,667
+     - 100%
+     - 3,184
+     - 3,191
+     - 3,085
+     - none
    * - raw
      - 960
      - 2,160
+     - 100%
      - 2,166
      - 2,167
-     - 2,667
+     - 2,160
+     - 2,172
    * - ordinary background
      - 1280
-     - 1,408
-     - 2,409
-     - 1,656
-     - 4,000
+     - 1,615
+     - 56%
+     - 2,697
+     - 2,747
+     - 2,567
+     - 3,200
+   * - even, at break-even
+     - 1280
+     - 2,505
+     - 87%
+     - 2,954
+     - 2,977
+     - 2,568
+     - 3,200
+   * - long codes in the first third
+     - 1280
+     - 2,439
+     - 85%
+     - 3,877
+     - 3,898
+     - 3,751
+     - none
    * - front-loaded at break-even
      - 1280
      - 2,496
-     - 3,401
-     - 3,513
-     - 4,000
+     - 87%
+     - 4,011
+     - 4,023
+     - 3,883
+     - none
    * - front-loaded just under raw
      - 1280
      - 2,877
-     - 3,713
-     - 3,901
-     - 4,000
+     - 100%
+     - 4,245
+     - 4,251
+     - 4,116
+     - none
    * - raw
      - 1280
      - 2,880
+     - 100%
      - 2,886
      - 2,887
-     - 4,000
+     - 2,880
+     - 2,892
+
+The floor is the time of a unit with unlimited engines that moves one word
+per clock and one record every two clocks. The limit is 2.5 clocks per
+pixel for ordinary and even lines and the word count plus 12 for raw lines,
+and the testbenches fail a line that takes longer.
+
+Area and timing
+---------------
+
+``tests/codec/timing.sh`` synthesizes each unit alone with ``synth_ecp5
+-nowidelut``, as the chip flow does, places and routes it out of context at
+120 MHz on seeds 1, 2 and 3, and prints the table below. It fails when a
+unit misses 120 MHz on every seed or exceeds its area limit of 3,500, 2,500
+and 700 LUT4 equivalents (LUT4 plus two per CCU2C and two per DPR16X4).
+COMB is nextpnr's count of logic cells.
+
+.. list-table:: Units at 120 MHz out of context
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - EBR
+     - LUT4 eq.
+     - COMB
+     - Fmax by seed (MHz)
+   * - state decoder
+     - 2,797
+     - 138
+     - 27
+     - 1,143
+     - 0
+     - 3,127
+     - 3,373
+     - 120.7, 122.4, 120.3
+   * - state encoder
+     - 1,917
+     - 164
+     - 94
+     - 1,389
+     - 1
+     - 2,433
+     - 2,955
+     - 124.9, 126.6, 123.7
+   * - coded length
+     - 286
+     - 138
+     - 0
+     - 406
+     - 0
+     - 562
+     - 696
+     - 203.6, 192.9, 197.3
+
+The nine-engine design these units replace took 6,278, 4,359 and 934 LUT4
+equivalents with the same options (6,924, 4,993 and 1,108 logic cells), or
+13.7k logic cells per lane with the default synthesis options. Most of the
+saving is in the shifters. Each stream engine had two 45-bit shifters and a
+second copy of its state, and the encoder placed every code into a 64-bit
+window with a six-bit shift.
 
 Verification
 ------------
 
-``tests/codec/run.sh`` builds and runs the whole set in about a minute and
-a half on two cores. The build folder is ``build/codec`` unless
-``CODEC_BUILD`` names another.
+``tests/codec/run.sh`` builds and runs the whole set in about four minutes
+with one build job (``CODEC_JOBS``, two by default). The build folder is
+``build/codec`` unless ``CODEC_BUILD`` names another.
 ``tests/codec/gen_vectors.py`` takes every expected word, record and count
-from ``model/codec.py`` and writes them into the build folder. The line
-sets are:
+from ``model/codec.py`` and writes them into the build folder. Lines made
+to a planned shape are checked against the model's own code lengths first.
+The line sets are:
 
 * mixed: for widths 16, 64, 960 and 1280, a settled background, random
   records (stored raw), longest codes throughout (raw), longest codes in
@@ -400,17 +575,16 @@ sets are:
   raw) and one word less (coded);
 * errors: coded and raw lines with two words too many, one word too few,
   and a zeroed first word, for the decoder's error bits;
-* rate: the lines of the table above, checked against the line period
-  where marked.
+* rate: the lines of the throughput table, with their limits.
 
 The decoder, encoder and coded length testbenches check every record, word
 and count against the model, with random stalls on every handshake. The
 encoder is also aborted after 0 words, 1 word, half and all but one of the
 words of a line, and must then write the same line correctly. The round
 trip runs the coded length unit, the encoder and the decoder in series and
-must give the records back. Each checker is also run once on a damaged
-input (a changed record, word or count, a flipped stored bit, a halved line
-period, and a vector set with nothing to encode) and must fail.
-
-``tests/codec/timing.sh`` synthesizes each unit alone and places and routes
-it out of context at 120 MHz, and fails if a unit misses the clock.
+must give the records back. The decoder testbench checks that every engine
+steps its stream from up-to-date inputs, and the encoder testbench that no
+two hold registers are full as they are filled. Each checker is also run
+once on a damaged input (a changed record, word or count, a flipped stored
+bit, a halved clock limit, and a vector set with nothing to encode) and
+must fail.

@@ -376,3 +376,47 @@ into the lane.
     Expect each frame to write its resume line, the first skipped line to
     grow frame by frame, and the resume line to return to 0 after a frame
     that skips nothing (resume property).
+
+Where the cases run
+~~~~~~~~~~~~~~~~~~~
+
+Every case but 6 runs in the lane testbench (``tests/lane/run.sh``),
+checked against the model. Cases 1 and 2 are checked on every write-back
+by the bound checker ``tests/lane/protocol_assertions.sv``, and case 3 by
+the testbench at every completion code 2, against the DMA model's storage
+rather than the SDRAM pins. Each case fails when the situation it was
+written for did not occur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Test
+   * - 1
+     - checker on every write, ``write_behind_read``
+   * - 2
+     - checker on every write, ``steady_64x16``
+   * - 3
+     - code-2 check on every write
+   * - 4
+     - ``size_after_queue``
+   * - 5
+     - ``size_in_read``, ``lost_in_read``
+   * - 6
+     - not run, the dual1080 pair is not built
+   * - 7
+     - ``bank_wait_9``, ``bank_wait_lost_9``
+   * - 8
+     - ``held_fifo``, ``held_fifo_wrap_9``
+   * - 9
+     - ``lookup_code2``
+   * - 10
+     - ``lost_before_match``
+   * - 11
+     - ``resume_growth``
+
+A write dropped before its command is issued runs as
+``size_before_command``. In the height-9 variant of case 8, the bank rule
+makes line 0 of the next frame wait for the write of line 8, so that
+variant shows the bank wait and the buffer hand-over is covered within a
+frame only.

@@ -26,6 +26,7 @@ CHECKS = [
     ("sdram", ["tests/sdram/run.sh"], 900),
     ("codec", ["tests/codec/run.sh"], 900),
     ("lane", ["tests/lane/run.sh"], 900),
+    ("pair", ["tests/pair/run.sh"], 900),
     ("mutants", ["python3", "scripts/mutants.py", "run"], 2400),
 ]
 

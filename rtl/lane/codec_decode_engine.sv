@@ -31,13 +31,11 @@ module codec_decode_engine #(
 
     // A code whose free bits are all zeros runs on into the new word, past
     // the free bits, the word's own leading zeros, the leading one and as
-    // many bits again. The low bits of the sum come first, as the shifter
-    // uses them.
-    logic [4:0] amount;
+    // many bits again. `fill` is the free count plus one.
+    logic [4:0]       amount;
+    logic [WIDTH-1:0] shifted;
 
     assign amount = blank ? fill + {word_zeros, 1'b0} : shift;
-
-    logic [WIDTH-1:0] shifted;
 
     assign shifted   = {{SPAN{1'b0}}, take ? word : bits} << amount[AW-1:0];
     assign next_bits = shifted[31:0];

@@ -6,12 +6,12 @@ module codec_decode_setup #(
     input  logic [4:0]     free,
     input  logic [FIELD:0] reach,
 
-    output logic        take,
-    output logic        blank,
-    output logic [3:0]  zeros,
-    output logic [4:0]  shift,
-    output logic [3:0]  room,
-    output logic        bad
+    output logic           take,
+    output logic           blank,
+    output logic [3:0]     zeros,
+    output logic [4:0]     shift,
+    output logic [3:0]     room,
+    output logic           bad
 );
     localparam int SPAN = FIELD + 1;
 
@@ -28,8 +28,6 @@ module codec_decode_setup #(
 
     assign found = bits[31 -: SPAN] != '0;
 
-    // Without a one in the first FIELD + 1 of more free bits the code is
-    // invalid. It is taken as the longest code so that the line still ends.
     // Bit k of `reach` is set when 2k + 1 bits are free, so a code whose
     // leading one is at position k fits. Without a one in the first
     // FIELD + 1 of more free bits the code is invalid, and it is taken as

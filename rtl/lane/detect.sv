@@ -44,11 +44,29 @@ module detect #(
     output logic [31:0] stat_vr,
     output logic [31:0] stat_foreground,
     output logic        edge_valid,
-    output logic [7:0]  edge_value
+    output logic [7:0]  edge_value,
+
+    // pair merge, idle outside a pair: the right lane's frame figures to the
+    // left lane, the left lane's decisions back, and the in-step cut-off scan
+    output logic         merge_out_valid,
+    output logic [319:0] merge_out,
+    input  logic         merge_in_valid,
+    input  logic [319:0] merge_in,
+    output logic         decide_out_valid,
+    output logic [63:0]  decide_out,
+    input  logic         decide_in_valid,
+    input  logic [63:0]  decide_in,
+    output logic         scan_ready_out,
+    output logic         scan_start_out,
+    output logic [19:0]  scan_bin_out,
+    output logic [19:0]  scan_blocks_out,
+    input  logic         scan_ready_in,
+    input  logic         scan_start_in,
+    input  logic [19:0]  scan_bin_in,
+    input  logic [19:0]  scan_blocks_in
 );
     // In a pair each line has two more columns, the other lane's differences
     // beyond the seam, after the lane's own columns (left) or before them (right).
-    localparam int EXTRA  = PAIRED ? 2 : 0;
     localparam int OFFSET = PAIRED && RIGHT ? 2 : 0;
 
     localparam int BLOCK_COLUMNS    = (MAX_WIDTH + 63) / 64;
@@ -60,6 +78,8 @@ module detect #(
     localparam int NV_BITS          = 18;
     localparam int PIXEL_BITS       = $clog2(MAX_WIDTH * MAX_HEIGHT + 1);
     localparam int SETTLE_CLOCKS    = 12;
+    // the left lane of a pair adds the right lane's figures, so its sums take a bit more
+    localparam int MERGE_EXTRA      = PAIRED ? 1 : 0;
 
     typedef enum logic [2:0] {RUN, FLUSH, DIVIDE, SCALE, RAISE, DECIDE, SETTLE} phase_t;
 
@@ -68,7 +88,6 @@ module detect #(
     // frame settings
     logic [11:0] last_column, last_row;
     logic [7:0]  level_value [3];
-    logic [7:0]  level_next_value;
     logic [7:0]  gain, fraction;
 
     // decisions carried from frame to frame
@@ -372,7 +391,14 @@ module detect #(
     logic [9:0]              cutoff_next;
     logic [23:0]             reference_next;
 
-    detect_noise #(.MAX_WIDTH(MAX_WIDTH), .MAX_HEIGHT(MAX_HEIGHT)) u_noise (
+    logic                    candidate_valid [3];
+    logic [12:0]             candidate_h [3];
+    logic [23:0]             candidate_v [3];
+    logic [7:0]              candidate_row [3];
+    logic                    scan_go;
+    logic [NOISE_BLOCKS-1:0] partner_bin, partner_blocks;
+
+    detect_noise #(.MAX_WIDTH(MAX_WIDTH), .MAX_HEIGHT(MAX_HEIGHT), .PAIRED(PAIRED)) u_noise (
         .clk,
         .rst,
         .start(frame_start),
@@ -389,8 +415,21 @@ module detect #(
         .selected_count,
         .blocks(noise_blocks),
         .cutoff(cutoff_next),
-        .reference(reference_next)
+        .reference(reference_next),
+        .candidate_valid,
+        .candidate_h,
+        .candidate_v,
+        .candidate_row,
+        .scan_go,
+        .scan_ready(scan_ready_out),
+        .scan_starting(scan_start_out),
+        .scan_bin(scan_bin_out[NOISE_BLOCKS-1:0]),
+        .partner_bin,
+        .partner_blocks
     );
+
+    assign scan_bin_out[19:NOISE_BLOCKS] = '0;
+    assign scan_blocks_out = 20'(noise_blocks);
 
     // F W H, summed pixel by pixel
     logic [PIXEL_BITS+7:0] fraction_total;
@@ -400,6 +439,258 @@ module detect #(
         else if (pixel_valid && pixel_own) fraction_total <= fraction_total + (PIXEL_BITS + 8)'(fraction);
 
     // ------------------------------------------------------------------
+    // Pair merge
+
+    // Every figure is a sum, a histogram or a sorted set of three, so the left
+    // lane merges the right lane's exactly and decides for both.
+    typedef struct packed {
+        logic [TOTAL_BITS-1:0]       total;
+        logic [THRESHOLD_BLOCKS-1:0] threshold_blocks;
+        logic [SUM_BITS-1:0]         sum;
+        logic [NOISE_BLOCKS-1:0]     count;
+        logic [NOISE_BLOCKS-1:0]     blocks;
+        logic [PIXEL_BITS-1:0]       foreground;
+        logic [PIXEL_BITS+7:0]       fraction;
+        logic [2:0]                  valid;
+        logic [38:0]                 h;
+        logic [71:0]                 v;
+        logic [23:0]                 row;
+    } figures_t;
+
+    typedef struct packed {
+        logic [1:0]         level;
+        logic               flag;
+        logic [NV_BITS-1:0] variance;
+        logic [9:0]         cutoff;
+        logic [23:0]        reference_variance;
+    } decisions_t;
+
+    if ($bits(figures_t) > 320 || $bits(decisions_t) > 64) begin : g_bus_check
+        $error("detect: the pair merge words are too narrow");
+    end
+
+    logic [TOTAL_BITS+MERGE_EXTRA-1:0]       merged_total;
+    logic [THRESHOLD_BLOCKS+MERGE_EXTRA-1:0] merged_threshold_blocks;
+    logic [SUM_BITS+MERGE_EXTRA-1:0]         merged_sum;
+    logic [NOISE_BLOCKS+MERGE_EXTRA-1:0]     merged_count, merged_blocks;
+    logic [PIXEL_BITS+MERGE_EXTRA-1:0]       merged_foreground;
+    logic [PIXEL_BITS+MERGE_EXTRA+7:0]       merged_fraction;
+    logic [23:0]                             merged_reference;
+    logic                                    partner_ready, partner_decided, flush_done;
+    logic                                    report_wanted;
+    decisions_t                              partner_decisions, own_decisions;
+
+    if (PAIRED && !RIGHT) begin : g_merge
+        figures_t    partner;
+        logic        key_valid [6];
+        logic [12:0] key_h [6];
+        logic [7:0]  key_row [6];
+        logic [23:0] key_v [6];
+        logic [2:0]  rank [6];
+        logic [23:0] chosen [3];
+        logic [1:0]  chosen_count;
+        logic        same_side, earlier;
+        logic [23:0] low, high;
+        logic [2:0]  partner_valid;
+        logic [38:0] partner_h;
+        logic [71:0] partner_v;
+        logic [23:0] partner_row;
+
+        // plain vectors, since a simulator may not index a structure member
+        assign partner_valid = partner.valid;
+        assign partner_h     = partner.h;
+        assign partner_v     = partner.v;
+        assign partner_row   = partner.row;
+
+        always_ff @(posedge clk) begin
+            if (merge_in_valid) partner <= figures_t'(merge_in[$bits(figures_t)-1:0]);
+            if (rst) partner_ready <= 1'b0;
+            else if (merge_in_valid) partner_ready <= 1'b1;
+            else if (flush_done) partner_ready <= 1'b0;
+        end
+
+        assign merged_total            = (TOTAL_BITS + 1)'(block_total) + (TOTAL_BITS + 1)'(partner.total);
+        assign merged_threshold_blocks = (THRESHOLD_BLOCKS + 1)'(threshold_blocks)
+                                         + (THRESHOLD_BLOCKS + 1)'(partner.threshold_blocks);
+        assign merged_sum              = (SUM_BITS + 1)'(selected_sum) + (SUM_BITS + 1)'(partner.sum);
+        assign merged_count            = (NOISE_BLOCKS + 1)'(selected_count) + (NOISE_BLOCKS + 1)'(partner.count);
+        assign merged_blocks           = (NOISE_BLOCKS + 1)'(noise_blocks) + (NOISE_BLOCKS + 1)'(partner.blocks);
+        assign merged_foreground       = (PIXEL_BITS + 1)'(foreground) + (PIXEL_BITS + 1)'(partner.foreground);
+        assign merged_fraction         = (PIXEL_BITS + 9)'(fraction_total) + (PIXEL_BITS + 9)'(partner.fraction);
+
+        // the scan runs in step with the right lane's, which starts it
+        assign scan_go        = scan_start_in;
+        assign partner_bin    = scan_bin_in[NOISE_BLOCKS-1:0];
+        assign partner_blocks = scan_blocks_in[NOISE_BLOCKS-1:0];
+
+        // Six candidates ordered by (h, block row, lane), since a left block comes
+        // before a right block of the same row. Each set is already in order.
+        always_comb
+            for (int k = 0; k < 3; k++) begin
+                key_valid[k]     = candidate_valid[k];
+                key_h[k]         = candidate_h[k];
+                key_row[k]       = candidate_row[k];
+                key_v[k]         = candidate_v[k];
+                key_valid[k + 3] = partner_valid[k];
+                key_h[k + 3]     = partner_h[13 * k +: 13];
+                key_row[k + 3]   = partner_row[8 * k +: 8];
+                key_v[k + 3]     = partner_v[24 * k +: 24];
+            end
+
+        // The merge runs through five register stages, since it is needed only at
+        // the frame decisions, many clocks after its inputs settle. A simulation
+        // check below makes sure of that.
+        logic        ranked_valid [6], order_valid [6];
+        logic [12:0] ranked_h [6];
+        logic [7:0]  ranked_row [6];
+        logic [23:0] ranked_v [6], order_v [6], chosen_held [3], low_held, high_held, third_held, first_held;
+        logic [2:0]  order_rank [6];
+        logic [1:0]  count_held, count_late;
+
+        always_ff @(posedge clk)
+            for (int i = 0; i < 6; i++) begin
+                ranked_valid[i] <= key_valid[i];
+                ranked_h[i]     <= key_h[i];
+                ranked_row[i]   <= key_row[i];
+                ranked_v[i]     <= key_v[i];
+            end
+
+        always_comb begin
+            same_side = 1'b0;
+            earlier   = 1'b0;
+            for (int i = 0; i < 6; i++) begin
+                rank[i] = '0;
+                for (int j = 0; j < 6; j++)
+                    if (j != i && ranked_valid[j]) begin
+                        same_side = (i < 3) == (j < 3);
+                        if (same_side) earlier = j < i;
+                        else earlier = ranked_h[j] < ranked_h[i]
+                                       || (ranked_h[j] == ranked_h[i] && (ranked_row[j] < ranked_row[i]
+                                                                          || (ranked_row[j] == ranked_row[i] && j < 3)));
+                        if (earlier) rank[i] = rank[i] + 1'b1;
+                    end
+            end
+        end
+
+        always_ff @(posedge clk)
+            for (int i = 0; i < 6; i++) begin
+                order_valid[i] <= ranked_valid[i];
+                order_v[i]     <= ranked_v[i];
+                order_rank[i]  <= rank[i];
+            end
+
+        always_comb begin
+            chosen_count = '0;
+            for (int k = 0; k < 3; k++) begin
+                chosen[k] = '0;
+                for (int i = 0; i < 6; i++)
+                    if (order_valid[i] && order_rank[i] == 3'(k)) chosen[k] = order_v[i];
+            end
+            for (int i = 0; i < 6; i++)
+                if (order_valid[i] && order_rank[i] < 3'd3) chosen_count = chosen_count + 1'b1;
+        end
+
+        // median V of the three, the smaller of two, or the only one
+        assign low  = chosen_held[0] < chosen_held[1] ? chosen_held[0] : chosen_held[1];
+        assign high = chosen_held[0] < chosen_held[1] ? chosen_held[1] : chosen_held[0];
+
+        always_ff @(posedge clk) begin
+            for (int k = 0; k < 3; k++) chosen_held[k] <= chosen[k];
+            count_held  <= chosen_count;
+            low_held    <= low;
+            high_held   <= high;
+            third_held  <= chosen_held[2];
+            first_held  <= chosen_held[0];
+            count_late  <= count_held;
+            if (count_late == 2'd3)
+                merged_reference <= third_held < low_held ? low_held : third_held > high_held ? high_held : third_held;
+            else if (count_late == 2'd2) merged_reference <= low_held;
+            else merged_reference <= first_held;
+        end
+
+`ifndef SYNTHESIS
+        // inputs unchanged for the five stages before the decisions take VR
+        int steady;
+        bit same;
+        always_comb begin
+            same = 1'b1;
+            for (int i = 0; i < 6; i++)
+                if (key_valid[i] != ranked_valid[i] || key_h[i] != ranked_h[i] || key_row[i] != ranked_row[i]
+                    || key_v[i] != ranked_v[i])
+                    same = 1'b0;
+        end
+
+        always @(posedge clk) begin
+            steady <= same ? (steady < 8 ? steady + 1 : steady) : 0;
+            if (!rst && phase == SETTLE && report_wanted && !noise_scanning && !threshold_clearing
+                && !threshold_clear && steady < 5)
+                $error("detect: VR taken %0d clocks after the candidates changed", steady);
+        end
+`endif
+
+        assign merge_out_valid  = 1'b0;
+        assign merge_out        = '0;
+        assign decide_out_valid = decisions_valid;
+        assign decide_out       = 64'(own_decisions);
+        assign partner_decided  = 1'b1;
+        assign partner_decisions = '0;
+    end else if (PAIRED) begin : g_send
+        figures_t figures;
+
+        assign figures = {block_total, threshold_blocks, selected_sum, selected_count, noise_blocks, foreground,
+                          fraction_total, candidate_valid[2], candidate_valid[1], candidate_valid[0],
+                          candidate_h[2], candidate_h[1], candidate_h[0], candidate_v[2], candidate_v[1],
+                          candidate_v[0], candidate_row[2], candidate_row[1], candidate_row[0]};
+
+        assign merge_out_valid = flush_done;
+        assign merge_out       = 320'(figures);
+
+        // the left lane's decisions replace this lane's own
+        always_ff @(posedge clk) begin
+            if (decide_in_valid) partner_decisions <= decisions_t'(decide_in[$bits(decisions_t)-1:0]);
+            if (rst) partner_decided <= 1'b0;
+            else if (decide_in_valid) partner_decided <= 1'b1;
+            else if (phase == SETTLE && report_wanted && partner_decided && !noise_scanning && !threshold_clearing
+                     && !threshold_clear)
+                partner_decided <= 1'b0;
+        end
+
+        assign merged_total            = (TOTAL_BITS + 1)'(block_total);
+        assign merged_threshold_blocks = (THRESHOLD_BLOCKS + 1)'(threshold_blocks);
+        assign merged_sum              = (SUM_BITS + 1)'(selected_sum);
+        assign merged_count            = (NOISE_BLOCKS + 1)'(selected_count);
+        assign merged_blocks           = (NOISE_BLOCKS + 1)'(noise_blocks);
+        assign merged_foreground       = (PIXEL_BITS + 1)'(foreground);
+        assign merged_fraction         = (PIXEL_BITS + 9)'(fraction_total);
+        assign merged_reference        = reference_next;
+        assign partner_ready           = 1'b1;
+        assign scan_go                 = scan_ready_in;
+        assign partner_bin             = '0;
+        assign partner_blocks          = '0;
+        assign decide_out_valid        = 1'b0;
+        assign decide_out              = '0;
+    end else begin : g_alone
+        assign merged_total            = block_total;
+        assign merged_threshold_blocks = threshold_blocks;
+        assign merged_sum              = selected_sum;
+        assign merged_count            = selected_count;
+        assign merged_blocks           = noise_blocks;
+        assign merged_foreground       = foreground;
+        assign merged_fraction         = fraction_total;
+        assign merged_reference        = reference_next;
+        assign partner_ready           = 1'b1;
+        assign partner_decided         = 1'b1;
+        assign scan_go                 = 1'b1;
+        assign partner_bin             = '0;
+        assign partner_blocks          = '0;
+        assign merge_out_valid         = 1'b0;
+        assign merge_out               = '0;
+        assign decide_out_valid        = 1'b0;
+        assign decide_out              = '0;
+        assign partner_decisions       = '0;
+    end
+
+    // ------------------------------------------------------------------
     // Frame decisions
 
     logic                     tg_start, tg_busy, tg_done, nv_start, nv_busy, nv_done, dividing;
@@ -407,28 +698,33 @@ module detect #(
     logic [NV_BITS-1:0]       nv_quotient, variance_next;
     logic [14:0]              t1;
     logic [1:0]               level_next;
-    logic                     flag_next, abandoned, report_wanted;
+    logic                     flag_next, abandoned;
     logic [$clog2(SETTLE_CLOCKS+1)-1:0] settle;
 
     // Tg rounded half up, (2G + 5K) / 10K
-    detect_divide #(.DIVIDEND_BITS(TOTAL_BITS + 2), .DIVISOR_BITS(THRESHOLD_BLOCKS + 4), .QUOTIENT_BITS(8)) u_tg (
+    localparam int TG_DIVIDEND = TOTAL_BITS + MERGE_EXTRA + 2;
+    localparam int TG_DIVISOR  = THRESHOLD_BLOCKS + MERGE_EXTRA + 4;
+
+    detect_divide #(.DIVIDEND_BITS(TG_DIVIDEND), .DIVISOR_BITS(TG_DIVISOR), .QUOTIENT_BITS(8)) u_tg (
         .clk,
         .rst,
         .start(tg_start),
-        .dividend(((TOTAL_BITS + 2)'(block_total) << 1)
-                  + ((TOTAL_BITS + 2)'(threshold_blocks) << 2) + (TOTAL_BITS + 2)'(threshold_blocks)),
-        .divisor(((THRESHOLD_BLOCKS + 4)'(threshold_blocks) << 3) + ((THRESHOLD_BLOCKS + 4)'(threshold_blocks) << 1)),
+        .dividend((TG_DIVIDEND'(merged_total) << 1)
+                  + (TG_DIVIDEND'(merged_threshold_blocks) << 2) + TG_DIVIDEND'(merged_threshold_blocks)),
+        .divisor((TG_DIVISOR'(merged_threshold_blocks) << 3) + (TG_DIVISOR'(merged_threshold_blocks) << 1)),
         .busy(tg_busy),
         .done(tg_done),
         .quotient(tg_quotient)
     );
 
-    detect_divide #(.DIVIDEND_BITS(SUM_BITS + 4), .DIVISOR_BITS(NOISE_BLOCKS + 10), .QUOTIENT_BITS(NV_BITS)) u_nv (
+    localparam int NV_DIVISOR = NOISE_BLOCKS + MERGE_EXTRA + 10;
+
+    detect_divide #(.DIVIDEND_BITS(SUM_BITS + MERGE_EXTRA + 4), .DIVISOR_BITS(NV_DIVISOR), .QUOTIENT_BITS(NV_BITS)) u_nv (
         .clk,
         .rst,
         .start(nv_start),
-        .dividend({selected_sum, 4'b0000}),
-        .divisor((NOISE_BLOCKS + 10)'(selected_count) * (NOISE_BLOCKS + 10)'(625)),
+        .dividend({merged_sum, 4'b0000}),
+        .divisor(NV_DIVISOR'(merged_count) * NV_DIVISOR'(625)),
         .busy(nv_busy),
         .done(nv_done),
         .quotient(nv_quotient)
@@ -439,7 +735,6 @@ module detect #(
     logic [1:0]         target;
 
     assign doubled          = {t1, 1'b0};
-    assign level_next_value = level_next == 2'd0 ? level_value[0] : level_next == 2'd1 ? level_value[1] : level_value[2];
 
     always_comb begin
         if (doubled <= 16'(level_value[0]) + 16'(level_value[1])) target = 2'd0;
@@ -453,8 +748,20 @@ module detect #(
     logic [9:0]  cutoff_used;
     logic [23:0] reference_used;
 
-    assign cutoff_used    = noise_blocks != 0 && !abandoned ? cutoff_next : cutoff_held;
-    assign reference_used = noise_blocks != 0 && !abandoned ? reference_next : reference_held;
+    assign cutoff_used    = merged_blocks != 0 && !abandoned ? cutoff_next : cutoff_held;
+    assign reference_used = merged_blocks != 0 && !abandoned ? merged_reference : reference_held;
+
+    assign own_decisions = {level_next, flag_next, variance_next, cutoff_used, reference_used};
+    // the right lane of a pair takes the left lane's decisions
+    decisions_t commit;
+    logic [7:0] commit_level_value;
+
+    assign commit             = PAIRED && RIGHT ? partner_decisions : own_decisions;
+    assign commit_level_value = commit.level == 2'd0 ? level_value[0] : commit.level == 2'd1 ? level_value[1]
+                                                                                          : level_value[2];
+
+    assign flush_done    = phase == FLUSH && !(flush_lines != 0 || flush_drains != 0 || pixel_valid || offset_valid)
+                           && settle == 0 && threshold_idle && noise_idle && partner_ready;
 
     always_ff @(posedge clk)
         if (rst) begin
@@ -480,7 +787,7 @@ module detect #(
             level_value[2]  <= q2;
             gain            <= a_gain;
             fraction        <= f_frac;
-            last_column     <= width + 12'(EXTRA) - 1'b1;
+            last_column     <= (PAIRED ? width + 12'd1 : width - 1'b1);
             last_row        <= height - 1'b1;
             stat_threshold_next <= q1;
             stat_tg         <= '0;
@@ -510,7 +817,7 @@ module detect #(
                 RUN:
                     if (frame_start) begin
                         frame_active <= 1'b1;
-                        last_column  <= width + 12'(EXTRA) - 1'b1;
+                        last_column  <= (PAIRED ? width + 12'd1 : width - 1'b1);
                         last_row     <= height - 1'b1;
                         level_value[0] <= q0;
                         level_value[1] <= q1;
@@ -538,10 +845,10 @@ module detect #(
                     if (flush_lines != 0 || flush_drains != 0 || pixel_valid || offset_valid)
                         settle <= SETTLE_CLOCKS[$bits(settle)-1:0];
                     else if (settle != 0) settle <= settle - 1'b1;
-                    else if (threshold_idle && noise_idle) begin
+                    else if (threshold_idle && noise_idle && partner_ready) begin
                         threshold_clear <= 1'b1;
-                        tg_start        <= !abandoned && threshold_blocks != 0;
-                        nv_start        <= !abandoned && selected_count != 0;
+                        tg_start        <= !abandoned && merged_threshold_blocks != 0;
+                        nv_start        <= !abandoned && merged_count != 0;
                         dividing        <= 1'b1;
                         tg              <= '0;
                         t1              <= '0;
@@ -572,12 +879,13 @@ module detect #(
 
                 DECIDE: begin
                     level_next <= target > level ? level + 1'b1 : target < level ? level - 1'b1 : level;
-                    flag_next  <= {foreground, 8'h00} > (PIXEL_BITS + 8)'(fraction_total);
+                    flag_next  <= {merged_foreground, 8'h00} > (PIXEL_BITS + MERGE_EXTRA + 8)'(merged_fraction);
                     phase      <= SETTLE;
                 end
 
                 SETTLE:
-                    if (!noise_scanning && !threshold_clearing && !threshold_clear) begin
+                    if (!noise_scanning && !threshold_clearing && !threshold_clear
+                        && (!report_wanted || partner_decided)) begin
                         phase <= RUN;
                         busy  <= 1'b0;
                         // An abandoned frame reports the decisions it keeps and zero for
@@ -585,20 +893,20 @@ module detect #(
                         if (report_wanted) begin
                             report_wanted       <= 1'b0;
                             decisions_valid     <= 1'b1;
-                            level               <= level_next;
-                            threshold           <= level_next_value;
-                            sudden_flag         <= flag_next;
-                            variance_held       <= variance_next;
-                            stat_threshold_next <= level_next_value;
+                            level               <= commit.level;
+                            threshold           <= commit_level_value;
+                            sudden_flag         <= commit.flag;
+                            variance_held       <= commit.variance;
+                            stat_threshold_next <= commit_level_value;
                             stat_tg             <= tg;
                             stat_t1             <= t1 > 15'd255 ? 8'd255 : t1[7:0];
                             stat_nv             <= variance_next > NV_BITS'(16'hffff) ? 16'hffff : 16'(variance_next);
                             stat_hc             <= 16'(cutoff_used);
                             stat_vr             <= 32'(reference_used);
-                            stat_selected       <= abandoned ? 16'd0 : 16'(selected_count);
-                            stat_foreground     <= abandoned ? 32'd0 : 32'(foreground);
-                            cutoff_held         <= cutoff_used;
-                            reference_held      <= reference_used;
+                            stat_selected       <= abandoned ? 16'd0 : 16'(merged_count);
+                            stat_foreground     <= abandoned ? 32'd0 : 32'(merged_foreground);
+                            cutoff_held         <= commit.cutoff;
+                            reference_held      <= commit.reference_variance;
                         end
                     end
 

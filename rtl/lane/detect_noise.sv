@@ -8,6 +8,7 @@
 module detect_noise #(
     parameter int MAX_WIDTH  = 1280,
     parameter int MAX_HEIGHT = 1080,
+    parameter bit PAIRED     = 1'b0,
     localparam int BLOCKS_MAX = (MAX_WIDTH / 5) * (MAX_HEIGHT / 5),
     localparam int BLOCK_BITS = $clog2(BLOCKS_MAX + 1),
     localparam int SUM_BITS   = 24 + BLOCK_BITS
@@ -28,7 +29,20 @@ module detect_noise #(
     output logic [BLOCK_BITS-1:0] selected_count,
     output logic [BLOCK_BITS-1:0] blocks,
     output logic [9:0]            cutoff,
-    output logic [23:0]           reference
+    output logic [23:0]           reference,
+
+    // pair merge: the three most homogeneous blocks with their block rows, and
+    // the cut-off scan run in step with the other lane's, whose bins are added
+    output logic                  candidate_valid [3],
+    output logic [12:0]           candidate_h [3],
+    output logic [23:0]           candidate_v [3],
+    output logic [7:0]            candidate_row [3],
+    input  logic                  scan_go,
+    output logic                  scan_ready,
+    output logic                  scan_starting,
+    output logic [BLOCK_BITS-1:0] scan_bin,
+    input  logic [BLOCK_BITS-1:0] partner_bin,
+    input  logic [BLOCK_BITS-1:0] partner_blocks
 );
     localparam int COLUMNS      = MAX_WIDTH / 5;
     localparam int ADDRESS_BITS = $clog2(COLUMNS);
@@ -248,9 +262,6 @@ module detect_noise #(
 
     // Sums, counts and the three most homogeneous blocks, ordered by (h, index).
     // Blocks arrive in index order, so the order of arrival breaks ties.
-    logic        candidate_valid [3];
-    logic [12:0] candidate_h [3];
-    logic [23:0] candidate_v [3];
     logic [1:0]            position;
 
     always_comb begin
@@ -303,7 +314,50 @@ module detect_noise #(
     // Cut-off scan: the smallest hq at which ten times the blocks at or below it
     // reach N. The running count only grows, so the test may trail it by a clock.
     // A reset scans too, to clear the bins.
-    assign scan_busy = scan_waiting || scanning || scan_read || scan_check || scan_compare;
+    assign scan_busy     = scan_waiting || scanning || scan_read || scan_check || scan_compare;
+    assign scan_ready    = scan_waiting && idle && !finish;
+    assign scan_starting = scan_ready && scan_go;
+    assign scan_bin      = bin_count;
+
+    // the other lane's bins and blocks, added only in a pair so that a single
+    // lane keeps its two-input sums
+    logic [BLOCK_BITS-1:0] cumulative_next;
+    logic [BLOCK_BITS+3:0] scan_blocks;
+
+    if (PAIRED) begin : g_scan_pair
+        assign cumulative_next = cumulative + bin_count + partner_bin;
+        assign scan_blocks     = (BLOCK_BITS + 4)'(blocks) + (BLOCK_BITS + 4)'(partner_blocks);
+    end else begin : g_scan_alone
+        assign cumulative_next = cumulative + bin_count;
+        assign scan_blocks     = (BLOCK_BITS + 4)'(blocks);
+    end
+
+    // Block row of each candidate. In a pair the lane width is a multiple of five,
+    // so every row has the same whole blocks, which finish in index order, and the
+    // row steps after the block of the last column.
+    if (PAIRED) begin : g_rows
+        logic [ADDRESS_BITS-1:0] last_block;
+        logic                    finished_last, product_last, evaluated_last;
+        logic [7:0]              evaluated_row;
+
+        always_ff @(posedge clk) begin
+            if (in_valid && in_column == last_column) last_block <= block_column;
+            finished_last  <= sum_block == last_block;
+            product_last   <= finished_last;
+            evaluated_last <= product_last;
+        end
+
+        always_ff @(posedge clk)
+            if (rst || start) evaluated_row <= '0;
+            else if (evaluated_valid) begin
+                if (evaluated_last) evaluated_row <= evaluated_row + 1'b1;
+                for (int k = 0; k < 3; k++)
+                    if (position == 2'(k)) candidate_row[k] <= evaluated_row;
+                    else if (position < 2'(k)) candidate_row[k] <= candidate_row[k - 1];
+            end
+    end else begin : g_no_rows
+        assign candidate_row = '{8'd0, 8'd0, 8'd0};
+    end
 
     always_ff @(posedge clk)
         if (rst) begin
@@ -317,7 +371,7 @@ module detect_noise #(
             found        <= 1'b1;
         end else begin
             if (finish) scan_waiting <= 1'b1;
-            if (scan_waiting && idle && !finish) begin
+            if (scan_starting) begin
                 scan_waiting <= 1'b0;
                 scanning     <= 1'b1;
                 scan_address <= '0;
@@ -334,10 +388,10 @@ module detect_noise #(
             check_address   <= read_address;
             scan_compare    <= scan_check;
             compare_address <= check_address;
-            if (scan_check) cumulative <= cumulative + bin_count;
+            if (scan_check) cumulative <= cumulative_next;
             if (scan_compare && !found
                 && ((BLOCK_BITS + 4)'(cumulative) << 3) + ((BLOCK_BITS + 4)'(cumulative) << 1)
-                   >= (BLOCK_BITS + 4)'(blocks)) begin
+                   >= scan_blocks) begin
                 cutoff <= compare_address;
                 found  <= 1'b1;
             end

@@ -72,7 +72,7 @@ module lane import lane_pkg::*; #(
     output logic        event_abandoned,
     output logic        event_skip,
 
-    // seam link of a dual1080 pair, idle in quad720
+    // links between the two lanes of a dual1080 pair, idle in quad720
     output logic        seam_out_valid,
     input  logic        seam_out_ready = 1'b1,
     output logic [31:0] seam_out_data,
@@ -82,7 +82,27 @@ module lane import lane_pkg::*; #(
     output logic        ad_out_valid,
     output logic [7:0]  ad_out_data,
     input  logic        ad_in_valid = 1'b0,
-    input  logic [7:0]  ad_in_data = '0
+    input  logic [7:0]  ad_in_data = '0,
+    output logic         merge_out_valid,
+    output logic [319:0] merge_out,
+    input  logic         merge_in_valid = 1'b0,
+    input  logic [319:0] merge_in = '0,
+    output logic         decide_out_valid,
+    output logic [63:0]  decide_out,
+    input  logic         decide_in_valid = 1'b0,
+    input  logic [63:0]  decide_in = '0,
+    output logic         scan_ready_out,
+    output logic         scan_start_out,
+    output logic [19:0]  scan_bin_out,
+    output logic [19:0]  scan_blocks_out,
+    input  logic         scan_ready_in = 1'b0,
+    input  logic         scan_start_in = 1'b0,
+    input  logic [19:0]  scan_bin_in = '0,
+    input  logic [19:0]  scan_blocks_in = '0,
+    output logic         counts_out_valid,
+    output logic [47:0]  counts_out,
+    input  logic         counts_in_valid = 1'b0,
+    input  logic [47:0]  counts_in = '0
 );
     if (RIGHT && !PAIRED) begin : g_unpaired_right
         $error("lane: RIGHT needs PAIRED");
@@ -90,9 +110,8 @@ module lane import lane_pkg::*; #(
 
     localparam bit LEFT_SIDE  = PAIRED && !RIGHT;
     localparam bit RIGHT_SIDE = PAIRED && RIGHT;
-    // the right lane matches one line behind its input, so it holds two rows
+    // the right lane matches one line behind its input, so it holds a row more
     localparam int FLAG_ROWS  = RIGHT_SIDE ? 3 : 2;
-    localparam int ROW_COPIES = RIGHT_SIDE ? 2 : 1;
 
     localparam int COLUMN_BITS = $clog2(MAX_WIDTH);
     localparam int LINE_BITS   = $clog2(MAX_HEIGHT);
@@ -149,7 +168,7 @@ module lane import lane_pkg::*; #(
     logic [1:0]  settle;
     logic        pixel_flush, pixel_out_valid, pixel_take, pixel_taken_last;
     logic [19:0] pixel_out;
-    logic [11:0] pixel_level;
+    logic [(LEFT_SIDE ? 12 : 11):0] pixel_level;
     logic [12:0] release_count;
     logic        detect_pixel;
     logic [19:0] detect_pixel_data;
@@ -196,6 +215,7 @@ module lane import lane_pkg::*; #(
     logic        seam_send, seam_take, seam_slot, seam_ok;
     logic        extra_drain, second_row, learned_before;
     logic [2:0]  seam_column;
+    logic        seam_feed, feed_idle;
 
 
     // ------------------------------------------------------------------
@@ -1145,8 +1165,8 @@ module lane import lane_pkg::*; #(
     // never sees a row that an abandon takes back. The rest waits in this FIFO,
     // about one row, and is dropped when the frame is abandoned.
 
-    // The left lane of a pair releases a row to detection about a line later, when
-    // the right lane's differences of that row arrive, so it holds a row more.
+    // The left lane of a pair finishes each row in detection only when the right
+    // lane's differences of that row arrive, up to a line later, so it holds a row more.
     lane_fifo #(.WIDTH(20), .DEPTH_LOG2(LEFT_SIDE ? 12 : 11)) u_pixels (
         .clk,
         .rst(rst || pixel_flush),
@@ -1161,7 +1181,6 @@ module lane import lane_pkg::*; #(
 
     // A pair lane gives detection two more items per row, the other lane's
     // differences of the two columns beyond the seam, as a luma of AD and a BK of 0.
-    logic seam_feed, feed_idle;
 
     if (PAIRED) begin : g_feed
         logic [11:0] feed_position, feed_rows;
@@ -1187,8 +1206,8 @@ module lane import lane_pkg::*; #(
                     feed_position <= feed_position + 1'b1;
             end
 
-        // The other lane can be at most about two rows ahead, so eight entries
-        // are enough. The testbench checks that the queue never overflows.
+        // The other lane's values run at most two rows ahead (four entries), and a
+        // simulation check below fails if the eight entries ever overflow.
         always_ff @(posedge clk)
             if (rst) ad_count <= '0;
             else begin
@@ -1198,6 +1217,12 @@ module lane import lane_pkg::*; #(
                 if (ad_in_valid) ad_queue[3'(count)] <= ad_in_data;
                 ad_count <= count + 4'(ad_in_valid);
             end
+
+`ifndef SYNTHESIS
+        always @(posedge clk)
+            if (!rst && ad_in_valid && ad_count - 4'(seam_feed) == 4'd8)
+                $error("lane: seam difference queue overflow");
+`endif
 
         always_ff @(posedge clk) begin
             detect_pixel      <= (pixel_take || seam_feed) && !rst;
@@ -1262,7 +1287,23 @@ module lane import lane_pkg::*; #(
         .stat_vr,
         .stat_foreground,
         .edge_valid(ad_out_valid),
-        .edge_value(ad_out_data)
+        .edge_value(ad_out_data),
+        .merge_out_valid,
+        .merge_out,
+        .merge_in_valid,
+        .merge_in,
+        .decide_out_valid,
+        .decide_out,
+        .decide_in_valid,
+        .decide_in,
+        .scan_ready_out,
+        .scan_start_out,
+        .scan_bin_out,
+        .scan_blocks_out,
+        .scan_ready_in,
+        .scan_start_in,
+        .scan_bin_in,
+        .scan_blocks_in
     );
 
     assign threshold_now = threshold;
@@ -1345,8 +1386,37 @@ module lane import lane_pkg::*; #(
     logic [31:0] statistics_word;
     logic        statistics_push;
 
+    // The left lane of a pair reports the raw lines and coded words of both lanes,
+    // so its statistics wait for the right lane's counts of the frame.
+    logic        partner_counted;
+    logic [15:0] partner_raw;
+    logic [31:0] partner_coded;
+
+    if (PAIRED && !RIGHT) begin : g_counts_in
+        always_ff @(posedge clk) begin
+            if (counts_in_valid) {partner_raw, partner_coded} <= counts_in;
+            if (rst) partner_counted <= 1'b0;
+            else if (counts_in_valid) partner_counted <= 1'b1;
+            else if (statistics_done) partner_counted <= 1'b0;
+        end
+        assign counts_out_valid = 1'b0;
+        assign counts_out       = '0;
+    end else if (PAIRED) begin : g_counts_out
+        assign partner_counted  = 1'b1;
+        assign partner_raw      = '0;
+        assign partner_coded    = '0;
+        assign counts_out_valid = statistics_done;
+        assign counts_out       = {count_raw, coded_written};
+    end else begin : g_counts_alone
+        assign partner_counted  = 1'b1;
+        assign partner_raw      = '0;
+        assign partner_coded    = '0;
+        assign counts_out_valid = 1'b0;
+        assign counts_out       = '0;
+    end
+
     assign statistics_first = state == STATISTICS && statistics_index == 0 && !mask_active && !mask_push
-                              && header_step == 0;
+                              && header_step == 0 && partner_counted;
     assign statistics_done  = state == STATISTICS && statistics_index == 4'(STATISTICS_WORDS);
 
     always_ff @(posedge clk)
@@ -1376,8 +1446,8 @@ module lane import lane_pkg::*; #(
             4'd3: statistics_word = {16'd0, frame_abandoned ? held_nv : stat_nv};
             4'd4: statistics_word = frame_abandoned ? 32'd0 : stat_foreground;
             4'd5: statistics_word = {count_skipped, count_passed};
-            4'd6: statistics_word = {count_raw, count_learned};
-            4'd7: statistics_word = coded_written;
+            4'd6: statistics_word = {count_raw + partner_raw, count_learned};
+            4'd7: statistics_word = coded_written + partner_coded;
             4'd8: statistics_word = frame_abandoned ? {held_hc, 16'd0} : {stat_hc, stat_selected};
             4'd9: statistics_word = frame_abandoned ? held_vr : stat_vr;
             default: statistics_word = {first_skipped, 4'd0, resume_next};

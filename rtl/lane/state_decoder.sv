@@ -1,11 +1,9 @@
 // State decoder of one lane. A raw line is unpacked nine words to four
-// records. A coded line is decoded pixel by pixel, streams 0 to 4 in one
-// clock and 5 to 8 in the next, by five engines that each serve two streams.
-// A stream whose code does not fit in its free bits takes the next word, at
-// most two streams per clock and always in stream order. Records leave in
-// pixel order with the prediction undone. Exactly the line's word count is
-// read, and a line whose words run out, are left over or hold an invalid
-// code is flagged when it ends.
+// records. A coded line is decoded a pixel at a time, streams 0 to 4 in one
+// clock and 5 to 8 in the next, by five engines that each serve two streams,
+// and a stream whose code runs past its free bits takes the next word, at
+// most two per clock and in stream order. Exactly the line's word count is
+// read, and errors are reported with the line end.
 module state_decoder
     import codec_pkg::*;
 (
@@ -166,8 +164,8 @@ module state_decoder
     assign pending_next = half_done ? (second ? FIRST_HALF : SECOND_HALF) : pending & ~run;
 
     // The streams pending next clock have not moved since before this one,
-    // so their look-ahead is already up to date.
-    // counts of up to two, written as ORs so that none is a chain
+    // so their look-ahead is already up to date. The counts go up to two and
+    // are written as ORs, not as a chain of adds, to keep this path short.
     always_comb begin
         logic [STREAMS-1:0] taking;
         logic               one, two, any, many;
@@ -230,10 +228,10 @@ module state_decoder
     // Engines. An engine's inputs are loaded with the state of the stream it
     // serves when that stream's half starts, so the decode step starts from
     // registers. The stream does not move between the load and its step.
-    logic [31:0] engine_bits  [ENGINES];
-    logic [4:0]  engine_free  [ENGINES];
-    logic [12:0] engine_reach [ENGINES];
-    logic [12:0] engine_code [ENGINES];
+    logic [31:0]        engine_bits  [ENGINES];
+    logic [4:0]         engine_free  [ENGINES];
+    logic [12:0]        engine_reach [ENGINES];
+    logic [12:0]        engine_code  [ENGINES];
     logic [ENGINES-1:0] engine_bad, engine_take;
 
     for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -288,7 +286,7 @@ module state_decoder
 
         assign engine_code[e]  = 13'(code);
         assign engine_reach[e] = 13'(next_reach);
-        assign engine_take[e] = in_take;
+        assign engine_take[e]  = in_take;
     end
 
     // a pending stream is always its engine's current one
@@ -310,7 +308,7 @@ module state_decoder
                 bits[s]  <= engine_bits[engine_of(s)];
                 free[s]  <= engine_free[engine_of(s)];
                 reach[s] <= engine_reach[engine_of(s)];
-                code[s] <= engine_code[engine_of(s)];
+                code[s]  <= engine_code[engine_of(s)];
             end
 
     always_ff @(posedge clk or posedge rst)

@@ -1,13 +1,10 @@
 // State encoder of one lane. It reads the held records of a line from the
-// lane's line buffer and sends the stored words in order. A raw line is
-// packed four records to nine words. A coded line is packed pixel by pixel,
-// streams 0 to 4 in one clock and 5 to 8 in the next, by five engines that
-// each serve two streams. Streams that take a word are numbered in stream
-// order, at most two per clock, and a clock later the code is placed and the
-// filled word goes to its engine's hold registers. Filled words enter a
-// one-EBR reorder buffer at their number and leave in number order once no
-// stream still holds them. The line always ends after exactly the
-// descriptor's word count.
+// lane's line buffer and sends exactly the descriptor's count of stored
+// words. A raw line is packed four records to nine words. A coded line is
+// packed a pixel at a time, streams 0 to 4 in one clock and 5 to 8 in the
+// next, by five engines that each serve two streams, and every filled word
+// goes through a one-EBR reorder buffer, at its number in the order the
+// words were taken, so that words leave in that order.
 module state_encoder
     import codec_pkg::*;
 #(
@@ -59,11 +56,10 @@ module state_encoder
     // last, so it is the fuller one.
     logic [PIXEL_BITS-1:0]      fetched;
     logic [READ_LATENCY-1:0]    reading;
-    logic                       read_first [READ_LATENCY];
-    logic                       record_valid, record_first;
+    logic                       record_valid;
     logic                       number_valid, zeros_valid;
     logic [3:0]                 in_flight;
-    logic [$clog2(IN_DEPTH):0]  first_fill, second_fill;
+    logic [$clog2(IN_DEPTH):0]  first_fill, second_fill, raw_fill;
     logic                       first_valid, second_valid;
 
     always_comb begin
@@ -71,7 +67,7 @@ module state_encoder
         for (int i = 0; i < READ_LATENCY; i++) in_flight += 4'(reading[i]);
     end
 
-    assign buf_read = running && fetched != width && (4'(second_fill) + in_flight) < 4'(IN_DEPTH);
+    assign buf_read = running && fetched != width && (4'(raw ? raw_fill : second_fill) + in_flight) < 4'(IN_DEPTH);
     assign buf_addr = fetched;
 
     always_ff @(posedge clk or posedge rst)
@@ -86,13 +82,7 @@ module state_encoder
             reading <= READ_LATENCY'({reading, buf_read});
         end
 
-    always_ff @(posedge clk) begin
-        read_first[0] <= fetched == '0;
-        for (int i = 1; i < READ_LATENCY; i++) read_first[i] <= read_first[i-1];
-    end
-
     assign record_valid = reading[READ_LATENCY-1];
-    assign record_first = read_first[READ_LATENCY-1];
 
     // code numbers against the pixel before, then the leading zeros of each code
     logic [RECORD_BITS-1:0]   previous, values;
@@ -101,7 +91,7 @@ module state_encoder
 
     codec_code_numbers u_numbers (
         .record   (buf_data),
-        .previous (record_first ? '0 : previous),
+        .previous,
         .values,
         .number
     );
@@ -119,7 +109,8 @@ module state_encoder
         end
 
     always_ff @(posedge clk) begin
-        if (record_valid) previous <= values;
+        if (clear)             previous <= '0;
+        else if (record_valid) previous <= values;
         number_held  <= number;
         zeros_number <= number_held;
         for (int s = 0; s < STREAMS; s++) begin
@@ -131,7 +122,7 @@ module state_encoder
 
     // Input FIFOs, one per half of a pixel, so that the first half of the
     // next pixel can be looked at while the second half of this one is
-    // packed. A raw record is split across both.
+    // packed. Raw records have a FIFO of their own.
     logic [FIRST_BITS-1:0]  first_entry, first_head;
     logic [SECOND_BITS-1:0] second_entry, second_head;
     logic                   in_push, first_pop, second_pop;
@@ -153,22 +144,30 @@ module state_encoder
     always_comb begin
         first_entry  = '0;
         second_entry = '0;
-        if (raw) begin
-            first_entry  = buf_data[RECORD_BITS-1 -: FIRST_BITS];
-            second_entry = SECOND_BITS'(buf_data[RECORD_BITS-FIRST_BITS-1:0]);
-        end else
-            for (int s = 0; s < STREAMS; s++) begin
-                if (s < 5) begin
-                    if (field_bits(s) == 12) first_entry[entry_at(s) +: 17] = {zeros[s], zeros_number[s]};
-                    else first_entry[entry_at(s) +: 10] = {zeros[s][2:0], zeros_number[s][6:0]};
-                end else begin
-                    if (field_bits(s) == 12) second_entry[entry_at(s) +: 17] = {zeros[s], zeros_number[s]};
-                    else second_entry[entry_at(s) +: 10] = {zeros[s][2:0], zeros_number[s][6:0]};
-                end
+        for (int s = 0; s < STREAMS; s++)
+            if (s < 5) begin
+                if (field_bits(s) == 12) first_entry[entry_at(s) +: 17] = {zeros[s], zeros_number[s]};
+                else first_entry[entry_at(s) +: 10] = {zeros[s][2:0], zeros_number[s][6:0]};
+            end else begin
+                if (field_bits(s) == 12) second_entry[entry_at(s) +: 17] = {zeros[s], zeros_number[s]};
+                else second_entry[entry_at(s) +: 10] = {zeros[s][2:0], zeros_number[s][6:0]};
             end
     end
 
-    assign in_push = raw ? record_valid : zeros_valid;
+    assign in_push = zeros_valid;
+
+    logic [RECORD_BITS-1:0]    raw_head;
+    logic                      raw_pop;
+
+    codec_fifo #(.WIDTH(RECORD_BITS), .DEPTH(IN_DEPTH)) u_raw (
+        .clk, .rst,
+        .clear,
+        .push      (raw && record_valid),
+        .push_data (buf_data),
+        .pop       (raw_pop),
+        .head      (raw_head),
+        .count     (raw_fill)
+    );
 
     // Each FIFO has its head in a register, which keeps the RAM read off
     // the paths that look at the head.
@@ -225,36 +224,28 @@ module state_encoder
     logic [STREAMS-1:0] has_word, holding;
     logic [8:0]         position [STREAMS];
 
-    // What each stream's next code does, from its free bits and its FIFO
-    // head. After the last pixel every stream that has a word closes it,
-    // with a zero code.
+    // Each stream's next code and its leading zeros, from its FIFO head.
+    // After the last pixel every stream that has a word closes it, with a
+    // zero code.
     logic               closing;
-    logic [STREAMS-1:0] take;
-    logic [4:0]         left [STREAMS];
-    logic [12:0]        code [STREAMS];
+    logic [3:0]         code_zeros [STREAMS];
+    logic [12:0]        code       [STREAMS];
+    logic [ENGINES-1:0] load_take;
 
     always_comb
-        for (int s = 0; s < STREAMS; s++) begin
-            logic [12:0] head_code;
-            logic [3:0]  head_zeros;
-            logic [5:0]  after;
+        for (int s = 0; s < STREAMS; s++)
             if (s < 5) begin
-                head_code  = (field_bits(s) == 12) ? first_head[entry_at(s) +: 13] : 13'(first_head[entry_at(s) +: 7]);
-                head_zeros = (field_bits(s) == 12) ? first_head[entry_at(s) + 13 +: 4] : 4'(first_head[entry_at(s) + 7 +: 3]);
+                code[s]       = (field_bits(s) == 12) ? first_head[entry_at(s) +: 13] : 13'(first_head[entry_at(s) +: 7]);
+                code_zeros[s] = (field_bits(s) == 12) ? first_head[entry_at(s) + 13 +: 4] : 4'(first_head[entry_at(s) + 7 +: 3]);
             end else begin
-                head_code  = (field_bits(s) == 12) ? second_head[entry_at(s) +: 13] : 13'(second_head[entry_at(s) +: 7]);
-                head_zeros = (field_bits(s) == 12) ? second_head[entry_at(s) + 13 +: 4] : 4'(second_head[entry_at(s) + 7 +: 3]);
+                code[s]       = (field_bits(s) == 12) ? second_head[entry_at(s) +: 13] : 13'(second_head[entry_at(s) +: 7]);
+                code_zeros[s] = (field_bits(s) == 12) ? second_head[entry_at(s) + 13 +: 4] : 4'(second_head[entry_at(s) + 7 +: 3]);
             end
-            after   = {1'b0, free[s]} - {1'b0, head_zeros, 1'b1};
-            take[s] = closing ? has_word[s] : after[5];
-            left[s] = after[4:0];
-            code[s] = head_code;
-        end
 
     // Dispatch. `pending` holds the streams of the current half that have
-    // not yet coded this pixel, `first` and `second` mark the first two of
-    // them that take a word, and `takers` counts those (three meaning three
-    // or more). All three are worked out while the engines' inputs are
+    // not yet coded this pixel, `first_taker` and `second_taker` mark the
+    // first two of them that take a word, and `takers` counts those (three
+    // meaning three or more). All three are worked out while the engines' inputs are
     // loaded, as a half ends or when `primed` is low. At most two streams
     // number a word per clock, in stream order, and only while the reorder
     // buffer has room. A half that is not done in its first clock drops
@@ -266,7 +257,7 @@ module state_encoder
     logic [ENGINES-1:0]    engine_take, hold_valid, filling;
     logic [13:0]           next_index, visible;
     logic [1:0]            numbered;
-    logic                  ready_now, ready_next, raw_pop;
+    logic                  ready_now, ready_next;
     logic                  moving, first_busy, second_busy, first_go, second_go;
 
     localparam logic [STREAMS-1:0] FIRST_HALF  = first_half();
@@ -311,9 +302,9 @@ module state_encoder
         count = '0;
         for (int s = 0; s < STREAMS; s++) begin
             if (s != 0 && FIRST_HALF[s] != FIRST_HALF[s - 1]) count = '0;
-            first_taker[s]  <= load_mask[s] && take[s] && count == 2'd0;
-            second_taker[s] <= load_mask[s] && take[s] && count == 2'd1;
-            if (load_mask[s] && take[s] && count != 2'd3) count = count + 1'b1;
+            first_taker[s]  <= load_mask[s] && load_take[engine_of(s)] && count == 2'd0;
+            second_taker[s] <= load_mask[s] && load_take[engine_of(s)] && count == 2'd1;
+            if (load_mask[s] && load_take[engine_of(s)] && count != 2'd3) count = count + 1'b1;
             if (load_mask[s]) takers <= count;
         end
     end
@@ -323,8 +314,8 @@ module state_encoder
     // closing pixel is loaded a clock after the last one.
     assign ready_now  = closing || (second ? second_valid : first_valid);
     assign ready_next = second ? first_valid : second_valid;
-    assign first_pop  = raw ? raw_pop : half_done && !second && !closing;
-    assign second_pop = raw ? raw_pop : half_done && second && !closing;
+    assign first_pop  = half_done && !second && !closing;
+    assign second_pop = half_done && second && !closing;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -399,11 +390,19 @@ module state_encoder
         assign load_b = second_stream(e) >= 0 && (primed ? !second : second);
         assign use_b  = second_stream(e) >= 0 && second;
 
+        // what the loaded stream's code does with its free bits
+        logic       load_has;
+        logic [5:0] after;
+
+        assign load_has     = load_b ? has_word[B] : has_word[A];
+        assign after        = {1'b0, load_b ? free[B] : free[A]} - {1'b0, load_b ? code_zeros[B] : code_zeros[A], 1'b1};
+        assign load_take[e] = closing ? load_has : after[5];
+
         always_ff @(posedge clk)
             if (half_done || !primed) begin
-                in_take <= load_b ? take[B] : take[A];
-                in_has  <= load_b ? has_word[B] : has_word[A];
-                in_left <= load_b ? left[B] : left[A];
+                in_take <= load_take[e];
+                in_has  <= load_has;
+                in_left <= after[4:0];
                 in_code <= closing ? '0 : (FIELD+1)'(load_b ? code[B] : code[A]);
             end
 
@@ -433,7 +432,7 @@ module state_encoder
         assign place_take[e]   = place_word;
         assign engine_index[e] = place_index;
 
-        // current words of the two streams
+        // current words of the engine's streams, in LUT RAM
         logic [31:0] current [2];
         logic [31:0] word;
 
@@ -543,12 +542,12 @@ module state_encoder
     assign packing_done = !packing && placing == '0 && !write_any;
 
     always_ff @(posedge clk)
-        room <= (next_index - sent) < 14'(512 - 16);
+        room <= !unsent || 10'(next_index - sent) < 10'(512 - 16);
 
     assign out_credit = (3'(out_fill) + 3'(reading_word)) < 3'(OUT_DEPTH);
     assign send_zero  = sent >= next_index;
     assign sending    = running && !raw && unsent && out_credit
-                     && ((sent < visible && !open) || (packing_done && send_zero));
+                     && ((sent != visible && !open) || (packing_done && send_zero));
 
     always_ff @(posedge clk) read_word <= reorder[sent[8:0]];
 
@@ -574,8 +573,8 @@ module state_encoder
 
     assign raw_end   = raw_taken == width;
     assign raw_needs = raw_phase[0] == 1'b0 && raw_phase != 4'd8;
-    assign raw_have  = first_valid || raw_end;
-    assign incoming  = {first_head, second_head[RECORD_BITS-FIRST_BITS-1:0]};
+    assign raw_have  = raw_fill != '0 || raw_end;
+    assign incoming  = raw_head;
     assign raw_send  = running && raw && unsent && out_credit && (!raw_needs || raw_have);
     assign raw_pop   = raw_send && raw_needs && !raw_end;
 

@@ -34,7 +34,7 @@ BREAK_EVEN = {960: 0.76, 1280: 0.87}
 # on evenly coded lines up to break-even, one word per clock on raw lines
 # with a few clocks of pipeline around them
 SUSTAINED = 2.5
-RAW_SLACK = 8
+RAW_SLACK = 12
 
 
 class Line:

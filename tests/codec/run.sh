@@ -8,11 +8,10 @@ JOBS=${CODEC_JOBS:-2}
 mkdir -p "$BUILD/logs" "$BUILD/obj"
 
 RTL="rtl/lane/codec_pkg.sv rtl/lane/codec_fifo.sv rtl/lane/codec_code_number.sv
-     rtl/lane/codec_code_numbers.sv rtl/lane/codec_stream_packer.sv rtl/lane/codec_stream_decoder.sv
-     rtl/lane/codec_decode_setup.sv rtl/lane/codec_decode_engine.sv
+     rtl/lane/codec_code_numbers.sv rtl/lane/codec_decode_setup.sv rtl/lane/codec_decode_engine.sv
      rtl/lane/coded_length.sv rtl/lane/state_encoder.sv rtl/lane/state_decoder.sv"
 
-for tool in python3 verilator; do
+for tool in python3 verilator yosys; do
     command -v "$tool" >/dev/null || { echo "FAIL missing tool: $tool"; exit 1; }
 done
 
@@ -24,10 +23,12 @@ if python3 tests/codec/gen_vectors.py "$BUILD/tamper" --tamper >"$BUILD/logs/tam
 fi
 echo "PASS gen_vectors.py refuses a damaged line"
 
-# lint
+# lint, and elaboration by the synthesis front end, which is stricter about declaration order
 for top in state_decoder state_encoder coded_length; do
     verilator --lint-only -Wall --top-module "$top" $RTL >"$BUILD/logs/lint-$top.log" 2>&1 \
         || { echo "FAIL lint of $top:"; cat "$BUILD/logs/lint-$top.log"; exit 1; }
+    yosys -q -l "$BUILD/logs/elaborate-$top.log" -p "read_slang $(echo $RTL) --top $top" >/dev/null 2>&1 \
+        || { echo "FAIL elaboration of $top, see $BUILD/logs/elaborate-$top.log"; exit 1; }
 done
 echo "PASS lint"
 

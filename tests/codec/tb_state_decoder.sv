@@ -90,6 +90,15 @@ module tb_state_decoder;
             record_seen <= record_seen + 1;
         end
 
+    // An engine steps a stream from inputs loaded when the stream's half
+    // started, which holds only if the stream has not moved since.
+    for (genvar s = 0; s < STREAMS; s++) begin : g_check
+        localparam int E = engine_of(s);
+        always_ff @(posedge clk)
+            if (dut.run[s] && (dut.g_engine[E].in_bits !== dut.bits[s] || dut.g_engine[E].in_free !== dut.free[s]))
+                fail($sformatf("stream %0d stepped from stale engine inputs", s));
+    end
+
     // line ends
     int line_done = 0;
     int slowest [int];

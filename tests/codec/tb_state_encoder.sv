@@ -45,29 +45,41 @@ module tb_state_encoder;
 
     assign buf_data = read_pipe[READ_LATENCY-1];
 
-    // words and line ends
-    int  accepted = 0, done_seen = 0;
+    // The reorder buffer has one write port, so at most one engine may find
+    // its hold register full as it fills it.
+    always_ff @(posedge clk)
+        if ($countones(dut.hold_valid & dut.filling) > 1)
+            fail($sformatf("line %0d: two hold registers full as they are filled", current));
+
+    // Words and line ends. A line given a count other than its stored size
+    // must send the model's words up to the count and flag the line. A
+    // coded line pads with zeros, and what a raw line sends past its size
+    // is not checked.
+    int  accepted = 0, done_seen = 0, count = 0;
     bit  aborted = 1'b0;
 
     always_ff @(posedge clk) begin
+        automatic logic [31:0] expected;
+        expected = (accepted < lines[current].stored) ? stored[lines[current].stored_base + accepted] : '0;
         if (line_abort && wr_valid)
             fail($sformatf("line %0d: word offered while aborting", current));
         if (wr_valid && wr_ready) begin
             if (aborted)
                 fail($sformatf("line %0d: word after the abort", current));
-            else if (accepted >= lines[current].stored)
-                fail($sformatf("line %0d: more than %0d words", current, lines[current].stored));
-            else if (wr_data !== stored[lines[current].stored_base + accepted])
-                fail($sformatf("line %0d word %0d: got %h, model %h", current, accepted,
-                               wr_data, stored[lines[current].stored_base + accepted]));
+            else if (accepted >= count)
+                fail($sformatf("line %0d: more than %0d words", current, count));
+            else if (wr_data !== expected && !(accepted >= lines[current].stored && lines[current].flags[0]))
+                fail($sformatf("line %0d word %0d: got %h, model %h", current, accepted, wr_data, expected));
             accepted <= accepted + 1;
         end
         if (done_valid) begin
             if (aborted) fail($sformatf("line %0d: line end after the abort", current));
-            if (done_error) fail($sformatf("line %0d: word count error", current));
-            if (accepted + int'(wr_valid && wr_ready) != lines[current].stored)
+            if (done_error != (count != lines[current].stored))
+                fail($sformatf("line %0d: count error %b with %0d of %0d words", current, done_error,
+                               count, lines[current].stored));
+            if (accepted + int'(wr_valid && wr_ready) != count)
                 fail($sformatf("line %0d: ended after %0d of %0d words", current,
-                               accepted + int'(wr_valid && wr_ready), lines[current].stored));
+                               accepted + int'(wr_valid && wr_ready), count));
             done_seen <= done_seen + 1;
         end
     end
@@ -80,20 +92,20 @@ module tb_state_encoder;
         end
     end
 
-    // one line, cut short after `stop_at` words when stop_at is not negative
-    int slowest_per_word [int];
-
-    task automatic run_line(input int i, input int stop_at);
+    // one line with `words` as its count, cut short after `stop_at` words
+    // when stop_at is not negative
+    task automatic run_line(input int i, input int stop_at, input int words);
         int started, ends_before;
         @(negedge clk);
         while (hold(stall)) @(negedge clk);
         line_valid = 1'b1;
         line_width = PIXEL_BITS'(lines[i].width);
         line_raw   = lines[i].flags[0];
-        line_words = COUNT_BITS'(lines[i].stored);
+        line_words = COUNT_BITS'(words);
         do @(negedge clk); while (!line_fired);
         line_valid = 1'b0;
         current  = i;
+        count    = words;
         accepted = 0;
         aborted  = 1'b0;
         started  = cycle;
@@ -117,17 +129,21 @@ module tb_state_encoder;
             if (stall == 0)
                 $display("encoder line %0d: width %0d %s, %0d words, %0d clocks", i, lines[i].width,
                          (lines[i].flags & RAW) ? "raw" : "coded", lines[i].stored, cycle - started);
-            if ((lines[i].flags & BUDGET) != 0 && stall == 0 && cycle - started > lines[i].limit * budget / 100)
+            if ((lines[i].flags & BUDGET) != 0 && stall == 0 && words == lines[i].stored
+                    && cycle - started > lines[i].limit * budget / 100)
                 fail($sformatf("line %0d: %0d clocks, limit %0d", i, cycle - started,
                                lines[i].limit * budget / 100));
         end
     endtask
 
-    int encoded = 0, abort_test = 0;
+    // +abort also cuts every line short once, +miscount also runs it with a
+    // quarter of its count and with seven words more
+    int encoded = 0, abort_test = 0, miscount_test = 0;
 
     initial begin
         load_vectors();
         void'($value$plusargs("abort=%d", abort_test));
+        void'($value$plusargs("miscount=%d", miscount_test));
         #1;
         repeat (4) @(negedge clk);
         rst = 1'b0;
@@ -136,14 +152,19 @@ module tb_state_encoder;
             if ((lines[i].flags & ENCODE) != 0) begin
                 if (abort_test != 0) begin
                     automatic int points [4] = '{0, 1, lines[i].stored / 2, lines[i].stored - 1};
-                    run_line(i, points[encoded % 4]);
+                    run_line(i, points[encoded % 4], lines[i].stored);
                 end
-                run_line(i, -1);
+                if (miscount_test != 0) begin
+                    run_line(i, -1, (lines[i].stored + 3) / 4);
+                    run_line(i, -1, lines[i].stored + 7);
+                end
+                run_line(i, -1, lines[i].stored);
                 encoded++;
             end
 
         if (encoded == 0) fail("no line to encode in the vectors");
         repeat (20) @(negedge clk);
-        finish(abort_test != 0 ? "state_encoder with aborts" : "state_encoder");
+        finish(abort_test != 0 ? "state_encoder with aborts" : miscount_test != 0 ? "state_encoder with wrong counts"
+                                                                                  : "state_encoder");
     end
 endmodule

@@ -56,12 +56,31 @@ def read_dump(path):
     return table, counters
 
 
-def read_waits(directory):
-    """Clocks in which the testbench saw a read held back for an open write-back."""
+def read_events(directory):
+    """Covers the testbench counted: read waits, and every "seen" line."""
+    seen = {}
     for line in (directory / "events.txt").read_text().splitlines():
+        fields = line.split()
         if line.startswith("read waits "):
-            return int(line.split()[2])
-    raise Mismatch("events.txt has no read-wait count")
+            seen["read_wait"] = int(fields[2])
+        elif fields and fields[0] == "seen":
+            seen[fields[1]] = int(fields[2])
+    if "read_wait" not in seen:
+        raise Mismatch("events.txt has no read-wait count")
+    return seen
+
+
+def skip_resume_line(payloads):
+    """The bad input for the resume check: the first frame that skips behind a nonzero
+    resume line reports the resume line itself as its first skipped line."""
+    resume = 0
+    for words in payloads:
+        if isinstance(words, list) and payload_kind(words) == STATISTICS_PAYLOAD:
+            if resume > 0 and words[10] >> 16 != NO_LINE:
+                words[10] = (resume << 16) | (words[10] & 0xFFFF)
+                return
+            resume = words[10] & 0xFFFF
+    raise Mismatch("no frame skips behind a nonzero resume line")
 
 
 def payload_kind(words):
@@ -93,7 +112,7 @@ def new_lane(width, height, previous=None):
     return lane
 
 
-def check(directory, corrupt=False):
+def check(directory, corrupt=False, corrupt_resume=False):
     case = json.loads((directory / "case.json").read_text())
     videos = {path.stem[len("video_"):]: np.load(path) for path in directory.glob("video_*.npy")}
     payloads = read_payloads(directory / "payloads.txt")
@@ -106,11 +125,14 @@ def check(directory, corrupt=False):
             if words is not None and payload_kind(words) == MASK_PAYLOAD and len(words) > 3:
                 words[3] ^= 1 << 17
                 break
+    if corrupt_resume:
+        skip_resume_line(payloads)
 
     lane = None
     position = 0
     frames = {"done": 0, "abandoned": 0}
-    seen = {"skip": 0, "pass": 0, "raw": 0, "abandon": 0, "cut": 0, "read_wait": read_waits(directory)}
+    seen = {"skip": 0, "pass": 0, "raw": 0, "abandon": 0, "cut": 0, "resume_written": 0, "resume_return": 0}
+    seen.update(read_events(directory))
     summary = []
 
     def take_masks(frame_number):
@@ -176,6 +198,10 @@ def check(directory, corrupt=False):
             if skip_from < lane.decisions.resume or skip_from >= height:
                 raise Mismatch(f"{label}: first skipped line {skip_from} below the resume line "
                                f"{lane.decisions.resume} or outside the frame")
+            # the line at a nonzero resume line is always written
+            if skip_from == lane.decisions.resume > 0 and not cleared:
+                raise Mismatch(f"{label}: resume line {skip_from} skipped")
+        resume_before = lane.decisions.resume
 
         result = lane.run_frame(luma, skip_from=skip_from, abandon_at=frame["abandon_at"],
                                 clear_at=frame["clear_at"])
@@ -193,6 +219,10 @@ def check(directory, corrupt=False):
                       STATISTICS_FIELDS)
 
         stats = result.stats
+        if resume_before > 0 and resume_before in result.written:
+            seen["resume_written"] += 1
+        if resume_before > 0 and stats["resume_line"] == 0 and not stats["abandoned"] and frame["clear_at"] is None:
+            seen["resume_return"] += 1
         frames["abandoned" if stats["abandoned"] else "done"] += 1
         seen["skip"] += stats["lines_skipped"]
         seen["pass"] += stats["lines_passed"]
@@ -229,9 +259,11 @@ def check(directory, corrupt=False):
     if counters != want:
         raise Mismatch(f"counters (done, abandoned, skipped, passed, raw, learned) {counters}, model {want}")
 
-    missing = [feature for feature in case["expect"] if seen[feature] == 0]
+    missing = [feature for feature in case["expect"] if seen.get(feature, 0) == 0]
     if missing:
         raise Mismatch(f"the case never showed: {', '.join(missing)}")
+    if case["expect"]:
+        summary.append("covers: " + ", ".join(f"{feature} {seen.get(feature, 0)}" for feature in case["expect"]))
     valid_lines = sum(1 for line in range(lane.height) if table[line][0])
     summary.append(f"table: {valid_lines} of {lane.height} lines valid, all equal to the model")
     return summary
@@ -241,10 +273,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", type=pathlib.Path)
     parser.add_argument("--corrupt", action="store_true", help="flip one captured mask bit first")
+    parser.add_argument("--corrupt-resume", action="store_true",
+                        help="report a skipped resume line in the first frame that skips behind one")
     args = parser.parse_args()
     name = args.case.name
     try:
-        summary = check(args.case, args.corrupt)
+        summary = check(args.case, args.corrupt, args.corrupt_resume)
     except (Mismatch, OSError, ValueError, KeyError) as error:
         print(f"FAIL {name}: {error}")
         return 1

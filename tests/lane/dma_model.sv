@@ -33,8 +33,21 @@ module dma_model (
 
     int read_period = 1, write_period = 1, latency = 4, words_per_clock = 1;
 
+    // Holds set by the testbench program, each on the slot of one line (the address of
+    // its first word, -1 for none). A held write keeps its words in the FIFO, a held
+    // write FIFO stops taking words once the lane has queued hold_fifo_words of that
+    // write, a held read stops after hold_read_words words, and held commands and
+    // completions wait.
+    longint hold_write_slot = -1, hold_fifo_slot = -1, hold_read_slot = -1;
+    int     hold_fifo_words = 0, hold_read_words = 0;
+    bit     hold_done = 0, hold_commands = 0;
+
+    // planted fault: code 2 when the last burst of a write starts, before its words are written
+    bit early_done = 0;
+
     // storage, bank * ROWS * ROW_WORDS + row * ROW_WORDS + column
     logic [31:0] storage [int];
+    longint      written_at [int];
 
     typedef struct {
         logic [31:0] data;
@@ -56,13 +69,22 @@ module dma_model (
 
     // open transfers
     bit     read_open, write_open;
-    int     read_bank, read_row, read_left, read_address;
+    int     read_bank, read_row, read_left, read_address, read_count;
     int     write_bank, write_row, write_left, write_address, write_count;
     int     burst_left, credit;
-    bit     burst_is_read;
+    bit     burst_is_read, done_sent;
+    longint write_waited;
     longint now;
     int     errors;
     longint words_read, words_written, writes_done, writes_aborted;
+
+    // the lane's words of the write to the slot under a FIFO hold
+    bit     fifo_counting;
+    int     fifo_words;
+
+    // covers: clocks a read command waits for a write in its bank, writes whose words
+    // waited behind read bursts, and the clocks the writes of line 0 waited so
+    longint bank_waits, writes_behind_read, line0_waits;
 
     function automatic int address_of(int bank, int row);
         return (bank * ROWS + row) * ROW_WORDS;
@@ -77,12 +99,13 @@ module dma_model (
     // every output comes from a register, as from the dual-clock FIFOs
     task automatic update_outputs();
         automatic bit live = up && !rst;
-        cmd_ready  <= live && command_queue.size() < COMMAND_DEPTH - 1;
-        wr_ready   <= live && write_queue.size() < WRITE_DEPTH - 1;
+        cmd_ready  <= live && command_queue.size() < COMMAND_DEPTH - 1 && !hold_commands;
+        wr_ready   <= live && write_queue.size() < WRITE_DEPTH - 1
+                      && !(hold_fifo_slot >= 0 && fifo_counting && fifo_words >= hold_fifo_words);
         rd_valid   <= live && read_queue.size() != 0 && !read_queue[0].is_done
                       && read_queue[0].time_visible <= now + 1;
         rd_data    <= read_queue.size() != 0 ? read_queue[0].data : 32'h0;
-        done_valid <= live && done_queue.size() != 0;
+        done_valid <= live && done_queue.size() != 0 && !hold_done;
         done_code  <= done_queue.size() != 0 ? done_queue[0] : 2'd0;
     endtask
 
@@ -103,13 +126,21 @@ module dma_model (
             write_open     = 0;
             burst_left     = 0;
             credit         = 0;
+            fifo_counting  = 0;
         end else begin
             // lane side
-            if (cmd_valid && cmd_ready) command_queue.push_back(cmd_data);
+            if (cmd_valid && cmd_ready) begin
+                command_queue.push_back(cmd_data);
+                if (cmd_data[31:30] == 2'd2) begin
+                    fifo_counting = address_of(cmd_data[29:28], cmd_data[27:15]) == hold_fifo_slot;
+                    fifo_words    = 0;
+                end
+            end
             if (wr_valid && wr_ready) begin
                 if (wr_abort && !write_open && !write_queue_has_command())
                     fail("abort marker without an open write");
                 write_queue.push_back('{data: wr_data, abort: wr_abort});
+                if (!wr_abort) fifo_words++;
             end
             if (rd_valid && rd_ready) begin
                 void'(read_queue.pop_front());
@@ -148,11 +179,13 @@ module dma_model (
                 if (line_busy_for_read(bank, row))
                     fail($sformatf("read of bank %0d row %0d while its write-back is open", bank, row));
                 // a read waits for a write open in its bank, and holds the commands behind it
+                if (!read_open && write_open && write_bank == bank) bank_waits++;
                 if (read_open || (write_open && write_bank == bank)) break;
                 read_open = 1;
                 read_bank = bank;
                 read_row = row;
                 read_left = count;
+                read_count = count;
                 read_address = address_of(bank, row);
             end else if (command[31:30] == 2'd2) begin
                 if (write_open || (read_open && read_bank == bank)) break;
@@ -162,6 +195,8 @@ module dma_model (
                 write_left = count;
                 write_count = count;
                 write_address = address_of(bank, row);
+                write_waited = 0;
+                done_sent = 0;
             end else
                 fail($sformatf("bad command op %h", command));
             void'(command_queue.pop_front());
@@ -187,16 +222,32 @@ module dma_model (
 
     task automatic move_word();
         automatic int period;
+        automatic bit read_held = read_open && address_of(read_bank, read_row) == hold_read_slot
+                                  && read_count - read_left >= hold_read_words;
+        automatic bit write_held = write_open && address_of(write_bank, write_row) == hold_write_slot;
+        automatic bit write_ready = write_open && write_queue.size() != 0 && !write_queue[0].abort;
+        // a hold ends the burst it meets, so the other transfer can go on
+        if (burst_left != 0 && (burst_is_read ? read_held : write_held)) begin
+            if (burst_is_read) read_in_buffer -= burst_left;
+            burst_left = 0;
+        end
+        if (write_ready && !write_held && (burst_left != 0 ? burst_is_read : read_open && !read_held))
+            write_waited++;
+
         // a new burst: reads first, and only with room for the whole burst
         if (burst_left == 0) begin
             automatic int read_burst = read_left < BURST ? read_left : BURST;
-            if (read_open && read_in_buffer + read_burst <= READ_DEPTH) begin
+            if (read_open && !read_held && read_in_buffer + read_burst <= READ_DEPTH) begin
                 burst_is_read = 1;
                 burst_left = read_burst;
                 read_in_buffer += read_burst;
-            end else if (write_open && write_queue.size() != 0 && !write_queue[0].abort) begin
+            end else if (write_ready && !write_held) begin
                 burst_is_read = 0;
                 burst_left = write_left < BURST ? write_left : BURST;
+                if (early_done && write_left <= BURST && !done_sent) begin
+                    done_sent = 1;
+                    done_queue.push_back(2'd2);
+                end
             end else
                 return;
         end
@@ -221,6 +272,7 @@ module dma_model (
         end else if (write_queue.size() != 0 && !write_queue[0].abort) begin
             credit = 0;
             storage[write_address] = write_queue[0].data;
+            written_at[write_address] = now;
             void'(write_queue.pop_front());
             write_address++;
             write_left--;
@@ -230,7 +282,9 @@ module dma_model (
                 write_open = 0;
                 burst_left = 0;
                 writes_done++;
-                done_queue.push_back(2'd2);
+                if (!done_sent) done_queue.push_back(2'd2);
+                if (write_waited != 0) writes_behind_read++;
+                if (write_bank == 0 && write_row == 0) line0_waits += write_waited;
             end
         end
     endtask
@@ -243,5 +297,9 @@ module dma_model (
         now = 0;
         errors = 0;
         read_in_buffer = 0;
+        bank_waits = 0;
+        writes_behind_read = 0;
+        line0_waits = 0;
+        fifo_counting = 0;
     end
 endmodule

@@ -18,6 +18,7 @@ from tests.cases.scenes import generate  # noqa: E402
 CASES = {
     "steady_64x16": {
         "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 30, "pay_stall": 30,
+        "expect": ["reread_write", "codes_checked"],
     },
     "steady_128x24": {
         "scene": "sensor_noise", "size": (128, 24), "frames": 6, "stall": 20, "pay_stall": 50, "latency": 20,
@@ -65,53 +66,174 @@ CASES = {
         "events": [{"frame": 2, "line": 8, "column": 30, "kind": "channel"}],
         "expect": ["abandon"],
     },
+
+    # Line-slot cases from the protocol models. Reads six times slower make the write of
+    # line 0 wait behind the read bursts of line 2.
+    "write_behind_read": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 0, "pay_stall": 0,
+        "bandwidth": {1: (6, 1, 1), 4: (1, 1, 1)}, "throttled": [1, 2, 3, 4],
+        "expect": ["line0_behind_read", "codes_checked"],
+    },
+    "size_after_queue": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 4, "column": 0, "kind": "hold", "hold": "write", "target": 5},
+                   {"frame": 2, "line": 7, "column": 0, "kind": "until", "until": "queued", "target": 5},
+                   {"frame": 2, "line": 7, "column": 0, "kind": "size", "size": (64, 16)},
+                   {"frame": 2, "line": 7, "column": 0, "kind": "pause", "clocks": 100},
+                   {"frame": 2, "line": 7, "column": 0, "kind": "release", "hold": "write"}],
+        "expect": ["abandon", "discarded", "set_after_discard"],
+    },
+    # The pause outlasts detection's own work after the abandon, so only the held read
+    # keeps the lane from its statistics.
+    "size_in_read": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 4, "column": 0, "kind": "hold", "hold": "read", "target": 6, "words": 1},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "until", "until": "read_held", "target": 6},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "size", "size": (64, 16)},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "pause", "clocks": 20000},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "release", "hold": "read"}],
+        "expect": ["abandon", "stale_read", "drain_wait"],
+    },
+    "lost_in_read": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 4, "column": 0, "kind": "hold", "hold": "read", "target": 6, "words": 1},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "until", "until": "read_held", "target": 6},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "lost"},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "pause", "clocks": 20000},
+                   {"frame": 2, "line": 6, "column": 0, "kind": "release", "hold": "read"}],
+        "expect": ["abandon", "stale_read", "drain_wait"],
+    },
+    "size_before_command": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 5, "column": "end", "kind": "hold", "hold": "commands", "target": 0},
+                   {"frame": 2, "line": 5, "column": "end", "kind": "until", "until": "command", "target": 4},
+                   {"frame": 2, "line": 5, "column": "end", "kind": "size", "size": (64, 16)},
+                   {"frame": 2, "line": 5, "column": "end", "kind": "pause", "clocks": 100},
+                   {"frame": 2, "line": 5, "column": "end", "kind": "release", "hold": "commands"}],
+        "expect": ["abandon", "dropped_writeback"],
+    },
+    "bank_wait_9": {
+        "scene": "moving_objects", "size": (64, 9), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 6, "column": 0, "kind": "hold", "hold": "write", "target": 8},
+                   {"frame": 3, "line": 0, "column": 0, "kind": "until", "until": "read", "target": 0, "delay": 30},
+                   {"frame": 3, "line": 0, "column": 0, "kind": "release", "hold": "write"}],
+        "expect": ["bank_wait"],
+    },
+    "bank_wait_lost_9": {
+        "scene": "moving_objects", "size": (64, 9), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 3, "column": 0, "kind": "hold", "hold": "write", "target": 4},
+                   {"frame": 2, "line": 6, "column": 30, "kind": "lost"},
+                   {"frame": 3, "line": 0, "column": 0, "kind": "until", "until": "read", "target": 0, "delay": 30},
+                   {"frame": 3, "line": 0, "column": 0, "kind": "release", "hold": "write"}],
+        "expect": ["bank_wait", "abandon"],
+    },
+    "held_fifo": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 5, "column": 0, "kind": "hold", "hold": "fifo", "target": 5, "words": 2},
+                   {"frame": 2, "line": 7, "column": 0, "kind": "until", "until": "fifo_held", "target": 5},
+                   {"frame": 2, "line": 8, "column": 32, "kind": "release", "hold": "fifo"}],
+        "throttled": [2], "expect": ["skip", "busy_fill"],
+    },
+    "held_fifo_wrap_9": {
+        "scene": "moving_objects", "size": (64, 9), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 7, "column": 0, "kind": "hold", "hold": "fifo", "target": 8, "words": 2},
+                   {"frame": 3, "line": 0, "column": 0, "kind": "until", "until": "read", "target": 0, "delay": 30},
+                   {"frame": 3, "line": 0, "column": 0, "kind": "release", "hold": "fifo"}],
+        "expect": ["bank_wait"],
+    },
+    "lookup_code2": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 9, "stall": 10, "pay_stall": 10,
+        "events": [event for first, delay in ((2, 0), (4, 1), (6, 3)) for event in (
+            {"frame": first, "line": 1, "column": 0, "kind": "hold", "hold": "done", "target": 0},
+            {"frame": first, "line": 2, "column": 30, "kind": "lost"},
+            {"frame": first + 1, "line": 0, "column": 0, "kind": "until", "until": "lookup", "target": 0,
+             "delay": delay},
+            {"frame": first + 1, "line": 0, "column": 0, "kind": "release", "hold": "done"})],
+        "expect": ["abandon", "read_wait", "code2_at_lookup"],
+    },
+    "lost_before_match": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 1, "column": "end", "kind": "lost"}],
+        "expect": ["abandon", "match_unfinished"],
+    },
+    "resume_growth": {
+        "scene": "moving_objects", "size": (32, 8), "frames": 13, "stall": 0, "pay_stall": 0,
+        "bandwidth": {1: (1, 16, 1), 11: (1, 1, 1)}, "throttled": list(range(1, 12)),
+        "expect": ["skip", "resume_written", "resume_return"],
+    },
 }
 
 PIXEL, FRAME_START, LINE_END = 0x000, 0x100, 0x200
 
 
-def frame_program(luma, event=None, blanking=1):
+HOLDS = {"write": "w", "fifo": "f", "read": "r", "commands": "c", "done": "d"}
+ENDS_FRAME = ("fail", "lost", "stream", "size", "reset")
+
+
+def frame_program(luma, events=None, blanking=1):
     """Program lines of one frame, and how the frame ends for the model."""
     height, width = luma.shape
+    if isinstance(events, dict):
+        events = [events]
+    events = events or []
     lines = [f"w {FRAME_START:03x}"]
     outcome = {"abandon_at": None, "clear_at": None, "reset": False, "size": None}
+
+    def play(y, x):
+        """Program the events at (y, x) in order. True when one of them ends the frame."""
+        ended = False
+        for event in events:
+            if event["line"] != y or event["column"] != x:
+                continue
+            kind = event["kind"]
+            after = y if x != "end" and x <= width else y + 1
+            if kind in ENDS_FRAME:
+                if ended:
+                    raise ValueError("a frame ends once")
+                ended = True
+                outcome["abandon_at"] = after
+            if kind == "fail":
+                lines.append(f"w {LINE_END:03x}")
+            elif kind == "lost":
+                lines.append("l")
+            elif kind == "stream":
+                lines.append("x 20")
+            # a table clear gives the frame up at once, at the same line
+            elif kind == "size":
+                lines.append("s {} {}".format(*event["size"]))
+                outcome["size"] = tuple(event["size"])
+                outcome["clear_at"], outcome["abandon_at"] = outcome["abandon_at"], None
+            elif kind == "reset":
+                lines.append("r 8")
+                outcome["abandon_at"] = None
+                outcome["reset"] = True
+            elif kind == "mac":
+                lines.append("m 6")
+            elif kind == "channel":
+                lines.append("c 40")
+                outcome["clear_at"] = after
+            elif kind == "hold":
+                lines.append(f"H {HOLDS[event['hold']]} {event.get('target', 0)} {event.get('words', 0)}")
+            elif kind == "release":
+                lines.append(f"H {HOLDS[event['hold']]} -1 0")
+            elif kind == "until":
+                lines.append(f"U {event['until']} {event['target']} {event.get('delay', 0)}")
+            elif kind == "pause":
+                lines.append(f"h {event['clocks']}")
+            else:
+                raise ValueError(f"unknown event {kind}")
+        return ended
+
     for y in range(height):
         for x in range(width + 2):
-            if event is not None and event["line"] == y and event["column"] == x:
-                kind = event["kind"]
-                outcome["abandon_at"] = y if x <= width else y + 1
-                if kind == "fail":
-                    lines.append(f"w {LINE_END:03x}")
-                    return lines, outcome
-                if kind == "lost":
-                    lines.append("l")
-                    return lines, outcome
-                if kind == "stream":
-                    lines.append("x 20")
-                    return lines, outcome
-                # a table clear gives the frame up at once, at the same line
-                if kind == "size":
-                    lines.append("s {} {}".format(*event["size"]))
-                    outcome["size"] = tuple(event["size"])
-                    outcome["clear_at"], outcome["abandon_at"] = outcome["abandon_at"], None
-                    return lines, outcome
-                if kind == "mac":
-                    lines.append("m 6")
-                    outcome["abandon_at"] = None
-                elif kind == "channel":
-                    lines.append("c 40")
-                    outcome["clear_at"], outcome["abandon_at"] = outcome["abandon_at"], None
-                elif kind == "reset":
-                    lines.append("r 8")
-                    outcome["abandon_at"] = None
-                    outcome["reset"] = True
-                    return lines, outcome
-                else:
-                    raise ValueError(f"unknown event {kind}")
+            if play(y, x):
+                return lines, outcome
             if x < width:
                 lines.append(f"w {PIXEL | int(luma[y, x]):03x}")
             elif x == width:
                 lines.append(f"w {LINE_END | 1 | (2 if y == height - 1 else 0):03x}")
+                if play(y, "end"):
+                    return lines, outcome
                 # Horizontal blanking, by default about what a 720p line leaves (3,300 samples
                 # for 1,280), and never under 128 clocks, since a short line still carries the
                 # codec's fixed cost per line.
@@ -131,7 +253,9 @@ def build(name, out):
     case = CASES[name]
     width, height = case["size"]
     frames = case["frames"]
-    events = {event["frame"]: event for event in case.get("events", [])}
+    events = {}
+    for event in case.get("events", []):
+        events.setdefault(event["frame"], []).append(event)
     bandwidth = case.get("bandwidth", {})
     blanking = 1
 

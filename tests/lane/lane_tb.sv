@@ -6,7 +6,6 @@ module lane_tb;
 
     localparam int MAX_WIDTH  = 1280;
     localparam int MAX_HEIGHT = 1080;
-    localparam longint TIMEOUT = 64'd2_000_000;
 
     logic clk = 1'b0;
     always #5 clk = ~clk;
@@ -153,6 +152,53 @@ module lane_tb;
             && u_lane.ra_line < u_lane.frame_height && u_lane.state inside {1, 2, 3})
             read_waits++;
 
+    // Code 2 only once the last word of the write is in the slot: every word the lane
+    // queued must have been stored after the write command, in order.
+    int          write_base = -1, write_count = 0;
+    longint      write_issued;
+    logic [31:0] write_words [$];
+    longint      codes_checked = 0;
+
+    always @(posedge clk)
+        if (lane_reset || !dma_up) write_base = -1;
+        else begin
+            if (cmd_valid && cmd_ready && cmd_data[31:30] == 2'd2) begin
+                write_base   = (int'(cmd_data[29:28]) * 8192 + int'(cmd_data[27:15])) * 512;
+                write_count  = int'(cmd_data[11:0]);
+                write_issued = u_dma.now;
+                write_words.delete();
+            end
+            if (wr_valid && wr_ready && !wr_abort) write_words.push_back(wr_data);
+            if (done_valid && done_code == 2'd2 && write_base >= 0) begin
+                automatic int missing = -1;
+                for (int word = write_count - 1; word >= 0; word--)
+                    if (word >= write_words.size() || !u_dma.written_at.exists(write_base + word)
+                        || u_dma.written_at[write_base + word] < write_issued
+                        || u_dma.storage[write_base + word] != write_words[word])
+                        missing = word;
+                if (missing >= 0) begin
+                    errors++;
+                    $display("ERROR at %0d: code 2 for the write at bank %0d row %0d %s", cycle,
+                             write_base / 512 / 8192, write_base / 512 % 8192,
+                             $sformatf("before its word %0d of %0d was written", missing, write_count));
+                end
+                codes_checked++;
+            end
+            if (done_valid && done_code inside {2'd2, 2'd3}) write_base = -1;
+        end
+
+    // read commands by slot, for the program to wait on
+    longint read_command_at [longint];
+    always @(posedge clk)
+        if (cmd_valid && cmd_ready && cmd_data[31:30] == 2'd1)
+            read_command_at[(longint'(cmd_data[29:28]) * 8192 + longint'(cmd_data[27:15])) * 512] = cycle;
+
+    // clocks in which only the reads of a given-up frame keep the lane from its statistics
+    longint drain_waits = 0;
+    always @(posedge clk)
+        if (u_lane.state == 6 && u_lane.settle == 0 && !u_lane.detect_busy && u_lane.reads_outstanding != 0)
+            drain_waits++;
+
     // the codec units flag a line whose words do not fit its count
     always @(posedge clk) begin
         if (u_lane.decoder_done && u_lane.decoder_error != 0) begin
@@ -191,7 +237,12 @@ module lane_tb;
 
     // program
     int    program_file, log_file;
-    string op;
+    string op, kind;
+    int    match_unfinished = 0;
+
+    function automatic longint slot_address(input int line);
+        return line < 0 ? -1 : ((line % 4) * 8192 + (line / 4) * slot_rows(width)) * 512;
+    endfunction
 
     // The program drives every input just after a falling edge, so nothing it does
     // races the rising edge at which the lane samples.
@@ -252,6 +303,56 @@ module lane_tb;
                 pay_fifo_in_reset = 1'b0;
             end
         join_none
+    endtask
+
+    function automatic bit condition_met(input string what, input int line, input longint since);
+        automatic longint slot = slot_address(line);
+        case (what)
+            "queued":
+                return write_base == slot && write_words.size() == write_count;
+            "read":
+                return read_command_at.exists(slot) && read_command_at[slot] >= since;
+            "read_held":
+                return u_dma.read_open && (longint'(u_dma.read_bank) * 8192 + u_dma.read_row) * 512 == slot
+                       && u_dma.read_count - u_dma.read_left >= u_dma.hold_read_words;
+            "fifo_held":
+                return u_dma.hold_fifo_slot == slot && u_dma.fifo_counting
+                       && u_dma.fifo_words >= u_dma.hold_fifo_words;
+            "command":
+                return u_lane.wb_state == 2 && u_lane.wb_line == 12'(line);
+            "lookup":
+                return u_lane.ra_state == 0 && u_lane.ra_line == 12'(line) && u_lane.wb_open
+                       && u_lane.wb_line == 12'(line);
+            default: $fatal(1, "unknown wait %s", what);
+        endcase
+        return 0;
+    endfunction
+
+    task automatic wait_for(input string what, input int line);
+        automatic longint start = cycle;
+        while (!condition_met(what, line, start)) begin
+            next_cycle();
+            if (cycle - start > 200000) $fatal(1, "program waits for %s of line %0d", what, line);
+        end
+    endtask
+
+    task automatic set_hold(input string what, input int line, input int words);
+        automatic longint slot = slot_address(line);
+        case (what)
+            "w": u_dma.hold_write_slot = slot;
+            "f": begin
+                u_dma.hold_fifo_slot  = slot;
+                u_dma.hold_fifo_words = words;
+            end
+            "r": begin
+                u_dma.hold_read_slot  = slot;
+                u_dma.hold_read_words = words;
+            end
+            "c": u_dma.hold_commands = line >= 0;
+            "d": u_dma.hold_done = line >= 0;
+            default: $fatal(1, "unknown hold %s", what);
+        endcase
+        $fwrite(log_file, "hold %s line %0d words %0d at %0d\n", what, line, words, cycle);
     endtask
 
     task automatic dump(input string path);
@@ -328,6 +429,7 @@ module lane_tb;
                     cut_payload(value);
                 end
                 "l": begin
+                    if (u_lane.state == 3 && u_lane.line_pending) match_unfinished++;
                     cam_lost = 1'b1;
                     next_cycle();
                     cam_lost = 1'b0;
@@ -363,6 +465,16 @@ module lane_tb;
                     u_dma.write_period    = second;
                     u_dma.words_per_clock = third;
                 end
+                "H": begin
+                    void'($fscanf(program_file, "%s %d %d", kind, value, second));
+                    set_hold(kind, value, second);
+                end
+                "U": begin
+                    void'($fscanf(program_file, "%s %d %d", kind, value, second));
+                    wait_for(kind, value);
+                    $fwrite(log_file, "%s of line %0d at %0d\n", kind, value, cycle);
+                    repeat (second) next_cycle();
+                end
                 "q": wait_quiet();
                 "e": break;
                 default: $fatal(1, "unknown program op %s", op);
@@ -371,10 +483,25 @@ module lane_tb;
 
         wait_quiet();
         $fwrite(log_file, "read waits %0d\n", read_waits);
+        $fwrite(log_file, "seen codes_checked %0d\n", codes_checked);
+        $fwrite(log_file, "seen match_unfinished %0d\n", match_unfinished);
+        $fwrite(log_file, "seen drain_wait %0d\n", drain_waits);
+        $fwrite(log_file, "seen bank_wait %0d\n", u_dma.bank_waits);
+        $fwrite(log_file, "seen write_behind_read %0d\n", u_dma.writes_behind_read);
+        $fwrite(log_file, "seen line0_behind_read %0d\n", u_dma.line0_waits);
+        $fwrite(log_file, "seen writes_set %0d\n", u_lane.u_protocol.writes_set);
+        $fwrite(log_file, "seen reread_write %0d\n", u_lane.u_protocol.reread_writes);
+        $fwrite(log_file, "seen discarded %0d\n", u_lane.u_protocol.discarded);
+        $fwrite(log_file, "seen set_after_discard %0d\n", u_lane.u_protocol.set_after_discard);
+        $fwrite(log_file, "seen marker %0d\n", u_lane.u_protocol.markers);
+        $fwrite(log_file, "seen dropped_writeback %0d\n", u_lane.u_protocol.dropped_writebacks);
+        $fwrite(log_file, "seen stale_read %0d\n", u_lane.u_protocol.stale_reads);
+        $fwrite(log_file, "seen busy_fill %0d\n", u_lane.u_protocol.busy_fills);
+        $fwrite(log_file, "seen code2_at_lookup %0d\n", u_lane.u_protocol.code2_at_lookup);
         dump({directory, "/dump.txt"});
         $fclose(capture);
         $fclose(log_file);
-        errors += u_dma.errors;
+        errors += u_dma.errors + u_lane.u_protocol.errors;
         if (errors != 0) $display("FAIL lane testbench: %0d errors", errors);
         else $display("PASS lane testbench: %0d cycles, %0d words read, %0d written, %0d writes, %0d aborted",
                       cycle, u_dma.words_read, u_dma.words_written, u_dma.writes_done, u_dma.writes_aborted);
@@ -382,30 +509,220 @@ module lane_tb;
         $finish;
     end
 
+    // Several force statements on one signal can get each other's values in our
+    // simulator, so every force takes its value from one of these variables.
+    logic [31:0] forced_cmd_data;
+    logic        forced_cmd_valid;
+    logic        forced_decide;
+    logic        forced_fill_buffer;
+    logic        forced_line_pending;
+    logic        forced_ra_allowed;
+    logic [15:0] forced_reads_outstanding;
+    logic        forced_s_ready;
+    logic        forced_table_read;
+    logic        forced_table_write;
+    logic [10:0] forced_table_write_address;
+    logic [13:0] forced_table_write_data;
+    logic        forced_wb_buffer;
+    logic        forced_wr_abort;
+    logic        forced_wr_valid;
+
     // Planted faults, each of which one of the checks above must report
     string inject;
     initial begin
-        if ($value$plusargs("inject=%s", inject)) begin
+        if ($value$plusargs("inject=%s", inject) && !(inject inside {"abort", "read", "address", "reset", "pixels"}))
+            protocol_fault(inject);
+    end
+
+    // a forced value set just after one edge holds through the next
+    task automatic next_edge();
+        @(posedge clk);
+        #1;
+    endtask
+
+    // Faults for the line-slot checks in protocol_assertions.sv, each forced for as long as
+    // it takes to show, with the lane's write-back and read-ahead states by number.
+    task automatic protocol_fault(input string name);
+        wait (cycle > 3000);
+        case (name)
+            // entry set when the last word is queued
+            "early_set": begin
+                wait (u_lane.wb_state == 3 && u_lane.wb_one_left && u_lane.encoder_valid && wr_ready
+                      && !u_lane.clearing);
+                forced_table_write = 1'b1;
+                force u_lane.table_write = forced_table_write;
+                forced_table_write_address = u_lane.wb_line[10:0];
+                force u_lane.table_write_address = forced_table_write_address;
+                forced_table_write_data = {1'b1, u_lane.wb_raw, u_lane.wb_count};
+                force u_lane.table_write_data = forced_table_write_data;
+                next_edge();
+            end
+            // code 2 taken without setting the entry
+            "late_set": begin
+                wait (u_lane.completion_set);
+                forced_table_write = 1'b0;
+                force u_lane.table_write = forced_table_write;
+                next_edge();
+            end
+            // entry of a line read in this frame left valid during its write-back
+            "keep_valid": begin
+                wait (u_lane.wb_state == 1 && !u_lane.clearing && u_lane.u_line_table.memory[u_lane.wb_line[10:0]][13]);
+                forced_table_write = 1'b0;
+                force u_lane.table_write = forced_table_write;
+                next_edge();
+            end
+            // abort marker after every word is queued
+            "late_abort": begin
+                wait (u_lane.wb_state == 5 && !u_lane.wb_void && u_dma.write_open);
+                forced_wr_valid = 1'b1;
+                force u_lane.wr_valid = forced_wr_valid;
+                forced_wr_abort = 1'b1;
+                force u_lane.wr_abort = forced_wr_abort;
+                next_edge();
+            end
+            // one word more than the write command counts
+            "extra_word": begin
+                wait (u_lane.wb_state == 5 && u_dma.write_open);
+                forced_wr_valid = 1'b1;
+                force u_lane.wr_valid = forced_wr_valid;
+                next_edge();
+            end
+            // write command that no write-back issued, for a line not yet written in frame 0
+            "stray_write": begin
+                wait (!cmd_valid && u_lane.frames_started == 1 && u_lane.in_row < 12);
+                forced_cmd_valid = 1'b1;
+                force u_lane.cmd_valid = forced_cmd_valid;
+                forced_cmd_data = {2'd2, 2'd3, 13'(3 * slot_rows(width)), 3'd0, 12'd4};
+                force u_lane.cmd_data = forced_cmd_data;
+                next_edge();
+            end
+            // entry cleared a second time while the write-back waits for code 2
+            "second_writeback": begin
+                wait (u_lane.wb_state == 5 && u_dma.write_open && !u_lane.clearing);
+                forced_table_write = 1'b1;
+                force u_lane.table_write = forced_table_write;
+                forced_table_write_address = u_lane.wb_line[10:0];
+                force u_lane.table_write_address = forced_table_write_address;
+                forced_table_write_data = 14'd0;
+                force u_lane.table_write_data = forced_table_write_data;
+                next_edge();
+            end
+            // a line decided twice
+            "extra_decide": begin
+                wait (u_lane.state == 2 && !u_lane.line_pending && u_lane.wb_state == 0 && u_lane.in_row > 3);
+                forced_decide = 1'b1;
+                force u_lane.decide = forced_decide;
+                next_edge();
+            end
+            // encoder pointed at the held line that is filling
+            "other_buffer": begin
+                wait (u_lane.wb_state == 3 && u_lane.wb_left > 4);
+                forced_wb_buffer = !u_lane.wb_buffer;
+                force u_lane.wb_buffer = forced_wb_buffer;
+                repeat (3) next_edge();
+            end
+            // frame given up before the reads in flight are drained
+            "stale_read": begin
+                wait (u_lane.state == 6 && u_lane.settle == 0 && !u_lane.detect_busy && u_lane.reads_outstanding != 0
+                      && !(rd_valid && rd_ready));
+                forced_reads_outstanding = 16'd0;
+                force u_lane.reads_outstanding = forced_reads_outstanding;
+                next_edge();
+            end
+            // read-ahead let past its two-read limit while a read is held
+            "third_read": begin
+                wait (u_dma.hold_read_slot >= 0 && u_dma.read_open
+                      && u_dma.read_count - u_dma.read_left >= u_dma.hold_read_words);
+                forced_ra_allowed = 1'b1;
+                force u_lane.ra_allowed = forced_ra_allowed;
+                repeat (40) next_edge();
+            end
+            // match filling the held line that the open write-back still reads
+            "same_buffer": begin
+                wait (u_lane.wb_state == 3 && u_lane.wb_left > 4);
+                forced_fill_buffer = u_lane.wb_buffer;
+                force u_lane.fill_buffer = forced_fill_buffer;
+                wait (u_lane.wb_state != 3);
+            end
+            // table read while the write-back of the same line is open
+            "early_lookup": begin
+                wait (u_lane.ra_state == 0 && u_lane.wb_open && u_lane.wb_line == u_lane.ra_line
+                      && u_lane.state inside {1, 2, 3});
+                forced_table_read = 1'b1;
+                force u_lane.table_read = forced_table_read;
+                next_edge();
+            end
+            // entry rewritten between its lookup and the line's decision
+            "touch_entry": begin
+                automatic logic [10:0] line;
+                wait (u_lane.table_read && !u_lane.clearing && u_lane.wb_state == 0);
+                line = u_lane.ra_line[10:0];
+                next_edge();
+                forced_table_write = 1'b1;
+                force u_lane.table_write = forced_table_write;
+                forced_table_write_address = line;
+                force u_lane.table_write_address = forced_table_write_address;
+                forced_table_write_data = u_lane.u_line_table.memory[line];
+                force u_lane.table_write_data = forced_table_write_data;
+                next_edge();
+            end
+            // frame given up without deciding the line still being matched
+            "give_up": begin
+                wait (u_lane.state == 5 && u_lane.line_pending);
+                forced_line_pending = 1'b0;
+                force u_lane.line_pending = forced_line_pending;
+                wait (u_lane.state == 6);
+            end
+            // DMA model sends code 2 when the last burst starts
+            "early_done": u_dma.early_done = 1;
+            default: $fatal(1, "unknown fault %s", name);
+        endcase
+        release u_lane.cmd_valid;
+        release u_lane.cmd_data;
+        release u_lane.decide;
+        release u_lane.wb_buffer;
+        release u_lane.table_write;
+        release u_lane.table_write_address;
+        release u_lane.table_write_data;
+        release u_lane.wr_valid;
+        release u_lane.wr_abort;
+        release u_lane.reads_outstanding;
+        release u_lane.ra_allowed;
+        release u_lane.fill_buffer;
+        release u_lane.table_read;
+        release u_lane.line_pending;
+        $display("planted fault %s at %0d", name, cycle);
+    endtask
+
+    initial begin
+        if ($value$plusargs("inject=%s", inject) && inject inside {"abort", "read", "address", "reset", "pixels"}) begin
             wait (cycle > 3000 && u_lane.state == 2);
             @(negedge clk);
             case (inject)
                 "abort": begin
                     wait (u_dma.write_open == 0 && u_lane.wb_state == 0);
-                    force u_lane.wr_valid = 1'b1;
-                    force u_lane.wr_abort = 1'b1;
+                    forced_wr_valid = 1'b1;
+                    force u_lane.wr_valid = forced_wr_valid;
+                    forced_wr_abort = 1'b1;
+                    force u_lane.wr_abort = forced_wr_abort;
                 end
                 "read": begin
                     wait (u_dma.write_open && u_dma.write_left > 1);
-                    force u_lane.cmd_valid = 1'b1;
-                    force u_lane.cmd_data = {2'd1, 2'(u_dma.write_bank), 13'(u_dma.write_row), 3'd0, 12'd4};
+                    forced_cmd_valid = 1'b1;
+                    force u_lane.cmd_valid = forced_cmd_valid;
+                    forced_cmd_data = {2'd1, 2'(u_dma.write_bank), 13'(u_dma.write_row), 3'd0, 12'd4};
+                    force u_lane.cmd_data = forced_cmd_data;
                 end
                 "address": begin
-                    force u_lane.cmd_valid = 1'b1;
-                    force u_lane.cmd_data = {2'd1, 2'd0, 13'h1FFF, 3'd0, 12'd4};
+                    forced_cmd_valid = 1'b1;
+                    force u_lane.cmd_valid = forced_cmd_valid;
+                    forced_cmd_data = {2'd1, 2'd0, 13'h1FFF, 3'd0, 12'd4};
+                    force u_lane.cmd_data = forced_cmd_data;
                 end
                 "reset": begin
                     force lane_reset = 1'b1;
-                    force u_lane.s_ready = 1'b1;
+                    forced_s_ready = 1'b1;
+                    force u_lane.s_ready = forced_s_ready;
                 end
                 "pixels": force u_lane.detect_pixel = 1'b1;
                 default: $fatal(1, "unknown fault %s", inject);
@@ -424,7 +741,9 @@ module lane_tb;
     end
 
     initial begin
-        wait (cycle > TIMEOUT);
+        automatic longint timeout = 2_000_000;
+        void'($value$plusargs("timeout=%d", timeout));
+        wait (cycle > timeout);
         $fatal(1, "timed out at %0d cycles", cycle);
     end
 endmodule
