@@ -13,3 +13,44 @@ model:
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests tests/cases
+
+# top level: lint, testbench, synthesis, packing, place and route
+IMAGE ?= quad720
+SEED ?= 1
+FULL_SEEDS ?= 1 2 3 4
+
+.PHONY: lint top-test top-xcheck synth pack pnr pnr-report full
+
+lint:
+	scripts/flow/lint.sh $(IMAGE)
+
+top-test:
+	tests/top/run.sh
+
+top-xcheck:
+	tests/top/run.sh --icarus
+
+synth:
+	scripts/flow/synth.sh $(IMAGE)
+
+pack:
+	scripts/flow/pack.sh $(IMAGE)
+
+pnr:
+	scripts/flow/pnr.sh $(IMAGE) $(SEED)
+
+pnr-report:
+	$(PYTHON) scripts/flow/report.py $(BUILD_DIR)/pnr/$(IMAGE)/seed$(SEED)
+
+# Release runs from the committed sources: synthesis, packing and place and
+# route on every seed of FULL_SEEDS, each one reported even when an earlier
+# one fails. Only quad720 builds so far.
+full:
+	scripts/flow/pack.sh quad720
+	status=0; for seed in $(FULL_SEEDS); do scripts/flow/pnr.sh quad720 $$seed || status=1; done; exit $$status
+
+# model figures: coded ratio, line-rate channel load, fixed against floating point
+ratio:
+	$(PYTHON) tools/ratio.py --frames 31 --jobs 4
+	$(PYTHON) tools/occupancy.py
+	$(PYTHON) tools/fixed_vs_float.py --frames 31 --jobs 4

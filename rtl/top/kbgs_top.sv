@@ -1,11 +1,13 @@
-// Board top of both images. It holds the I/O cell layer and the clock and
-// reset unit; the shell and the lane region attach at the marked instance
-// points. IMAGE is the string "quad720" or "dual1080".
+// Board top of both images: the I/O cell layer, the clock and reset unit,
+// the shell and the lane region. IMAGE is the string "quad720" or
+// "dual1080".
 module kbgs_top #(
     parameter string IMAGE = "quad720",
-    parameter int    SDRAM_SHIFT_DEG = 180,
+    parameter int    SDRAM_SHIFT_DEG = 126,
     // "clock": the shifted SDRAM clock drives sd_clk; "capture": it clocks the DQ registers
-    parameter string SDRAM_SHIFTED = "clock"
+    parameter string SDRAM_SHIFTED = "clock",
+    // SDRAM power-up wait, shortened only by simulation
+    parameter int    SDRAM_POWERUP_PS = 100_000_000
 ) (
     input  wire        ref_clk,
     input  wire        rst_n,
@@ -95,7 +97,11 @@ module kbgs_top #(
     logic        clk_lane, clk_sdram, clk_sdram_shift, clk_eth, clk_eth90;
     logic        clk_sdram_dq, clk_sdram_out;
     logic        rst_regfile, rst_eth, rst_rx;
-    logic [3:0]  rst_lane, rst_rx_lane, rst_camera, rst_sdram;
+    logic [3:0]  rst_lane, rst_rx_lane, rst_sdram;
+    // the receivers bridge their own camera-domain resets from arst_receiver
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]  rst_camera;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0]  arst_receiver, arst_lane, arst_sdram;
     logic        arst_mac;
     logic [12:0] soft_reset_start, soft_reset_done;
@@ -146,11 +152,96 @@ module kbgs_top #(
 
     board_io #(.SDRAM_CLOCK_INVERT(SHIFTED_CAPTURE)) u_board_io (.*);
 
-    // shell instance point
-    // Receivers, SDRAM controllers with DMA, MAC with packetizer and the
-    // register file. Its board side is the I/O cell nets above, named alike.
-    kbgs_shell u_shell (.*);
+    // shell
+    // Receivers, SDRAM channels, MAC and register file. Its board side is
+    // the I/O cell nets above and its lane side the nets below, named alike.
+    logic             split_mode;
+    logic [3:0]       stream_valid, stream_ready, stream_in_reset, stream_cam_lost;
+    logic [3:0][9:0]  stream_data;
+    logic [3:0]       dma_cmd_valid, dma_cmd_ready, dma_wr_valid, dma_wr_ready, dma_wr_abort;
+    logic [3:0]       dma_rd_valid, dma_rd_ready, dma_done_valid, dma_up;
+    logic [3:0][31:0] dma_cmd_data, dma_wr_data, dma_rd_data;
+    logic [3:0][1:0]  dma_done_code;
+    logic [3:0]       pay_valid, pay_ready, pay_last, pay_fifo_in_reset;
+    logic [3:0][31:0] pay_data;
+    logic [3:0][11:0] cfg_width, cfg_height;
+    logic [3:0]       cfg_frame_size_write;
+    logic [7:0]       cfg_k1, cfg_k2, cfg_q0, cfg_q1, cfg_q2, cfg_a_gain, cfg_f_frac;
+    logic [5:0]       cfg_kbf, cfg_vinit, cfg_winit;
+    logic [3:0][31:0] status_frames_done, status_frames_abandoned;
+    logic [3:0][31:0] status_lines_skipped, status_lines_passed, status_lines_raw;
+    logic [3:0][7:0]  status_threshold_now;
+    logic [3:0]       event_done, event_abandoned, event_skip;
 
-    // lane region instance point
-    // The four lanes, built for IMAGE, connect to the shell's lane ports.
+    kbgs_shell #(.SDRAM_POWERUP_PS(SDRAM_POWERUP_PS)) u_shell (.*);
+
+    // lane region
+    // The shell learns the image only from split_mode, driven from here, so
+    // its netlist is the same for both images.
+    assign split_mode = (IMAGE == "dual1080");
+
+    if (IMAGE == "quad720") begin : g_quad
+        for (genvar k = 0; k < 4; k++) begin : g_lane
+            lane #(.LANE(k), .CAMERA(k)) u_lane (
+                .clk               (clk_lane),
+                .rst               (rst_lane[k]),
+                .s_valid           (stream_valid[k]),
+                .s_ready           (stream_ready[k]),
+                .s_data            (stream_data[k]),
+                .stream_in_reset   (stream_in_reset[k]),
+                .cam_lost          (stream_cam_lost[k]),
+                .width             (cfg_width[k]),
+                .height            (cfg_height[k]),
+                .frame_size_write  (cfg_frame_size_write[k]),
+                .k1                (cfg_k1),
+                .k2                (cfg_k2),
+                .kbf               (cfg_kbf),
+                .vinit             (cfg_vinit),
+                .winit             (cfg_winit),
+                .q0                (cfg_q0),
+                .q1                (cfg_q1),
+                .q2                (cfg_q2),
+                .a_gain            (cfg_a_gain),
+                .f_frac            (cfg_f_frac),
+                .cmd_valid         (dma_cmd_valid[k]),
+                .cmd_ready         (dma_cmd_ready[k]),
+                .cmd_data          (dma_cmd_data[k]),
+                .wr_valid          (dma_wr_valid[k]),
+                .wr_ready          (dma_wr_ready[k]),
+                .wr_data           (dma_wr_data[k]),
+                .wr_abort          (dma_wr_abort[k]),
+                .rd_valid          (dma_rd_valid[k]),
+                .rd_ready          (dma_rd_ready[k]),
+                .rd_data           (dma_rd_data[k]),
+                .done_valid        (dma_done_valid[k]),
+                .done_code         (dma_done_code[k]),
+                .dma_up            (dma_up[k]),
+                .pay_valid         (pay_valid[k]),
+                .pay_ready         (pay_ready[k]),
+                .pay_data          (pay_data[k]),
+                .pay_last          (pay_last[k]),
+                .pay_fifo_in_reset (pay_fifo_in_reset[k]),
+                .frames_done       (status_frames_done[k]),
+                .frames_abandoned  (status_frames_abandoned[k]),
+                .lines_skipped     (status_lines_skipped[k]),
+                .lines_passed      (status_lines_passed[k]),
+                .lines_raw         (status_lines_raw[k]),
+                .lines_learned     (),
+                .threshold_now     (status_threshold_now[k]),
+                .event_done        (event_done[k]),
+                .event_abandoned   (event_abandoned[k]),
+                .event_skip        (event_skip[k]),
+                .seam_out_valid    (),
+                .seam_out_ready    (1'b1),
+                .seam_out_data     (),
+                .seam_in_valid     (1'b0),
+                .seam_in_ready     (),
+                .seam_in_data      (32'd0)
+            );
+        end
+    end else if (IMAGE == "dual1080") begin : g_dual
+        // The dual1080 lanes need the pair (seam link and shared line
+        // decisions), and quad lanes must never stand in for it.
+        $fatal(1, "kbgs_top: IMAGE \"dual1080\" needs the lane pair, which is not built yet");
+    end
 endmodule

@@ -6,5 +6,5 @@ lint_off -rule DECLFILENAME
 lint_off -rule PINCONNECTEMPTY
 // reset outputs are also sampled on purpose, by the done synchronizers
 lint_off -rule SYNCASYNCNET
-// lane resets and FIFO reset sources wait for the lane region
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/kbgs_top.sv"
+// the placeholder shell leaves the lane resets and FIFO reset sources unused
+lint_off -rule UNUSEDSIGNAL -file "*tests/top_io/io_top.sv"

@@ -9,11 +9,11 @@ mkdir -p "$out"
 
 cat > "$out/synth.ys" <<YS
 read_verilog -lib -specify +/ecp5/cells_sim.v
-read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top kbgs_top -G IMAGE="$image" \
+read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top io_top -G IMAGE="$image" \
     rtl/common/reset_bridge.sv rtl/common/sync_bit.sv \
-    rtl/top/clock_reset.sv rtl/top/board_io.sv rtl/top/kbgs_top.sv \
+    rtl/top/clock_reset.sv rtl/top/board_io.sv tests/top_io/io_top.sv \
     tests/top_io/shell_placeholder.sv
-synth_ecp5 -top kbgs_top -json $out/top.json
+synth_ecp5 -top io_top -json $out/top.json
 YS
 yosys -q -l "$out/synth.log" "$out/synth.ys"
 

@@ -103,9 +103,9 @@ def test_board_io_testbench_catches_mutant(name, old, new):
 # lint and elaboration
 
 def lint(*parameters):
-    command = ["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ns/1ps", "--top-module", "kbgs_top",
+    command = ["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ns/1ps", "--top-module", "io_top",
                str(HERE / "lint.vlt"), *COMMON, "rtl/top/clock_reset.sv", "rtl/top/board_io.sv",
-               "rtl/top/kbgs_top.sv", *MODELS, "tests/top_io/shell_placeholder.sv", *parameters]
+               "tests/top_io/io_top.sv", *MODELS, "tests/top_io/shell_placeholder.sv", *parameters]
     return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
 
 

@@ -1,0 +1,283 @@
+Top level, shell and build flow
+===============================
+
+``kbgs_top`` is the board top of both images. It holds the I/O cell layer
+(``board_io``) and the clock and reset unit (``clock_reset``), which
+``pins_clocks.rst`` describes, the shell (``kbgs_shell``) and the lane
+region. The shell contains everything that both images share: the four
+camera receivers, the four SDRAM channels, the MAC with its payload FIFOs
+and receive counters, and the SPI register file. The lane region contains
+the lanes, built for ``IMAGE``. Only quad720 builds so far. With
+``IMAGE = "dual1080"`` elaboration stops with a fatal error, because that
+image needs the lane pair with its seam link and shared line decisions,
+and quad lanes must never stand in for it.
+
+Shell
+-----
+
+The shell is synthesized as a netlist of its own, so it learns the image
+only from its ``split_mode`` input. The lane region drives that input
+(high in dual1080), so nothing the lanes decide is folded into the shell as
+a constant. Its board side connects by name to the I/O cell nets of
+``kbgs_top``, as ``pins_clocks.rst`` lists them, and its lane side is one
+set of ports per lane, all in the lane clock domain.
+
+.. list-table:: Lane-side ports, each ``[3:0]`` by lane
+   :header-rows: 1
+
+   * - Ports
+     - Dir (shell view)
+     - Meaning
+   * - ``stream_valid``, ``stream_ready``, ``stream_data[9:0]``
+     - out, in, out
+     - pixel stream of ``interface.rst``
+   * - ``stream_in_reset``, ``stream_cam_lost``
+     - out
+     - ``rx_reset`` and ``cam_lost`` of the receiver that feeds the lane
+   * - ``dma_cmd_*``, ``dma_wr_*``, ``dma_rd_*``, ``dma_done_*``, ``dma_up``
+     - both
+     - DMA port of ``interface.rst``
+   * - ``pay_valid``, ``pay_ready``, ``pay_data``, ``pay_last``,
+       ``pay_fifo_in_reset``
+     - in, out, in, in, out
+     - payload port into the lane's MAC FIFO
+   * - ``cfg_width``, ``cfg_height``, ``cfg_frame_size_write``
+     - out
+     - FRAME_SIZE fields of the lane's camera, and the write pulse
+   * - ``cfg_k1`` to ``cfg_f_frac``
+     - out
+     - MATCH, MODEL, THRESHOLD and ADAPT fields, shared by the lanes
+   * - ``status_*``, ``event_done``, ``event_abandoned``, ``event_skip``
+     - in
+     - lane counters and THRESHOLD_NOW, and the interrupt events
+
+The stream of a lane comes from port A of its own receiver, except for the
+right lane of a pair in dual1080.
+
+.. list-table:: Stream routing
+   :header-rows: 1
+
+   * - Lane
+     - quad720 (``split_mode`` low)
+     - dual1080 (``split_mode`` high)
+   * - 0
+     - receiver 0, port A
+     - receiver 0, port A
+   * - 1
+     - receiver 1, port A
+     - receiver 0, port B
+   * - 2
+     - receiver 2, port A
+     - receiver 2, port A
+   * - 3
+     - receiver 3, port A
+     - receiver 2, port B
+
+The lane-side ``stream_in_reset`` and ``stream_cam_lost`` follow the same
+routing. Between the receiver port and the lane sits a two-word register
+slice, which registers valid, data and ready, so the lane's ready (which
+depends on the word it is offered) never reaches the line FIFO's read
+pointer in the same clock. Without it that loop ran from the FIFO's block
+RAM across the device into the lane and back, 17.4 ns in the first routed
+run. The slice passes one word per clock and is emptied whenever
+``stream_in_reset`` is high, so no word outlives a receiver or lane reset. The reset source of a receiver's port B is the next lane's, so
+in dual1080 a reset of lane 1 clears receiver 0, as a reset of lane 0
+does. Receivers 1 and 3 take their own lane's source there, and it only
+matters to them in dual1080, where they are idle.
+
+Every SDRAM channel takes its own channel reset and its lane's reset, and
+the MAC takes the MAC reset. The register file runs on the lane clock
+from ``rst_regfile``.
+
+Counters made in the shell
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RX_ERRORS is counted in the shell on the lane clock. Bits 15..0 count the
+failed line ends (bits 9..8 equal to 2, bit 0 clear) as port A hands them
+to its lane, and bits 31..16 count the rising edges of ``cam_lost``. Both
+halves clear with the receiver's reset (``rst_rx_lane``), so a receiver
+soft reset clears them, the same way as a lane reset clears the lane's
+counters and a channel reset clears DMA_WORDS.
+
+DMA_WORDS and DMA_BUSY come from the SDRAM clock as Gray-coded counters
+that step at most once per SDRAM clock. The shell takes each through two
+flops and decodes it on the lane clock. A sample is either the old or the
+new value as long as the 32 bits of a counter arrive within one SDRAM
+period (7.5 ns) of each other. nextpnr does not time that skew, and no
+routed figure for it exists yet. A channel reset clears the source
+counter at once, and the one sample taken across that step can be wrong.
+
+Lane region
+-----------
+
+For quad720 the region holds four ``lane`` instances, lane ``k`` with
+camera ``k``, and drives ``split_mode`` low. Each lane is reset by its own
+``rst_lane[k]``. The lanes' ``lines_learned`` outputs have no register
+and are left open.
+
+Build flow
+----------
+
+Every stage is a script in ``scripts/flow`` and a make target. A stage
+keys its output on a SHA-256 of the contents of its inputs (the source
+files, the LPF, the script itself, the options and the tool version),
+stored as ``key`` next to the output. It runs again only when that key
+changes, so touching a file does nothing and editing one redoes the stage
+and the stages after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+   * - ``make lint``
+     - ``lint.sh``
+     - Verilator ``--lint-only -Wall`` on ``kbgs_top`` with the waivers of
+       ``lint.vlt``, each with its reason
+   * - ``make synth IMAGE=quad720``
+     - ``synth.sh``
+     - ``build/synth/quad720``: netlist, cells per unit (``utilization.txt``)
+   * - ``make pack``
+     - ``pack.sh``
+     - ``build/pnr/quad720/pack``: nextpnr packing only, with the LPF
+   * - ``make pnr IMAGE=quad720 SEED=n``
+     - ``pnr.sh``
+     - ``build/pnr/quad720/seedn``: routed netlist, timing report (JSON),
+       ``summary.txt`` from ``report.py``, ``placement.png`` from
+       ``picture.py``, and the bitstream
+   * - ``make full``
+     - all of the above
+     - synthesis, packing and place and route on each seed of
+       ``FULL_SEEDS`` (1 to 4), from the committed sources
+
+``sources.py`` lists the design files of ``rtl/`` with the packages first.
+Synthesis reads them with ``read_slang --keep-hierarchy`` and keeps the
+shell, each receiver, SDRAM channel and lane, the MAC and the register
+file as modules of their own (``keep_hierarchy``), so that the shell's
+netlist does not depend on the lanes and every unit is counted alone.
+Everything else is flattened into its unit. ``synth_ecp5 -nowidelut``
+maps without the wide multiplexers, which places more easily.
+
+Place and route runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8``
+with ``constraints/board.lpf``, ``--placer static`` and one thread. The
+LPF gives every clock pin its frequency and nextpnr derives the PLL
+outputs, so no clock is left unconstrained, and no option lets a timing
+failure through. ``report.py`` takes the last figure per clock from the
+log, the hold violations, the worst path of every clock pair from the
+JSON report and the run time, and exits non-zero when any clock fails.
+``picture.py`` draws every placed cell from the routed netlist into an
+800 pixel wide PNG, coloured by top-level unit, and writes the PNG itself
+with ``zlib``.
+
+Testbench
+---------
+
+``tests/top/tb_top.sv`` puts ``kbgs_top`` between four
+``bt1120_camera`` models on independent drifting clocks, four SDRAM models
+(CAS latency 3, every timing check stops the run), the RGMII PHY model,
+which decodes and checks every frame, and an SPI host. The ECP5 cells are
+the models in ``tests/top_io/ecp5_models.sv``, PLLs included, so the
+clocks and resets come up as on the board. The SDRAM power-up wait is
+shortened to 20 us in simulation.
+
+A run goes as follows:
+
+1. The host reads ID until the register file answers, records the reset
+   values of MATCH, MODEL, THRESHOLD, ADAPT and RX_CONTROL, and writes
+   FRAME_SIZE of every camera and ETH_CONTROL. The lanes run on the reset
+   values of the lane parameters.
+2. The cameras start at 120 us plus 7 us each, play their scene frames
+   and are stopped after their last frame by holding the camera clock
+   low. Once every camera runs, the camera timeout is set to 8 units of
+   64 lane clocks (5.7 us), which is longer than the longest gap between
+   timing codes at the test timing.
+3. The soft resets of the case are written to SOFT_RESET when the camera
+   of that unit reaches the given frame, line and column.
+4. The testbench also sends two good frames and one with a bad FCS into
+   RGMII receive.
+5. At the end it reads the status registers of every lane and the MAC
+   counters, and dumps the line table of every lane and the slot of every
+   valid line from the SDRAM models.
+
+Meanwhile it logs every frame that a lane starts (a frame start word taken
+while ``dma_up`` is high) with the camera's frame counter, every DMA
+command, and the line count at which a stream or DMA port went into
+reset. It counts an error when a port takes a transfer while the logic
+behind it is in reset, and logs the handshake signals of each port in the
+first lane clock after its reset ends.
+
+``tests/top/check_top.py`` replays every camera on ``model/lane.py`` with
+the parameters that the registers held. For each frame a lane started it
+runs ``run_frame`` on that camera frame, with:
+
+* ``abandon_at`` from the applied events: the first line whose SAV,
+  samples or EAV a dropout or unplug touched, or the next line when it
+  touched the LN words with line-number checking on, and for a receiver
+  or channel reset the line count at which the port went down;
+* ``skip_from`` from the frame's statistics payload, accepted only for a
+  camera that the case throttles and only from the resume line on;
+* ``table_clear`` on the frame after a channel reset, and a new model
+  lane after a lane reset.
+
+It then compares every mask and statistics payload word for word, in
+order, with nothing missing or left over (a MAC reset may lose the
+payloads near it, and those present must still be exact), the line
+table and every stored word of every valid slot, the slots decoded
+against the model's state, the lane counters, THRESHOLD_NOW, RX_ERRORS
+(failed lines from the dropouts and one timeout per unplug, plus the one
+at the end of the run), the MAC counters and the receive counters.
+
+.. list-table:: Cases (``tests/top/cases.py``)
+   :header-rows: 1
+
+   * - Case
+     - Cameras
+     - What it adds
+   * - ``steady``
+     - four scenes at 64 x 16, six frames, 256 samples per line
+     - the normal path on four drifting clocks
+   * - ``steady_128x24``
+     - the same at 128 x 24, four frames
+     - wider lines, more than one threshold block row
+   * - ``slow_sdram``
+     - camera 0 incompressible at 128 x 16, 310 samples per line
+     - channel 0 cannot keep up (576 raw words a line against 557 SDRAM
+       clocks), so lane 0 skips write-back and resumes
+   * - ``dropouts``
+     - ``unplugged`` and ``drifting_clocks`` with their events, ten frames
+     - camera loss and return, dropouts that fail lines
+   * - ``resets``
+     - four steady scenes, eight frames
+     - a soft reset of receiver 0, lane 1, SDRAM channel 2 and the MAC,
+       each in mid-traffic
+   * - ``threshold_write``
+     - four steady scenes, five frames
+     - new THRESHOLD levels written during frame 2, which every lane must
+       take at its next frame start
+   * - ``lane_payload_reset``
+     - four steady scenes, four frames
+     - lane 2 reset in the clock after a payload word that is not the
+       last one. The testbench holds the lane's soft reset source for 16
+       lane clocks itself, because a SOFT_RESET write cannot be timed to a
+       clock
+
+``tests/top/run.sh`` builds the model once with Verilator, runs every case
+but ``steady_128x24`` (or the cases it is given), three at a time,
+checks each, checks the register reset values against the model's
+parameters and ``interface.rst``, and runs the checker once on the steady
+capture with one mask bit flipped, which must fail on that mask line.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus Verilog cannot parse the lane's SystemVerilog, so
+``tests/top/run.sh --icarus`` has yosys elaborate the same sources into
+plain Verilog first (``read_slang``, ``proc``, no optimization) and runs
+that netlist in Icarus with the same testbench. Registers without a reset
+value start unknown there as in the RTL. From the moment the register
+file answers until camera 0 has sent four lines, the testbench checks on
+every lane clock that the SDRAM command pins and clocks, TX_CTL and TXC,
+MISO, the interrupt, MDC and the PHY reset are all known. The same check
+run from time zero, before any clock runs, must report unknown outputs,
+which shows that it can fail.

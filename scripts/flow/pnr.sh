@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Place and route one image on one seed, then pack the bitstream
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+image=${1:-quad720}
+seed=${2:-1}
+scripts/flow/synth.sh "$image"
+
+netlist=${BUILD_DIR:-build}/synth/$image/kbgs_top.json
+out=${BUILD_DIR:-build}/pnr/$image/seed$seed
+mkdir -p "$out"
+
+# Every clock comes from the LPF, and no timing failure is let through.
+options="--85k --package CABGA756 --speed 8 --seed $seed --placer static --threads 1"
+key=$(python3 scripts/flow/input_key.py "$netlist" constraints/board.lpf scripts/flow/pnr.sh \
+      -- "$options" "$(nextpnr-ecp5 --version 2>&1)" "$(ecppack --version 2>&1 | head -1)")
+if [ -f "$out/kbgs_top.bit" ] && [ "$(cat "$out/key" 2>/dev/null)" = "$key" ]; then
+    echo "pnr $image seed $seed: up to date ($out)"
+    exit 0
+fi
+rm -f "$out/key" "$out/kbgs_top.bit" "$out/kbgs_top.config" "$out/report.json" "$out/routed.json"
+
+start=$(date +%s)
+status=0
+nextpnr-ecp5 $options --lpf constraints/board.lpf --json "$netlist" \
+    --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/kbgs_top.config" \
+    -l "$out/nextpnr.log" > /dev/null 2> "$out/nextpnr.stderr" || status=$?
+echo "nextpnr run time $(( $(date +%s) - start )) s, exit $status" > "$out/time.txt"
+
+python3 scripts/flow/report.py "$out" | tee "$out/summary.txt" || true
+if [ -f "$out/routed.json" ]; then
+    python3 scripts/flow/picture.py "$out/routed.json" "$out/placement.png" "$image seed $seed" || true
+fi
+[ "$status" -eq 0 ] || { echo "pnr $image seed $seed: nextpnr exit $status, see $out/nextpnr.log"; exit 1; }
+
+ecppack --compress "$out/kbgs_top.config" "$out/kbgs_top.bit"
+echo "$key" > "$out/key"

@@ -1,0 +1,147 @@
+#!/usr/bin/env bash
+# Top-level testbench: builds the Verilator model once, runs each case and
+# checks it against the lane model, then shows that the checker catches a
+# corrupted capture. --icarus runs only the four-state reset check.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+out=${TOP_BUILD:-${BUILD_DIR:-build}/top}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+passed=0
+failed=0
+
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1"; failed=$((failed + 1)); }
+
+sources=$(python3 scripts/flow/sources.py)
+models="tests/top_io/ecp5_models.sv tests/tb/bt1120_camera.sv tests/tb/sdram_model.sv
+ tests/tb/rgmii_phy_model.sv tests/tb/spi_host.sv"
+
+# Icarus cannot parse the lane's SystemVerilog, so the four-state run uses
+# the netlist that yosys elaborates from the same sources, before any
+# optimization. Registers without a reset value start unknown there too.
+xcheck() {
+    local dir="$out/xcheck"
+    mkdir -p "$dir"
+    python3 tests/top/cases.py steady --out "$dir" >/dev/null || { fail "xcheck case"; return; }
+    local extra="CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_TRIM_POL INT_LOCK_STICKY
+        PLL_LOCK_DELAY PLL_LOCK_MODE REFIN_RESET SYNC_ENABLE"
+    # the PLL model takes only the parameters that clock_reset sets
+    local unset=$(for name in $extra; do printf -- "-unset %s " "$name"; done)
+    if ! yosys -q -l "$dir/yosys.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v;
+        read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top kbgs_top -G SDRAM_POWERUP_PS=20000000 $(echo $sources);
+        proc; opt_clean; bmuxmap; demuxmap; bwmuxmap; setparam $unset t:EHXPLLL; write_verilog -noattr $dir/kbgs_top_rtl.v" >/dev/null 2>&1; then
+        fail "icarus_xcheck (yosys)"; tail -5 "$dir/yosys.log"; return
+    fi
+    if ! iverilog -g2012 -o "$dir/tb_top.vvp" -s tb_top tests/top_io/ecp5_models.sv tests/tb/bt1120_camera.sv \
+        tests/tb/sdram_model.sv tests/tb/spi_host.sv "$dir/kbgs_top_rtl.v" tests/top/tb_top.sv >"$dir/build.log" 2>&1; then
+        fail "icarus_xcheck (build)"; tail -20 "$dir/build.log"; return
+    fi
+    if timeout 1200 vvp -n "$dir/tb_top.vvp" +xcheck $(cat "$dir/plusargs.txt") >"$dir/sim.log" 2>&1 \
+        && grep -q "tb_top: PASS" "$dir/sim.log"; then
+        pass "icarus_xcheck ($(grep 'output checks' "$dir/sim.log" | cut -d: -f2))"
+    else
+        fail "icarus_xcheck"; tail -20 "$dir/sim.log"
+    fi
+    # checking before the clocks run must find unknown outputs
+    if timeout 600 vvp -n "$dir/tb_top.vvp" +xcheck +xcheck_early +xcheck_lines=0 $(cat "$dir/plusargs.txt") \
+        >"$dir/sim_early.log" 2>&1 || ! grep -q "tb_top: PASS" "$dir/sim_early.log"; then
+        if grep -q "ERROR" "$dir/sim_early.log"; then
+            pass "icarus_xcheck_negative"
+        else
+            fail "icarus_xcheck_negative (no unknown output reported)"
+        fi
+    else
+        fail "icarus_xcheck_negative (passed before the clocks run)"
+    fi
+}
+
+if [ "${1:-}" = "--icarus" ]; then
+    xcheck
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+    exit
+fi
+
+cases=${*:-steady slow_sdram dropouts resets threshold_write lane_payload_reset}
+
+# the model build
+if verilator --binary --timing -j ${TOP_JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --top-module tb_top --Mdir "$out/obj" -o tb_top \
+    $models $sources tests/top/tb_top.sv >"$out/build.log" 2>&1; then
+    pass build
+else
+    fail build; tail -30 "$out/build.log"
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
+
+# one case: scene files, simulation, check; the verdict goes to its own file
+run_case() {
+    local name=$1 case_dir="$out/$1" start seconds
+    rm -rf "$case_dir"
+    if ! python3 tests/top/cases.py "$name" --out "$case_dir" >/dev/null 2>&1; then
+        mkdir -p "$case_dir"
+        echo "FAIL $name (case generation)" >"$case_dir/verdict"
+        return
+    fi
+    start=$(date +%s)
+    if timeout 1200 "$out/obj/tb_top" $(cat "$case_dir/plusargs.txt") >"$case_dir/sim.log" 2>&1 \
+        && grep -q "tb_top: simulation done" "$case_dir/sim.log"; then
+        seconds=$(( $(date +%s) - start ))
+        if python3 tests/top/check_top.py "$case_dir" >"$case_dir/check.log" 2>&1; then
+            echo "PASS $name ($seconds s, $(tail -2 "$case_dir/check.log" | head -1 | sed 's/^ *//'))" \
+                >"$case_dir/verdict"
+        else
+            { echo "FAIL $name (check)"; tail -20 "$case_dir/check.log"; } >"$case_dir/verdict"
+        fi
+    else
+        { echo "FAIL $name (simulation)"; tail -20 "$case_dir/sim.log"; } >"$case_dir/verdict"
+    fi
+}
+
+jobs=${TOP_JOBS:-3}
+running=0
+for name in $cases; do
+    run_case "$name" &
+    running=$((running + 1))
+    if [ "$running" -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
+for name in $cases; do
+    verdict="$out/$name/verdict"
+    if [ ! -f "$verdict" ]; then
+        fail "$name (no verdict)"
+    elif head -1 "$verdict" | grep -q "^PASS"; then
+        pass "$(head -1 "$verdict" | cut -c6-)"
+    else
+        fail "$(head -1 "$verdict" | cut -c6-)"
+        tail -n +2 "$verdict"
+    fi
+done
+
+# the checker must reject a capture with one flipped mask bit
+first=$(echo $cases | cut -d' ' -f1)
+if [ -f "$out/$first/payloads.txt" ]; then
+    if python3 tests/top/check_top.py --corrupt "$out/$first" >"$out/$first/check_corrupt.log" 2>&1; then
+        fail "checker_negative (a corrupted capture passed)"
+    elif grep -q "mask line" "$out/$first/check_corrupt.log"; then
+        pass "checker_negative ($(grep -m1 FAIL "$out/$first/check_corrupt.log" | cut -c1-90))"
+    else
+        fail "checker_negative (failed for another reason: $(grep -m1 FAIL "$out/$first/check_corrupt.log"))"
+    fi
+    # the register reset values of the steady run against interface.rst
+    if [ -f "$out/$first/reset_values.txt" ]; then
+        if python3 tests/top/check_top.py --reset-values "$out/$first" >"$out/$first/reset_values.log" 2>&1; then
+            pass "register_reset_values"
+        else
+            fail "register_reset_values ($(head -1 "$out/$first/reset_values.log" | cut -c1-200))"
+        fi
+    fi
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -1,0 +1,694 @@
+// Top-level testbench of kbgs_top, whose captures check_top.py compares with the lane model
+`timescale 1ns/1ps
+
+module tb_top;
+    localparam int LANES = 4;
+    localparam int MAX_EVENTS = 8;
+
+    // options
+    string out_dir = ".";
+    int    run_frames [LANES];
+    int    width [LANES], height [LANES];
+    int    timeout_units = 8;
+    bit    check_lines = 1'b1;
+    bit    xcheck = 1'b0;
+    int    xcheck_lines = 4;
+    int    errors = 0;
+
+    function automatic void error(input string message);
+        errors++;
+        $display("%t tb_top: ERROR %s", $realtime, message);
+    endfunction
+
+    // reference clock and board reset
+    logic ref_clk = 1'b0, rst_n = 1'b0;
+
+    always #20 ref_clk = !ref_clk;
+    initial #1000 rst_n = 1'b1;
+
+    // cameras
+    wire        cam_clk [LANES];
+    wire [15:0] cam_data [LANES];
+
+    bt1120_camera #(.NAME("cam0")) u_cam0 (.clk(cam_clk[0]), .data(cam_data[0]));
+    bt1120_camera #(.NAME("cam1")) u_cam1 (.clk(cam_clk[1]), .data(cam_data[1]));
+    bt1120_camera #(.NAME("cam2")) u_cam2 (.clk(cam_clk[2]), .data(cam_data[2]));
+    bt1120_camera #(.NAME("cam3")) u_cam3 (.clk(cam_clk[3]), .data(cam_data[3]));
+
+    // A camera is stopped after its last frame by holding its clock line low,
+    // so that no lane starts a frame the run cannot finish.
+    logic [LANES-1:0] cam_stop = '0;
+    wire  [LANES-1:0] cam_clk_pin;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_cam_pin
+        assign cam_clk_pin[k] = cam_clk[k] && !cam_stop[k];
+    end
+
+    // SDRAMs
+    wire        sd_clk [LANES], sd_cke [LANES], sd_cs_n [LANES], sd_ras_n [LANES], sd_cas_n [LANES];
+    wire        sd_we_n [LANES];
+    wire [1:0]  sd_ba [LANES];
+    wire [12:0] sd_a [LANES];
+    wire [3:0]  sd_dqm [LANES];
+    wire [LANES-1:0][31:0] sd_dq;
+    wire        sd_fpga_drives [LANES];
+
+`ifdef __ICARUS__
+    // Icarus runs the netlist that yosys elaborated, where generate scopes
+    // are part of escaped signal names
+    assign sd_fpga_drives[0] = !dut.u_board_io.u_sd0.\g_dq[0].tristate_cell ;
+    assign sd_fpga_drives[1] = !dut.u_board_io.u_sd1.\g_dq[0].tristate_cell ;
+    assign sd_fpga_drives[2] = !dut.u_board_io.u_sd2.\g_dq[0].tristate_cell ;
+    assign sd_fpga_drives[3] = !dut.u_board_io.u_sd3.\g_dq[0].tristate_cell ;
+`else
+    assign sd_fpga_drives[0] = !dut.u_board_io.u_sd0.g_dq[0].tristate_cell;
+    assign sd_fpga_drives[1] = !dut.u_board_io.u_sd1.g_dq[0].tristate_cell;
+    assign sd_fpga_drives[2] = !dut.u_board_io.u_sd2.g_dq[0].tristate_cell;
+    assign sd_fpga_drives[3] = !dut.u_board_io.u_sd3.g_dq[0].tristate_cell;
+`endif
+
+    for (genvar k = 0; k < LANES; k++) begin : g_sd
+        wire [31:0] to_fpga;
+
+        sdram_board #(.T_POWERUP(20_000_000)) u_board (
+            .pin_clk(sd_clk[k]), .pin_cke(sd_cke[k]), .pin_cs_n(sd_cs_n[k]), .pin_ras_n(sd_ras_n[k]),
+            .pin_cas_n(sd_cas_n[k]), .pin_we_n(sd_we_n[k]), .pin_ba(sd_ba[k]), .pin_a(sd_a[k]),
+            .pin_dqm(sd_dqm[k]), .pin_dq_out(sd_dq[k]), .pin_dq_oe(sd_fpga_drives[k]), .pin_dq_in(to_fpga));
+
+        assign sd_dq[k] = sd_fpga_drives[k] ? 32'hzzzz_zzzz : to_fpga;
+    end
+
+    // network
+    wire       rgmii_txc, rgmii_tx_ctl;
+    wire [3:0] rgmii_txd;
+    logic      rgmii_rxc = 1'b0, rgmii_rx_ctl = 1'b0;
+    logic [3:0] rgmii_rxd = '0;
+    wire       mdc, mdio, phy_rst_n;
+
+    always #4 rgmii_rxc = !rgmii_rxc;
+    pullup (mdio);
+
+    // RGMII receive: the PHY delays RXC by 2 ns, so each nibble is set up
+    // 2 ns before the edge that samples it
+    task automatic rx_byte(input logic [7:0] data, input logic valid);
+        @(negedge rgmii_rxc);
+        #2 rgmii_rxd = data[3:0];
+        rgmii_rx_ctl = valid;
+        @(posedge rgmii_rxc);
+        #2 rgmii_rxd = data[7:4];
+        rgmii_rx_ctl = valid;
+    endtask
+
+    // one minimum-size frame, with its FCS broken when good is clear
+    task automatic rx_frame(input bit good);
+        logic [7:0]  frame [64];
+        logic [31:0] crc = '1;
+        for (int i = 0; i < 60; i++) frame[i] = (i < 6) ? 8'hFF : 8'(i * 37);
+        for (int i = 0; i < 60; i++) begin
+            crc ^= 32'(frame[i]);
+            for (int b = 0; b < 8; b++) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+        end
+        crc = ~crc;
+        for (int i = 0; i < 4; i++) frame[60 + i] = crc[8*i +: 8];
+        if (!good) frame[20] ^= 8'h01;
+        for (int i = 0; i < 7; i++) rx_byte(8'h55, 1'b1);
+        rx_byte(8'hD5, 1'b1);
+        for (int i = 0; i < 64; i++) rx_byte(frame[i], 1'b1);
+        for (int i = 0; i < 12; i++) rx_byte(8'h00, 1'b0);
+    endtask
+
+    // the PHY model takes a queue by reference, which Icarus cannot
+`ifndef __ICARUS__
+    rgmii_phy_model u_phy (.txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd));
+`endif
+
+    // host
+    wire spi_sck, spi_cs_n, spi_mosi, spi_miso, spi_irq_n;
+
+    pullup (spi_irq_n);
+    spi_host u_host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+    // the netlist that Icarus runs was elaborated with these parameters
+`ifdef __ICARUS__
+    kbgs_top dut (
+`else
+    kbgs_top #(.IMAGE("quad720"), .SDRAM_POWERUP_PS(20_000_000)) dut (
+`endif
+        .ref_clk, .rst_n,
+        .cam0_clk(cam_clk_pin[0]), .cam0_data(cam_data[0]),
+        .cam1_clk(cam_clk_pin[1]), .cam1_data(cam_data[1]),
+        .cam2_clk(cam_clk_pin[2]), .cam2_data(cam_data[2]),
+        .cam3_clk(cam_clk_pin[3]), .cam3_data(cam_data[3]),
+        .sd0_clk(sd_clk[0]), .sd0_cke(sd_cke[0]), .sd0_cs_n(sd_cs_n[0]), .sd0_ras_n(sd_ras_n[0]),
+        .sd0_cas_n(sd_cas_n[0]), .sd0_we_n(sd_we_n[0]), .sd0_ba(sd_ba[0]), .sd0_a(sd_a[0]),
+        .sd0_dqm(sd_dqm[0]), .sd0_dq(sd_dq[0]),
+        .sd1_clk(sd_clk[1]), .sd1_cke(sd_cke[1]), .sd1_cs_n(sd_cs_n[1]), .sd1_ras_n(sd_ras_n[1]),
+        .sd1_cas_n(sd_cas_n[1]), .sd1_we_n(sd_we_n[1]), .sd1_ba(sd_ba[1]), .sd1_a(sd_a[1]),
+        .sd1_dqm(sd_dqm[1]), .sd1_dq(sd_dq[1]),
+        .sd2_clk(sd_clk[2]), .sd2_cke(sd_cke[2]), .sd2_cs_n(sd_cs_n[2]), .sd2_ras_n(sd_ras_n[2]),
+        .sd2_cas_n(sd_cas_n[2]), .sd2_we_n(sd_we_n[2]), .sd2_ba(sd_ba[2]), .sd2_a(sd_a[2]),
+        .sd2_dqm(sd_dqm[2]), .sd2_dq(sd_dq[2]),
+        .sd3_clk(sd_clk[3]), .sd3_cke(sd_cke[3]), .sd3_cs_n(sd_cs_n[3]), .sd3_ras_n(sd_ras_n[3]),
+        .sd3_cas_n(sd_cas_n[3]), .sd3_we_n(sd_we_n[3]), .sd3_ba(sd_ba[3]), .sd3_a(sd_a[3]),
+        .sd3_dqm(sd_dqm[3]), .sd3_dq(sd_dq[3]),
+        .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+        .mdc, .mdio, .phy_rst_n,
+        .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_irq_n
+    );
+
+    // output files
+    int payload_file, event_file;
+
+    function automatic void log_event(input string text);
+        $fwrite(event_file, "%0d %s\n", longint'($realtime), text);
+    endfunction
+
+    // registers
+    localparam logic [15:0] A_ID          = 16'h0000;
+    localparam logic [15:0] A_SOFT_RESET  = 16'h0002;
+    localparam logic [15:0] A_ETH_CONTROL = 16'h000F;
+    localparam logic [15:0] A_TX_FRAMES   = 16'h0011;
+    localparam logic [15:0] A_TX_DROPPED  = 16'h0012;
+    localparam logic [15:0] A_RX_FRAMES   = 16'h0013;
+    localparam logic [15:0] A_RX_ERRORS   = 16'h0014;
+    localparam logic [15:0] A_MATCH       = 16'h0020;
+    localparam logic [15:0] A_THRESHOLD   = 16'h0022;
+
+
+    function automatic logic [15:0] lane_register(input int k, input int offset);
+        return 16'h0100 + 16'(32 * k + offset);
+    endfunction
+
+    // status registers of lane k at 0x0102 + 0x20 k on, named as check_top.py reads them
+    localparam int STATUS_COUNT = 9;
+
+    function automatic string status_name(input int r);
+        case (r)
+            0: return "FRAMES";
+            1: return "ABANDONED";
+            2: return "LINES_SKIPPED";
+            3: return "LINES_PASSED";
+            4: return "LINES_RAW";
+            5: return "RX_ERRORS";
+            6: return "THRESHOLD_NOW";
+            7: return "DMA_WORDS";
+            default: return "DMA_BUSY";
+        endcase
+    endfunction
+
+`ifndef __ICARUS__
+    // lane-side monitors
+    // A lane starts a frame when it takes a frame start word with its DMA
+    // port up. The camera's frame counter at that point names the frame,
+    // because the line FIFO holds less than one line.
+    int started [LANES];
+    int line_ends [LANES];
+    int frame_count_now [LANES];
+
+    always @(posedge dut.clk_lane) begin
+        frame_count_now[0] = u_cam0.frame_count;
+        frame_count_now[1] = u_cam1.frame_count;
+        frame_count_now[2] = u_cam2.frame_count;
+        frame_count_now[3] = u_cam3.frame_count;
+    end
+
+    for (genvar k = 0; k < LANES; k++) begin : g_monitor
+        always @(posedge dut.clk_lane)
+            if (dut.stream_valid[k] && dut.stream_ready[k]) begin
+                if (dut.stream_data[k][9:8] == 2'd1) begin
+                    line_ends[k] = 0;
+                    if (dut.dma_up[k]) begin
+                        started[k]++;
+                        log_event($sformatf("start %0d %0d", k, frame_count_now[k]));
+                    end
+                end else if (dut.stream_data[k][9:8] == 2'd2) begin
+                    if (dut.stream_data[k][0]) line_ends[k]++;
+                    else log_event($sformatf("failed_line %0d %0d", k, line_ends[k]));
+                end
+            end
+
+        // A channel reset drops CKE at once and the controller initializes
+        // the device again, which the SDRAM model must be told before it
+        // sees the pins move.
+        bit channel_was_up = 1'b0;
+
+        always @(posedge dut.dma_up[k]) channel_was_up = 1'b1;
+
+        always @(posedge dut.arst_sdram[k])
+            if (channel_was_up) begin
+                g_sd[k].u_board.u_model.expect_reinit();
+                log_event($sformatf("sdram reset %0d", k));
+            end
+
+        // DMA commands and completions, for reading a failed run
+        always @(posedge dut.clk_lane) begin
+            if (dut.dma_cmd_valid[k] && dut.dma_cmd_ready[k])
+                log_event($sformatf("command %0d %08x", k, dut.dma_cmd_data[k]));
+            if (dut.dma_done_valid[k])
+                log_event($sformatf("done %0d %0d", k, dut.dma_done_code[k]));
+        end
+
+        // No port takes a transfer while the logic behind it is in reset.
+        always @(posedge dut.clk_lane) begin
+            if (dut.rst_lane[k] && ((dut.stream_valid[k] && dut.stream_ready[k])
+                                    || (dut.dma_cmd_valid[k] && dut.dma_cmd_ready[k])
+                                    || (dut.dma_wr_valid[k] && dut.dma_wr_ready[k])
+                                    || (dut.dma_rd_valid[k] && dut.dma_rd_ready[k])
+                                    || dut.dma_done_valid[k]
+                                    || (dut.pay_valid[k] && dut.pay_ready[k])))
+                error($sformatf("lane %0d port transfer while the lane is in reset", k));
+            if (dut.stream_in_reset[k] && dut.stream_valid[k])
+                error($sformatf("stream %0d valid while its receiver side is in reset", k));
+            if (!dut.dma_up[k] && ((dut.dma_cmd_valid[k] && dut.dma_cmd_ready[k])
+                                   || (dut.dma_wr_valid[k] && dut.dma_wr_ready[k])
+                                   || (dut.dma_rd_valid[k] && dut.dma_rd_ready[k])
+                                   || dut.dma_done_valid[k]))
+                error($sformatf("DMA port %0d transfer while the channel is down", k));
+            if (dut.pay_fifo_in_reset[k] && dut.pay_ready[k])
+                error($sformatf("payload port %0d ready while the MAC is in reset", k));
+        end
+
+        // first lane clock after each reset
+        logic lane_was_reset = 1'b1, dma_was_down = 1'b1, stream_was_reset = 1'b1, pay_was_reset = 1'b1;
+
+        always @(posedge dut.clk_lane) begin
+            if (lane_was_reset && !dut.rst_lane[k])
+                log_event($sformatf("release lane %0d ready %0d", k, dut.stream_ready[k]));
+            if (dma_was_down && dut.dma_up[k])
+                log_event($sformatf("release dma %0d cmd_valid %0d", k, dut.dma_cmd_valid[k]));
+            if (stream_was_reset && !dut.stream_in_reset[k])
+                log_event($sformatf("release stream %0d valid %0d ready %0d", k, dut.stream_valid[k],
+                                    dut.stream_ready[k]));
+            if (pay_was_reset && !dut.pay_fifo_in_reset[k])
+                log_event($sformatf("release payload %0d valid %0d ready %0d", k, dut.pay_valid[k],
+                                    dut.pay_ready[k]));
+            if (!dma_was_down && !dut.dma_up[k])
+                log_event($sformatf("down dma %0d line_ends %0d", k, line_ends[k]));
+            if (!stream_was_reset && dut.stream_in_reset[k])
+                log_event($sformatf("down stream %0d line_ends %0d", k, line_ends[k]));
+            lane_was_reset   = dut.rst_lane[k];
+            dma_was_down     = !dut.dma_up[k];
+            stream_was_reset = dut.stream_in_reset[k];
+            pay_was_reset    = dut.pay_fifo_in_reset[k];
+        end
+    end
+
+    // payloads as the PHY decoded them
+    logic [31:0] words [$];
+
+    always @(posedge rgmii_txc)
+        while (u_phy.pending() > 0) begin
+            void'(u_phy.pop_payload(words));
+            $fwrite(payload_file, "p %0d", longint'($realtime));
+            foreach (words[i]) $fwrite(payload_file, " %08x", words[i]);
+            $fwrite(payload_file, "\n");
+        end
+`endif
+
+    // soft resets placed at camera positions
+    string event_kind [MAX_EVENTS];
+    int    event_unit [MAX_EVENTS], event_frame [MAX_EVENTS], event_line [MAX_EVENTS], event_column [MAX_EVENTS];
+    int    event_count = 0;
+    logic [31:0] threshold_value = 32'h0011_0C08;
+
+    function automatic int camera_position(input int k);
+        case (k)
+            0: return u_cam0.position;
+            1: return u_cam1.position;
+            2: return u_cam2.position;
+            default: return u_cam3.position;
+        endcase
+    endfunction
+
+    function automatic int camera_frame(input int k);
+        case (k)
+            0: return u_cam0.frame_count;
+            1: return u_cam1.frame_count;
+            2: return u_cam2.frame_count;
+            default: return u_cam3.frame_count;
+        endcase
+    endfunction
+
+    function automatic int camera_place(input int k, input int line, input int column);
+        case (k)
+            0: return u_cam0.place(line, column);
+            1: return u_cam1.place(line, column);
+            2: return u_cam2.place(line, column);
+            default: return u_cam3.place(line, column);
+        endcase
+    endfunction
+
+    function automatic int soft_reset_bit(input string kind, input int unit);
+        case (kind)
+            "receiver": return unit;
+            "lane":     return 4 + unit;
+            "sdram":    return 8 + unit;
+            "mac":      return 12;
+            // not a reset: a THRESHOLD write, timed like one
+            "threshold": return 13;
+            // a lane reset in the middle of a payload, without the register file
+            "lane_payload": return 14;
+            default:    return -1;
+        endcase
+    endfunction
+
+    task automatic read_events();
+        string text, kind, piece;
+        int    fields [5], count, start;
+        for (int e = 0; e < MAX_EVENTS; e++) begin
+            if (!$value$plusargs($sformatf("event%0d=%%s", e), text)) continue;
+            // kind,unit,frame,line,column
+            count = 0;
+            start = 0;
+            kind  = "";
+            for (int i = 0; i <= text.len(); i++)
+                if (i == text.len() || text[i] == ",") begin
+                    piece = text.substr(start, i - 1);
+                    if (count == 0) kind = piece;
+                    else if (count <= 4) fields[count - 1] = piece.atoi();
+                    count++;
+                    start = i + 1;
+                end
+            if (count != 5 || soft_reset_bit(kind, fields[0]) < 0)
+                $fatal(1, "tb_top: bad event%0d '%s'", e, text);
+            event_kind[event_count]   = kind;
+            event_unit[event_count]   = fields[0];
+            event_frame[event_count]  = fields[1];
+            event_line[event_count]   = fields[2];
+            event_column[event_count] = fields[3];
+            event_count++;
+        end
+    endtask
+
+    // host sequence
+    logic [31:0] value;
+    bit          host_busy = 1'b0;
+
+    task automatic host_write(input logic [15:0] address, input logic [31:0] data);
+        wait (!host_busy);
+        host_busy = 1'b1;
+        u_host.write(address, data);
+        host_busy = 1'b0;
+    endtask
+
+    task automatic host_read(input logic [15:0] address, output logic [31:0] data);
+        wait (!host_busy);
+        host_busy = 1'b1;
+        u_host.read(address, data);
+        host_busy = 1'b0;
+    endtask
+
+    task automatic apply_event(input int e);
+        int camera = event_unit[e] % LANES;
+        int target = camera_place(camera, event_line[e], event_column[e]);
+        int bit_index = soft_reset_bit(event_kind[e], event_unit[e]);
+        forever begin
+            @(posedge cam_clk[camera]);
+            if (camera_position(camera) == target && camera_frame(camera) == event_frame[e]) break;
+        end
+        if (event_kind[e] == "threshold") begin
+            host_write(A_THRESHOLD, threshold_value);
+            log_event($sformatf("register_write %04x %08x", A_THRESHOLD, threshold_value));
+            return;
+        end
+`ifndef __ICARUS__
+        // The lane's soft reset source is held as its sequencer would hold it,
+        // from the clock after a payload word that is not the last one, which
+        // no SOFT_RESET write can time that closely.
+        if (event_kind[e] == "lane_payload") begin
+            do @(posedge dut.clk_lane);
+            while (!(dut.pay_valid[camera] && dut.pay_ready[camera] && !dut.pay_last[camera]));
+            log_event($sformatf("reset_start lane %0d", camera));
+            case (camera)
+                0: force dut.u_clock_reset.soft_active[4] = 1'b1;
+                1: force dut.u_clock_reset.soft_active[5] = 1'b1;
+                2: force dut.u_clock_reset.soft_active[6] = 1'b1;
+                default: force dut.u_clock_reset.soft_active[7] = 1'b1;
+            endcase
+            repeat (16) @(posedge dut.clk_lane);
+            case (camera)
+                0: release dut.u_clock_reset.soft_active[4];
+                1: release dut.u_clock_reset.soft_active[5];
+                2: release dut.u_clock_reset.soft_active[6];
+                default: release dut.u_clock_reset.soft_active[7];
+            endcase
+            log_event($sformatf("reset_done lane %0d", camera));
+            return;
+        end
+`endif
+        log_event($sformatf("reset_write %s %0d", event_kind[e], event_unit[e]));
+`ifndef __ICARUS__
+        // a MAC reset cuts the frame on the wire, as soon as the write lands
+        if (event_kind[e] == "mac") u_phy.abort_allowed = 1'b1;
+`endif
+        host_write(A_SOFT_RESET, 32'(1) << bit_index);
+        log_event($sformatf("reset_start %s %0d", event_kind[e], event_unit[e]));
+`ifndef __ICARUS__
+        // the IP identification starts again at 0
+        if (event_kind[e] == "mac") u_phy.expect_ident(16'd0);
+`endif
+        do host_read(A_SOFT_RESET, value); while (value[bit_index]);
+        log_event($sformatf("reset_done %s %0d", event_kind[e], event_unit[e]));
+`ifndef __ICARUS__
+        u_phy.abort_allowed = 1'b0;
+`endif
+    endtask
+
+    task automatic apply_events();
+        for (int e = 0; e < event_count; e++) apply_event(e);
+    endtask
+
+    // two good frames and a bad one for the receive counters
+    bit programmed = 1'b0;
+
+    initial begin
+        wait (programmed);
+        rx_frame(1'b1);
+        rx_frame(1'b0);
+        rx_frame(1'b1);
+    end
+
+    // end of run
+    task automatic stop_cameras();
+        fork
+            begin wait (u_cam0.frames_done >= run_frames[0]); cam_stop[0] = 1'b1; log_event("stop 0"); end
+            begin wait (u_cam1.frames_done >= run_frames[1]); cam_stop[1] = 1'b1; log_event("stop 1"); end
+            begin wait (u_cam2.frames_done >= run_frames[2]); cam_stop[2] = 1'b1; log_event("stop 2"); end
+            begin wait (u_cam3.frames_done >= run_frames[3]); cam_stop[3] = 1'b1; log_event("stop 3"); end
+        join
+    endtask
+
+    task automatic read_status(input string path);
+        int file = $fopen(path, "w");
+        if (file == 0) $fatal(1, "tb_top: cannot write %s", path);
+        for (int k = 0; k < LANES; k++)
+            for (int r = 0; r < STATUS_COUNT; r++) begin
+                host_read(lane_register(k, 2 + r), value);
+                $fwrite(file, "r %0d %s %0d\n", k, status_name(r), value);
+            end
+        host_read(A_TX_FRAMES, value);
+        $fwrite(file, "r - TX_FRAMES %0d\n", value);
+        host_read(A_TX_DROPPED, value);
+        $fwrite(file, "r - TX_DROPPED %0d\n", value);
+        host_read(A_RX_FRAMES, value);
+        $fwrite(file, "r - RX_FRAMES %0d\n", value);
+        host_read(A_RX_ERRORS, value);
+        $fwrite(file, "r - RX_ERRORS %0d\n", value);
+`ifndef __ICARUS__
+        $fwrite(file, "r - PHY_FRAMES %0d\n", u_phy.frames);
+        $fwrite(file, "r - PHY_ABORTED %0d\n", u_phy.aborted);
+`endif
+        $fclose(file);
+    endtask
+
+    // line tables and slots
+    event dump_now;
+    int   dump_file;
+    int   dumped = 0;
+
+`ifndef __ICARUS__
+    for (genvar k = 0; k < LANES; k++) begin : g_dump
+        always @(dump_now) begin
+            int          rows;
+            logic [13:0] entry;
+            rows = (9 * width[k] + 2047) / 2048;
+            for (int line = 0; line < height[k]; line++) begin
+                entry = dut.g_quad.g_lane[k].u_lane.u_line_table.memory[line];
+                $fwrite(dump_file, "t %0d %0d %0d %0d %0d", k, line, entry[13], entry[12], entry[11:0]);
+                if (entry[13])
+                    for (int word = 0; word < int'(entry[11:0]); word++)
+                        $fwrite(dump_file, " %08x", g_sd[k].u_board.u_model.peek(
+                            line % 4, (line / 4) * rows + word / 512, word % 512));
+                $fwrite(dump_file, "\n");
+            end
+            dumped++;
+        end
+    end
+`endif
+
+    // four-state check of the control outputs after reset
+    task automatic check_outputs_known(input string when);
+        logic [5:0] command;
+        logic [1:0] transmit;
+        logic [3:0] host;
+        for (int k = 0; k < LANES; k++) begin
+            command = {sd_cke[k], sd_cs_n[k], sd_ras_n[k], sd_cas_n[k], sd_we_n[k], sd_clk[k]};
+            if (^command === 1'bx)
+                error($sformatf("SDRAM %0d command pins (CKE, CS, RAS, CAS, WE, CLK) %b %s", k, command, when));
+        end
+        transmit = {rgmii_tx_ctl, rgmii_txc};
+        if (^transmit === 1'bx) error($sformatf("RGMII TX_CTL and TXC %b %s", transmit, when));
+        host = {spi_miso, spi_irq_n, mdc, phy_rst_n};
+        if (^host === 1'bx) error($sformatf("MISO, IRQ, MDC and PHY reset %b %s", host, when));
+    endtask
+
+    int x_checks = 0;
+    bit checking = 1'b0;
+
+    always @(posedge dut.clk_lane)
+        if (checking) begin
+            check_outputs_known("after reset");
+            x_checks++;
+        end
+
+    // The same check from time zero, before any clock runs, must fail: it
+    // shows that the check sees unknown outputs at all.
+    initial
+        if ($test$plusargs("xcheck_early"))
+            repeat (200) begin
+                #10;
+                check_outputs_known("before the clocks run");
+                x_checks++;
+            end
+
+    initial begin
+        string text;
+        int    status;
+
+        void'($value$plusargs("out=%s", out_dir));
+        if ($value$plusargs("timeout=%s", text)) timeout_units = text.atoi();
+        if ($value$plusargs("check_lines=%s", text)) check_lines = text.atoi() != 0;
+        xcheck = $test$plusargs("xcheck");
+        if ($value$plusargs("xcheck_lines=%s", text)) xcheck_lines = text.atoi();
+        for (int k = 0; k < LANES; k++) begin
+            run_frames[k] = 2;
+            width[k]      = 64;
+            height[k]     = 16;
+            if ($value$plusargs($sformatf("cam%0d_run=%%s", k), text))    run_frames[k] = text.atoi();
+            if ($value$plusargs($sformatf("cam%0d_width=%%s", k), text))  width[k] = text.atoi();
+            if ($value$plusargs($sformatf("cam%0d_height=%%s", k), text)) height[k] = text.atoi();
+        end
+        read_events();
+        void'($value$plusargs("threshold_value=%h", threshold_value));
+
+        payload_file = $fopen({out_dir, "/payloads.txt"}, "w");
+        event_file   = $fopen({out_dir, "/events.txt"}, "w");
+        if (payload_file == 0 || event_file == 0) $fatal(1, "tb_top: cannot write into '%s'", out_dir);
+        u_host.start_jitter = 1'b0;
+
+        // the register file answers once the global reset is released
+        do host_read(A_ID, value); while (value !== 32'h4B424753 && $realtime < 200_000);
+        if (value !== 32'h4B424753) $fatal(1, "tb_top: ID register reads %h", value);
+        log_event("registers up");
+
+        // four-state run: every control output known from here on, while
+        // camera 0 sends its first lines
+        if (xcheck) begin
+            checking = 1'b1;
+            host_write(lane_register(0, 0), {4'd0, 12'(height[0]), 4'd0, 12'(width[0])});
+            host_write(lane_register(0, 1), {16'(timeout_units), 14'd0, check_lines, 1'b1});
+            host_write(A_ETH_CONTROL, 32'd1);
+            wait (u_cam0.frames_done > 0 || u_cam0.position >= u_cam0.h_total * (u_cam0.v_start + xcheck_lines));
+            checking = 1'b0;
+            $display("tb_top: %0d output checks after reset, %0d errors", x_checks, errors);
+            if (errors != 0 || x_checks == 0) $fatal(1, "tb_top: FAIL");
+            $display("tb_top: PASS");
+            $finish;
+        end
+`ifdef __ICARUS__
+        $fatal(1, "tb_top: Icarus runs only the four-state check (+xcheck)");
+`endif
+
+        // The lanes run on the reset values of the lane parameters, which
+        // check_top.py reads back from here and compares with the model's.
+        status = $fopen({out_dir, "/reset_values.txt"}, "w");
+        for (int r = 0; r < 4; r++) begin
+            host_read(A_MATCH + 16'(r), value);
+            $fwrite(status, "reset %04x %08x\n", A_MATCH + 16'(r), value);
+        end
+        for (int k = 0; k < LANES; k++) begin
+            host_read(lane_register(k, 1), value);
+            $fwrite(status, "reset %04x %08x\n", lane_register(k, 1), value);
+        end
+
+        // The camera timeout stays at its long reset value until every camera
+        // runs, so that a camera that has not started yet does not count one.
+        for (int k = 0; k < LANES; k++) begin
+            host_write(lane_register(k, 0), {4'd0, 12'(height[k]), 4'd0, 12'(width[k])});
+            host_write(lane_register(k, 1), {16'h0B00, 14'd0, check_lines, 1'b1});
+        end
+        host_write(A_ETH_CONTROL, 32'd1);
+        log_event("programmed");
+        programmed = 1'b1;
+        wait (u_cam0.frames_done + u_cam0.position > 0 && u_cam1.frames_done + u_cam1.position > 0
+              && u_cam2.frames_done + u_cam2.position > 0 && u_cam3.frames_done + u_cam3.position > 0);
+        for (int k = 0; k < LANES; k++)
+            host_write(lane_register(k, 1), {16'(timeout_units), 14'd0, check_lines, 1'b1});
+        log_event("timeouts set");
+
+        // receive errors counted so far, from before the cameras ran
+        for (int k = 0; k < LANES; k++) begin
+            host_read(lane_register(k, 7), value);
+            $fwrite(status, "start %0d RX_ERRORS %0d\n", k, value);
+        end
+        $fclose(status);
+
+        fork
+            apply_events();
+            stop_cameras();
+        join
+
+        // let the lanes finish, the camera timeouts fire and the MAC drain
+        #(200_000);
+        read_status({out_dir, "/registers.txt"});
+        #(20_000);
+
+        dump_file = $fopen({out_dir, "/dump.txt"}, "w");
+        ->dump_now;
+        wait (dumped == LANES);
+        $fclose(dump_file);
+        $fclose(payload_file);
+        $fclose(event_file);
+
+        for (int k = 0; k < LANES; k++) begin
+            case (k)
+                0: errors += g_sd[0].u_board.u_model.error_total;
+                1: errors += g_sd[1].u_board.u_model.error_total;
+                2: errors += g_sd[2].u_board.u_model.error_total;
+                default: errors += g_sd[3].u_board.u_model.error_total;
+            endcase
+        end
+`ifndef __ICARUS__
+        errors += u_phy.errors;
+        $display("tb_top: frames started %0d %0d %0d %0d, %0d payloads, %0d errors", started[0], started[1],
+                 started[2], started[3], u_phy.frames, errors);
+`endif
+        if (errors != 0) $fatal(1, "tb_top: FAIL");
+        $display("tb_top: simulation done");
+        $finish;
+    end
+
+    // the whole run has a time limit
+    initial begin
+        real   limit_us;
+        string text;
+        limit_us = 20_000.0;
+        if ($value$plusargs("limit_us=%s", text)) limit_us = text.atoreal();
+        #(limit_us * 1000.0);
+        $fatal(1, "tb_top: time limit of %0.0f us reached", limit_us);
+    end
+
+    // IRQ_ENABLE stays clear, so the interrupt pin is never pulled low
+    always @(spi_irq_n)
+        if (spi_irq_n === 1'b0) error("interrupt asserted with every enable clear");
+endmodule
