@@ -63,8 +63,9 @@ run, and ``open`` means the covering test or run does not exist yet.
        writes.
      - Murphi models (``make model``); lane testbench resets in mid
        write-back with an exact decode afterwards; top-level resets
-     - Murphi models pass and nine seeded faults are caught; testbench
-       cases in progress
+     - Murphi models pass and nine seeded faults are caught; the lane
+       testbench resets the lane in mid write-back and decodes exactly;
+       top-level reset case fails (README)
    * - DR-5
      - A 1280-pixel line that codes to 2,879 words is known raw only at
        its last pixel, and a single raw buffer is overrun by 503 words.
@@ -73,14 +74,16 @@ run, and ``open`` means the covering test or run does not exist yet.
        line, nothing written before the choice.
      - testbench incompressible line and frame with exact decode; the
        incompressible scene
-     - open
+     - lane testbench incompressible case passes with raw lines and an
+       exact decode; full-length run open
    * - DR-6
      - In dual1080 a single difference at column 961 changes the mask at
        column 959, which the left lane cannot see.
      - critical
      - The seam link carries the differences of two columns each way.
      - dual1080 seam scene (a), masks equal to the whole-frame model
-     - model only
+     - model split check and the lane-pair testbench's seam_columns
+       case pass (``tests/pair``)
    * - DR-7
      - A seam store updated at write-back is read after the update by
        the other lane.
@@ -89,7 +92,8 @@ run, and ``open`` means the covering test or run does not exist yet.
        matches one line behind.
      - dual1080 seam scene (b) over many frames, masks and stored state
        equal to the model
-     - model only
+     - seam_churn and seam_steps pass in the lane-pair testbench over
+       several frames, masks and stored state equal to the model
    * - DR-8
      - A camera lost mid-line in dual1080 lets one lane commit a line
        that the other invalidates.
@@ -98,7 +102,7 @@ run, and ``open`` means the covering test or run does not exist yet.
        either lane resets both.
      - Murphi pair variant; dual1080 testbench cases for camera loss,
        a skip on one channel and a reset of each lane
-     - open
+     - open: the left lane does not yet decide for both lanes
    * - DR-9
      - A dropout shorter than the timeout shifts every later line of the
        frame by one, and an uncut line overruns its slot.
@@ -107,7 +111,7 @@ run, and ``open`` means the covering test or run does not exist yet.
        failed line abandons the frame.
      - receiver unit testbench dropouts at several points of a line and
        a receiver reset mid-line; the same in the top-level testbench
-     - receiver testbench passes (``tests/rx``); top level open
+     - receiver testbench and the top-level dropouts case pass
    * - DR-10
      - Counting every buffer the plan needs gives about 36 EBR per lane,
        above the estimate's 29.
@@ -115,7 +119,8 @@ run, and ``open`` means the covering test or run does not exist yet.
      - The plan carries its own count, and the read buffer is sized by
        flow control.
      - synthesis reports of EBR per unit in both images
-     - open
+     - 34 EBR per lane and 172 of 208 in all after synthesis
+       (``runs/pnr/quad720``); dual1080 open
    * - DR-11
      - With all lines raw in quad720, line 0 is still being written when
        line 1 ends, so lines 1 to 719 skip in every frame and never learn.
@@ -124,7 +129,8 @@ run, and ``open`` means the covering test or run does not exist yet.
        lines 0 to S-1 and resumes at S. The passed lines are counted.
      - model tests of the resume rule; Murphi pipeline model; lane
        testbench forced skip
-     - model tests and Murphi pass; lane testbench in progress
+     - model tests, Murphi and the lane testbench's forced skip and
+       resume_growth cases pass
    * - DR-12
      - A MAC reset alone returns the mask FIFO's read pointer to zero
        while its write pointer stays, and an asynchronous reset moves
@@ -135,7 +141,7 @@ run, and ``open`` means the covering test or run does not exist yet.
        released on its own clock. A channel reset abandons the frame.
      - FIFO users' testbenches with a reset of each side in mid-traffic
        (``tests/rx``, ``tests/mac``, ``tests/sdram``); top-level resets
-     - unit testbenches pass; top level open
+     - unit testbenches pass; the top-level reset case fails (README)
    * - DR-13
      - A frame abandoned at line 300 leaves open which lines are
        committed, which masks are sent and whether the partial
@@ -145,7 +151,7 @@ run, and ``open`` means the covering test or run does not exist yet.
        partial statistics are discarded and the frame decisions kept.
      - model tests of the abandon and mid-frame clear rules; detect
        testbench abandons; lane testbench camera loss
-     - model and detect tests pass; lane testbench in progress
+     - model, detect and lane testbench camera-loss cases pass
    * - DR-14
      - Adding block counts to the mask packets after release changes the
        packetizer, which is in the locked shell.
@@ -199,4 +205,5 @@ run, and ``open`` means the covering test or run does not exist yet.
      - Time-shared stream engines in the decoder, encoder and
        coded-length counter.
      - synthesis utilization per unit; full place and route
-     - in progress
+     - codec time-shared, lanes at about 14.3k LUT sites, the placed
+       image at 92% of the logic cells (``runs/pnr/quad720``)
