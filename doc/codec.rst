@@ -68,11 +68,13 @@ nothing else holds it back, so an ordinary pixel takes two clocks.
      - v1
      - w2
 
-The state of every stream (its current word or free bits) stays in the
-stream's own registers. An engine's inputs are registers that are loaded
-with the state of the stream it serves next while the other half runs, so
-each step starts from registers and a stream never moves between the load
-and its step. The decoder testbench checks this for every step.
+Every stream keeps its own state, its free bits in the decoder and its free
+count and current word in the encoder, where the current words of an
+engine's two streams share a small LUT RAM. An engine's inputs are
+registers, loaded with the state of the stream it serves next as the other
+half ends. Each step therefore starts from registers, and a stream never
+moves between the load and its step. The decoder testbench checks this for
+every step.
 
 State decoder
 -------------
@@ -114,8 +116,8 @@ Those are counted as the word arrives.
 
 Words come through a two-entry prefetch FIFO into two head words, the older
 in slot 0. Up to two streams take a word in one clock. A taker runs when
-there are at least as many head words as takers before it and itself, and
-it takes the head word numbered by the takers before it in stream order.
+there are more head words than takers before it in stream order, and it
+takes the head word that this count numbers.
 This count is worked out a clock ahead for the streams that will be pending
 next, which is possible because those streams have not moved since.
 
@@ -285,8 +287,8 @@ Stall rules
 * A taker is busy when its engine's hold register may still be full as its
   word is finished. The writer always empties such a register first, so
   only one busy taker may run per clock and a second one waits.
-* A half that is not done in one clock drops the engines' inputs for a
-  clock and loads the rest of the half again.
+* A half that is not done in one clock spends the next clock loading what
+  is left of it again.
 * After the last pixel every stream with a word closes it, which takes one
   more pixel of two halves.
 
@@ -308,11 +310,13 @@ span stays below 512, so it is worked out in ten bits.
 Word count and abort
 ~~~~~~~~~~~~~~~~~~~~
 
-The encoder sends exactly the descriptor's word count. If the line codes
-to fewer words it pads with zero words, and if it codes to more it drops
-the rest. Either way ``done_error`` is set with the end of the line, and
-for a raw line it is set when the count is not the raw size. With a count
-from the coded length unit neither happens.
+The encoder sends exactly the descriptor's word count. If a coded line
+codes to fewer words it pads with zero words, and if it codes to more it
+drops the rest and keeps numbering without waiting for the buffer to drain.
+Either way ``done_error`` is set with the end of the line, and for a raw
+line it is set when the count is not the raw size (the words past that size
+are then not specified). With a count from the coded length unit neither
+happens.
 
 ``line_abort`` ends the line at once. No word is handed over in the clock
 in which it is high, nor later, the line gets no ``done_valid``, and the
@@ -381,9 +385,9 @@ gives the lane a record every two clocks needs at least 2,770 clocks,
 above the 2,667-clock line period. The lane takes no more than one record
 every two clocks, so no decoder can bring this line through the lane in a
 line period. We therefore measure such lines but do not limit them. The
-encoder could in principle go faster, but at two clocks per pixel it takes
-2,923 clocks for this line, so its write-back overruns the line period and
-the next line is skipped. The same shape at 1280 pixels misses the
+encoder has no such floor, but at two clocks per pixel it takes 2,923
+clocks for this line, so its write-back can still be open when the next
+line ends, and that line and the rest of the frame then skip write-back. The same shape at 1280 pixels misses the
 4,000-clock period by 11 clocks in the decoder and 23 in the encoder.
 
 .. list-table:: Line times of the rate set without stalls, in lane clocks
@@ -531,14 +535,14 @@ COMB is nextpnr's count of logic cells.
      - 3,373
      - 120.7, 122.4, 120.3
    * - state encoder
-     - 1,917
+     - 1,887
      - 164
      - 94
      - 1,389
      - 1
-     - 2,433
-     - 2,955
-     - 124.9, 126.6, 123.7
+     - 2,403
+     - 2,925
+     - 130.7, 119.9, 126.0
    * - coded length
      - 286
      - 138
@@ -551,10 +555,11 @@ COMB is nextpnr's count of logic cells.
 
 The nine-engine design these units replace took 6,278, 4,359 and 934 LUT4
 equivalents with the same options (6,924, 4,993 and 1,108 logic cells), or
-13.7k logic cells per lane with the default synthesis options. Most of the
-saving is in the shifters. Each stream engine had two 45-bit shifters and a
-second copy of its state, and the encoder placed every code into a 64-bit
-window with a six-bit shift.
+13.7k logic cells per lane with the default synthesis options. Its decoder
+had nine stream engines, each with two 45-bit shifters, a second copy of its
+state and a code FIFO, and its encoder placed the codes of nine streams
+into 64-bit windows with six-bit shifts. The units here have five engines
+with one shifter each.
 
 Verification
 ------------
@@ -580,7 +585,10 @@ The line sets are:
 The decoder, encoder and coded length testbenches check every record, word
 and count against the model, with random stalls on every handshake. The
 encoder is also aborted after 0 words, 1 word, half and all but one of the
-words of a line, and must then write the same line correctly. The round
+words of a line, and must then write the same line correctly. It is also
+given a quarter of each line's count and seven words more, and must send
+the model's words up to the count, zeros after them on a coded line, and
+flag the line. The round
 trip runs the coded length unit, the encoder and the decoder in series and
 must give the records back. The decoder testbench checks that every engine
 steps its stream from up-to-date inputs, and the encoder testbench that no

@@ -82,6 +82,8 @@ run encoder-mixed-stall    tb_state_encoder +vectors=$V/mixed  +stall=35 +verila
 run encoder-rate           tb_state_encoder +vectors=$V/rate   +stall=0  +verilator+seed+3
 run encoder-abort          tb_state_encoder +vectors=$V/mixed  +stall=20 +abort=1 +verilator+seed+4
 run encoder-rate-abort     tb_state_encoder +vectors=$V/rate   +stall=10 +abort=1 +verilator+seed+5
+run encoder-miscount       tb_state_encoder +vectors=$V/mixed  +stall=20 +miscount=1 +verilator+seed+6
+run encoder-rate-miscount  tb_state_encoder +vectors=$V/rate   +stall=0  +miscount=1 +verilator+seed+7
 
 run length-mixed           tb_coded_length  +vectors=$V/mixed  +stall=0  +verilator+seed+1
 run length-mixed-gaps      tb_coded_length  +vectors=$V/mixed  +stall=50 +verilator+seed+2

@@ -140,6 +140,13 @@ module tb_state_encoder;
     // quarter of its count and with seven words more
     int encoded = 0, abort_test = 0, miscount_test = 0;
 
+    // a run that stops making progress fails instead of hanging
+    initial begin
+        wait (!rst);
+        repeat (80 * (total_stored + total_records) + 10000) @(negedge clk);
+        $fatal(1, "FAIL state_encoder %s: timeout after %0d lines", vectors, encoded);
+    end
+
     initial begin
         load_vectors();
         void'($value$plusargs("abort=%d", abort_test));

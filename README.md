@@ -119,6 +119,15 @@ the unit documents, on the commit that landed each run.
   92% of the logic cells, so the placement margin is small (DR-19).
 - The register file takes 1.5k LUTs against the 1k estimate, mostly its
   read multiplexer over the lane status wires.
+- The time-shared codec needs more than a line period for a line coded
+  just under break-even whose long codes all come first: 2,923 lane clocks
+  at 960 pixels against 2,667 and 4,023 at 1280 against 4,000. The
+  encoder's write-back of such a line can still be open when the next line
+  ends, so the rest of the frame would skip. The codec testbench measures
+  these lines without a limit, so this is a listed miss, while ordinary,
+  evenly coded break-even and raw lines are held to 2.5 clocks per pixel.
+  Alone, the encoder reaches 130.7, 119.9 and 126.0 MHz on seeds 1 to 3
+  against 120, and the decoder 120.3 to 122.4 (`doc/codec.rst`).
 - Paths between unrelated clocks are not bounded by the constraints, so
   the skew of Gray-coded buses is checked only in the receiver's own
   out-of-context run.
