@@ -19,7 +19,7 @@ IMAGE ?= quad720
 SEED ?= 1
 FULL_SEEDS ?= 1 2 3 4
 
-.PHONY: lint top-test top-xcheck synth pack pnr pnr-report full
+.PHONY: lint top-test top-xcheck top-full synth pack pnr pnr-report full
 
 lint:
 	scripts/flow/lint.sh $(IMAGE)
@@ -29,6 +29,10 @@ top-test:
 
 top-xcheck:
 	tests/top/run.sh --icarus
+
+# four lanes at 1280x720 over four frames, outside CI
+top-full:
+	TOP_TIMEOUT=14400 tests/top/run.sh full_720
 
 synth:
 	scripts/flow/synth.sh $(IMAGE)

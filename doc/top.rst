@@ -152,12 +152,16 @@ and the stages after it.
        ``FULL_SEEDS`` (1 to 4), from the committed sources
 
 ``sources.py`` lists the design files of ``rtl/`` with the packages first.
-Synthesis reads them with ``read_slang --keep-hierarchy`` and keeps the
-shell, each receiver, SDRAM channel and lane, the MAC and the register
-file as modules of their own (``keep_hierarchy``), so that the shell's
-netlist does not depend on the lanes and every unit is counted alone.
-Everything else is flattened into its unit. ``synth_ecp5 -nowidelut``
-maps without the wide multiplexers, which places more easily.
+Synthesis runs five yosys processes, three at a time. One reads the whole
+design with ``read_slang --keep-hierarchy``, turns the lanes into black
+boxes and synthesizes the rest, keeping the shell, each receiver and SDRAM
+channel, the MAC and the register file as modules of their own
+(``keep_hierarchy``), so the shell's netlist does not depend on the lanes
+and every unit is counted alone. The other four each synthesize one lane
+with the parameters ``kbgs_top`` gives it, and ``merge_netlists.py`` puts
+them in place of the black boxes after checking their ports.
+``synth_ecp5 -nowidelut`` maps without the wide multiplexers, which places
+more easily.
 
 Place and route runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8``
 with ``constraints/board.lpf``, ``--placer static`` and one thread. The
@@ -195,7 +199,8 @@ A run goes as follows:
 3. The soft resets of the case are written to SOFT_RESET when the camera
    of that unit reaches the given frame, line and column.
 4. The testbench also sends two good frames and one with a bad FCS into
-   RGMII receive.
+   RGMII receive, and the same three again after every MAC reset, because
+   that reset clears the receive counters.
 5. At the end it reads the status registers of every lane and the MAC
    counters, and dumps the line table of every lane and the slot of every
    valid line from the SDRAM models.
@@ -261,12 +266,20 @@ at the end of the run), the MAC counters and the receive counters.
        last one. The testbench holds the lane's soft reset source for 16
        lane clocks itself, because a SOFT_RESET write cannot be timed to a
        clock
+   * - ``full_720``
+     - four steady scenes at 1280 x 720, four frames, 3,300 samples per
+       line and 750 lines
+     - the full frame size, outside CI (``make top-full``)
 
 ``tests/top/run.sh`` builds the model once with Verilator, runs every case
-but ``steady_128x24`` (or the cases it is given), three at a time,
-checks each, checks the register reset values against the model's
-parameters and ``interface.rst``, and runs the checker once on the steady
-capture with one mask bit flipped, which must fail on that mask line.
+but ``steady_128x24`` and ``full_720`` (or the cases it is given), three at
+a time, and
+checks each. It also checks the register reset values of the steady run
+against the model's parameters and ``interface.rst``. Three runs must fail:
+the checker on the steady capture with one mask bit flipped (on that mask
+line), the reset-value check with THRESHOLD changed, and the steady case
+with a stream word forced valid while the receivers are in reset (on the
+testbench's reset check).
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -281,3 +294,68 @@ every lane clock that the SDRAM command pins and clocks, TX_CTL and TXC,
 MISO, the interrupt, MDC and the PHY reset are all known. The same check
 run from time zero, before any clock runs, must report unknown outputs,
 which shows that it can fail.
+
+Results
+-------
+
+Synthesis of quad720 (``make synth``, the netlist that
+``runs/pnr/quad720`` routed) gives
+70,932 LUT sites of 83,640 (84.8%), 45,670 flip-flops, 171 block RAMs and
+52 multipliers. A lane takes 14,151 to 14,369 LUT sites, about 1.45 times
+the 9,900 per lane of the resource estimate, and the shell about 13,700.
+After packing nextpnr counts 76,842 TRELLIS_COMB (91%). The
+synthesis runs the top and shell and each lane as separate yosys processes,
+three at a time, and took 460 to 606 s on a shared machine.
+
+The first routed run that meets the lane clock (seed 1, 64 minutes) reaches
+92.19 MHz on ``clk_lane`` and every camera, Ethernet and receive clock with
+room to spare, and misses ``clk_sdram`` at 110.07 MHz against 133.33 MHz.
+``runs/pnr/quad720/README.md`` has the figures, the worst paths and the
+placement picture.
+
+.. list-table:: ``tests/top/run.sh`` on the lane sources of the routed run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``steady``, ``slow_sdram``, ``dropouts``
+     - pass: 408, 408 and 632 payloads, every table and slot equal to the
+       model, 43 to 84 s each
+   * - ``steady_128x24`` (not in the default list)
+     - pass: 400 payloads, 57 s
+   * - ``resets``
+     - pass: 509 payloads, every table and counter equal to the model, and
+       the receive counters count the frames sent after the MAC reset
+       cleared them, 69 s
+   * - ``threshold_write``
+     - fails: the first statistics payload after the write reports the old
+       level as the threshold used, while the masks use the new one
+   * - ``lane_payload_reset``
+     - fails: the MAC sends the cut payload's header in front of the next
+       payload, because a lane reset does not clear the lane's MAC FIFO
+   * - ``register_reset_values``, and the three runs that must fail
+     - pass
+   * - ``--icarus``
+     - fails after 14 minutes: from the clock in which ``dma_up`` rises,
+       every lane drives ``dma_cmd_valid`` unknown in the elaborated
+       netlist, and the SDRAM command pins follow. The negative check
+       passes
+
+Known limits
+~~~~~~~~~~~~
+
+* The four-state run uses the netlist that yosys elaborates, in which an
+  unknown select makes a multiplexer's output unknown where the RTL's
+  ``if`` would take the else branch. An unknown it reports may therefore
+  not exist in the RTL. The SDRAM channel alone, run as RTL in Icarus,
+  keeps its command pins known through initialization.
+* The camera model takes one unplug, so the ``unplugged`` scene plays only
+  its first, and the camera comes back at the next frame of the file rather
+  than at the scene's return frame. The checker replays the frames the
+  camera actually sent. Clock wander is not modelled, only the offset and
+  a drift per frame.
+* No case fills a MAC payload FIFO on purpose, so the stall path of the
+  payload port is left to the MAC and lane unit testbenches.
+* A channel reset drops CKE at once, which the SDRAM model would report as
+  power-down. The testbench tells the model to expect a new initialization
+  when the channel's reset source rises.

@@ -2,7 +2,7 @@
 // simulation stand-ins for the ECP5 cells, not design code
 lint_off -file "*tests/top_io/ecp5_models.sv"
 lint_off -rule ZERODLY -file "*tests/top_io/ecp5_models.sv"
-// helper modules sit next to the module that uses them
+// small modules sit in the file of the module that uses them
 lint_off -rule DECLFILENAME
 // outputs left open on purpose are listed at each instance
 lint_off -rule PINCONNECTEMPTY

@@ -8,11 +8,12 @@ seed=${2:-1}
 scripts/flow/synth.sh "$image"
 
 netlist=${BUILD_DIR:-build}/synth/$image/kbgs_top.json
-out=${BUILD_DIR:-build}/pnr/$image/seed$seed
+out=${BUILD_DIR:-build}/pnr/$image/seed$seed${PNR_PLACER:+_$PNR_PLACER}
 mkdir -p "$out"
 
 # Every clock comes from the LPF, and no timing failure is let through.
-options="--85k --package CABGA756 --speed 8 --seed $seed --placer static --threads 1"
+placer=${PNR_PLACER:-static}
+options="--85k --package CABGA756 --speed 8 --seed $seed --placer $placer --threads 1"
 key=$(python3 scripts/flow/input_key.py "$netlist" constraints/board.lpf scripts/flow/pnr.sh \
       -- "$options" "$(nextpnr-ecp5 --version 2>&1)" "$(ecppack --version 2>&1 | head -1)")
 if [ -f "$out/kbgs_top.bit" ] && [ "$(cat "$out/key" 2>/dev/null)" = "$key" ]; then
@@ -32,7 +33,10 @@ python3 scripts/flow/report.py "$out" | tee "$out/summary.txt" || true
 if [ -f "$out/routed.json" ]; then
     python3 scripts/flow/picture.py "$out/routed.json" "$out/placement.png" "$image seed $seed" || true
 fi
+# A routed design that misses timing is still packed, to show that it packs,
+# and the run still fails.
+if [ -f "$out/kbgs_top.config" ]; then
+    ecppack --compress "$out/kbgs_top.config" "$out/kbgs_top.bit" || { echo "pnr $image seed $seed: ecppack failed"; exit 1; }
+fi
 [ "$status" -eq 0 ] || { echo "pnr $image seed $seed: nextpnr exit $status, see $out/nextpnr.log"; exit 1; }
-
-ecppack --compress "$out/kbgs_top.config" "$out/kbgs_top.bit"
 echo "$key" > "$out/key"

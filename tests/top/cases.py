@@ -54,6 +54,11 @@ CASES = {
         "cameras": STEADY, "frames": 4,
         "resets": [{"kind": "lane_payload", "unit": 2, "frame": 1, "line": 6, "column": 0}],
     },
+    # full-size frames, run outside CI (about half an hour of simulation a frame)
+    "full_720": {
+        "cameras": [dict(camera, size=[1280, 720]) for camera in STEADY], "frames": 4,
+        "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 200_000,
+    },
     "resets": {
         "cameras": STEADY, "frames": 8,
         "resets": [
@@ -99,6 +104,8 @@ def write_case(name, out):
     timing = case.get("timing", TIMING)
     out.mkdir(parents=True, exist_ok=True)
     options = [f"+out={out}", f"+timeout={TIMEOUT_UNITS}", "+check_lines=1"]
+    if "limit_us" in case:
+        options.append(f"+limit_us={case['limit_us']}")
     cameras = []
     for index, camera in enumerate(case["cameras"]):
         width, height = camera["size"]

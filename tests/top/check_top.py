@@ -150,7 +150,22 @@ class Camera:
                 camera = (words[0] >> 16) & 15
                 if camera != index:
                     raise Mismatch(f"lane {index} payload names camera {camera}")
+                self.check_form(time, words)
                 self.payloads.append((time, words))
+
+    def check_form(self, time, words):
+        """A payload must look like one of its kind before its contents are compared."""
+        kind = words[0] >> 24
+        if (words[0] & 0xFFFF) != 4 * len(words):
+            raise Mismatch(f"lane {self.index} payload at {time} ns: length field {words[0] & 0xFFFF}, "
+                           f"{4 * len(words)} bytes received")
+        if kind == MASK_PAYLOAD:
+            line, columns = words[1] & 0xFFFF, words[2]
+            if line >= self.height or columns != self.width or len(words) != 3 + -(-self.width // 32):
+                raise Mismatch(f"lane {self.index} payload at {time} ns is not a mask line of this frame "
+                               f"size: words {' '.join(f'{word:08x}' for word in words[:4])}")
+        elif kind != STATISTICS_PAYLOAD:
+            raise Mismatch(f"lane {self.index} payload at {time} ns has type {kind}")
 
     def owns(self, kind, unit):
         return kind == "mac" or unit == self.index
@@ -390,12 +405,16 @@ def check(directory, corrupt=False):
     if registers[("-", "TX_DROPPED")] != 0:
         raise Mismatch(f"TX_DROPPED reads {registers[('-', 'TX_DROPPED')]} with transmit enabled throughout")
     # Checked last, so that a failure here still shows every check above passed.
-    # mac_regs.rst has these counters survive a MAC reset.
+    # A MAC reset clears these counters (mac_regs.rst), and the testbench sends
+    # the same three frames again after each one.
+    sets = sum(kind == "rx_frames_sent" for _, kind, _ in events)
+    if sets != 1 + sum(kind == "reset_done" and args[0] == "mac" for _, kind, args in events):
+        raise Mismatch(f"{sets} sets of receive frames sent, one at the start and one after each MAC reset expected")
     received = (registers[("-", "RX_FRAMES")], registers[("-", "RX_ERRORS")])
     if received != (2, 1):
         notes.append(f"{len(payloads)} payloads, all accounted for")
         raise Mismatch("\n".join(notes) + f"\nRX_FRAMES and RX_ERRORS read {received}, the testbench sent two "
-                       f"good frames and a bad one" + (" before the MAC reset" if mac_reset else ""))
+                       f"good frames and a bad one" + (" after the last MAC reset" if mac_reset else ""))
     notes.append(f"{len(payloads)} payloads, all accounted for")
     return notes
 

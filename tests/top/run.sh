@@ -86,7 +86,7 @@ run_case() {
         return
     fi
     start=$(date +%s)
-    if timeout 1200 "$out/obj/tb_top" $(cat "$case_dir/plusargs.txt") >"$case_dir/sim.log" 2>&1 \
+    if timeout ${TOP_TIMEOUT:-1200} "$out/obj/tb_top" $(cat "$case_dir/plusargs.txt") >"$case_dir/sim.log" 2>&1 \
         && grep -q "tb_top: simulation done" "$case_dir/sim.log"; then
         seconds=$(( $(date +%s) - start ))
         if python3 tests/top/check_top.py "$case_dir" >"$case_dir/check.log" 2>&1; then
@@ -133,12 +133,32 @@ if [ -f "$out/$first/payloads.txt" ]; then
     else
         fail "checker_negative (failed for another reason: $(grep -m1 FAIL "$out/$first/check_corrupt.log"))"
     fi
+    # the reset checks of the testbench must report a forced transfer
+    mkdir -p "$out/$first/inject"
+    if "$out/obj/tb_top" $(cat "$out/$first/plusargs.txt" | sed "s|+out=.*|+out=$out/$first/inject|") \
+        +inject_reset_transfer >"$out/$first/inject.log" 2>&1; then
+        fail "reset_check_negative (the run passed)"
+    elif grep -q "ERROR stream 0 valid while its receiver side is in reset" "$out/$first/inject.log"; then
+        pass "reset_check_negative"
+    else
+        fail "reset_check_negative (no reset error reported)"
+    fi
     # the register reset values of the steady run against interface.rst
     if [ -f "$out/$first/reset_values.txt" ]; then
         if python3 tests/top/check_top.py --reset-values "$out/$first" >"$out/$first/reset_values.log" 2>&1; then
             pass "register_reset_values"
         else
             fail "register_reset_values ($(head -1 "$out/$first/reset_values.log" | cut -c1-200))"
+        fi
+        # and with one reset value changed the same check must fail
+        mkdir -p "$out/$first/bad_reset"
+        cp "$out/$first"/{case.json,events.txt} "$out/$first/bad_reset/"
+        sed '0,/^reset 0022 /s/^reset 0022 ......../reset 0022 00201410/' "$out/$first/reset_values.txt" \
+            >"$out/$first/bad_reset/reset_values.txt"
+        if python3 tests/top/check_top.py --reset-values "$out/$first/bad_reset" >/dev/null 2>&1; then
+            fail "register_reset_values_negative (a wrong THRESHOLD reset value passed)"
+        else
+            pass "register_reset_values_negative"
         fi
     fi
 fi

@@ -293,6 +293,19 @@ module tb_top;
         end
     end
 
+    // A stream word forced valid while the receivers are still in reset must
+    // be reported, which shows that the reset checks above can fail.
+    initial
+        if ($test$plusargs("inject_reset_transfer")) begin
+            #30_000;
+            force dut.stream_valid = 4'b0001;
+            #100;
+            release dut.stream_valid;
+            #100;
+            if (errors == 0) $display("tb_top: the injected transfer went unreported");
+            $fatal(1, "tb_top: FAIL after the injected transfer, %0d errors", errors);
+        end
+
     // payloads as the PHY decoded them
     logic [31:0] words [$];
 
@@ -398,6 +411,9 @@ module tb_top;
         host_busy = 1'b0;
     endtask
 
+    bit   programmed = 1'b0;
+    event mac_reset_done;
+
     task automatic apply_event(input int e);
         int camera = event_unit[e] % LANES;
         int target = camera_place(camera, event_line[e], event_column[e]);
@@ -452,20 +468,24 @@ module tb_top;
 `ifndef __ICARUS__
         u_phy.abort_allowed = 1'b0;
 `endif
+        if (event_kind[e] == "mac") ->mac_reset_done;
     endtask
 
     task automatic apply_events();
         for (int e = 0; e < event_count; e++) apply_event(e);
     endtask
 
-    // two good frames and a bad one for the receive counters
-    bit programmed = 1'b0;
-
+    // Two good frames and a bad one for the receive counters, sent again
+    // after every MAC reset because the reset clears the counters.
     initial begin
         wait (programmed);
-        rx_frame(1'b1);
-        rx_frame(1'b0);
-        rx_frame(1'b1);
+        forever begin
+            rx_frame(1'b1);
+            rx_frame(1'b0);
+            rx_frame(1'b1);
+            log_event("rx_frames_sent");
+            @(mac_reset_done);
+        end
     end
 
     // end of run

@@ -70,7 +70,7 @@ the unit documents, on the commit that landed each run.
 | line-slot protocol model-checked | five configurations without error or deadlock, nine seeded faults caught | `make model`, `doc/protocol_check.rst` |
 | every port has its pin and I/O standard | 318 ports on 318 balls, checked against the package database | `scripts/check_lpf.py` |
 | shell units and lane units timed alone | see the table | `runs/ooc` |
-| quad720 top level against the model on short frames | steady, slow SDRAM and dropout cases: every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
+| quad720 top level against the model on short frames | steady, slow SDRAM, dropout and reset cases (a reset of each domain alone in mid-traffic): every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
 | quad720 placed and routed at full size | lane 92.2 MHz at 90, eth 153.1 at 125, rx 225.3 at 125, cameras 117.6 to 129.2 at 74.25, no hold violation, 92% of the logic cells | `runs/pnr/quad720` |
 | lane pair equal to the model on steady scenes | five cases at 640 and 1280 wide | `tests/pair` |
 
@@ -83,14 +83,14 @@ the unit documents, on the commit that landed each run.
   does not yet decide skips, abandons and table clears for both lanes, so
   those cases are not built, and the pair meets 105.7 MHz alone against
   120. The top level stops elaboration for `IMAGE = "dual1080"`.
-- **Top-level cases.** `resets` (a reset of each domain alone in
-  mid-traffic), `threshold_write` and `lane_payload_reset` fail in
+- **Top-level cases.** `threshold_write` and `lane_payload_reset` fail in
   `tests/top/run.sh` and are left out of the CI set until fixed:
   `threshold_write` reports a threshold-used byte of 0x11 where the model
   has 0x14 after a THRESHOLD write between frames (the lane samples the
   threshold one clock before change detection takes the new levels at
-  its frame start), `lane_payload_reset`
-  misses a statistics payload, and `resets` reads zero receive counters.
+  its frame start), and in `lane_payload_reset` the MAC sends the cut
+  payload's words in front of the next payload, because a lane reset
+  does not clear the lane's payload FIFO.
 - **Release runs.** No full-length 1280 x 720 or 1920 x 1080 run in
   Verilator, no line coverage figure and no netlist smoke test yet. The
   four-state Icarus run of the top level exists (`tests/top/run.sh

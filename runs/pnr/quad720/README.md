@@ -91,3 +91,13 @@ once an image closes.
 Not checked in this run: other seeds, the dual1080 image (not built),
 and the SDRAM and RGMII pad timing, which nextpnr does not model (see the
 hand budget in `doc/sdram.rst`).
+
+## Seed 2
+
+A second run, `make pnr IMAGE=quad720 SEED=2`, on a later lane version
+(70,691 LUT sites, 76,573 TRELLIS_COMB after packing, 91%), was still in
+the static placer's analytic placement after 77 minutes and 3,846
+iterations, with the overlap penalty still rising, and was stopped. Seed 1
+had needed 774 iterations for the whole placement. At this fill the static
+placer may not converge on every seed, so the next attempt should free
+logic cells or try the default placer on the same netlist.
