@@ -19,7 +19,7 @@ IMAGE ?= quad720
 SEED ?= 1
 FULL_SEEDS ?= 1 2 3 4
 
-.PHONY: lint top-test top-xcheck top-full synth pack pnr pnr-report full
+.PHONY: lint top-test top-xcheck top-full coverage synth pack pnr pnr-report full
 
 lint:
 	scripts/flow/lint.sh $(IMAGE)
@@ -33,6 +33,10 @@ top-xcheck:
 # four lanes at 1280x720 over four frames, outside CI
 top-full:
 	TOP_TIMEOUT=14400 tests/top/run.sh full_720
+
+# line coverage of rtl/ by the top-level testbench, against the 90% release bar
+coverage:
+	tests/top/coverage.sh
 
 synth:
 	scripts/flow/synth.sh $(IMAGE)

@@ -218,10 +218,29 @@ and the frame check sequence. A length that is not a multiple of 4, below
 4 or above 1472 drops the payload whole and counts it. When ``pay_last``
 and the length disagree, the length wins: an early end is padded with
 zero words and words past the length are dropped. While transmit is
-disabled, payloads are dropped whole and counted. The lane sees
-``pay_fifo_in_reset`` while its payload FIFO is in reset and drops the
-payload it is writing. The packet formats are therefore set by
-the lanes alone, and a new payload type changes no shell logic.
+disabled, payloads are dropped whole and counted. The packet formats are
+therefore set by the lanes alone, and a new payload type changes no shell
+logic.
+
+The payload FIFO of a lane is reset by a MAC reset and by a reset of that
+lane (in dual1080 a reset of either lane of a pair resets both FIFOs).
+The lane sees ``pay_fifo_in_reset`` while its FIFO is in reset, and drops
+the payload it is writing. After a lane reset the flag stays high for
+about ten lane clocks after the lane itself has left reset, and a payload
+offered meanwhile waits. A reset of lane ``k`` has the following effect on
+the wire:
+
+* A payload that lane ``k`` had not finished writing is never sent, and
+  no part of it is joined to another payload.
+* Every complete payload of lane ``k`` still waiting in its FIFO is lost.
+* A frame of lane ``k`` that is on the wire and still needs payload words
+  is cut within about five eth clocks. TX_EN drops, and the PHY sees a
+  short frame with a bad FCS. A frame whose payload words have all been
+  read (it is in its padding or FCS) finishes normally.
+* Frames and queued payloads of the other lanes are not affected.
+
+A cut frame does not count in ETH_TX_FRAMES and does not use up an IP
+identification, and a lane reset counts nothing in ETH_TX_DROPPED.
 
 .. list-table:: Payload header word
    :header-rows: 1
@@ -565,3 +584,9 @@ Requests that meet
      - the frame finishes, and the change applies from the next payload
    * - MAC reset while a frame is on the wire
      - the frame is cut short
+   * - Reset of lane ``k`` while lane ``k`` writes a payload
+     - the payload is dropped and never reaches the wire
+   * - Reset of lane ``k`` while a frame of lane ``k`` is on the wire
+     - the frame is cut short unless all its payload words have been read
+   * - Reset of lane ``k`` while a frame of another lane is on the wire
+     - the frame finishes

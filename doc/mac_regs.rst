@@ -40,6 +40,47 @@ registers its pops (``rd_ready``) a clock ahead, and a simulation
 assertion checks that each registered pop matches the state it was made
 for.
 
+Each FIFO is reset by the MAC reset and by its own lane's reset. The lane
+side goes into reset at once, together with the lane, as in every
+``dc_fifo``. The eth side cannot do the same, because the transmitter is
+not reset with the FIFO and would sample outputs that drop at an
+arbitrary point of its clock. The payload FIFO therefore sets
+``RD_RESET_SYNC`` on its ``dc_fifo``. The eth side catches the reset in
+a reset bridge and passes it through two more flops to ``rd_in_reset``.
+One clock later the read side of the ``dc_fifo`` and the FIFO's own eth
+registers (output register, payload count) go into reset. The
+transmitter lets go of the lane on ``rd_in_reset``, which is an ordinary
+timed signal, before any other output of that lane changes.
+
+The write side clears its pointer and payload count at once, and for a
+few clocks the eth side still runs on them. A synchronizer that samples
+the cleared count as it changes can hold a mixed value, but that value
+is harmless, as the edges below show. Edge 1 is the first eth edge after
+the reset starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eth edge
+     - Event
+   * - 1
+     - first flops of the reset and of the pointer synchronizers sample
+       the change, possibly a mixed value
+   * - 2 or 3
+     - ``rd_in_reset`` rises, fetches stop, the transmitter lets go
+   * - 3
+     - a mixed pointer or count can first be decoded (``wr_bin_r``,
+       ``done_eth``)
+   * - 3 or 4
+     - the read side and the eth registers are reset
+   * - 4
+     - a decoded mixed value could first be used, but fetches have
+       stopped and the transmitter ignores the lane
+
+The reset must last longer than four eth clocks (32 ns), so that the
+lane side sees the eth side go down before it comes up. Soft resets last
+16 lane clocks.
+
 FIFO depth
 ~~~~~~~~~~
 
@@ -126,6 +167,35 @@ zero words, and words past the length are dropped. All three cases count
 in bits 31..16 of ETH_TX_DROPPED and the FIFO stays in step with the
 payload boundaries.
 
+A lane FIFO in reset
+~~~~~~~~~~~~~~~~~~~~
+
+A lane's request is masked while its ``rd_in_reset`` is high. A frame
+depends on its lane's FIFO from CHECK until its last payload word has
+been read, that is in CHECK, PREAMBLE, HEADER and in PAYLOAD until the
+last word is seen. If ``rd_in_reset`` of that lane rises in one of these
+states, the transmitter pops nothing more and goes to GAP with the count
+at zero. Any frame bytes already sent are cut, because ``gen_en`` is not
+set again and TX_EN drops one clock later. A frame in PAD or FCS, or in
+PAYLOAD after an early last word, needs nothing more from the FIFO and
+finishes. If its payload ran past the length word, the FIFO reset
+removes the extra words instead of CHECK.
+
+A cut frame sets no counter. ``frame_sent`` is not pulsed and the IP
+identification does not step, so the next frame carries the number
+that the cut one had. The gap after a cut is one byte longer than after
+a whole frame. A pick registered just before the lane went into reset
+can still take the transmitter to CHECK, which then goes straight back
+to GAP.
+
+As an example, lane 2 is reset while its 172-byte mask payload is 100
+bytes into PAYLOAD. Two or three eth clocks later ``rd_in_reset[2]``
+rises, the next clock takes the transmitter to GAP, and TX_EN drops
+after three or four more payload bytes. The PHY sees a frame of about
+146 bytes after the SFD with a wrong FCS and drops it. The next frame,
+from lane 3, starts 12 or more byte times later and has the
+identification that the cut frame had.
+
 Transmit enable
 ~~~~~~~~~~~~~~~
 
@@ -204,6 +274,11 @@ Clock crossings
      - eth
      - payload words
      - ``dc_fifo``, Gray pointers
+   * - async
+     - eth
+     - reset of payload FIFO ``k`` (MAC or lane ``k``)
+     - reset bridge and two flops to ``rd_in_reset``, read side reset one
+       clock later
    * - lane
      - eth
      - completed payload count
@@ -240,10 +315,11 @@ MAC reset
 ``arst_mac`` is the global reset or SOFT_RESET bit 12, from the clock
 and reset unit (``clock_reset``), which holds it for 16 lane clocks and
 bridges it into ``rst_eth`` and ``rst_rx``. It resets both sides of all
-four payload FIFOs at once through their own bridges, and the lane side
-of every crossing through one more bridge in ``eth_mac``, so the word
-pointers, the payload counts, the counters and the handshake always
-restart together.
+four payload FIFOs through their own bridges (the eth sides two or three
+clocks after the transmitter, which is already in reset by then), and the
+lane side of every crossing through one more bridge in ``eth_mac``,
+so the word pointers, the payload counts, the counters and the handshake
+always restart together.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +352,12 @@ restart together.
 The clock and reset unit pulses ``soft_reset_done[12]`` once ``rst_eth``
 has been released, and SOFT_RESET bit 12 then reads zero. ``mac_up``
 (lane clock) is high when every FIFO side and the eth logic are out of
-reset, for testbenches and status.
+reset, for testbenches and status, so it also drops during a lane reset.
 
 ``eth_mac`` ports
 ~~~~~~~~~~~~~~~~~
+
+The MAC unit testbench ties ``arst_lane`` low.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +368,9 @@ reset, for testbenches and status.
    * - ``arst_mac``
      - async
      - global reset or MAC soft reset
+   * - ``arst_lane[3:0]``
+     - async
+     - lane resets, each for its own payload FIFO
    * - ``rst_eth``, ``rst_rx``
      - eth, rx
      - ``arst_mac`` through the domain's reset bridge
@@ -315,6 +396,37 @@ reset, for testbenches and status.
    * - ``rx_data_rise``, ``rx_data_fall``, ``rx_ctl_rise``, ``rx_ctl_fall``
      - rx
      - from the input DDR cells, ``rx_clk`` is RXC
+
+Lane reset
+----------
+
+``arst_lane[k]`` (global reset, SOFT_RESET bit 4 + ``k``, and in dual1080
+the other lane of the pair) resets payload FIFO ``k`` on both sides and
+nothing else in the MAC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - During and after a reset of lane ``k``
+   * - lane side of FIFO ``k``
+     - ``pay_ready`` low and ``pay_fifo_in_reset`` high from the moment
+       the reset starts until both sides are up again, 8 to 10 lane
+       clocks after the lane itself leaves reset
+   * - the payload the lane was writing
+     - cleared with the FIFO and never sent, so nothing of it is joined
+       to the next payload
+   * - complete payloads waiting in FIFO ``k``
+     - lost
+   * - frame of lane ``k`` on the wire
+     - cut as described under the transmitter, unless all its payload
+       words have been read
+   * - other lanes, their FIFOs and their frames
+     - not affected
+   * - transmitter, settings, ETH_TX_FRAMES, ETH_TX_DROPPED, receive
+       counters
+     - not reset. A cut frame is not counted, and nothing is counted as
+       dropped
 
 Register file
 -------------
@@ -494,6 +606,14 @@ them found a decode in ``spi_regs`` that only followed its function's
 arguments. No gate-level run was done, and the RGMII pairing of the real
 input cells is left to the loopback test on the routed netlist.
 
+The unit testbenches use ``eth_mac``, so none of them resets a lane. The
+lane reset is exercised only at the top level, where
+``lane_payload_reset`` cuts a payload halfway and checks that it never
+appears and that nothing is joined to the next one, and ``resets`` resets
+lane 1 in mid-traffic. No committed test resets a lane while that lane's
+frame is on the wire, so the cut frame of that case, the request mask and
+the edge order in the table above are not covered by a test yet.
+
 Timing
 ------
 
@@ -512,23 +632,23 @@ and lane at 120 MHz.
      - Clock
      - Fmax, seeds 1, 2, 3
    * - ``eth_mac``
-     - 1789
-     - 2049
+     - 1790
+     - 2142
      - 4
      - eth
-     - 160.3, 164.9, 156.6 MHz
+     - 170.1, 166.8, 166.7 MHz
    * -
      -
      -
      -
      - lane
-     - 130.0, 128.6, 131.2 MHz
+     - 149.5, 150.4, 145.3 MHz
    * -
      -
      -
      -
      - rx
-     - 249.3, 228.3, 235.7 MHz
+     - 226.7, 246.3, 191.1 MHz
    * - ``spi_regs``
      - 1571
      - 790
@@ -536,13 +656,13 @@ and lane at 120 MHz.
      - lane
      - 189.5 MHz (seed 1)
 
-The eth clock misses its 166 MHz target by up to 6%, though it keeps 25%
-or more over 125 MHz. On all three seeds the worst path lies inside
-``dc_fifo``: its read side decodes the synchronized Gray pointer,
-compares it and enables the block RAM in one clock (seven LUT levels).
-With that decode registered the same block reaches 166.4, 187.1 and
-167.8 MHz. The settings handshake path from ``hold`` to ``eth_value``
-routes in 1.3 ns, well inside its 16 ns bound.
+The eth clock meets 166 MHz on all three seeds, but with less than 1% to
+spare on seeds 2 and 3. The worst eth paths are the block RAM
+clock-to-output (4.3 ns) into a payload FIFO's read register (seeds 1
+and 3), and the round-robin pick through the length word mux into the
+length check (``picked_ok``, seed 2). Neither passes through the lane
+reset logic. The settings handshake path from ``hold`` to ``eth_value``
+routes in 1.3 ns on seed 1, well inside its 16 ns bound.
 
 The register file is larger than the 1,000 LUTs in the estimate. Most of
 it is the read mux over 36 lane status inputs of 32 bits (about 930

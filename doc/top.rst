@@ -85,9 +85,10 @@ in dual1080 a reset of lane 1 clears receiver 0, as a reset of lane 0
 does. Receivers 1 and 3 take their own lane's source there, and it only
 matters to them in dual1080, where they are idle.
 
-Every SDRAM channel takes its own channel reset and its lane's reset, and
-the MAC takes the MAC reset. The register file runs on the lane clock
-from ``rst_regfile``.
+Every SDRAM channel takes its own channel reset and its lane's reset. The
+MAC takes the MAC reset, and each payload FIFO in it also takes its lane's
+reset (``arst_lane``), so a lane reset never leaves half a payload behind.
+The register file runs on the lane clock from ``rst_regfile``.
 
 Counters made in the shell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,8 +332,9 @@ placement picture.
      - fails: the first statistics payload after the write reports the old
        level as the threshold used, while the masks use the new one
    * - ``lane_payload_reset``
-     - fails: the MAC sends the cut payload's header in front of the next
-       payload, because a lane reset does not clear the lane's MAC FIFO
+     - pass: 257 payloads, 62 s. Before the lane's payload FIFO took the
+       lane reset, the MAC sent the cut payload's header in front of the
+       next payload
    * - ``register_reset_values``, and the three runs that must fail
      - pass
    * - ``--icarus``

@@ -5,7 +5,8 @@
 // rd_valid means rd_data is valid now.
 module dc_fifo #(
     parameter int WIDTH = 32,
-    parameter int DEPTH_LOG2 = 9
+    parameter int DEPTH_LOG2 = 9,
+    parameter bit RD_RESET_SYNC = 1'b0
 ) (
     input  logic             arst,
 
@@ -25,21 +26,43 @@ module dc_fifo #(
 );
     localparam int DEPTH = 1 << DEPTH_LOG2;
 
+    // With RD_RESET_SYNC the read side takes arst on rd_clk, two or three
+    // clocks late, and rd_in_reset rises one clock before any other read
+    // output changes. A reader that is not reset with the FIFO then stops
+    // on a timed signal. arst must last longer than four rd_clk periods,
+    // so that the write side sees the read side go down before it comes up.
+    logic rd_arst, rd_early;
+
+    if (RD_RESET_SYNC) begin : g_rd_sync
+        logic       rd_caught;
+        logic [2:0] rd_stage;
+
+        reset_bridge u_rd_catch (.clk(rd_clk), .arst(arst), .rst(rd_caught));
+
+        always_ff @(posedge rd_clk) rd_stage <= {rd_stage[1:0], rd_caught};
+
+        assign rd_early = rd_stage[1];
+        assign rd_arst  = rd_stage[2];
+    end else begin : g_rd_async
+        assign rd_early = 1'b0;
+        assign rd_arst  = arst;
+    end
+
     logic wr_rst, rd_rst;
     reset_bridge u_wr_bridge (.clk(wr_clk), .arst(arst), .rst(wr_rst));
-    reset_bridge u_rd_bridge (.clk(rd_clk), .arst(arst), .rst(rd_rst));
+    reset_bridge u_rd_bridge (.clk(rd_clk), .arst(rd_arst), .rst(rd_rst));
 
     // Each side also waits for the other to leave reset, so neither port
     // takes a transfer while the logic behind the FIFO is still in reset.
     // A side counts as up one clock after its own reset releases.
     logic wr_down, rd_down, rd_down_w, wr_down_r;
     reset_bridge #(.STAGES(4)) u_wr_up (.clk(wr_clk), .arst(arst), .rst(wr_down));
-    reset_bridge #(.STAGES(4)) u_rd_up (.clk(rd_clk), .arst(arst), .rst(rd_down));
+    reset_bridge #(.STAGES(4)) u_rd_up (.clk(rd_clk), .arst(rd_arst), .rst(rd_down));
     sync_bit #(.RESET_VALUE(1'b1)) u_rd_down_w (.clk(wr_clk), .rst(arst), .d(rd_down), .q(rd_down_w));
-    sync_bit #(.RESET_VALUE(1'b1)) u_wr_down_r (.clk(rd_clk), .rst(arst), .d(wr_down), .q(wr_down_r));
+    sync_bit #(.RESET_VALUE(1'b1)) u_wr_down_r (.clk(rd_clk), .rst(rd_arst), .d(wr_down), .q(wr_down_r));
 
     assign wr_in_reset = wr_rst || rd_down_w;
-    assign rd_in_reset = rd_rst || wr_down_r;
+    assign rd_in_reset = rd_early || rd_rst || wr_down_r;
 
     logic [WIDTH-1:0] mem [DEPTH];
 

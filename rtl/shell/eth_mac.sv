@@ -2,12 +2,14 @@
 // transmitter, the receive counters and the crossings of settings and
 // counters to and from the lane clock. arst_mac (global or MAC soft reset)
 // resets both sides of every payload FIFO and, through rst_eth and rst_rx
-// from the clock and reset unit, the eth and rx logic. The lane side of
-// every crossing follows arst_mac through its own bridge.
+// from the clock and reset unit, the eth and rx logic. arst_lane[k] resets
+// FIFO k alone, and the transmitter drops that lane without being reset.
+// The lane side of every crossing follows arst_mac through its own bridge.
 module eth_mac #(
     parameter int FIFO_DEPTH_LOG2 = 9
 ) (
     input  logic             arst_mac,
+    input  logic [3:0]       arst_lane,
     input  logic             rst_eth,
     input  logic             rst_rx,
 
@@ -59,7 +61,7 @@ module eth_mac #(
 
     for (genvar k = 0; k < 4; k++) begin : g_lane
         eth_payload_fifo #(.DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_fifo (
-            .arst         (arst_mac),
+            .arst         (arst_mac || arst_lane[k]),
             .lane_clk     (clk_lane),
             .pay_valid    (pay_valid[k]),
             .pay_ready    (pay_ready[k]),
@@ -116,6 +118,7 @@ module eth_mac #(
         .rd_data         (rd_data),
         .rd_last         (rd_last),
         .rd_packet       (rd_packet),
+        .rd_in_reset     (rd_in_reset),
         .rd_ready        (rd_ready),
         .txd_rise        (tx_data_rise),
         .txd_fall        (tx_data_fall),

@@ -1,9 +1,9 @@
 // Payload FIFO from one lane to the MAC. Words cross in a dc_fifo, and a
 // Gray-coded count of completed payloads crosses beside it, so the MAC
-// starts a payload only once its last word is in the FIFO. Both sides
-// leave reset through the dc_fifo's own bridges, and the counters use
-// the same resets, so they always agree with the word pointers. The read
-// side adds one register after the block RAM.
+// starts a payload only once its last word is in the FIFO. The FIFO is
+// reset with its lane as well as with the MAC, and the eth side then goes
+// down on eth_clk with rd_in_reset a clock ahead, because the transmitter
+// keeps running. The read side adds one register after the block RAM.
 module eth_payload_fifo #(
     parameter int DEPTH_LOG2 = 9
 ) (
@@ -26,14 +26,14 @@ module eth_payload_fifo #(
 );
     localparam int CW = DEPTH_LOG2 + 1;
 
-    logic        wr_rst, rd_rst;
+    logic        wr_rst;
     logic        ram_valid, ram_ready, ram_last;
     logic [31:0] ram_data;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [DEPTH_LOG2:0] wr_level, rd_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    dc_fifo #(.WIDTH(33), .DEPTH_LOG2(DEPTH_LOG2)) u_fifo (
+    dc_fifo #(.WIDTH(33), .DEPTH_LOG2(DEPTH_LOG2), .RD_RESET_SYNC(1'b1)) u_fifo (
         .arst        (arst),
         .wr_clk      (lane_clk),
         .wr_valid    (pay_valid),
@@ -46,11 +46,17 @@ module eth_payload_fifo #(
         .rd_ready    (ram_ready),
         .rd_data     ({ram_last, ram_data}),
         .rd_level    (rd_level),
-        .rd_in_reset (rd_rst)
+        .rd_in_reset (rd_in_reset)
     );
 
     assign pay_in_reset = wr_rst;
-    assign rd_in_reset  = rd_rst;
+
+    // The eth registers below go down a clock after rd_in_reset, at the
+    // same edge as the dc_fifo read side, so nothing the transmitter reads
+    // changes before it has seen rd_in_reset.
+    logic rd_rst;
+
+    always_ff @(posedge eth_clk) rd_rst <= rd_in_reset;
 
     // The block RAM output is slow (about 4 ns), so it feeds only this
     // register and the MAC never sees it directly.

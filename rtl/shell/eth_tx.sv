@@ -4,7 +4,8 @@
 // and the FCS, and leaves one byte per clock as two nibbles and two
 // TX_CTL values for the output DDR cells. While transmit is disabled,
 // and for a payload whose length word is illegal, the payload is read
-// and dropped whole.
+// and dropped whole. A lane whose FIFO goes into reset is dropped at once,
+// and a frame that still needs its words is cut.
 module eth_tx
     import eth_pkg::*;
 (
@@ -24,6 +25,8 @@ module eth_tx
     input  logic [3:0][31:0] rd_data,
     input  logic [3:0]       rd_last,
     input  logic [3:0]       rd_packet,
+    // left open where a FIFO stand-in has no reset of its own
+    input  logic [3:0]       rd_in_reset = 4'b0,
     output logic [3:0]       rd_ready,
 
     output logic [3:0]       txd_rise,
@@ -48,14 +51,15 @@ module eth_tx
 
     assign idle = (state == IDLE);
 
-    // Round robin pick, registered every clock. A lane's request can only
-    // be withdrawn by this block, and every payload ends in GAP, so the pick
-    // seen in IDLE is never stale.
+    // Round robin pick, registered every clock. Apart from a FIFO reset a
+    // lane's request is withdrawn only by this block, and every payload ends
+    // in GAP, so the pick seen in IDLE is stale only when that lane went
+    // into reset, which CHECK catches.
     logic [3:0] request;
     logic [1:0] pick, pick_next;
     logic       any_request, any_next;
 
-    assign request = rd_packet & rd_valid;
+    assign request = rd_packet & rd_valid & ~rd_in_reset;
 
     always_comb begin
         pick_next = last_lane;
@@ -85,6 +89,14 @@ module eth_tx
     assign picked_length = 16'(rd_data[pick]);
     assign word_valid    = rd_valid[lane];
     assign word_last     = rd_last[lane];
+
+    // Until its last word is read a frame depends on its lane's FIFO. The
+    // FIFO raises rd_in_reset a clock before its outputs drop, so the lane
+    // is let go, and the frame cut, before a word can go missing.
+    logic source_lost;
+
+    assign source_lost = rd_in_reset[lane] && (state == CHECK || state == PREAMBLE || state == HEADER
+                                               || (state == PAYLOAD && !ended));
 
     // length check registered with the pick, so CHECK only reads flops
     logic [15:0] header_length;
@@ -161,6 +173,8 @@ module eth_tx
             pop_next = 1'b1;
         if (state == FCS && count == 6'd3 && flush)
             pop_next = 1'b1;
+        if (source_lost)
+            pop_next = 1'b0;
     end
 
     always_ff @(posedge clk or posedge rst)
@@ -205,7 +219,11 @@ module eth_tx
             payload_dropped <= 1'b0;
             payload_bad     <= 1'b0;
 
-            case (state)
+            if (source_lost) begin
+                count   <= '0;
+                discard <= 1'b0;
+                state   <= GAP;
+            end else case (state)
                 // IDLE and CHECK add two idle bytes, so the gap is exactly 12
                 GAP: begin
                     count <= count + 1'b1;

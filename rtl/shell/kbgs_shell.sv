@@ -323,9 +323,11 @@ module kbgs_shell #(
     end
 
     // MAC
+    // A lane reset clears that lane's payload FIFO, both sides.
     /* verilator lint_off PINCONNECTEMPTY */
     eth_mac u_mac (
         .arst_mac,
+        .arst_lane,
         .rst_eth,
         .rst_rx,
         .clk_lane,

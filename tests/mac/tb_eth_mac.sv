@@ -32,6 +32,7 @@ module tb_eth_mac;
     logic [31:0] ip_src = 32'h0A000105, ip_dst = 32'h0A000001;
     logic [15:0] udp_src_port = 16'h1771, udp_dst_port = 16'h1770;
     logic        tx_enable = 1'b0;
+    logic [3:0]  arst_lane = '0;
 
     logic        mac_up;
     logic [31:0] tx_frames, rx_good, rx_bad;

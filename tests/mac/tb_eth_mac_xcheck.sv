@@ -26,7 +26,7 @@ module tb_eth_mac_xcheck;
     wire             tx_ctl_rise, tx_ctl_fall;
 
     eth_mac dut (
-        .arst_mac(arst_mac), .rst_eth(rst_eth), .rst_rx(rst_rx),
+        .arst_mac(arst_mac), .arst_lane(4'b0), .rst_eth(rst_eth), .rst_rx(rst_rx),
         .clk_lane(clk_lane),
         .pay_valid(pay_valid), .pay_ready(pay_ready), .pay_data(pay_data), .pay_last(pay_last),
         .pay_fifo_in_reset(pay_fifo_in_reset),

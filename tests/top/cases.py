@@ -58,6 +58,8 @@ CASES = {
     "full_720": {
         "cameras": [dict(camera, size=[1280, 720]) for camera in STEADY], "frames": 4,
         "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 200_000,
+        # the reset value, 2.0 ms, because a shorter timeout fires in the line blanking
+        "timeout_units": 0x0B00,
     },
     "resets": {
         "cameras": STEADY, "frames": 8,
@@ -103,7 +105,8 @@ def write_case(name, out):
     case = CASES[name]
     timing = case.get("timing", TIMING)
     out.mkdir(parents=True, exist_ok=True)
-    options = [f"+out={out}", f"+timeout={TIMEOUT_UNITS}", "+check_lines=1"]
+    timeout_units = case.get("timeout_units", TIMEOUT_UNITS)
+    options = [f"+out={out}", f"+timeout={timeout_units}", "+check_lines=1"]
     if "limit_us" in case:
         options.append(f"+limit_us={case['limit_us']}")
     cameras = []
@@ -123,7 +126,7 @@ def write_case(name, out):
                        f"{reset['column']}")
         if "value" in reset:
             options.append(f"+threshold_value={reset['value']:08x}")
-    description = {"name": name, "timing": timing, "timeout_units": TIMEOUT_UNITS, "cameras": cameras,
+    description = {"name": name, "timing": timing, "timeout_units": timeout_units, "cameras": cameras,
                    "resets": case.get("resets", [])}
     (out / "case.json").write_text(json.dumps(description, indent=1))
     (out / "plusargs.txt").write_text("\n".join(options) + "\n")

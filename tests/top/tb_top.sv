@@ -669,7 +669,7 @@ module tb_top;
         join
 
         // let the lanes finish, the camera timeouts fire and the MAC drain
-        #(200_000);
+        #(200_000 + timeout_units * 64 * 11.2);
         read_status({out_dir, "/registers.txt"});
         #(20_000);
 

@@ -70,7 +70,7 @@ the unit documents, on the commit that landed each run.
 | line-slot protocol model-checked | five configurations without error or deadlock, nine seeded faults caught | `make model`, `doc/protocol_check.rst` |
 | every port has its pin and I/O standard | 318 ports on 318 balls, checked against the package database | `scripts/check_lpf.py` |
 | shell units and lane units timed alone | see the table | `runs/ooc` |
-| quad720 top level against the model on short frames | steady, slow SDRAM, dropout and reset cases (a reset of each domain alone in mid-traffic): every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
+| quad720 top level against the model on short frames | steady, slow SDRAM, dropout and reset cases (a reset of each domain alone in mid-traffic, and a lane reset in the middle of a payload): every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
 | quad720 placed and routed at full size | lane 92.2 MHz at 90, eth 153.1 at 125, rx 225.3 at 125, cameras 117.6 to 129.2 at 74.25, no hold violation, 92% of the logic cells | `runs/pnr/quad720` |
 | lane pair equal to the model on steady scenes | five cases at 640 and 1280 wide | `tests/pair` |
 
@@ -83,14 +83,11 @@ the unit documents, on the commit that landed each run.
   does not yet decide skips, abandons and table clears for both lanes, so
   those cases are not built, and the pair meets 105.7 MHz alone against
   120. The top level stops elaboration for `IMAGE = "dual1080"`.
-- **Top-level cases.** `threshold_write` and `lane_payload_reset` fail in
-  `tests/top/run.sh` and are left out of the CI set until fixed:
-  `threshold_write` reports a threshold-used byte of 0x11 where the model
-  has 0x14 after a THRESHOLD write between frames (the lane samples the
-  threshold one clock before change detection takes the new levels at
-  its frame start), and in `lane_payload_reset` the MAC sends the cut
-  payload's words in front of the next payload, because a lane reset
-  does not clear the lane's payload FIFO.
+- **Top-level cases.** `threshold_write` fails in `tests/top/run.sh` and
+  is left out of the CI set until fixed: it reports a threshold-used byte
+  of 0x11 where the model has 0x14 after a THRESHOLD write between frames
+  (the lane samples the threshold one clock before change detection takes
+  the new levels at its frame start).
 - **Release runs.** No full-length 1280 x 720 or 1920 x 1080 run in
   Verilator, no line coverage figure and no netlist smoke test yet. The
   four-state Icarus run of the top level exists (`tests/top/run.sh
@@ -111,8 +108,8 @@ the unit documents, on the commit that landed each run.
   (DR-17).
 - Out of context, the SDRAM channel reaches 168 to 176 MHz against its
   177 MHz aim (limited by the unregistered write-FIFO read), the MAC's
-  eth clock misses 166 MHz on one seed of three (159.5 MHz), and the lane
-  meets 120 MHz with no margin on one seed.
+  eth clock meets 166 MHz with less than 1% to spare on two seeds of
+  three, and the lane meets 120 MHz with no margin on one seed.
 - The first synthesis of the whole quad720 image needed 116% of the
   device's logic cells. The time-shared state codec brought the lanes
   from about 18k to about 14.3k LUT sites each, and the placed image uses
