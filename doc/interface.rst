@@ -226,7 +226,7 @@ The payload FIFO of a lane is reset by a MAC reset and by a reset of that
 lane (in dual1080 a reset of either lane of a pair resets both FIFOs).
 The lane sees ``pay_fifo_in_reset`` while its FIFO is in reset, and drops
 the payload it is writing. After a lane reset the flag stays high for
-about ten lane clocks after the lane itself has left reset, and a payload
+5 to 7 lane clocks after the lane itself has left reset, and a payload
 offered meanwhile waits. A reset of lane ``k`` has the following effect on
 the wire:
 

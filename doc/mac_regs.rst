@@ -86,7 +86,7 @@ FIFO depth
 
 A mask payload is 3 header words and the mask, so 172 bytes (43 words)
 for a 1280-pixel line and 132 bytes (33 words) for a 960-pixel half line.
-A statistics payload is 40 bytes (10 words). On the wire a payload of
+A statistics payload is 44 bytes (11 words). On the wire a payload of
 ``L`` bytes takes ``L + 66`` byte times (preamble and SFD 8, headers 42,
 FCS 4, gap 12) and never less than 84.
 
@@ -411,8 +411,8 @@ nothing else in the MAC.
      - During and after a reset of lane ``k``
    * - lane side of FIFO ``k``
      - ``pay_ready`` low and ``pay_fifo_in_reset`` high from the moment
-       the reset starts until both sides are up again, 8 to 10 lane
-       clocks after the lane itself leaves reset
+       the reset starts until both sides are up again, 5 to 7 lane
+       clocks after the lane's own reset (``rst_lane``) is released
    * - the payload the lane was writing
      - cleared with the FIFO and never sent, so nothing of it is joined
        to the next payload
@@ -589,6 +589,8 @@ and require it to fail.
        length, TX_ER and an 11-byte gap
    * - ``tb_underrun``
      - the underrun assertion in ``eth_tx`` stops a run
+   * - ``tb_lane_reset``
+     - lane resets at every phase of the payload path, described below
    * - ``tb_eth_mac_xcheck``, ``tb_spi_regs_xcheck``
      - Icarus four-state runs, no unknown output after reset while
        payloads are sent, or a register written and read
@@ -606,13 +608,20 @@ them found a decode in ``spi_regs`` that only followed its function's
 arguments. No gate-level run was done, and the RGMII pairing of the real
 input cells is left to the loopback test on the routed netlist.
 
-The unit testbenches use ``eth_mac``, so none of them resets a lane. The
-lane reset is exercised only at the top level, where
-``lane_payload_reset`` cuts a payload halfway and checks that it never
-appears and that nothing is joined to the next one, and ``resets`` resets
-lane 1 in mid-traffic. No committed test resets a lane while that lane's
-frame is on the wire, so the cut frame of that case, the request mask and
-the edge order in the table above are not covered by a test yet.
+``tb_lane_reset`` resets one lane at a time for 16 lane clocks, 40 times
+per seed on four seeds, while four lanes stream payloads of random length.
+The resets land in the middle of a payload write, in each transmit phase
+of that lane's own frame (header, payload, around the last word, pad and
+FCS), while another lane's frame is on the wire, with complete payloads
+queued, and overlapping a MAC reset. It checks every whole payload word
+for word and in order per lane, that no cut payload is sent or joined to
+another, that every lost payload had a reset that allows its loss, that
+only the reset lane's frame is cut and within five eth clocks, the frame
+counter, the IP identification sequence, the drop counter, the FIFO
+flags and a payload offered in the first clock after the reset. With
+``arst_lane`` disconnected it fails on a joined payload, and 15 planted
+faults each fail their own check. At the top level ``lane_payload_reset``
+and ``resets`` reset a lane in mid-traffic.
 
 Timing
 ------

@@ -34,19 +34,23 @@ expect_fail() {
     fi
 }
 
-# Builds a testbench, the top module named after its file. Verilator 5.046
-# splits a long initial block across C++ functions and can lose a fork's
-# join variable on the way, so functions are not split.
-build_tb() {
-    top=$1; shift
-    rm -rf "$build/obj_$top"
+# Builds a testbench under its own name, from a top module named after its
+# file. Verilator 5.046 splits a long initial block across C++ functions and
+# can lose a fork's join variable on the way, so functions are not split.
+build_as() {
+    name=$1; top=$2; shift 2
+    rm -rf "$build/obj_$name"
     if ! verilator --binary --timing --no-sched-zero-delay -j 2 --timescale 1ns/1ps -Wno-INITIALDLY \
             --output-split-cfuncs 0 \
-            --top-module "$top" --Mdir "$build/obj_$top" -o "$top" "$@" \
-            > "$build/logs/build_$top.log" 2>&1; then
-        echo "FAIL build $top (see $build/logs/build_$top.log)"
+            --top-module "$top" --Mdir "$build/obj_$name" -o "$name" "$@" \
+            > "$build/logs/build_$name.log" 2>&1; then
+        echo "FAIL build $name (see $build/logs/build_$name.log)"
         failed=1
     fi
+}
+
+build_tb() {
+    build_as "$1" "$@"
 }
 
 eth_rtl="rtl/shell/eth_pkg.sv rtl/common/dc_fifo.sv rtl/common/reset_bridge.sv rtl/common/sync_bit.sv
@@ -65,11 +69,17 @@ fi
 build_tb tb_eth_mac $eth_rtl tests/tb/rgmii_phy_model.sv tests/mac/tb_eth_mac.sv
 build_tb tb_phy_model_check rtl/shell/eth_pkg.sv tests/tb/rgmii_phy_model.sv tests/mac/tb_phy_model_check.sv
 build_tb tb_underrun rtl/shell/eth_pkg.sv rtl/shell/eth_tx.sv tests/mac/tb_underrun.sv
+build_tb tb_lane_reset $eth_rtl tests/tb/rgmii_phy_model.sv tests/mac/tb_lane_reset.sv
+build_as tb_lane_reset_unconnected tb_lane_reset -GCONNECT_LANE_RESET=0 \
+    $eth_rtl tests/tb/rgmii_phy_model.sv tests/mac/tb_lane_reset.sv
 
 # run
 expect_pass tb_eth_mac_seed1 "$build/obj_tb_eth_mac/tb_eth_mac" +verilator+seed+1
 expect_pass tb_eth_mac_seed2 "$build/obj_tb_eth_mac/tb_eth_mac" +verilator+seed+2
 expect_pass tb_phy_model_check "$build/obj_tb_phy_model_check/tb_phy_model_check"
+for seed in 1 2 3 4; do
+    expect_pass tb_lane_reset_seed$seed "$build/obj_tb_lane_reset/tb_lane_reset" +verilator+seed+$seed
+done
 
 # four-state run in Icarus
 if iverilog -g2012 -o "$build/tb_eth_mac_xcheck.vvp" $eth_rtl tests/mac/tb_eth_mac_xcheck.sv \
@@ -84,6 +94,29 @@ fi
 expect_fail tb_eth_mac_xcheck_planted "unknown output" vvp -n "$build/tb_eth_mac_xcheck.vvp" +plant_unknown
 expect_fail tb_eth_mac_planted "ERROR lane 2 word" "$build/obj_tb_eth_mac/tb_eth_mac" +plant_mismatch
 expect_fail tb_underrun "payload underrun" "$build/obj_tb_underrun/tb_underrun"
+expect_fail tb_lane_reset_unconnected "ERROR glued payload" \
+    "$build/obj_tb_lane_reset_unconnected/tb_lane_reset_unconnected" +verilator+seed+1 +episodes=10
+expect_fail tb_lane_reset_few "ERROR coverage" "$build/obj_tb_lane_reset/tb_lane_reset" +verilator+seed+1 +episodes=3
+while read -r plant message; do
+    expect_fail "tb_lane_reset_plant_$plant" "$message" \
+        "$build/obj_tb_lane_reset/tb_lane_reset" +verilator+seed+1 +episodes=10 +plant=$plant
+done <<'END'
+abort_lane cut frame of lane
+cut_edges ERROR cut late
+finish ERROR cut after last word
+count ERROR frame counter
+ident ERROR identification
+decode ERROR decode
+mismatch ERROR unexpected payload
+unrecorded ERROR cut without reason
+late_reset ERROR mid-write
+drop_first ERROR first clock payload
+mac_record ERROR whole through MAC reset
+mac_up ERROR mac_up
+ready ERROR ready in reset
+flag ERROR other lane affected
+dropped ERROR drop counter
+END
 
 if [ "$failed" -ne 0 ]; then
     echo "FAIL tests/mac"

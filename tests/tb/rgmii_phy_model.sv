@@ -16,6 +16,9 @@ module rgmii_phy_model (
 
     bit          fatal_on_error = 1'b1;
     bit          abort_allowed  = 1'b0;
+    // A lane reset may cut only its own lane's frame. The lane shows in
+    // payload byte 1, so a frame cut before that byte is taken as any lane's.
+    int          abort_lane     = -1;
     bit          ident_known    = 1'b0;
     logic [15:0] next_ident;
 
@@ -121,7 +124,10 @@ module rgmii_phy_model (
         int    udp_length;
 
         if (problem != "") begin
-            if (abort_allowed) begin
+            if (abort_allowed && abort_lane >= 0 && frame.size() > 51 && int'(frame[51][5:4]) != abort_lane) begin
+                fail($sformatf("cut frame of lane %0d while only lane %0d may be cut (%s)",
+                               frame[51][5:4], abort_lane, problem));
+            end else if (abort_allowed) begin
                 aborted++;
                 abort_allowed = 1'b0;
                 $display("%t rgmii_phy_model: cut frame (%s)", $realtime, problem);

@@ -207,6 +207,12 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
         """A MAC reset between start and end may lose payloads sent then."""
         return any(start - 20_000 <= time <= end + 20_000 for time in mac_windows)
 
+    lane_windows = [time for time, kind in camera.resets if kind == "lane"]
+
+    def lane_lost(end):
+        """A reset of this lane soon after a frame may lose its newest payloads, still queued then."""
+        return any(end <= time <= end + 20_000 for time in lane_windows)
+
     for number, (start_time, camera_frame) in enumerate(camera.starts):
         end_time = camera.starts[number + 1][0] if number + 1 < len(camera.starts) else 1 << 62
         resets = [kind for time, kind in camera.resets if start_time <= time < end_time]
@@ -227,6 +233,7 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
         luma = camera.frames[camera_frame % len(camera.frames)]
         label = f"{label_lane} frame {frame_number} (camera frame {camera_frame})"
         lossy = mac_lost(start_time, end_time)
+        tail_lost = lane_lost(end_time)
 
         # masks of this frame, then its statistics
         taken = []
@@ -241,8 +248,14 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
             position += 1
 
         if "lane" in resets:
-            # cut by a lane reset: what was sent is a prefix of the frame
+            # Cut by a lane reset: the payloads queued at the reset are lost
+            # and the one being written is never sent, so what arrived is a
+            # prefix of the frame's mask lines.
             model = copy.deepcopy(lane).run_frame(luma, table_clear=table_clear).masks
+            got_lines = [words[1] & 0xFFFF for words in taken]
+            if got_lines != sorted(model)[:len(got_lines)]:
+                raise Mismatch(f"{label}: mask lines {got_lines} before the lane reset are not the first "
+                               f"lines of the frame")
             for words in taken:
                 line = words[1] & 0xFFFF
                 compare_words(f"{label} mask line {line} before the lane reset", words,
@@ -272,7 +285,7 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
         if statistics is None:
             if number + 1 == len(camera.starts) and position == len(payloads) and not taken:
                 raise Mismatch(f"{label}: the last frame sent nothing")
-            if not lossy:
+            if not lossy and not tail_lost:
                 raise Mismatch(f"{label}: no statistics payload after {len(taken)} mask lines")
             skip_from = None
         else:
@@ -294,7 +307,9 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
         if got_lines != [line for line in expected_lines if line in got_lines]:
             raise Mismatch(f"{label}: mask lines {got_lines} out of order or unexpected, expected {expected_lines}")
         if len(got_lines) != len(expected_lines) and not lossy:
-            raise Mismatch(f"{label}: mask lines {got_lines}, expected {expected_lines}")
+            # a lane reset loses only the newest payloads, the statistics first
+            if not tail_lost or statistics is not None or got_lines != expected_lines[:len(got_lines)]:
+                raise Mismatch(f"{label}: mask lines {got_lines}, expected {expected_lines}")
         for words, line in zip(taken, got_lines):
             want = mask_payload(frame_number, line, 0, result.masks[line], k, k)
             if corrupt and len(words) > 3:
@@ -313,7 +328,8 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
                      + (f", table cleared at {clear_at}" if clear_at is not None else "")
                      + (", table cleared" if table_clear else "")
                      + ("" if len(got_lines) == len(expected_lines) else
-                        f", {len(expected_lines) - len(got_lines)} masks lost to the MAC reset"))
+                        f", {len(expected_lines) - len(got_lines)} masks lost to a reset")
+                     + ("" if statistics is not None else ", statistics lost to a reset"))
 
     if position != len(payloads):
         time, words = payloads[position]
@@ -402,6 +418,10 @@ def check(directory, corrupt=False):
     sent, phy = registers[("-", "TX_FRAMES")], registers[("-", "PHY_FRAMES")]
     if not mac_reset and (sent != phy or phy != len(payloads)):
         raise Mismatch(f"TX_FRAMES {sent}, PHY frames {phy}, captured payloads {len(payloads)}")
+    # one frame at most is on the wire when a lane or MAC reset starts
+    cutting = sum(kind == "reset_start" and args[0] in ("lane", "mac") for _, kind, args in events)
+    if registers[("-", "PHY_ABORTED")] > cutting:
+        raise Mismatch(f"{registers[('-', 'PHY_ABORTED')]} cut frames for {cutting} lane and MAC resets")
     if registers[("-", "TX_DROPPED")] != 0:
         raise Mismatch(f"TX_DROPPED reads {registers[('-', 'TX_DROPPED')]} with transmit enabled throughout")
     # Checked last, so that a failure here still shows every check above passed.

@@ -414,6 +414,27 @@ module tb_top;
     bit   programmed = 1'b0;
     event mac_reset_done;
 
+`ifndef __ICARUS__
+    // cut frames allowed during a lane reset, that lane's only
+    function automatic void allow_lane_cut(input int lane);
+        u_phy.abort_allowed = 1'b1;
+        u_phy.abort_lane    = lane;
+    endfunction
+
+    function automatic void end_cut_allowance();
+        u_phy.abort_allowed = 1'b0;
+        u_phy.abort_lane    = -1;
+    endfunction
+
+    // a soft reset of a lane allows the cut from the moment its source rises
+    logic [LANES-1:0] lane_cut_armed = '0;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane_cut
+        always @(posedge dut.arst_lane[k])
+            if (lane_cut_armed[k]) allow_lane_cut(k);
+    end
+`endif
+
     task automatic apply_event(input int e);
         int camera = event_unit[e] % LANES;
         int target = camera_place(camera, event_line[e], event_column[e]);
@@ -435,6 +456,7 @@ module tb_top;
             do @(posedge dut.clk_lane);
             while (!(dut.pay_valid[camera] && dut.pay_ready[camera] && !dut.pay_last[camera]));
             log_event($sformatf("reset_start lane %0d", camera));
+            allow_lane_cut(camera);
             case (camera)
                 0: force dut.u_clock_reset.soft_active[4] = 1'b1;
                 1: force dut.u_clock_reset.soft_active[5] = 1'b1;
@@ -449,6 +471,7 @@ module tb_top;
                 default: release dut.u_clock_reset.soft_active[7];
             endcase
             log_event($sformatf("reset_done lane %0d", camera));
+            end_cut_allowance();
             return;
         end
 `endif
@@ -456,6 +479,8 @@ module tb_top;
 `ifndef __ICARUS__
         // a MAC reset cuts the frame on the wire, as soon as the write lands
         if (event_kind[e] == "mac") u_phy.abort_allowed = 1'b1;
+
+        if (event_kind[e] == "lane") lane_cut_armed[camera] = 1'b1;
 `endif
         host_write(A_SOFT_RESET, 32'(1) << bit_index);
         log_event($sformatf("reset_start %s %0d", event_kind[e], event_unit[e]));
@@ -466,7 +491,8 @@ module tb_top;
         do host_read(A_SOFT_RESET, value); while (value[bit_index]);
         log_event($sformatf("reset_done %s %0d", event_kind[e], event_unit[e]));
 `ifndef __ICARUS__
-        u_phy.abort_allowed = 1'b0;
+        lane_cut_armed = '0;
+        end_cut_allowance();
 `endif
         if (event_kind[e] == "mac") ->mac_reset_done;
     endtask
