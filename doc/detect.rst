@@ -279,13 +279,13 @@ project's flow, and placed and routed out of context with ``nextpnr-ecp5
      - Used
      - Requirements' estimate per lane
    * - LUT4 after synthesis
-     - 2,066, and 624 carry cells of two LUTs each
+     - 2,078, and 647 carry cells of two LUTs each
      - 2,300 LUTs
    * - logic cells placed (``TRELLIS_COMB``)
-     - 3,900
+     - 3,966
      -
    * - flip-flops
-     - 2,628
+     - 2,643
      -
    * - block RAM (DP16KD)
      - 9
@@ -294,13 +294,19 @@ project's flow, and placed and routed out of context with ``nextpnr-ecp5
      - 6
      - 8
    * - Fmax
-     - 127.3 MHz
+     - 132.4 MHz
      -
 
 The block RAMs are the two line buffers (two each), the noise partial sums
 (three) and the two histograms. The 42 distributed RAMs hold the block
 records of the threshold statistics. The multipliers form the pixel square,
 ``S1²``, the division by 9, the block area, ``625 · count`` and ``A · NV``.
+
+The noise statistics saturate ``hq`` in the register of the block
+products, a stage before the selection. Done in the same clock as the
+cut-off compare, the 13-bit saturation was the longest path of the whole
+lane out of context (119.7 MHz, seed 1). The split by part below was taken
+before that change.
 
 .. list-table:: Logic by part, from a run that keeps the hierarchy
    :header-rows: 1

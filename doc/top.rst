@@ -296,6 +296,16 @@ MISO, the interrupt, MDC and the PHY reset are all known. The same check
 run from time zero, before any clock runs, must report unknown outputs,
 which shows that it can fail.
 
+The device sets every flop at configuration, so ``global_rst`` in the
+clock and reset unit is asserted from the start. In the netlist it is
+declared 1 before any process waits on it, so the asynchronous resets
+behind it would never see an edge, and the camera-side reset bridges
+would stay unknown until a camera clock ran (the receivers' loss
+detection then fed an unknown select into the lanes, whose command valid
+went unknown when ``dma_up`` rose). The testbench therefore pulls
+``global_rst`` low for 1 ns at 100 ns, before any clock edge, which stands
+in for the configuration.
+
 Results
 -------
 
@@ -314,7 +324,7 @@ room to spare, and misses ``clk_sdram`` at 110.07 MHz against 133.33 MHz.
 ``runs/pnr/quad720/README.md`` has the figures, the worst paths and the
 placement picture.
 
-.. list-table:: ``tests/top/run.sh`` on the lane sources of the routed run
+.. list-table:: ``tests/top/run.sh`` on the committed sources
    :header-rows: 1
 
    * - Check
@@ -329,8 +339,8 @@ placement picture.
        the receive counters count the frames sent after the MAC reset
        cleared them, 69 s
    * - ``threshold_write``
-     - fails: the first statistics payload after the write reports the old
-       level as the threshold used, while the masks use the new one
+     - pass: 340 payloads, 51 s. The lane used to copy the threshold used
+       two clocks before change detection took the new levels
    * - ``lane_payload_reset``
      - pass: 257 payloads, 62 s. Before the lane's payload FIFO took the
        lane reset, the MAC sent the cut payload's header in front of the
@@ -338,10 +348,8 @@ placement picture.
    * - ``register_reset_values``, and the three runs that must fail
      - pass
    * - ``--icarus``
-     - fails after 14 minutes: from the clock in which ``dma_up`` rises,
-       every lane drives ``dma_cmd_valid`` unknown in the elaborated
-       netlist, and the SDRAM command pins follow. The negative check
-       passes
+     - pass: 8,991 output checks after reset without an unknown, and the
+       negative check reports unknown outputs before the clocks run
 
 Known limits
 ~~~~~~~~~~~~

@@ -28,8 +28,9 @@ CHECKS = [
     ("lane", ["tests/lane/run.sh"], 900),
     ("pair", ["tests/pair/run.sh"], 900),
     ("lint", ["scripts/flow/lint.sh", "quad720"], 600),
-    # threshold_write fails and is listed in the README
-    ("top", ["tests/top/run.sh", "steady", "slow_sdram", "dropouts", "resets", "lane_payload_reset"], 1500),
+    ("top", ["tests/top/run.sh", "steady", "slow_sdram", "dropouts", "resets", "lane_payload_reset",
+             "threshold_write"], 1500),
+    ("xcheck", ["tests/top/run.sh", "--icarus"], 2400),
     ("pack", ["scripts/flow/pack.sh", "quad720"], 2400),
     ("mutants", ["python3", "scripts/mutants.py", "run"], 2400),
 ]

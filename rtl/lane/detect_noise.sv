@@ -203,6 +203,7 @@ module detect_noise #(
     logic [12:0] finished_h, finished_s1, product_h, evaluated_h;
     logic [20:0] finished_s2;
     logic [25:0] product_s2x25, product_s1x;
+    logic [9:0]  product_hq;
 
     always_ff @(posedge clk) begin
         finished_valid <= !rst && sum_valid && sum_x == 3'd4 && sum_y == 3'd4;
@@ -212,6 +213,8 @@ module detect_noise #(
 
         product_valid  <= !rst && finished_valid;
         product_h      <= finished_h;
+        // hq is saturated a stage early to keep the selection within a clock
+        product_hq     <= finished_h > 13'd1023 ? 10'd1023 : finished_h[9:0];
         product_s2x25  <= (26'(finished_s2) << 4) + (26'(finished_s2) << 3) + 26'(finished_s2);
         product_s1x    <= 26'(finished_s1 * finished_s1);
     end
@@ -223,7 +226,7 @@ module detect_noise #(
 
     always_comb begin
         variance    = 24'(product_s2x25 - product_s1x);
-        homogeneity = product_h > 13'd1023 ? 10'd1023 : product_h[9:0];
+        homogeneity = product_hq;
         selected    = homogeneity <= cutoff_previous && {1'b0, reference_previous} <= {variance, 1'b0}
                       && {1'b0, variance} <= {reference_previous, 1'b0};
     end

@@ -144,6 +144,7 @@ module lane import lane_pkg::*; #(
     logic [5:0]  frame_kbf, frame_vinit, frame_winit;
     logic        frame_sudden;
     logic [7:0]  threshold_used;
+    logic        threshold_taken;
     logic [3:0]  slot_rows;
     logic [15:0] frame_number, frames_started;
 
@@ -189,6 +190,8 @@ module lane import lane_pkg::*; #(
     logic [1:0]  descriptor_count;
     logic [13:0] descriptor [2];
     logic [15:0] reads_outstanding;
+    logic [11:0] read_words;
+    logic        reads_idle;
     logic        flushing;
     logic        ra_allowed, decoder_start, decoder_word_ready, decoder_line_ready, decoder_reset, decoder_done;
     logic [2:0]  decoder_error;
@@ -747,7 +750,7 @@ module lane import lane_pkg::*; #(
                     end
 
                 FLUSH:
-                    if (settle == 0 && !detect_busy && reads_outstanding == 0) begin
+                    if (settle == 0 && !detect_busy && reads_idle) begin
                         state    <= STATISTICS;
                         flushing <= 1'b0;
                     end
@@ -791,9 +794,16 @@ module lane import lane_pkg::*; #(
             frame_vinit    <= vinit;
             frame_winit    <= winit;
             frame_sudden   <= sudden_flag;
-            threshold_used <= threshold;
             slot_rows      <= rows_per_slot(width);
         end
+
+    // Detection picks the level value from the new frame's Q registers on
+    // detect_start, so its threshold output is read one clock after that. Read
+    // at start_frame it would still hold the previous frame's levels.
+    always_ff @(posedge clk) begin
+        threshold_taken <= detect_start;
+        if (threshold_taken) threshold_used <= threshold;
+    end
 
     always_ff @(posedge clk)
         if (rst) begin
@@ -937,14 +947,20 @@ module lane import lane_pkg::*; #(
     // ------------------------------------------------------------------
     // Command register, shared by reads and writes
 
-    logic        grant_write, grant_read, command_free;
+    logic        grant_write, grant_read, write_wanted, command_free;
     logic [11:0] command_line;
     logic [12:0] command_row, wb_row, ra_row;
 
-    assign command_free = !cmd_valid || cmd_ready;
-    assign grant_write  = wb_state == WB_COMMAND && command_free && dma_up && encoder_line_ready
+    // A command is granted only into an empty register, never in the clock its
+    // predecessor is taken. cmd_ready then drives nothing but the clear of
+    // cmd_valid, because it arrives late from the SDRAM channel's FIFO across
+    // the device. The clock this costs per command is nothing at one read and
+    // one write per line.
+    assign command_free = !cmd_valid;
+    assign write_wanted = wb_state == WB_COMMAND && dma_up && encoder_line_ready
                           && !wb_abort_wanted && !abort_request;
-    assign grant_read   = ra_state == RA_COMMAND && command_free && dma_up && !grant_write;
+    assign grant_write  = write_wanted && command_free;
+    assign grant_read   = ra_state == RA_COMMAND && command_free && dma_up && !write_wanted;
     assign command_line = grant_write ? wb_line : ra_line;
     assign command_row  = grant_write ? wb_row : ra_row;
 
@@ -1130,10 +1146,17 @@ module lane import lane_pkg::*; #(
             descriptor_count <= descriptor_count + 2'(descriptor_push) - 2'(descriptor_pop);
         end
 
+    // the words of a granted read are counted a clock later, from a register
     always_ff @(posedge clk)
-        if (rst || !dma_up) reads_outstanding <= '0;
-        else reads_outstanding <= reads_outstanding + (grant_read ? 16'(ra_entry[11:0]) : 16'd0)
-                                  - 16'(rd_valid && rd_ready);
+        if (rst || !dma_up) begin
+            read_words        <= '0;
+            reads_outstanding <= '0;
+        end else begin
+            read_words        <= grant_read ? ra_entry[11:0] : 12'd0;
+            reads_outstanding <= reads_outstanding + 16'(read_words) - 16'(rd_valid && rd_ready);
+        end
+
+    assign reads_idle = reads_outstanding == 0 && read_words == 0;
 
     assign rd_ready      = !rst && dma_up && (flushing || decoder_word_ready);
 
@@ -1436,8 +1459,9 @@ module lane import lane_pkg::*; #(
                              (abandon_line != 0 && abandon_line - 1'b1 > resume_line) ? abandon_line - 1'b1
                                                                                       : resume_line;
 
+    // statistics_first needs index 0, so the index alone picks the word
     always_comb begin
-        case (statistics_first ? 4'd0 : statistics_index)
+        case (statistics_index)
             4'd0: statistics_word = payload_header(PAYLOAD_STATISTICS, 2'(LANE), 4'(CAMERA), 16'(STATISTICS_WORDS));
             4'd1: statistics_word = {frame_number, frame_abandoned, frame_abandoned ? frame_sudden : sudden_flag,
                                      3'b000, 11'(lines_completed)};
@@ -1477,16 +1501,13 @@ module lane import lane_pkg::*; #(
                 // the right lane's half line starts at the seam
                 payload_write_data = {RIGHT_SIDE ? {4'd0, frame_width} : 16'd0, 4'd0, frame_width};
             end
-            default:
-                if (mask_push) begin
-                    payload_write      = 1'b1;
-                    payload_write_last = mask_push_last;
-                    payload_write_data = mask_push_word;
-                end else if (statistics_push) begin
-                    payload_write      = 1'b1;
-                    payload_write_last = statistics_index == 4'(STATISTICS_WORDS - 1);
-                    payload_write_data = statistics_word;
-                end
+            // The FIFO takes the data only with payload_write, so the data
+            // multiplexer leaves statistics_push out to stay short.
+            default: begin
+                payload_write      = mask_push || statistics_push;
+                payload_write_last = mask_push ? mask_push_last : statistics_index == 4'(STATISTICS_WORDS - 1);
+                payload_write_data = mask_push ? mask_push_word : statistics_word;
+            end
         endcase
     end
 

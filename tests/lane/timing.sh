@@ -2,9 +2,12 @@
 # Out-of-context synthesis and place and route of one lane at 120 MHz.
 # "codec-stubs" swaps the state decoder and encoder for register-only stand-ins
 # (tests/lane/timing_stubs.sv) to time the lane's own logic apart from them.
+# SEED takes one placer seed or a list ("1 2 3"), placed side by side on one
+# core each after a single synthesis.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 mode=${1:-full}
+seeds=${SEED:-1}
 out=${LANE_BUILD:-build/lane}/timing_$mode
 mkdir -p "$out"
 
@@ -25,8 +28,16 @@ yosys -q -l "$out/yosys_units.log" -p "read_slang --keep-hierarchy $packages $un
 yosys -q -l "$out/yosys.log" -p "read_slang $packages $units --top lane;
  synth_ecp5 -top lane -json $out/lane.json; tee -q -o $out/stat.txt stat"
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1 --threads 2 \
-    --json "$out/lane.json" --pre-pack tests/lane/clocks.py --log "$out/pnr.log" >/dev/null 2>&1 || true
+# a run that stops early leaves the placer's estimate as the last frequency in its log, so its status is kept
+for seed in $seeds; do
+    mkdir -p "$out/seed$seed"
+    ( status=0
+      nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed "$seed" --threads 1 \
+          --json "$out/lane.json" --pre-pack tests/lane/clocks.py --log "$out/seed$seed/pnr.log" \
+          >/dev/null 2>&1 || status=$?
+      echo "$status" >"$out/seed$seed/status" ) &
+done
+wait
 
 # cells of every module go to the lane's instance they sit under
 python3 - "$out/units.txt" <<'PY'
@@ -58,16 +69,25 @@ total = {k: sum(c[k] for c in totals.values()) for k in kinds}
 print(f"{'total':32s} " + " ".join(f"{total[k]:{w}d}" for k, w in zip(kinds, (7, 7, 6, 4, 4))))
 PY
 grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C)$" "$out/stat.txt" | tail -5
-python3 - "$out/pnr.log" <<'PY'
+failed=0
+for seed in $seeds; do
+    python3 - "$out/seed$seed" "$seed" <<'PY' || failed=1
 import re, sys
-final = None
-for line in open(sys.argv[1]):
+folder, seed = sys.argv[1], sys.argv[2]
+status = open(f"{folder}/status").read().strip()
+routed, final = False, None
+for line in open(f"{folder}/pnr.log"):
+    if "Routing complete" in line:
+        routed = True
     m = re.search(r"Max frequency for clock +'(\w+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", line)
-    if m:
+    if m and routed:
         final = (float(m.group(2)), m.group(3), float(m.group(4)))
-if final is None:
-    print("FAIL timing: no clock report in the place and route log")
+# nextpnr-ecp5 also stops with status 1 when the routed design misses the target
+if final is None or (status != "0" and final[1] == "PASS"):
+    print(f"FAIL timing, seed {seed}: no routed result (status {status}), see {folder}/pnr.log")
     sys.exit(1)
-print(f"{final[1]} timing: {final[0]:.1f} MHz at a target of {final[2]:.0f} MHz")
+print(f"{final[1]} timing, seed {seed}: {final[0]:.1f} MHz at a target of {final[2]:.0f} MHz")
 sys.exit(0 if final[1] == "PASS" else 1)
 PY
+done
+exit $failed

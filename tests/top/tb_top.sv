@@ -597,6 +597,19 @@ module tb_top;
             x_checks++;
         end
 
+`ifdef __ICARUS__
+    // The device sets every flop at configuration, so the global reset is
+    // asserted from the start. The netlist declares it 1 before any process
+    // waits on it, so the asynchronous resets behind it never see an edge.
+    // One short low pulse, before any clock edge, gives them that edge.
+    initial begin
+        #100;
+        force dut.\u_clock_reset.global_rst = 1'b0;
+        #1 force dut.\u_clock_reset.global_rst = 1'b1;
+        #1 release dut.\u_clock_reset.global_rst ;
+    end
+`endif
+
     // The same check from time zero, before any clock runs, must fail: it
     // shows that the check sees unknown outputs at all.
     initial

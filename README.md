@@ -39,7 +39,8 @@ against the model where the model has the answer, each with runs that
 must fail), Verilator lint of the whole quad720 top, the top-level
 testbench on short frames (four cameras on drifting clocks, four SDRAM
 models, the PHY model and an SPI host, every payload and the stored
-state checked against the model), synthesis of the whole image with
+state checked against the model), the four-state reset run of the top
+level in Icarus, synthesis of the whole image with
 packing for the device, and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
 to `build/`. On this machine the set takes about 8 minutes with 8 jobs.
@@ -70,8 +71,9 @@ the unit documents, on the commit that landed each run.
 | line-slot protocol model-checked | five configurations without error or deadlock, nine seeded faults caught | `make model`, `doc/protocol_check.rst` |
 | every port has its pin and I/O standard | 318 ports on 318 balls, checked against the package database | `scripts/check_lpf.py` |
 | shell units and lane units timed alone | see the table | `runs/ooc` |
-| quad720 top level against the model on short frames | steady, slow SDRAM, dropout and reset cases (a reset of each domain alone in mid-traffic, and a lane reset in the middle of a payload): every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
+| quad720 top level against the model on short frames | steady, slow SDRAM, dropout, reset (a reset of each domain alone in mid-traffic, and a lane reset in the middle of a payload) and threshold-write cases: every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
 | quad720 placed and routed at full size | lane 92.2 MHz at 90, eth 153.1 at 125, rx 225.3 at 125, cameras 117.6 to 129.2 at 74.25, no hold violation, 92% of the logic cells | `runs/pnr/quad720` |
+| no unknown control output after reset (four-state run) | 8,991 checks of every control output on the elaborated netlist in Icarus, none unknown | `tests/top/run.sh --icarus` |
 | lane pair equal to the model on steady scenes | five cases at 640 and 1280 wide | `tests/pair` |
 
 ### Open
@@ -83,15 +85,8 @@ the unit documents, on the commit that landed each run.
   does not yet decide skips, abandons and table clears for both lanes, so
   those cases are not built, and the pair meets 105.7 MHz alone against
   120. The top level stops elaboration for `IMAGE = "dual1080"`.
-- **Top-level cases.** `threshold_write` fails in `tests/top/run.sh` and
-  is left out of the CI set until fixed: it reports a threshold-used byte
-  of 0x11 where the model has 0x14 after a THRESHOLD write between frames
-  (the lane samples the threshold one clock before change detection takes
-  the new levels at its frame start).
-- **Release runs.** No full-length 1280 x 720 or 1920 x 1080 run in
-  Verilator, no line coverage figure and no netlist smoke test yet. The
-  four-state Icarus run of the top level exists (`tests/top/run.sh
-  --icarus`) but is not in the CI set.
+- **Release runs.** No full-length 1920 x 1080 run in Verilator and no
+  netlist smoke test yet.
 
 ### Known issues
 
@@ -109,7 +104,8 @@ the unit documents, on the commit that landed each run.
 - Out of context, the SDRAM channel reaches 168 to 176 MHz against its
   177 MHz aim (limited by the unregistered write-FIFO read), the MAC's
   eth clock meets 166 MHz with less than 1% to spare on two seeds of
-  three, and the lane meets 120 MHz with no margin on one seed.
+  three, and the lane reaches 117.0, 122.9 and 123.8 MHz on seeds 1 to 3
+  against 120, limited inside the state decoder (`runs/ooc`).
 - The first synthesis of the whole quad720 image needed 116% of the
   device's logic cells. The time-shared state codec brought the lanes
   from about 18k to about 14.3k LUT sites each, and the placed image uses

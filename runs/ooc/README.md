@@ -11,8 +11,34 @@ after routing. The scripts are the `timing.sh` of each test folder.
 | SDRAM channel | `tests/sdram/timing.sh` | sdram (177), lane (120) | 173.5 / 175.7 / 168.2, 170.3 / 189.2 / 185.3 | 1,077 + 263 carry | 1,110 | 6 | 0 |
 | MAC | `tests/mac/timing.sh` | eth (166), lane (120), rx (166) | 170.1 / 166.8 / 166.7, 149.5 / 150.4 / 145.3, 226.7 / 246.3 / 191.1 | 1,790 | 2,142 | 4 | 0 |
 | register file | `tests/spi/timing.sh` | lane (120) | 189.5 / - / - | 1,571 | 790 | 0 | 0 |
-| change detection | `tests/detect/timing.sh` | lane (120) | 127.3 / - / - | 2,066 + 624 carry | 2,628 | 9 | 6 |
+| change detection | `tests/detect/timing.sh` | lane (120) | 132.4 / - / - | 2,078 + 647 carry | 2,643 | 9 | 6 |
+| lane, quad720 | `tests/lane/timing.sh` | lane (120) | 117.0 / 122.9 / 123.8 | 10,192 + 1,638 carry | 8,703 | 34 | 13 |
 | clock and reset unit | `tests/top_io/ooc.sh` | lane (120) | 343.8 / - / - | 239 | 198 | 0 | 0 |
+
+The lane row comes from `SEED="1 2 3" tests/lane/timing.sh full`, one
+synthesis and three placements side by side. Its units, from the run that
+keeps the hierarchy (`units.txt`):
+
+| Lane unit | LUT4 | FF | Carry | EBR | Mult |
+| --- | --- | --- | --- | --- | --- |
+| lane (own logic and memories) | 2,606 | 2,120 | 346 | 24 | 0 |
+| mixture | 857 | 1,080 | 210 | 0 | 6 |
+| lane_flag | 77 | 97 | 19 | 0 | 1 |
+| coded_length | 370 | 460 | 132 | 0 | 0 |
+| state_decoder | 3,662 | 1,151 | 138 | 0 | 0 |
+| state_encoder | 2,140 | 1,437 | 158 | 1 | 0 |
+| detect | 2,766 | 2,655 | 647 | 9 | 6 |
+| total | 12,478 | 9,000 | 1,650 | 34 | 13 |
+
+Before the lane's command grant, payload multiplexer and noise selection
+were shortened, seed 1 reached 119.7 MHz, limited by the noise block
+selection. The other seeds were not run on those sources.
+
+| Lane sources | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- |
+| before | 119.7 | not run | not run |
+| grant and noise selection changed | 117.1 | 117.7 | 113.1 |
+| payload multiplexer too | 117.0 | 122.9 | 123.8 |
 
 The MAC figures were taken after the dual-clock FIFO's Gray decode got a
 register stage; before it the eth clock reached 160.3, 164.9 and 156.6 MHz.
@@ -35,4 +61,8 @@ the block RAM output into the read register and through the payload pick.
   because out of context the PLL outputs run on local wiring with about
   1 ns of skew. The full-chip placement has none, so `ooc.sh` is not in
   the check set.
+- The lane misses 120 MHz on seed 1 (117.0 MHz), 30% above 90 MHz. Its
+  limiting path runs inside the state decoder, from the word count
+  through `rd_ready` to the prefetch push. Seed 2 is limited in the
+  decoder too, at 122.9 MHz.
 - Several units were timed on one seed only.
