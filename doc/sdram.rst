@@ -109,9 +109,13 @@ only if it was a LOAD MODE REGISTER, and the initialization that follows
 clears whatever it did.
 
 ``arst_lane`` is the lane reset. It clears both sides of the four FIFOs
-at once, and it reaches the DMA through a two-flop synchronizer, so the
-DMA state that the engine's bank logic reads only ever changes on a
-clock edge. The DMA then drops its open transfers and the engine ends a
+at once, and it reaches the SDRAM side through a two-flop synchronizer
+followed by one more register, so the DMA state that the engine's bank
+logic reads only ever changes on a clock edge. That last register is
+duplicated, one copy for the DMA and one for the engine, so that neither
+has to be reached from one flop that drives 84 cells of both units. The
+two copies always agree, and both act three clocks after the reset
+arrives. The DMA then drops its open transfers and the engine ends a
 running burst with BURST TERMINATE and discards the read words still on
 their way. Bank state and refresh carry on.
 
@@ -120,6 +124,16 @@ While either reset or its release is in progress, ``cmd_ready``,
 lane side opens only after the SDRAM side has left reset, so no
 transfer is accepted while the logic behind it is in reset. Commands
 may be queued while the SDRAM initializes, before ``dma_up`` rises.
+
+Every lane-side output comes from a register or from one gate after
+registers. ``cmd_ready`` and ``wr_ready`` are the FIFO's registered full
+flag combined with the reset terms. The full flag is worked out a clock
+early from the next write pointer and the read pointer the FIFO sees
+next, so the handshake is the same, clock for clock, as a level compare
+would give. ``dma_up`` is a register of its own. It rises one lane clock
+after both status bits behind it are up and falls together with the
+lane-side reset. ``rd_data`` is the read buffer's block RAM output,
+which arrives about 4.3 ns after the clock.
 
 Ports
 -----
@@ -543,9 +557,10 @@ so the abort and lane reset runs go through Icarus in the full set only.
 Resources and timing
 --------------------
 
-Out of context (``tests/sdram/timing.sh``) the channel takes 1,077 LUT4,
-263 CCU2C, 1,110 flip-flops, 6 DP16KD and 9 TRELLIS_DPR16X4, about 1,600
-LUTs in all.
+Out of context (``tests/sdram/timing.sh``, one nextpnr thread, seeds 1
+to 3 run side by side) the channel takes 1,074 LUT4, 273 CCU2C, 1,158
+flip-flops, 6 DP16KD and 9 TRELLIS_DPR16X4, about 1,670 LUT sites in
+all.
 
 .. list-table:: Out-of-context Fmax, targets 177 MHz (``clk``) and 120 MHz (``clk_lane``)
    :header-rows: 1
@@ -554,18 +569,23 @@ LUTs in all.
      - ``clk``
      - ``clk_lane``
    * - 1
-     - 173.5 MHz
-     - 170.3 MHz
+     - 180.1 MHz
+     - 251.4 MHz
    * - 2
-     - 175.7 MHz
-     - 189.2 MHz
+     - 166.9 MHz
+     - 257.5 MHz
    * - 3
-     - 168.2 MHz
-     - 185.3 MHz
+     - 167.9 MHz
+     - 256.7 MHz
 
-The lane clock meets its target on every seed. The SDRAM clock misses
-177 MHz by 1% to 5%, which leaves 26% to 32% above 133.33 MHz. On all
-three seeds the limiting path starts at the write FIFO's block RAM, whose
-read data has no output register and appears 4.26 ns after the clock,
-and ends at the head register that the DMA puts right after it, 1.5 to
-1.7 ns of routing away. The command engine alone reaches 185.0 MHz.
+The lane clock meets its target by a factor of two. The SDRAM clock
+meets 177 MHz on seed 1 only and misses it by 5% and 6% on the others,
+which still leaves 25% above 133.33 MHz. On every seed the limiting path
+is the write FIFO's block RAM output into the DMA's head register. The
+RAM is mapped without its output register, so its data appears 4.26 ns
+after the clock, and the rest is routing from the RAM row to wherever
+the placer puts the channel's logic: 11 rows and 1.29 ns on seed 1, 19
+rows and 1.7 ns on seeds 2 and 3. A plain stage register between the
+two does not help, because it is placed next to the head register as
+well. The path can be closed only by the RAM's output register or by a
+region that keeps the channel next to its RAM row.

@@ -82,24 +82,44 @@ module dc_fifo #(
 
     // write side
 
-    // The Gray decode gets its own stage to keep it off the full and
-    // empty compares, which costs one clock of pointer latency.
+    // The Gray decode for the level gets its own stage, which costs one
+    // clock of pointer latency. The full and empty flags see the same one.
     always_ff @(posedge wr_clk or posedge wr_rst)
         if (wr_rst) {rd_bin_w, rd_gray_wsync, rd_gray_meta} <= '0;
         else        {rd_bin_w, rd_gray_wsync, rd_gray_meta} <= {from_gray(rd_gray_wsync), rd_gray_meta, rd_gray};
     assign wr_level = wr_bin - rd_bin_w;
-    assign wr_ready = !wr_in_reset && (wr_level != DEPTH[DEPTH_LOG2:0]);
+
+    // wr_ready comes from a flop. The full flag is worked out a clock early
+    // from the next write pointer and the read pointer that rd_bin_w takes
+    // next, so it always equals wr_level == DEPTH. That level shows as the
+    // same Gray code with its top two bits inverted, so no decode is needed.
+    // wr_gray_inc holds the Gray code of wr_bin + 1, which keeps the
+    // increment off the compare.
+    localparam logic [DEPTH_LOG2:0] FULL_FLIP = (DEPTH_LOG2+1)'(3) << (DEPTH_LOG2 - 1);
+
+    logic                wr_full, wr_push;
+    logic [DEPTH_LOG2:0] wr_gray_inc, rd_gray_full;
+
+    assign wr_push      = wr_valid && wr_ready;
+    assign rd_gray_full = rd_gray_wsync ^ FULL_FLIP;
+    assign wr_ready     = !wr_in_reset && !wr_full;
 
     always_ff @(posedge wr_clk)
-        if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+        if (wr_push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
     always_ff @(posedge wr_clk or posedge wr_rst)
         if (wr_rst) begin
-            wr_bin  <= '0;
-            wr_gray <= '0;
-        end else if (wr_valid && wr_ready) begin
-            wr_bin  <= wr_bin + 1'b1;
-            wr_gray <= to_gray(wr_bin + 1'b1);
+            wr_bin      <= '0;
+            wr_gray     <= '0;
+            wr_gray_inc <= (DEPTH_LOG2+1)'(1);
+            wr_full     <= 1'b0;
+        end else begin
+            if (wr_push) begin
+                wr_bin      <= wr_bin + 1'b1;
+                wr_gray     <= wr_gray_inc;
+                wr_gray_inc <= to_gray(wr_bin + (DEPTH_LOG2+1)'(2));
+            end
+            wr_full <= wr_push ? wr_gray_inc == rd_gray_full : wr_gray == rd_gray_full;
         end
 
     // read side
@@ -111,8 +131,13 @@ module dc_fifo #(
         else        {wr_bin_r, wr_gray_rsync, wr_gray_meta} <= {from_gray(wr_gray_rsync), wr_gray_meta, wr_gray};
     assign rd_level = wr_bin_r - rd_bin + {{DEPTH_LOG2{1'b0}}, rd_valid};
 
-    // rd_bin counts words taken out of the memory into the output register
-    assign fetch   = !rd_in_reset && (wr_bin_r != rd_bin) && (!rd_valid || rd_ready);
+    // rd_bin counts words taken out of the memory into the output register.
+    // Like the full flag, the flag that the memory holds words is worked out
+    // a clock early in Gray code, so the read enable waits on no compare.
+    logic                rd_any;
+    logic [DEPTH_LOG2:0] rd_gray_inc;
+
+    assign fetch   = !rd_in_reset && rd_any && (!rd_valid || rd_ready);
     assign rd_next = rd_bin + 1'b1;
 
     always_ff @(posedge rd_clk)
@@ -120,13 +145,17 @@ module dc_fifo #(
 
     always_ff @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
-            rd_bin   <= '0;
-            rd_gray  <= '0;
-            rd_valid <= 1'b0;
+            rd_bin      <= '0;
+            rd_gray     <= '0;
+            rd_gray_inc <= (DEPTH_LOG2+1)'(1);
+            rd_valid    <= 1'b0;
+            rd_any      <= 1'b0;
         end else begin
+            rd_any <= fetch ? rd_gray_inc != wr_gray_rsync : rd_gray != wr_gray_rsync;
             if (fetch) begin
-                rd_bin  <= rd_next;
-                rd_gray <= to_gray(rd_next);
+                rd_bin      <= rd_next;
+                rd_gray     <= rd_gray_inc;
+                rd_gray_inc <= to_gray(rd_bin + (DEPTH_LOG2+1)'(2));
             end
             if (fetch)         rd_valid <= 1'b1;
             else if (rd_ready) rd_valid <= 1'b0;

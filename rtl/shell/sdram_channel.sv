@@ -49,6 +49,20 @@ module sdram_channel #(
     reset_bridge u_bridge (.clk, .arst, .rst);
     sync_bit #(.RESET_VALUE(1'b1)) u_lane_sync (.clk, .rst, .d(arst_lane), .q(lane_rst));
 
+    // The synchronized lane reset reaches most of the DMA's registers and
+    // the engine's planning, so each side gets its own copy one clock later
+    // and the two copies never disagree. keep stops synthesis from merging
+    // them back into one flop.
+    logic dma_lane_rst, ctrl_kill;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) dma_lane_rst <= 1'b1;
+        else     dma_lane_rst <= lane_rst;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) ctrl_kill <= 1'b1;
+        else     ctrl_kill <= lane_rst;
+
     logic [3:0]  rd_want, wr_want;
     logic        rd_go, rd_start, rd_word_valid;
     logic [1:0]  rd_bank;
@@ -70,7 +84,7 @@ module sdram_channel #(
         .wr_valid, .wr_ready, .wr_data, .wr_abort,
         .rd_valid, .rd_ready, .rd_data,
         .done_valid, .done_code, .dma_up,
-        .clk, .rst, .lane_rst, .ctrl_ready,
+        .clk, .rst, .lane_rst(dma_lane_rst), .ctrl_ready,
         .rd_want, .rd_bank, .rd_row, .rd_go, .rd_len, .rd_start, .rd_word_valid, .rd_word,
         .wr_want, .wr_bank, .wr_row, .wr_go, .wr_len, .wr_start, .wr_busy,
         .wf_valid, .wf_data, .wf_pop, .wr_word_taken, .wr_marker_taken,
@@ -79,7 +93,7 @@ module sdram_channel #(
     sdram_ctrl #(
         .POWERUP_PS(POWERUP_PS), .REFRESH_CYCLES(REFRESH_CYCLES), .READ_LATENCY(READ_LATENCY)
     ) u_ctrl (
-        .clk, .rst, .kill(lane_rst), .ready(ctrl_ready),
+        .clk, .rst, .kill(ctrl_kill), .ready(ctrl_ready),
         .rd_want, .rd_bank, .rd_row, .rd_go, .rd_len, .rd_start, .rd_word_valid, .rd_word,
         .wr_want, .wr_bank, .wr_row, .wr_go, .wr_len, .wr_start, .wr_busy,
         .wf_valid, .wf_data, .wf_pop, .wr_word_taken, .wr_marker_taken,

@@ -194,12 +194,11 @@ module sdram_ctrl #(
     typedef enum logic [2:0] {P_READ, P_WRITE, P_PRE, P_ACT, P_REF} plan_t;
 
     logic        plan_valid, plan_for_read, plan_for_write;
-    plan_t       plan_kind;
+    logic        plan_read, plan_write, plan_pre, plan_act, plan_ref;
     logic [1:0]  plan_bank;
     logic [12:0] plan_row;
 
     logic [3:0]  want, owned, need_pre, can_act;
-    logic [12:0] want_row [4];
     logic        rd_row_open, wr_row_open, rd_rcd_ok, wr_rcd_ok, write_hold_ok;
     logic        read_waiting, quiet, act_for_read;
     logic        can_read, can_write, can_refresh, next_valid;
@@ -212,7 +211,6 @@ module sdram_ctrl #(
         // or runs a burst. Any other open bank is closed.
         for (int b = 0; b < 4; b++) begin
             want[b]     = !refresh_lock && (rd_want[b] || wr_want[b]);
-            want_row[b] = rd_want[b] ? rd_row : wr_row;
             owned[b]    = (rd_row_open && rd_bank == 2'(b)) || (wr_row_open && wr_bank == 2'(b)) ||
                           burst_here[b];
             need_pre[b] = bank_open[b] && (!owned[b] || refresh_lock) && !burst_here[b] &&
@@ -240,7 +238,10 @@ module sdram_ctrl #(
         can_refresh  = refresh_lock && !burst_active && bank_open == 4'b0 && &rp_ok && rfc_ok;
 
         next_valid = quiet && (can_read || can_write || |need_pre || |can_act || can_refresh);
-        next_row   = want_row[act_bank];
+        // rd_want is either zero or the read's own bank, and the two
+        // transfers never want the same bank, so the row follows from the
+        // choice of transfer.
+        next_row   = act_for_read ? rd_row : wr_row;
         if (can_read) begin
             next_kind = P_READ;
             next_bank = rd_bank;
@@ -262,14 +263,22 @@ module sdram_ctrl #(
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             plan_valid     <= 1'b0;
-            plan_kind      <= P_REF;
+            plan_read      <= 1'b0;
+            plan_write     <= 1'b0;
+            plan_pre       <= 1'b0;
+            plan_act       <= 1'b0;
+            plan_ref       <= 1'b0;
             plan_bank      <= '0;
             plan_row       <= '0;
             plan_for_read  <= 1'b0;
             plan_for_write <= 1'b0;
         end else begin
             plan_valid     <= next_valid;
-            plan_kind      <= next_kind;
+            plan_read      <= next_valid && next_kind == P_READ;
+            plan_write     <= next_valid && next_kind == P_WRITE;
+            plan_pre       <= next_valid && next_kind == P_PRE;
+            plan_act       <= next_valid && next_kind == P_ACT;
+            plan_ref       <= next_valid && next_kind == P_REF;
             plan_bank      <= next_bank;
             plan_row       <= next_row;
             plan_for_read  <= act_for_read;
@@ -293,11 +302,12 @@ module sdram_ctrl #(
                        (burst_last || ((kill || (!burst_read && write_broken)) && !plan_valid));
         end_with_pre = burst_read && ras_zero[burst_bank];
 
-        start_read  = ready && plan_valid && plan_kind == P_READ  && !kill;
-        start_write = ready && plan_valid && plan_kind == P_WRITE && !kill;
-        do_pre      = ready && plan_valid && plan_kind == P_PRE;
-        do_act      = ready && plan_valid && plan_kind == P_ACT;
-        do_ref      = ready && plan_valid && plan_kind == P_REF;
+        // A plan is only made while ready, which then holds until reset.
+        start_read  = plan_read  && !kill;
+        start_write = plan_write && !kill;
+        do_pre      = plan_pre;
+        do_act      = plan_act;
+        do_ref      = plan_ref;
 
         gen_read  = start_read  || (burst_active && burst_read  && !burst_end);
         gen_write = start_write || (burst_active && !burst_read && !burst_end);
@@ -504,7 +514,7 @@ module sdram_ctrl #(
         end
 
     // from the clock that applies a WRITE until its last word is taken
-    assign wr_busy = (plan_valid && plan_kind == P_WRITE) || (burst_active && !burst_read) ||
+    assign wr_busy = plan_write || (burst_active && !burst_read) ||
                      stage_write;
 
     // write data

@@ -77,7 +77,11 @@ module state_dma #(
     sync_bit u_port_up (.clk(clk_lane), .rst(lane_side_rst), .d(dma_alive), .q(port_up));
     sync_bit u_dma_up  (.clk(clk_lane), .rst(lane_side_rst), .d(up_sdram),  .q(up_lane));
 
-    assign dma_up = port_up && up_lane;
+    // dma_up fans out across the lane, so it leaves from a flop. It still
+    // falls at once with the lane-side reset.
+    always_ff @(posedge clk_lane or posedge lane_side_rst)
+        if (lane_side_rst) dma_up <= 1'b0;
+        else               dma_up <= port_up && up_lane;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -91,7 +95,9 @@ module state_dma #(
     // command FIFO
     // The head command is held in a register that is only reloaded once it
     // has been taken, so the FIFO's read enable never waits on the decode.
-    logic        cmd_in_ready, cmd_fifo_valid, cmd_out_valid, cmd_pop;
+    // Its kind is decoded on the way in.
+    logic        cmd_in_ready, cmd_fifo_valid, cmd_out_valid, cmd_load, cmd_pop;
+    logic        cmd_is_read, cmd_is_write, cmd_is_drop;
     logic [31:0] cmd_fifo_out;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] cmd_out;
@@ -101,19 +107,27 @@ module state_dma #(
         .arst(fifo_arst),
         .wr_clk(clk_lane), .wr_valid(cmd_valid && port_up), .wr_ready(cmd_in_ready),
         .wr_data(cmd_data), .wr_level(), .wr_in_reset(),
-        .rd_clk(clk), .rd_valid(cmd_fifo_valid), .rd_ready(cmd_fifo_valid && !cmd_out_valid),
+        .rd_clk(clk), .rd_valid(cmd_fifo_valid), .rd_ready(cmd_load),
         .rd_data(cmd_fifo_out), .rd_level(), .rd_in_reset());
 
     assign cmd_ready = cmd_in_ready && port_up;
 
+    assign cmd_load      = cmd_fifo_valid && !cmd_out_valid;
+    assign cmd_out_valid = cmd_is_read || cmd_is_write || cmd_is_drop;
+
     always_ff @(posedge clk or posedge rst)
-        if (rst)                                    cmd_out_valid <= 1'b0;
-        else if (lane_rst)                          cmd_out_valid <= 1'b0;
-        else if (cmd_fifo_valid && !cmd_out_valid)  cmd_out_valid <= 1'b1;
-        else if (cmd_pop)                           cmd_out_valid <= 1'b0;
+        if (rst)
+            {cmd_is_read, cmd_is_write, cmd_is_drop} <= '0;
+        else if (lane_rst || cmd_pop)
+            {cmd_is_read, cmd_is_write, cmd_is_drop} <= '0;
+        else if (cmd_load) begin
+            cmd_is_read  <= cmd_fifo_out[31:30] == 2'd1 && cmd_fifo_out[11:0] != 0;
+            cmd_is_write <= cmd_fifo_out[31:30] == 2'd2 && cmd_fifo_out[11:0] != 0;
+            cmd_is_drop  <= cmd_fifo_out[31] == cmd_fifo_out[30] || cmd_fifo_out[11:0] == 0;
+        end
 
     always_ff @(posedge clk)
-        if (cmd_fifo_valid && !cmd_out_valid) cmd_out <= cmd_fifo_out;
+        if (cmd_load) cmd_out <= cmd_fifo_out;
 
     // write FIFO, bit 32 is the abort marker
     logic                   wf_in_ready, wf_out_valid, wf_load, drain_pop;
@@ -207,12 +221,11 @@ module state_dma #(
         else               marker_pending <= markers_ahead != 0 && !markers_ahead[MW-1];
 
     // commands
-    logic [1:0]  cmd_op, cmd_bank;
+    logic [1:0]  cmd_bank;
     logic [12:0] cmd_row;
     logic [11:0] cmd_count;
     logic        accept_read, accept_write, drop_cmd;
 
-    assign cmd_op    = cmd_out[31:30];
     assign cmd_bank  = cmd_out[29:28];
     assign cmd_row   = cmd_out[27:15];
     assign cmd_count = cmd_out[11:0];
@@ -223,11 +236,9 @@ module state_dma #(
     logic [1:0]  w_code;
     logic        r_complete, push_read_done, push_write_done, draining, r_busy, w_busy;
 
-    assign accept_read  = cmd_out_valid && cmd_op == 2'd1 && cmd_count != 0 && !r_open &&
-                          !(w_open && wr_bank == cmd_bank);
-    assign accept_write = cmd_out_valid && cmd_op == 2'd2 && cmd_count != 0 && !w_open &&
-                          !(r_open && rd_bank == cmd_bank);
-    assign drop_cmd     = cmd_out_valid && (cmd_op == 2'd0 || cmd_op == 2'd3 || cmd_count == 0);
+    assign accept_read  = cmd_is_read && !r_open && !(w_open && wr_bank == cmd_bank);
+    assign accept_write = cmd_is_write && !w_open && !(r_open && rd_bank == cmd_bank);
+    assign drop_cmd     = cmd_is_drop;
     assign cmd_pop      = accept_read || accept_write || drop_cmd;
 
     assign r_busy     = r_open && r_left != 0;

@@ -2,8 +2,8 @@
 # Out-of-context synthesis and place and route of one SDRAM channel
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=${SDRAM_BUILD:-build/sdram}/timing
 seed=${SEED:-1}
+out=${SDRAM_BUILD:-build/sdram}/timing_seed$seed
 mkdir -p "$out"
 
 sources="rtl/common/reset_bridge.sv rtl/common/sync_bit.sv rtl/common/dc_fifo.sv
@@ -13,7 +13,7 @@ sources="rtl/common/reset_bridge.sv rtl/common/sync_bit.sv rtl/common/dc_fifo.sv
 yosys -q -l "$out/yosys.log" -p "read_slang --allow-use-before-declare --top sdram_channel $(echo $sources);
  synth_ecp5 -top sdram_channel -json $out/sdram_channel.json; tee -q -o $out/stat.txt stat"
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed "$seed" --threads 2 \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed "$seed" --threads 1 \
     --json "$out/sdram_channel.json" --pre-pack tests/sdram/clocks.py --log "$out/pnr.log" >/dev/null 2>&1 || true
 
 grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4)$" "$out/stat.txt"

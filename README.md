@@ -101,8 +101,9 @@ the unit documents, on the commit that landed each run.
   cheaper.
 - The noise variance in the statistics payload saturates at 65,535
   (DR-17).
-- Out of context, the SDRAM channel reaches 168 to 176 MHz against its
-  177 MHz aim (limited by the unregistered write-FIFO read), the MAC's
+- Out of context, the SDRAM channel reaches 180.1, 166.9 and 167.9 MHz on
+  seeds 1 to 3 against its 177 MHz aim (limited by the write FIFO's block
+  RAM, read without its output register, into the DMA's head register), the MAC's
   eth clock meets 166 MHz with less than 1% to spare on two seeds of
   three, and the lane reaches 117.0, 122.9 and 123.8 MHz on seeds 1 to 3
   against 120, limited inside the state decoder (`runs/ooc`).

@@ -8,7 +8,7 @@ after routing. The scripts are the `timing.sh` of each test folder.
 | Unit | Script | Clock (aim) | Fmax, seeds 1 / 2 / 3 | LUT4 | FF | EBR | Mult |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | receiver | `tests/rx/timing.sh` | camera (100), lane (120) | 140.8 / - / -, 158.3 / - / - | 489 + 114 carry | 443 | 2 | 0 |
-| SDRAM channel | `tests/sdram/timing.sh` | sdram (177), lane (120) | 173.5 / 175.7 / 168.2, 170.3 / 189.2 / 185.3 | 1,077 + 263 carry | 1,110 | 6 | 0 |
+| SDRAM channel | `tests/sdram/timing.sh` | sdram (177), lane (120) | 180.1 / 166.9 / 167.9, 251.4 / 257.5 / 256.7 | 1,074 + 273 carry | 1,158 | 6 | 0 |
 | MAC | `tests/mac/timing.sh` | eth (166), lane (120), rx (166) | 170.1 / 166.8 / 166.7, 149.5 / 150.4 / 145.3, 226.7 / 246.3 / 191.1 | 1,790 | 2,142 | 4 | 0 |
 | register file | `tests/spi/timing.sh` | lane (120) | 189.5 / - / - | 1,571 | 790 | 0 | 0 |
 | change detection | `tests/detect/timing.sh` | lane (120) | 132.4 / - / - | 2,078 + 647 carry | 2,643 | 9 | 6 |
@@ -49,12 +49,64 @@ that change the same script gave 164.3 / 166.6 / 168.0 MHz on the eth
 clock, so the new reset logic is not on the limiting paths, which run from
 the block RAM output into the read register and through the payload pick.
 
+The SDRAM channel figures were taken after the changes below, with
+`SEED=1`, `2` and `3` run side by side, each nextpnr on one thread
+(`timing.sh` now writes each seed to its own folder). The same script on
+the sources before the changes, with the same tools, gave the first row.
+
+| Channel sources | sdram MHz, seeds 1 / 2 / 3 | lane MHz, seeds 1 / 2 / 3 | LUT4 | Carry | FF |
+| --- | --- | --- | --- | --- | --- |
+| before | 172.1 / 168.0 / 172.7 | 171.3 / 178.5 / 177.6 | 1,054 | 259 | 1,116 |
+| after | 180.1 / 166.9 / 167.9 | 251.4 / 257.5 / 256.7 | 1,074 | 273 | 1,158 |
+
+The changes, each against a path from the reports:
+
+- The dual-clock FIFO's full flag is registered, worked out a clock
+  early by comparing the next write pointer's Gray code with the
+  synchronized read pointer's, top two bits inverted. `wr_ready` is now
+  that flop and the reset terms, which takes the FIFO's subtract and
+  compare off the lane's read-ahead logic. The read side's "memory holds
+  words" flag is registered the same way, so the block RAM's read enable
+  no longer waits on a pointer compare. Both flags equal the old
+  compares in every clock. Each side also keeps the Gray code of its
+  pointer plus one in a register, so no increment sits in front of the
+  compares. A temporal induction proof with yosys (`sat -tempinduct`
+  after `async2sync` and `clk2fflogic`, both clocks free, depths 4 and
+  16, starting from the reset state) showed that both flags and the Gray
+  registers match their definitions in every reachable state. The same
+  proof found a counterexample in each of three altered versions. The
+  proof was run by hand, and its script is not kept in the repository.
+- The synchronized lane reset gets one more register, duplicated for
+  the DMA and the engine. The full-chip path from the synchronizer into
+  the engine's planning was mostly routing, from one flop that drove 84
+  cells of both units in the synthesized netlist.
+- The DMA decodes the head command's kind when it loads it, which takes
+  the op and count compares off the accept logic (seed 3's limit before).
+- The engine registers its plan one-hot by kind, so a planned command
+  is applied from one flop and the kill, and the ACTIVE row is chosen by
+  the transfer rather than through the bank's want bit.
+- `dma_up` leaves the DMA from a flop, one lane clock later on the rise.
+
+The lane clock gains 44% to 47%. The SDRAM clock meets its aim on
+seed 1 and not on the others, because on every seed its limit is now
+the block RAM read described under the misses: 5.55, 5.99 and 5.95 ns,
+of which 1.29, 1.73 and 1.69 ns are routing from the RAM row to the
+head register.
+
 ## Misses
 
-- The SDRAM clock reaches 168 to 176 MHz against its 177 MHz aim, which
-  is still 26% above 133.33 MHz. Every seed's limiting path starts at the
-  write FIFO's block RAM, read without an output register, and ends at
-  the DMA's head register. A register stage on that read is the fix.
+- The SDRAM clock reaches 166.9 and 167.9 MHz on seeds 2 and 3 against
+  its 177 MHz aim, still 25% above 133.33 MHz. On every seed the limit is
+  the write FIFO's block RAM, mapped without its output register (4.26 ns
+  clock to data), into the DMA's head register. The placer puts the
+  channel's logic 11 to 19 rows from the RAM row, 1.3 to 1.7 ns of
+  routing. A stage register right after the RAM was tried and did not
+  help, because it was placed next to the head register too, and the
+  channel reached 168.5 / 164.4 / 162.9 MHz with it. Only the RAM's own output register,
+  which yosys does not infer for ECP5, or a region that keeps the channel
+  next to its RAM row can close this path. Next in line, seen on one
+  intermediate run at 168.0 MHz, is the engine's choice of the bank to
+  precharge, seven logic steps from the transfers' bank registers.
 - The MAC's eth clock meets 166 MHz on all three seeds with less than
   1% to spare on seeds 2 and 3.
 - The clock and reset unit alone shows hold violations of up to 0.35 ns,
