@@ -19,7 +19,7 @@ IMAGE ?= quad720
 SEED ?= 1
 FULL_SEEDS ?= 1 2 3 4
 
-.PHONY: lint top-test top-xcheck top-full coverage synth pack pnr pnr-report full
+.PHONY: lint top-test top-xcheck top-full coverage top-netlist synth pack pnr pnr-report full
 
 lint:
 	scripts/flow/lint.sh $(IMAGE)
@@ -37,6 +37,10 @@ top-full:
 # line coverage of rtl/ by the top-level testbench, against the 90% release bar
 coverage:
 	tests/top/coverage.sh
+
+# steady case on the synthesized quad720 netlist, outside CI (about an hour)
+top-netlist:
+	tests/top/netlist.sh
 
 synth:
 	scripts/flow/synth.sh $(IMAGE)

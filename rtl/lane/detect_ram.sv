@@ -18,5 +18,10 @@ module detect_ram #(
     always_ff @(posedge clk) begin
         if (write) memory[write_address] <= write_data;
         if (read)  read_data <= memory[read_address];
+`ifndef SYNTHESIS
+        // Simulation returns wrong data for such a read, so that a user that
+        // does not forward around it fails its tests.
+        if (read && write && read_address == write_address) read_data <= ~memory[read_address];
+`endif
     end
 endmodule

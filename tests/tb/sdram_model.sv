@@ -579,12 +579,13 @@ module sdram_board #(
     logic        cke = 1'b1, cke_hold;
     logic [14:0] address = '0, address_hold;
     logic [3:0]  dqm = 4'hF, dqm_hold;
-    logic [32:0] dq = '0, dq_hold;
+    logic [32:0] dq = '0;
     logic [31:0] dq_from_device;
     logic        device_en;
 
-    // Each process waits less than a clock period, and its input changes at
-    // most once a period, so a plain delayed copy carries every change.
+    // Each process below waits less than a clock period, and its input
+    // changes at most once a period, so a plain delayed copy carries every
+    // change.
     always @(posedge pin_clk) begin #(t_clock) clk = 1'b1; end
     always @(negedge pin_clk) begin #(t_clock) clk = 1'b0; end
 
@@ -608,10 +609,10 @@ module sdram_board #(
         #(t_out) dqm = dqm_hold;
     end
 
-    always @(pin_dq_out or pin_dq_oe) begin
-        dq_hold = {pin_dq_oe, pin_dq_out};
-        #(t_out) dq = dq_hold;
-    end
+    // The top-level testbench feeds DQ from the shared board net, which can
+    // change twice within t_out when the device releases the bus just before
+    // the FPGA drives it, so DQ takes a transport delay that keeps both.
+    always @(pin_dq_out or pin_dq_oe) dq <= #(t_out) {pin_dq_oe, pin_dq_out};
 
     sdram_model #(
         .T_RETURN(T_RETURN), .T_POWERUP(T_POWERUP),

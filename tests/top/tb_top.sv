@@ -45,15 +45,30 @@ module tb_top;
     end
 
     // SDRAMs
+`ifdef NETLIST
+    // the netlist's output pads are tristate drivers, which Verilator
+    // resolves only into packed arrays
+    wire [LANES-1:0]       sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
+    wire [LANES-1:0][1:0]  sd_ba;
+    wire [LANES-1:0][12:0] sd_a;
+    wire [LANES-1:0][3:0]  sd_dqm;
+`else
     wire        sd_clk [LANES], sd_cke [LANES], sd_cs_n [LANES], sd_ras_n [LANES], sd_cas_n [LANES];
     wire        sd_we_n [LANES];
     wire [1:0]  sd_ba [LANES];
     wire [12:0] sd_a [LANES];
     wire [3:0]  sd_dqm [LANES];
+`endif
     wire [LANES-1:0][31:0] sd_dq;
     wire        sd_fpga_drives [LANES];
 
-`ifdef __ICARUS__
+`ifdef NETLIST
+    // the synthesized netlist has board_io flattened into escaped names
+    assign sd_fpga_drives[0] = !dut.\u_board_io.u_sd0.g_dq[0].tristate_cell ;
+    assign sd_fpga_drives[1] = !dut.\u_board_io.u_sd1.g_dq[0].tristate_cell ;
+    assign sd_fpga_drives[2] = !dut.\u_board_io.u_sd2.g_dq[0].tristate_cell ;
+    assign sd_fpga_drives[3] = !dut.\u_board_io.u_sd3.g_dq[0].tristate_cell ;
+`elsif __ICARUS__
     // Icarus runs the netlist that yosys elaborated, where generate scopes
     // are part of escaped signal names
     assign sd_fpga_drives[0] = !dut.u_board_io.u_sd0.\g_dq[0].tristate_cell ;
@@ -130,6 +145,9 @@ module tb_top;
 
     // the netlist that Icarus runs was elaborated with these parameters
 `ifdef __ICARUS__
+    kbgs_top dut (
+`elsif NETLIST
+    // the synthesized netlist keeps the default SDRAM power-up wait of 100 us
     kbgs_top dut (
 `else
     kbgs_top #(.IMAGE("quad720"), .SDRAM_POWERUP_PS(20_000_000)) dut (
@@ -213,6 +231,22 @@ module tb_top;
     end
 
     for (genvar k = 0; k < LANES; k++) begin : g_monitor
+`ifdef NETLIST
+        // the packed arrays of kbgs_top are flat vectors in the netlist
+        always @(posedge dut.clk_lane)
+            if (dut.stream_valid[k] && dut.stream_ready[k]) begin
+                if (dut.stream_data[10 * k + 8 +: 2] == 2'd1) begin
+                    line_ends[k] = 0;
+                    if (dut.dma_up[k]) begin
+                        started[k]++;
+                        log_event($sformatf("start %0d %0d", k, frame_count_now[k]));
+                    end
+                end else if (dut.stream_data[10 * k + 8 +: 2] == 2'd2) begin
+                    if (dut.stream_data[10 * k]) line_ends[k]++;
+                    else log_event($sformatf("failed_line %0d %0d", k, line_ends[k]));
+                end
+            end
+`else
         always @(posedge dut.clk_lane)
             if (dut.stream_valid[k] && dut.stream_ready[k]) begin
                 if (dut.stream_data[k][9:8] == 2'd1) begin
@@ -226,6 +260,7 @@ module tb_top;
                     else log_event($sformatf("failed_line %0d %0d", k, line_ends[k]));
                 end
             end
+`endif
 
         // A channel reset drops CKE at once and the controller initializes
         // the device again, which the SDRAM model must be told before it
@@ -241,12 +276,21 @@ module tb_top;
             end
 
         // DMA commands and completions, for reading a failed run
+`ifdef NETLIST
+        always @(posedge dut.clk_lane) begin
+            if (dut.dma_cmd_valid[k] && dut.dma_cmd_ready[k])
+                log_event($sformatf("command %0d %08x", k, dut.dma_cmd_data[32 * k +: 32]));
+            if (dut.dma_done_valid[k])
+                log_event($sformatf("done %0d %0d", k, dut.dma_done_code[2 * k +: 2]));
+        end
+`else
         always @(posedge dut.clk_lane) begin
             if (dut.dma_cmd_valid[k] && dut.dma_cmd_ready[k])
                 log_event($sformatf("command %0d %08x", k, dut.dma_cmd_data[k]));
             if (dut.dma_done_valid[k])
                 log_event($sformatf("done %0d %0d", k, dut.dma_done_code[k]));
         end
+`endif
 
         // No port takes a transfer while the logic behind it is in reset.
         always @(posedge dut.clk_lane) begin
@@ -453,6 +497,10 @@ module tb_top;
         // from the clock after a payload word that is not the last one, which
         // no SOFT_RESET write can time that closely.
         if (event_kind[e] == "lane_payload") begin
+`ifdef NETLIST
+            // the soft reset sources are merged into other nets by synthesis
+            $fatal(1, "tb_top: the lane_payload case runs on the RTL only");
+`else
             do @(posedge dut.clk_lane);
             while (!(dut.pay_valid[camera] && dut.pay_ready[camera] && !dut.pay_last[camera]));
             log_event($sformatf("reset_start lane %0d", camera));
@@ -473,6 +521,7 @@ module tb_top;
             log_event($sformatf("reset_done lane %0d", camera));
             end_cut_allowance();
             return;
+`endif
         end
 `endif
         log_event($sformatf("reset_write %s %0d", event_kind[e], event_unit[e]));
@@ -552,6 +601,10 @@ module tb_top;
     int   dump_file;
     int   dumped = 0;
 
+`ifdef NETLIST
+`include "netlist_probes.svh"
+`endif
+
 `ifndef __ICARUS__
     for (genvar k = 0; k < LANES; k++) begin : g_dump
         always @(dump_now) begin
@@ -559,7 +612,11 @@ module tb_top;
             logic [13:0] entry;
             rows = (9 * width[k] + 2047) / 2048;
             for (int line = 0; line < height[k]; line++) begin
+`ifdef NETLIST
+                entry = line_table_entry(k, line);
+`else
                 entry = dut.g_quad.g_lane[k].u_lane.u_line_table.memory[line];
+`endif
                 $fwrite(dump_file, "t %0d %0d %0d %0d %0d", k, line, entry[13], entry[12], entry[11:0]);
                 if (entry[13])
                     for (int word = 0; word < int'(entry[11:0]); word++)

@@ -12,10 +12,8 @@ out of every figure.
     tests/top/coverage.sh
 
 A run takes about six minutes with three cases at a time (3 cores).
-The figures below come from the working tree of commit
-5928c1fb7ba5bb66dfb58a56028bb021ad8c3721 with `tests/top/coverage.sh`
-and `tests/top/coverage_report.py` added but not yet committed, built
-with Verilator 5.046. The merged data, the
+The figures below come from commit 2c5c2fd, built with Verilator 5.046
+(`COVERAGE_BUILD=... tests/top/coverage.sh`). The merged data, the
 annotated sources (`annotated/quad720` and `annotated/all`), `report.txt`
 and `uncovered.txt` are left in the build folder (`build/coverage` by
 default, or `COVERAGE_BUILD`).
@@ -50,26 +48,26 @@ and the structural `sdram_channel.sv` and `board_io.sv`.
 
 | Case | Simulation | Model check |
 | --- | --- | --- |
-| `steady` | done, 48 s | passes |
-| `slow_sdram` | done, 54 s | passes |
-| `dropouts` | done, 78 s | passes |
-| `resets` | done, 64 s | fails (RX_FRAMES and RX_ERRORS read 0 after the MAC reset) |
-| `threshold_write` | done, 49 s | fails (threshold-used byte 0x11 where the model has 0x14) |
-| `lane_payload_reset` | done, 41 s | fails (lane 2 misses a statistics payload) |
+| `steady` | done, 50 s | passes |
+| `slow_sdram` | done, 55 s | passes |
+| `dropouts` | done, 74 s | passes |
+| `resets` | done, 62 s | passes |
+| `threshold_write` | done, 38 s | passes |
+| `lane_payload_reset` | done, 46 s | passes |
 
-The three failing cases are the known misses of the top-level testbench.
-They still simulate to the end, so their coverage is included. The
-script reports each check but does not fail on it, because `run.sh`
-owns that verdict. The three passing cases alone give 2,876 of 3,043
-lines (94.51%), so the bar does not rest on the failing ones.
+The script reports each model check but does not fail on it, because
+`run.sh` owns that verdict. On the first run of the script (commit
+5928c1f) `resets`, `threshold_write` and `lane_payload_reset` still
+failed their checks and gave 95.17%, and the three passing cases alone
+94.51%.
 
 ## Figures
 
 | Figure | Covered | Lines | Percent | Bar |
 | --- | --- | --- | --- | --- |
-| quad720 image | 2,896 | 3,043 | 95.17% | 90%, met |
-| with `lane_pair.sv` and `pair_window.sv` as uncovered | 2,896 | 3,062 | 94.58% | |
-| also with the `PAIRED` branches of shared files | 2,896 | 3,219 | 89.97% | |
+| quad720 image | 2,926 | 3,084 | 94.88% | 90%, met |
+| with `lane_pair.sv` and `pair_window.sv` as uncovered | 2,926 | 3,103 | 94.30% | |
+| also with the `PAIRED` branches of shared files | 2,926 | 3,260 | 89.75% | |
 
 The `PAIRED` branches add 65 lines in `lane.sv`, 80 in `detect.sv` and
 12 in `detect_noise.sv` (the seam link, the shared line decisions and
@@ -78,7 +76,7 @@ testbench, which is not part of this figure.
 
 | File | Covered | Lines | Percent | Partial |
 | --- | --- | --- | --- | --- |
-| `rtl/common/dc_fifo.sv` | 35 | 35 | 100.0% | 0 |
+| `rtl/common/dc_fifo.sv` | 45 | 45 | 100.0% | 0 |
 | `rtl/common/reset_bridge.sv` | 3 | 3 | 100.0% | 0 |
 | `rtl/common/sync_bit.sv` | 3 | 3 | 100.0% | 0 |
 | `rtl/lane/codec_code_number.sv` | 3 | 3 | 100.0% | 0 |
@@ -90,7 +88,7 @@ testbench, which is not part of this figure.
 | `rtl/lane/detect.sv` | 211 | 212 | 99.5% | 5 |
 | `rtl/lane/detect_column.sv` | 19 | 19 | 100.0% | 0 |
 | `rtl/lane/detect_divide.sv` | 22 | 22 | 100.0% | 0 |
-| `rtl/lane/detect_noise.sv` | 166 | 166 | 100.0% | 0 |
+| `rtl/lane/detect_noise.sv` | 167 | 167 | 100.0% | 0 |
 | `rtl/lane/detect_ram.sv` | 3 | 3 | 100.0% | 0 |
 | `rtl/lane/detect_threshold.sv` | 83 | 83 | 100.0% | 0 |
 | `rtl/lane/detect_window.sv` | 20 | 20 | 100.0% | 0 |
@@ -98,35 +96,42 @@ testbench, which is not part of this figure.
 | `rtl/lane/lane_fifo.sv` | 15 | 15 | 100.0% | 0 |
 | `rtl/lane/lane_flag.sv` | 17 | 17 | 100.0% | 0 |
 | `rtl/lane/lane_pair.sv` (not instantiated) | 0 | 15 | 0.0% | 0 |
-| `rtl/lane/lane_ram.sv` | 3 | 3 | 100.0% | 0 |
+| `rtl/lane/lane_ram.sv` | 5 | 5 | 100.0% | 0 |
 | `rtl/lane/mixture.sv` | 102 | 102 | 100.0% | 4 |
 | `rtl/lane/pair_window.sv` (not instantiated) | 0 | 4 | 0.0% | 0 |
 | `rtl/lane/state_decoder.sv` | 213 | 221 | 96.4% | 9 |
 | `rtl/lane/state_encoder.sv` | 264 | 284 | 93.0% | 6 |
 | `rtl/shell/bt1120_rx.sv` | 7 | 7 | 100.0% | 3 |
 | `rtl/shell/eth_cfg_sync.sv` | 24 | 24 | 100.0% | 0 |
-| `rtl/shell/eth_count_cross.sv` | 16 | 16 | 100.0% | 0 |
+| `rtl/shell/eth_count_cross.sv` | 16 | 16 | 100.0% | 3 |
 | `rtl/shell/eth_mac.sv` | 6 | 6 | 100.0% | 0 |
-| `rtl/shell/eth_payload_fifo.sv` | 32 | 32 | 100.0% | 0 |
+| `rtl/shell/eth_payload_fifo.sv` | 33 | 33 | 100.0% | 0 |
 | `rtl/shell/eth_rx.sv` | 43 | 49 | 87.8% | 3 |
-| `rtl/shell/eth_tx.sv` | 168 | 179 | 93.9% | 9 |
+| `rtl/shell/eth_tx.sv` | 164 | 186 | 88.2% | 13 |
 | `rtl/shell/kbgs_shell.sv` | 38 | 38 | 100.0% | 5 |
 | `rtl/shell/mdio.sv` | 16 | 43 | 37.2% | 2 |
 | `rtl/shell/rx_config_sync.sv` | 17 | 17 | 100.0% | 0 |
 | `rtl/shell/rx_decode.sv` | 19 | 19 | 100.0% | 0 |
 | `rtl/shell/rx_line.sv` | 115 | 123 | 93.5% | 13 |
 | `rtl/shell/rx_loss.sv` | 18 | 18 | 100.0% | 0 |
-| `rtl/shell/sdram_ctrl.sv` | 277 | 283 | 97.9% | 1 |
+| `rtl/shell/sdram_channel.sv` | 6 | 6 | 100.0% | 0 |
+| `rtl/shell/sdram_ctrl.sv` | 284 | 290 | 97.9% | 1 |
 | `rtl/shell/spi_port.sv` | 50 | 51 | 98.0% | 1 |
 | `rtl/shell/spi_regs.sv` | 92 | 118 | 78.0% | 14 |
-| `rtl/shell/state_dma.sv` | 154 | 162 | 95.1% | 4 |
+| `rtl/shell/state_dma.sv` | 161 | 169 | 95.3% | 4 |
 | `rtl/top/clock_reset.sv` | 33 | 33 | 100.0% | 1 |
 | `rtl/top/kbgs_top.sv` | 2 | 2 | 100.0% | 2 |
 
 ## What goes unexercised
 
 The 147 uncovered lines of the quad720 figure fall into the groups
-below. Line numbers are those of the commit above.
+below. Line numbers and counts are those of the first run, on commit
+5928c1f, which left 147 lines. The run on 2c5c2fd leaves 158, the list
+is in `uncovered.txt` of the build folder, and the groups are the same
+but for one more: `eth_tx.sv` now holds the cut of a frame whose lane is
+reset while it is on the wire, which no top-level case reaches (the MAC
+unit testbench `tb_lane_reset` does), so that file drops from 93.9% to
+88.2%.
 
 | Lines | Where | Why |
 | --- | --- | --- |
@@ -165,7 +170,7 @@ whose third line has its count damaged, and that report must fail:
 
     PASS report_negative (coverage.dat:3: unparsed line "C '\x01f\x02rtl/common/dc_fif)
 
-A run with `tests/top/coverage.sh --bar 96` on the same tree failed as
+A run with `tests/top/coverage.sh --bar 96` on commit 5928c1f failed as
 it must, with exit status 1:
 
     FAIL line coverage (quad720 line coverage 95.17% against the 96% bar)
