@@ -6,9 +6,11 @@ module reset_bridge #(
     input  logic arst,
     output logic rst
 );
-    (* keep *) logic [STAGES-1:0] chain;
+    logic [STAGES-1:0] chain;
 
-    always_ff @(posedge clk or posedge arst)
+    // keep stops synthesis from merging bridges that share a clock and a
+    // source, which left one flop driving every FIFO of a channel.
+    (* keep *) always_ff @(posedge clk or posedge arst)
         if (arst) chain <= '1;
         else      chain <= {chain[STAGES-2:0], 1'b0};
 

@@ -9,7 +9,7 @@ module sync_bit #(
 );
     logic meta;
 
-    always_ff @(posedge clk or posedge rst)
+    (* keep *) always_ff @(posedge clk or posedge rst)
         if (rst) {q, meta} <= {2{RESET_VALUE}};
         else     {q, meta} <= {meta, d};
 endmodule
