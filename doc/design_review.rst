@@ -180,14 +180,15 @@ run, and ``open`` means the covering test or run does not exist yet.
      - passes
    * - DR-17
      - The noise variance in the statistics payload saturates at 65,535,
-       while the model sends up to 260,100 (uniform noise over the full
+       while the model sends up to 259,683 (uniform noise over the full
        range gives about 86,700).
      - minor
      - Widen the detector's statistics port to 18 bits and send it
        unsaturated in word 3.
-     - lane and top-level payload comparison against the model on the
-       incompressible scene
-     - open
+     - detection testbench on ``binary_96x20`` (NV up to 248,425), and
+       the lane case ``binary_noise`` (NV 183,351 to 185,329), which
+       failed on word 3 with the 16-bit port
+     - fixed
    * - DR-18
      - On the illumination scene the fixed-point masks differ from the
        floating-point model in 2.86% of pixels, against the 1% bar.

@@ -241,10 +241,18 @@ Ports
 level. A value read before the unit has seen ``frame_start`` can therefore
 come from the previous frame's ``Q`` registers.
 
-``stat_nv`` saturates at 65,535. NV itself is held with 18 bits, because
-the largest block variance allows up to 259,683. The street scenes give
-100 to 1,100 and the incompressible scene about 62,000. ``stat_t1`` is
-saturated at 255, as the statistics payload asks.
+``stat_nv`` carries NV unsaturated, with the same 18 bits that are held
+for the next frame, because the model sends the whole value. The largest
+block variance comes from twelve pixels at 255 and thirteen at 0, where
+``25 · S2 - S1² = 65,025 · 12 · 13 = 10,143,900``. NV is an average of
+such values, so it never exceeds ``(16 · 10,143,900) // 625 = 259,683``,
+which is below 2^18. The street scenes give 100 to 1,100, the
+incompressible scene about 62,000, and the CI case ``binary_96x20``
+reaches 248,425.
+
+The threshold takes the same NV, so ``A · NV`` needs 26 bits and ``T1``
+can reach 16,422. Only ``stat_t1`` is saturated at 255, as the statistics
+payload asks, and the level choice uses the full ``T1``.
 
 Pair merge
 ----------

@@ -318,7 +318,8 @@ frame, or after the frame was abandoned.
      - bits 31..24 threshold used, 23..16 threshold for the next frame,
        15..8 Tg, 7..0 T1 saturated at 255
    * - 3
-     - noise variance NV (16ths of a grey level squared)
+     - bits 17..0 noise variance NV (16ths of a grey level squared, at most
+       259,683, never saturated), 31..18 zero
    * - 4
      - foreground pixels
    * - 5

@@ -96,6 +96,11 @@ Scenes
        235, no sensor noise added
      - stored mixture parameters that are uncorrelated from pixel to
        pixel, raw lines, skipped write-back and its counters
+   * - ``binary_noise``
+     - every pixel of every frame 16 or 235 with equal chance, drawn
+       afresh each frame
+     - the largest noise variance that the homogeneity test still accepts
+       (NV about 184,000, above 16 bits) in the statistics payload
    * - ``seam_columns``
      - noise-free street, then one column at a time (seam - 2, seam - 1,
        seam, seam + 1) stepped by 90 grey levels for a group of frames

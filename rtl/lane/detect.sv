@@ -38,7 +38,7 @@ module detect #(
     output logic [7:0]  stat_threshold_next,
     output logic [7:0]  stat_tg,
     output logic [7:0]  stat_t1,
-    output logic [15:0] stat_nv,
+    output logic [17:0] stat_nv,
     output logic [15:0] stat_hc,
     output logic [15:0] stat_selected,
     output logic [31:0] stat_vr,
@@ -900,7 +900,7 @@ module detect #(
                             stat_threshold_next <= commit_level_value;
                             stat_tg             <= tg;
                             stat_t1             <= t1 > 15'd255 ? 8'd255 : t1[7:0];
-                            stat_nv             <= variance_next > NV_BITS'(16'hffff) ? 16'hffff : 16'(variance_next);
+                            stat_nv             <= variance_next;
                             stat_hc             <= 16'(cutoff_used);
                             stat_vr             <= 32'(reference_used);
                             stat_selected       <= abandoned ? 16'd0 : 16'(merged_count);

@@ -153,7 +153,8 @@ module lane import lane_pkg::*; #(
     logic [11:0] mask_line, mask_column;
     logic [7:0]  threshold, stat_threshold_next, stat_tg, stat_t1;
     logic        sudden_flag;
-    logic [15:0] stat_nv, stat_hc, stat_selected;
+    logic [17:0] stat_nv;
+    logic [15:0] stat_hc, stat_selected;
     logic [31:0] stat_vr, stat_foreground;
 
     // line and frame control
@@ -203,7 +204,8 @@ module lane import lane_pkg::*; #(
     logic [15:0] count_skipped, count_passed, count_raw, count_learned, first_skipped;
     logic [31:0] coded_written;
     logic [11:0] resume_line;
-    logic [15:0] held_nv, held_hc;
+    logic [17:0] held_nv;
+    logic [15:0] held_hc;
     logic [31:0] held_vr;
     logic        frame_abandoned;
     logic        statistics_done, statistics_first;
@@ -1467,7 +1469,7 @@ module lane import lane_pkg::*; #(
                                      3'b000, 11'(lines_completed)};
             4'd2: statistics_word = frame_abandoned ? {threshold_used, threshold_used, 16'd0}
                                                     : {threshold_used, stat_threshold_next, stat_tg, stat_t1};
-            4'd3: statistics_word = {16'd0, frame_abandoned ? held_nv : stat_nv};
+            4'd3: statistics_word = {14'd0, frame_abandoned ? held_nv : stat_nv};
             4'd4: statistics_word = frame_abandoned ? 32'd0 : stat_foreground;
             4'd5: statistics_word = {count_skipped, count_passed};
             4'd6: statistics_word = {count_raw + partner_raw, count_learned};

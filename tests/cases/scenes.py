@@ -405,6 +405,12 @@ def render(scene, width, height, frames, seam_column=None):
             video[frame] = content_rng.integers(LUMA_MIN, LUMA_MAX + 1, size=(height, width), dtype=np.uint8)
         events["frames_sha256"] = hashlib.sha256(video.tobytes()).hexdigest()
         return video, events
+    if scene["content"] == "binary":
+        for frame in range(frames):
+            white = content_rng.integers(0, 2, size=(height, width), dtype=np.uint8)
+            video[frame] = np.where(white == 1, LUMA_MAX, LUMA_MIN)
+        events["frames_sha256"] = hashlib.sha256(video.tobytes()).hexdigest()
+        return video, events
     if scene["content"] != "textured":
         raise ValueError(f"unknown scene content {scene['content']!r}")
 

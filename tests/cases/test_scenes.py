@@ -12,7 +12,7 @@ from tests.cases import scenes
 
 HERE = pathlib.Path(__file__).resolve().parent
 EXPECTED = {"sensor_noise", "moving_objects", "illumination", "unplugged", "drifting_clocks",
-            "incompressible", "seam_columns", "seam_churn"}
+            "incompressible", "binary_noise", "seam_columns", "seam_churn"}
 
 
 def quiet(name):
@@ -251,6 +251,20 @@ def test_incompressible_scene_is_uncorrelated():
     across = np.corrcoef(data[:, :, 1:].ravel(), data[:, :, :-1].ravel())[0, 1]
     down = np.corrcoef(data[:, 1:, :].ravel(), data[:, :-1, :].ravel())[0, 1]
     later = np.corrcoef(data[1:].ravel(), data[:-1].ravel())[0, 1]
+    assert max(abs(across), abs(down), abs(later)) < 0.02
+
+
+# Binary noise scene
+
+def test_binary_noise_scene_is_black_or_white_at_random():
+    video, events = scenes.generate("binary_noise", 256, 64, 4)
+    assert events["noise"] is None and events["content"] == "binary"
+    assert set(np.unique(video).tolist()) == {16, 235}
+    white = (video == 235).astype(np.float64)
+    assert abs(white.mean() - 0.5) < 0.01
+    across = np.corrcoef(white[:, :, 1:].ravel(), white[:, :, :-1].ravel())[0, 1]
+    down = np.corrcoef(white[:, 1:, :].ravel(), white[:, :-1, :].ravel())[0, 1]
+    later = np.corrcoef(white[1:].ravel(), white[:-1].ravel())[0, 1]
     assert max(abs(across), abs(down), abs(later)) < 0.02
 
 

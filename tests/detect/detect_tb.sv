@@ -17,7 +17,8 @@ module detect_tb;
     logic        mask_valid, mask_bit, mask_line_last, decisions_valid, busy, sudden_flag;
     logic [11:0] mask_line, mask_column;
     logic [7:0]  threshold, stat_threshold_next, stat_tg, stat_t1;
-    logic [15:0] stat_nv, stat_hc, stat_selected;
+    logic [17:0] stat_nv;
+    logic [15:0] stat_hc, stat_selected;
     logic [31:0] stat_vr, stat_foreground;
 
     detect u_detect (
@@ -46,10 +47,11 @@ module detect_tb;
     } control_t;
 
     typedef struct packed {
-        logic [20:0] spare;
+        logic [18:0] spare;
         logic [7:0]  threshold_used, threshold_next, tg, t1;
         logic [23:0] nv;
-        logic [15:0] nv_port, hc, selected;
+        logic [17:0] nv_port;
+        logic [15:0] hc, selected;
         logic [31:0] vr, foreground;
         logic        flag_used, flag_next, abandoned;
     } expect_t;

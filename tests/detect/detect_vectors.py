@@ -28,7 +28,7 @@ EVERY_SECOND, SHORT_GAPS, LONG_GAPS, EVERY_CLOCK = 0, 1, 2, 3
 # Word layouts, most significant field first, the same in detect_tb.sv.
 CONTROL = [("reset_before", 1), ("reset_at", 24), ("width", 12), ("height", 12), ("abandon", 12),
            ("q0", 8), ("q1", 8), ("q2", 8), ("a", 8), ("f", 8), ("pacing", 4), ("pixels", 24), ("masks", 24)]
-EXPECT = [("threshold_used", 8), ("threshold_next", 8), ("tg", 8), ("t1", 8), ("nv", 24), ("nv_port", 16),
+EXPECT = [("threshold_used", 8), ("threshold_next", 8), ("tg", 8), ("t1", 8), ("nv", 24), ("nv_port", 18),
           ("hc", 16), ("selected", 16), ("vr", 32), ("foreground", 32), ("flag_used", 1), ("flag_next", 1),
           ("abandoned", 1)]
 CONTROL_BITS = 160
@@ -208,7 +208,7 @@ def run_case(case, seed):
         stats = result.stats
         expect = {
             "threshold_used": stats["threshold_used"], "threshold_next": stats["threshold_next"],
-            "tg": stats["tg"], "t1": stats["t1"], "nv": stats["nv"], "nv_port": min(stats["nv"], 0xFFFF),
+            "tg": stats["tg"], "t1": stats["t1"], "nv": stats["nv"], "nv_port": stats["nv"],
             "hc": stats["hc"], "selected": stats["blocks_selected"], "vr": stats["vr"],
             "foreground": stats["foreground"], "flag_used": flag_used, "flag_next": stats["flag"],
             "abandoned": stats["abandoned"],

@@ -10,6 +10,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
+from model.lane import Lane  # noqa: E402
 from model.params import Params  # noqa: E402
 from tests.cases.scenes import generate  # noqa: E402
 
@@ -27,6 +28,12 @@ CASES = {
         "scene": "incompressible", "size": (64, 16), "frames": 12, "stall": 10, "pay_stall": 10,
         "bandwidth": {0: (1, 1, 2), 10: (1, 1, 1)}, "blanking": {0: 4, 10: 1},
         "throttled": list(range(12)), "expect": ["raw", "skip"],
+    },
+    # Black and white pixels at random give every noise block the largest variance video range
+    # allows, so NV reaches about 184,000 from frame 1 on, past what 16 bits hold.
+    "binary_noise": {
+        "scene": "binary_noise", "size": (64, 16), "frames": 6, "stall": 20, "pay_stall": 20,
+        "nv_above": 65535,
     },
     "skip_resume": {
         "scene": "moving_objects", "size": (128, 24), "frames": 6, "stall": 0, "pay_stall": 0,
@@ -249,6 +256,11 @@ def register_arguments(params):
     return " ".join(f"+{name}={value}" for name, value in fields.items())
 
 
+def model_noise_variance(video):
+    lane = Lane(video.shape[2], video.shape[1])
+    return [lane.run_frame(frame).stats["nv"] for frame in video]
+
+
 def build(name, out):
     case = CASES[name]
     width, height = case["size"]
@@ -262,6 +274,13 @@ def build(name, out):
     videos = {}
     video, _ = generate(case["scene"], width, height, frames)
     videos[f"{width}x{height}"] = video
+
+    # A case meant for a wide NV is refused when its scene no longer gives one.
+    noise = None
+    if "nv_above" in case:
+        noise = model_noise_variance(video)
+        if max(noise) <= case["nv_above"]:
+            raise ValueError(f"{name}: model NV per frame {noise} never exceeds {case['nv_above']}")
 
     program = []
     schedule = []
@@ -293,6 +312,8 @@ def build(name, out):
                    "stall": case["stall"], "pay_stall": case["pay_stall"], "latency": case.get("latency", 4),
                    "registers": register_arguments(Params()),
                    "frames": schedule}
+    if noise is not None:
+        description["model_nv"] = noise
     (out / "case.json").write_text(json.dumps(description, indent=1) + "\n")
     return description
 
@@ -306,8 +327,13 @@ def main():
         if name not in CASES:
             print(f"unknown case {name}, known: {', '.join(CASES)}")
             return 2
-        description = build(name, args.out / name)
-        print(f"{name}: {len(description['frames'])} frames")
+        try:
+            description = build(name, args.out / name)
+        except ValueError as error:
+            print(error)
+            return 1
+        noise = description.get("model_nv")
+        print(f"{name}: {len(description['frames'])} frames" + (f", model NV {noise}" if noise else ""))
     return 0
 
 
