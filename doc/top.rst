@@ -271,9 +271,12 @@ at the end of the run), the MAC counters and the receive counters.
      - four steady scenes at 1280 x 720, four frames, 3,300 samples per
        line and 750 lines
      - the full frame size, outside CI (``make top-full``)
+   * - ``full_720_two_frames``
+     - the same over two frames
+     - the full frame size in half the time
 
 ``tests/top/run.sh`` builds the model once with Verilator, runs every case
-but ``steady_128x24`` and ``full_720`` (or the cases it is given), three at
+but ``steady_128x24`` and the two full-size cases (or the cases it is given), three at
 a time, and
 checks each. It also checks the register reset values of the steady run
 against the model's parameters and ``interface.rst``. Three runs must fail:

@@ -61,6 +61,11 @@ CASES = {
         # the reset value, 2.0 ms, because a shorter timeout fires in the line blanking
         "timeout_units": 0x0B00,
     },
+    "full_720_two_frames": {
+        "cameras": [dict(camera, size=[1280, 720]) for camera in STEADY], "frames": 2,
+        "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 120_000,
+        "timeout_units": 0x0B00,
+    },
     "resets": {
         "cameras": STEADY, "frames": 8,
         "resets": [

@@ -39,6 +39,17 @@ selection. The other seeds were not run on those sources.
 | before | 119.7 | not run | not run |
 | grant and noise selection changed | 117.1 | 117.7 | 113.1 |
 | payload multiplexer too | 117.0 | 122.9 | 123.8 |
+| 2c5c2fd (lane RAMs without bypass as well) | 119.0 | 116.7 | 122.5 |
+| 2c5c2fd with NV in 18 bits | 114.6 | 117.6 | 117.5 |
+
+The last two rows come from the same script with `SEED="1 2 3"`. Seeds 4
+to 6, placed by hand on the same netlists, gave 121.3, 127.0 and 120.2 MHz
+before the NV change and 124.3, 113.7 and 109.7 MHz after it. The NV
+change makes the lane smaller (10,220 to 10,084 LUT4) and none of its
+limiting paths runs through NV or the statistics word. They all run inside
+the state decoder (leading-zero count, take, credit, taker reset) and the
+encoder, so the spread is that of the placement of the codec, which the
+change reshuffles.
 
 The MAC figures were taken after the dual-clock FIFO's Gray decode got a
 register stage; before it the eth clock reached 160.3, 164.9 and 156.6 MHz.

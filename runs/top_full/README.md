@@ -1,0 +1,69 @@
+# Top-level testbench at 1280 x 720
+
+The full-size cases run the top-level testbench (`tests/top`) with all
+four cameras at 1280 x 720, 3,300 samples per line and 750 lines per
+frame, on the four steady scenes, and check every mask and statistics
+payload, the line tables and every stored slot against the model, as the
+short cases do. The camera timeout is set to its reset value of 2.0 ms,
+because the short cases' 5.7 us timeout fires in the line blanking. A
+frame takes 33.3 ms of simulated time, and Verilator runs about 15 to 20
+us of it per second on a loaded machine, so a frame takes about half an
+hour.
+
+    make top-full                                   # full_720, four frames
+    TOP_TIMEOUT=14400 tests/top/run.sh full_720_two_frames
+
+## Runs
+
+| Case | Sources | Simulated | Wall time | Result |
+| --- | --- | --- | --- | --- |
+| `full_720`, 4 frames | 5928c1f, with the timeout of the short cases | 26.7 ms | 1,356 s | stopped by hand: every stream went down and up in every line, no payload |
+| `full_720`, 4 frames | 5928c1f, camera timeout 2.0 ms | 101.37 ms | 6,152 s | failed: `E_BUS` in the SDRAM model of channel 2 in camera frame 3, "write data is not driven" |
+| `full_720_two_frames`, 2 frames | 2c5c2fd and this case, board wrapper before the fix below | 69 ms | 4,423 s simulation, 16 min check | **pass**: 5,768 payloads all accounted for, every line table (720 of 720 lines) and slot equal to the model, no line skipped or stored raw |
+| `full_720`, 4 frames | a2cef3c | FULL4SIM | FULL4TIME | FULL4RESULT |
+
+## The SDRAM bus error
+
+The first run with the right timeout stopped at 101,370,380,875 ps:
+
+    ERROR sdram_model E_BUS at 101370380875 ps: write data is not driven
+
+Camera 2 (the illumination scene) had a 1,394-word write and a 1,445-word
+read open in different banks. Its lines in frame 3 code to about 1,400 to
+1,470 words against about 830 in the earlier frames, so the read-ahead of
+three lines overfills the 2,048-word read buffer, the reads run as bursts
+paced by the lane, and the write's first row became ready during a read
+burst. The controller ended the read with a PRECHARGE, left the two idle
+cycles that `doc/sdram.rst` specifies, and issued the WRITE with DQ driven
+and DQM open, which is legal.
+
+The error came from the testbench. The board wrapper in
+`tests/tb/sdram_model.sv` copied DQ into the model with a blocking delay,
+which carries one change per delay. In the top-level testbench it is fed
+from the shared DQ net, which the device releases 2.3 ns before the FPGA
+drives it, so the wrapper missed the drive and the model saw an undriven
+write cycle. A scratch channel testbench that wires DQ the same way
+reproduced the error on the 5928c1f controller and on the reworked one,
+and passed once the wrapper copied DQ with a transport delay, which is the
+fix in a2cef3c. The channel testbench in `tests/sdram` feeds the wrapper
+from the FPGA's output register and never saw it. No channel or top case
+of the CI set has a write waiting behind a read burst with the shared
+net, so there is no short regression case for it yet.
+
+## Two frames
+
+The two-frame run on 2c5c2fd passed on every check. Each lane learned
+all 720 lines in frame 0 and took every line from the SDRAM in frame 1,
+with no skip, no raw line and no failed line, and the DMA of each lane
+moved 1.78 to 2.05 million words in about 6.3 million SDRAM clocks.
+
+    lane 2 frame 1 (camera frame 1): 720 masks, T 8, fg 921600, raw 0, learned 0, skipped 0
+    lane 2: table 720 of 720 lines valid and equal to the model, registers equal, DMA 2052480 words in 6324967 clocks
+    5768 payloads, all accounted for
+    PASS full_720_two_frames
+
+It ran with the board wrapper that could miss a DQ change, which lets the
+model see a stale DQ for up to 3.25 ns after two quick changes. None of
+the model's checks fired, but the run does not show the fixed wrapper at
+full size. It ran as two processes by hand, the
+simulation and then `check_top.py`, the same steps as `run.sh`.
