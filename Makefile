@@ -16,7 +16,8 @@ model-test:
 
 # top level: lint, testbench, synthesis, packing, place and route
 IMAGE ?= quad720
-SEED ?= 1
+# the committed seed
+SEED ?= 4
 FULL_SEEDS ?= 1 2 3 4
 
 .PHONY: lint top-test top-xcheck top-full coverage top-netlist synth pack pnr pnr-report full

@@ -165,7 +165,11 @@ them in place of the black boxes after checking their ports.
 more easily.
 
 Place and route runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8``
-with ``constraints/board.lpf``, ``--placer static`` and one thread. The
+with ``constraints/board.lpf``, ``--placer heap`` and one thread, and
+``PNR_PLACER=static`` selects the other placer. At 91% of the logic cells
+the static placer did not converge on two seeds of earlier netlists, and
+on 2c5c2fd it met every clock on one seed of four where heap met three
+(``runs/pnr/quad720``). The committed seed is 4. The
 LPF gives every clock pin its frequency and nextpnr derives the PLL
 outputs, so no clock is left unconstrained, and no option lets a timing
 failure through. ``report.py`` takes the last figure per clock from the

@@ -12,7 +12,9 @@ out=${BUILD_DIR:-build}/pnr/$image/seed$seed${PNR_PLACER:+_$PNR_PLACER}
 mkdir -p "$out"
 
 # Every clock comes from the LPF, and no timing failure is let through.
-placer=${PNR_PLACER:-static}
+# heap is the default placer, because at 91% of the logic cells the static
+# placer did not always converge and met every clock on fewer seeds.
+placer=${PNR_PLACER:-heap}
 options="--85k --package CABGA756 --speed 8 --seed $seed --placer $placer --threads 1"
 key=$(python3 scripts/flow/input_key.py "$netlist" constraints/board.lpf scripts/flow/pnr.sh \
       -- "$options" "$(nextpnr-ecp5 --version 2>&1)" "$(ecppack --version 2>&1 | head -1)")

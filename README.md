@@ -43,7 +43,7 @@ state checked against the model), the four-state reset run of the top
 level in Icarus, synthesis of the whole image with
 packing for the device, and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
-to `build/`. On this machine the set takes about 8 minutes with 8 jobs.
+to `build/`. On this machine the set takes about 16 minutes with 8 jobs, most of it the four-state run.
 
 Outside CI:
 
@@ -51,13 +51,19 @@ Outside CI:
 | --- | --- |
 | `make model` | the Murphi models of the line-slot protocol, about 4 minutes |
 | `make ratio` | coded ratio, line-rate channel load and fixed against floating point on full-size scenes, about 25 minutes on 4 cores |
+| `make top-full` | the top-level testbench with four cameras at 1280 x 720 over four frames, about two and a half hours |
+| `make coverage` | line coverage of `rtl/` by the top-level testbench against the 90% bar, about six minutes |
+| `make top-netlist` | the steady case on the synthesized quad720 netlist, about an hour |
 | `make pnr IMAGE=quad720 SEED=n` | full place and route of one seed, about an hour |
 | `make full` | synthesis, packing and place and route of quad720 on seeds 1 to 4 |
 
 ## Status
 
 Figures come from the runs named in each row, recorded in `runs/` and in
-the unit documents, on the commit that landed each run.
+the unit documents, with the commit that each run was made on. The
+place-and-route figures come from commits 2c5c2fd and 6228afa. Of the
+commits after 6228afa only 98244c9 (NV in 18 bits) changes the RTL, and
+it was tested in CI and timed as a lane alone, but not placed and routed.
 
 ### Met
 
@@ -70,23 +76,36 @@ the unit documents, on the commit that landed each run.
 | two-lane split equal to the whole frame (model) | 0 differences at 1920 x 1080 and 640 x 360 | `runs/coded_ratio` split check |
 | line-slot protocol model-checked | five configurations without error or deadlock, nine seeded faults caught | `make model`, `doc/protocol_check.rst` |
 | every port has its pin and I/O standard | 318 ports on 318 balls, checked against the package database | `scripts/check_lpf.py` |
-| shell units and lane units timed alone | see the table | `runs/ooc` |
-| quad720 top level against the model on short frames | steady, slow SDRAM, dropout, reset (a reset of each domain alone in mid-traffic, and a lane reset in the middle of a payload) and threshold-write cases: every mask and statistics payload, line table and stored slot equal to the model | `tests/top` |
-| quad720 placed and routed at full size | lane 92.2 MHz at 90, eth 153.1 at 125, rx 225.3 at 125, cameras 117.6 to 129.2 at 74.25, no hold violation, 92% of the logic cells | `runs/pnr/quad720` |
-| no unknown control output after reset (four-state run) | 8,991 checks of every control output on the elaborated netlist in Icarus, none unknown | `tests/top/run.sh --icarus` |
+| quad720 top level against the model on short frames | steady, slow SDRAM, dropout, reset (each domain alone in mid-traffic, and a lane reset in the middle of a payload) and threshold-write cases: every mask and statistics payload, line table and stored slot equal to the model | `tests/top`, CI |
+| quad720 top level against the model at 1280 x 720 over several frames | two frames of four cameras: 5,768 payloads, every line table and slot equal to the model, no line skipped, 2c5c2fd | `runs/top_full` |
+| quad720 placed and routed at full size, every clock met | heap seeds 2, 3 and 4 and static seed 4 of 2c5c2fd, heap seeds 2 and 4 and static seed 4 of 6228afa: lane 90.6 to 97.3 MHz at 90, SDRAM 133.7 to 151.5 at 133.33, eth, rx and cameras with margin, no hold violation, 91% of the logic cells | `runs/pnr/quad720` |
+| no unknown control output after reset (four-state run) | 8,991 checks of every control output on the elaborated netlist in Icarus, none unknown | `tests/top/run.sh --icarus`, CI |
+| testbench passes on the synthesized netlist | steady case on the quad720 netlist of 5928c1f, every payload, table and slot equal to the model, and it fails with one LUT inverted | `runs/netlist` |
+| 90% of the RTL's lines covered by the top-level testbench | 94.88% of the quad720 image (2,926 of 3,084 lines) on 2c5c2fd | `runs/coverage` |
+| lane resets never put a cut payload on the wire | 40 lane resets per seed on four seeds at every phase of the payload path, 15 planted faults caught | `tests/mac` |
 | lane pair equal to the model on steady scenes | five cases at 640 and 1280 wide | `tests/pair` |
 
 ### Open
 
-- **SDRAM clock closure.** The first full place and route misses the
-  SDRAM clock: 110.1 MHz against 133.33 (`runs/pnr/quad720`). Only seed 1
-  was run, on the integration sources just before they were committed.
+- **Timing on every seed.** With the heap placer, now the default, every
+  clock is met on seeds 2, 3 and 4 of 2c5c2fd and on seeds 2 and 4 of
+  6228afa, which is what a release asks of the committed seed (4) and one
+  other. The other runs miss the lane clock (80.5 to 89.6 MHz), always on
+  the loop through the receiver-to-lane register slice and the lane's
+  stream ready, or the SDRAM clock (126.6 to 132.2 MHz on static seeds 2
+  and 3 of 2c5c2fd, from reset flops that synthesis had merged, and 126.9
+  on static seed 1 of 6228afa) (`runs/pnr/quad720`).
 - **dual1080.** The lane pair passes its steady cases, but the left lane
   does not yet decide skips, abandons and table clears for both lanes, so
   those cases are not built, and the pair meets 105.7 MHz alone against
-  120. The top level stops elaboration for `IMAGE = "dual1080"`.
-- **Release runs.** No full-length 1920 x 1080 run in Verilator and no
-  netlist smoke test yet.
+  120. The top level stops elaboration for `IMAGE = "dual1080"`, so the
+  shell's cell sites are not yet shared between two routed images.
+- **Four full-size frames.** The first four-frame run at 1280 x 720
+  stopped at 101 ms on an SDRAM bus error from the testbench's board
+  wrapper (fixed in a2cef3c), and the run on the fixed wrapper did not
+  finish within this round (`runs/top_full`).
+- **Release runs.** No full-length 1920 x 1080 run, and the netlist smoke
+  test takes about an hour (`make top-netlist`), so it runs outside CI.
 
 ### Known issues
 
@@ -99,18 +118,25 @@ the unit documents, on the commit that landed each run.
   raw, above the 0.76 break-even at 85%. Its line period still loads the
   channel to 0.836 only, because the line read in the same period is
   cheaper.
-- The noise variance in the statistics payload saturates at 65,535
-  (DR-17).
 - Out of context, the SDRAM channel reaches 180.1, 166.9 and 167.9 MHz on
   seeds 1 to 3 against its 177 MHz aim (limited by the write FIFO's block
-  RAM, read without its output register, into the DMA's head register), the MAC's
-  eth clock meets 166 MHz with less than 1% to spare on two seeds of
-  three, and the lane reaches 117.0, 122.9 and 123.8 MHz on seeds 1 to 3
-  against 120, limited inside the state decoder (`runs/ooc`).
-- The first synthesis of the whole quad720 image needed 116% of the
-  device's logic cells. The time-shared state codec brought the lanes
-  from about 18k to about 14.3k LUT sites each, and the placed image uses
-  92% of the logic cells, so the placement margin is small (DR-19).
+  RAM, read without its output register, into the DMA's head register),
+  and the MAC's eth clock meets 166 MHz with less than 1% to spare on two
+  seeds of three (`runs/ooc`).
+- The lane alone misses its 120 MHz aim on some seeds, limited inside the
+  state decoder and encoder: 117.0, 122.9 and 123.8 MHz on seeds 1 to 3
+  before the NV change, and 114.6, 117.6 and 117.5 MHz with it (2c5c2fd
+  with the change applied), although the change touches none of those
+  paths and makes the netlist smaller (`runs/ooc`).
+- In the full device the lane clock can be limited by the register slice
+  between a receiver and its lane, because the lane's stream ready depends
+  on the offered word (87.9 MHz on static seed 1 of 2c5c2fd).
+- The logic cells are at 91% after packing (76,085 TRELLIS_COMB on
+  2c5c2fd), against about 65% in the requirements' budget. A lane is
+  about 14.0k LUT sites against the 9,900 LUTs estimated, and the state
+  decoder, encoder and detection are each above their estimate
+  (`scripts/flow/lane_units.sh`, DR-19). At this fill the static placer
+  did not converge on two seeds of earlier netlists.
 - The register file takes 1.5k LUTs against the 1k estimate, mostly its
   read multiplexer over the lane status wires.
 - The time-shared codec needs more than a line period for a line coded
@@ -122,6 +148,14 @@ the unit documents, on the commit that landed each run.
   evenly coded break-even and raw lines are held to 2.5 clocks per pixel.
   Alone, the encoder reaches 130.7, 119.9 and 126.0 MHz on seeds 1 to 3
   against 120, and the decoder 120.3 to 122.4 (`doc/codec.rst`).
+- A lane reset while that lane's frame is on the wire cuts the frame.
+  The MAC testbench covers it, but no top-level case reaches it, so the
+  top-level coverage of `eth_tx.sv` fell to 88.2%.
+- No top-level case writes a line raw, aborts a write-back (FRAME_SIZE
+  written during traffic), drives MDIO, writes MODEL or sends RX_ER
+  (`runs/coverage`). The unit testbenches cover these.
+- The SDRAM board wrapper's missed DQ change (`runs/top_full`) has no
+  short regression case in `tests/sdram` yet.
 - Paths between unrelated clocks are not bounded by the constraints, so
   the skew of Gray-coded buses is checked only in the receiver's own
   out-of-context run.
@@ -134,3 +168,5 @@ the unit documents, on the commit that landed each run.
   missing pins at the quad720 lane instances (`scripts/flow/lint.vlt`).
 - The lane feeds change detection one row late to meet the abandon
   rule, which costs 3 EBR and a line of mask latency.
+- The scene `binary_noise` joins the default scene list of `make ratio`,
+  whose recorded figures in `runs/` predate it.

@@ -20,7 +20,7 @@ hour.
 | `full_720`, 4 frames | 5928c1f, with the timeout of the short cases | 26.7 ms | 1,356 s | stopped by hand: every stream went down and up in every line, no payload |
 | `full_720`, 4 frames | 5928c1f, camera timeout 2.0 ms | 101.37 ms | 6,152 s | failed: `E_BUS` in the SDRAM model of channel 2 in camera frame 3, "write data is not driven" |
 | `full_720_two_frames`, 2 frames | 2c5c2fd and this case, board wrapper before the fix below | 69 ms | 4,423 s simulation, 16 min check | **pass**: 5,768 payloads all accounted for, every line table (720 of 720 lines) and slot equal to the model, no line skipped or stored raw |
-| `full_720`, 4 frames | a2cef3c | FULL4SIM | FULL4TIME | FULL4RESULT |
+| `full_720`, 4 frames | a2cef3c | 112.8 ms when this was written | 6,840 s so far | still running: no SDRAM model or testbench error, past the 101.37 ms of the earlier stop, so the fixed wrapper holds there; not checked against the model |
 
 ## The SDRAM bus error
 

@@ -1,4 +1,129 @@
-# quad720, first full place and route
+# quad720 place and route
+
+The latest runs come first. Every run below used nextpnr-ecp5 0.11.1 with
+`--85k --package CABGA756 --speed 8`, `constraints/board.lpf`, one thread
+and no option that lets a timing failure through.
+
+## Commit 6228afa: reset bridges kept apart
+
+The same eight runs on 6228afa, whose only change to the netlist is that
+reset bridges and synchronizers are no longer merged (44,610 flip-flops
+after packing against 44,226, and 76,052 TRELLIS_COMB):
+
+| Placer, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| static 1 | **80.52** | **126.92** | 148.19 | 199.08 | 108.3 to 119.4 | 0 | 4,549 s | fails the lane and SDRAM clocks |
+| static 2 | **87.57** | 143.33 | 163.59 | 175.84 | 109.0 to 119.3 | 0 | 3,914 s | fails the lane clock |
+| static 3 | **89.06** | 150.42 | 137.61 | 202.63 | 113.2 to 121.0 | 0 | 3,820 s | fails the lane clock |
+| static 4 | 92.65 | 147.12 | 151.61 | 189.65 | 106.6 to 114.0 | 0 | 4,186 s | meets every clock |
+| heap 1 | **87.42** | 134.03 | 125.82 | 169.29 | 111.8 to 122.9 | 0 | 5,626 s | fails the lane clock |
+| heap 2 | 91.49 | 138.26 | 134.50 | 174.06 | 115.7 to 124.2 | 0 | 5,396 s | meets every clock |
+| heap 4 | 90.57 | 136.35 | 134.35 | 169.43 | 107.4 to 119.2 | 0 | 5,228 s | meets every clock |
+| heap 3 | **88.72** | 141.78 | 140.57 | 220.31 | 108.5 to 119.0 | 0 | 4,144 s | fails the lane clock |
+
+With the heap placer seeds 2 and 4 meet every clock, so the committed
+seed and one other close on this commit too, and with the static placer
+seed 4. `placement_6228afa_seed4.png` shows the static seed 4 placement.
+
+The SDRAM clock gains on the seeds that failed it before (126.6 to 143.3
+and 132.2 to 150.4 MHz on static seeds 2 and 3), and its worst paths no
+longer start at a shared reset flop. The lane clock is now the limit, and
+every lane miss is the same loop through the receiver-to-lane register
+slice and the lane's stream ready:
+
+    clk_lane -> clk_lane: 12.42 ns, 9 logic levels
+        from u_shell.g_stream[3].u_slice.out_data
+        to   u_shell.g_stream[3].u_slice.out_valid
+    clk_lane -> clk_lane: 11.27 ns, 7 logic levels
+        from u_shell.g_rx[3].u_rx.lane_rst_line
+        to   u_shell.g_stream[3].u_slice.spare_data
+
+The slice registers the word it offers, but the lane decides its ready
+from that word (line start, line end, frame start) and the slice uses the
+ready in the same clock for its own registers. The fix is to let the lane
+take any word into a register of its own and decide a clock later, so
+that its ready depends only on its own state. It was not made in this
+round.
+
+Not checked in these runs: the dual1080 image (not built), and the SDRAM
+and RGMII pad timing, which nextpnr does not model (see the hand budget
+in `doc/sdram.rst`).
+
+## Commit 2c5c2fd: four seeds, two placers
+
+The netlist of commit 2c5c2fd (`scripts/flow/synth.sh quad720`) was
+placed and routed on seeds 1 to 4 with the static placer, then the
+default, and with the heap placer, eight nextpnr processes side by side on
+a shared machine. With the script as it is now, the same runs are
+
+    PNR_PLACER=static scripts/flow/pnr.sh quad720 N
+    scripts/flow/pnr.sh quad720 N
+
+These runs made heap the default placer and seed 4 the committed seed.
+
+Synthesis gave 70,115 LUT sites (83.8%), 44,770 flip-flops, 172 block
+RAMs and 52 multipliers, the lanes 13,947 to 14,014 LUT sites each. After
+packing nextpnr counts 76,085 TRELLIS_COMB (91.0%), 757 fewer than the
+first run, mostly because the lane RAMs lost their read-during-write
+bypass. Every one of the eight placements converged.
+
+| Placer, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| static 1 | **87.94** | 134.10 | 136.00 | 209.51 | 112.5 to 125.1 | 0 | 3,598 s | fails the lane clock |
+| static 2 | 96.14 | **126.61** | 145.22 | 225.68 | 116.9 to 126.0 | 0 | 3,630 s | fails the SDRAM clock |
+| static 3 | 93.01 | **132.24** | 149.68 | 223.11 | 114.5 to 122.8 | 0 | 3,778 s | fails the SDRAM clock |
+| static 4 | 97.31 | 133.67 | 145.24 | 211.24 | 109.4 to 119.8 | 0 | 3,520 s | meets every clock |
+| heap 1 | **89.64** | 136.82 | 149.99 | 172.03 | 120.8 to 131.7 | 0 | 6,403 s | fails the lane clock |
+| heap 2 | 93.10 | 135.12 | 146.48 | 203.21 | 117.4 to 126.0 | 0 | 4,080 s | meets every clock |
+| heap 3 | 95.25 | 136.65 | 138.06 | 180.25 | 118.5 to 124.8 | 0 | 6,486 s | meets every clock |
+| heap 4 | 95.28 | 151.49 | 129.72 | 211.73 | 113.4 to 125.6 | 0 | 3,743 s | meets every clock |
+
+With the heap placer seeds 2, 3 and 4 meet every clock, hold included,
+and seed 1 misses the lane clock by 0.4%. With the static placer only
+seed 4 meets every clock. Every routed design's bitstream packs. The heap
+runs took longer (3,743 to 6,486 s against 3,520 to 3,778 s), partly
+because the machine was busier when they routed. `placement_2c5c2fd_seed4.png` shows the static seed 4
+placement.
+
+The SDRAM clock misses of seeds 2 and 3 start at a reset flop on the
+read side of the DMA's command FIFO and end at the block RAM of another
+FIFO of the same channel:
+
+    clk_sdram -> clk_sdram: 7.90 ns, 2 logic levels
+        from u_shell.g_sdram[0].u_channel.u_dma.u_cmd_fifo.u_wr_down_r.meta
+        to   u_shell.g_sdram[0].u_channel.u_dma.u_write_fifo.mem.0.0
+    clk_sdram -> clk_sdram: 7.56 ns, 2 logic levels
+        from u_shell.g_sdram[0].u_channel.u_dma.u_cmd_fifo.rd_rst
+        to   u_shell.g_sdram[0].u_channel.u_dma.u_read_fifo.mem.0.1
+
+yosys had merged the reset bridges and synchronizers of every FIFO that
+shares the SDRAM clock and the channel reset into one set of flops, which
+then drove the read enables of all of them across the channel. Commit
+6228afa keeps each bridge and synchronizer apart.
+
+The lane miss of static seed 1 runs from the register slice between a
+receiver and its lane, through the lane's stream ready, which depends on
+the offered word, back into the slice's spare register:
+
+    clk_lane -> clk_lane: 11.37 ns, 9 logic levels
+        from u_shell.g_stream[3].u_slice.out_valid
+        to   u_shell.g_stream[3].u_slice.spare_data
+
+It is not fixed. The lane's stream ready has to come from a flop for the
+slice to cut this loop. The lane's limit on the passing seeds is reset
+fan-out (seed 4, 10.28 ns from the lane's reset bridge in the clock and
+reset unit into the read FIFO's block RAM) or the noise divider (heap
+seed 4, 10.49 ns).
+
+For comparison, the netlist of commit 5928c1f placed with the heap
+placer reached 93.61 MHz (lane) and 119.39 MHz (SDRAM) on seed 2 in
+5,789 s, and 88.87 and 103.35 MHz on seed 1 in 4,691 s, while the static
+placer on seed 3 was still in its analytic placement after 1,686
+iterations (about 40 minutes, the overlap penalty rising) and was
+stopped. The SDRAM channel and DMA changes of 2c5c2fd account for the
+SDRAM clock's step from 103 to 120 MHz to 126 to 151 MHz.
+
+## First full place and route
 
 The whole quad720 image (four lanes, the shell, the clock, reset and I/O
 layer, every board port on its pin) was synthesized with `synth_ecp5` and
@@ -15,7 +140,7 @@ quad720) and in the forwarded SDRAM clock phase, now 126 degrees as the
 I/O budget recommends instead of 180. The figures below are the first
 full placement, not a figure of the committed tree.
 
-## Result
+### Result
 
 The run took 3,856 s on one core, of which 898 s were the simulated
 annealing that refines the analytic placement and most of the rest was
@@ -57,7 +182,7 @@ LUT-RAM cell):
 four quarters, the SDRAM channels sit at the left and right edges next to
 their banks, and the MAC and register file in the centre.
 
-## Worst paths (from the report)
+### Worst paths (from the report)
 
     clk_sdram -> clk_sdram: 9.09 ns, 6 logic levels
         from u_shell.g_sdram[3].u_channel.u_lane_sync.meta
@@ -69,7 +194,7 @@ their banks, and the MAC and register file in the centre.
         from u_shell.u_mac.g_lane[0].u_fifo.u_fifo.mem.0.0
         to   u_shell.u_mac.u_tx.picked_length
 
-## What the next run changes
+### What the next run changes
 
 The SDRAM path runs from the controller's request synchronizer through
 the read-start decision, six levels spread over a long route. The
@@ -92,7 +217,7 @@ Not checked in this run: other seeds, the dual1080 image (not built),
 and the SDRAM and RGMII pad timing, which nextpnr does not model (see the
 hand budget in `doc/sdram.rst`).
 
-## Seed 2
+## Seed 2 of a later netlist
 
 A second run, `make pnr IMAGE=quad720 SEED=2`, on a later lane version
 (70,691 LUT sites, 76,573 TRELLIS_COMB after packing, 91%), was still in
