@@ -43,7 +43,7 @@ state checked against the model), the four-state reset run of the top
 level in Icarus, synthesis of the whole image with
 packing for the device, and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
-to `build/`. On this machine the set takes about 16 minutes with 8 jobs, most of it the four-state run.
+to `build/`. On this machine the set takes about 21 minutes with 8 jobs, bounded by the four-state run (16 minutes).
 
 Outside CI:
 
