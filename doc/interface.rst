@@ -240,7 +240,16 @@ the wire:
 * Frames and queued payloads of the other lanes are not affected.
 
 A cut frame does not count in ETH_TX_FRAMES and does not use up an IP
-identification, and a lane reset counts nothing in ETH_TX_DROPPED.
+identification, and a lane reset counts nothing in ETH_TX_DROPPED. The
+payload that lane ``k`` was writing when its FIFO went into reset, by a
+lane or a MAC reset, counts in bits 15..0 of DROPPED ``k``.
+
+A payload is never lost because its FIFO is full. ``pay_ready`` stays low
+until there is room, and the FIFO holds the longest payload the MAC takes
+(368 of 512 words). The lane holds its payloads in a FIFO of its own
+meanwhile and drops a mask line or statistics payload whole when that FIFO
+has no room for it. Those drops are not visible at the lane's ports and
+are not counted.
 
 .. list-table:: Payload header word
    :header-rows: 1
@@ -545,9 +554,17 @@ writes.
      - RO
      - 0
      - SDRAM clocks in which channel k was not idle
+   * - 0x010B + 0x20 k
+     - DROPPED
+     - RO
+     - 0
+     - bits 15..0 payloads that lane k had started when its payload FIFO
+       went into reset, 31..16 frame starts that lane k took while
+       ``dma_up`` was low. Cleared only by the register file reset
 
 Counters wrap. In dual1080 the lane-level registers of lanes 1 and 3
-mirror the pair decisions of lanes 0 and 2. FRAME_SIZE of lanes 1 and 3
+mirror the pair decisions of lanes 0 and 2, except DROPPED, which counts
+at each lane's own ports in both images. FRAME_SIZE of lanes 1 and 3
 reads the left lane's value and ignores writes, and a write to FRAME_SIZE
 0 or 2 clears the line tables of both lanes of the pair. Undefined
 register bits read as zero and ignore writes. The read snapshot is taken
@@ -555,6 +572,16 @@ register bits read as zero and ignore writes. The read snapshot is taken
 and low, CS setup and CS high each at least 22.2 ns, and hold MOSI 25 ns
 after the rising SCK edge. After reset the port ignores a transfer until
 it has seen chip select high.
+
+DROPPED is counted in the shell on the lane clock, so neither field
+crosses a clock domain. A payload counts when at least one of its words
+has been accepted, its last word has not, and ``pay_fifo_in_reset`` of
+that lane rises. This is the payload that the lane drops and that never
+reaches the wire. A frame start counts when the lane accepts the frame
+start word on its stream port while its ``dma_up`` is low, which is the
+frame the lane takes and drops without any state. A lane reset or a MAC
+reset does not clear DROPPED, because those resets are what cut payloads
+and hold ``dma_up`` low.
 
 Requests that meet
 ------------------

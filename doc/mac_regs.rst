@@ -33,12 +33,18 @@ second word only 50 byte times later, which covers that skew. An
 assertion in ``eth_tx`` stops a simulation if a word is ever missing
 during a payload.
 
-The read side of each FIFO has one register after the block RAM, because
-the RAM's clock-to-output (about 4 ns) leaves too little of the 6 ns
-budget for any logic behind it. For the same reason the transmitter
-registers its pops (``rd_ready``) a clock ahead, and a simulation
-assertion checks that each registered pop matches the state it was made
-for.
+The RAM's clock-to-output (about 4 ns) leaves too little of the 6 ns
+budget for any logic or long route behind it. The RAM output therefore
+feeds only ``ram_copy``, a copy taken every clock with no enable and no
+reset, which the placer can put beside the RAM. A word popped from the ``dc_fifo`` is in ``ram_copy`` one clock later
+and moves into the output register, or into a skid register when the
+transmitter holds the output. The FIFO pops a word only when one of those
+two will have room for it (at most two words held or in flight), and a
+simulation assertion checks this. The output register also carries the
+length check of its word (``rd_length_ok``), so the arbiter selects a
+flag instead of comparing a selected length. The transmitter registers its
+pops (``rd_ready``) a clock ahead, and another assertion checks that each
+registered pop matches the state it was made for.
 
 Each FIFO is reset by the MAC reset and by its own lane's reset. The lane
 side goes into reset at once, together with the lane, as in every
@@ -131,7 +137,10 @@ Framing
 The transmitter waits in GAP for 10 clocks after every frame. IDLE then
 takes the registered round-robin pick and CHECK looks at the length word
 of the payload, which brings the inter-frame gap to exactly 12 byte times
-when lanes are backed up. The frame is built one byte per clock.
+when lanes are backed up. The requests are registered before the pick,
+so the pick in IDLE is two clocks old. A request is withdrawn only by the
+transmitter or by a FIFO reset, and CHECK catches the reset. The frame is
+built one byte per clock.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +182,13 @@ A lane FIFO in reset
 A lane's request is masked while its ``rd_in_reset`` is high. A frame
 depends on its lane's FIFO from CHECK until its last payload word has
 been read, that is in CHECK, PREAMBLE, HEADER and in PAYLOAD until the
-last word is seen. If ``rd_in_reset`` of that lane rises in one of these
-states, the transmitter pops nothing more and goes to GAP with the count
-at zero. Any frame bytes already sent are cut, because ``gen_en`` is not
+last word is seen. The transmitter keeps this as a one-hot mask of the
+lane (``held``), set and cleared with the state, because ``rd_in_reset``
+comes from a gate in the ``dc_fifo`` and leaves little of the clock for
+a lane multiplexer and a state decode. A simulation assertion checks the
+mask against the state on every clock. If ``rd_in_reset`` of that lane
+rises in one of these states, the transmitter pops nothing more and goes
+to GAP with the count at zero. Any frame bytes already sent are cut, because ``gen_en`` is not
 set again and TX_EN drops one clock later. A frame in PAD or FCS, or in
 PAYLOAD after an early last word, needs nothing more from the FIFO and
 finishes. If its payload ran past the length word, the FIFO reset
@@ -354,6 +367,20 @@ has been released, and SOFT_RESET bit 12 then reads zero. ``mac_up``
 (lane clock) is high when every FIFO side and the eth logic are out of
 reset, for testbenches and status, so it also drops during a lane reset.
 
+Cut payloads
+~~~~~~~~~~~~
+
+``eth_mac`` counts, per lane, the payloads that were cut at the port by a
+reset of the lane's payload FIFO (``pay_cut``, bits 15..0 of DROPPED).
+A flag is set when a word other than the last is accepted and cleared
+when the last word is accepted. ``pay_fifo_in_reset`` goes through a
+two-flop synchronizer (it rises at any point of the lane clock), and its
+rising edge clears the flag and counts one if the flag was set.
+``pay_ready`` is low from the first moment of the reset, so the flag
+cannot change before the edge is seen. The counters and the flags are
+reset only by ``rst_regfile``, because a MAC reset or a lane reset is what
+cuts the payloads.
+
 ``eth_mac`` ports
 ~~~~~~~~~~~~~~~~~
 
@@ -374,6 +401,9 @@ The MAC unit testbench ties ``arst_lane`` low.
    * - ``rst_eth``, ``rst_rx``
      - eth, rx
      - ``arst_mac`` through the domain's reset bridge
+   * - ``rst_regfile``
+     - lane
+     - register file reset, for the cut payload counters
    * - ``pay_valid``, ``pay_ready``, ``pay_data``, ``pay_last`` (x 4)
      - lane
      - payload port of each lane
@@ -390,6 +420,9 @@ The MAC unit testbench ties ``arst_lane`` low.
    * - ``tx_frames``, ``tx_dropped``, ``tx_bad``, ``rx_good``, ``rx_bad``
      - lane
      - counters for the register file
+   * - ``pay_cut[3:0][15:0]``
+     - lane
+     - payloads cut by a reset of the lane's FIFO
    * - ``tx_data_rise``, ``tx_data_fall``, ``tx_ctl_rise``, ``tx_ctl_fall``
      - eth
      - to the output DDR cells, ``clk_eth``
@@ -512,8 +545,24 @@ A read takes its value once, 5 to 7 lane clocks after the rising SCK
 edge of the last address bit at the pin, and holds it while the data
 bits are shifted out. The dummy
 byte gives about 530 ns at 15 MHz, far more than the two-clock read
-pipeline needs. The read mux is a one-hot AND-OR over all readable
-registers, which needs about half the LUTs of a case statement.
+pipeline needs. Status registers are read through a one-hot AND-OR,
+which needs about half the LUTs of a case statement and still about
+0.7 LUT per input bit.
+
+Settings (the RW registers other than SOFT_RESET and IRQ_STATUS) are not
+in the AND-OR. Every write that a setting takes is also written, masked to
+its defined bits, into a 32-word copy in distributed RAM, and a read of a
+setting returns the copy. A read never overlaps a write, so the copy
+always equals the registers. The RAM has no reset, so it is loaded with
+the reset values in the 32 lane clocks after ``rst`` falls. A transfer
+needs 24 SCK edges (1.6 us at 15 MHz) before its address is known, so
+no access can reach the copy while it loads, and a simulation assertion
+checks that. The copy is read from the address register and is ready in
+the clock in which the snapshot is taken.
+
+The frame starts taken while the channel is down are counted here, from
+one-clock pulses that the shell registers from each lane's stream port
+and ``dma_up``.
 
 Soft resets and interrupts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,9 +646,13 @@ and require it to fail.
    * - ``tb_spi_regs``
      - every register's reset value and access type at 15 MHz, unlisted
        addresses, soft resets, RW1C precedence, the interrupt output,
-       the read snapshot, ignored and cut transfers, MDIO write and read,
-       a reset in the middle of a write and a write in the first clock
-       after reset, and a read and a write at 1 MHz, in both images
+       the read snapshot, frame starts with the channel down counted in
+       DROPPED (pulses on several lanes in one clock and on consecutive
+       clocks, then cleared by the register file reset), frame sizes read
+       back after illegal writes, ignored and cut transfers, MDIO write
+       and read, a reset in the middle of a write and a write in the
+       first clock after reset, and a read and a write at 1 MHz, in both
+       images
 
 ``rgmii_phy_model`` also checks the preamble, the IP identification
 sequence, the padding and that TX_CTL and TXD are never unknown during a
@@ -618,9 +671,12 @@ for word and in order per lane, that no cut payload is sent or joined to
 another, that every lost payload had a reset that allows its loss, that
 only the reset lane's frame is cut and within five eth clocks, the frame
 counter, the IP identification sequence, the drop counter, the FIFO
-flags and a payload offered in the first clock after the reset. With
-``arst_lane`` disconnected it fails on a joined payload, and 15 planted
-faults each fail their own check. At the top level ``lane_payload_reset``
+flags, a payload offered in the first clock after the reset, and at the
+end the cut payload count of every lane against the payloads it saw cut.
+With ``arst_lane`` disconnected it fails on a joined payload, and 16
+planted faults each fail their own check. ``tb_eth_mac`` checks that each
+MAC reset with lane 0 halfway through a payload counts exactly one cut on
+lane 0 and none on the others. At the top level ``lane_payload_reset``
 and ``resets`` reset a lane in mid-traffic.
 
 Timing
@@ -637,44 +693,50 @@ and lane at 120 MHz.
    * - Block
      - LUT4
      - FF
-     - DP16KD
+     - Other
      - Clock
      - Fmax, seeds 1, 2, 3
    * - ``eth_mac``
-     - 1790
-     - 2142
-     - 4
+     - 2093
+     - 2610
+     - 4 DP16KD
      - eth
-     - 170.1, 166.8, 166.7 MHz
+     - 167.9, 168.8, 165.4 MHz
    * -
      -
      -
      -
      - lane
-     - 149.5, 150.4, 145.3 MHz
+     - 171.9, 172.1, 157.1 MHz
    * -
      -
      -
      -
      - rx
-     - 226.7, 246.3, 191.1 MHz
+     - 250.3, 238.3, 263.0 MHz
    * - ``spi_regs``
-     - 1571
-     - 790
-     - 0
+     - 1503
+     - 876
+     - 16 DPR16X4
      - lane
-     - 189.5 MHz (seed 1)
+     - 148.6 MHz (seed 1)
 
-The eth clock meets 166 MHz on all three seeds, but with less than 1% to
-spare on seeds 2 and 3. The worst eth paths are the block RAM
-clock-to-output (4.3 ns) into a payload FIFO's read register (seeds 1
-and 3), and the round-robin pick through the length word mux into the
-length check (``picked_ok``, seed 2). Neither passes through the lane
-reset logic. The settings handshake path from ``hold`` to ``eth_value``
-routes in 1.3 ns on seed 1, well inside its 16 ns bound.
+The eth clock misses 166 MHz on seed 3 and has under 2% to spare on the
+other two. Before the output pipeline and the arbiter changes it reached
+171.1, 164.5 and 163.6 MHz on the same three seeds. Two kinds of path
+remain. One is the block RAM output into ``ram_copy`` (4.3 ns in the RAM
+and 1.7 ns of routing on seed 2), because the placer does not keep the
+copy beside the RAM. The other starts at the ``rd_in_reset`` gate in the
+``dc_fifo`` and ends in the transmitter's request and length registers
+(seeds 1 and 3). Using the RAM's own output register would remove the
+first, and it needs a change to ``dc_fifo``.
 
 The register file is larger than the 1,000 LUTs in the estimate. Most of
-it is the read mux over 36 lane status inputs of 32 bits (about 930
-LUTs), which status wires into the register file make unavoidable.
-Reading each lane's counters through a request to the lane, which would
-then mux its own nine counters, would bring it under the estimate.
+it is the AND-OR over 40 lane status inputs of 32 bits, which status
+wires into the register file make unavoidable. With ``synth_ecp5
+-nowidelut`` it maps to 1,490 LUT4 and 16 DPR16X4. The same register
+file with the settings in the AND-OR takes 1,650 LUT4, and after packing
+(``timing.sh``, seed 1) 1,843 logic cells against 1,781 and 16 RAM write
+cells with the copy. Reading each lane's counters through a request to
+the lane, which would then mux its own counters, would bring it under the
+estimate.

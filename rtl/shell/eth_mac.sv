@@ -12,6 +12,7 @@ module eth_mac #(
     input  logic [3:0]       arst_lane,
     input  logic             rst_eth,
     input  logic             rst_rx,
+    input  logic             rst_regfile,
 
     // lane clock side
     input  logic             clk_lane,
@@ -35,6 +36,7 @@ module eth_mac #(
     output logic [15:0]      tx_bad,
     output logic [31:0]      rx_good,
     output logic [31:0]      rx_bad,
+    output logic [3:0][15:0] pay_cut,
 
     // transmit, eth clock
     input  logic             clk_eth,
@@ -56,7 +58,7 @@ module eth_mac #(
     reset_bridge u_lane_reset (.clk(clk_lane), .arst(arst_mac), .rst(lane_rst));
 
     // payload FIFOs
-    logic [3:0]       rd_valid, rd_ready, rd_last, rd_packet, rd_in_reset;
+    logic [3:0]       rd_valid, rd_ready, rd_last, rd_length_ok, rd_packet, rd_in_reset;
     logic [3:0][31:0] rd_data;
 
     for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -73,9 +75,36 @@ module eth_mac #(
             .rd_ready     (rd_ready[k]),
             .rd_data      (rd_data[k]),
             .rd_last      (rd_last[k]),
+            .rd_length_ok (rd_length_ok[k]),
             .rd_packet    (rd_packet[k]),
             .rd_in_reset  (rd_in_reset[k])
         );
+    end
+
+    // payloads cut by a FIFO reset
+    // These count on the register file's reset, because a MAC or lane reset
+    // is what cuts a payload. The FIFO reset is synchronized before use and
+    // only its rising edge counts. pay_ready is low from the first moment
+    // of the reset, so the open flag holds until the edge is seen.
+    for (genvar k = 0; k < 4; k++) begin : g_cut
+        logic in_reset, in_reset_last, writing;
+
+        sync_bit u_in_reset (.clk(clk_lane), .rst(rst_regfile), .d(pay_fifo_in_reset[k]), .q(in_reset));
+
+        always_ff @(posedge clk_lane or posedge rst_regfile)
+            if (rst_regfile) begin
+                in_reset_last <= 1'b0;
+                writing       <= 1'b0;
+                pay_cut[k]    <= '0;
+            end else begin
+                in_reset_last <= in_reset;
+                if (in_reset && !in_reset_last) begin
+                    writing <= 1'b0;
+                    if (writing) pay_cut[k] <= pay_cut[k] + 1'b1;
+                end else if (pay_valid[k] && pay_ready[k]) begin
+                    writing <= !pay_last[k];
+                end
+            end
     end
 
     // settings to the eth clock
@@ -117,6 +146,7 @@ module eth_mac #(
         .rd_valid        (rd_valid),
         .rd_data         (rd_data),
         .rd_last         (rd_last),
+        .rd_length_ok    (rd_length_ok),
         .rd_packet       (rd_packet),
         .rd_in_reset     (rd_in_reset),
         .rd_ready        (rd_ready),

@@ -3,8 +3,10 @@
 // starts a payload only once its last word is in the FIFO. The FIFO is
 // reset with its lane as well as with the MAC, and the eth side then goes
 // down on eth_clk with rd_in_reset a clock ahead, because the transmitter
-// keeps running. The read side adds one register after the block RAM.
-module eth_payload_fifo #(
+// keeps running. The read side adds two registers after the block RAM.
+module eth_payload_fifo
+    import eth_pkg::*;
+#(
     parameter int DEPTH_LOG2 = 9
 ) (
     input  logic        arst,
@@ -14,13 +16,17 @@ module eth_payload_fifo #(
     output logic        pay_ready,
     input  logic [31:0] pay_data,
     input  logic        pay_last,
+    // also synchronized as a level by the cut counters in eth_mac
+    /* verilator lint_off SYNCASYNCNET */
     output logic        pay_in_reset,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  logic        eth_clk,
     output logic        rd_valid,
     input  logic        rd_ready,
     output logic [31:0] rd_data,
     output logic        rd_last,
+    output logic        rd_length_ok,
     output logic        rd_packet,
     output logic        rd_in_reset
 );
@@ -58,20 +64,60 @@ module eth_payload_fifo #(
 
     always_ff @(posedge eth_clk) rd_rst <= rd_in_reset;
 
-    // The block RAM output is slow (about 4 ns), so it feeds only this
-    // register and the MAC never sees it directly.
-    assign ram_ready = !rd_valid || rd_ready;
+    // The block RAM output is slow (about 4 ns), so it feeds only ram_copy,
+    // which has no enable and no reset and can be placed beside the RAM. A
+    // word popped from the dc_fifo is in ram_copy one clock later and goes
+    // to the output register or, when that is held, to a skid register. A
+    // word is popped only when one of the two will have room for it.
+    logic [32:0] ram_copy;
+    logic        in_flight, skid_valid, skid_last, skid_length_ok, output_free;
+    logic [31:0] skid_data;
+    logic [1:0]  held;
+
+    always_ff @(posedge eth_clk) ram_copy <= {ram_last, ram_data};
+
+    assign held        = 2'(rd_valid) + 2'(skid_valid) + 2'(in_flight);
+    assign output_free = !rd_valid || rd_ready;
+    assign ram_ready   = held < 2'd2 || (held == 2'd2 && rd_valid && rd_ready);
 
     always_ff @(posedge eth_clk or posedge rd_rst)
         if (rd_rst) begin
-            rd_valid <= 1'b0;
-            rd_data  <= '0;
-            rd_last  <= 1'b0;
-        end else if (ram_ready) begin
-            rd_valid <= ram_valid;
-            rd_data  <= ram_data;
-            rd_last  <= ram_last;
+            in_flight      <= 1'b0;
+            skid_valid     <= 1'b0;
+            skid_data      <= '0;
+            skid_last      <= 1'b0;
+            skid_length_ok <= 1'b0;
+            rd_valid       <= 1'b0;
+            rd_data        <= '0;
+            rd_last        <= 1'b0;
+            rd_length_ok   <= 1'b0;
+        end else begin
+            in_flight <= ram_valid && ram_ready;
+
+            if (output_free) begin
+                if (skid_valid) begin
+                    {rd_last, rd_data} <= {skid_last, skid_data};
+                    rd_length_ok       <= skid_length_ok;
+                end else begin
+                    {rd_last, rd_data} <= ram_copy;
+                    rd_length_ok       <= length_legal(ram_copy[15:0]);
+                end
+                rd_valid <= skid_valid || in_flight;
+            end
+
+            if (in_flight && (skid_valid || !output_free)) begin
+                {skid_last, skid_data} <= ram_copy;
+                skid_length_ok         <= length_legal(ram_copy[15:0]);
+            end
+            skid_valid <= in_flight && (skid_valid || !output_free)
+                          || skid_valid && !output_free;
         end
+
+`ifndef SYNTHESIS
+    always @(posedge eth_clk)
+        if (in_flight && skid_valid && !output_free)
+            $error("eth_payload_fifo: popped word has no room");
+`endif
 
     // completed payloads, lane side
     logic [CW-1:0] done_bin, done_gray;

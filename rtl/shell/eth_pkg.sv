@@ -9,6 +9,11 @@ package eth_pkg;
     localparam int MAX_PAYLOAD   = 1472;
     localparam int GAP_BYTES     = 12;
 
+    // payload length word that the MAC sends
+    function automatic logic length_legal(input logic [15:0] length);
+        return length[1:0] == 2'b00 && length[15:2] != 14'd0 && length <= 16'(MAX_PAYLOAD);
+    endfunction
+
     // Reflected CRC-32, bit 0 of the byte first as on the wire
     function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
         logic [31:0] c;

@@ -24,6 +24,7 @@ module eth_tx
     input  logic [3:0]       rd_valid,
     input  logic [3:0][31:0] rd_data,
     input  logic [3:0]       rd_last,
+    input  logic [3:0]       rd_length_ok,
     input  logic [3:0]       rd_packet,
     // left open where a FIFO stand-in has no reset of its own
     input  logic [3:0]       rd_in_reset = 4'b0,
@@ -51,31 +52,31 @@ module eth_tx
 
     assign idle = (state == IDLE);
 
-    // Round robin pick, registered every clock. Apart from a FIFO reset a
-    // lane's request is withdrawn only by this block, and every payload ends
-    // in GAP, so the pick seen in IDLE is stale only when that lane went
-    // into reset, which CHECK catches.
+    // Round robin pick from registered requests, so the pick is two clocks
+    // old in IDLE. Apart from a FIFO reset a lane's request is withdrawn only
+    // by this block, and every payload ends in at least ten clocks of GAP,
+    // so the pick is stale only when that lane went into reset, which CHECK
+    // catches. The next pick then depends on six flops alone.
     logic [3:0] request;
     logic [1:0] pick, pick_next;
     logic       any_request, any_next;
 
-    assign request = rd_packet & rd_valid & ~rd_in_reset;
+    function automatic logic [1:0] first_after(input logic [3:0] requests, input logic [1:0] previous);
+        for (int i = 1; i <= 4; i++)
+            if (requests[2'(previous + 2'(i))]) return 2'(previous + 2'(i));
+        return previous;
+    endfunction
 
-    always_comb begin
-        pick_next = last_lane;
-        any_next  = 1'b0;
-        for (int i = 4; i >= 1; i--)
-            if (request[2'(last_lane + 2'(i))]) begin
-                pick_next = 2'(last_lane + 2'(i));
-                any_next  = 1'b1;
-            end
-    end
+    assign pick_next = first_after(request, last_lane);
+    assign any_next  = |request;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
+            request     <= '0;
             pick        <= '0;
             any_request <= 1'b0;
         end else begin
+            request     <= rd_packet & rd_valid & ~rd_in_reset;
             pick        <= pick_next;
             any_request <= any_next;
         end
@@ -93,17 +94,20 @@ module eth_tx
     // Until its last word is read a frame depends on its lane's FIFO. The
     // FIFO raises rd_in_reset a clock before its outputs drop, so the lane
     // is let go, and the frame cut, before a word can go missing.
-    logic source_lost;
+    // rd_in_reset arrives late in the clock, so the lane and the states in
+    // which the frame depends on it are kept as a one-hot mask (held), and
+    // source_lost only reaches the registers that a cut must change.
+    logic [3:0] held;
+    logic       source_lost;
 
-    assign source_lost = rd_in_reset[lane] && (state == CHECK || state == PREAMBLE || state == HEADER
-                                               || (state == PAYLOAD && !ended));
+    assign source_lost = |(rd_in_reset & held);
 
-    // length check registered with the pick, so CHECK only reads flops
+    // Each FIFO checks the length of its head word, so the pick selects a
+    // flag here, and CHECK only reads flops.
     logic [15:0] header_length;
     logic        length_ok, picked_ok;
 
-    assign picked_ok = (picked_length[1:0] == 2'b00) && (picked_length >= 16'd4)
-                    && (picked_length <= 16'(MAX_PAYLOAD));
+    assign picked_ok = rd_length_ok[pick];
 
     // header bytes, destination MAC first
     logic [HEADER_BYTES*8-1:0] header;
@@ -200,6 +204,7 @@ module eth_tx
             ended           <= 1'b0;
             flush           <= 1'b0;
             discard         <= 1'b0;
+            held            <= '0;
             gen_byte        <= '0;
             gen_en          <= 1'b0;
             gen_crc         <= 1'b0;
@@ -219,11 +224,7 @@ module eth_tx
             payload_dropped <= 1'b0;
             payload_bad     <= 1'b0;
 
-            if (source_lost) begin
-                count   <= '0;
-                discard <= 1'b0;
-                state   <= GAP;
-            end else case (state)
+            case (state)
                 // IDLE and CHECK add two idle bytes, so the gap is exactly 12
                 GAP: begin
                     count <= count + 1'b1;
@@ -234,6 +235,7 @@ module eth_tx
                     count   <= '0;
                     discard <= 1'b0;
                     if (any_request) begin
+                        held          <= 4'(1 << pick);
                         lane          <= pick;
                         last_lane     <= pick;
                         header_length <= picked_length;
@@ -245,7 +247,10 @@ module eth_tx
                 // decide on the length word of the chosen payload
                 CHECK: begin
                     if (discard) begin
-                        if (word_valid && word_last) state <= GAP;
+                        if (word_valid && word_last) begin
+                            held  <= '0;
+                            state <= GAP;
+                        end
                     end else if (!tx_enable || !length_ok) begin
                         discard         <= 1'b1;
                         payload_dropped <= !tx_enable;
@@ -302,10 +307,12 @@ module eth_tx
 
                     if (pay_index[1:0] == 2'd3 && !ended && word_valid && word_last) begin
                         ended <= 1'b1;
+                        held  <= '0;
                         if (!last_byte) payload_bad <= 1'b1;
                     end
 
                     if (last_byte) begin
+                        held <= '0;
                         if (!ended && !(word_valid && word_last)) begin
                             flush       <= 1'b1;
                             payload_bad <= 1'b1;
@@ -332,6 +339,7 @@ module eth_tx
                         frame_sent <= 1'b1;
                         ident      <= ident + 1'b1;
                         if (flush) begin
+                            held    <= 4'(1 << lane);
                             discard <= 1'b1;
                             state   <= CHECK;
                         end else begin
@@ -342,6 +350,17 @@ module eth_tx
 
                 default: state <= GAP;
             endcase
+
+            // a cut overrides the state's own step
+            if (source_lost) begin
+                count           <= '0;
+                discard         <= 1'b0;
+                held            <= '0;
+                state           <= GAP;
+                gen_en          <= 1'b0;
+                payload_dropped <= 1'b0;
+                payload_bad     <= 1'b0;
+            end
         end
 
     // output stage and FCS
@@ -362,6 +381,12 @@ module eth_tx
         end
 
 `ifndef SYNTHESIS
+    // held must be the lane while the frame depends on its FIFO
+    always @(posedge clk)
+        if (held != ((state == CHECK || state == PREAMBLE || state == HEADER || (state == PAYLOAD && !ended))
+                     ? 4'(1 << lane) : 4'b0))
+            $error("eth_tx: held mask differs from the state");
+
     // rd_ready must equal the pop it was registered for
     always @(posedge clk)
         if (rd_ready != (((state == PAYLOAD && pay_index[1:0] == 2'd3 && !ended) ||

@@ -122,6 +122,8 @@ module kbgs_shell #(
     logic             tx_enable;
     logic [31:0]      eth_tx_frames, eth_rx_good, eth_rx_bad;
     logic [15:0]      eth_tx_dropped, eth_tx_bad;
+    logic [3:0][15:0] payload_cut;
+    logic [3:0]       frame_start_down;
 
     spi_regs #(.VERSION(VERSION)) u_regs (
         .clk                   (clk_lane),
@@ -169,6 +171,8 @@ module kbgs_shell #(
         .threshold_now         (status_threshold_now),
         .dma_words,
         .dma_busy,
+        .payload_cut,
+        .frame_start_down,
         .eth_tx_frames,
         .eth_tx_dropped,
         .eth_tx_bad,
@@ -281,6 +285,13 @@ module kbgs_shell #(
         assign rx_errors[k] = {timeouts, failed_lines};
     end
 
+    // frame starts taken while the SDRAM channel is down
+    always_ff @(posedge clk_lane or posedge rst_regfile)
+        if (rst_regfile) frame_start_down <= '0;
+        else
+            for (int k = 0; k < 4; k++)
+                frame_start_down[k] <= stream_valid[k] && stream_ready[k] && stream_data[k][9:8] == 2'd1 && !dma_up[k];
+
     // SDRAM channels
     for (genvar k = 0; k < 4; k++) begin : g_sdram
         logic [31:0] words_gray, busy_gray;
@@ -330,6 +341,7 @@ module kbgs_shell #(
         .arst_lane,
         .rst_eth,
         .rst_rx,
+        .rst_regfile,
         .clk_lane,
         .pay_valid,
         .pay_ready,
@@ -349,6 +361,7 @@ module kbgs_shell #(
         .tx_bad       (eth_tx_bad),
         .rx_good      (eth_rx_good),
         .rx_bad       (eth_rx_bad),
+        .pay_cut      (payload_cut),
         .clk_eth,
         .tx_data_rise,
         .tx_data_fall,

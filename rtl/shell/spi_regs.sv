@@ -1,7 +1,8 @@
 // Register file behind the SPI port, on the lane clock. Writes land one
-// clock after the last data bit. A read samples its register once, a few
-// clocks after the last address bit, and the dummy byte covers the read
-// pipeline. Configuration is driven out as quasi-static fields.
+// clock after the last data bit, and configuration is driven out as
+// quasi-static fields. A read samples status once, a few clocks after the
+// last address bit, and takes settings from a copy in distributed RAM,
+// which keeps them out of the wide read multiplexer.
 module spi_regs #(
     parameter logic [7:0] VERSION = 8'h01
 ) (
@@ -62,6 +63,8 @@ module spi_regs #(
     input  logic [3:0][7:0]  threshold_now,
     input  logic [3:0][31:0] dma_words,
     input  logic [3:0][31:0] dma_busy,
+    input  logic [3:0][15:0] payload_cut,
+    input  logic [3:0]       frame_start_down,
 
     input  logic [31:0]      eth_tx_frames,
     input  logic [15:0]      eth_tx_dropped,
@@ -97,6 +100,7 @@ module spi_regs #(
     // per lane k at 0x0100 + 0x20 k + offset
     localparam logic [4:0] L_FRAME_SIZE    = 5'h00;
     localparam logic [4:0] L_RX_CONTROL    = 5'h01;
+    localparam logic [4:0] L_DROPPED       = 5'h0B;
 
     // serial port
     logic [15:0] address;
@@ -268,9 +272,103 @@ module spi_regs #(
         assign frame_size[k] = (k % 2 == 1 && split_mode) ? size_reg[LEFT] : size_reg[k];
     end
 
-    // readable registers
-    localparam int GLOBALS = 22;
-    localparam int OFFSETS = 11;
+    // frame starts taken while the SDRAM channel was down
+    logic [3:0][15:0] frames_down;
+
+    always_ff @(posedge clk)
+        if (rst) frames_down <= '0;
+        else
+            for (int k = 0; k < 4; k++)
+                if (frame_start_down[k]) frames_down[k] <= frames_down[k] + 1'b1;
+
+    // Copy of the settings for reads
+    // Settings change only by a write, and a read never overlaps one, so
+    // they are read from this copy instead of through the AND-OR below. The
+    // copy has no reset and is loaded with the reset values in the 32
+    // clocks after reset, long before a transfer can reach its address.
+    function automatic logic setting_address(input logic [15:0] a);
+        return a == A_IRQ_ENABLE || a[15:3] == 13'h0001 || a[15:2] == 14'h0008
+               || (a[15:7] == 9'h002 && a[4:1] == 4'h0);
+    endfunction
+
+    // 0x20 to 0x23 at 0 to 3, 0x04 to 0x0F at 4 to 15, and the two lane
+    // settings at 16 + 2 k + offset
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic [4:0] setting_index(input logic [15:0] a);
+        if (a[8])      return {1'b1, 1'b0, a[6:5], a[0]};
+        else if (a[5]) return {3'b000, a[1:0]};
+        else           return {1'b0, a[3:0]};
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function automatic logic [31:0] setting_reset(input logic [4:0] index, input logic split);
+        case (index)
+            5'd0:    return 32'h00001C14;
+            5'd1:    return 32'h00012718;
+            5'd2:    return 32'h00110C08;
+            5'd3:    return 32'h00004D1A;
+            5'd8:    return 32'h0000FFFF;
+            5'd9:    return 32'hFFFFFFFF;
+            5'd10:   return 32'h00000200;
+            5'd11:   return 32'h00000001;
+            5'd12:   return 32'hC0A80102;
+            5'd13:   return 32'hFFFFFFFF;
+            5'd14:   return 32'h17701770;
+            5'd16, 5'd18, 5'd20, 5'd22:
+                     return split ? {4'h0, 12'd1080, 4'h0, 12'd1920} : {4'h0, 12'd720, 4'h0, 12'd1280};
+            5'd17, 5'd19, 5'd21, 5'd23:
+                     return 32'h0B000001;
+            default: return 32'h0;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] setting_bits(input logic [4:0] index);
+        case (index)
+            5'd0, 5'd3, 5'd8, 5'd10: return 32'h0000FFFF;
+            5'd1:                    return 32'h003F3F3F;
+            5'd2:                    return 32'h00FFFFFF;
+            5'd4:                    return 32'h00000FFF;
+            5'd15:                   return 32'h00000003;
+            5'd16, 5'd18, 5'd20, 5'd22:
+                                     return 32'h0FFF0FFF;
+            5'd17, 5'd19, 5'd21, 5'd23:
+                                     return 32'hFFFF0003;
+            default:                 return 32'hFFFFFFFF;
+        endcase
+    endfunction
+
+    logic [31:0] setting_copy [32];
+    logic [5:0]  load_count;
+    logic        loading, copy_write;
+    logic [4:0]  copy_index;
+    logic [31:0] copy_data;
+
+    assign loading = !load_count[5];
+
+    // FRAME_SIZE 1 and 3 take no writes in dual1080, and no frame size
+    // outside the range is taken
+    assign copy_write = loading || (write_strobe && setting_address(address)
+                        && !(address[8] && !address[0] && ((address[5] && split_mode) || !size_legal)));
+    assign copy_index = loading ? load_count[4:0] : setting_index(address);
+    assign copy_data  = loading ? setting_reset(load_count[4:0], split_mode)
+                                : write_data & setting_bits(copy_index);
+
+    always_ff @(posedge clk)
+        if (rst)          load_count <= '0;
+        else if (loading) load_count <= load_count + 1'b1;
+
+    always_ff @(posedge clk)
+        if (copy_write) setting_copy[copy_index] <= copy_data;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && loading && (write_strobe || read_strobe))
+            $error("spi_regs: register access while the settings copy is loaded");
+`endif
+
+    // readable status
+    localparam int GLOBALS = 9;
+    localparam int OFFSETS = int'(L_DROPPED) - 1;
 
     // listed last to first, so entry i of global_source is register i
     function automatic logic [15:0] global_address(input int i);
@@ -279,49 +377,28 @@ module spi_regs #(
             1:       return A_IMAGE;
             2:       return A_SOFT_RESET;
             3:       return A_IRQ_STATUS;
-            4:       return A_IRQ_ENABLE;
-            5:       return A_MAC_DST_HI;
-            6:       return A_MAC_DST_LO;
-            7:       return A_MAC_SRC_HI;
-            8:       return A_MAC_SRC_LO;
-            9:       return A_IP_SRC;
-            10:      return A_IP_DST;
-            11:      return A_UDP_PORTS;
-            12:      return A_ETH_CONTROL;
-            13:      return A_MDIO;
-            14:      return A_TX_FRAMES;
-            15:      return A_TX_DROPPED;
-            16:      return A_RX_FRAMES;
-            17:      return A_RX_ERRORS;
-            18:      return A_MATCH;
-            19:      return A_MODEL;
-            20:      return A_THRESHOLD;
-            default: return A_ADAPT;
+            4:       return A_MDIO;
+            5:       return A_TX_FRAMES;
+            6:       return A_TX_DROPPED;
+            7:       return A_RX_FRAMES;
+            default: return A_RX_ERRORS;
         endcase
+    endfunction
+
+    // lane status at offsets 2 to 11
+    function automatic logic [4:0] lane_offset(input int r);
+        return 5'(r + 2);
     endfunction
 
     logic [32*GLOBALS-1:0]   global_source;
     logic [32*4*OFFSETS-1:0] lane_source;
 
     assign global_source = {
-        {16'h0, adapt_sudden_fraction, adapt_noise_gain},
-        {8'h0, threshold_q2, threshold_q1, threshold_q0},
-        {10'h0, model_init_weight, 2'h0, model_init_variance, 2'h0, model_kbf},
-        {16'h0, match_k2, match_k1},
         eth_rx_bad,
         eth_rx_good,
         {eth_tx_bad, eth_tx_dropped},
         eth_tx_frames,
         {mdio_busy, 15'h0, mdio_read_data},
-        {30'h0, eth_control},
-        {udp_src_port, udp_dst_port},
-        ip_dst,
-        ip_src,
-        mac_src[31:0],
-        {16'h0, mac_src[47:32]},
-        mac_dst[31:0],
-        {16'h0, mac_dst[47:32]},
-        {20'h0, irq_enable},
         {20'h0, irq_status},
         {19'h0, soft_busy},
         {16'h0, VERSION, 7'h0, split_mode},
@@ -329,6 +406,7 @@ module spi_regs #(
 
     for (genvar k = 0; k < 4; k++) begin : g_source
         assign lane_source[32*OFFSETS*k +: 32*OFFSETS] = {
+            {frames_down[k], payload_cut[k]},
             dma_busy[k],
             dma_words[k],
             {24'h0, threshold_now[k]},
@@ -337,25 +415,27 @@ module spi_regs #(
             lane_lines_passed[k],
             lane_lines_skipped[k],
             lane_abandoned[k],
-            lane_frames[k],
-            rx_control[k],
-            frame_size[k]};
+            lane_frames[k]};
     end
 
-    // Read as a one-hot select and an AND-OR, which maps to about half the
-    // LUTs of a case mux. The value is taken once, two clocks after the
-    // address is complete, and held while it is shifted out.
+    // Status is read as a one-hot select and an AND-OR, which maps to about
+    // half the LUTs of a case mux. The value is taken once, two clocks after
+    // the address is complete, and held while it is shifted out. The copy
+    // is read in the clock between, from the address register itself.
+    // FRAME_SIZE 1 and 3 read the left lane's entry in dual1080.
     logic [GLOBALS-1:0]   global_select;
     logic [4*OFFSETS-1:0] lane_select;
-    logic                  capture;
-    logic [31:0]           read_value;
+    logic                 setting_select, capture;
+    logic [4:0]           read_index;
+    logic [31:0]          read_value, setting_value;
 
     always_ff @(posedge clk)
         if (rst) begin
-            global_select <= '0;
-            lane_select   <= '0;
-            capture       <= 1'b0;
-            read_data     <= '0;
+            global_select  <= '0;
+            lane_select    <= '0;
+            setting_select <= 1'b0;
+            capture        <= 1'b0;
+            read_data      <= '0;
         end else begin
             capture <= read_strobe;
             if (read_strobe) begin
@@ -363,13 +443,18 @@ module spi_regs #(
                     global_select[i] <= (address == global_address(i));
                 for (int k = 0; k < 4; k++)
                     for (int r = 0; r < OFFSETS; r++)
-                        lane_select[OFFSETS*k + r] <= lane_space && lane == 2'(k) && offset == 5'(r);
+                        lane_select[OFFSETS*k + r] <= lane_space && lane == 2'(k) && offset == lane_offset(r);
+                setting_select <= setting_address(address);
             end
             if (capture) read_data <= read_value;
         end
 
+    assign read_index = setting_index(address) & ~{3'b000, split_mode && address[8] && !address[0], 1'b0};
+
+    always_ff @(posedge clk) setting_value <= setting_copy[read_index];
+
     always_comb begin
-        read_value = '0;
+        read_value = setting_select ? setting_value : '0;
         for (int i = 0; i < GLOBALS; i++)
             read_value |= global_source[32*i +: 32] & {32{global_select[i]}};
         for (int i = 0; i < 4 * OFFSETS; i++)

@@ -116,6 +116,7 @@ mac_up ERROR mac_up
 ready ERROR ready in reset
 flag ERROR other lane affected
 dropped ERROR drop counter
+cut_count ERROR cut counter
 END
 
 if [ "$failed" -ne 0 ]; then

@@ -19,7 +19,7 @@ module tb_eth_mac;
     always @(eth_clk) txc <= #2.0 eth_clk;
 
     // resets as the clock and reset unit gives them
-    logic arst_mac = 1'b1, rst_eth, rst_rx;
+    logic arst_mac = 1'b1, rst_eth, rst_rx, rst_regfile = 1'b1;
 
     reset_bridge u_eth_bridge (.clk(eth_clk), .arst(arst_mac), .rst(rst_eth));
     reset_bridge u_rx_bridge  (.clk(rx_clk),  .arst(arst_mac), .rst(rst_rx));
@@ -37,6 +37,7 @@ module tb_eth_mac;
     logic        mac_up;
     logic [31:0] tx_frames, rx_good, rx_bad;
     logic [15:0] tx_dropped, tx_bad;
+    logic [3:0][15:0] pay_cut;
 
     logic [3:0] tx_data_rise, tx_data_fall;
     logic       tx_ctl_rise, tx_ctl_fall;
@@ -362,6 +363,7 @@ module tb_eth_mac;
     task automatic test_reset(input bit lane_busy, input bit eth_busy);
         bit done0, done1, done3;
         int first;
+        logic [3:0][15:0] cut_before = pay_cut;
         $display("%t MAC reset, lane side %s, eth side %s", $realtime,
                  lane_busy ? "busy" : "idle", eth_busy ? "busy" : "idle");
         fork
@@ -400,6 +402,11 @@ module tb_eth_mac;
         check_equal("frames after reset", received - first, 1);
         check_equal("tx_frames after reset", int'(tx_frames), 1);
         if (!mac_up) fail("mac_up low after reset");
+
+        // only lane 0 was halfway through a payload
+        for (int k = 0; k < 4; k++)
+            check_equal($sformatf("lane %0d payloads cut by the reset", k), int'(16'(pay_cut[k] - cut_before[k])),
+                        (k == 0 && lane_busy) ? 1 : 0);
     endtask
 
     task automatic test_receive();
@@ -432,7 +439,8 @@ module tb_eth_mac;
         phy.expect_ident(16'h0000);
 
         #(100);
-        arst_mac = 1'b0;
+        arst_mac    = 1'b0;
+        rst_regfile = 1'b0;
         wait (mac_up);
         tx_enable = 1'b1;
         #(500);

@@ -22,25 +22,26 @@ module tb_eth_mac_xcheck;
     wire             mac_up;
     wire [31:0]      tx_frames, rx_good, rx_bad;
     wire [15:0]      tx_dropped, tx_bad;
+    wire [3:0][15:0] pay_cut;
     wire [3:0]       tx_data_rise, tx_data_fall;
     wire             tx_ctl_rise, tx_ctl_fall;
 
     eth_mac dut (
-        .arst_mac(arst_mac), .arst_lane(4'b0), .rst_eth(rst_eth), .rst_rx(rst_rx),
+        .arst_mac(arst_mac), .arst_lane(4'b0), .rst_eth(rst_eth), .rst_rx(rst_rx), .rst_regfile(arst_mac),
         .clk_lane(clk_lane),
         .pay_valid(pay_valid), .pay_ready(pay_ready), .pay_data(pay_data), .pay_last(pay_last),
         .pay_fifo_in_reset(pay_fifo_in_reset),
         .mac_dst(48'h00163EA1B2C3), .mac_src(48'h020000000105), .ip_src(32'h0A000105),
         .ip_dst(32'h0A000001), .udp_src_port(16'h1771), .udp_dst_port(16'h1770), .tx_enable(1'b1),
         .mac_up(mac_up), .tx_frames(tx_frames), .tx_dropped(tx_dropped), .tx_bad(tx_bad),
-        .rx_good(rx_good), .rx_bad(rx_bad),
+        .rx_good(rx_good), .rx_bad(rx_bad), .pay_cut(pay_cut),
         .clk_eth(clk_eth),
         .tx_data_rise(tx_data_rise), .tx_data_fall(tx_data_fall),
         .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
         .rx_clk(rx_clk), .rx_data_rise(4'h0), .rx_data_fall(4'h0),
         .rx_ctl_rise(1'b0), .rx_ctl_fall(1'b0));
 
-    wire [196:0] outputs = {pay_ready, pay_fifo_in_reset, mac_up, tx_frames, tx_dropped, tx_bad,
+    wire [260:0] outputs = {pay_cut, pay_ready, pay_fifo_in_reset, mac_up, tx_frames, tx_dropped, tx_bad,
                             rx_good, rx_bad, tx_data_rise, tx_data_fall, tx_ctl_rise, tx_ctl_fall};
 
     integer errors = 0, enables = 0;

@@ -43,7 +43,7 @@ module tb_lane_reset #(
 
     // Reset sources as the clock and reset unit gives them: flops on the lane
     // clock, each lane bridged into its own rst_lane.
-    logic       arst_mac = 1'b1, rst_eth, rst_rx;
+    logic       arst_mac = 1'b1, rst_eth, rst_rx, rst_regfile = 1'b1;
     logic [3:0] arst_lane = '1, rst_lane, mac_lane_reset;
 
     reset_bridge u_eth_bridge (.clk(eth_clk), .arst(arst_mac), .rst(rst_eth));
@@ -67,6 +67,7 @@ module tb_lane_reset #(
     logic        mac_up;
     logic [31:0] tx_frames, rx_good, rx_bad;
     logic [15:0] tx_dropped, tx_bad;
+    logic [3:0][15:0] pay_cut;
 
     logic [3:0] tx_data_rise, tx_data_fall;
     logic       tx_ctl_rise, tx_ctl_fall;
@@ -122,6 +123,7 @@ module tb_lane_reset #(
     Payload    abandoned [4][$];
     ResetEvent resets [$];
     int        accepted [4];
+    int        expected_cut [4] = '{0, 0, 0, 0};
     int        serial = 0, payloads_written = 0;
     bit [3:0]  drop_early = '0;
     realtime   lane_edge_time = 0;
@@ -186,6 +188,8 @@ module tb_lane_reset #(
                 pay_valid[k] <= 1'b0;
                 pay_last[k]  <= 1'b0;
                 if (i > 0) begin
+                    // cut by the FIFO reset rather than by the lane alone
+                    if (pay_fifo_in_reset[k]) expected_cut[k]++;
                     part       = new();
                     part.lane  = k;
                     part.words = p.words[0:i-1];
@@ -830,8 +834,9 @@ module tb_lane_reset #(
         #(100);
         @(posedge lane_clk);
         #(0.5);
-        arst_mac  = 1'b0;
-        arst_lane = '0;
+        arst_mac    = 1'b0;
+        arst_lane   = '0;
+        rst_regfile = 1'b0;
         wait (mac_up);
         tx_enable = 1'b1;
         if (plant == "flag") begin
@@ -861,6 +866,14 @@ module tb_lane_reset #(
         if (queued_lost == 0) fail("coverage", "no queued payload lost");
         if (mac_overlaps == 0) fail("coverage", "no lane reset overlapping a MAC reset");
         if (first_clock_waits == 0) fail("coverage", "no payload offered in the first clock waited");
+        if (expected_cut.sum() == 0) fail("coverage", "no payload cut by a FIFO reset");
+
+        // cut counters, never cleared by the MAC and lane resets
+        if (plant == "cut_count") expected_cut[1]++;
+        foreach (expected_cut[k])
+            if (int'(pay_cut[k]) != expected_cut[k])
+                fail("cut counter", $sformatf("lane %0d counted %0d payloads cut by a FIFO reset, expected %0d",
+                                              k, pay_cut[k], expected_cut[k]));
 
         $display("tb_lane_reset: %0d lane resets, %0d MAC resets, %0d whole frames, %0d cut frames (PHY model)",
                  count_resets(1'b0), count_resets(1'b1), phy.frames, phy.aborted);
@@ -870,6 +883,7 @@ module tb_lane_reset #(
                  whole_last, whole_tail);
         $display("tb_lane_reset: other lane's frame finished %0d, mid-write payloads dropped %0d, queued payloads lost %0d",
                  whole_other, mid_write_dropped, queued_lost);
+        $display("tb_lane_reset: payloads cut by a FIFO reset per lane %p", expected_cut);
         $display("tb_lane_reset: first-clock payloads %0d, %0d of them waited; latest cut %0d eth clocks after the reset",
                  first_clock_offers, first_clock_waits, cut_delay_max);
         $display("tb_lane_reset: flag fell %0d to %0d lane clocks after the lane left reset, %0d to %0d after its source fell",

@@ -17,7 +17,7 @@ module tb_underrun;
         .clk(clk), .rst(rst),
         .mac_dst(48'h1), .mac_src(48'h2), .ip_src(32'h3), .ip_dst(32'h4),
         .udp_src_port(16'h5), .udp_dst_port(16'h6), .tx_enable(1'b1), .idle(idle),
-        .rd_valid(rd_valid), .rd_data(rd_data), .rd_last(rd_last), .rd_packet(rd_packet),
+        .rd_valid(rd_valid), .rd_data(rd_data), .rd_last(rd_last), .rd_length_ok(4'b1111), .rd_packet(rd_packet),
         .rd_ready(rd_ready),
         .txd_rise(txd_rise), .txd_fall(txd_fall), .tx_ctl_rise(tx_ctl_rise), .tx_ctl_fall(tx_ctl_fall),
         .frame_sent(frame_sent), .payload_dropped(payload_dropped), .payload_bad(payload_bad)

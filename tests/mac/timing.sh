@@ -18,7 +18,7 @@ yosys -q -l "$build/eth_mac_yosys.log" -p "read_slang -D SYNTHESIS --top eth_mac
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
     --json "$build/eth_mac.json" --pre-pack tests/mac/ooc_clocks.py \
-    --threads 2 --seed "$seed" --report "$build/eth_mac_report.json" \
+    --threads 1 --seed "$seed" --report "$build/eth_mac_report.json" \
     > "$build/eth_mac_pnr.log" 2>&1 || true
 
 grep -E "LUT4|TRELLIS_FF|DP16KD" "$build/eth_mac_stat.txt"

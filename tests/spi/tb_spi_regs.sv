@@ -29,6 +29,8 @@ module tb_spi_regs;
     logic [3:0][31:0] lane_frames, lane_abandoned, lane_lines_skipped, lane_lines_passed;
     logic [3:0][31:0] lane_lines_raw, rx_errors, dma_words, dma_busy;
     logic [3:0][7:0]  threshold_now;
+    logic [3:0][15:0] payload_cut;
+    logic [3:0]       frame_start_down = '0;
     logic [31:0]      eth_tx_frames = 32'h7100_0001, eth_rx_good = 32'h7300_0003, eth_rx_bad = 32'h7400_0004;
     logic [15:0]      eth_tx_dropped = 16'h7202, eth_tx_bad = 16'h72B2;
 
@@ -63,6 +65,7 @@ module tb_spi_regs;
         assign threshold_now[k]      = 8'h50 + 8'(k);
         assign dma_words[k]          = {8'h10 + 8'(k), 24'h000009};
         assign dma_busy[k]           = {8'h10 + 8'(k), 24'h00000A};
+        assign payload_cut[k]        = 16'h2C00 + 16'(k);
     end
 
     // A new event can be placed in the clock of an IRQ_STATUS write
@@ -154,7 +157,7 @@ module tb_spi_regs;
 
     // checks
     int failures = 0;
-    bit plant_reset_value = 1'b0;
+    bit plant_reset_value = 1'b0, plant_frames_down = 1'b0;
 
     function automatic void fail(input string message);
         failures++;
@@ -221,6 +224,7 @@ module tb_spi_regs;
             for (int r = 3; r <= 10; r++)
                 if (r != 8) add(base + 16'(r), {8'h10 + 8'(k), 24'(r)}, 32'h0, RO, $sformatf("lane %0d status %0d", k, r));
             add(base + 8, {24'h0, 8'h50 + 8'(k)}, 32'h0, RO, $sformatf("THRESHOLD_NOW %0d", k));
+            add(base + 11, {16'h0, 16'h2C00 + 16'(k)}, 32'h0, RO, $sformatf("DROPPED %0d", k));
         end
     endfunction
 
@@ -246,7 +250,7 @@ module tb_spi_regs;
     task automatic test_access();
         logic [523:0] earlier;
         logic [15:0]  unlisted [$] = '{16'h0005, 16'h0007, 16'h0015, 16'h001F, 16'h0024, 16'h00FF,
-                                       16'h010B, 16'h011F, 16'h0180, 16'h0200, 16'h8002, 16'hFFFF};
+                                       16'h010C, 16'h011F, 16'h0180, 16'h0200, 16'h8002, 16'hFFFF};
         $display("%t access types", $realtime);
         foreach (table_[i]) begin
             register_t r = table_[i];
@@ -333,6 +337,12 @@ module tb_spi_regs;
         foreach (size_pulses[k])
             if (size_pulses[k] != earlier[k] || frame_size[k] !== kept[k])
                 fail($sformatf("illegal frame size accepted on lane %0d", k));
+
+        // read back, lanes 1 and 3 showing the left lane in dual1080
+        foreach (kept[k])
+            expect_read(16'h0100 + 16'(32 * k), kept[k], "FRAME_SIZE after illegal writes");
+        if (split_mode) expect_read(16'h0160, kept[2], "FRAME_SIZE 3 mirror");
+        else            expect_read(16'h0160, {4'h0, 12'd66, 4'h0, width_c}, "FRAME_SIZE 3");
     endtask
 
     task automatic test_soft_reset();
@@ -411,6 +421,38 @@ module tb_spi_regs;
         $display("snapshot clocks after the last address bit: %p", offsets);
     endtask
 
+    // Frame starts taken while the channel is down, counted per lane, with
+    // pulses on several lanes in the same clock and on consecutive clocks
+    int frames_down [4] = '{0, 0, 0, 0};
+
+    task automatic pulse_frames_down(input logic [3:0] lanes);
+        @(negedge clk) frame_start_down = lanes;
+        @(negedge clk) frame_start_down = '0;
+        foreach (frames_down[k]) if (lanes[k]) frames_down[k]++;
+    endtask
+
+    task automatic check_dropped(input string what);
+        foreach (frames_down[k])
+            expect_read(16'h010B + 16'(32 * k),
+                        {16'(frames_down[k] + ((plant_frames_down && k == 2) ? 1 : 0)), 16'h2C00 + 16'(k)},
+                        $sformatf("DROPPED %0d %s", k, what));
+    endtask
+
+    task automatic test_frames_down();
+        $display("%t frames taken while the channel is down", $realtime);
+        pulse_frames_down(4'b0001);
+        pulse_frames_down(4'b0110);
+        @(negedge clk) frame_start_down = 4'b1100;
+        repeat (3) @(negedge clk);
+        frame_start_down = '0;
+        frames_down[2] += 3;
+        frames_down[3] += 3;
+        for (int n = 0; n < 5; n++) pulse_frames_down(4'b0010);
+        check_dropped("after pulses");
+        if (frames_down[0] != 1 || frames_down[1] != 6 || frames_down[2] != 4 || frames_down[3] != 3)
+            fail("frames-down pattern");
+    endtask
+
     task automatic test_commands();
         logic [63:0] unused;
         logic [523:0] earlier = outputs();
@@ -478,6 +520,7 @@ module tb_spi_regs;
         rate_mhz = 15.0;
         if ($test$plusargs("split")) split_mode = 1'b1;
         if ($test$plusargs("plant_reset_value")) plant_reset_value = 1'b1;
+        if ($test$plusargs("plant_frames_down")) plant_frames_down = 1'b1;
         void'($value$plusargs("miso_delay=%f", miso_delay));
         build_table();
 
@@ -492,9 +535,14 @@ module tb_spi_regs;
         test_soft_reset();
         test_interrupts();
         test_snapshot();
+        test_frames_down();
         test_commands();
         test_mdio();
         test_reset_mid_transfer();
+
+        // the register file reset clears the frame count
+        foreach (frames_down[k]) frames_down[k] = 0;
+        check_dropped("after the register file reset");
 
         // slow host
         host.half_period = 500.0;

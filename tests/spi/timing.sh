@@ -16,7 +16,7 @@ yosys -q -l "$build/spi_regs_yosys.log" -p "read_slang -D SYNTHESIS --top spi_re
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
     --json "$build/spi_regs.json" --pre-pack tests/spi/ooc_clocks.py \
-    --threads 2 --seed "$seed" --report "$build/spi_regs_report.json" \
+    --threads 1 --seed "$seed" --report "$build/spi_regs_report.json" \
     > "$build/spi_regs_pnr.log" 2>&1 || true
 
 grep -E "LUT4|TRELLIS_FF|DP16KD" "$build/spi_regs_stat.txt"
