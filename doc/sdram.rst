@@ -54,7 +54,7 @@ burst is running and none may start, and when a second one falls due it
 stops new bursts until it is done. It closes the open rows, issues
 AUTO REFRESH and reopens the rows afterwards. The longest gap between two
 refreshes seen in the testbench is 19.2 us, and over a 70 ms run the
-average interval is 7,680 ns (9,129 refreshes).
+average interval is 7,680 ns (9,124 refreshes).
 
 Abort
 ~~~~~
@@ -91,6 +91,12 @@ a completion. Bits 14 to 12 are ignored. A transfer that runs past row
 its kind of transfer is not open and the other open transfer is in
 another bank, so a read queued behind a write to the same bank waits for
 the write's completion, and commands are taken in order.
+
+The engine depends on that rule. It picks the row of an ACTIVE by
+transfer (the read's row whenever the read wants its bank opened), not by
+bank, so a read and a write in one bank would open it with the wrong row.
+A simulation assertion in ``sdram_ctrl`` stops the run whenever
+``rd_want`` and ``wr_want`` share a bank. It is left out of synthesis.
 
 Resets
 ~~~~~~
@@ -494,7 +500,7 @@ Verification
 
 ``tests/sdram/run.sh`` lints the RTL, builds the channel testbench in
 Verilator and the model's checks in Icarus, and runs the CI-sized set two
-at a time, in 83 s from a clean build folder on two cores of a busy
+at a time, in 92 to 114 s from a clean build folder on two cores of a busy
 machine. ``SDRAM_FULL=1`` adds the model's checks in Verilator, two
 channel runs in Icarus, the hold corner, the efficiency table with the
 lane at 200 MHz, a 70 ms refresh run, four random runs of 300 writes and
@@ -514,7 +520,10 @@ that read DQM acts two edges later.
 
 ``tests/sdram/tb_sdram.sv`` checks the channel against a reference
 memory, both through the read path and by comparing every word of the
-rows it used with the model's storage at the end:
+rows it used with the model's storage at the end. By default the board
+wrapper takes DQ from the I/O layer's output register. With ``+dq=shared``
+it takes DQ from one board net, as the top-level testbench does, which the
+FPGA drives while its output enable is on and the board drives otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -543,22 +552,39 @@ rows it used with the model's storage at the end:
      - the table above, at least 85% in every case
    * - refresh
      - 1 ms of traffic, average interval and longest gap
+   * - turnaround
+     - shared DQ net, four writes whose words are all queued during a read
+       burst, so that each follows the read after the two idle cycles; at
+       least four such writes and four drives that come less than ``t_out``
+       after the board releases DQ (2,275 ps at the typical corner)
    * - planted faults
      - a corrupted stored word, a word written after an abort, the
        command FIFO's lane side made to ignore a lane reset, an efficiency
-       limit of 101%, and
+       limit of 101%,
        forwarded-clock phases of 180 and 90 degrees at the slow, fast and
-       setup corners; each must make its run fail
+       setup corners, the open read moved into the open write's bank
+       (must stop on the ``sdram_ctrl`` assertion), and the wrapper's
+       earlier blocking DQ copy (``blocking_dq``) in the turnaround run
+       (must stop on ``E_BUS``); each must make its run fail
 
 The channel testbench also runs in Icarus, where the model drives
 unknown values around each read word. It takes about 50 s per run there,
-so the abort and lane reset runs go through Icarus in the full set only.
+so the abort, lane reset and turnaround runs go through Icarus in the full
+set only. The full set also runs the directed test and a random run on the
+shared DQ net.
+
+The turnaround run guards the wrapper itself. A blocking delay carries
+one change of its input per delay, and on the shared net DQ changes twice
+within ``t_out`` at a close turnaround: the board releases it, and 2.3 ns
+later the FPGA drives the first write word. The blocking copy then gave
+the model an undriven write cycle. The wrapper now copies DQ with a
+transport delay.
 
 Resources and timing
 --------------------
 
 Out of context (``tests/sdram/timing.sh``, one nextpnr thread, seeds 1
-to 3 run side by side) the channel takes 1,074 LUT4, 273 CCU2C, 1,158
+to 3 run side by side) the channel takes 1,077 LUT4, 269 CCU2C, 1,221
 flip-flops, 6 DP16KD and 9 TRELLIS_DPR16X4, about 1,670 LUT sites in
 all.
 
@@ -569,23 +595,34 @@ all.
      - ``clk``
      - ``clk_lane``
    * - 1
-     - 180.1 MHz
-     - 251.4 MHz
+     - 168.4 MHz
+     - 235.0 MHz
    * - 2
-     - 166.9 MHz
-     - 257.5 MHz
+     - 171.8 MHz
+     - 251.3 MHz
    * - 3
-     - 167.9 MHz
-     - 256.7 MHz
+     - 172.1 MHz
+     - 227.6 MHz
 
 The lane clock meets its target by a factor of two. The SDRAM clock
-meets 177 MHz on seed 1 only and misses it by 5% and 6% on the others,
-which still leaves 25% above 133.33 MHz. On every seed the limiting path
-is the write FIFO's block RAM output into the DMA's head register. The
-RAM is mapped without its output register, so its data appears 4.26 ns
-after the clock, and the rest is routing from the RAM row to wherever
-the placer puts the channel's logic: 11 rows and 1.29 ns on seed 1, 19
-rows and 1.7 ns on seeds 2 and 3. A plain stage register between the
-two does not help, because it is placed next to the head register as
-well. The path can be closed only by the RAM's output register or by a
-region that keeps the channel next to its RAM row.
+misses 177 MHz on all three seeds by 3% to 5%, which still leaves 26%
+above 133.33 MHz. On every seed the limiting path is the write FIFO's
+block RAM output into the DMA's head register. The RAM is mapped without
+its output register, so its data appears 4.26 ns after the clock, and the
+rest is routing from the RAM row (row 22) to the head register, which the
+placer puts among the channel's logic in rows 3 and 4: 1.55 to 1.67 ns
+over 18 or 19 rows. At 177 MHz the route may take 1.39 ns.
+
+A prefetch stage in the FIFO does not close the path. We tried one and
+two registers without an enable after the RAM, feeding a LUT RAM buffer
+of four or eight words that the head register reads, so that nothing but
+the RAM and the next register connected to them. nextpnr still placed the
+first register among the channel's logic, in free flip-flop sites of
+unrelated slices, and the route from the RAM stayed between 1.43 and
+1.74 ns on eight of nine placements. The RAM's output register would
+take its clock-to-output time from 4.26 ns to 0.72 ns in nextpnr's timing
+model. yosys does not infer it for ECP5, so it needs an instantiated
+DP16KD. The synthesis flow gives ``read_slang`` no DP16KD declaration
+with parameters, the top-level four-state run has no DP16KD model, and
+the netlist run's model has no output register, so all three must be
+extended before the channel can use it.

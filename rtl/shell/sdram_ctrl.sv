@@ -260,6 +260,15 @@ module sdram_ctrl #(
         end
     end
 
+`ifndef SYNTHESIS
+    // The ACTIVE row above is picked by transfer, not by bank, so a read and
+    // a write that want one bank would open it with the wrong row. The DMA
+    // never accepts such a pair, and this stops the run if it ever does.
+    always @(posedge clk)
+        if ((rd_want & wr_want) != 4'b0)
+            $fatal(1, "sdram_ctrl: read and write both want bank mask %b", rd_want & wr_want);
+`endif
+
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
             plan_valid     <= 1'b0;

@@ -47,7 +47,8 @@ fi
 # One run per line of the list: a name, then "pass" or "fail" (a check that
 # must catch a planted fault), then the command. A run passes only with a
 # zero exit code and its PASS line; a planted fault only with a nonzero
-# exit code and a FAIL or model ERROR line.
+# exit code and a FAIL or model ERROR line. "fail/WORD" also needs WORD in
+# the log, for a fault that one particular check must catch.
 sim="$out/obj/tb_sdram"
 list="$out/runs.txt"
 {
@@ -63,6 +64,7 @@ list="$out/runs.txt"
     echo "channel_reset pass $sim +test=channel_reset"
     echo "efficiency pass $sim +test=efficiency +lane_mhz=90"
     echo "refresh pass $sim +test=refresh +refresh_us=1000"
+    echo "turnaround pass $sim +test=turnaround"
     echo "check_data fail $sim +test=directed +plant=data"
     echo "check_abort fail $sim +test=abort +plant=abort"
     echo "check_reset_handshake fail $sim +test=lane_reset +plant=handshake"
@@ -70,11 +72,16 @@ list="$out/runs.txt"
     echo "check_capture_late fail $sim +test=directed +corner=slow +shift_deg=180"
     echo "check_capture_early fail $sim +test=directed +corner=fast +shift_deg=90"
     echo "check_command_setup fail $sim +test=directed +corner=setup +shift_deg=90"
+    echo "check_same_bank fail/sdram_ctrl: $sim +test=directed +plant=same_bank"
+    echo "check_blocking_dq fail/E_BUS $sim +test=turnaround +plant=blocking_dq"
     if [ "$full" = 1 ]; then
         echo "model_checks pass $out/model_obj/tb_sdram_model"
         echo "icarus_abort pass vvp -n $out/tb_sdram.vvp +test=abort"
         echo "icarus_lane_reset pass vvp -n $out/tb_sdram.vvp +test=lane_reset"
+        echo "icarus_turnaround pass vvp -n $out/tb_sdram.vvp +test=turnaround"
         echo "directed_hold pass $sim +test=directed +corner=hold"
+        echo "directed_shared_dq pass $sim +test=directed +dq=shared"
+        echo "random_shared_dq pass $sim +test=random +seed=7 +throttle=20 +dq=shared"
         echo "efficiency_fast_lane pass $sim +test=efficiency +lane_mhz=200"
         for seed in 3 4 5 6; do
             echo "random_long_$seed pass $sim +test=random +seed=$seed +ops=300 +throttle=$((seed * 10))"
@@ -102,8 +109,15 @@ run_one() {
             return 1
         fi
     else
-        if [ $code -ne 0 ] && grep -qE "^(FAIL |ERROR sdram_model)" "$log"; then
-            echo "PASS $name caught: $(grep -m1 -E '^(error|ERROR)' "$log")"
+        local word=${expect#fail} caught=""
+        word=${word#/}
+        if [ $code -ne 0 ] && [ -n "$word" ]; then
+            caught=$(grep -m1 -F -- "$word" "$log")
+        elif [ $code -ne 0 ] && grep -qE "^(FAIL |ERROR sdram_model)" "$log"; then
+            caught=$(grep -m1 -E '^(error|ERROR)' "$log" || grep -m1 '^FAIL ' "$log")
+        fi
+        if [ -n "$caught" ]; then
+            echo "PASS $name caught: $caught"
         else
             echo "FAIL $name was not caught (exit $code), see $log"
             return 1

@@ -10,6 +10,8 @@ module tb_sdram;
     string  test_name = "directed";
     string  corner    = "typ";
     string  plant     = "none";
+    string  dq_wiring = "register";
+    bit     dq_shared = 1'b0;
     int     shift_deg = 126;
     int     lane_mhz  = 90;
     int     seed      = 1;
@@ -23,6 +25,7 @@ module tb_sdram;
         if ($value$plusargs("test=%s", test_name)) ;
         if ($value$plusargs("corner=%s", corner)) ;
         if ($value$plusargs("plant=%s", plant)) ;
+        if ($value$plusargs("dq=%s", dq_wiring)) dq_shared = dq_wiring == "shared";
         if ($value$plusargs("shift_deg=%d", shift_deg)) ;
         if ($value$plusargs("lane_mhz=%d", lane_mhz)) ;
         if ($value$plusargs("seed=%d", seed)) ;
@@ -126,9 +129,17 @@ module tb_sdram;
         end
 
     // board and SDRAM
+    // With +dq=shared the wrapper's DQ input is the board net, as in the
+    // top-level testbench: the FPGA's pads drive it while their output
+    // enable is on and the board drives it otherwise.
+    logic [31:0] board_dq, dq_net;
+
+    assign dq_net   = pin_dq_oe ? pin_dq_out : pin_dq_in;
+    assign board_dq = dq_shared ? dq_net : pin_dq_out;
+
     sdram_board #(.STOP_ON_ERROR(1'b0)) u_board (
         .pin_clk(clk_shift), .pin_cke, .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n,
-        .pin_ba, .pin_a, .pin_dqm, .pin_dq_out, .pin_dq_oe, .pin_dq_in);
+        .pin_ba, .pin_a, .pin_dqm, .pin_dq_out(board_dq), .pin_dq_oe, .pin_dq_in);
 
     // Corner figures, assumed as in doc/sdram.rst: output cell 2.0 to 3.6 ns,
     // trace 0.35 to 0.55 ns, input cell 0.7 to 1.3 ns, capture register
@@ -136,13 +147,14 @@ module tb_sdram;
     // command setup corner a further 0.5 ns of pin and trace mismatch.
     initial begin
         if ($value$plusargs("corner=%s", corner)) ;
-        case (corner)
-            "slow":  begin u_board.t_clock = 4_400; u_board.t_out = 4_150; u_board.u_model.return_delay = 2_050; end
-            "fast":  begin u_board.t_clock = 2_100; u_board.t_out = 2_350; u_board.u_model.return_delay = 750;   end
-            "setup": begin u_board.t_clock = 2_500; u_board.t_out = 3_250; u_board.u_model.return_delay = 1_450; end
-            "hold":  begin u_board.t_clock = 4_000; u_board.t_out = 3_250; u_board.u_model.return_delay = 1_450; end
-            default: begin u_board.t_clock = 3_250; u_board.t_out = 3_250; u_board.u_model.return_delay = 1_450; end
-        endcase
+        // Icarus takes the first branch of a case on a string, so this is an if chain.
+        if (corner == "slow")       begin u_board.t_clock = 4_400; u_board.t_out = 4_150; u_board.u_model.return_delay = 2_050; end
+        else if (corner == "fast")  begin u_board.t_clock = 2_100; u_board.t_out = 2_350; u_board.u_model.return_delay = 750;   end
+        else if (corner == "setup") begin u_board.t_clock = 2_500; u_board.t_out = 3_250; u_board.u_model.return_delay = 1_450; end
+        else if (corner == "hold")  begin u_board.t_clock = 4_000; u_board.t_out = 3_250; u_board.u_model.return_delay = 1_450; end
+        else                        begin u_board.t_clock = 3_250; u_board.t_out = 3_250; u_board.u_model.return_delay = 1_450; end
+        if ($value$plusargs("plant=%s", plant)) ;
+        if (plant == "blocking_dq") u_board.blocking_dq = 1'b1;
     end
 
     // results
@@ -486,6 +498,16 @@ module tb_sdram;
 
         start_up();
 
+        // planted fault: the open read is moved into the bank of the open write
+        if (plant == "same_bank") begin
+            issue_write(2, 500, 1500, -1);
+            issue_read(3, 500, 1500);
+            while (!(u_dut.u_dma.r_open && u_dut.u_dma.w_open)) @(posedge clk);
+            force u_dut.u_dma.rd_bank = 2'd2;
+            wait_lane(20);
+            release u_dut.u_dma.rd_bank;
+        end
+
         // single transfers of every length, alone
         for (int i = 0; i < 12; i++) begin
             issue_write(i % 4, 100 + 8 * i, lengths[i], -1);
@@ -708,6 +730,50 @@ module tb_sdram;
         finish_test($sformatf("%s words", summary));
     endtask
 
+    // Read-to-write turnarounds on the shared DQ net. A close one has the
+    // board release DQ less than t_out before the FPGA drives it, and a
+    // write counts as waiting when its go flag was up during a read burst.
+    int     close_turnarounds = 0, writes_behind_reads = 0;
+    longint dq_release_time = -1, closest_gap = -1;
+    bit     write_held = 1'b0;
+
+    always @(negedge u_board.device_en) dq_release_time = $time;
+
+    always @(posedge pin_dq_oe)
+        if (dq_release_time >= 0 && $time - dq_release_time < u_board.t_out) begin
+            close_turnarounds++;
+            if (closest_gap < 0 || $time - dq_release_time < closest_gap) closest_gap = $time - dq_release_time;
+        end
+
+    always @(posedge clk) begin
+        if (u_dut.u_ctrl.burst_active && u_dut.u_ctrl.burst_read && u_dut.wr_go) write_held <= 1'b1;
+        if (u_dut.u_ctrl.start_write) begin
+            if (write_held) writes_behind_reads++;
+            write_held <= 1'b0;
+        end
+    end
+
+    task automatic test_turnaround();
+        int words, mismatches;
+
+        dq_shared = 1'b1;
+        start_up();
+        for (int i = 0; i < 4; i++) begin
+            issue_read(i, 40 + 8 * i, 1536);
+            issue_write((i + 1) % 4, 120 + 8 * i, 512, -1);
+            wait_idle();
+            issue_read((i + 1) % 4, 120 + 8 * i, 512);
+            wait_idle();
+        end
+        if (writes_behind_reads < 4)
+            error($sformatf("%0d writes waited behind a read burst, expected 4", writes_behind_reads));
+        if (close_turnarounds < 4)
+            error($sformatf("%0d close turnarounds on the DQ net, expected 4", close_turnarounds));
+        compare_all(words, mismatches);
+        finish_test($sformatf("%0d writes behind read bursts, %0d close turnarounds (closest %0d ps), %0d words compared",
+                              writes_behind_reads, close_turnarounds, closest_gap, words));
+    endtask
+
     // one pattern: per line, a read of the next line's slot and a write of
     // this line's slot, each write issued once the previous one completed
     longint pending_clocks = 0;
@@ -814,7 +880,8 @@ module tb_sdram;
 
     // Each test runs from its own process, which keeps Verilator's generated
     // functions small enough to compile quickly.
-    string tests [7] = '{"directed", "random", "abort", "lane_reset", "channel_reset", "efficiency", "refresh"};
+    string tests [8] = '{"directed", "random", "abort", "lane_reset", "channel_reset", "efficiency", "refresh",
+                         "turnaround"};
 
     initial begin
         bit known;
@@ -836,4 +903,5 @@ module tb_sdram;
     initial begin #1 if (test_name == "channel_reset") test_reset(1'b1);  end
     initial begin #1 if (test_name == "efficiency")    test_efficiency(); end
     initial begin #1 if (test_name == "refresh")       test_refresh();    end
+    initial begin #1 if (test_name == "turnaround")    test_turnaround(); end
 endmodule

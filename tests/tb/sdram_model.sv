@@ -579,7 +579,7 @@ module sdram_board #(
     logic        cke = 1'b1, cke_hold;
     logic [14:0] address = '0, address_hold;
     logic [3:0]  dqm = 4'hF, dqm_hold;
-    logic [32:0] dq = '0;
+    logic [32:0] dq, dq_kept = '0;
     logic [31:0] dq_from_device;
     logic        device_en;
 
@@ -612,7 +612,20 @@ module sdram_board #(
     // The top-level testbench feeds DQ from the shared board net, which can
     // change twice within t_out when the device releases the bus just before
     // the FPGA drives it, so DQ takes a transport delay that keeps both.
-    always @(pin_dq_out or pin_dq_oe) dq <= #(t_out) {pin_dq_oe, pin_dq_out};
+    always @(pin_dq_out or pin_dq_oe) dq_kept <= #(t_out) {pin_dq_oe, pin_dq_out};
+
+    // blocking_dq brings back the blocking copy, which carries one change
+    // per t_out and misses that drive. It is a planted fault for the
+    // channel testbench, which must catch it.
+    bit          blocking_dq = 1'b0;
+    logic [32:0] dq_blocked = '0, dq_blocked_hold;
+
+    always @(pin_dq_out or pin_dq_oe) begin
+        dq_blocked_hold = {pin_dq_oe, pin_dq_out};
+        #(t_out) dq_blocked = dq_blocked_hold;
+    end
+
+    assign dq = blocking_dq ? dq_blocked : dq_kept;
 
     sdram_model #(
         .T_RETURN(T_RETURN), .T_POWERUP(T_POWERUP),

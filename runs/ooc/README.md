@@ -8,7 +8,7 @@ after routing. The scripts are the `timing.sh` of each test folder.
 | Unit | Script | Clock (aim) | Fmax, seeds 1 / 2 / 3 | LUT4 | FF | EBR | Mult |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | receiver | `tests/rx/timing.sh` | camera (100), lane (120) | 140.8 / - / -, 158.3 / - / - | 489 + 114 carry | 443 | 2 | 0 |
-| SDRAM channel | `tests/sdram/timing.sh` | sdram (177), lane (120) | 180.1 / 166.9 / 167.9, 251.4 / 257.5 / 256.7 | 1,074 + 273 carry | 1,158 | 6 | 0 |
+| SDRAM channel | `tests/sdram/timing.sh` | sdram (177), lane (120) | 168.4 / 171.8 / 172.1, 235.0 / 251.3 / 227.6 | 1,077 + 269 carry | 1,221 | 6 | 0 |
 | MAC | `tests/mac/timing.sh` | eth (166), lane (120), rx (166) | 170.1 / 166.8 / 166.7, 149.5 / 150.4 / 145.3, 226.7 / 246.3 / 191.1 | 1,790 | 2,142 | 4 | 0 |
 | register file | `tests/spi/timing.sh` | lane (120) | 189.5 / - / - | 1,571 | 790 | 0 | 0 |
 | change detection | `tests/detect/timing.sh` | lane (120) | 132.4 / - / - | 2,078 + 647 carry | 2,643 | 9 | 6 |
@@ -104,20 +104,52 @@ the block RAM read described under the misses: 5.55, 5.99 and 5.95 ns,
 of which 1.29, 1.73 and 1.69 ns are routing from the RAM row to the
 head register.
 
+The SDRAM row of the first table was taken again on the sources after
+6228afa (reset bridges and synchronizers kept apart), on which the
+channel has 63 more flip-flops. The same script gives 168.4 / 171.8 / 172.1
+MHz, and seeds 4 to 6 give 169.5 / 175.7 / 170.8 MHz. Every one of the six
+is limited by the same path, for example on seed 1:
+
+    clk-to-q  4.26  4.26 Source u_dma.u_write_fifo.mem.0.0.DOB15
+     routing  1.67  5.94 Net u_dma.wf_out[15] (42,22) -> (42,4)
+       setup  0.00  5.94 Source u_dma.wf_data_TRELLIS_FF_Q_15.M
+
+Two prefetch stages were then tried in the write FIFO and not kept. Each
+read the RAM through registers without an enable into a LUT RAM buffer
+that the head register reads, one register with a four-word buffer and
+two registers with an eight-word buffer. The placer put the first
+register among the channel's logic again, in free flip-flop sites of
+unrelated slices, 16 to 19 rows from the RAM row:
+
+| Write FIFO read side | sdram MHz, seeds 1 / 2 / 3 | seeds 4 / 5 / 6 | limit |
+| --- | --- | --- | --- |
+| RAM into the head register (kept) | 168.4 / 171.8 / 172.1 | 169.5 / 175.7 / 170.8 | RAM to head register, 1.43 to 1.67 ns routing |
+| one register, four-word buffer | 175.8 / 172.1 / 169.3 | not run | RAM to register, 1.43 to 1.64 ns routing |
+| two registers, eight-word buffer | 170.2 / 189.1 / 174.1 | 166.7 / 171.8 / 167.8 | RAM to first register, 1.48 to 1.74 ns routing, except seed 2 (engine's write start into the DMA's go logic, 5.29 ns) |
+
+The one pass in fifteen placements came from a placement, not from the
+change, so the FIFO was left as it was. A test design with one DP16KD
+feeding a register, run through the same nextpnr, shows 4.26 ns from
+the clock to the RAM output without the output register and 0.72 ns with
+it (`REGMODE_B = "OUTREG"`).
+
 ## Misses
 
-- The SDRAM clock reaches 166.9 and 167.9 MHz on seeds 2 and 3 against
-  its 177 MHz aim, still 25% above 133.33 MHz. On every seed the limit is
-  the write FIFO's block RAM, mapped without its output register (4.26 ns
-  clock to data), into the DMA's head register. The placer puts the
-  channel's logic 11 to 19 rows from the RAM row, 1.3 to 1.7 ns of
-  routing. A stage register right after the RAM was tried and did not
-  help, because it was placed next to the head register too, and the
-  channel reached 168.5 / 164.4 / 162.9 MHz with it. Only the RAM's own output register,
-  which yosys does not infer for ECP5, or a region that keeps the channel
-  next to its RAM row can close this path. Next in line, seen on one
-  intermediate run at 168.0 MHz, is the engine's choice of the bank to
-  precharge, seven logic steps from the transfers' bank registers.
+- The SDRAM clock reaches 168.4 / 171.8 / 172.1 MHz on seeds 1 to 3
+  against its 177 MHz aim, still 26% above 133.33 MHz. On every seed the
+  limit is the write FIFO's block RAM, mapped without its output register
+  (4.26 ns clock to data), into the DMA's head register, with 1.4 to
+  1.7 ns of routing from the RAM row. Stage registers after the RAM did
+  not help (table above), because the placer does not keep them near the
+  RAM. The RAM's output register (0.72 ns) needs an instantiated DP16KD,
+  which the synthesis flow (no DP16KD declaration with parameters for
+  `read_slang`), the top-level four-state run (no DP16KD model) and the
+  netlist run (no output register in its model) cannot take yet. A region
+  that keeps the channel next to its RAM row could also close the path,
+  but it was not tried.
+  Next in line, seen on seed 2 of the two-register trial at 189.1 MHz, is
+  a path from the engine's planning through its write start into the
+  DMA's go logic.
 - The MAC's eth clock meets 166 MHz on all three seeds with less than
   1% to spare on seeds 2 and 3.
 - The clock and reset unit alone shows hold violations of up to 0.35 ns,
