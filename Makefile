@@ -20,7 +20,7 @@ IMAGE ?= quad720
 SEED ?= 4
 FULL_SEEDS ?= 1 2 3 4
 
-.PHONY: lint top-test top-xcheck top-full coverage top-netlist synth pack pnr pnr-report full
+.PHONY: lint top-test top-xcheck top-full coverage top-netlist synth pack pnr pnr-report shell-check full
 
 lint:
 	scripts/flow/lint.sh $(IMAGE)
@@ -55,12 +55,21 @@ pnr:
 pnr-report:
 	$(PYTHON) scripts/flow/report.py $(BUILD_DIR)/pnr/$(IMAGE)/seed$(SEED)
 
-# Release runs from the committed sources: synthesis, packing and place and
-# route on every seed of FULL_SEEDS, each one reported even when an earlier
-# one fails. Only quad720 builds so far.
+# the shell's netlist in quad720 against dual1080, with the comparisons that must fail
+shell-check:
+	scripts/flow/shell_check.sh
+
+# Release runs from the committed sources: both images synthesized, packed,
+# and placed and routed on every seed of FULL_SEEDS, then the shell check.
+# Each run is reported even when an earlier one fails.
 full:
-	scripts/flow/pack.sh quad720
-	status=0; for seed in $(FULL_SEEDS); do scripts/flow/pnr.sh quad720 $$seed || status=1; done; exit $$status
+	status=0; \
+	for image in quad720 dual1080; do \
+	    scripts/flow/pack.sh $$image || status=1; \
+	    for seed in $(FULL_SEEDS); do scripts/flow/pnr.sh $$image $$seed || status=1; done; \
+	done; \
+	scripts/flow/shell_check.sh || status=1; \
+	exit $$status
 
 # model figures: coded ratio, line-rate channel load, fixed against floating point
 ratio:

@@ -7,52 +7,113 @@ Top level, shell and build flow
 region. The shell contains everything that both images share: the four
 camera receivers, the four SDRAM channels, the MAC with its payload FIFOs
 and receive counters, and the SPI register file. The lane region contains
-the lanes, built for ``IMAGE``. Only quad720 builds so far. With
-``IMAGE = "dual1080"`` elaboration stops with a fatal error, because that
-image needs the lane pair with its seam link and shared line decisions,
-and quad lanes must never stand in for it.
+the lanes built for ``IMAGE``, four ``lane`` instances in quad720 and two
+``lane_pair`` instances in dual1080, and the routing of receiver ports to
+lanes.
 
 Shell
 -----
 
-The shell is synthesized as a netlist of its own, so it learns the image
-only from its ``split_mode`` input. The lane region drives that input
-(high in dual1080), so nothing the lanes decide is folded into the shell as
-a constant. Its board side connects by name to the I/O cell nets of
-``kbgs_top``, as ``pins_clocks.rst`` lists them, and its lane side is one
-set of ports per lane, all in the lane clock domain.
+The shell is placed once and its placement is shared by both images, so
+its netlist must be the same in both, cell for cell and name for name.
+Everything that differs between the images is therefore kept out of it.
+Its board side connects by name to the I/O cell nets of ``kbgs_top``, as
+``pins_clocks.rst`` lists them, and its lane side is one set of ports per
+receiver or per lane, all in the lane clock domain.
 
-.. list-table:: Lane-side ports, each ``[3:0]`` by lane
+.. list-table:: Lane-side ports
    :header-rows: 1
 
    * - Ports
      - Dir (shell view)
      - Meaning
-   * - ``stream_valid``, ``stream_ready``, ``stream_data[9:0]``
+   * - ``port_a_valid``, ``port_a_ready``, ``port_a_data[9:0]``, each ``[3:0]``
      - out, in, out
-     - pixel stream of ``interface.rst``
-   * - ``stream_in_reset``, ``stream_cam_lost``
+     - port A of receiver ``k``, pixel stream of ``interface.rst``
+   * - ``port_b_valid``, ``port_b_ready``, ``port_b_data[9:0]``, each ``[1:0]``
+     - out, in, out
+     - port B of receiver ``2p`` (receivers 0 and 2)
+   * - ``receiver_in_reset``, ``receiver_cam_lost``, each ``[3:0]``
      - out
-     - ``rx_reset`` and ``cam_lost`` of the receiver that feeds the lane
-   * - ``dma_cmd_*``, ``dma_wr_*``, ``dma_rd_*``, ``dma_done_*``, ``dma_up``
+     - ``rx_reset`` and ``cam_lost`` of receiver ``k``
+   * - ``split_mode``
+     - in
+     - high in dual1080, driven by the lane region
+   * - ``dma_cmd_*``, ``dma_wr_*``, ``dma_rd_*``, ``dma_done_*``, ``dma_up``, each ``[3:0]``
      - both
-     - DMA port of ``interface.rst``
+     - DMA port of ``interface.rst``, one per lane
    * - ``pay_valid``, ``pay_ready``, ``pay_data``, ``pay_last``,
-       ``pay_fifo_in_reset``
+       ``pay_fifo_in_reset``, each ``[3:0]``
      - in, out, in, in, out
      - payload port into the lane's MAC FIFO
-   * - ``cfg_width``, ``cfg_height``, ``cfg_frame_size_write``
+   * - ``cfg_width``, ``cfg_height``, ``cfg_frame_size_write``, each ``[3:0]``
      - out
      - FRAME_SIZE fields of the lane's camera, and the write pulse
    * - ``cfg_k1`` to ``cfg_f_frac``
      - out
      - MATCH, MODEL, THRESHOLD and ADAPT fields, shared by the lanes
-   * - ``status_*``, ``event_done``, ``event_abandoned``, ``event_skip``
+   * - ``status_*``, ``event_done``, ``event_abandoned``, ``event_skip``, each ``[3:0]``
      - in
      - lane counters and THRESHOLD_NOW, and the interrupt events
 
-The stream of a lane comes from port A of its own receiver, except for the
-right lane of a pair in dual1080.
+Every receiver port that either image reads leaves the shell through a
+two-word register slice of its own (``kbgs_stream_slice``), which
+registers valid, data and ready. That makes six slices: port A of every
+receiver and port B of receivers 0 and 2. The lane's ready depends on the
+word it is offered, and without the slice the loop from the line FIFO's
+block RAM across the device into the lane and back to the FIFO's read
+pointer ran 17.4 ns in the first routed run. The slice passes one word per
+clock and is emptied whenever its receiver's ``rx_reset`` is high, together
+with the line FIFOs behind it, so no word outlives a receiver or lane
+reset. Port B of receivers 1 and 3 is read by neither image. Its ready is
+tied high in the shell, so an idle receiver in dual1080 drains its second
+FIFO instead of filling it.
+
+The reset source of a receiver's port B is the next lane's, so in
+dual1080 a reset of lane 1 clears receiver 0, as a reset of lane 0 does.
+Receivers 1 and 3 take their own lane's source there, and it only matters
+to them in dual1080, where they are idle.
+
+``split_mode`` stays a shell input. The register file needs it for the
+FRAME_SIZE rules of dual1080 (the widths allowed, lanes 1 and 3 showing
+the left lane's register) and for bit 0 of ID, and every receiver needs it
+to open its port B window and to take the port B reset source. An input
+port does not change the shell's netlist, because the shell is synthesized
+on its own (see Build flow), so the constant that the lane region drives
+is never folded into it. The shell-netlist check below confirms that the
+two images give the same shell.
+
+Every SDRAM channel takes its own channel reset and its lane's reset. The
+MAC takes the MAC reset, and each payload FIFO in it also takes its lane's
+reset (``arst_lane``), so a lane reset never leaves half a payload behind.
+The register file runs on the lane clock from ``rst_regfile``.
+
+Counters made in the shell
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RX_ERRORS is counted in the shell on the lane clock. Bits 15..0 count the
+failed line ends (bits 9..8 equal to 2, bit 0 clear) as port A hands them
+to its register slice, and bits 31..16 count the rising edges of ``cam_lost``. Both
+halves clear with the receiver's reset (``rst_rx_lane``), so a receiver
+soft reset clears them, the same way as a lane reset clears the lane's
+counters and a channel reset clears DMA_WORDS.
+
+DMA_WORDS and DMA_BUSY come from the SDRAM clock as Gray-coded counters
+that step at most once per SDRAM clock. The shell takes each through two
+flops and decodes it on the lane clock. A sample is either the old or the
+new value as long as the 32 bits of a counter arrive within one SDRAM
+period (7.5 ns) of each other. nextpnr does not time that skew, and no
+routed figure for it exists yet. A channel reset clears the source
+counter at once, and the one sample taken across that step can be wrong.
+
+Lane region
+-----------
+
+The lane region drives ``split_mode`` and routes the shell's receiver
+ports to the lane-side stream nets (``stream_valid``, ``stream_ready``,
+``stream_data``, ``stream_in_reset`` and ``stream_cam_lost``, one per
+lane). The DMA, payload and status ports of lane ``k`` connect to index
+``k`` of the shell in both images.
 
 .. list-table:: Stream routing
    :header-rows: 1
@@ -73,48 +134,28 @@ right lane of a pair in dual1080.
      - receiver 3, port A
      - receiver 2, port B
 
-The lane-side ``stream_in_reset`` and ``stream_cam_lost`` follow the same
-routing. Between the receiver port and the lane sits a two-word register
-slice, which registers valid, data and ready, so the lane's ready (which
-depends on the word it is offered) never reaches the line FIFO's read
-pointer in the same clock. Without it that loop ran from the FIFO's block
-RAM across the device into the lane and back, 17.4 ns in the first routed
-run. The slice passes one word per clock and is emptied whenever
-``stream_in_reset`` is high, so no word outlives a receiver or lane reset. The reset source of a receiver's port B is the next lane's, so
-in dual1080 a reset of lane 1 clears receiver 0, as a reset of lane 0
-does. Receivers 1 and 3 take their own lane's source there, and it only
-matters to them in dual1080, where they are idle.
-
-Every SDRAM channel takes its own channel reset and its lane's reset. The
-MAC takes the MAC reset, and each payload FIFO in it also takes its lane's
-reset (``arst_lane``), so a lane reset never leaves half a payload behind.
-The register file runs on the lane clock from ``rst_regfile``.
-
-Counters made in the shell
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-RX_ERRORS is counted in the shell on the lane clock. Bits 15..0 count the
-failed line ends (bits 9..8 equal to 2, bit 0 clear) as port A hands them
-to its lane, and bits 31..16 count the rising edges of ``cam_lost``. Both
-halves clear with the receiver's reset (``rst_rx_lane``), so a receiver
-soft reset clears them, the same way as a lane reset clears the lane's
-counters and a channel reset clears DMA_WORDS.
-
-DMA_WORDS and DMA_BUSY come from the SDRAM clock as Gray-coded counters
-that step at most once per SDRAM clock. The shell takes each through two
-flops and decodes it on the lane clock. A sample is either the old or the
-new value as long as the 32 bits of a counter arrive within one SDRAM
-period (7.5 ns) of each other. nextpnr does not time that skew, and no
-routed figure for it exists yet. A channel reset clears the source
-counter at once, and the one sample taken across that step can be wrong.
-
-Lane region
------------
+``stream_in_reset`` and ``stream_cam_lost`` of a lane come from the
+receiver in the same row, so both lanes of a pair see receiver 0 (or 2)
+go into reset or lose its camera.
 
 For quad720 the region holds four ``lane`` instances, lane ``k`` with
-camera ``k``, and drives ``split_mode`` low. Each lane is reset by its own
-``rst_lane[k]``. The lanes' ``lines_learned`` outputs have no register
-and are left open.
+camera ``k``, each reset by its own ``rst_lane[k]``. The pair links of
+the lane are left at their defaults, and port B of receivers 0 and 2 is
+never valid with ``split_mode`` low, so its ready is tied high.
+
+For dual1080 the region holds two ``lane_pair`` instances with
+``MAX_WIDTH = 960`` and ``MAX_HEIGHT = 1080`` per lane. Pair ``p`` holds
+lanes ``2p`` and ``2p + 1`` with camera ``2p``, and takes ``rst_lane``,
+the DMA, payload and status ports of both its lanes. FRAME_SIZE, its
+write pulse and the width come from the left lane's index, because the
+register file shows the left lane's register for the right lane anyway.
+Receivers 1 and 3 are idle. We tie their port A ready high, so a camera
+left connected there is drained, backs up nothing and its RX_ERRORS still
+count, rather than filling the line FIFOs and failing every line. Their
+reset and loss outputs go nowhere.
+
+The lanes' ``lines_learned`` outputs have no register and are left open
+in both images.
 
 Build flow
 ----------
@@ -124,7 +165,8 @@ keys its output on a SHA-256 of the contents of its inputs (the source
 files, the LPF, the script itself, the options and the tool version),
 stored as ``key`` next to the output. It runs again only when that key
 changes, so touching a file does nothing and editing one redoes the stage
-and the stages after it.
+and the stages after it. Both images use the same scripts, LPF and top
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -132,37 +174,63 @@ and the stages after it.
    * - Target
      - Script
      - Output
-   * - ``make lint``
+   * - ``make lint IMAGE=x``
      - ``lint.sh``
      - Verilator ``--lint-only -Wall`` on ``kbgs_top`` with the waivers of
-       ``lint.vlt``, each with its reason
-   * - ``make synth IMAGE=quad720``
+       ``lint.vlt``, each with its reason and named by signal
+   * - ``make synth IMAGE=x``
      - ``synth.sh``
-     - ``build/synth/quad720``: netlist, cells per unit (``utilization.txt``)
-   * - ``make pack``
+     - ``build/synth/x``: netlist, cells per unit (``utilization.txt``)
+   * - ``make pack IMAGE=x``
      - ``pack.sh``
-     - ``build/pnr/quad720/pack``: nextpnr packing only, with the LPF
-   * - ``make pnr IMAGE=quad720 SEED=n``
+     - ``build/pnr/x/pack``: nextpnr packing only, with the LPF
+   * - ``make pnr IMAGE=x SEED=n``
      - ``pnr.sh``
-     - ``build/pnr/quad720/seedn``: routed netlist, timing report (JSON),
+     - ``build/pnr/x/seedn``: routed netlist, timing report (JSON),
        ``summary.txt`` from ``report.py``, ``placement.png`` from
        ``picture.py``, and the bitstream
+   * - ``make shell-check``
+     - ``shell_check.sh``
+     - ``build/shell_check``: the shell of quad720 against dual1080, and
+       four comparisons that must fail
    * - ``make full``
      - all of the above
-     - synthesis, packing and place and route on each seed of
-       ``FULL_SEEDS`` (1 to 4), from the committed sources
+     - synthesis, packing and place and route of both images on each seed
+       of ``FULL_SEEDS`` (1 to 4), then the shell check, from the
+       committed sources
 
-``sources.py`` lists the design files of ``rtl/`` with the packages first.
-Synthesis runs five yosys processes, three at a time. One reads the whole
-design with ``read_slang --keep-hierarchy``, turns the lanes into black
-boxes and synthesizes the rest, keeping the shell, each receiver and SDRAM
-channel, the MAC and the register file as modules of their own
-(``keep_hierarchy``), so the shell's netlist does not depend on the lanes
-and every unit is counted alone. The other four each synthesize one lane
-with the parameters ``kbgs_top`` gives it, and ``merge_netlists.py`` puts
-them in place of the black boxes after checking their ports.
-``synth_ecp5 -nowidelut`` maps without the wide multiplexers, which places
-more easily.
+``x`` is ``quad720`` (the default) or ``dual1080``. ``sources.py`` lists
+the design files of ``rtl/`` with the packages first. Synthesis runs one
+yosys process for the shell, one for the top and one per lane unit (a
+lane in quad720, a lane pair in dual1080), ``SYNTH_JOBS`` at a time (3
+unless set):
+
+* The shell run reads only ``rtl/shell`` and ``rtl/common`` with
+  ``kbgs_shell`` as its top and the ``SDRAM_POWERUP_PS`` that
+  ``kbgs_top`` hands it. Each receiver and SDRAM channel, the MAC and the
+  register file stay modules of their own (``keep_hierarchy``), so every
+  unit is counted alone. ``synth.sh`` stops if the shell instance in
+  ``kbgs_top.sv`` is given any other parameter, because this run would
+  not see it.
+* The top run reads the whole design for the image and turns the shell
+  and the lane units into black boxes.
+* Each unit run synthesizes one lane or lane pair with the parameters
+  that ``kbgs_top`` gives it, and is flattened.
+
+``merge_netlists.py`` then puts the shell and the units in place of their
+black boxes after checking their ports. It does not check the units'
+parameters, which ``synth.sh`` repeats by hand. ``synth_ecp5 -nowidelut``
+maps without the wide multiplexers, which places more easily.
+
+The shell used to be a kept module of the top run. Its netlist then came
+out different for the two images although its source and parameters were
+the same. ``shell_compare.py`` found 14,244 differences, and the first
+ones it printed were LUTs of the register slices with inputs C and D
+swapped and the INIT mirrored. Elaborated within ``kbgs_top``, the shell's
+modules differed between the images only in the numbers of generated
+names and in the order of some ports, but that is enough to change the
+order in which yosys works through them. Two elaborations of the shell
+alone gave byte-identical RTLIL.
 
 Place and route runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8``
 with ``constraints/board.lpf``, ``--placer heap`` and one thread, and
@@ -176,8 +244,41 @@ failure through. ``report.py`` takes the last figure per clock from the
 log, the hold violations, the worst path of every clock pair from the
 JSON report and the run time, and exits non-zero when any clock fails.
 ``picture.py`` draws every placed cell from the routed netlist into an
-800 pixel wide PNG, coloured by top-level unit, and writes the PNG itself
-with ``zlib``.
+800 pixel wide PNG, coloured by lane and shell unit, and writes the PNG
+itself with ``zlib``.
+
+Shell-netlist check
+~~~~~~~~~~~~~~~~~~~
+
+``shell_compare.py`` takes two netlists, finds the shell in each (the
+``u_shell`` cell of ``kbgs_top``, or ``kbgs_shell`` in a netlist of the
+shell alone) and walks every module below it by instance path. For each
+module it compares the module name, the ports, and every cell's name,
+type, parameters and connections. A connection is compared by the name of
+the net on each bit, taking a visible name before a generated one, then
+the shortest, then the first in order, or by the constant. It prints the
+first 20 differences and exits with 1 when there is any.
+
+``shell_check.sh`` synthesizes both images if needed and compares their
+shells, which must be equal. Four more comparisons against the quad720
+image must fail, each naming what was changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the dual1080 shell
+   * - ``renamed``
+     - the first LUT4 of receiver 1 renamed
+   * - ``retyped``
+     - the first DP16KD of receiver 0 turned into a PDPW16KD
+   * - ``rewired``
+     - inputs A and B of a LUT4 in the MAC swapped
+   * - ``parameter``
+     - the shell synthesized again with ``SDRAM_POWERUP_PS = 50,000,000``
+       on ``kbgs_top``, as an image that hands the shell another parameter
+       would (``synth.sh dual1080 SDRAM_POWERUP_PS=50000000``), which must
+       show up in the SDRAM channels
 
 Testbench
 ---------
@@ -316,14 +417,96 @@ in for the configuration.
 Results
 -------
 
+Both images were synthesized with the shell run apart
+(``SYNTH_JOBS=2 make synth IMAGE=x``) and packed (``make pack IMAGE=x``).
+The shell is the same in both, and so are its figures.
+
+.. list-table:: Cells per unit, ``utilization.txt`` and ``pack.log``
+   :header-rows: 1
+
+   * - Unit
+     - LUT sites
+     - FF
+     - EBR
+     - MULT18X18D
+   * - quad720 lane 0 to 3, each
+     - 13,930 to 13,967
+     - 8,312
+     - 34
+     - 13
+   * - dual1080 lane pair 0 and 1, each
+     - 28,584 and 28,666
+     - 18,601
+     - 62
+     - 28
+   * - shell, all units
+     - 13,987
+     - 11,164
+     - 36
+     - 0
+   * - top (clocks, resets, I/O cells)
+     - 177 (quad720), 175 (dual1080)
+     - 730
+     - 0
+     - 0
+   * - quad720 total
+     - 69,993 of 83,640 (83.7%)
+     - 45,142
+     - 172
+     - 52
+   * - dual1080 total
+     - 71,412 of 83,640 (85.4%)
+     - 49,096
+     - 160
+     - 56
+   * - TRELLIS_COMB after packing
+     - 75,967 (90%) in quad720, 77,790 (93%) in dual1080
+     -
+     -
+     -
+
+A lane pair takes 650 to 770 LUT sites more than two quad720 lanes,
+although each of its lanes is narrower.
+The yosys runs took 1,119 s (quad720) and 1,790 s (dual1080) on two
+processes on a loaded machine. A pair run needs about 830 s of CPU time
+against about 220 s for a lane, and more than half of it goes to the
+``share`` pass (484 s against 66 s), so the pair runs set the length of
+a dual1080 synthesis. The CI check ``pack-dual1080``, run alone from an
+empty build folder on three processes, took 1,484 s and gave a netlist
+byte-identical to the first one.
+
+.. list-table:: ``make shell-check``
+   :header-rows: 1
+
+   * - Comparison
+     - Result
+   * - quad720 against dual1080, shell in the top run (earlier flow)
+     - 14,244 differences
+   * - quad720 against dual1080, shell run apart
+     - equal: 11 modules, 23,038 cells, 128,541 cell ports, and the two
+       ``shell.json`` files are byte-identical
+   * - ``renamed``, ``retyped``, ``rewired``
+     - fail as they must, with 2, 1 and 2 differences, each naming the
+       edited cell
+   * - ``parameter``
+     - fails as it must, with 25,230 differences in the four SDRAM
+       channels and also in the MAC
+   * - run time
+     - about 1 min when both images are synthesized, 90 s more for the
+       ``parameter`` shell run
+
+Note that the power-up wait reaches only the SDRAM channels, yet 7,805 of
+the differences are in the MAC. A change anywhere in the shell can
+therefore move cells of other shell units, which must be expected when
+the shell's placement is shared.
+
 Synthesis of quad720 (``make synth``, the netlist that
-``runs/pnr/quad720`` routed) gives
+``runs/pnr/quad720`` routed, with the shell still in the top run) gave
 70,932 LUT sites of 83,640 (84.8%), 45,670 flip-flops, 171 block RAMs and
-52 multipliers. A lane takes 14,151 to 14,369 LUT sites, about 1.45 times
+52 multipliers. A lane took 14,151 to 14,369 LUT sites, about 1.45 times
 the 9,900 per lane of the resource estimate, and the shell about 13,700.
-After packing nextpnr counts 76,842 TRELLIS_COMB (91%). The
-synthesis runs the top and shell and each lane as separate yosys processes,
-three at a time, and took 460 to 606 s on a shared machine.
+After packing nextpnr counted 76,842 TRELLIS_COMB (91%). That synthesis
+took 460 to 606 s on three processes on a shared machine.
 
 The first routed run that meets the lane clock (seed 1, 64 minutes) reaches
 92.19 MHz on ``clk_lane`` and every camera, Ethernet and receive clock with
@@ -360,6 +543,17 @@ placement picture.
 
 Known limits
 ~~~~~~~~~~~~
+
+* dual1080 is synthesized, packed and linted, but it has not been placed
+  and routed, and the testbench above runs only quad720. At 93% of the
+  logic cells after packing it is fuller than quad720.
+* ``synth.sh`` repeats by hand the parameters that ``kbgs_top`` gives each
+  lane unit, and ``merge_netlists.py`` checks only the ports. For the
+  shell, ``synth.sh`` checks the text of the instance line in
+  ``kbgs_top.sv`` instead, which catches a new parameter there but not a
+  changed default of ``SDRAM_POWERUP_PS`` written in another form.
+* The lane does not read the pair's counts link (``counts_in``) in either
+  image, which ``lint.vlt`` waives by name.
 
 * The four-state run uses the netlist that yosys elaborates, in which an
   unknown select makes a multiplexer's output unknown where the RTL's

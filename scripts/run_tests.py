@@ -4,6 +4,7 @@ import argparse
 import os
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -11,8 +12,16 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
 
-# name, command, timeout in seconds
+# name, command, timeout in seconds, and the checks whose output it reads
 CHECKS = [
+    # the longest first, so that they start at once
+    ("xcheck", ["tests/top/run.sh", "--icarus"], 2400),
+    ("pack-dual1080", ["scripts/flow/pack.sh", "dual1080"], 2400),
+    ("pack", ["scripts/flow/pack.sh", "quad720"], 2400),
+    ("mutants", ["python3", "scripts/mutants.py", "run"], 2400),
+    ("top", ["tests/top/run.sh", "steady", "slow_sdram", "dropouts", "resets", "lane_payload_reset",
+             "threshold_write"], 1500),
+    ("shell-variant", ["scripts/flow/synth.sh", "dual1080", "SDRAM_POWERUP_PS=50000000"], 1200),
     ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
     ("model", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], 900),
     ("model-tools", ["sh", "-c", "python3 tools/ratio.py --self-test && python3 tools/fixed_vs_float.py --self-test"
@@ -28,16 +37,25 @@ CHECKS = [
     ("lane", ["tests/lane/run.sh"], 900),
     ("pair", ["tests/pair/run.sh"], 900),
     ("lint", ["scripts/flow/lint.sh", "quad720"], 600),
-    ("top", ["tests/top/run.sh", "steady", "slow_sdram", "dropouts", "resets", "lane_payload_reset",
-             "threshold_write"], 1500),
-    ("xcheck", ["tests/top/run.sh", "--icarus"], 2400),
-    ("pack", ["scripts/flow/pack.sh", "quad720"], 2400),
-    ("mutants", ["python3", "scripts/mutants.py", "run"], 2400),
+    ("lint-dual1080", ["scripts/flow/lint.sh", "dual1080"], 600),
+    # last, so that it takes a worker only after everything it waits for has one
+    ("shell", ["scripts/flow/shell_check.sh"], 900, ["pack", "pack-dual1080", "shell-variant"]),
 ]
+FINISHED = {check[0]: threading.Event() for check in CHECKS}
 
 
 def run(check):
-    name, command, timeout = check
+    name, command, timeout = check[:3]
+    # Two checks must never build the same synthesis folder at once.
+    for other in check[3] if len(check) > 3 else []:
+        FINISHED[other].wait()
+    try:
+        return run_command(name, command, timeout)
+    finally:
+        FINISHED[name].set()
+
+
+def run_command(name, command, timeout):
     log_dir = BUILD / "test-logs"
     log_dir.mkdir(parents=True, exist_ok=True)
     log = log_dir / f"{name}.log"
@@ -63,6 +81,9 @@ def main():
     args = parser.parse_args()
 
     checks = [c for c in CHECKS if not args.only or c[0] in args.only]
+    for name in FINISHED:
+        if name not in {c[0] for c in checks}:
+            FINISHED[name].set()
     missing = set(args.only) - {c[0] for c in CHECKS}
     if missing:
         print(f"unknown checks: {sorted(missing)}")

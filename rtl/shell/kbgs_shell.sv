@@ -1,8 +1,9 @@
 // Shell of both images: the four camera receivers, the four SDRAM channels,
 // the MAC with its payload FIFOs and receive counters, and the SPI register
-// file. It is synthesized and placed as one netlist for both images, so the
-// image reaches it only through the split_mode input, which the lane region
-// drives. Every lane-side port is in the lane clock domain.
+// file. It is placed once for both images, so its netlist must not depend on
+// the image. The image reaches it only through the split_mode input, and the
+// routing of receiver ports to lanes is done in the lane region. Every
+// lane-side port is in the lane clock domain.
 module kbgs_shell #(
     parameter logic [7:0] VERSION = 8'h01,
     parameter int SDRAM_POWERUP_PS = 100_000_000
@@ -64,11 +65,15 @@ module kbgs_shell #(
     // lane side
     input  logic             split_mode,
 
-    output logic [3:0]       stream_valid,
-    input  logic [3:0]       stream_ready,
-    output logic [3:0][9:0]  stream_data,
-    output logic [3:0]       stream_in_reset,
-    output logic [3:0]       stream_cam_lost,
+    // port A of every receiver, port B of receivers 0 and 2
+    output logic [3:0]       port_a_valid,
+    input  logic [3:0]       port_a_ready,
+    output logic [3:0][9:0]  port_a_data,
+    output logic [1:0]       port_b_valid,
+    input  logic [1:0]       port_b_ready,
+    output logic [1:0][9:0]  port_b_data,
+    output logic [3:0]       receiver_in_reset,
+    output logic [3:0]       receiver_cam_lost,
 
     input  logic [3:0]       dma_cmd_valid,
     output logic [3:0]       dma_cmd_ready,
@@ -221,44 +226,45 @@ module kbgs_shell #(
         );
     end
 
-    // lane streams
-    // In dual1080 the right lane of a pair (1 or 3) reads port B of the
-    // receiver to its left, and receivers 1 and 3 are idle. A register slice
-    // sits between each receiver port and its lane, because a lane's ready
-    // depends on the word it is offered, and the loop from the line FIFO's
-    // block RAM through the lane and back to the FIFO's read pointer would
-    // otherwise cross the device twice in one lane clock.
-    logic [3:0]      source_valid, source_ready;
-    logic [3:0][9:0] source_data;
+    assign receiver_in_reset = rx_in_reset;
+    assign receiver_cam_lost = rx_lost;
 
-    for (genvar k = 0; k < 4; k++) begin : g_stream
-        if (k % 2 == 0) begin : g_left
-            assign source_valid[k]    = rx_a_valid[k];
-            assign source_data[k]     = rx_a_data[k];
-            assign stream_in_reset[k] = rx_in_reset[k];
-            assign stream_cam_lost[k] = rx_lost[k];
-            assign rx_a_ready[k]      = source_ready[k];
-            assign rx_b_ready[k]      = split_mode && source_ready[k + 1];
-        end else begin : g_right
-            assign source_valid[k]    = split_mode ? rx_b_valid[k - 1] : rx_a_valid[k];
-            assign source_data[k]     = split_mode ? rx_b_data[k - 1] : rx_a_data[k];
-            assign stream_in_reset[k] = split_mode ? rx_in_reset[k - 1] : rx_in_reset[k];
-            assign stream_cam_lost[k] = split_mode ? rx_lost[k - 1] : rx_lost[k];
-            assign rx_a_ready[k]      = !split_mode && source_ready[k];
-            assign rx_b_ready[k]      = 1'b0;
-        end
-
+    // stream ports
+    // Every receiver port that either image reads leaves through its own
+    // register slice, and the lane region routes them, so both images share
+    // this netlist. The slice registers valid, data and ready, because a
+    // lane's ready depends on the word it is offered, and the loop from the
+    // line FIFO's block RAM through the lane and back to the FIFO's read
+    // pointer would otherwise cross the device twice in one lane clock.
+    for (genvar k = 0; k < 4; k++) begin : g_port_a
         // emptied with the FIFOs behind it, so no word outlives a receiver reset
         kbgs_stream_slice u_slice (
             .clk       (clk_lane),
-            .rst       (stream_in_reset[k]),
-            .in_valid  (source_valid[k]),
-            .in_ready  (source_ready[k]),
-            .in_data   (source_data[k]),
-            .out_valid (stream_valid[k]),
-            .out_ready (stream_ready[k]),
-            .out_data  (stream_data[k])
+            .rst       (rx_in_reset[k]),
+            .in_valid  (rx_a_valid[k]),
+            .in_ready  (rx_a_ready[k]),
+            .in_data   (rx_a_data[k]),
+            .out_valid (port_a_valid[k]),
+            .out_ready (port_a_ready[k]),
+            .out_data  (port_a_data[k])
         );
+    end
+
+    for (genvar pair = 0; pair < 2; pair++) begin : g_port_b
+        kbgs_stream_slice u_slice (
+            .clk       (clk_lane),
+            .rst       (rx_in_reset[2 * pair]),
+            .in_valid  (rx_b_valid[2 * pair]),
+            .in_ready  (rx_b_ready[2 * pair]),
+            .in_data   (rx_b_data[2 * pair]),
+            .out_valid (port_b_valid[pair]),
+            .out_ready (port_b_ready[pair]),
+            .out_data  (port_b_data[pair])
+        );
+
+        // Port B of receivers 1 and 3 is drained rather than held, so a
+        // camera left on an idle receiver in dual1080 fills no FIFO.
+        assign rx_b_ready[2 * pair + 1] = 1'b1;
     end
 
     // receive error counters
@@ -286,11 +292,24 @@ module kbgs_shell #(
     end
 
     // frame starts taken while the SDRAM channel is down
+    // Lanes 1 and 3 read port B of the receiver to their left in dual1080,
+    // so split_mode picks the port, which keeps one netlist for both images.
+    logic [3:0] start_a;
+    logic [1:0] start_b;
+    logic [3:0] start_taken;
+
+    for (genvar k = 0; k < 4; k++) begin : g_start_a
+        assign start_a[k] = port_a_valid[k] && port_a_ready[k] && port_a_data[k][9:8] == 2'd1;
+    end
+    for (genvar pair = 0; pair < 2; pair++) begin : g_start_b
+        assign start_b[pair] = port_b_valid[pair] && port_b_ready[pair] && port_b_data[pair][9:8] == 2'd1;
+        assign start_taken[2 * pair]     = start_a[2 * pair];
+        assign start_taken[2 * pair + 1] = split_mode ? start_b[pair] : start_a[2 * pair + 1];
+    end
+
     always_ff @(posedge clk_lane or posedge rst_regfile)
         if (rst_regfile) frame_start_down <= '0;
-        else
-            for (int k = 0; k < 4; k++)
-                frame_start_down[k] <= stream_valid[k] && stream_ready[k] && stream_data[k][9:8] == 2'd1 && !dma_up[k];
+        else             frame_start_down <= start_taken & ~dma_up;
 
     // SDRAM channels
     for (genvar k = 0; k < 4; k++) begin : g_sdram

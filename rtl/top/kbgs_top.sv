@@ -1,6 +1,4 @@
-// Board top of both images: the I/O cell layer, the clock and reset unit,
-// the shell and the lane region. IMAGE is the string "quad720" or
-// "dual1080".
+// Board top of both images: I/O cells, clocks and resets, shell, lane region
 module kbgs_top #(
     parameter string IMAGE = "quad720",
     parameter int    SDRAM_SHIFT_DEG = 126,
@@ -156,8 +154,15 @@ module kbgs_top #(
     // Receivers, SDRAM channels, MAC and register file. Its board side is
     // the I/O cell nets above and its lane side the nets below, named alike.
     logic             split_mode;
-    logic [3:0]       stream_valid, stream_ready, stream_in_reset, stream_cam_lost;
-    logic [3:0][9:0]  stream_data;
+    // each image leaves some receiver ports unread
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]       port_a_valid, receiver_in_reset, receiver_cam_lost;
+    logic [3:0][9:0]  port_a_data;
+    logic [1:0]       port_b_valid;
+    logic [1:0][9:0]  port_b_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0]       port_a_ready;
+    logic [1:0]       port_b_ready;
     logic [3:0]       dma_cmd_valid, dma_cmd_ready, dma_wr_valid, dma_wr_ready, dma_wr_abort;
     logic [3:0]       dma_rd_valid, dma_rd_ready, dma_done_valid, dma_up;
     logic [3:0][31:0] dma_cmd_data, dma_wr_data, dma_rd_data;
@@ -176,11 +181,24 @@ module kbgs_top #(
     kbgs_shell #(.SDRAM_POWERUP_PS(SDRAM_POWERUP_PS)) u_shell (.*);
 
     // lane region
-    // The shell learns the image only from split_mode, driven from here, so
-    // its netlist is the same for both images.
+    // The shell learns the image only from split_mode, driven from here, and
+    // the receiver ports are routed to the lanes here, so its netlist is the
+    // same for both images.
     assign split_mode = (IMAGE == "dual1080");
 
+    // lane streams
+    logic [3:0]       stream_valid, stream_ready, stream_in_reset, stream_cam_lost;
+    logic [3:0][9:0]  stream_data;
+
     if (IMAGE == "quad720") begin : g_quad
+        assign stream_valid    = port_a_valid;
+        assign stream_data     = port_a_data;
+        assign port_a_ready    = stream_ready;
+        assign stream_in_reset = receiver_in_reset;
+        assign stream_cam_lost = receiver_cam_lost;
+        // port B is never valid with split_mode low
+        assign port_b_ready    = 2'b11;
+
         for (genvar k = 0; k < 4; k++) begin : g_lane
             lane #(.LANE(k), .CAMERA(k)) u_lane (
                 .clk               (clk_lane),
@@ -236,12 +254,121 @@ module kbgs_top #(
                 .seam_out_data     (),
                 .seam_in_valid     (1'b0),
                 .seam_in_ready     (),
-                .seam_in_data      (32'd0)
+                .seam_in_data      (32'd0),
+                .ad_out_valid      (),
+                .ad_out_data       (),
+                .merge_out_valid   (),
+                .merge_out         (),
+                .decide_out_valid  (),
+                .decide_out        (),
+                .scan_ready_out    (),
+                .scan_start_out    (),
+                .scan_bin_out      (),
+                .scan_blocks_out   (),
+                .counts_out_valid  (),
+                .counts_out        ()
             );
         end
     end else if (IMAGE == "dual1080") begin : g_dual
-        // The dual1080 lanes need the pair (seam link and shared line
-        // decisions), and quad lanes must never stand in for it.
-        $fatal(1, "kbgs_top: IMAGE \"dual1080\" needs the lane pair, which is not built yet");
+        // Pair p takes receiver 2p, port A into its left lane and port B into
+        // its right lane. Both lanes see that receiver's reset and loss.
+        for (genvar pair = 0; pair < 2; pair++) begin : g_route
+            localparam int LEFT = 2 * pair;
+
+            assign stream_valid[LEFT]        = port_a_valid[LEFT];
+            assign stream_data[LEFT]         = port_a_data[LEFT];
+            assign port_a_ready[LEFT]        = stream_ready[LEFT];
+            assign stream_valid[LEFT + 1]    = port_b_valid[pair];
+            assign stream_data[LEFT + 1]     = port_b_data[pair];
+            assign port_b_ready[pair]        = stream_ready[LEFT + 1];
+            assign stream_in_reset[LEFT +: 2] = {2{receiver_in_reset[LEFT]}};
+            assign stream_cam_lost[LEFT +: 2] = {2{receiver_cam_lost[LEFT]}};
+
+            // Receivers 1 and 3 are idle. Their port A is drained, so a camera
+            // left connected there backs up nothing and its RX_ERRORS still count.
+            assign port_a_ready[LEFT + 1]    = 1'b1;
+        end
+
+        for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+            localparam int LEFT = 2 * pair;
+
+            logic [9:0]  s_data [2];
+            logic [31:0] cmd_data [2], wr_data [2], rd_data [2], pay_data_pair [2];
+            logic [1:0]  done_code [2];
+            logic [31:0] frames_done [2], frames_abandoned [2];
+            logic [31:0] lines_skipped [2], lines_passed [2], lines_raw [2];
+            logic [7:0]  threshold_now [2];
+
+            for (genvar side = 0; side < 2; side++) begin : g_side
+                assign s_data[side]                            = stream_data[LEFT + side];
+                assign dma_cmd_data[LEFT + side]               = cmd_data[side];
+                assign dma_wr_data[LEFT + side]                = wr_data[side];
+                assign rd_data[side]                           = dma_rd_data[LEFT + side];
+                assign done_code[side]                         = dma_done_code[LEFT + side];
+                assign pay_data[LEFT + side]                   = pay_data_pair[side];
+                assign status_frames_done[LEFT + side]         = frames_done[side];
+                assign status_frames_abandoned[LEFT + side]    = frames_abandoned[side];
+                assign status_lines_skipped[LEFT + side]       = lines_skipped[side];
+                assign status_lines_passed[LEFT + side]        = lines_passed[side];
+                assign status_lines_raw[LEFT + side]           = lines_raw[side];
+                assign status_threshold_now[LEFT + side]       = threshold_now[side];
+            end
+
+            lane_pair #(
+                .FIRST_LANE(LEFT),
+                .CAMERA(LEFT),
+                .MAX_WIDTH(960),
+                .MAX_HEIGHT(1080)
+            ) u_pair (
+                .clk               (clk_lane),
+                .rst               (rst_lane[LEFT +: 2]),
+                .s_valid           (stream_valid[LEFT +: 2]),
+                .s_ready           (stream_ready[LEFT +: 2]),
+                .s_data,
+                .stream_in_reset   (stream_in_reset[LEFT +: 2]),
+                .cam_lost          (stream_cam_lost[LEFT +: 2]),
+                .width             (cfg_width[LEFT]),
+                .height            (cfg_height[LEFT]),
+                .frame_size_write  (cfg_frame_size_write[LEFT]),
+                .k1                (cfg_k1),
+                .k2                (cfg_k2),
+                .kbf               (cfg_kbf),
+                .vinit             (cfg_vinit),
+                .winit             (cfg_winit),
+                .q0                (cfg_q0),
+                .q1                (cfg_q1),
+                .q2                (cfg_q2),
+                .a_gain            (cfg_a_gain),
+                .f_frac            (cfg_f_frac),
+                .cmd_valid         (dma_cmd_valid[LEFT +: 2]),
+                .cmd_ready         (dma_cmd_ready[LEFT +: 2]),
+                .cmd_data,
+                .wr_valid          (dma_wr_valid[LEFT +: 2]),
+                .wr_ready          (dma_wr_ready[LEFT +: 2]),
+                .wr_data,
+                .wr_abort          (dma_wr_abort[LEFT +: 2]),
+                .rd_valid          (dma_rd_valid[LEFT +: 2]),
+                .rd_ready          (dma_rd_ready[LEFT +: 2]),
+                .rd_data,
+                .done_valid        (dma_done_valid[LEFT +: 2]),
+                .done_code,
+                .dma_up            (dma_up[LEFT +: 2]),
+                .pay_valid         (pay_valid[LEFT +: 2]),
+                .pay_ready         (pay_ready[LEFT +: 2]),
+                .pay_data          (pay_data_pair),
+                .pay_last          (pay_last[LEFT +: 2]),
+                .pay_fifo_in_reset (pay_fifo_in_reset[LEFT +: 2]),
+                .frames_done,
+                .frames_abandoned,
+                .lines_skipped,
+                .lines_passed,
+                .lines_raw,
+                .lines_learned     (),
+                .threshold_now,
+                .event_done        (event_done[LEFT +: 2]),
+                .event_abandoned   (event_abandoned[LEFT +: 2]),
+                .event_skip        (event_skip[LEFT +: 2])
+            );
+        end
     end
 endmodule

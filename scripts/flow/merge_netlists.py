@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Put separately synthesized lane netlists into the top netlist, in place of their black boxes."""
+"""Put separately synthesized units (shell, lanes, lane pairs) into the top netlist, in place of their black boxes."""
 import json
 import sys
 
@@ -15,7 +15,7 @@ def port_shape(module):
 
 def main(arguments):
     if len(arguments) < 3 or len(arguments) % 2 != 0:
-        raise SystemExit("usage: merge_netlists.py TOP.json OUT.json [MODULE LANE.json]...")
+        raise SystemExit("usage: merge_netlists.py TOP.json OUT.json [MODULE UNIT.json]...")
     with open(arguments[0]) as stream:
         top = json.load(stream)
     modules = top["modules"]
@@ -28,18 +28,22 @@ def main(arguments):
                 if not is_blackbox(module) and int(str(module.get("attributes", {}).get("top", "0")), 2)]
         if len(tops) != 1:
             raise SystemExit(f"merge: {path} has no single top module")
-        lane = part[tops[0]]
-        if port_shape(lane) != port_shape(modules[name]):
+        unit = part[tops[0]]
+        if port_shape(unit) != port_shape(modules[name]):
             raise SystemExit(f"merge: the ports of {path} differ from those of {name}")
-        attributes = dict(lane.get("attributes", {}))
+        attributes = dict(unit.get("attributes", {}))
         attributes.pop("top", None)
-        lane["attributes"] = attributes
-        modules[name] = lane
+        unit["attributes"] = attributes
+        modules[name] = unit
+        # Primitives and the unit's own kept modules come along. A kept module
+        # may not clash with one that is already there.
         for key, module in part.items():
             if is_blackbox(module):
                 modules.setdefault(key, module)
             elif key != tops[0]:
-                raise SystemExit(f"merge: {path} holds a second module {key}")
+                if key in modules and modules[key] != module:
+                    raise SystemExit(f"merge: {path} holds a module {key} that differs from the one in place")
+                modules[key] = module
     with open(arguments[1], "w") as stream:
         json.dump(top, stream)
     return 0

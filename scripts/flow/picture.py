@@ -12,10 +12,11 @@ TILE = 6
 MARGIN = 22
 
 UNITS = [
-    ("lane 0", r"g_quad\.g_lane\[0\]\.", (230, 80, 60)),
-    ("lane 1", r"g_quad\.g_lane\[1\]\.", (240, 160, 40)),
-    ("lane 2", r"g_quad\.g_lane\[2\]\.", (60, 150, 220)),
-    ("lane 3", r"g_quad\.g_lane\[3\]\.", (120, 90, 210)),
+    ("lane 0", r"g_quad\.g_lane\[0\]\.|g_pair\[0\]\.u_pair\.g_side\[0\]\.", (230, 80, 60)),
+    ("lane 1", r"g_quad\.g_lane\[1\]\.|g_pair\[0\]\.u_pair\.g_side\[1\]\.", (240, 160, 40)),
+    ("lane 2", r"g_quad\.g_lane\[2\]\.|g_pair\[1\]\.u_pair\.g_side\[0\]\.", (60, 150, 220)),
+    ("lane 3", r"g_quad\.g_lane\[3\]\.|g_pair\[1\]\.u_pair\.g_side\[1\]\.", (120, 90, 210)),
+    ("pair links", r"g_pair\[\d\]\.", (230, 120, 160)),
     ("receivers", r"g_rx\[\d\]\.", (40, 170, 90)),
     ("sdram channels", r"g_sdram\[\d\]\.", (200, 60, 170)),
     ("mac", r"u_mac\.", (20, 120, 120)),

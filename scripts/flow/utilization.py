@@ -7,7 +7,7 @@ import sys
 COLUMNS = [("LUT4", "LUT4"), ("CCU2C", "carry"), ("TRELLIS_DPR16X4", "LUTRAM"), ("TRELLIS_FF", "FF"),
            ("DP16KD", "EBR"), ("MULT18X18D", "mult")]
 DEVICE = {"LUT": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156}
-UNITS = [("lane", "lane"), ("bt1120_rx", "receiver"), ("sdram_channel", "SDRAM channel"),
+UNITS = [("lane", "lane"), ("lane_pair", "lane pair"), ("bt1120_rx", "receiver"), ("sdram_channel", "SDRAM channel"),
          ("eth_mac", "MAC"), ("spi_regs", "register file"), ("kbgs_shell", "shell glue")]
 
 
@@ -18,6 +18,8 @@ def unit_name(module, top):
     for prefix, name in UNITS:
         if base == prefix:
             index = re.findall(r"\[(\d+)\]", path)
+            if prefix == "lane_pair" and index:
+                return f"{name} {index[-1]} (lanes {2 * int(index[-1])}, {2 * int(index[-1]) + 1})"
             return f"{name} {index[-1]}" if index and prefix not in ("kbgs_shell",) else name
     return module
 

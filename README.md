@@ -36,16 +36,22 @@ tools' self-tests, the constraint checker, the clock, reset and I/O
 layer, the unit testbenches of the receiver, SDRAM channel, MAC,
 register file, change detection, state codec, lane and lane pair (each
 against the model where the model has the answer, each with runs that
-must fail), Verilator lint of the whole quad720 top, the top-level
+must fail), Verilator lint of the whole top in both images, the top-level
 testbench on short frames (four cameras on drifting clocks, four SDRAM
 models, the PHY model and an SPI host, every payload and the stored
 state checked against the model), the four-state reset run of the top
-level in Icarus, synthesis of the whole image with
-packing for the device, and the planted-fault table
+level in Icarus, synthesis of both images with
+packing for the device, the comparison of the shell's netlist in the two
+images (with four comparisons that must fail), and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
-to `build/`. On this machine the set takes about 21 minutes with 8 jobs, bounded by the four-state run (16 minutes).
+to `build/`. On this machine the set took about 21 minutes with 8 jobs
+before the dual1080 checks were added, bounded by the four-state run (16
+minutes). The longest checks now start first. On a loaded machine the
+dual1080 pack check took 25 minutes where the four-state run took 27, so
+it should take about as long as the four-state run, and the shell check
+adds about a minute after it. The whole set has not been timed since.
 
-Outside CI:
+Other targets, most of them outside CI:
 
 | Target | Runs |
 | --- | --- |
@@ -54,8 +60,10 @@ Outside CI:
 | `make top-full` | the top-level testbench with four cameras at 1280 x 720 over four frames, about two and a half hours |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench against the 90% bar, about six minutes |
 | `make top-netlist` | the steady case on the synthesized quad720 netlist, about an hour |
-| `make pnr IMAGE=quad720 SEED=n` | full place and route of one seed, about an hour |
-| `make full` | synthesis, packing and place and route of quad720 on seeds 1 to 4 |
+| `make synth IMAGE=dual1080`, `make pack IMAGE=dual1080` | synthesis and packing of one image (`quad720` by default), also run by CI |
+| `make shell-check` | the shell's netlist in quad720 against dual1080, and the four comparisons that must fail, also run by CI |
+| `make pnr IMAGE=quad720 SEED=n` | full place and route of one image on one seed, about an hour for quad720 |
+| `make full` | synthesis, packing and place and route of both images on seeds 1 to 4, then the shell check |
 
 ## Status
 
