@@ -19,7 +19,7 @@ matched. Both go at the same column pace, one slot per column and one
 slot more at the line end, so a line takes ``W + 1`` slots. Slot ``c``
 does the following:
 
-1. It takes input pixel ``(t + 1, c)`` from the stream port and its
+1. It takes input pixel ``(t + 1, c)`` from the input buffer and its
    pre-update record from the state decoder, or the learned record when
    line ``t + 1`` has no valid table entry. The background flag of the new
    pixel (component 0 near at level 1) is computed in ``lane_flag``.
@@ -87,6 +87,48 @@ Change detection gets row ``r`` only after input row ``r + 1`` has
 arrived whole, from the detection FIFO at one pixel every two clocks. So
 detection never sees a row that an abandoned frame takes back, and masks
 leave about three lines behind the input.
+
+Stream input
+------------
+
+Every stream word goes into a two-entry buffer first, and the slots and the
+frame control look at it there a clock later. ``s_ready`` is a register.
+It is low in reset and in the clock after it, and otherwise high while the
+second entry is empty. A word that the lane cannot use yet stays at the
+head of the buffer, and the next word waits behind it in the second entry.
+Examples are a pixel whose decoded record has not arrived, a frame start
+during a table clear, and any word while the lane is between lines. The
+register slice between receiver and lane therefore sees a ready that no
+stream word reaches, which breaks the loop through the slice that limited
+the lane clock in the full device.
+
+The buffer adds one clock of latency and changes neither which words are
+used nor their order. The lane used to take a word only in the clock in
+which it used it, so a camera loss or a receiver reset always came after
+the words taken before it. To keep this, ``cam_lost`` and
+``stream_in_reset`` act only once the words taken before them have been
+used, and a word taken in the same clock as the event comes after it.
+For example, a loss that follows the handshake of a line end abandons the
+frame at the next row even when the line end is still in the buffer.
+The abandon then comes as late as those words are used, so a pixel in
+the buffer that waits for its decoded record holds it back too. A
+frame-size write and a falling ``dma_up`` act at once as before, and the
+words in the buffer are then handled like the words still in the stream.
+
+Note that the words in the buffer are not dropped by ``stream_in_reset``,
+since they were taken before it, and only a lane reset empties the
+buffer. When one of them is a frame start that is waiting (during a table
+clear, or while the lane sends its statistics), the lane starts that frame
+after the receiver reset and abandons it at row 0 at once. Without the
+buffer that frame start would still have been in the register slice and
+would have been cleared with it.
+
+In simulation the lane reports an error whenever ``s_ready`` changes
+between two clock edges outside reset. The lane testbench switches the
+offered word through the other three kinds (with ``s_valid`` high) between
+the edges of every clock and checks that ``s_ready`` stays the same.
+``tests/lane/timing.sh`` also lists the input ports in the combinational
+fan-in of ``s_ready`` after elaboration and fails when there is one.
 
 Units
 -----
@@ -177,7 +219,7 @@ Ports
 Line and frame control
 ----------------------
 
-A frame starts with the frame-start word. The lane takes it only when
+A frame starts with the frame-start word. The lane acts on it only when
 the channel is up, change detection is idle and no table clear is
 running, and then samples every register field. A frame start that
 arrives while ``dma_up`` is low is taken and its frame is dropped, since
@@ -379,10 +421,11 @@ decided after a table clear, and never below the resume line.
 Each check is also shown to fail on a bad input. The mixture testbench
 gets one expected vector with a flipped bit, the checker gets a capture
 with one flipped mask bit, the ``SIGMA`` check gets a tampered table, and
-the lane testbench is run with five planted faults (an abort marker with
+the lane testbench is run with six planted faults (an abort marker with
 no write open, a read of the line under write-back, a command outside
 the slot map, a port that handshakes in reset, two pixels to detection in
-consecutive clocks). Each must fail with its own report.
+consecutive clocks, an ``s_ready`` that follows the offered word). Each
+must fail with its own report.
 
 .. list-table:: Results of ``tests/lane/run.sh``
    :header-rows: 1
@@ -392,9 +435,9 @@ consecutive clocks). Each must fail with its own report.
    * - mixture and flag units
      - 51,200 vectors at each of three paces, no mismatch, latency 7 and 4
    * - lane cases
-     - 11 cases, every payload, table entry and slot word equal to the model
+     - 24 cases, every payload, table entry and slot word equal to the model
    * - negative checks
-     - 8 planted faults, each reported
+     - 30 bad inputs and planted faults, each reported
    * - run time
      - 1.5 to 2 min on two cores, building included
 
@@ -422,13 +465,13 @@ lane's own logic apart from the codec. The figures below come from
      - EBR
      - MULT18X18D
    * - lane (own logic and memories)
-     - 2,606
-     - 2,120
+     - 2,208
+     - 1,746
      - 346
      - 24
      - 0
    * - mixture
-     - 857
+     - 868
      - 1,080
      - 210
      - 0
@@ -440,37 +483,37 @@ lane's own logic apart from the codec. The figures below come from
      - 0
      - 1
    * - coded_length
-     - 370
+     - 377
      - 460
      - 132
      - 0
      - 0
    * - state_decoder
-     - 3,662
+     - 3,774
      - 1,151
      - 138
      - 0
      - 0
    * - state_encoder
-     - 2,140
+     - 2,057
      - 1,437
      - 158
      - 1
      - 0
    * - detect
-     - 2,766
-     - 2,655
+     - 2,910
+     - 2,639
      - 647
      - 9
      - 6
    * - total
-     - 12,478
-     - 9,000
+     - 12,271
+     - 8,610
      - 1,650
      - 34
      - 13
 
-Flattened, the lane takes 10,192 LUT4, 8,703 FF, 1,638 CCU2C, 34 EBR and
+Flattened, the lane takes 10,191 LUT4, 8,338 FF, 1,643 CCU2C, 34 EBR and
 13 multipliers. The lane's own 24 EBR are the held lines (10), the column
 records (6), the column luma and flags (1 each), the line table (2), the
 detection FIFO (3) and the payload FIFO (1).
@@ -483,32 +526,44 @@ detection FIFO (3) and the payload FIFO (1).
      - Result
      - Critical path
    * - 1
-     - 117.0 MHz
-     - fail
-     - state decoder, word count to the prefetch push through ``rd_ready``
+     - 125.7 MHz
+     - pass
+     - noise statistics, ``candidate_v`` to ``reference`` along a carry chain
    * - 2
-     - 122.9 MHz
+     - 128.4 MHz
      - pass
-     - state decoder, code setup to the taker registers
+     - state encoder, an engine's ``load_has`` to ``takers``
    * - 3
-     - 123.8 MHz
+     - 123.6 MHz
      - pass
-     - noise statistics, a filter sum of the block and its magnitude
+     - state encoder, the raw read address ``read_at`` to ``unsent``
 
-Three paths of the lane's own logic were shortened on the way to these
-figures, all without a change at a port. Before, seed 1 reached 119.7 MHz,
-limited by the noise block selection, where the 13-bit saturation of the
-homogeneity fed the cut-off compare. ``hq`` is now saturated one stage
-earlier. The statistics word was picked with ``statistics_first`` in its
-select, and the payload data multiplexer waited for ``statistics_push``.
-Both now use registered selects only. The DMA command grant no longer
-depends on ``cmd_ready`` (see Write-back). With the saturation and the
-command change but the old payload multiplexer, the seeds gave 117.1,
-117.7 and 113.1 MHz, limited by that multiplexer on seed 1 and by the
-codec on seeds 2 and 3.
+Before the stream input buffer, the same command gave 114.6, 117.6 and
+117.5 MHz. Seed 1 was limited by the encoder's loop through the write
+grant (``unsent`` to ``grant_write`` and back), and seeds 2 and 3 by the
+decoder, from a stream's ``bits`` through the take of
+``codec_decode_setup`` into ``takers``. With the buffer alone the seeds
+gave 123.0, 122.1 and 123.7 MHz, all limited in detection's threshold unit
+(the bin counter into the bin memory's write data). None of these paths
+runs through the stream input, and out of context nextpnr does not time
+the ports, so most of that step is the placement moving with the netlist.
+The buffer itself adds 27 LUT4 and 26 FF.
 
-The remaining limit is inside the state decoder on seeds 1 and 2, which
-was not changed here, so seed 1 still misses 120 MHz by 3 MHz.
+The decoder's look-ahead then got shorter. ``take`` comes late from the
+stream registers, so the takers are now counted for both sets of streams
+that can be pending next clock (the other half, or the rest of the
+current one), and ``half_done`` picks one of the two counts at the end.
+The function is unchanged. Synthesized alone with ``synth_ecp5`` and
+placed with the options above on seeds 1 to 3, the decoder went from
+126.6, 130.2 and 134.9 MHz to 133.6, 137.9 and 131.9 MHz. Before, two of
+its three seeds were limited by ``bits`` into ``takers`` or
+``in_second``, and afterwards none is. The change costs 203 LUT4 in the
+decoder alone (2,919 to 3,122) and 50 in the flattened lane.
+
+Earlier rounds shortened three paths of the lane's own logic. ``hq`` is
+saturated one stage before the cut-off compare, the statistics word and
+the payload data multiplexer use registered selects only, and the DMA
+command grant does not depend on ``cmd_ready`` (see Write-back).
 ``timing.sh codec-stubs`` was not run on these sources.
 
 The outputs of the line table, the held lines and the detection FIFO go

@@ -131,12 +131,14 @@ module lane import lane_pkg::*; #(
     writeback_t  wb_state;
     readahead_t  ra_state;
 
-    // stream words
-    logic word_pixel, word_start, word_end;
+    // stream words, from the input buffer
+    logic       word_valid, word_used;
+    logic [9:0] word_data;
+    logic       word_pixel, word_start, word_end;
 
-    assign word_pixel = s_valid && s_data[9:8] == 2'd0;
-    assign word_start = s_valid && s_data[9:8] == 2'd1;
-    assign word_end   = s_valid && s_data[9:8] == 2'd2;
+    assign word_pixel = word_valid && word_data[9:8] == 2'd0;
+    assign word_start = word_valid && word_data[9:8] == 2'd1;
+    assign word_end   = word_valid && word_data[9:8] == 2'd2;
 
     // frame parameters, taken at the frame start
     logic [11:0] frame_width, frame_height;
@@ -210,7 +212,7 @@ module lane import lane_pkg::*; #(
     logic        frame_abandoned;
     logic        statistics_done, statistics_first;
     logic [11:0] lines_completed, resume_next;
-    logic        external_abandon, slot_ready;
+    logic        external_abandon, stream_abandon, slot_ready;
     logic        encoder_line_ready, encoder_abort, encoder_reset, encoder_valid, encoder_ready;
     logic        encoder_done, encoder_error;
     logic [31:0] encoder_word;
@@ -231,7 +233,7 @@ module lane import lane_pkg::*; #(
     record_t     slot_record;
 
     // an event in the same clock wins over the slot, so a row is never half counted
-    assign external_abandon = cam_lost || stream_in_reset || channel_drop || frame_size_write;
+    assign external_abandon = stream_abandon || channel_drop || frame_size_write;
 
     always_comb begin
         slot_ready = 1'b0;
@@ -241,10 +243,10 @@ module lane import lane_pkg::*; #(
                 slot_ready = 1'b1;
             else if (!at_line_end) begin
                 if (word_pixel)   slot_ready = line_learned || decoded_valid;
-                else if (s_valid) slot_fail = 1'b1;
-            end else if (word_end && s_data[0] && s_data[1] == last_line)
+                else if (word_valid) slot_fail = 1'b1;
+            end else if (word_end && word_data[0] && word_data[1] == last_line)
                 slot_ready = 1'b1;
-            else if (s_valid)
+            else if (word_valid)
                 slot_fail = 1'b1;
         end
         slot_go = slot_ready && seam_ok && !(external_abandon && can_abandon);
@@ -252,14 +254,80 @@ module lane import lane_pkg::*; #(
 
     assign take_word   = slot_go && input_row;
     assign take_record = slot_go && input_row && !at_line_end && !line_learned;
-    assign slot_record = line_learned ? learned_record(s_data[7:0], frame_vinit, frame_kbf) : decoded_record;
+    assign slot_record = line_learned ? learned_record(word_data[7:0], frame_vinit, frame_kbf) : decoded_record;
 
     assign start_frame = state == IDLE && word_start && dma_up && !clearing && !detect_busy;
     assign drop_frame  = state == IDLE && word_start && !dma_up;
 
-    // The frame start that ends a cut frame stays in the stream for the next frame.
-    assign s_ready = !rst && ((state == IDLE && (!word_start || start_frame || drop_frame))
-                              || (state == LINE && (take_word || (slot_fail && !word_start))));
+    // The frame start that ends a cut frame stays in the buffer for the next frame.
+    assign word_used = (state == IDLE && word_valid && (!word_start || start_frame || drop_frame))
+                       || (state == LINE && (take_word || (slot_fail && !word_start)));
+
+    // ------------------------------------------------------------------
+    // Stream input
+
+    // Two-entry buffer. The lane looks at a word a clock after taking it, so
+    // s_ready comes from a register that no stream word reaches.
+    logic       spare_valid, word_taken, word_held;
+    logic [9:0] spare_data;
+
+    assign word_taken = s_valid && s_ready;
+    assign word_held  = word_valid && !word_used;
+
+    // The reset clears s_ready at once, so no word is taken while the lane is in reset.
+    always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+            s_ready     <= 1'b0;
+            word_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (!word_held) begin
+            s_ready     <= 1'b1;
+            word_valid  <= spare_valid || word_taken;
+            spare_valid <= 1'b0;
+        end else begin
+            s_ready     <= !(spare_valid || word_taken);
+            spare_valid <= spare_valid || word_taken;
+        end
+
+    always_ff @(posedge clk) begin
+        if (!word_held) word_data <= spare_valid ? spare_data : s_data;
+        if (word_held && !spare_valid) spare_data <= s_data;
+    end
+
+    // Camera loss and a receiver reset act only once the words taken before them
+    // are used, because before the buffer a taken word was a used word. A word
+    // taken in the same clock as the event goes behind it.
+    logic       event_pending;
+    logic [1:0] event_ahead;
+
+    assign stream_abandon = event_pending && event_ahead == 0;
+
+    always_ff @(posedge clk)
+        if (rst) begin
+            event_pending <= 1'b0;
+            event_ahead   <= '0;
+        end else if (cam_lost || stream_in_reset) begin
+            event_pending <= 1'b1;
+            event_ahead   <= 2'(word_valid) + 2'(spare_valid) - 2'(word_used);
+        end else if (event_ahead != 0)
+            event_ahead <= event_ahead - 2'(word_used);
+        else
+            event_pending <= 1'b0;
+
+`ifndef SYNTHESIS
+    // s_ready is a register, so it moves only at a clock edge or with the reset
+    /* verilator lint_off BLKSEQ */
+    /* verilator lint_off PROCASSINIT */
+    realtime edge_time = 0;
+
+    always @(posedge clk) edge_time = $realtime;
+    /* verilator lint_on PROCASSINIT */
+    /* verilator lint_on BLKSEQ */
+
+    always @(s_ready)
+        if (!rst && $realtime != edge_time)
+            $error("lane: s_ready moved between clock edges at %0t", $realtime);
+`endif
 
     // ------------------------------------------------------------------
     // Seam link
@@ -285,7 +353,7 @@ module lane import lane_pkg::*; #(
 
         assign seam_ok        = (!seam_send || seam_out_ready) && (!seam_take || flag_count != 0);
         assign seam_out_valid = slot_go && seam_send;
-        assign seam_out_data  = {slot_record[0], s_data[7:0]};
+        assign seam_out_data  = {slot_record[0], word_data[7:0]};
 
         // Room is registered, and it counts the words inside the flag unit and the
         // one arriving, so at most three flags are held. A word already on the link
@@ -419,7 +487,7 @@ module lane import lane_pkg::*; #(
         .rst,
         .in_valid(slot_go && input_row && !at_line_end),
         .in_component(slot_record[0]),
-        .in_luma(s_data[7:0]),
+        .in_luma(word_data[7:0]),
         .in_tag(1'b0),
         .k1(frame_k1),
         .out_valid(flag_valid),
@@ -434,7 +502,7 @@ module lane import lane_pkg::*; #(
         slot[1].line_end  <= at_line_end;
         slot[1].column    <= column;
         slot_new_record   <= slot_record;
-        slot_new_luma     <= s_data[7:0];
+        slot_new_luma     <= word_data[7:0];
         for (int stage = 2; stage <= FLAG_LATENCY; stage++) begin
             slot[stage]       <= slot[stage-1];
             slot[stage].valid <= slot[stage-1].valid && !rst;

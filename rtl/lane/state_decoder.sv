@@ -166,27 +166,46 @@ module state_decoder
     // The streams pending next clock have not moved since before this one,
     // so their look-ahead is already up to date. The counts go up to two and
     // are written as ORs, not as a chain of adds, to keep this path short.
-    always_comb begin
-        logic [STREAMS-1:0] taking;
-        logic               one, two, any, many;
-        taking = pending_next & take;
-        any    = 1'b0;
-        many   = 1'b0;
-        for (int s = 0; s < STREAMS; s++) begin
-            one = 1'b0;
-            two = 1'b0;
-            for (int t = 0; t < s; t++)
-                if (FIRST_HALF[t] == FIRST_HALF[s]) begin
-                    if (taking[t]) one = 1'b1;
-                    for (int u = 0; u < t; u++)
-                        if (FIRST_HALF[u] == FIRST_HALF[s] && taking[t] && taking[u]) two = 1'b1;
-                end
-            ahead_next[s] = two ? 2'd2 : one ? 2'd1 : 2'd0;
-            if (taking[s]) any = 1'b1;
-            for (int t = 0; t < s; t++)
-                if (taking[s] && taking[t]) many = 1'b1;
+    // `take` comes late from the stream registers, so both possible next
+    // sets are counted and half_done picks one of them last.
+    logic [1:0] ahead_stay [STREAMS], ahead_half [STREAMS];
+    logic [1:0] takers_stay, takers_half;
+
+    always_comb
+        for (int c = 0; c < 2; c++) begin
+            logic [STREAMS-1:0] taking;
+            logic               one, two, any, many;
+            logic [1:0]         count [STREAMS];
+            taking = (c == 0) ? pending & ~run & take : (second ? FIRST_HALF : SECOND_HALF) & take;
+            any    = 1'b0;
+            many   = 1'b0;
+            for (int s = 0; s < STREAMS; s++) begin
+                one = 1'b0;
+                two = 1'b0;
+                for (int t = 0; t < s; t++)
+                    if (FIRST_HALF[t] == FIRST_HALF[s]) begin
+                        if (taking[t]) one = 1'b1;
+                        for (int u = 0; u < t; u++)
+                            if (FIRST_HALF[u] == FIRST_HALF[s] && taking[t] && taking[u]) two = 1'b1;
+                    end
+                count[s] = two ? 2'd2 : one ? 2'd1 : 2'd0;
+                if (taking[s]) any = 1'b1;
+                for (int t = 0; t < s; t++)
+                    if (taking[s] && taking[t]) many = 1'b1;
+            end
+            if (c == 0) begin
+                ahead_stay  = count;
+                takers_stay = many ? 2'd2 : any ? 2'd1 : 2'd0;
+            end else begin
+                ahead_half  = count;
+                takers_half = many ? 2'd2 : any ? 2'd1 : 2'd0;
+            end
         end
-        takers_next = many ? 2'd2 : any ? 2'd1 : 2'd0;
+
+    always_comb begin
+        takers_next = half_done ? takers_half : takers_stay;
+        for (int s = 0; s < STREAMS; s++)
+            ahead_next[s] = half_done ? ahead_half[s] : ahead_stay[s];
     end
 
     always_ff @(posedge clk) begin

@@ -118,6 +118,28 @@ module lane_tb;
         end
     end
 
+    // s_ready must not follow the offered word. Between two edges the word is
+    // switched through the other three kinds, with valid set, and then put back.
+    initial forever begin
+        @(posedge clk);
+        #1;
+        begin
+            automatic logic       ready = s_ready, valid = s_valid;
+            automatic logic [9:0] word = s_data;
+            for (int kind = 1; kind < 4; kind++) begin
+                s_valid = 1'b1;
+                s_data  = word ^ {2'(kind), 8'hFF};
+                #1;
+                if (s_ready !== ready && !lane_reset) begin
+                    errors++;
+                    $display("ERROR at %0d: s_ready follows the offered word", cycle);
+                end
+            end
+            s_valid = valid;
+            s_data  = word;
+        end
+    end
+
     // detection takes at most one pixel every two clocks
     logic pixel_seen;
     always @(posedge clk) begin
@@ -240,6 +262,10 @@ module lane_tb;
     string op, kind;
     int    match_unfinished = 0;
 
+    // a loss that acts while the line before is still waiting for its decision
+    always @(posedge clk)
+        if (u_lane.stream_abandon && u_lane.state == 3 && u_lane.line_pending) match_unfinished++;
+
     function automatic longint slot_address(input int line);
         return line < 0 ? -1 : ((line % 4) * 8192 + (line / 4) * slot_rows(width)) * 512;
     endfunction
@@ -320,9 +346,10 @@ module lane_tb;
                        && u_dma.fifo_words >= u_dma.hold_fifo_words;
             "command":
                 return u_lane.wb_state == 2 && u_lane.wb_line == 12'(line);
+            // in a frame the lane has started, not while its frame start waits in the buffer
             "lookup":
                 return u_lane.ra_state == 0 && u_lane.ra_line == 12'(line) && u_lane.wb_open
-                       && u_lane.wb_line == 12'(line);
+                       && u_lane.wb_line == 12'(line) && u_lane.state inside {1, 2, 3};
             default: $fatal(1, "unknown wait %s", what);
         endcase
         return 0;
@@ -429,7 +456,6 @@ module lane_tb;
                     cut_payload(value);
                 end
                 "l": begin
-                    if (u_lane.state == 3 && u_lane.line_pending) match_unfinished++;
                     cam_lost = 1'b1;
                     next_cycle();
                     cam_lost = 1'b0;
@@ -530,7 +556,7 @@ module lane_tb;
     // Planted faults, each of which one of the checks above must report
     string inject;
     initial begin
-        if ($value$plusargs("inject=%s", inject) && !(inject inside {"abort", "read", "address", "reset", "pixels"}))
+        if ($value$plusargs("inject=%s", inject) && !(inject inside {"abort", "read", "address", "reset", "pixels", "ready"}))
             protocol_fault(inject);
     end
 
@@ -695,7 +721,7 @@ module lane_tb;
     endtask
 
     initial begin
-        if ($value$plusargs("inject=%s", inject) && inject inside {"abort", "read", "address", "reset", "pixels"}) begin
+        if ($value$plusargs("inject=%s", inject) && inject inside {"abort", "read", "address", "reset", "pixels", "ready"}) begin
             wait (cycle > 3000 && u_lane.state == 2);
             @(negedge clk);
             case (inject)
@@ -725,6 +751,7 @@ module lane_tb;
                     force u_lane.s_ready = forced_s_ready;
                 end
                 "pixels": force u_lane.detect_pixel = 1'b1;
+                "ready": force u_lane.s_ready = !u_lane.spare_valid && s_data[9:8] != 2'd3;
                 default: $fatal(1, "unknown fault %s", inject);
             endcase
             @(negedge clk);

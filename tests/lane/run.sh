@@ -85,7 +85,8 @@ report_read="while its write-back is open"
 report_address="outside the slot map"
 report_reset="handshakes in reset"
 report_pixels="two pixels to detection"
-for fault in abort read address reset pixels; do
+report_ready="s_ready (moved between clock edges|follows the offered word)"
+for fault in abort read address reset pixels ready; do
     report=report_$fault
     expect_fail "lane_fault_$fault" "${!report}" "$out/obj_lane/lane_tb" +case="$out/fault" +width=64 +height=16 \
         $registers +inject=$fault

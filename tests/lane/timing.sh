@@ -28,6 +28,11 @@ yosys -q -l "$out/yosys_units.log" -p "read_slang --keep-hierarchy $packages $un
 yosys -q -l "$out/yosys.log" -p "read_slang $packages $units --top lane;
  synth_ecp5 -top lane -json $out/lane.json; tee -q -o $out/stat.txt stat"
 
+# s_ready has to come from a register, so no input port may reach it through logic alone
+yosys -q -l "$out/yosys_ready.log" -p "read_slang $packages $units --top lane; proc; flatten; opt_clean;
+ select -assert-count 1 o:s_ready; select -set cone o:s_ready %cie*;
+ tee -q -o $out/ready_inputs.txt select -list @cone i:* %i"
+
 # a run that stops early leaves the placer's estimate as the last frequency in its log, so its status is kept
 for seed in $seeds; do
     mkdir -p "$out/seed$seed"
@@ -70,6 +75,12 @@ print(f"{'total':32s} " + " ".join(f"{total[k]:{w}d}" for k, w in zip(kinds, (7,
 PY
 grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C)$" "$out/stat.txt" | tail -5
 failed=0
+if [ -s "$out/ready_inputs.txt" ]; then
+    echo "FAIL s_ready is reached through logic from: $(echo $(sed 's|^lane/||' "$out/ready_inputs.txt"))"
+    failed=1
+else
+    echo "PASS s_ready comes from a register"
+fi
 for seed in $seeds; do
     python3 - "$out/seed$seed" "$seed" <<'PY' || failed=1
 import re, sys

@@ -12,7 +12,7 @@ after routing. The scripts are the `timing.sh` of each test folder.
 | MAC | `tests/mac/timing.sh` | eth (166), lane (120), rx (166) | 170.1 / 166.8 / 166.7, 149.5 / 150.4 / 145.3, 226.7 / 246.3 / 191.1 | 1,790 | 2,142 | 4 | 0 |
 | register file | `tests/spi/timing.sh` | lane (120) | 189.5 / - / - | 1,571 | 790 | 0 | 0 |
 | change detection | `tests/detect/timing.sh` | lane (120) | 132.4 / - / - | 2,078 + 647 carry | 2,643 | 9 | 6 |
-| lane, quad720 | `tests/lane/timing.sh` | lane (120) | 117.0 / 122.9 / 123.8 | 10,192 + 1,638 carry | 8,703 | 34 | 13 |
+| lane, quad720 | `tests/lane/timing.sh` | lane (120) | 125.7 / 128.4 / 123.6 | 10,191 + 1,643 carry | 8,338 | 34 | 13 |
 | clock and reset unit | `tests/top_io/ooc.sh` | lane (120) | 343.8 / - / - | 239 | 198 | 0 | 0 |
 
 The lane row comes from `SEED="1 2 3" tests/lane/timing.sh full`, one
@@ -21,14 +21,14 @@ keeps the hierarchy (`units.txt`):
 
 | Lane unit | LUT4 | FF | Carry | EBR | Mult |
 | --- | --- | --- | --- | --- | --- |
-| lane (own logic and memories) | 2,606 | 2,120 | 346 | 24 | 0 |
-| mixture | 857 | 1,080 | 210 | 0 | 6 |
+| lane (own logic and memories) | 2,208 | 1,746 | 346 | 24 | 0 |
+| mixture | 868 | 1,080 | 210 | 0 | 6 |
 | lane_flag | 77 | 97 | 19 | 0 | 1 |
-| coded_length | 370 | 460 | 132 | 0 | 0 |
-| state_decoder | 3,662 | 1,151 | 138 | 0 | 0 |
-| state_encoder | 2,140 | 1,437 | 158 | 1 | 0 |
-| detect | 2,766 | 2,655 | 647 | 9 | 6 |
-| total | 12,478 | 9,000 | 1,650 | 34 | 13 |
+| coded_length | 377 | 460 | 132 | 0 | 0 |
+| state_decoder | 3,774 | 1,151 | 138 | 0 | 0 |
+| state_encoder | 2,057 | 1,437 | 158 | 1 | 0 |
+| detect | 2,910 | 2,639 | 647 | 9 | 6 |
+| total | 12,271 | 8,610 | 1,650 | 34 | 13 |
 
 Before the lane's command grant, payload multiplexer and noise selection
 were shortened, seed 1 reached 119.7 MHz, limited by the noise block
@@ -41,15 +41,51 @@ selection. The other seeds were not run on those sources.
 | payload multiplexer too | 117.0 | 122.9 | 123.8 |
 | 2c5c2fd (lane RAMs without bypass as well) | 119.0 | 116.7 | 122.5 |
 | 2c5c2fd with NV in 18 bits | 114.6 | 117.6 | 117.5 |
+| stream input buffer, `s_ready` from a register | 123.0 | 122.1 | 123.7 |
+| decoder look-ahead picked by `half_done` last | 125.7 | 128.4 | 123.6 |
 
-The last two rows come from the same script with `SEED="1 2 3"`. Seeds 4
-to 6, placed by hand on the same netlists, gave 121.3, 127.0 and 120.2 MHz
-before the NV change and 124.3, 113.7 and 109.7 MHz after it. The NV
+The last four rows come from the same script with `SEED="1 2 3"`, and the
+row before the buffer was run again on the same sources with the same
+result. Seeds 4 to 6, placed by hand on the 2c5c2fd netlists, gave 121.3,
+127.0 and 120.2 MHz before the NV change and 124.3, 113.7 and 109.7 MHz after it. The NV
 change makes the lane smaller (10,220 to 10,084 LUT4) and none of its
 limiting paths runs through NV or the statistics word. They all run inside
 the state decoder (leading-zero count, take, credit, taker reset) and the
 encoder, so the spread is that of the placement of the codec, which the
 change reshuffles.
+
+With the stream input buffer every limiting path left the codec. Before
+it, seed 1 ran through the encoder's loop via the lane's write grant and
+seeds 2 and 3 from the decoder's stream registers through `take` into
+`takers`:
+
+    u_encoder.unsent -> grant_write -> u_encoder.unsent   8.73 ns (seed 1)
+    u_decoder.bits[3] -> u_decoder.takers (LSR)           8.50 ns (seed 2)
+
+With the buffer all three seeds were limited by change detection's
+threshold unit (8.09 to 8.19 ns, `stored_bin` or `match_last` into the bin
+memory's write data). None of these paths touches the stream input, and
+nextpnr does not time ports out of context, so most of that step is the
+placement moving with the netlist. With the decoder's look-ahead change
+the limits are the noise statistics (seed 1, `candidate_v` to `reference`,
+7.95 ns) and the encoder (seeds 2 and 3, `load_has` to `takers` and
+`read_at` to `unsent`, 7.79 and 8.09 ns).
+
+The path from `s_data` to `s_ready` cannot show in these reports, because
+the ports are not timed. `timing.sh` therefore lists the input ports in
+the combinational fan-in of `s_ready` after elaboration (`ready_inputs.txt`)
+and fails when there is one. On the sources before the buffer it lists
+`dma_up`, `frame_size_write`, `cam_lost`, `stream_in_reset`, `s_data`,
+`s_valid` and `rst`, and afterwards none.
+
+The state decoder alone (`synth_ecp5 -top state_decoder`, then nextpnr
+with the options above at 120 MHz, seeds 1 to 3 side by side) gave these
+figures before and after the look-ahead change:
+
+| Decoder sources | Seed 1 | Seed 2 | Seed 3 | LUT4 | Worst path |
+| --- | --- | --- | --- | --- | --- |
+| before | 126.6 | 130.2 | 134.9 | 2,919 | `width` to `rec_ready`, `bits[3]` to `in_second`, `bits[3]` to `takers` |
+| after | 133.6 | 137.9 | 131.9 | 3,122 | `in_take` to `in_shift`, `head_zeros` to `reach` (seeds 2 and 3) |
 
 The MAC figures were taken after the dual-clock FIFO's Gray decode got a
 register stage; before it the eth clock reached 160.3, 164.9 and 156.6 MHz.
@@ -156,8 +192,7 @@ it (`REGMODE_B = "OUTREG"`).
   because out of context the PLL outputs run on local wiring with about
   1 ns of skew. The full-chip placement has none, so `ooc.sh` is not in
   the check set.
-- The lane misses 120 MHz on seed 1 (117.0 MHz), 30% above 90 MHz. Its
-  limiting path runs inside the state decoder, from the word count
-  through `rd_ready` to the prefetch push. Seed 2 is limited in the
-  decoder too, at 122.9 MHz.
+- The lane meets 120 MHz on seeds 1 to 3 with 3.0% to 7.0% to spare.
+  The step from the buffer is mostly placement, so other seeds may still
+  miss. Seeds 4 to 6 were not run on these sources.
 - Several units were timed on one seed only.
