@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .params import CODE_MAX, MEAN, SIGMA, VARIANCE, WEIGHT, Params
+from .params import CODE_MAX, GRADED_DOWN, GRADED_UP, MEAN, SIGMA, VARIANCE, WEIGHT, Params
 
 THRESHOLD_BLOCK = 64
 HISTOGRAM_BINS = 32
@@ -69,6 +69,13 @@ def neighbour_any(flags):
     return result
 
 
+def variance_step(distance, sigma, params):
+    if not params.graded_variance:
+        return np.where(distance > sigma, 1, np.where(2 * distance < sigma, -1, 0))
+    up = sum((16 * distance > bound * sigma).astype(np.int64) for bound in GRADED_UP)
+    return np.where(16 * distance < GRADED_DOWN * sigma, -1, up)
+
+
 def update(luma, pre, flag, params):
     x = 16 * np.asarray(luma, dtype=np.int64)[..., None]
     pre = np.asarray(pre, dtype=np.int64)
@@ -87,11 +94,9 @@ def update(luma, pre, flag, params):
 
     # matched component
     step = np.sign(x - mean)
-    sigma_up = distance > sigma
-    sigma_down = 2 * distance < sigma
     new_mean = np.where(chosen, mean + step, mean)
-    new_variance = np.where(chosen & sigma_up, np.minimum(variance + 1, CODE_MAX),
-                            np.where(chosen & sigma_down, np.maximum(variance - 1, 0), variance))
+    new_variance = np.where(chosen, np.clip(variance + variance_step(distance, sigma, params), 0, CODE_MAX),
+                            variance)
     raised = np.minimum(weight + 1, CODE_MAX)
     if flag:
         raised = np.maximum(raised, weight[..., :1])

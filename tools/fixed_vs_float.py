@@ -22,9 +22,9 @@ BAR = 0.01
 OUT = ROOT / "runs" / "fixed_vs_float"
 
 
-def fixed_masks(video):
+def fixed_masks(video, params):
     count, height, width = video.shape
-    lane = Lane(width, height)
+    lane = Lane(width, height, params)
     masks = np.zeros(video.shape, dtype=bool)
     thresholds = []
     for index in range(count):
@@ -40,10 +40,10 @@ def differing(fixed, other):
 
 
 def compare(task):
-    scene, width, height, frames = task
+    scene, width, height, frames, params = task
     started = time.time()
     video, _ = generate(scene, width, height, frames)
-    fixed, fixed_thresholds = fixed_masks(video)
+    fixed, fixed_thresholds = fixed_masks(video, params)
     float_thresholds = []
     reference = floating.masks(video, Params(), float_thresholds)
     fractions = differing(fixed, reference)
@@ -86,6 +86,8 @@ def main(argv=None):
     parser.add_argument("--frames", type=int, default=31)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--scenes", nargs="*", default=None)
+    parser.add_argument("--graded-variance", action="store_true",
+                        help="fixed model with the graded variance step, figures to the _graded files")
     parser.add_argument("--self-test", action="store_true", help="show that the bar fails on bad masks")
     args = parser.parse_args(argv)
     if args.self_test:
@@ -93,17 +95,20 @@ def main(argv=None):
 
     command = "tools/fixed_vs_float.py " + " ".join(sys.argv[1:] if argv is None else argv)
     scenes = args.scenes or list_scenes()
-    tasks = [(scene, args.width, args.height, args.frames) for scene in scenes]
+    params = Params(graded_variance=args.graded_variance)
+    tasks = [(scene, args.width, args.height, args.frames, params) for scene in scenes]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(compare, tasks, chunksize=1)
 
     OUT.mkdir(parents=True, exist_ok=True)
-    write_csv(OUT / "frames.csv", ["scene", "frame", "fixed_t", "float_t", "fixed_fg", "float_fg", "differing"],
-              [row for result in results for row in result["rows"]], command)
+    suffix = "_graded" if args.graded_variance else ""
+    frame_fields = ["scene", "frame", "fixed_t", "float_t", "fixed_fg", "float_fg", "differing"]
+    write_csv(OUT / f"frames{suffix}.csv", frame_fields, [row for result in results for row in result["rows"]],
+              command)
     for result in results:
         result["pass"] = int(result["overall"] < BAR)
     fields = ["scene", "overall", "worst", "fixed_fg", "float_fg", "threshold_frames_apart", "pass"]
-    write_csv(OUT / "summary.csv", fields, results, command)
+    write_csv(OUT / f"summary{suffix}.csv", fields, results, command)
     for result in results:
         print(f"{result['scene']:16s} overall {result['overall']:.5f} worst frame {result['worst']:.5f} "
               f"fg fixed {result['fixed_fg']:.4f} float {result['float_fg']:.4f} "

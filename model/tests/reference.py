@@ -108,6 +108,24 @@ def background(luma, record, params):
     return near(16 * int(luma), [int(value) for value in record[0]], params.k1)
 
 
+def plain_step(distance, sigma):
+    if distance > sigma:
+        return 1
+    if 2 * distance < sigma:
+        return -1
+    return 0
+
+
+def graded_step(distance, sigma):
+    if 16 * distance < 11 * sigma:
+        return -1
+    step = 0
+    for bound in (20, 27, 33, 39, 45, 51):
+        if 16 * distance > bound * sigma:
+            step += 1
+    return step
+
+
 def update_pixel(luma, record, flag, surround, params):
     x = 16 * int(luma)
     components = [[int(value) for value in component] for component in record]
@@ -132,10 +150,8 @@ def update_pixel(luma, record, flag, surround, params):
             component[MEAN] += 1
         elif x < component[MEAN]:
             component[MEAN] -= 1
-        if distance > sigma:
-            component[VARIANCE] = min(component[VARIANCE] + 1, 63)
-        elif 2 * distance < sigma:
-            component[VARIANCE] = max(component[VARIANCE] - 1, 0)
+        step = graded_step(distance, sigma) if params.graded_variance else plain_step(distance, sigma)
+        component[VARIANCE] = min(max(component[VARIANCE] + step, 0), 63)
         weight = min(component[WEIGHT] + 1, 63)
         if flag:
             weight = max(weight, strongest)

@@ -7,6 +7,7 @@ from model.split import Pair
 from model.tests import reference
 
 PARAMS = Params()
+GRADED = Params(graded_variance=True)
 HEIGHT, WIDTH, SEAM = 10, 640, 320
 DECISION_FIELDS = ("frame_number", "abandoned", "lines_completed", "threshold_used", "threshold_next", "tg",
                    "t1", "nv", "foreground", "hc", "blocks_selected", "vr", "flag", "lines_skipped",
@@ -42,8 +43,9 @@ def compare(pair_frame, lane_frame):
         assert pair_frame.stats[name] == lane_frame.stats[name], name
 
 
-def test_pair_equals_lane_on_whole_frame():
-    pair, lane = Pair(WIDTH, HEIGHT, PARAMS), Lane(WIDTH, HEIGHT, PARAMS)
+@pytest.mark.parametrize("params", [PARAMS, GRADED], ids=["plain", "graded"])
+def test_pair_equals_lane_on_whole_frame(params):
+    pair, lane = Pair(WIDTH, HEIGHT, params), Lane(WIDTH, HEIGHT, params)
     seam_bits = 0
     for luma in scene(7):
         pair_frame = pair.run_frame(luma)
@@ -56,6 +58,16 @@ def test_pair_equals_lane_on_whole_frame():
     # decoding single lines is slow in the model, so the slots are compared once at the end
     for line in range(HEIGHT):
         np.testing.assert_array_equal(np.asarray(pair.stored_state(line)), np.asarray(lane.stored_state(line)))
+
+
+def test_graded_option_reaches_both_halves():
+    plain, graded = Pair(WIDTH, HEIGHT, PARAMS), Pair(WIDTH, HEIGHT, GRADED)
+    changed = np.zeros(2, dtype=np.int64)
+    for luma in scene(4):
+        codes = [np.asarray(pair.run_frame(luma).post)[..., 1] for pair in (plain, graded)]
+        apart = (codes[0] != codes[1]).any(axis=-1)
+        changed += [apart[:, :SEAM].sum(), apart[:, SEAM:].sum()]
+    assert (changed > 0).all()
 
 
 def test_surrounding_check_crosses_the_seam():

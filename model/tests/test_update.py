@@ -1,11 +1,14 @@
+import math
+
 import numpy as np
 import pytest
 
-from model import fixed
-from model.params import Params
+from model import fixed, floating
+from model.params import GRADED_DOWN, GRADED_UP, Params
 from model.tests import reference
 
 PARAMS = Params()
+GRADED = Params(graded_variance=True)
 
 
 def record(*components):
@@ -125,6 +128,60 @@ def test_variance_step(code, distance, expected):
     post, _, matched = update_one(100, record((mean, code, 30), (mean, code, 0), (mean, code, 0)))
     assert matched == 0
     assert post[0][1] == expected
+
+
+def test_plain_variance_step_is_the_default():
+    assert Params().graded_variance is False
+
+
+# SIGMA[9] = 16, so the graded bounds in sixteenths of sigma fall on whole LSBs of d
+@pytest.mark.parametrize("distance, expected", [
+    (0, 8), (10, 8), (11, 9), (20, 9), (21, 10), (27, 10), (28, 11),
+    (33, 11), (34, 12), (39, 12), (40, 13),
+])
+def test_graded_variance_step(distance, expected):
+    mean = 1600 + distance
+    pixel = record((mean, 9, 30), (mean, 9, 0), (mean, 9, 0))
+    post, _, matched = update_one(100, pixel, params=GRADED)
+    assert matched == 0
+    assert post[0][1] == expected
+
+
+@pytest.mark.parametrize("distance, expected", [(45, 13), (46, 14), (51, 14), (52, 15), (56, 15)])
+def test_graded_variance_step_at_level_two(distance, expected):
+    pixel = record((1600 + distance, 9, 30), (1600 + distance, 9, 0), (1600 + distance, 9, 0))
+    background = record((800, 9, 30), (800, 9, 0), (800, 9, 0))
+    post, _, matched = update_frame([[100, 50]], [[pixel, background]], params=GRADED)
+    assert matched[0, 0] == 0
+    assert post[0, 0, 0, 1] == expected
+
+
+def test_graded_variance_step_saturates():
+    post, _, _ = update_one(0, record((2000, 60, 30), (2000, 60, 0), (2000, 60, 0)), params=GRADED)
+    assert post[0][1] == 63
+    post, _, _ = update_one(100, record((1600, 0, 30), (1600, 0, 0), (1600, 0, 0)), params=GRADED)
+    assert post[0][1] == 0
+
+
+def rounded_recursive_step(ratio):
+    # the floating model's update of sigma^2 in codes of 2^(1/9), rounded to whole codes
+    return round(4.5 * math.log2(1 + floating.ALPHA * (ratio * ratio - 1)))
+
+
+def crossing(low, high, step):
+    for _ in range(60):
+        middle = (low + high) / 2
+        if rounded_recursive_step(middle) >= step:
+            high = middle
+        else:
+            low = middle
+    return high
+
+
+def test_graded_bounds_are_the_nearest_sixteenths():
+    for step, bound in enumerate(GRADED_UP, start=1):
+        assert abs(16 * crossing(1.0, 4.0, step) - bound) < 0.5
+    assert abs(16 * crossing(0.0, 1.0, 0) - GRADED_DOWN) < 0.5
 
 
 def test_weight_saturates_at_63_and_0():
@@ -318,13 +375,14 @@ def random_pre(rng, luma):
 
 @pytest.mark.parametrize("seed", [1, 2, 3])
 @pytest.mark.parametrize("flag", [False, True])
-def test_update_matches_scalar_rules(seed, flag):
+@pytest.mark.parametrize("params", [PARAMS, GRADED], ids=["plain", "graded"])
+def test_update_matches_scalar_rules(seed, flag, params):
     rng = np.random.default_rng(seed)
     luma = rng.integers(0, 256, size=(12, 14))
     pre = random_pre(rng, luma)
 
-    post, bk, matched = update_frame(luma, pre, flag)
-    expected_post, expected_bk, expected_matched = reference.update_frame(luma, pre.tolist(), flag, PARAMS)
+    post, bk, matched = update_frame(luma, pre, flag, params)
+    expected_post, expected_bk, expected_matched = reference.update_frame(luma, pre.tolist(), flag, params)
     np.testing.assert_array_equal(matched, np.array(expected_matched))
     np.testing.assert_array_equal(post, np.array(expected_post))
     np.testing.assert_array_equal(bk, np.array(expected_bk))
@@ -338,3 +396,12 @@ def test_update_matches_scalar_rules(seed, flag):
     outcomes = set(value for row in expected_matched for value in row)
     assert outcomes == {-1, 0, 1, 2}
     assert level_two > 0
+
+    rule = reference.graded_step if params.graded_variance else reference.plain_step
+    steps = set()
+    for y in range(12):
+        for x in range(14):
+            if expected_matched[y][x] >= 0:
+                mean, code, _ = pre[y, x, expected_matched[y][x]].tolist()
+                steps.add(rule(abs(16 * int(luma[y, x]) - mean), reference.SIGMA[code]))
+    assert steps == (set(range(-1, 7)) if params.graded_variance else {-1, 0, 1})
