@@ -133,7 +133,7 @@ left lane's FIFO is 4096 entries deep. The right lane's values of row
 ``r`` can only follow the left lane's values of row ``r``, so a queue of
 differences never holds more than two rows of values (four entries). A
 simulation check fails if a queue overflows, and the testbench reports the
-deepest queue and FIFO (337 entries at ``W/2 = 320``).
+deepest queue and FIFO (320 entries at ``W/2 = 320``).
 
 Statistics merge
 ----------------
@@ -182,21 +182,171 @@ still walks its statistics state so that its frame ends the same way.
 A reset of either lane resets both lanes, both windows and the link,
 because ``lane_pair`` ORs the two lane resets.
 
-Not built yet
--------------
+Line decisions
+--------------
 
-Each lane still decides its own lines, which gives the pair rule only
-while neither channel skips and no frame is abandoned or cleared. The
-following parts of the specification's split are missing:
+The left lane decides every line for both lanes. Line ``n`` is decided
+when both lanes hold its last record, with the specification's rule: it is
+passed over below the resume line, skipped when the frame already skips,
+when either channel has a write-back open or is down, or after a table
+clear in the frame, and otherwise written back. Each lane then stores its
+own half, coded or raw by its own count, so the two halves of a line can
+differ in form but never in age.
 
-* The left lane does not yet decide for both. It would need a third held
-  line to keep a line undecided until the right lane holds it, since the
-  right lane holds its half a line later.
-* An abandon in the right lane reaches detection with one row fewer than
-  ``detect`` expects, because of the lag, the seam queues are not emptied
-  at an abandon, and the merge waits for figures that an abandoned frame
-  never sends. Camera loss, skips and lane resets are therefore not
-  tested.
+The right lane holds line ``t`` about a line after the left lane, because
+it matches a line behind. The left lane therefore moves a finished line
+into a held slot (row, slot row, form, word count, learned flag and
+buffer) and keeps it there until the right lane reports the same line,
+while its next line fills a third held-line buffer. Three buffers are the
+least that keeps the two lanes overlapped: one for the write-back in
+flight, one for the line waiting for the right lane and one filling. With
+two, the left lane would stop at every line end until the right lane had
+finished its next line, and the lanes would take turns instead of running
+side by side. The line that fills always gets the buffer that neither the
+waiting line nor the write-back uses. Only the left lane has the third
+buffer. The right lane waits at each line end for the decision of the
+line it holds, which comes a few clocks after its report, so two buffers
+are enough there.
+
+The two lanes exchange one control word each way (``pair_link_t`` in
+``lane_pkg.sv``), through one register stage in ``lane_pair``.
+
+.. list-table:: Pair control word
+   :header-rows: 1
+
+   * - Field
+     - Sent by
+     - Meaning
+   * - ``start_wanted``, ``start_ready``
+     - right
+     - a frame start waits at the port, and the lane could take it now
+   * - ``go_start``, ``go_drop``
+     - left
+     - both lanes take the frame start, or both drop the frame
+   * - ``up``
+     - both
+     - the lane's channel is up (``dma_up``)
+   * - ``writing``
+     - right
+     - a write-back is open
+   * - ``clear``
+     - both
+     - the lane's channel dropped, so its line table is being cleared
+   * - ``stop``, ``stop_line``
+     - both
+     - the lane stopped its frame, and the line it stopped at
+   * - ``line_valid``, ``line``
+     - both
+     - right: the lane holds this line. Left: this line is decided
+   * - ``line_kind``
+     - left
+     - write, skip or pass over
+
+Lines go in order in both lanes and the right lane holds one line at a
+time, so the left lane decides its held line only when the right lane's
+last report names that line. The right lane's ``writing`` flag comes back
+three clocks after a write decision leaves the left lane, so the left
+lane also counts a write it sent in the last two clocks as open.
+
+The last two lines of a frame wait for open write-backs instead of
+skipping. The right lane holds them in its two drain lines, which run at
+full speed with no input behind them, so line ``H - 2`` is decided only
+about 650 clocks after line ``H - 3`` at ``W/2 = 320``, less than one
+write-back takes. Without the wait every case in ``tests/pair`` skipped
+lines 14 and 15 in every other frame, and the frame after passed over
+lines 0 to 13.
+
+Abandons and table clears
+-------------------------
+
+An abandon in either lane stops both. A lane stops on its own event (see
+``lane.rst``) or when the other lane's stop arrives, and sends the line it
+stopped at: the row it was receiving, the next row after a line end, or
+``H`` in a drain line. The pair's abandon line ``y`` is the smaller of the
+two, the first row that neither lane can still complete. Both lanes take
+it for the statistics, the masks and the resume line.
+
+The lanes hold different rows when they stop, because of the lag and
+because either may be up to about a line ahead. Both must decide and
+detect rows ``0`` to ``y - 2`` and nothing more:
+
+* The left lane has always matched row ``y - 2``. A later row that it has
+  matched is dropped undecided, and its pixels, which may already be
+  released, are held back from detection.
+* The right lane has matched only up to row ``y - 3`` when it stopped at
+  ``y`` itself. It then finishes row ``y - 2`` without input, continuing
+  the line it was in or running one more line, the same way as its drain
+  lines, and takes the flag of row ``y - 1`` from the left lane, which has
+  already sent it. A later row that it has begun is dropped.
+* Detection in both lanes takes rows ``0`` to ``y - 2`` and stops. Each
+  lane then has sent and received exactly the seam differences of those
+  rows, so both difference queues end empty and ``detect`` sees the rows
+  it expects at the abandon.
+
+For example, at ``W/2 = 320`` and ``H = 16``, suppose the camera is lost
+while the left lane waits at the line end of row 9 (stop line 10) and the
+right lane is a few pixels into row 9 (stop line 9). Then ``y = 9``. The
+right lane finishes matching row 7 without input, the left lane drops row
+8 from its held slot and leaves its 320 released pixels of row 8 out of
+detection, lines 0 to 7 are decided in both lanes, and masks 0 to 5 are
+sent.
+
+The merge of the statistics needs no change for this, since both lanes
+now give up every frame they give up together and the right lane's
+``detect`` always sends its figures. The seam flag queues can hold flags
+of rows past ``y`` at a stop, and they are emptied at the next frame start.
+That is safe because the left lane starts first, and the first flag of a
+new frame leaves the left lane only at the end of its row 0.
+
+Every table clear applies to both lanes. Both see a frame-size write at
+once. A channel drop in one lane reaches the other as ``clear``, which acts
+there as a frame-size write: the table is cleared, an open write-back is
+ended with the abort marker or dropped before its command, the resume line
+returns to 0 and no line is written for the rest of the frame. Code 2 can
+still reach the other lane in the clock or two before ``clear`` does. The
+entry it sets is then wiped by the clear that follows, so both entries of
+the line are invalid at the next lookup (protocol decision 6). When the
+right lane's channel drops in the clock in which a write decision reaches
+it, the line counts as written in both lanes and is dropped like a write
+whose command was never issued.
+
+Frame starts
+------------
+
+Both lanes must start and drop the same frames. The right lane reports
+whether a frame start waits at its port and whether it could take it
+(channel up, table clear done, detection idle). The left lane takes the
+frame for both when both can, and drops it for both when both have the
+frame start and either channel is down. The right lane obeys the command
+a clock later whatever it sees by then, and a channel drop in that clock
+abandons the frame in both lanes in the usual way. The left lane ignores
+the right lane's report for two clocks after a command, since the report
+is that old.
+
+Simulation checks
+-----------------
+
+The pair RTL carries its own checks (under ``ifndef SYNTHESIS``). Each
+fails the simulation when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Check
+   * - ``lane_pair``
+     - the two lanes end a frame differently (done or abandoned, lines
+       skipped, passed over, learned)
+   * - right lane
+     - a decision arrives for a line other than the one it holds, or a
+       write for a lane whose write-back is still open
+   * - left lane
+     - the right lane reports lines out of order, a line at or past
+       ``y - 1`` is decided, or a line would fill a buffer in use
+   * - both lanes
+     - the other lane stops outside this lane's frame, a frame start
+       comes while the right lane is busy, or seam differences are left
+       over at the start of a frame after a complete one
 
 Instantiation
 -------------
@@ -243,6 +393,11 @@ masks of both lanes and the statistics payload.
        matches only through the flag from across the seam, 640 x 16,
        five frames
 
+These cases run whole frames at full channel speed, so none of them stops
+a frame, skips a line, clears a table or drops a frame, and the checker
+expects exactly that. The simulation checks above watch every case that
+does.
+
 Only ``seam_steps`` makes the stored state depend on the seam flags. On the
 three scenes the model gives the same state with the seam flags cleared.
 The negative checks feed the checker a damaged slot word, mask bit and
@@ -267,7 +422,7 @@ seam is set there anyway.
      - every statistics payload equal to the model, 22 frames
    * - queues
      - at most one seam flag and one seam difference held, detection FIFO
-       at most 337 (left) and 317 (right) at ``W/2 = 320``, 640 and 636 at
+       at most 320 (left) and 317 (right) at ``W/2 = 320``, 640 and 636 at
        ``W/2 = 640``
    * - negative checks
      - five, each reported
@@ -280,41 +435,71 @@ Resources and timing
 ``tests/pair/timing.sh`` synthesizes ``lane_pair`` with ``MAX_WIDTH = 960``
 (``synth_ecp5``) and places and routes it out of context with
 ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1``
-at 120 MHz, as ``tests/lane/timing.sh`` does for one lane.
+at 120 MHz, as ``tests/lane/timing.sh`` does for one lane. The figures for
+the shared decisions below come from the same synthesis and place and route
+commands, with seeds 1 to 3 run side by side on one thread each.
 
 .. list-table:: Cells of the pair, flattened
    :header-rows: 1
 
-   * - LUT4
+   * - Version
+     - LUT4
      - FF
      - CCU2C
      - EBR
      - MULT18X18D
-   * - 20,448
-     - 18,691
-     - 3,457
+   * - each lane decides its own lines
+     - 20,677
+     - 18,601
+     - 3,592
      - 62
-     - 26
+     - 28
+   * - shared line decisions
+     - 20,518
+     - 18,820
+     - 3,658
+     - 66
+     - 28
 
-.. list-table:: Place and route at 120 MHz, seed 1
+The four EBR are the left lane's third held line (2,880 instead of 1,920
+records of 72 bits). The added registers are the held slot, the stop lines
+and the control words. Units whose source did not change moved by up to 64
+LUT4 each between two synthesis runs, so the LUT4 figures do not measure
+the change. The quad720 lane keeps its 8,312 FF, 1,643 CCU2C, 34 EBR and
+13 multipliers, with 10,154 LUT4 against 10,084 before.
+
+.. list-table:: Place and route at 120 MHz
    :header-rows: 1
 
    * - Run
+     - Seed
      - Fmax
-     - Result
      - Critical path
    * - merge of the sets as one path
+     - 1
      - 60.7 MHz
-     - fail
      - candidate ``h`` through the ranking and the median into ``VR``
    * - merge in five stages
+     - 1
      - 105.7 MHz
-     - fail
      - the left window's pixel count compared with ``W/2``, through the
        lane's slot decision, to the enable of the column record memory
+   * - shared decisions, pair line and feed gate as logic
+     - 1, 2, 3
+     - 91.3, 91.9, 97.8 MHz
+     - the detection feed's take through the row count into the feed gate
+       (seeds 1 and 2), the minimum of the two stop lines into the left
+       lane's abandon test (seed 3)
+   * - pair line, feed gate and window test registered
+     - 1, 2, 3
+     - 101.5, 101.2, 104.1 MHz
+     - the left lane's pass-over compare into the write-back start (seed
+       1), the right lane's slot decision from the seam room and the
+       camera loss into the decoder (seed 2), the right lane's feed into
+       the seam difference take (seed 3)
 
-The second path adds the window's comparator in front of the lane's slot
-decision. Registering the drop decision in ``pair_window`` should remove
-it, but that change has not been timed, so the pair does not yet meet the
-120 MHz target.
-
+In the last run the window's comparator no longer shows. About three
+quarters of each of the three paths is routing. The pass-over compare can
+be made when the line moves into the held slot, as the tail test already
+is, but a table clear between the move and the decision changes the resume
+line, so that needs care. The pair does not yet meet the 120 MHz target.

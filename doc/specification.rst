@@ -537,6 +537,19 @@ write-backs of both and the two halves of a line always agree at lookup. A reset
 frame statistic is a sum, a histogram or a sorted set of three, so the
 merge is exact.
 
+The pair also follows these rules:
+
+* A frame abandoned in either lane is abandoned in both, at the earlier of
+  the two lanes' lines. A lane's line is the row it was receiving, or the
+  next row after a line end, and a lane in its drain lines has received
+  every row. Lines ``0`` to ``y - 2`` are then decided in both lanes.
+* Lines ``H - 2`` and ``H - 1`` wait for open write-backs instead of
+  skipping, because the right lane holds them in its drain lines.
+* A line is skipped while either channel is down, and after a table clear
+  of either lane in the same frame.
+* The pair takes a frame only when both lanes can take its start, and
+  drops it in both lanes when either channel is down.
+
 Each lane sends its own half line of mask bits, with first column 0 or
 ``W/2``. The left lane sends the statistics payload.
 

@@ -102,7 +102,9 @@ module lane import lane_pkg::*; #(
     output logic         counts_out_valid,
     output logic [47:0]  counts_out,
     input  logic         counts_in_valid = 1'b0,
-    input  logic [47:0]  counts_in = '0
+    input  logic [47:0]  counts_in = '0,
+    output pair_link_t   pair_out,
+    input  pair_link_t   pair_in = '0
 );
     if (RIGHT && !PAIRED) begin : g_unpaired_right
         $error("lane: RIGHT needs PAIRED");
@@ -115,7 +117,9 @@ module lane import lane_pkg::*; #(
 
     localparam int COLUMN_BITS = $clog2(MAX_WIDTH);
     localparam int LINE_BITS   = $clog2(MAX_HEIGHT);
-    localparam int HELD_DEPTH  = 2 * MAX_WIDTH;
+    // third held line in the left lane of a pair
+    localparam int HELD_LINES  = LEFT_SIDE ? 3 : 2;
+    localparam int HELD_DEPTH  = HELD_LINES * MAX_WIDTH;
 
     typedef enum logic [2:0] {
         IDLE, LINE_START, LINE, LINE_END, FRAME_END, ABANDON, FLUSH, STATISTICS
@@ -168,6 +172,11 @@ module lane import lane_pkg::*; #(
     logic [11:0] columns_left, rows_left, match_row;
     logic [12:0] match_slot_row;
     logic        start_frame, drop_frame, abandon_now;
+    logic        start_agreed, drop_wanted;
+    logic        stop_now, line_hold, abandon_ready, draining, drain_row;
+    logic [11:0] pair_line, pair_rows;
+    logic        pair_stopped, pair_settled, held_pending, hold_report, fill_step, drain_next, feed_done;
+    logic [LEFT_SIDE:0] fill_next;
     logic        detect_start, detect_end, detect_abandon;
     logic [1:0]  settle;
     logic        pixel_flush, pixel_out_valid, pixel_take, pixel_taken_last;
@@ -182,9 +191,13 @@ module lane import lane_pkg::*; #(
     logic        clearing, channel_drop, dma_up_seen, writeback_blocked;
     logic [LINE_BITS-1:0] clear_address;
     logic        decide, decide_write, decide_skip, decide_pass, decide_raw, drain_wait;
+    logic        line_taken, decide_learned, clear_request, partner_clear;
+    logic [11:0] decide_line, decide_count;
+    logic [12:0] decide_slot_row;
     logic [11:0] coded_count;
     logic        coded_ready, coded_raw;
-    logic        fill_buffer, wb_buffer, wb_raw, wb_void, wb_abort_wanted;
+    logic [LEFT_SIDE:0] fill_buffer, wb_buffer, decide_buffer;
+    logic        wb_raw, wb_void, wb_abort_wanted;
     logic [11:0] wb_line, wb_count, wb_left;
     logic        wb_one_left;
     logic        wb_open;
@@ -233,7 +246,7 @@ module lane import lane_pkg::*; #(
     record_t     slot_record;
 
     // an event in the same clock wins over the slot, so a row is never half counted
-    assign external_abandon = stream_abandon || channel_drop || frame_size_write;
+    assign external_abandon = stream_abandon || channel_drop || clear_request;
 
     always_comb begin
         slot_ready = 1'b0;
@@ -249,15 +262,17 @@ module lane import lane_pkg::*; #(
             else if (word_valid)
                 slot_fail = 1'b1;
         end
-        slot_go = slot_ready && seam_ok && !(external_abandon && can_abandon);
+        slot_go = slot_ready && seam_ok && !(external_abandon && can_abandon) && !line_hold;
     end
 
     assign take_word   = slot_go && input_row;
     assign take_record = slot_go && input_row && !at_line_end && !line_learned;
     assign slot_record = line_learned ? learned_record(word_data[7:0], frame_vinit, frame_kbf) : decoded_record;
 
-    assign start_frame = state == IDLE && word_start && dma_up && !clearing && !detect_busy;
-    assign drop_frame  = state == IDLE && word_start && !dma_up;
+    // frame starts, from the left lane in a pair
+    assign start_frame = state == IDLE && (RIGHT_SIDE ? pair_in.go_start
+                                                      : word_start && dma_up && !clearing && !detect_busy && start_agreed);
+    assign drop_frame  = state == IDLE && (RIGHT_SIDE ? pair_in.go_drop : word_start && drop_wanted);
 
     // The frame start that ends a cut frame stays in the buffer for the next frame.
     assign word_used = (state == IDLE && word_valid && (!word_start || start_frame || drop_frame))
@@ -344,7 +359,7 @@ module lane import lane_pkg::*; #(
         if (RIGHT) begin : g_right
             assign seam_send = input_row && !at_line_end && word_pixel && column == 0;
             assign seam_slot = !at_line_end && column == 0;
-            assign seam_take = seam_slot && !first_row && (input_row || extra_drain);
+            assign seam_take = seam_slot && !first_row && (input_row || extra_drain || draining);
         end else begin : g_left
             assign seam_send = input_row && !at_line_end && word_pixel && columns_left == 12'd1;
             assign seam_slot = at_line_end;
@@ -385,12 +400,14 @@ module lane import lane_pkg::*; #(
                 flag_pending <= '0;
                 seam_column  <= '0;
             end else begin
+                // flags left over from an abandoned frame are dropped at the next start
+                automatic logic [2:0] count = start_frame ? 3'd0 : flag_count;
                 automatic logic       take = slot_go && seam_take;
                 automatic logic [3:0] queue = take ? {1'b0, flag_queue[3:1]} : flag_queue;
-                if (flag_out_valid) queue[2'(flag_count - 3'(take))] = flag_out;
+                if (flag_out_valid) queue[2'(count - 3'(take))] = flag_out;
                 flag_queue   <= queue;
                 flag_pending <= flag_pending + 3'(flag_in_valid) - 3'(flag_out_valid);
-                flag_count   <= flag_count + 3'(flag_out_valid) - 3'(take);
+                flag_count   <= count + 3'(flag_out_valid) - 3'(take);
                 if (start_frame) seam_column <= '0;
                 else if (slot_go && seam_slot)
                     seam_column <= {seam_column[1:0], take ? flag_queue[0] : 1'b0};
@@ -625,14 +642,21 @@ module lane import lane_pkg::*; #(
 
     logic                          held_read;
     logic [$clog2(HELD_DEPTH)-1:0] held_read_address;
+
+    function automatic logic [$clog2(HELD_DEPTH)-1:0] held_index(input logic [LEFT_SIDE:0] buffer,
+                                                                input logic [COLUMN_BITS-1:0] position);
+        if (2'(buffer) == 2'd2) return $clog2(HELD_DEPTH)'(2 * MAX_WIDTH) + $clog2(HELD_DEPTH)'(position);
+        if (2'(buffer) == 2'd1) return $clog2(HELD_DEPTH)'(MAX_WIDTH) + $clog2(HELD_DEPTH)'(position);
+        return $clog2(HELD_DEPTH)'(position);
+    endfunction
+
     logic [10:0]                   held_address;
     record_t                       held_read_data, held_read_late;
 
     lane_ram #(.WIDTH(RECORD_BITS), .DEPTH(HELD_DEPTH)) u_held (
         .clk,
         .write(mixture_valid),
-        .write_address(fill_buffer ? $clog2(HELD_DEPTH)'(MAX_WIDTH) + updated_column[COLUMN_BITS-1:0]
-                                   : $clog2(HELD_DEPTH)'(updated_column[COLUMN_BITS-1:0])),
+        .write_address(held_index(fill_buffer, updated_column[COLUMN_BITS-1:0])),
         .write_data(updated_record),
         .read(held_read),
         .read_address(held_read_address),
@@ -671,16 +695,251 @@ module lane import lane_pkg::*; #(
     // ------------------------------------------------------------------
     // Line decisions
 
-    assign wb_open     = wb_state != WB_IDLE;
-    // The last line waits for the write-back in flight, since no input is pending
-    // behind it, so a drain that runs faster than the line rate costs no skip.
-    assign drain_wait  = !input_row && wb_open && !skipping && !decide_pass && !writeback_blocked && dma_up;
-    assign decide      = line_pending && records_done && coded_ready && !drain_wait;
-    assign decide_pass = match_row < resume_line;
-    assign decide_skip = !decide_pass && (skipping || wb_open || writeback_blocked || !dma_up
-                                          || channel_drop || frame_size_write);
+    assign wb_open       = wb_state != WB_IDLE;
+    assign clear_request = frame_size_write || partner_clear;
+
+    if (!PAIRED) begin : g_decide_alone
+        // The last line waits for the write-back in flight, since no input is pending
+        // behind it, so a drain that runs faster than the line rate costs no skip.
+        assign drain_wait      = !input_row && wb_open && !skipping && !decide_pass && !writeback_blocked && dma_up;
+        assign decide          = line_pending && records_done && coded_ready && !drain_wait;
+        assign decide_pass     = match_row < resume_line;
+        assign decide_skip     = !decide_pass && (skipping || wb_open || writeback_blocked || !dma_up
+                                                  || channel_drop || frame_size_write);
+        assign decide_raw      = coded_raw;
+        assign decide_line     = match_row;
+        assign decide_slot_row = match_slot_row;
+        assign decide_count    = coded_count;
+        assign decide_learned  = match_learned;
+        assign decide_buffer   = fill_buffer;
+        assign line_taken      = decide;
+        assign held_pending    = 1'b0;
+        assign hold_report     = 1'b0;
+        assign fill_step       = decide_write;
+        assign fill_next       = !fill_buffer;
+    end else if (!RIGHT) begin : g_decide_left
+        // A line whose records are all in moves to the held slot and waits there until
+        // the right lane holds its half too, about a line later, while the next line
+        // fills the third buffer. Lines go in order on both sides, so the line the right
+        // lane last reported is the only one that can match.
+        logic        held_valid, held_raw, held_learned, held_tail, partner_held;
+        logic [11:0] held_row, held_count, partner_row;
+        logic [12:0] held_slot_row;
+        logic [1:0]  held_buffer, write_sent;
+        logic        partner_open, line_move, drop_line, drop_held;
+
+        // The right lane opens a write the clock after the decision reaches it, and its
+        // writing flag is back two clocks after that, so a write just sent counts as open.
+        assign partner_open = pair_in.writing || write_sent != 2'b00;
+
+        // The right lane holds the last two lines in its drain lines, which run at full
+        // speed with no input behind them, so both wait for open write-backs, not skip.
+        assign drain_wait      = held_tail && (wb_open || partner_open) && !skipping
+                                 && !decide_pass && !writeback_blocked && dma_up && pair_in.up;
+        assign decide          = held_valid && partner_held && partner_row == held_row && !drain_wait;
+        assign decide_pass     = held_row < resume_line;
+        assign decide_skip     = !decide_pass && (skipping || wb_open || partner_open || writeback_blocked || !dma_up
+                                                  || !pair_in.up || channel_drop || clear_request);
+        assign decide_raw      = held_raw;
+        assign decide_line     = held_row;
+        assign decide_slot_row = held_slot_row;
+        assign decide_count    = held_count;
+        assign decide_learned  = held_learned;
+        assign decide_buffer   = held_buffer;
+        assign hold_report     = 1'b0;
+
+        // lines from y - 1 on are dropped
+        assign drop_line    = pair_settled && pipe_count == 0 && line_pending && match_row >= pair_rows;
+        assign drop_held    = pair_settled && held_valid && held_row >= pair_rows;
+        assign line_move    = line_pending && records_done && coded_ready && (!held_valid || decide) && !drop_line;
+        assign line_taken   = line_move || drop_line;
+        assign held_pending = held_valid;
+
+        // buffer for the next line
+        assign fill_step = line_move;
+        assign fill_next = 2'd3 - fill_buffer - (decide_write ? held_buffer : wb_buffer);
+
+        always_ff @(posedge clk)
+            if (rst || start_frame) begin
+                held_valid   <= 1'b0;
+                partner_held <= 1'b0;
+            end else begin
+                if (pair_in.line_valid) begin
+                    partner_held <= 1'b1;
+                    partner_row  <= pair_in.line;
+                end
+                if (line_move) begin
+                    held_valid    <= 1'b1;
+                    held_row      <= match_row;
+                    held_slot_row <= match_slot_row;
+                    held_raw      <= coded_raw;
+                    held_count    <= coded_count;
+                    held_learned  <= match_learned;
+                    held_buffer   <= fill_buffer;
+                    held_tail     <= 13'(match_row) + 13'd2 >= 13'(frame_height);
+                end else if (decide || drop_held)
+                    held_valid <= 1'b0;
+            end
+
+        always_ff @(posedge clk) write_sent <= rst ? 2'b00 : {write_sent[0], decide_write};
+
+`ifndef SYNTHESIS
+        always @(posedge clk)
+            if (!rst) begin
+                if (pair_in.line_valid && partner_held && pair_in.line != partner_row + 1'b1)
+                    $error("lane: right lane held line %0d after line %0d", pair_in.line, partner_row);
+                if (decide && held_row >= pair_rows && pair_settled)
+                    $error("lane: line %0d decided in a frame given up at line %0d", held_row, pair_line);
+                if (fill_step && (fill_next > 2'd2 || fill_next == fill_buffer || (decide_write && fill_next == held_buffer)
+                                  || (wb_open && fill_next == wb_buffer)))
+                    $error("lane: the next line would fill buffer %0d, which is in use", fill_next);
+                if (mixture_valid && (wb_open && fill_buffer == wb_buffer || held_valid && fill_buffer == held_buffer))
+                    $error("lane: a record written into the held line of the write-back or of the waiting line");
+            end
+`endif
+    end else begin : g_decide_right
+        // decisions from the left lane
+        logic hold_sent, drop_line;
+
+        assign drain_wait      = 1'b0;
+        assign decide          = pair_in.line_valid;
+        assign decide_pass     = pair_in.line_kind == LINE_PASS;
+        assign decide_skip     = pair_in.line_kind == LINE_SKIP;
+        assign decide_raw      = coded_raw;
+        assign decide_line     = match_row;
+        assign decide_slot_row = match_slot_row;
+        assign decide_count    = coded_count;
+        assign decide_learned  = match_learned;
+        assign decide_buffer   = fill_buffer;
+        assign drop_line       = pair_settled && pipe_count == 0 && line_pending && match_row >= pair_rows;
+        assign line_taken      = decide || drop_line;
+        assign held_pending    = 1'b0;
+        assign hold_report     = line_pending && records_done && coded_ready && !hold_sent && !drop_line;
+        assign fill_step       = decide_write;
+        assign fill_next       = !fill_buffer;
+
+        always_ff @(posedge clk)
+            if (rst || start_frame || line_taken) hold_sent <= 1'b0;
+            else if (hold_report) hold_sent <= 1'b1;
+
+`ifndef SYNTHESIS
+        always @(posedge clk)
+            if (!rst && decide) begin
+                if (!hold_sent || pair_in.line != match_row)
+                    $error("lane: decision for line %0d while line %0d is held", pair_in.line, match_row);
+                if (decide_write && wb_open)
+                    $error("lane: line %0d to be written while a write-back is open", match_row);
+            end
+`endif
+    end
+
     assign decide_write = decide && !decide_pass && !decide_skip;
-    assign decide_raw  = coded_raw;
+
+    // ------------------------------------------------------------------
+    // Pair control
+
+    if (PAIRED) begin : g_pair
+        logic        partner_stopped;
+        logic [11:0] own_line, partner_line, stop_line, earlier_line;
+
+        // An abandon in either lane stops both, and each sends the line it stopped at.
+        // The pair's line y is the earlier one, the first row not received whole by both.
+        // It is registered, with pair_rows = y - 1, and counts a clock after both stops.
+        assign stop_line     = !input_row ? frame_height : state == LINE_END ? in_row + 1'b1 : in_row;
+        assign stop_now      = (state == LINE_START || state == LINE || state == LINE_END) && !pair_stopped
+                               && (abandon_now || pair_in.stop);
+        assign earlier_line  = own_line < partner_line ? own_line : partner_line;
+        assign partner_clear = pair_in.clear;
+
+        always_ff @(posedge clk)
+            if (rst || start_frame) begin
+                pair_stopped    <= 1'b0;
+                partner_stopped <= 1'b0;
+                pair_settled    <= 1'b0;
+            end else begin
+                if (stop_now) begin
+                    pair_stopped <= 1'b1;
+                    own_line     <= stop_line;
+                end
+                if (pair_in.stop) begin
+                    partner_stopped <= 1'b1;
+                    partner_line    <= pair_in.stop_line;
+                end
+                pair_settled <= pair_stopped && partner_stopped;
+            end
+
+        always_ff @(posedge clk) begin
+            pair_line <= earlier_line;
+            pair_rows <= earlier_line == 0 ? 12'd0 : earlier_line - 1'b1;
+        end
+
+        // The right lane matches a row behind, so at a stop it may still lack row
+        // y - 2. It matches that row without input, like a drain line, and gives up
+        // any later row it has begun. The line of input row s matches row s - 2.
+        if (RIGHT) begin : g_drain
+            assign drain_row  = in_row == pair_line && pair_line >= 12'd2;
+            assign drain_next = in_row == pair_rows && pair_line >= 12'd2;
+        end else begin : g_no_drain
+            assign drain_row  = 1'b0;
+            assign drain_next = 1'b0;
+        end
+
+        assign line_hold     = pair_in.stop || (pair_stopped && !draining);
+        assign abandon_ready = pipe_count == 0 && !line_pending && !held_pending && pair_settled && feed_done;
+
+        // frame starts
+        if (RIGHT) begin : g_start_right
+            assign start_agreed = 1'b0;
+            assign drop_wanted  = 1'b0;
+        end else begin : g_start_left
+            logic [1:0] go_recent;
+
+            // the right lane's report is two clocks old when it comes back after a go
+            assign start_agreed = pair_in.start_ready && go_recent == 2'b00;
+            assign drop_wanted  = pair_in.start_wanted && go_recent == 2'b00 && (!dma_up || !pair_in.up);
+
+            always_ff @(posedge clk) go_recent <= rst ? 2'b00 : {go_recent[0], start_frame || drop_frame};
+        end
+
+        assign pair_out = '{
+            start_wanted: state == IDLE && word_start,
+            start_ready:  state == IDLE && word_start && dma_up && !clearing && !detect_busy,
+            go_start:     !RIGHT && start_frame,
+            go_drop:      !RIGHT && drop_frame,
+            up:           dma_up,
+            writing:      wb_open,
+            clear:        channel_drop,
+            stop:         stop_now,
+            stop_line:    stop_line,
+            line_valid:   RIGHT ? hold_report : decide,
+            line_kind:    decide_pass ? LINE_PASS : decide_skip ? LINE_SKIP : LINE_WRITE,
+            line:         decide_line
+        };
+
+`ifndef SYNTHESIS
+        always @(posedge clk)
+            if (!rst) begin
+                if (pair_in.stop && !(state == LINE_START || state == LINE || state == LINE_END || state == ABANDON))
+                    $error("lane: the other lane stopped at line %0d outside this lane's frame", pair_in.stop_line);
+                if (RIGHT && (pair_in.go_start || pair_in.go_drop) && state != IDLE)
+                    $error("lane: frame start from the left lane while the right lane is busy");
+            end
+`endif
+    end else begin : g_alone
+        assign stop_now      = abandon_now;
+        assign pair_stopped  = 1'b0;
+        assign pair_settled  = 1'b0;
+        assign pair_line     = '0;
+        assign pair_rows     = '0;
+        assign partner_clear = 1'b0;
+        assign drain_row     = 1'b0;
+        assign drain_next    = 1'b0;
+        assign line_hold     = 1'b0;
+        assign abandon_ready = pipe_count == 0 && !line_pending && release_count == 0;
+        assign start_agreed  = 1'b1;
+        assign drop_wanted   = !dma_up;
+        assign pair_out      = '0;
+    end
 
     // ------------------------------------------------------------------
     // Frame state machine
@@ -718,6 +977,7 @@ module lane import lane_pkg::*; #(
             settle            <= '0;
             flushing          <= 1'b0;
             frame_abandoned   <= 1'b0;
+            draining          <= 1'b0;
         end else begin
             detect_start   <= 1'b0;
             detect_end     <= 1'b0;
@@ -732,7 +992,7 @@ module lane import lane_pkg::*; #(
                 at_line_end  <= columns_left == 12'd1;
             end
             if (mixture_valid && updated_last) records_done <= 1'b1;
-            if (decide) begin
+            if (line_taken) begin
                 line_pending <= 1'b0;
                 records_done <= 1'b0;
             end
@@ -755,7 +1015,7 @@ module lane import lane_pkg::*; #(
                     end
 
                 LINE_START:
-                    if (abandon_now) begin
+                    if (RIGHT_SIDE ? pair_settled && !draining && !drain_row : stop_now) begin
                         state        <= ABANDON;
                         abandon_line <= in_row;
                     end else if (!input_row || descriptor_pop) begin
@@ -767,7 +1027,7 @@ module lane import lane_pkg::*; #(
                     end
 
                 LINE:
-                    if (abandon_now) begin
+                    if (RIGHT_SIDE ? pair_settled && !draining && !drain_row : stop_now) begin
                         state        <= ABANDON;
                         abandon_line <= in_row;
                     end else if (slot_go && at_line_end) begin
@@ -776,10 +1036,10 @@ module lane import lane_pkg::*; #(
                     end
 
                 LINE_END:
-                    if (abandon_now) begin
+                    if (!RIGHT_SIDE && stop_now) begin
                         state        <= ABANDON;
                         abandon_line <= in_row + 1'b1;
-                    end else if (!line_pending) begin
+                    end else if (!line_pending && !(RIGHT_SIDE && pair_stopped && !pair_settled)) begin
                         in_row        <= in_row + 1'b1;
                         match_row     <= RIGHT_SIDE ? in_row - 1'b1 : in_row;
                         // first slot row of the new match row, one more slot every four lines
@@ -794,7 +1054,12 @@ module lane import lane_pkg::*; #(
                         last_line     <= rows_left == 12'd2;
                         not_last_row  <= rows_left > 12'd2;
                         match_learned <= RIGHT_SIDE ? learned_before : line_learned;
-                        state         <= (input_row || (RIGHT_SIDE && extra_drain)) ? LINE_START : FRAME_END;
+                        // a stopped right lane matches up to row y - 2 without input
+                        if (RIGHT_SIDE && pair_stopped) begin
+                            state    <= drain_next ? LINE_START : ABANDON;
+                            draining <= drain_next;
+                        end else
+                            state <= (input_row || (RIGHT_SIDE && extra_drain)) ? LINE_START : FRAME_END;
                         end_sent      <= 1'b0;
                     end
 
@@ -811,7 +1076,7 @@ module lane import lane_pkg::*; #(
 
                 // finish the rows that were received whole, then stop detection and the reads
                 ABANDON:
-                    if (pipe_count == 0 && !line_pending && release_count == 0) begin
+                    if (abandon_ready) begin
                         state           <= FLUSH;
                         detect_abandon  <= 1'b1;
                         flushing        <= 1'b1;
@@ -830,6 +1095,13 @@ module lane import lane_pkg::*; #(
 
                 default: state <= IDLE;
             endcase
+
+            // pair abandon line
+            if (pair_settled) abandon_line <= pair_line;
+            if (RIGHT_SIDE && stop_now) input_row <= 1'b0;
+            if (RIGHT_SIDE && pair_settled && !draining && drain_row && (state == LINE_START || state == LINE))
+                draining <= 1'b1;
+            if (start_frame) draining <= 1'b0;
         end
 
     // rows of the right lane's lag: the second input row matches nothing, and a
@@ -913,7 +1185,7 @@ module lane import lane_pkg::*; #(
             end
 
             if (decide) begin
-                if (match_learned) begin
+                if (decide_learned) begin
                     count_learned <= count_learned + 1'b1;
                     lines_learned <= lines_learned + 1'b1;
                 end
@@ -925,14 +1197,14 @@ module lane import lane_pkg::*; #(
                     lines_skipped <= lines_skipped + 1'b1;
                     if (!skipping) begin
                         skipping      <= 1'b1;
-                        first_skipped <= 16'(match_row);
+                        first_skipped <= 16'(decide_line);
                         event_skip    <= 1'b1;
                     end
                 end else if (decide_raw) begin
                     count_raw <= count_raw + 1'b1;
                     lines_raw <= lines_raw + 1'b1;
                 end else
-                    coded_written <= coded_written + 32'(coded_count);
+                    coded_written <= coded_written + 32'(decide_count);
             end
 
             // the decisions a complete frame leaves for the next one
@@ -951,7 +1223,7 @@ module lane import lane_pkg::*; #(
             end
 
             // every line is learned after a table clear, so write-back starts again at line 0
-            if (channel_drop || frame_size_write) resume_line <= '0;
+            if (channel_drop || clear_request) resume_line <= '0;
         end
 
     // ------------------------------------------------------------------
@@ -1000,7 +1272,7 @@ module lane import lane_pkg::*; #(
             dma_up_seen   <= 1'b0;
         end else begin
             dma_up_seen <= dma_up;
-            if (channel_drop || frame_size_write) begin
+            if (channel_drop || clear_request) begin
                 clearing      <= 1'b1;
                 clear_address <= '0;
             end else if (clearing) begin
@@ -1012,7 +1284,7 @@ module lane import lane_pkg::*; #(
     // no write-back after a clear in the same frame, its slots mean nothing now
     always_ff @(posedge clk)
         if (rst || start_frame) writeback_blocked <= 1'b0;
-        else if (channel_drop || frame_size_write) writeback_blocked <= 1'b1;
+        else if (channel_drop || clear_request) writeback_blocked <= 1'b1;
 
     // ------------------------------------------------------------------
     // Command register, shared by reads and writes
@@ -1049,9 +1321,20 @@ module lane import lane_pkg::*; #(
     // Write-back: clear the entry, command, words, completion
 
 
-    assign abort_request = frame_size_write && wb_open;
+    assign abort_request = clear_request && wb_open;
     // words still to queue count down, with the last one flagged a clock ahead
     assign last_push     = wb_state == WB_DATA && encoder_valid && wr_ready && wb_one_left;
+
+    // The left lane of a pair keeps its buffers through a channel drop, since its
+    // held line may sit in either of them.
+    always_ff @(posedge clk)
+        if (rst || !dma_up && !LEFT_SIDE) begin
+            fill_buffer <= '0;
+            wb_buffer   <= 'd1;
+        end else begin
+            if (decide_write && wb_state == WB_IDLE && dma_up) wb_buffer <= decide_buffer;
+            if (fill_step && (dma_up || LEFT_SIDE)) fill_buffer <= fill_next;
+        end
 
     always_ff @(posedge clk)
         if (rst || !dma_up) begin
@@ -1060,8 +1343,6 @@ module lane import lane_pkg::*; #(
             wb_abort_wanted <= 1'b0;
             wb_left         <= '0;
             wb_one_left     <= 1'b0;
-            fill_buffer     <= 1'b0;
-            wb_buffer       <= 1'b1;
             wb_line         <= '0;
             wb_row          <= '0;
             wb_raw          <= 1'b0;
@@ -1076,16 +1357,14 @@ module lane import lane_pkg::*; #(
                 WB_IDLE:
                     if (decide_write) begin
                         wb_state        <= WB_CLEAR;
-                        wb_line         <= match_row;
-                        wb_row          <= match_slot_row;
+                        wb_line         <= decide_line;
+                        wb_row          <= decide_slot_row;
                         wb_raw          <= decide_raw;
-                        wb_count        <= coded_count;
-                        wb_buffer       <= fill_buffer;
-                        fill_buffer     <= !fill_buffer;
+                        wb_count        <= decide_count;
                         wb_void         <= 1'b0;
                         wb_abort_wanted <= 1'b0;
-                        wb_left         <= coded_count;
-                        wb_one_left     <= coded_count == 12'd1;
+                        wb_left         <= decide_count;
+                        wb_one_left     <= decide_count == 12'd1;
                     end
 
                 WB_CLEAR:
@@ -1151,8 +1430,7 @@ module lane import lane_pkg::*; #(
         .done_error(encoder_error)
     );
 
-    assign held_read_address = wb_buffer ? $clog2(HELD_DEPTH)'(MAX_WIDTH) + held_address[COLUMN_BITS-1:0]
-                                         : $clog2(HELD_DEPTH)'(held_address[COLUMN_BITS-1:0]);
+    assign held_read_address = held_index(wb_buffer, held_address[COLUMN_BITS-1:0]);
 
     // ------------------------------------------------------------------
     // Read-ahead, one line ahead of the decode. The go condition is registered, and
@@ -1277,14 +1555,19 @@ module lane import lane_pkg::*; #(
 
     if (PAIRED) begin : g_feed
         logic [11:0] feed_position, feed_rows;
-        logic        at_seam, seam_due;
+        logic        at_seam, seam_due, feed_open;
         logic [3:0]  ad_count;
         logic [7:0]  ad_queue [8];
 
+        // Once the pair has stopped at line y, detection takes rows 0 to y - 2 and no
+        // more, though the left lane may have released row y - 1 already.
+        assign feed_open  = !pair_settled || feed_rows < pair_rows;
+        assign feed_done  = feed_position == 0 && feed_rows == pair_rows;
+
         assign at_seam    = RIGHT ? feed_position < 12'd2 : feed_position >= frame_width;
         assign seam_due   = at_seam && state != IDLE && feed_rows < frame_height;
-        assign seam_feed  = seam_due && ad_count != 0 && !pixel_taken_last;
-        assign pixel_take = !at_seam && pixel_out_valid && release_count != 0 && !pixel_taken_last;
+        assign seam_feed  = seam_due && ad_count != 0 && !pixel_taken_last && feed_open;
+        assign pixel_take = !at_seam && pixel_out_valid && release_count != 0 && !pixel_taken_last && feed_open;
         assign feed_idle  = feed_position == 0;
 
         always_ff @(posedge clk)
@@ -1302,7 +1585,7 @@ module lane import lane_pkg::*; #(
         // The other lane's values run at most two rows ahead (four entries), and a
         // simulation check below fails if the eight entries ever overflow.
         always_ff @(posedge clk)
-            if (rst) ad_count <= '0;
+            if (rst || start_frame) ad_count <= '0;
             else begin
                 automatic logic [3:0] count = ad_count - 4'(seam_feed);
                 if (seam_feed)
@@ -1315,6 +1598,8 @@ module lane import lane_pkg::*; #(
         always @(posedge clk)
             if (!rst && ad_in_valid && ad_count - 4'(seam_feed) == 4'd8)
                 $error("lane: seam difference queue overflow");
+            else if (!rst && start_frame && (ad_in_valid || ad_count != 0 && !frame_abandoned))
+                $error("lane: %0d seam differences left at a frame start", ad_count);
 `endif
 
         always_ff @(posedge clk) begin
@@ -1324,6 +1609,7 @@ module lane import lane_pkg::*; #(
     end else begin : g_feed_whole
         assign seam_feed  = 1'b0;
         assign feed_idle  = 1'b1;
+        assign feed_done  = 1'b1;
         assign pixel_take = pixel_out_valid && release_count != 0 && !pixel_taken_last;
 
         // the FIFO's block RAM output is slow, so detection gets it through a register
@@ -1340,7 +1626,7 @@ module lane import lane_pkg::*; #(
             pixel_flush      <= 1'b0;
         end else begin
             pixel_taken_last <= pixel_take || seam_feed;
-            pixel_flush      <= state == ABANDON && pipe_count == 0 && !line_pending && release_count == 0;
+            pixel_flush      <= state == ABANDON && abandon_ready;
             release_count    <= release_count + ((slot_go && at_line_end && !first_row && !(RIGHT_SIDE && second_row)) ? 13'(frame_width) : 13'd0)
                                 - 13'(pixel_take);
         end

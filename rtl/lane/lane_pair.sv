@@ -93,6 +93,7 @@ module lane_pair import lane_pkg::*; #(
     logic [19:0]  scan_bin [2], scan_blocks [2], scan_bin_link [2], scan_blocks_link [2];
     logic [1:0]   counts_valid, counts_link_valid;
     logic [47:0]  counts_data [2], counts_link_data [2];
+    pair_link_t   control [2], control_link [2];
 
     always_ff @(posedge clk) begin
         link_valid        <= pair_reset ? 2'b00 : seam_valid;
@@ -109,6 +110,8 @@ module lane_pair import lane_pkg::*; #(
         scan_blocks_link  <= scan_blocks;
         counts_link_valid <= pair_reset ? 2'b00 : counts_valid;
         counts_link_data  <= counts_data;
+        control_link[0]   <= pair_reset ? '0 : control[0];
+        control_link[1]   <= pair_reset ? '0 : control[1];
     end
 
     for (genvar side = 0; side < 2; side++) begin : g_side
@@ -209,7 +212,39 @@ module lane_pair import lane_pkg::*; #(
             .counts_out_valid(counts_valid[side]),
             .counts_out(counts_data[side]),
             .counts_in_valid(counts_link_valid[1 - side]),
-            .counts_in(counts_link_data[1 - side])
+            .counts_in(counts_link_data[1 - side]),
+            .pair_out(control[side]),
+            .pair_in(control_link[1 - side])
         );
     end
+
+`ifndef SYNTHESIS
+    // Both lanes end every frame the same way, with the same lines passed over,
+    // skipped and learned, as the left lane decided them for both.
+    typedef struct packed {
+        logic        abandoned;
+        logic [31:0] skipped, passed, learned;
+    } frame_end_t;
+
+    frame_end_t ended [2][$];
+
+    always @(posedge clk)
+        if (pair_reset) begin
+            ended[0].delete();
+            ended[1].delete();
+        end else begin
+            for (int side = 0; side < 2; side++)
+                if (event_done[side] || event_abandoned[side])
+                    ended[side].push_back({event_abandoned[side], lines_skipped[side], lines_passed[side],
+                                           lines_learned[side]});
+            if (ended[0].size() != 0 && ended[1].size() != 0) begin
+                if (ended[0][0] != ended[1][0])
+                    $error("lane_pair: the lanes ended a frame differently, abandoned %0d and %0d, skipped %0d and %0d, passed %0d and %0d, learned %0d and %0d",
+                           ended[0][0].abandoned, ended[1][0].abandoned, ended[0][0].skipped, ended[1][0].skipped,
+                           ended[0][0].passed, ended[1][0].passed, ended[0][0].learned, ended[1][0].learned);
+                void'(ended[0].pop_front());
+                void'(ended[1].pop_front());
+            end
+        end
+`endif
 endmodule

@@ -26,6 +26,28 @@ package lane_pkg;
     localparam logic [1:0] DONE_WRITE  = 2'd2;
     localparam logic [1:0] DONE_ABORT  = 2'd3;
 
+    // pair line decisions
+    localparam logic [1:0] LINE_WRITE = 2'd0;
+    localparam logic [1:0] LINE_SKIP  = 2'd1;
+    localparam logic [1:0] LINE_PASS  = 2'd2;
+
+    // Line and frame control between the two lanes of a pair. The right lane
+    // reports, the left lane decides, and both send their abandons and clears.
+    typedef struct packed {
+        logic        start_wanted;
+        logic        start_ready;
+        logic        go_start;
+        logic        go_drop;
+        logic        up;
+        logic        writing;
+        logic        clear;
+        logic        stop;
+        logic [11:0] stop_line;
+        logic        line_valid;
+        logic [1:0]  line_kind;
+        logic [11:0] line;
+    } pair_link_t;
+
     // payload types
     localparam logic [7:0] PAYLOAD_MASK       = 8'd1;
     localparam logic [7:0] PAYLOAD_STATISTICS = 8'd2;

@@ -266,7 +266,8 @@ module kbgs_top #(
                 .scan_bin_out      (),
                 .scan_blocks_out   (),
                 .counts_out_valid  (),
-                .counts_out        ()
+                .counts_out        (),
+                .pair_out          ()
             );
         end
     end else if (IMAGE == "dual1080") begin : g_dual

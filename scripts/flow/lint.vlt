@@ -25,6 +25,12 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/detect.sv" -match "*'candidate_v'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/detect.sv" -match "*'candidate_row'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/detect_noise.sv" -match "*'partner_bin'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/detect_noise.sv" -match "*'partner_blocks'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane.sv" -match "*'pair_in'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane.sv" -match "*'pair_rows'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane.sv" -match "*'held_pending'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane.sv" -match "*'hold_report'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane.sv" -match "*'feed_done'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/lane.sv" -match "*'drain_wait'*"
 // pair links that only one side of a pair reads, or reads in part
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/detect.sv" -match "*'merge_in_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/detect.sv" -match "*'merge_in'*"

@@ -12,11 +12,16 @@ sys.path.insert(0, str(ROOT))
 
 from model.params import Params  # noqa: E402
 from tests.cases.scenes import generate  # noqa: E402
-from tests.lane.lane_cases import frame_program, register_arguments  # noqa: E402
+from tests.lane.lane_cases import register_arguments  # noqa: E402
 
 # The receiver gives each lane two columns beyond the seam.
 WINDOW_EXTRA = 2
 
+PIXEL, FRAME_START, LINE_END = 0x000, 0x100, 0x200
+
+# Events sit at (frame, line, column) of the camera line: column pixels of the camera
+# line have been sent, and "end" means after both line ends. Each lane window gets the
+# part of those pixels that lies in it.
 CASES = {
     "seam_steps": {"scene": "seam_steps", "size": (640, 16), "frames": 5, "stall": 20, "pay_stall": 10},
     "seam_columns": {"scene": "seam_columns", "size": (640, 16), "frames": 5, "stall": 20, "pay_stall": 20},
@@ -24,7 +29,73 @@ CASES = {
                    "latency": 12},
     "moving_objects": {"scene": "moving_objects", "size": (640, 16), "frames": 4, "stall": 30, "pay_stall": 10},
     "wide_moving": {"scene": "moving_objects", "size": (1280, 8), "frames": 3, "stall": 10, "pay_stall": 10},
+
+    # One channel too slow for its write-back, the other at full speed. The pair must skip
+    # both halves of a line together and resume both at the same line.
+    "throttle_right": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 0, "pay_stall": 0,
+        "bandwidth": {1: {1: (1, 12, 1)}, 3: {1: (1, 1, 1)}}, "throttled": [1, 2],
+        "expect": ["skip", "pass", "resume_return"],
+    },
+    "throttle_left": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 0, "pay_stall": 0,
+        "bandwidth": {1: {0: (1, 12, 1)}, 3: {0: (1, 1, 1)}}, "throttled": [1, 2],
+        "expect": ["skip", "pass", "resume_return"],
+    },
+
+    # Lost at column 500 of 640, so the left window has every pixel of its half but no
+    # line end, while the right window is cut inside its own half.
+    "camera_lost": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 9, "column": 500, "kind": "lost"}],
+        "expect": ["abandon"],
+    },
+    "failed_line": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 7, "column": "end", "kind": "fail"}],
+        "expect": ["abandon"],
+    },
+
+    # A soft reset of one lane while a write-back is half done. Writes at half speed
+    # keep a write-back open through most of a line.
+    "reset_left": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "bandwidth": {0: {0: (1, 2, 1), 1: (1, 2, 1)}},
+        "events": [{"frame": 2, "line": 5, "column": 100, "kind": "reset", "side": 0}],
+        "expect": ["reset_in_write", "first_access"],
+    },
+    "reset_right": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "bandwidth": {0: {0: (1, 2, 1), 1: (1, 2, 1)}},
+        "events": [{"frame": 2, "line": 5, "column": 100, "kind": "reset", "side": 1}],
+        "expect": ["reset_in_write", "first_access"],
+    },
+
+    # Protocol case 6. Channel 1 holds its commands and channel 0 its completions from
+    # the frame start, so line 0 is written whole into channel 0 while channel 1 has not
+    # taken its write command. Channel 1 then goes down before code 2 reaches lane 0.
+    # The held command keeps a write-back open, so frame 0 counts as throttled.
+    "channel_code2": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 4, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 0, "line": 0, "column": 0, "kind": "hold", "side": 1, "hold": "commands"},
+                   {"frame": 0, "line": 0, "column": 0, "kind": "hold", "side": 0, "hold": "done"},
+                   {"frame": 0, "line": 4, "column": 0, "kind": "until", "until": "code2_split", "target": 0},
+                   {"frame": 0, "line": 4, "column": 0, "kind": "channel", "side": 1},
+                   {"frame": 0, "line": 4, "column": 0, "kind": "release", "side": 1, "hold": "commands"},
+                   {"frame": 0, "line": 4, "column": 0, "kind": "release", "side": 0, "hold": "done"}],
+        "throttled": [0], "expect": ["abandon", "code2_split", "code2_after_reset"],
+    },
+
+    "size_write": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 2, "line": 6, "column": 200, "kind": "size", "size": (640, 12)}],
+        "expect": ["abandon"],
+    },
 }
+
+HOLDS = {"commands": "c", "done": "d"}
+# After a channel reset the camera goes on, and the lanes drop the rest of the frame.
+ENDS_FRAME = ("fail", "lost", "size", "reset")
 
 
 def seam_steps(width, height, frames, step=28, band=6):
@@ -45,25 +116,140 @@ def windows(luma):
     return luma[:, :half + WINDOW_EXTRA], luma[:, half - WINDOW_EXTRA:]
 
 
+def global_ops(ops):
+    """Both programs meet, the left program plays ops for the pair, and both meet again."""
+    return ["y"] + ops + ["y"], ["y", "y"]
+
+
+def event_ops(event, outcome, y, after):
+    kind = event["kind"]
+    side = event.get("side", 0)
+    if kind == "lost":
+        return ["l"]
+    if kind == "reset":
+        outcome["reset"] = True
+        return [f"r {side} 8"]
+    if kind == "channel":
+        outcome["clear_at"] = after
+        return [f"c {side} 40"]
+    if kind == "size":
+        outcome["size"] = tuple(event["size"])
+        outcome["clear_at"] = after
+        return ["s {} {}".format(*event["size"])]
+    if kind == "hold":
+        return [f"H {side} {HOLDS[event['hold']]} 0"]
+    if kind == "release":
+        return [f"H {side} {HOLDS[event['hold']]} -1"]
+    if kind == "until":
+        return [f"U {event['until']} {event['target']} {event.get('delay', 0)}"]
+    raise ValueError(f"unknown event {kind} at line {y}")
+
+
+def frame_programs(luma, events=None, blanking=1):
+    """Program lines of one frame for the left and the right window, and how the frame ends."""
+    height, width = luma.shape
+    half = width // 2
+    events = events or []
+    left_window, right_window = windows(luma)
+    programs = ([f"w {FRAME_START:03x}"], [f"w {FRAME_START:03x}"])
+    outcome = {"abandon_at": None, "clear_at": None, "reset": False, "size": None}
+
+    def window_counts(column):
+        return min(column, half + WINDOW_EXTRA), max(0, column - (half - WINDOW_EXTRA))
+
+    for y in range(height):
+        here = [event for event in events if event["line"] == y]
+        ends = [event for event in here if event["kind"] in ENDS_FRAME]
+        if len(ends) > 1:
+            raise ValueError("a frame ends once")
+        fail = next((event for event in here if event["kind"] == "fail"), None)
+        if fail is not None and fail["column"] != "end":
+            raise ValueError("a failed line is reported at its line end")
+        points = sorted({event["column"] for event in here if event["column"] != "end"})
+        sent = [0, 0]
+        for point in points + ["end"]:
+            counts = window_counts(width) if point == "end" else window_counts(point)
+            for side, window in enumerate((left_window, right_window)):
+                for column in range(sent[side], counts[side]):
+                    programs[side].append(f"w {PIXEL | int(window[y, column]):03x}")
+                sent[side] = counts[side]
+            if point == "end":
+                # a failed line ends both windows with the valid bit clear, and the frame with them
+                if fail is not None:
+                    for program in programs:
+                        program.append(f"w {LINE_END:03x}")
+                    outcome["abandon_at"] = y
+                    return programs, outcome
+                for program in programs:
+                    program.append(f"w {LINE_END | 1 | (2 if y == height - 1 else 0):03x}")
+                    program.append(f"h {blanking * max(half + WINDOW_EXTRA, 128)}")
+            ops = []
+            for event in here:
+                if event["column"] == point and event["kind"] != "fail":
+                    after = y + 1 if point == "end" else y
+                    ops += event_ops(event, outcome, y, after)
+                    if event["kind"] == "lost":
+                        outcome["abandon_at"] = after
+            if ops:
+                left_ops, right_ops = global_ops(ops)
+                programs[0].extend(left_ops)
+                programs[1].extend(right_ops)
+            if ends and ends[0]["column"] == point:
+                if outcome["reset"]:
+                    outcome["abandon_at"] = None
+                    outcome["clear_at"] = None
+                return programs, outcome
+    return programs, outcome
+
+
 def build(name, out):
     case = CASES[name]
     width, height = case["size"]
-    if case["scene"] == "seam_steps":
-        video = seam_steps(width, height, case["frames"])
-    else:
-        video, _ = generate(case["scene"], width, height, case["frames"], seam_column=width // 2)
+    frames = case["frames"]
+    events = {}
+    for event in case.get("events", []):
+        events.setdefault(event["frame"], []).append(event)
+    bandwidth = case.get("bandwidth", {})
+
+    def video_of(size):
+        if case["scene"] == "seam_steps":
+            return seam_steps(*size, frames)
+        return generate(case["scene"], *size, frames, seam_column=size[0] // 2)[0]
+
+    key = f"{width}x{height}"
+    videos = {key: video_of((width, height))}
     programs = [[], []]
-    for index in range(case["frames"]):
-        for side, window in enumerate(windows(video[index])):
-            lines, _ = frame_program(window)
-            programs[side] += lines
+    schedule = []
+    lane_reset = False
+    for index in range(frames):
+        if index in bandwidth:
+            ops = ["q"] + ["b {} {} {} {}".format(side, *setting) for side, setting in bandwidth[index].items()]
+            left_ops, right_ops = global_ops(ops)
+            programs[0] += left_ops
+            programs[1] += right_ops
+        lines, outcome = frame_programs(videos[key][index], events.get(index))
+        programs[0] += lines[0]
+        programs[1] += lines[1]
+        schedule.append({"video": key, "index": index, "width": width, "height": height,
+                         "abandon_at": outcome["abandon_at"], "clear_at": outcome["clear_at"],
+                         "lane_reset_before": lane_reset, "cut_by_reset": outcome["reset"]})
+        lane_reset = outcome["reset"]
+        if outcome["size"] is not None:
+            width, height = outcome["size"]
+            key = f"{width}x{height}"
+            if key not in videos:
+                videos[key] = video_of((width, height))
+
     out.mkdir(parents=True, exist_ok=True)
     for side, program in zip(("left", "right"), programs):
         (out / f"program_{side}.txt").write_text("\n".join(program + ["e"]) + "\n")
-    np.save(out / "video.npy", video)
-    description = {"name": name, "size": [width, height], "frames": case["frames"], "camera": 0,
+    for key, video in videos.items():
+        np.save(out / f"video_{key}.npy", video)
+    description = {"name": name, "size": list(case["size"]), "frames": schedule, "camera": 0,
                    "lanes": [0, 1], "stall": case["stall"], "pay_stall": case["pay_stall"],
-                   "latency": case.get("latency", 4), "registers": register_arguments(Params())}
+                   "latency": case.get("latency", 4), "timeout": case.get("timeout", 400_000),
+                   "registers": register_arguments(Params()),
+                   "throttled": case.get("throttled", []), "expect": case.get("expect", [])}
     (out / "case.json").write_text(json.dumps(description, indent=1) + "\n")
     return description
 
@@ -78,7 +264,7 @@ def main():
             print(f"unknown case {name}, known: {', '.join(CASES)}")
             return 2
         description = build(name, args.out / name)
-        print(f"{name}: {description['frames']} frames")
+        print(f"{name}: {len(description['frames'])} frames")
     return 0
 
 

@@ -5,7 +5,6 @@ module pair_tb;
 
     localparam int MAX_WIDTH  = 960;
     localparam int MAX_HEIGHT = 1080;
-    localparam longint TIMEOUT = 64'd4_000_000;
 
     logic clk = 1'b0;
     always #5 clk = ~clk;
@@ -81,9 +80,14 @@ module pair_tb;
         .event_skip
     );
 
+    // The shell resets the DMA and FIFOs of both lanes when either lane is reset.
+    logic any_reset;
+
+    assign any_reset = |lane_reset;
+
     dma_model u_dma_left (
         .clk,
-        .rst(u_pair.pair_reset),
+        .rst(any_reset),
         .up(channel_up[0]),
         .dma_up(dma_up[0]),
         .cmd_valid(cmd_valid[0]),
@@ -102,7 +106,7 @@ module pair_tb;
 
     dma_model u_dma_right (
         .clk,
-        .rst(u_pair.pair_reset),
+        .rst(any_reset),
         .up(channel_up[1]),
         .dma_up(dma_up[1]),
         .cmd_valid(cmd_valid[1]),
@@ -121,15 +125,16 @@ module pair_tb;
 
     longint cycle = 0;
     int     errors = 0;
+    string  inject = "";
     int     stall_percent = 0, pay_stall_percent = 0;
 
     always @(posedge clk) cycle <= cycle + 1;
 
-    // no handshake while the pair is in reset
+    // no handshake on either lane while either lane is in reset
     int reset_clocks = 0;
     always @(posedge clk) begin
-        reset_clocks <= u_pair.pair_reset ? reset_clocks + 1 : 0;
-        if (u_pair.pair_reset && (|s_ready || |rd_ready
+        reset_clocks <= any_reset ? reset_clocks + 1 : 0;
+        if (any_reset && (|s_ready || |rd_ready
                                   || (reset_clocks > 0 && (|cmd_valid || |wr_valid || |pay_valid)))) begin
             errors++;
             $display("ERROR at %0d: a pair port handshakes in reset", cycle);
@@ -144,7 +149,7 @@ module pair_tb;
             automatic int held = side == 0 ? u_pair.g_side[0].u_lane.g_seam.flag_count
                                            : u_pair.g_side[1].u_lane.g_seam.flag_count;
             if (held > seam_most[side]) seam_most[side] = held;
-            if (!u_pair.pair_reset && held > 3) begin
+            if (!any_reset && held > 3) begin
                 errors++;
                 $display("ERROR at %0d: the seam flag queue of lane %0d holds %0d flags", cycle, side, held);
             end
@@ -175,7 +180,7 @@ module pair_tb;
     for (genvar side = 0; side < 2; side++) begin : g_capture
         always @(posedge clk) begin
             pay_ready[side] <= $urandom_range(99) >= pay_stall_percent;
-            if (u_pair.pair_reset) payload[side].delete();
+            if (any_reset) payload[side].delete();
             else if (pay_valid[side] && pay_ready[side]) begin
                 payload[side].push_back(pay_data[side]);
                 if (pay_last[side]) begin
@@ -203,11 +208,20 @@ module pair_tb;
         while ($urandom_range(99) < stall_percent) next_cycle();
     endtask
 
+    // Both programs meet at every "y", so an event for the pair is played while
+    // neither window sends.
+    int meets [2] = '{0, 0};
+
+    task automatic meet(input int side);
+        meets[side]++;
+        wait (meets[1 - side] >= meets[side]);
+    endtask
+
     // one receiver window port, played from its own program
     task automatic play(input int side, input string path);
         automatic int    file = $fopen(path, "r");
-        automatic string op;
-        automatic int    value;
+        automatic string op, kind;
+        automatic int    value, second, third, fourth;
         if (file == 0) $fatal(1, "no program %s", path);
         while ($fscanf(file, "%s", op) == 1) begin
             case (op)
@@ -219,6 +233,48 @@ module pair_tb;
                     void'($fscanf(file, "%d", value));
                     repeat (value) next_cycle();
                 end
+                "y": meet(side);
+                "l": begin
+                    cam_lost = 2'b11;
+                    next_cycle();
+                    cam_lost = 2'b00;
+                end
+                "r": begin
+                    void'($fscanf(file, "%d %d", value, second));
+                    reset_in_write(value, second);
+                end
+                "c": begin
+                    void'($fscanf(file, "%d %d", value, second));
+                    channel_down(value, second);
+                end
+                "s": begin
+                    void'($fscanf(file, "%d %d", value, second));
+                    width            = 12'(value);
+                    height           = 12'(second);
+                    frame_size_write = 1'b1;
+                    next_cycle();
+                    frame_size_write = 1'b0;
+                    $fwrite(log_file, "frame size %0d x %0d at %0d\n", value, second, cycle);
+                end
+                "b": begin
+                    void'($fscanf(file, "%d %d %d %d", value, second, third, fourth));
+                    set_bandwidth(value, second, third, fourth);
+                end
+                "H": begin
+                    void'($fscanf(file, "%d %s %d", value, kind, second));
+                    set_hold(value, kind, second >= 0);
+                end
+                "U": begin
+                    void'($fscanf(file, "%s %d %d", kind, value, second));
+                    wait_for(kind, value);
+                    $fwrite(log_file, "%s of line %0d at %0d\n", kind, value, cycle);
+                    repeat (second) next_cycle();
+                    if (inject == "early_code2") begin
+                        u_dma_left.hold_done = 0;
+                        repeat (20) next_cycle();
+                    end
+                end
+                "q": wait_quiet();
                 "e": break;
                 default: $fatal(1, "unknown program op %s", op);
             endcase
@@ -246,6 +302,145 @@ module pair_tb;
         return ((72 * frame_width + 31) / 32 + 511) / 512;
     endfunction
 
+    int log_file;
+
+    // covers counted while the case runs, written as "seen" lines at the end
+    longint resets_in_write = 0, first_accesses = 0, code2_splits = 0, code2_after_reset = 0;
+    bit     channel_was_reset = 0;
+
+    // A soft reset of one lane while its own DMA holds part of a write-back. The
+    // window programs send the next frame start as soon as it ends, which is the
+    // access in the first clock after the reset.
+    function automatic bit write_half_done(input int side);
+        if (side == 0)
+            return u_dma_left.write_open && u_dma_left.write_left > 0 && u_dma_left.write_left < u_dma_left.write_count;
+        return u_dma_right.write_open && u_dma_right.write_left > 0 && u_dma_right.write_left < u_dma_right.write_count;
+    endfunction
+
+    task automatic reset_in_write(input int side, input int cycles);
+        automatic longint start = cycle;
+        while (!write_half_done(side)) begin
+            next_cycle();
+            if (cycle - start > 20000) begin
+                finish_files();
+                $fatal(1, "no write-back to interrupt with a reset of lane %0d", side);
+            end
+        end
+        resets_in_write++;
+        $fwrite(log_file, "reset of lane %0d at %0d, words left %0d and %0d\n", side, cycle,
+                u_dma_left.write_open ? u_dma_left.write_left : 0, u_dma_right.write_open ? u_dma_right.write_left : 0);
+        $fwrite(capture[0], "r\n");
+        $fwrite(capture[1], "r\n");
+        $fwrite(status_file, "r\n");
+        lane_reset[side] = 1'b1;
+        if (inject == "partner_ready") begin
+            forced_ready = 2'b01 << (1 - side);
+            force s_ready = forced_ready;
+        end
+        repeat (cycles) next_cycle();
+        release s_ready;
+        lane_reset[side] = 1'b0;
+        if (inject == "late_access") repeat (2) next_cycle();
+    endtask
+
+    // planted fault: the other lane's window ready while one lane is in reset
+    logic [1:0] forced_ready;
+
+    // Count the stream words offered on both windows in the first clock out of a
+    // soft reset. The release of the reset at power-up is left out.
+    logic reset_before = 1'b1;
+    always @(posedge clk) begin
+        reset_before <= any_reset;
+        if (reset_before && !any_reset && cycle > 8 && s_valid == 2'b11) first_accesses++;
+    end
+
+    // Channel 0 has written every word of line 0 and holds its code 2, while channel 1
+    // has not taken its write command for line 0.
+    function automatic bit code2_split();
+        automatic bit left_written = !u_dma_left.write_open && u_dma_left.writes_done == 1
+                                     && u_dma_left.write_bank == 0 && u_dma_left.write_row == 0
+                                     && u_dma_left.done_queue.size() != 0 && u_dma_left.hold_done;
+        automatic bit right_waiting = cmd_valid[1] && cmd_data[1][31:30] == 2'd2 && cmd_data[1][29:15] == '0
+                                      && !u_dma_right.write_open && u_dma_right.writes_done == 0;
+        return left_written && right_waiting;
+    endfunction
+
+    bit code2_held = 0;
+
+    task automatic channel_down(input int side, input int cycles);
+        code2_held = code2_split();
+        if (code2_held) code2_splits++;
+        $fwrite(log_file, "channel %0d down at %0d\n", side, cycle);
+        channel_up[side] = 1'b0;
+        repeat (cycles) next_cycle();
+        channel_up[side] = 1'b1;
+        channel_was_reset = 1;
+    endtask
+
+    // the code 2 held over the reset reaches lane 0 once the channel is back
+    always @(posedge clk)
+        if (channel_was_reset && code2_held && done_valid[0] && done_code[0] == 2'd2) begin
+            code2_after_reset++;
+            code2_held = 0;
+        end
+
+    task automatic set_bandwidth(input int side, input int read_period, input int write_period, input int words);
+        if (inject == "no_throttle") return;
+        if (side == 0) begin
+            u_dma_left.read_period     = read_period;
+            u_dma_left.write_period    = write_period;
+            u_dma_left.words_per_clock = words;
+        end else begin
+            u_dma_right.read_period     = read_period;
+            u_dma_right.write_period    = write_period;
+            u_dma_right.words_per_clock = words;
+        end
+        $fwrite(log_file, "bandwidth of channel %0d: %0d %0d %0d at %0d\n", side, read_period, write_period,
+                words, cycle);
+    endtask
+
+    // commands or completions of one channel held back, or let go
+    task automatic set_hold(input int side, input string what, input bit hold);
+        case (what)
+            "c": if (side == 0) u_dma_left.hold_commands = hold; else u_dma_right.hold_commands = hold;
+            "d": if (side == 0) u_dma_left.hold_done = hold; else u_dma_right.hold_done = hold;
+            default: $fatal(1, "unknown hold %s", what);
+        endcase
+        $fwrite(log_file, "hold %s of channel %0d set to %0d at %0d\n", what, side, hold, cycle);
+    endtask
+
+    function automatic bit condition_met(input string what, input int line);
+        case (what)
+            "code2_split": return code2_split();
+            default: $fatal(1, "unknown wait %s", what);
+        endcase
+        return 0;
+    endfunction
+
+    task automatic wait_for(input string what, input int line);
+        automatic longint start = cycle;
+        while (!condition_met(what, line)) begin
+            next_cycle();
+            if (cycle - start > 200000) begin
+                finish_files();
+                $fatal(1, "program waits for %s of line %0d", what, line);
+            end
+        end
+    endtask
+
+    // Frame decisions of both lanes at every frame end: the frame's first skipped line,
+    // the resume line it leaves and the status counters.
+    int status_file;
+
+    for (genvar side = 0; side < 2; side++) begin : g_status
+        always @(posedge clk)
+            if (!any_reset && (event_done[side] || event_abandoned[side]))
+                $fwrite(status_file, "f %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", side, event_abandoned[side],
+                        u_pair.g_side[side].u_lane.first_skipped, u_pair.g_side[side].u_lane.resume_line,
+                        frames_done[side], frames_abandoned[side], lines_skipped[side], lines_passed[side],
+                        lines_raw[side], lines_learned[side]);
+    end
+
     // line table and slots of one lane, addressed as the slot map says
     task automatic dump(input string path);
         automatic int file = $fopen(path, "w");
@@ -271,6 +466,20 @@ module pair_tb;
             $fwrite(file, "c %0d %0d %0d %0d %0d %0d %0d\n", side, frames_done[side], frames_abandoned[side],
                     lines_skipped[side], lines_passed[side], lines_raw[side], lines_learned[side]);
         $fclose(file);
+    endtask
+
+    string case_directory;
+
+    task automatic finish_files();
+        $fwrite(log_file, "seen reset_in_write %0d\n", resets_in_write);
+        $fwrite(log_file, "seen first_access %0d\n", first_accesses);
+        $fwrite(log_file, "seen code2_split %0d\n", code2_splits);
+        $fwrite(log_file, "seen code2_after_reset %0d\n", code2_after_reset);
+        dump({case_directory, "/dump.txt"});
+        $fclose(capture[0]);
+        $fclose(capture[1]);
+        $fclose(status_file);
+        $fclose(log_file);
     endtask
 
     initial begin
@@ -307,8 +516,11 @@ module pair_tb;
         f_frac = 8'(value);
         if ($value$plusargs("width=%d", value)) width = 12'(value);
         if ($value$plusargs("height=%d", value)) height = 12'(value);
-        capture[0] = $fopen({directory, "/payloads_left.txt"}, "w");
-        capture[1] = $fopen({directory, "/payloads_right.txt"}, "w");
+        capture[0]  = $fopen({directory, "/payloads_left.txt"}, "w");
+        capture[1]  = $fopen({directory, "/payloads_right.txt"}, "w");
+        status_file = $fopen({directory, "/status.txt"}, "w");
+        log_file    = $fopen({directory, "/events.txt"}, "w");
+        case_directory = directory;
 
         repeat (4) next_cycle();
         lane_reset = '0;
@@ -319,9 +531,7 @@ module pair_tb;
         join
 
         wait_quiet();
-        dump({directory, "/dump.txt"});
-        $fclose(capture[0]);
-        $fclose(capture[1]);
+        finish_files();
         errors += u_dma_left.errors + u_dma_right.errors;
         if (errors != 0) $display("FAIL pair testbench: %0d errors", errors);
         else begin
@@ -335,12 +545,13 @@ module pair_tb;
         $finish;
     end
 
-    // planted faults: seam flags that say background, or nothing, on both sides, and
-    // a cut-off scan that leaves out the right lane's bins
-    string inject;
+    // Planted faults: seam flags that say background, or nothing, on both sides, and
+    // a cut-off scan that leaves out the right lane's bins. The other faults act in
+    // the program's own steps.
     initial
         if ($value$plusargs("inject=%s", inject)) begin
             case (inject)
+                "no_throttle", "early_code2", "late_access", "partner_ready": ;
                 "seam_set": begin
                     force u_pair.g_side[0].u_lane.seam_column = 3'b111;
                     force u_pair.g_side[1].u_lane.seam_column = 3'b111;
@@ -355,8 +566,12 @@ module pair_tb;
             $display("planted fault %s", inject);
         end
 
+    // what was captured so far still goes to the checker after a time-out
     initial begin
-        wait (cycle > TIMEOUT);
+        automatic longint timeout = 4_000_000;
+        void'($value$plusargs("timeout=%d", timeout));
+        wait (cycle > timeout);
+        finish_files();
         $fatal(1, "timed out at %0d cycles", cycle);
     end
 endmodule

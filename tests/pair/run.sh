@@ -33,6 +33,7 @@ packages="rtl/lane/lane_sigma.sv rtl/lane/lane_pkg.sv rtl/lane/codec_pkg.sv"
 units=$(ls rtl/lane/*.sv | grep -v -e _pkg.sv -e lane_sigma.sv)
 lint_off="-Wno-fatal -Wno-ASCRANGE -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY"
 
+rm -rf "$out/cases"
 run pair_cases python3 tests/pair/pair_cases.py --out "$out/cases"
 rm -rf "$out/obj_pair"
 run pair_build verilator --binary --timing -j 2 $lint_off --Mdir "$out/obj_pair" --top-module pair_tb -o pair_tb \
@@ -40,42 +41,83 @@ run pair_build verilator --binary --timing -j 2 $lint_off --Mdir "$out/obj_pair"
 
 settings() {
     python3 -c "import json, sys; c = json.load(open(sys.argv[1]));
-print(*c['size'], c['stall'], c['pay_stall'], c['latency'], c['registers'])" "$1/case.json"
+print(*c['size'], c['stall'], c['pay_stall'], c['latency'], c['timeout'], c['registers'])" "$1/case.json"
+}
+
+# An assertion in the RTL does not stop the run, so the capture up to the time-out
+# still reaches the checker. Any error in the log fails the simulation.
+simulate() {
+    local case_dir=$1 seed=$2 log=$3; shift 3
+    local width height stall pay_stall latency timeout registers
+    read -r width height stall pay_stall latency timeout registers < <(settings "$case_dir")
+    rm -f "$case_dir"/payloads_*.txt "$case_dir"/dump.txt "$case_dir"/status.txt "$case_dir"/events.txt
+    "$out/obj_pair/pair_tb" +case="$case_dir" +width=$width +height=$height +stall=$stall +pay_stall=$pay_stall \
+        +latency=$latency +timeout=$timeout +seed=$seed +verilator+error+limit+100 $registers "$@" >"$log" 2>&1 \
+        && ! grep -q "%Error" "$log"
 }
 
 seed=1
 for case_dir in "$out"/cases/*/; do
     name=$(basename "$case_dir")
-    read -r width height stall pay_stall latency registers < <(settings "$case_dir")
-    rm -f "$case_dir"/payloads_*.txt "$case_dir/dump.txt"
-    if "$out/obj_pair/pair_tb" +case="$case_dir" +width=$width +height=$height +stall=$stall \
-        +pay_stall=$pay_stall +latency=$latency +seed=$seed $registers >"$out/$name.sim.log" 2>&1; then
-        for part in state masks statistics; do
-            run "pair_${name}_$part" python3 tests/pair/check_pair.py --part $part "$case_dir"
-        done
-    else
+    if ! simulate "$case_dir" $seed "$out/$name.sim.log"; then
         fail "pair_$name (simulation)"
-        tail -20 "$out/$name.sim.log"
+        grep -m 5 -E "%Error|%Fatal|ERROR" "$out/$name.sim.log"
+    fi
+    if [ -f "$case_dir/dump.txt" ]; then
+        for part in state masks statistics decisions; do
+            log="$out/pair_${name}_$part.log"
+            if python3 tests/pair/check_pair.py --part $part "$case_dir" >"$log" 2>&1; then
+                pass "pair_${name}_$part"
+            else
+                fail "pair_${name}_$part"
+                sed -n '/^FAIL/,$p' "$log" | tail -n +2 | head -12
+            fi
+        done
     fi
     seed=$((seed + 1))
 done
 
-# the checker on damaged captures
-for part in state masks statistics; do
+# the checker on damaged captures and wrong expectations
+for part in state masks statistics decisions; do
     expect_fail "pair_check_negative_$part" "FAIL seam_churn $part" \
         python3 tests/pair/check_pair.py --part $part --corrupt $part "$out/cases/seam_churn"
 done
+expect_fail pair_check_negative_covers "never showed: reset_in_write, first_access" \
+    python3 tests/pair/check_pair.py --part decisions --corrupt covers "$out/cases/reset_left"
+expect_fail pair_check_negative_throttle "skipped from line [0-9]+ at full bandwidth" \
+    python3 tests/pair/check_pair.py --part decisions --corrupt throttle "$out/cases/throttle_left"
 
-# planted faults: seam flags forced off must change the stored state, and a scan
-# without the right lane's bins the statistics
-for fault in seam_clear:state:seam_steps scan:statistics:seam_churn; do
-    IFS=: read -r name part source <<<"$fault"
+expect_fail pair_check_negative_resume "resume line [0-9]+ skipped" \
+    python3 tests/pair/check_pair.py --part decisions --corrupt resume "$out/cases/throttle_left"
+expect_fail pair_check_negative_reset "no reset marker where the case reset the pair" \
+    python3 tests/pair/check_pair.py --part masks --corrupt reset "$out/cases/reset_right"
+expect_fail pair_check_negative_capture "no statistics payload from the left lane" \
+    python3 tests/pair/check_pair.py --part masks --corrupt capture "$out/cases/moving_objects"
+
+# the port check on the other lane of the pair, during a reset of the left lane
+rm -rf "$out/partner_ready" && cp -r "$out/cases/reset_left" "$out/partner_ready"
+simulate_and_show() {
+    simulate "$@"
+    local status=$?
+    cat "$3"
+    return $status
+}
+expect_fail pair_fault_partner_ready "a pair port handshakes in reset" \
+    simulate_and_show "$out/partner_ready" 1 "$out/partner_ready.sim.log" +inject=partner_ready
+
+# planted faults: seam flags forced off must change the stored state, a scan without
+# the right lane's bins the statistics, and a case whose situation was taken away its covers
+faults="\
+seam_clear|state|seam_steps|FAIL seam_clear state
+scan|statistics|seam_churn|FAIL scan statistics
+no_throttle|decisions|throttle_right|never showed: skip
+early_code2|decisions|channel_code2|never showed: .*code2_split
+late_access|decisions|reset_left|never showed: first_access"
+while IFS='|' read -r name part source report; do
     rm -rf "$out/$name" && cp -r "$out/cases/$source" "$out/$name"
-    read -r width height stall pay_stall latency registers < <(settings "$out/$name")
-    "$out/obj_pair/pair_tb" +case="$out/$name" +width=$width +height=$height +stall=$stall +pay_stall=$pay_stall \
-        +latency=$latency +seed=1 +inject=$name $registers >"$out/$name.sim.log" 2>&1 || true
-    expect_fail "pair_fault_$name" "FAIL $name $part" python3 tests/pair/check_pair.py --part $part "$out/$name"
-done
+    simulate "$out/$name" 1 "$out/$name.sim.log" +inject=$name || true
+    expect_fail "pair_fault_$name" "$report" python3 tests/pair/check_pair.py --part $part "$out/$name"
+done <<< "$faults"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
