@@ -5,8 +5,9 @@ Three units move the mixture state of a lane between its records and the
 words in its SDRAM slot. The state decoder turns the words of a line back
 into 72-bit records, one per pixel, at the start of the pipeline. The coded
 length unit watches the updated records as the line is matched and counts
-how many words the coded line would take, so that the lane can choose coded
-or raw at the last pixel. The state encoder then reads the held records
+how many words the coded line would take and how many clocks the encoder
+could need for it, so that the lane can choose coded or raw at the last
+pixel. The state encoder then reads the held records
 during the next line and produces the stored words for the write-back. The
 formats themselves (record layout, prediction, codes, word taking) are
 fixed in ``specification.rst`` and are not repeated here.
@@ -202,9 +203,29 @@ any word. Each stream keeps only the free bits of its current word. For
 every record it predicts and maps each field as the encoder does, takes the
 code length, and subtracts it from the free count, a take being the borrow.
 The line's word count is the number of takes, so one 14-bit counter adds
-up to nine takes per record. At the last record the count is compared with
-the raw size of the line, raw on a tie. The unit takes a record every
-clock.
+up to nine takes per record. The unit takes a record every clock.
+
+From the same takes the unit follows the encoder's steps and works out the
+clock bound of the specification. Two popcounts give the takers of each
+half, and a one-bit credit carries from half to half, so a pixel's clocks
+come from a small table. A 16-bit sum gives the clocks to the end of each
+pixel, and three registers keep the word counts at the last three 32-pixel
+block starts. At each block end the sum less the count of two blocks back
+is a candidate for the lead, and so is the sum at the last record. The
+budget is the parameter ``BUDGET`` (3,936 clocks, or 2,602 in a lane of a
+pair). The sum starts each line from the settling clocks less the budget,
+so the bound is above the budget exactly when the words of the line plus
+the lead come out positive, and no comparison with the budget is needed.
+The line is stored raw when its count is not below the raw size or that
+sum is positive.
+
+The window of three blocks is what the encoder needs in the worst case. A
+word taken in block ``k`` is filled by its stream within 32 pixels. It
+then waits in its engine's hold register, which the writer empties at the
+latest when that engine fills again, and the stream that took the new word
+fills it within another 32 pixels. So every word is in the reorder buffer
+by the end of block ``k + 2``, and from then on the output sends one word
+per clock in order.
 
 .. list-table:: Coded length ports
    :header-rows: 1
@@ -237,6 +258,11 @@ clock.
      - 12
      - out
      - word count to store and to write to the line table
+   * - ``len_over``
+     - 16
+     - out
+     - the encoder's clock bound for the line stored coded less the
+       budget, signed
 
 State encoder
 -------------
@@ -284,9 +310,10 @@ Stall rules
 * Streams whose code fits run at once. Takers run in stream order, at most
   two per clock, and only while the span from the next word to leave to the
   next word number is below 496.
-* A taker is busy when its engine's hold register may still be full as its
-  word is finished. The writer always empties such a register first, so
-  only one busy taker may run per clock and a second one waits.
+* Every taker spends a word credit, and one credit comes back each clock,
+  up to two. The first taker always finds one, and the second runs only
+  with two. This matches the writer's one word per clock, and it keeps the
+  clocks of a line a function of its codes alone.
 * A half that is not done in one clock spends the next clock loading what
   is left of it again.
 * After the last pixel every stream with a word closes it, which takes one
@@ -370,138 +397,153 @@ Throughput
 Two limits set the line time of both coding units. Nine codes per pixel on
 five engines take at least two clocks per pixel, and words move at one per
 clock (the decoder's read port, the encoder's single reorder-buffer write
-port). A half in which more than two streams take a word, or whose words or
-hold registers are not ready, takes more clocks. On lines whose codes are
-spread evenly this comes to 2.1 to 2.3 clocks per pixel, below the 2.5
-clocks per record we require of ordinary lines and of even lines up to the
-specification's break-even (76% of raw at 960 pixels, 87% at 1280). A raw
-line takes one word per clock and 6 or 7 clocks more.
+port). A half in which more than two streams take a word takes more
+clocks. On lines whose codes are spread evenly this comes to 2.2 to 2.5
+clocks per pixel, within the 2.5 clocks per record we require of ordinary
+lines and of even lines up to the specification's break-even (76% of raw
+at 960 pixels, 87% at 1280). A raw line takes one word per clock and 6 or
+7 clocks more.
 
-A line whose long codes all sit at its start is the hard case. Take the
-960-pixel line coded at break-even with 304 pixels of longest codes (153
-bits each) and one-bit codes after them. Its long pixels need 1,458 words
-and the rest two clocks each, so even a unit with unlimited engines that
-gives the lane a record every two clocks needs at least 2,770 clocks,
-above the 2,667-clock line period. The lane takes no more than one record
-every two clocks, so no decoder can bring this line through the lane in a
-line period. We therefore measure such lines but do not limit them. The
-encoder has no such floor, but at two clocks per pixel it takes 2,923
-clocks for this line, so its write-back can still be open when the next
-line ends, and that line and the rest of the frame then skip write-back. The same shape at 1280 pixels misses the
-4,000-clock period by 11 clocks in the decoder and 23 in the encoder.
+A line whose long codes all sit at its start is the hard case. Its long
+pixels take about five words each, which the encoder places at one word
+per clock, with a clock of reloading after every step of a half that has
+more takers. The short pixels after them still take two clocks each, so
+the line never makes up the time. The 960-pixel line at break-even with
+304 pixels of longest codes first took 2,923 clocks, above the 2,666 of a
+dual1080 line period, and the same shape at 1280 pixels took 4,023 against
+4,000. Its write-back was then still open when the next line ended, and
+the rest of the frame skipped write-back.
+
+We keep the encoder's structure and store such lines raw. A faster encoder
+would need a second write port into the reorder buffer, a deeper buffer
+and steps without the reload clock, in a unit that then reached only
+119.9 MHz on one seed against its 120 MHz aim, and it would still move one
+word per clock to the write FIFO.
+A raw line takes 2,167 clocks at 960 pixels and 2,887 at 1280 whatever its
+contents, and the decoder reads it back at the same pace.
+
+For the choice to know how long the encoder will take, its clocks must
+depend on the codes alone. The dispatch used to hold a second taker back
+when both takers' hold registers might be full, which depended on the
+writer's history. It now spends a word credit per taker instead (see the
+stall rules), and ``tests/codec/credit_check.py`` searches every state of
+the hold registers under that rule and finds none in which two of them are
+filled while full. A credit of three fails that search. The coded length
+unit then follows the encoder's steps from the takes and adds the words
+that can be held back behind an unfinished one, which gives the bound of
+the specification. The testbench checks every coded line against it.
 
 .. list-table:: Line times of the rate set without stalls, in lane clocks
    :header-rows: 1
 
    * - Line
      - Pixels
-     - Words
-     - Of raw
-     - Decoder
+     - Coded words
+     - Stored
+     - Bound
      - Encoder
-     - Floor
+     - Decoder
      - Limit
    * - ordinary background
      - 960
      - 1,213
-     - 56%
+     - coded
+     - 2,224
+     - 2,122
      - 2,034
-     - 2,072
-     - 1,927
      - 2,400
    * - even, at break-even
      - 960
      - 1,641
-     - 76%
+     - coded
+     - 2,401
+     - 2,238
      - 2,119
-     - 2,118
-     - 1,927
      - 2,400
    * - long codes in the first third
      - 960
      - 1,830
-     - 85%
-     - 2,970
-     - 2,971
-     - 2,817
-     - none
+     - raw
+     - 3,054
+     - 2,167
+     - 2,166
+     - 2,666
    * - front-loaded at break-even
      - 960
      - 1,638
-     - 76%
-     - 2,927
-     - 2,923
-     - 2,770
-     - none
+     - raw
+     - 2,992
+     - 2,167
+     - 2,166
+     - 2,666
    * - front-loaded just under raw
      - 960
      - 2,154
-     - 100%
-     - 3,184
-     - 3,191
-     - 3,085
-     - none
-   * - raw
-     - 960
-     - 2,160
-     - 100%
-     - 2,166
+     - raw
+     - 3,274
      - 2,167
-     - 2,160
-     - 2,172
+     - 2,166
+     - 2,666
    * - ordinary background
      - 1280
      - 1,615
-     - 56%
+     - coded
+     - 2,912
+     - 2,812
      - 2,697
-     - 2,747
-     - 2,567
      - 3,200
    * - even, at break-even
      - 1280
      - 2,505
-     - 87%
+     - coded
+     - 3,339
+     - 3,153
      - 2,954
-     - 2,977
-     - 2,568
      - 3,200
    * - long codes in the first third
      - 1280
      - 2,439
-     - 85%
-     - 3,877
-     - 3,898
-     - 3,751
-     - none
+     - raw
+     - 3,994
+     - 2,887
+     - 2,886
+     - 4,000
    * - front-loaded at break-even
      - 1280
      - 2,496
-     - 87%
-     - 4,011
-     - 4,023
-     - 3,883
-     - none
+     - raw
+     - 4,112
+     - 2,887
+     - 2,886
+     - 4,000
    * - front-loaded just under raw
      - 1280
      - 2,877
-     - 100%
-     - 4,245
-     - 4,251
-     - 4,116
-     - none
-   * - raw
-     - 1280
-     - 2,880
-     - 100%
-     - 2,886
+     - raw
+     - 4,348
      - 2,887
-     - 2,880
-     - 2,892
+     - 2,886
+     - 4,000
 
-The floor is the time of a unit with unlimited engines that moves one word
-per clock and one record every two clocks. The limit is 2.5 clocks per
-pixel for ordinary and even lines and the word count plus 12 for raw lines,
-and the testbenches fail a line that takes longer.
+The bound is given for the coded form. The encoder and decoder columns are
+the stored form as the model chose it with the budgets of 2,602 and 3,936
+clocks. The limit is 2.5 clocks per pixel for ordinary and even lines and
+the line period for the lines with their long codes first, and the
+testbenches fail a line that takes longer. Random records (stored raw)
+are held to the word count plus 12.
+
+The credit costs some speed on coded lines, because a step of two takers
+now waits when the step before it also numbered two. The even 1280-pixel
+line went from 2,977 to 3,153 clocks and the ordinary 960-pixel line from
+2,072 to 2,122. With the lines stored coded as before, the worst orders
+take 3,013, 2,963 and 3,247 clocks at 960 pixels and 3,952, 4,085 and
+4,321 at 1280, and the testbench fails those above the line period
+(``encoder-bad-choice`` below).
+
+The bound is loose by up to about 220 clocks on heavy lines, because it
+takes the worst wait of every word. Against the budget this turns a line
+raw only when it is both heavy and uneven. The long-codes-first line at
+1280 pixels is an example, which the encoder would code in 3,952 clocks.
 
 Area and timing
 ---------------
@@ -535,23 +577,30 @@ COMB is nextpnr's count of logic cells.
      - 3,373
      - 120.7, 122.4, 120.3
    * - state encoder
-     - 1,887
+     - 1,896
      - 164
      - 94
-     - 1,389
+     - 1,390
      - 1
-     - 2,403
-     - 2,925
-     - 130.7, 119.9, 126.0
+     - 2,412
+     - 2,934
+     - 132.0, 138.0, 130.5
    * - coded length
-     - 286
-     - 138
+     - 349
+     - 170
      - 0
-     - 406
+     - 495
      - 0
-     - 562
-     - 696
-     - 203.6, 192.9, 197.3
+     - 689
+     - 839
+     - 171.1, 170.9, 170.0
+
+The word credit made the encoder slightly larger and faster than with the
+check of the hold registers it replaces (2,403 LUT4 equivalents at 130.7,
+119.9 and 126.0 MHz). The clock bound added 127 LUT4 equivalents to the
+coded length unit (562 before), which keeps it under its limit of 700
+only because the budget is a parameter folded into the start of the step
+count.
 
 The nine-engine design these units replace took 6,278, 4,359 and 934 LUT4
 equivalents with the same options (6,924, 4,993 and 1,108 logic cells), or
@@ -574,13 +623,19 @@ The line sets are:
 
 * mixed: for widths 16, 64, 960 and 1280, a settled background, random
   records (stored raw), longest codes throughout (raw), longest codes in
-  the first quarter (coded), a line where every stream crosses a word
-  boundary in the same pixel, once with its leading one in the old word and
-  once in the new one, and lines coded to exactly the raw size (stored
-  raw) and one word less (coded);
+  the first quarter, a line where every stream crosses a word boundary in
+  the same pixel, once with its leading one in the old word and once in
+  the new one, and lines coded to exactly the raw size (stored raw) and
+  one word less. The first-quarter line and the line one word short of raw
+  are coded at 1280 pixels and raw by the clock rule at 960;
 * errors: coded and raw lines with two words too many, one word too few,
   and a zeroed first word, for the decoder's error bits;
-* rate: the lines of the throughput table, with their limits.
+* rate: the lines of the throughput table, with their limits;
+* bad-choice: the rate lines stored as the word count alone would choose,
+  for the run that must fail.
+
+Each line's width sets its budget (2,602 clocks at 960 pixels, 3,936
+otherwise), and its bound goes into the vectors with it.
 
 The decoder, encoder and coded length testbenches check every record, word
 and count against the model, with random stalls on every handshake. The
@@ -588,11 +643,15 @@ encoder is also aborted after 0 words, 1 word, half and all but one of the
 words of a line, and must then write the same line correctly. It is also
 given a quarter of each line's count and seven words more, and must send
 the model's words up to the count, zeros after them on a coded line, and
-flag the line. The round
+flag the line. Without write stalls, every coded line must end within its
+bound, and no step may wait for room in the reorder buffer, which the bound
+takes for granted. The coded length testbench runs one unit for each
+budget and checks each line's bound on the unit of its width. The round
 trip runs the coded length unit, the encoder and the decoder in series and
 must give the records back. The decoder testbench checks that every engine
 steps its stream from up-to-date inputs, and the encoder testbench that no
 two hold registers are full as they are filled. Each checker is also run
-once on a damaged input (a changed record, word or count, a flipped stored
-bit, a halved clock limit, and a vector set with nothing to encode) and
-must fail.
+once on a damaged input (a changed record, word, count or bound, a flipped
+stored bit, a halved clock limit, bounds cut to 90%, the bad-choice lines,
+and a vector set with nothing to encode) and must fail. The credit search
+must fail on a credit of three.

@@ -272,8 +272,9 @@ them (see Camera loss and failed lines).
 Coded line
 ----------
 
-A line is stored either coded or raw, whichever takes fewer 32-bit words,
-raw on a tie.
+A line is stored coded when that takes fewer 32-bit words than raw and the
+encoder's clock bound of the line (below) is within the budget of the
+image. Otherwise it is stored raw, so a tie in words is stored raw.
 
 Raw line
 ~~~~~~~~
@@ -352,6 +353,50 @@ that leaves room for the ``M`` bits after it.
 Because every code is at least one bit long, a word is filled at most 32
 pixels after it was taken, and at most nine words are taken per pixel,
 so the encoder's reorder buffer never holds more than 297 words.
+
+Encoder clock bound
+~~~~~~~~~~~~~~~~~~~
+
+The write-back of a line must end within one line period, so a line that
+the encoder might not code in time is stored raw, which always fits. The
+bound follows the takes of the word taking above and is exact in the
+model, which the RTL must match bit for bit.
+
+Each pixel is coded in two halves, streams 0 to 4 and then 5 to 8. A half
+whose streams take ``t`` words starts with a credit ``c`` of 1 or 2, and
+the line starts with 2. It takes ``1 + d + (d mod 2)`` clocks, with
+``d = max(t - c, 0)``. Its credit afterwards is 2 when ``t`` is 0 or odd
+and ``c`` was 2, or when ``t`` is even and ``c`` was 1, and 1 otherwise.
+``S(p)`` is the sum of the clocks of the halves of pixels 0 to ``p``.
+``B(k)`` is the number of words taken before pixel ``32 k``, and 0 for
+``k <= 0``. With ``m(p) = floor(p / 32)``, the lead is the largest of
+``S(W - 1) - B(m(W - 1) - 2)`` and of ``S(p) - B(m(p) - 2)`` for every
+``p`` with ``p mod 32 = 31``, and it can be negative. The bound of a line
+of ``N`` words is
+``29 + N + lead``, where 29 clocks cover the start, the closing pixel and
+the drain.
+
+For example a line of four pixels whose records are all zero takes a
+word in every stream at pixel 0. Its first half takes 5 clocks and its
+second 3, and the three quiet pixels take 2 each, so ``S(3) = 14``, the
+lead is 14 and the bound is ``29 + 9 + 14 = 52``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Line period in lane clocks
+     - Budget
+   * - quad720
+     - 4,000
+     - 3,936
+   * - dual1080
+     - 2,666
+     - 2,602
+
+The budget leaves 64 clocks of the period for the write command before
+the encoder starts and for the completion after its last word (an
+assumed figure).
 
 Line slots and the address map
 ------------------------------

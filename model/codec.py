@@ -110,6 +110,82 @@ def coded_length(records):
     return int(coded_lengths(records))
 
 
+# Encoder clocks
+
+# The encoder codes a pixel in two halves (streams 0 to 4, then 5 to 8). A
+# half with t takers takes one clock, plus two for each further step, and a
+# step numbers two words only while the word credit is full. The credit is
+# spent by every taker and comes back at one per clock, up to two.
+FIRST_HALF = 5
+CLOCK_SETTLE = 20
+CLOSING_CLOCKS = 9
+BLOCK = 32
+LINE_CLOCKS = {"quad720": 4000, "dual1080": 2666}
+WRITE_MARGIN = 64
+ENCODE_BUDGET = {image: clocks - WRITE_MARGIN for image, clocks in LINE_CLOCKS.items()}
+
+
+def word_takes(records, numbers=None):
+    """Whether each stream takes a word at each pixel, as (..., W, 9)."""
+    lengths = code_lengths(records, numbers)
+    end = np.cumsum(lengths, axis=-2)
+    return ((end + WORD_BITS - 1) >> 5) > ((end - lengths + WORD_BITS - 1) >> 5)
+
+
+def half_clocks(takers, full):
+    """Clocks of a half with `takers` takers, and whether the credit is full after it."""
+    over = np.maximum(takers - np.where(full, 2, 1), 0)
+    clocks = 1 + over + (over & 1)
+    after = np.where(full, (takers & 1 == 1) | (takers == 0), takers & 1 == 0)
+    return clocks, after
+
+
+def encoder_clocks(records, numbers=None):
+    """Bound on the encoder's clocks, from its descriptor to the end of the line,
+    for every line of (..., W, 3, 3) records stored coded."""
+    takes = word_takes(records, numbers)
+    shape = takes.shape[:-2]
+    width = takes.shape[-2]
+    takes = takes.reshape(-1, width, STREAMS)
+    first = takes[..., :FIRST_HALF].sum(axis=-1)
+    second = takes[..., FIRST_HALF:].sum(axis=-1)
+
+    # the pixel's clocks and the credit after it, for either credit before it
+    pixel_clocks, full_after = {}, {}
+    for full in (True, False):
+        first_clocks, middle = half_clocks(first, full)
+        second_clocks, full_after[full] = half_clocks(second, middle)
+        pixel_clocks[full] = first_clocks + second_clocks
+
+    steps = np.zeros(takes.shape[:2], dtype=np.int64)
+    full = np.ones(takes.shape[0], dtype=bool)
+    total = np.zeros(takes.shape[0], dtype=np.int64)
+    for pixel in range(width):
+        total += np.where(full, pixel_clocks[True][:, pixel], pixel_clocks[False][:, pixel])
+        full = np.where(full, full_after[True][:, pixel], full_after[False][:, pixel])
+        steps[:, pixel] = total
+
+    # A word numbered in block k has left by the end of block k + 2, because
+    # its stream fills it within 32 pixels and its engine fills again within
+    # 32 more. The line therefore ends at most the settling and closing
+    # clocks after the latest such step, plus the words from block k on.
+    taken = takes.sum(axis=-1)
+    before = np.cumsum(taken, axis=1) - taken
+    words = before[:, -1] + taken[:, -1]
+
+    def block_words(block):
+        return before[:, BLOCK * block] if block > 0 else np.zeros(len(words), dtype=np.int64)
+
+    lead = steps[:, -1] - block_words((width - 1) // BLOCK - 2)
+    for pixel in range(BLOCK - 1, width - 1, BLOCK):
+        lead = np.maximum(lead, steps[:, pixel] - block_words(pixel // BLOCK - 2))
+    return (CLOCK_SETTLE + CLOSING_CLOCKS + words + lead).reshape(shape)
+
+
+def encoder_clock(records):
+    return int(encoder_clocks(records))
+
+
 # Coded line
 
 def encode_lines(records, numbers=None):
@@ -225,9 +301,18 @@ def decode_coded(words, width):
 
 # Stored form
 
-def store_line(records):
+def stored_raw(coded, clocks, width, budget=None):
+    """The choice: raw when coding saves no word, or when the encoder may need more
+    clocks than the budget."""
+    raw = np.asarray(coded) >= raw_words(width)
+    if budget is not None:
+        raw |= np.asarray(clocks) > budget
+    return raw
+
+
+def store_line(records, budget=None):
     width = np.asarray(records).shape[0]
-    if coded_length(records) < raw_words(width):
+    if not stored_raw(coded_length(records), encoder_clock(records), width, budget):
         return False, encode_coded(records)
     return True, pack_raw(records)
 

@@ -176,12 +176,13 @@ def mask_payload(frame_number, line, first_column, bits, lane=0, camera=0):
     return np.concatenate([np.array(head, dtype=np.uint32), data])
 
 
-def stored_forms(post):
+def stored_forms(post, budget):
     """Code numbers, coded word count and stored form (raw flag, words) of every line of post."""
     numbers = codec.code_numbers(post)
-    coded = codec.coded_lengths(post, numbers)
+    coded = np.asarray(codec.coded_lengths(post, numbers))
     raw = codec.raw_words(post.shape[1])
-    return numbers, np.asarray(coded), [(bool(words >= raw), int(min(words, raw))) for words in coded]
+    is_raw = codec.stored_raw(coded, codec.encoder_clocks(post, numbers), post.shape[1], budget)
+    return numbers, coded, [(bool(flag), raw if flag else int(words)) for flag, words in zip(is_raw, coded)]
 
 
 def write_back(store, post, written, stored, numbers):
@@ -210,10 +211,11 @@ class LaneFrame:
 
 
 class Lane:
-    def __init__(self, width, height, params=Params()):
+    def __init__(self, width, height, params=Params(), budget=codec.ENCODE_BUDGET["quad720"]):
         self.width = width
         self.height = height
         self.params = params
+        self.budget = budget
         self.store = LineStore(width, height)
         self.decisions = fixed.Decisions()
         self.frames_started = 0
@@ -248,7 +250,7 @@ class Lane:
         lines = line_decisions(self.height, self.decisions.resume, skip_from, abandon_at)
 
         raw = codec.raw_words(self.width)
-        numbers, coded, stored = stored_forms(result.post[:lines.matched])
+        numbers, coded, stored = stored_forms(result.post[:lines.matched], self.budget)
         learned = [line for line in invalid if line < lines.matched]
         counts = {"raw": 0, "learned": len(learned)}
         counts["raw"], coded_written = write_back(self.store, result.post, lines.written, stored, numbers)

@@ -58,13 +58,14 @@ class PairFrame:
 
 
 class Pair:
-    def __init__(self, width, height, params=Params()):
+    def __init__(self, width, height, params=Params(), budget=codec.ENCODE_BUDGET["dual1080"]):
         if width % (2 * SEAM_ALIGN):
             raise ValueError(f"a split width must be a multiple of {2 * SEAM_ALIGN}, got {width}")
         self.width = width
         self.height = height
         self.half = width // 2
         self.params = params
+        self.budget = budget
         self.stores = [LineStore(self.half, height), LineStore(self.half, height)]
         self.decisions = fixed.Decisions()
         self.frames_started = 0
@@ -167,7 +168,7 @@ class Pair:
         coded_written = 0
         stored, coded_words = [], []
         for store, half in zip(self.stores, (left, right)):
-            numbers, coded, forms = stored_forms(half.post[:lines.matched])
+            numbers, coded, forms = stored_forms(half.post[:lines.matched], self.budget)
             raw_lines, words = write_back(store, half.post, lines.written, forms, numbers)
             counts["raw"] += raw_lines
             coded_written += words

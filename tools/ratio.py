@@ -33,12 +33,15 @@ class DecodeMismatch(Exception):
 # Ratio run
 
 def lane_views(result, split):
-    """Per-lane (pre, post, coded words) of one frame."""
+    """Per-lane (pre, post, coded words, stored words, stored raw) of one frame."""
+    stored = result.stored if split else [result.stored]
+    forms = [(np.array([words for _, words in lane], dtype=np.int64), np.array([raw for raw, _ in lane], dtype=bool))
+             for lane in stored]
     if not split:
-        return [(result.pre, result.result.post, result.coded_words)]
+        return [(result.pre, result.result.post, result.coded_words) + forms[0]]
     half = result.post.shape[1] // 2
     posts = (result.post[:, :half], result.post[:, half:])
-    return list(zip(result.pre, posts, result.coded_words))
+    return [views + form for views, form in zip(zip(result.pre, posts, result.coded_words), forms)]
 
 
 def check_round_trip(records):
@@ -69,13 +72,13 @@ def measure(task):
         read = np.stack([np.where(store.valid, store.count, 0) for store in stores])
         result = lane.run_frame(video[index], **arguments)
         write = np.zeros_like(read)
-        for number, (_, _, coded) in enumerate(lane_views(result, split)):
-            write[number, result.written] = np.minimum(coded[result.written], result.raw_words)
+        for number, (_, _, _, words, _) in enumerate(lane_views(result, split)):
+            write[number, result.written] = words[result.written]
         line_words["frame"].append(index)
         line_words["read"].append(read)
         line_words["write"].append(write)
 
-        for number, (store, (pre, post, coded)) in enumerate(zip(stores, lane_views(result, split))):
+        for number, (store, (pre, post, coded, words, is_raw)) in enumerate(zip(stores, lane_views(result, split))):
             # every valid line decodes to what was last written to it
             if expected[number] is None:
                 expected[number] = np.zeros_like(post)
@@ -85,18 +88,19 @@ def measure(task):
             checked += valid.size
             expected[number][result.written] = post[result.written]
 
-            raw_lines = [line for line in result.written if coded[line] >= result.raw_words]
+            raw_lines = [line for line in result.written if is_raw[line]]
             if raw_lines:
                 check_round_trip(post[raw_lines])
                 checked += len(raw_lines)
 
             if position == 0 or coded.size == 0:
                 continue
-            ratio = np.minimum(coded, result.raw_words) / result.raw_words
+            ratio = words / result.raw_words
             rows.append({"scene": scene, "image": image, "lane": number, "frame": index,
                          "lines": coded.size, "frame_mean": ratio.mean(), "worst_line": ratio.max(),
                          "worst_coded": coded.max() / result.raw_words,
-                         "raw_lines": int((coded >= result.raw_words).sum()),
+                         "raw_lines": int(is_raw.sum()),
+                         "clock_raw_lines": int((is_raw & (coded < result.raw_words)).sum()),
                          "abandoned": int(result.stats["abandoned"])})
 
     for number, store in enumerate(stores):
@@ -147,7 +151,8 @@ def summarize(rows, image):
     worst_line = max(row["worst_line"] for row in measured)
     return {"frames": len({row["frame"] for row in measured}), "mean": mean, "worst_frame_mean": worst_frame,
             "worst_line": worst_line, "worst_coded": max(row["worst_coded"] for row in measured),
-            "raw_lines": sum(row["raw_lines"] for row in measured), "break_even_70": low, "break_even_85": high,
+            "raw_lines": sum(row["raw_lines"] for row in measured),
+            "clock_raw_lines": sum(row["clock_raw_lines"] for row in measured), "break_even_70": low, "break_even_85": high,
             "frame_mean_over_85": int(worst_frame > high), "line_over_85": int(worst_line > high)}
 
 
@@ -254,7 +259,7 @@ def main(argv=None):
         results = pool.map(measure, tasks, chunksize=1)
 
     frame_fields = ["scene", "image", "lane", "frame", "lines", "frame_mean", "worst_line", "worst_coded",
-                    "raw_lines", "abandoned"]
+                    "raw_lines", "clock_raw_lines", "abandoned"]
     write_csv(out / "frames.csv", frame_fields, [row for result in results for row in result["rows"]], command)
 
     summary = []
@@ -270,7 +275,7 @@ def main(argv=None):
         print(f"{result['scene']} {result['image']}: {result['checked']} line decodes exact, "
               f"{result['seconds']:.0f} s", flush=True)
     fields = ["scene", "image", "lane", "frames", "mean", "worst_frame_mean", "worst_line", "worst_coded",
-              "raw_lines", "break_even_70", "break_even_85", "frame_mean_over_85", "line_over_85",
+              "raw_lines", "clock_raw_lines", "break_even_70", "break_even_85", "frame_mean_over_85", "line_over_85",
               "lines_decoded_exact", "frames_sha256"]
     write_csv(out / "ratio.csv", fields, summary, command)
     for entry in summary:

@@ -97,6 +97,65 @@ def raw_word_count(width):
     return (72 * width + 31) // 32
 
 
+def word_takes(records):
+    """For each pixel, whether each stream takes a word, from the free bits."""
+    free = [0] * 9
+    takes = []
+    for codes in stream_codes(records):
+        row = []
+        for stream, code in enumerate(codes):
+            row.append(len(code) > free[stream])
+            free[stream] = free[stream] - len(code) + (32 if row[-1] else 0)
+        takes.append(row)
+    return takes
+
+
+def encoder_clocks(records):
+    """The encoder's clock bound, stepped clock by clock: every taker spends a
+    credit, a credit returns each clock up to two, a step takes at most two
+    takers, and a half that needs another step spends a clock reloading."""
+    credit = 2
+    clock = 0
+    steps, before = [], []
+    count = 0
+
+    def half(takers):
+        nonlocal credit, clock
+        left = takers
+        while True:
+            go = min(left, credit, 2)
+            credit = min(2, credit - go + 1)
+            clock += 1
+            left -= go
+            if left == 0:
+                return
+            credit = min(2, credit + 1)
+            clock += 1
+
+    takes = word_takes(records)
+    for row in takes:
+        before.append(count)
+        half(sum(row[:5]))
+        half(sum(row[5:]))
+        count += sum(row)
+        steps.append(clock)
+
+    # the closing pixel after a clock without a step, every stream closing its word
+    closing = clock
+    credit = min(2, credit + 1)
+    clock += 1
+    half(5)
+    half(4)
+    closing = clock - closing
+
+    width = len(takes)
+    block_start = [before[32 * block] if block > 0 else 0 for block in range(-2, (width + 31) // 32)]
+    lead = steps[-1] - block_start[(width - 1) // 32]
+    for pixel in range(31, width - 1, 32):
+        lead = max(lead, steps[pixel] - block_start[pixel // 32])
+    return 20 + closing + count + lead
+
+
 # Mixture update
 
 def near(x, component, k):

@@ -338,3 +338,63 @@ def test_store_and_load_round_trip():
         assert is_raw == (coded >= reference.raw_word_count(records.shape[0]))
         assert len(words) == min(coded, reference.raw_word_count(records.shape[0]))
         np.testing.assert_array_equal(codec.load_line(is_raw, words, records.shape[0]), records)
+
+
+# Encoder clocks and the clock rule
+
+@pytest.mark.parametrize("takers, full, clocks, full_after", [
+    (0, True, 1, True), (1, True, 1, True), (2, True, 1, False), (3, True, 3, True),
+    (4, True, 3, False), (5, True, 5, True),
+    (0, False, 1, True), (1, False, 1, False), (2, False, 3, True), (3, False, 3, False),
+    (4, False, 5, True), (5, False, 5, False),
+])
+def test_half_clocks(takers, full, clocks, full_after):
+    got_clocks, got_full = codec.half_clocks(np.array([takers]), np.array([full]))
+    assert (int(got_clocks[0]), bool(got_full[0])) == (clocks, full_after)
+
+
+def test_encoder_clocks_by_hand():
+    # Pixel 0 takes a word in every stream: 5 clocks for the first half with
+    # a full credit, then 3 for the second. Three quiet pixels take 2 each,
+    # the closing pixel 9, and the nine words come on top with 20 to settle.
+    records = np.zeros((4, 3, 3), dtype=np.int64)
+    assert codec.encoder_clock(records) == 20 + 9 + (8 + 6 + 9)
+    assert reference.encoder_clocks(records) == 20 + 9 + (8 + 6 + 9)
+
+
+def test_encoder_clocks_match_the_clock_by_clock_reference():
+    rng = np.random.default_rng(21)
+    for width in (1, 31, 32, 33, 95, 96, 97, 200):
+        lines = [random_records(rng, width), smooth_records(rng, width)]
+        heavy = smooth_records(rng, width)
+        heavy[: width // 3] = random_records(rng, width // 3)
+        lines.append(heavy)
+        expected = [reference.encoder_clocks(records) for records in lines]
+        assert [codec.encoder_clock(records) for records in lines] == expected
+        np.testing.assert_array_equal(codec.encoder_clocks(np.stack(lines)), expected)
+
+
+def front_loaded_records(rng, width, heavy):
+    records = np.repeat(random_records(rng, 1), width, axis=0)
+    records[:heavy] = random_records(rng, heavy)
+    return records
+
+
+def test_front_loaded_line_goes_raw_on_the_clock_rule():
+    rng = np.random.default_rng(5)
+    records = front_loaded_records(rng, 960, 320)
+    budget = codec.ENCODE_BUDGET["dual1080"]
+    assert codec.coded_length(records) < codec.raw_words(960)
+    assert codec.encoder_clock(records) > budget
+    assert not codec.store_line(records)[0]
+    is_raw, words = codec.store_line(records, budget)
+    assert is_raw
+    np.testing.assert_array_equal(codec.load_line(is_raw, words, 960), records)
+
+
+def test_spread_line_stays_coded_within_budget():
+    rng = np.random.default_rng(5)
+    records = smooth_records(rng, 960)
+    budget = codec.ENCODE_BUDGET["dual1080"]
+    assert codec.encoder_clock(records) <= budget
+    assert not codec.store_line(records, budget)[0]

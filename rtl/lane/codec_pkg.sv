@@ -53,6 +53,13 @@ package codec_pkg;
         endcase
     endfunction
 
+    // Encoder budget: the line period (4,000 lane clocks in quad720, 2,666 in
+    // dual1080) less 64 clocks for the write command and its completion, an
+    // assumed figure
+    function automatic int encode_budget(input bit paired);
+        return paired ? 2666 - 64 : 4000 - 64;
+    endfunction
+
     // ceil(72 * width / 32) = (9 * width + 3) / 4, written with a shift so
     // that synthesis uses no multiplier
     function automatic logic [COUNT_BITS-1:0] raw_words(input logic [PIXEL_BITS-1:0] width);

@@ -667,7 +667,9 @@ module lane import lane_pkg::*; #(
     logic [11:0] length_words;
     logic [13:0] length_coded;
 
-    coded_length u_coded_length (
+    // A line also goes raw when the encoder might not code it within the line
+    // period, which the budget of the image sets.
+    coded_length #(.BUDGET(codec_pkg::encode_budget(PAIRED))) u_coded_length (
         .clk,
         .rst,
         .rec_valid(mixture_valid),
@@ -677,7 +679,8 @@ module lane import lane_pkg::*; #(
         .len_valid(length_valid),
         .len_coded(length_coded),
         .len_raw(length_raw),
-        .len_words(length_words)
+        .len_words(length_words),
+        .len_over()
     );
 
     // the stored form of the line: raw on a tie, and its word count either way

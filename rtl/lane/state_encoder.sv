@@ -258,7 +258,7 @@ module state_encoder
     logic [13:0]           next_index, visible;
     logic [1:0]            numbered;
     logic                  ready_now, ready_next;
-    logic                  moving, first_busy, second_busy, first_go, second_go;
+    logic                  moving, first_go, second_go;
 
     localparam logic [STREAMS-1:0] FIRST_HALF  = first_half();
     localparam logic [STREAMS-1:0] SECOND_HALF = ~FIRST_HALF;
@@ -267,21 +267,23 @@ module state_encoder
         for (int s = 0; s < STREAMS; s++)
             takes[s] = engine_take[engine_of(s)];
 
-    // A taker is busy when its engine's hold register may still be full as
-    // its word is filled. The writer then empties that register first, so
-    // only one busy taker may go per clock.
-    always_comb begin
-        first_busy  = 1'b0;
-        second_busy = 1'b0;
-        for (int s = 0; s < STREAMS; s++) begin
-            if (first_taker[s] && (hold_valid[engine_of(s)] || filling[engine_of(s)]))  first_busy  = 1'b1;
-            if (second_taker[s] && (hold_valid[engine_of(s)] || filling[engine_of(s)])) second_busy = 1'b1;
-        end
-    end
+    // Word credit. The writer empties one hold register per clock, so every
+    // taker spends a credit and one comes back each clock, up to two. The
+    // first taker always finds one, and the second goes only with two. This
+    // replaces a check of the takers' hold registers, so that the clocks of
+    // a line depend on its codes alone and coded_length can bound them.
+    // credit_check.py shows that no two engines then fill full registers in
+    // one clock.
+    logic credit_full;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)        credit_full <= 1'b1;
+        else if (clear) credit_full <= 1'b1;
+        else            credit_full <= credit_full ? !second_go : !first_go;
 
     assign moving    = packing && primed;
     assign first_go  = moving && room && takers != '0;
-    assign second_go = first_go && takers != 2'd1 && !(first_busy && second_busy);
+    assign second_go = first_go && takers != 2'd1 && credit_full;
     assign numbered  = closing ? '0 : 2'(first_go) + 2'(second_go);
 
     always_comb
@@ -487,8 +489,8 @@ module state_encoder
         end
 
     // Reorder buffer, one held word written per clock. An engine whose hold
-    // register is full while it places another filled word is written first,
-    // and dispatch lets at most one such engine number a word per clock.
+    // register is full while it places another filled word is written first.
+    // The word credit leaves at most one such engine per clock.
     logic [31:0] reorder [512];
     logic [8:0]  write_at;
     logic [31:0] write_word;

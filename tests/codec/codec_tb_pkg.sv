@@ -19,21 +19,25 @@ package codec_tb_pkg;
         int error;
         int mask;
         int limit;
+        int clocks;
+        int budget;
         int record_base;
         int stored_base;
         int word_base;
     } line_t;
 
-    function automatic line_t unpack_line(input logic [95:0] entry);
+    function automatic line_t unpack_line(input logic [127:0] entry);
         line_t line;
-        line.width  = int'(entry[95:84]);
-        line.flags  = int'(entry[83:80]);
-        line.stored = int'(entry[79:64]);
-        line.words  = int'(entry[63:48]);
-        line.coded  = int'(entry[47:32]);
-        line.error  = int'(entry[31:28]);
-        line.mask   = int'(entry[27:24]);
-        line.limit  = int'(entry[23:8]);
+        line.width  = int'(entry[127:116]);
+        line.flags  = int'(entry[115:112]);
+        line.stored = int'(entry[111:96]);
+        line.words  = int'(entry[95:80]);
+        line.coded  = int'(entry[79:64]);
+        line.error  = int'(entry[63:60]);
+        line.mask   = int'(entry[59:56]);
+        line.limit  = int'(entry[55:40]);
+        line.clocks = int'(entry[39:24]);
+        line.budget = int'(entry[23:12]);
         return line;
     endfunction
 

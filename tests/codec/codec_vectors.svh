@@ -1,5 +1,5 @@
 // Vector memories and their line table, included by each testbench
-logic [95:0]  line_entries [codec_tb_pkg::MAX_LINES + 1];
+logic [127:0] line_entries [codec_tb_pkg::MAX_LINES + 1];
 logic [71:0]  records      [codec_tb_pkg::MAX_RECORDS];
 logic [31:0]  stored       [codec_tb_pkg::MAX_WORDS];
 logic [31:0]  words        [codec_tb_pkg::MAX_WORDS];

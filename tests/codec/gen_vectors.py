@@ -30,6 +30,9 @@ BAD_CODE = 4
 # largest coded ratio the SDRAM channel carries at 85% efficiency
 BREAK_EVEN = {960: 0.76, 1280: 0.87}
 
+# the image of each lane line width, for the encoder budget and the line period
+IMAGE = {960: "dual1080", 1280: "quad720"}
+
 # Clock limits without stalls: 2.5 clocks per record on ordinary lines and
 # on evenly coded lines up to break-even, one word per clock on raw lines
 # with a few clocks of pipeline around them
@@ -39,13 +42,16 @@ RAW_SLACK = 12
 
 class Line:
     tamper = False
+    clock_rule = True
 
     def __init__(self, records, flags=0, words=None, error=0, mask=0b111, limit=0):
         self.records = np.asarray(records, dtype=np.int64)
         self.width = self.records.shape[0]
-        self.is_raw, stored = codec.store_line(self.records)
+        self.budget = codec.ENCODE_BUDGET[IMAGE.get(self.width, "quad720")]
+        self.is_raw, stored = codec.store_line(self.records, self.budget if Line.clock_rule else None)
         self.stored = np.asarray(stored, dtype=np.uint32)
         self.coded = codec.coded_length(self.records)
+        self.clocks = codec.encoder_clock(self.records)
         self.words = self.stored if words is None else np.asarray(words, dtype=np.uint32)
         self.flags = flags | (RAW if self.is_raw else 0)
         self.error = error
@@ -63,9 +69,9 @@ class Line:
             raise SystemExit(f"model does not read back a line of {self.width} pixels")
 
     def entry(self):
-        return ((self.width << 84) | (self.flags << 80) | (len(self.stored) << 64)
-                | (len(self.words) << 48) | (self.coded << 32)
-                | (self.error << 28) | (self.mask << 24) | (self.limit << 8))
+        return ((self.width << 116) | (self.flags << 112) | (len(self.stored) << 96)
+                | (len(self.words) << 80) | (self.coded << 64) | (self.error << 60)
+                | (self.mask << 56) | (self.limit << 40) | (self.clocks << 24) | (self.budget << 12))
 
 
 # Records
@@ -218,22 +224,23 @@ def error_set(rng, widths):
 
 
 def rate_set(rng, widths):
-    """Line shapes for the throughput table. Front-loaded lines are measured
-    but have no limit, because no decoder can feed the lane faster than one
-    record every two clocks once their long codes are read."""
+    """Line shapes for the throughput table. Lines whose long codes come first
+    are held to the line period, which the lane meets by storing them raw when
+    the encoder could not code them in time."""
     lines = []
     for width in widths:
         sustained = int(SUSTAINED * width)
+        period = codec.LINE_CLOCKS[IMAGE[width]]
         for _ in range(2):
             lines.append(Line(background_line(rng, width, noise=8), CHECK_RECORDS | ENCODE, limit=sustained))
         heavy = longest_lengths(width)
         heavy[width // 3:] = np.where(FIELD_BITS == 12, 3, 1)
-        lines.append(Line(records_from_lengths(rng, heavy), CHECK_RECORDS | ENCODE))
+        lines.append(Line(records_from_lengths(rng, heavy), CHECK_RECORDS | ENCODE, limit=period))
         carried = int(BREAK_EVEN[width] * codec.raw_words(width))
         lines.append(Line(records_from_lengths(rng, front_loaded_lengths(width, carried)),
-                          CHECK_RECORDS | ENCODE))
+                          CHECK_RECORDS | ENCODE, limit=period))
         lines.append(Line(records_from_lengths(rng, front_loaded_lengths(width, codec.raw_words(width))),
-                          CHECK_RECORDS | ENCODE))
+                          CHECK_RECORDS | ENCODE, limit=period))
         lines.append(Line(records_from_lengths(rng, lengths_for_count(rng, width, carried)),
                           CHECK_RECORDS | ENCODE, limit=sustained))
         random = random_line(rng, width)
@@ -260,15 +267,15 @@ def write_set(directory, name, lines, corrupt=None):
         stored = stored.copy()
         stored[len(stored) // 2] ^= 1 << 7
     entries = [line.entry() for line in lines]
-    if corrupt == "coded":
+    if corrupt in ("coded", "clocks"):
         index = next(i for i, line in enumerate(lines) if line.flags & ENCODE)
-        entries[index] += 1 << 32
+        entries[index] += 1 << (64 if corrupt == "coded" else 24)
 
     def dump(suffix, values, digits):
         with open(directory / f"{name}.{suffix}", "w") as out:
             out.write("\n".join(f"{int(value):0{digits}x}" for value in values) + "\n")
 
-    dump("lines", [len(lines)] + entries, 24)
+    dump("lines", [len(lines)] + entries, 32)
     dump("records", packed, 18)
     dump("stored", stored, 8)
     dump("words", words, 8)
@@ -296,8 +303,13 @@ def main():
         write_set(args.out, name, lines)
 
     # one damaged expected value per copy, for the runs that must fail
-    for corrupt in ("records", "stored", "coded"):
+    for corrupt in ("records", "stored", "coded", "clocks"):
         write_set(args.out / f"bad-{corrupt}", "mixed", sets["mixed"], corrupt)
+
+    # the rate lines as stored without the clock rule, where the worst orders
+    # must miss their line period
+    Line.clock_rule = False
+    write_set(args.out / "bad-choice", "rate", rate_set(np.random.default_rng(args.seed + 1), [960, 1280]))
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Codec unit tests: model vectors, lint, four Verilator testbenches, and the runs that must fail
+# Codec unit tests: model vectors, the credit search, lint, four Verilator testbenches, and the runs that must fail
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -22,6 +22,14 @@ if python3 tests/codec/gen_vectors.py "$BUILD/tamper" --tamper >"$BUILD/logs/tam
     exit 1
 fi
 echo "PASS gen_vectors.py refuses a damaged line"
+
+# the word credit against the writer's single port, and a credit too large to hold
+python3 tests/codec/credit_check.py || exit 1
+if python3 tests/codec/credit_check.py --capacity 3 >"$BUILD/logs/credit3.log" 2>&1; then
+    echo "FAIL credit_check.py accepted a credit of three"
+    exit 1
+fi
+echo "PASS credit_check.py refuses a credit of three"
 
 # lint, and elaboration by the synthesis front end, which is stricter about declaration order
 for top in state_decoder state_encoder coded_length; do
@@ -98,8 +106,11 @@ refuse decoder-bad-record   tb_state_decoder   +vectors=$V/bad-records/mixed +st
 refuse decoder-half-budget  tb_state_decoder   +vectors=$V/rate +stall=0 +budget=50
 refuse encoder-bad-word     tb_state_encoder   +vectors=$V/bad-stored/mixed +stall=10
 refuse encoder-half-budget  tb_state_encoder   +vectors=$V/rate +stall=0 +budget=50
+refuse encoder-tight-bound  tb_state_encoder   +vectors=$V/mixed +stall=0 +budget=90
+refuse encoder-bad-choice   tb_state_encoder   +vectors=$V/bad-choice/rate +stall=0
 refuse encoder-no-lines     tb_state_encoder   +vectors=$V/errors +stall=10
 refuse length-bad-count     tb_coded_length    +vectors=$V/bad-coded/mixed +stall=10
+refuse length-bad-clocks    tb_coded_length    +vectors=$V/bad-clocks/mixed +stall=10
 refuse roundtrip-flipped    tb_codec_roundtrip +vectors=$V/mixed +stall=10 +corrupt=20000
 
 if [ "$failed" -ne 0 ]; then

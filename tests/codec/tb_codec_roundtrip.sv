@@ -15,17 +15,31 @@ module tb_codec_roundtrip;
     logic                   len_in_valid = 1'b0, len_in_first = 1'b0, len_in_last = 1'b0;
     logic [RECORD_BITS-1:0] len_in_data;
     logic                   len_valid, len_raw;
-    logic [13:0]            len_coded;
     logic [COUNT_BITS-1:0]  len_words;
 
-    coded_length u_length (
-        .clk, .rst,
-        .rec_valid (len_in_valid),
-        .rec_first (len_in_first),
-        .rec_last  (len_in_last),
-        .rec_data  (len_in_data),
-        .len_valid, .len_coded, .len_raw, .len_words
-    );
+    // one unit for each image's budget, and the line's own gives the choice
+    logic [1:0]             unit_valid, unit_raw;
+    logic [COUNT_BITS-1:0]  unit_words [2];
+    logic                   paired_line = 1'b0;
+
+    for (genvar paired = 0; paired < 2; paired++) begin : g_length
+        coded_length #(.BUDGET(encode_budget(paired))) u_length (
+            .clk, .rst,
+            .rec_valid (len_in_valid),
+            .rec_first (len_in_first),
+            .rec_last  (len_in_last),
+            .rec_data  (len_in_data),
+            .len_valid (unit_valid[paired]),
+            .len_coded (),
+            .len_raw   (unit_raw[paired]),
+            .len_words (unit_words[paired]),
+            .len_over  ()
+        );
+    end
+
+    assign len_valid = unit_valid[paired_line];
+    assign len_raw   = unit_raw[paired_line];
+    assign len_words = unit_words[paired_line];
 
     // encoder
     logic                   enc_valid = 1'b0, enc_ready, enc_raw;
@@ -174,6 +188,7 @@ module tb_codec_roundtrip;
             len_in_first = pixel == 0;
             len_in_last  = pixel == lines[i].width - 1;
             len_in_data  = records[lines[i].record_base + pixel];
+            paired_line  = lines[i].budget == encode_budget(1);
         end
         @(negedge clk);
         len_in_valid = 1'b0;

@@ -1,4 +1,4 @@
-// Coded length testbench: records with gaps in, word counts and choice checked
+// Coded length testbench: records with gaps in, word counts, clock bounds and choice checked
 module tb_coded_length;
     import codec_pkg::*;
     import codec_tb_pkg::*;
@@ -11,11 +11,23 @@ module tb_coded_length;
 
     logic                   rec_valid = 1'b0, rec_first = 1'b0, rec_last = 1'b0;
     logic [RECORD_BITS-1:0] rec_data;
-    logic                   len_valid, len_raw;
-    logic [13:0]            len_coded;
-    logic [COUNT_BITS-1:0]  len_words;
 
-    coded_length dut (.*);
+    // one unit for each image's budget, and each line is checked on its own
+    logic [1:0]             len_valid, len_raw;
+    logic [13:0]            len_coded [2];
+    logic [COUNT_BITS-1:0]  len_words [2];
+    logic signed [15:0]     len_over [2];
+
+    for (genvar paired = 0; paired < 2; paired++) begin : g_unit
+        coded_length #(.BUDGET(encode_budget(paired))) dut (
+            .clk, .rst, .rec_valid, .rec_first, .rec_last, .rec_data,
+            .len_valid (len_valid[paired]),
+            .len_coded (len_coded[paired]),
+            .len_raw   (len_raw[paired]),
+            .len_words (len_words[paired]),
+            .len_over  (len_over[paired])
+        );
+    end
 
     `include "codec_vectors.svh"
 
@@ -54,14 +66,22 @@ module tb_coded_length;
     int line_done = 0;
 
     always_ff @(posedge clk)
-        if (len_valid) begin
+        if (len_valid[0]) begin
             automatic line_t line = lines[line_done];
-            if (int'(len_coded) != line.coded)
-                fail($sformatf("line %0d: %0d coded words, model %0d", line_done, len_coded, line.coded));
-            if (len_raw != line.flags[0])
-                fail($sformatf("line %0d: raw %b, model %b", line_done, len_raw, line.flags[0]));
-            if (int'(len_words) != line.stored)
-                fail($sformatf("line %0d: %0d words to store, model %0d", line_done, len_words, line.stored));
+            automatic int    unit = line.budget == encode_budget(1);
+            if (len_valid != 2'b11)
+                fail($sformatf("line %0d: the two units disagree on the line end", line_done));
+            if (line.budget != encode_budget(unit))
+                fail($sformatf("line %0d: budget %0d belongs to no unit", line_done, line.budget));
+            if (int'(len_coded[unit]) != line.coded)
+                fail($sformatf("line %0d: %0d coded words, model %0d", line_done, len_coded[unit], line.coded));
+            if (len_raw[unit] != line.flags[0])
+                fail($sformatf("line %0d: raw %b, model %b", line_done, len_raw[unit], line.flags[0]));
+            if (int'(len_words[unit]) != line.stored)
+                fail($sformatf("line %0d: %0d words to store, model %0d", line_done, len_words[unit], line.stored));
+            if (int'(len_over[unit]) != line.clocks - line.budget)
+                fail($sformatf("line %0d: encoder bound %0d clocks over the budget, model %0d", line_done,
+                               len_over[unit], line.clocks - line.budget));
             if (line_done >= last_sent || cycle - last_at[line_done] != LATENCY)
                 fail($sformatf("line %0d: count %0d clocks after the last record, expected %0d",
                                line_done, cycle - last_at[line_done], LATENCY));

@@ -51,6 +51,12 @@ module tb_state_encoder;
         if ($countones(dut.hold_valid & dut.filling) > 1)
             fail($sformatf("line %0d: two hold registers full as they are filled", current));
 
+    // Without write stalls the bound assumes that the reorder buffer always
+    // has room, so a step held back for room is a failure.
+    always_ff @(posedge clk)
+        if (stall == 0 && dut.packing && dut.primed && !dut.room)
+            fail($sformatf("line %0d: step waited for room in the reorder buffer", current));
+
     // Words and line ends. A line given a count other than its stored size
     // must send the model's words up to the count and flag the line. A
     // coded line pads with zeros, and what a raw line sends past its size
@@ -133,6 +139,10 @@ module tb_state_encoder;
                     && cycle - started > lines[i].limit * budget / 100)
                 fail($sformatf("line %0d: %0d clocks, limit %0d", i, cycle - started,
                                lines[i].limit * budget / 100));
+            if ((lines[i].flags & RAW) == 0 && stall == 0 && words == lines[i].stored
+                    && cycle - started > lines[i].clocks * budget / 100)
+                fail($sformatf("line %0d: %0d clocks, above its bound of %0d", i, cycle - started,
+                               lines[i].clocks * budget / 100));
         end
     endtask
 

@@ -20,8 +20,8 @@ compare it with 85%, the efficiency the controller is designed for, and
 with 96.9%, the lowest efficiency measured in `sdram.rst` with both read
 and write at most 85% of raw.
 
-    python3 tools/ratio.py --frames 31 --jobs 4
-    python3 tools/occupancy.py
+    python3 tools/ratio.py --frames 31 --jobs 4 --lines-out <build folder>/model/lines
+    python3 tools/occupancy.py --lines <build folder>/model/lines
 
 The first command is the coded-ratio run, which leaves the stored word
 count of every line read and written in `build/model/lines/`. The second
@@ -53,9 +53,18 @@ write-back only) too.
 | drifting_clocks | dual1080 | 0.330 | 0.491 (13, 990) | 0 | 0 |
 | seam_columns | dual1080 | 0.262 | 0.308 (20, 889) | 0 | 0 |
 | seam_churn | dual1080 | 0.350 | 0.385 (29, 758) | 0 | 0 |
-| incompressible | dual1080 | 1.029 | 1.093 (6, 2) | 30,156 (1,077) | 29,079 (1,077) |
+| incompressible | dual1080 | 1.031 | 1.093 (4, 45) | 30,156 (1,077) | 29,109 (1,077) |
+| binary_noise | quad720 | 0.603 | 0.675 (29, 34) | 0 | 0 |
+| binary_noise | dual1080 | 0.680 | 0.770 (30, 929) | 0 | 0 |
 
 Each dual1080 row gives the worse of the two lanes.
+
+These figures come from the ratio run with the encoder clock rule (see
+`runs/coded_ratio`). The rule changed only the incompressible dual1080
+rows. Its mean load went from 1.029 to 1.031 and its periods over 96.9%
+from 29,079 to 29,109, because 3,349 lines of frames 3 to 5 that coded to
+0.88 to 0.98 of raw are now raw. The largest load is the same 4,320 words,
+now first reached in frame 4. The `binary_noise` rows are new to this run.
 
 ## What it means
 

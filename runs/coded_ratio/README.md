@@ -9,12 +9,47 @@ learns every line and is left out, which leaves 30 measured frames per scene
 frame abandoned at its first line). The scenes' timing events are applied,
 so a dropout or an unplugged camera abandons the frame at that line.
 
-    python3 tools/ratio.py --frames 31 --jobs 4
+    python3 tools/ratio.py --frames 31 --jobs 4 --lines-out <build folder>/model/lines
 
-This took 14 minutes on 4 cores of a shared machine. `ratio.csv` holds the
-summary per scene and lane and `frames.csv` the figures of every frame. The
-run also leaves the words read and written per line in `build/model/lines/`
-for `tools/occupancy.py` (see `runs/channel_occupancy`).
+The files here come from the run after the encoder clock rule (below),
+which took 31 minutes on 4 cores of a heavily loaded shared machine. The
+run before it took 14 minutes. `ratio.csv` holds the summary per scene and
+lane and `frames.csv` the figures of every frame, where a line stored raw
+counts as 1.0 whichever rule made it raw. The run also leaves the words
+read and written per line (in `build/model/lines/` unless `--lines-out`
+names another folder) for `tools/occupancy.py` (see
+`runs/channel_occupancy`).
+
+## The encoder clock rule
+
+The encoder could take longer than a line period on a coded line whose
+long codes come first (2,923 clocks at 960 pixels against 2,666, and
+4,023 at 1280 against 4,000), and the rest of the frame would then skip
+write-back. The specification now stores a line raw also when the
+encoder's clock bound passes the budget of the image (2,602 clocks in
+dual1080, 3,936 in quad720), and this run measures what that costs. The
+new column `clock_raw_lines` counts the lines that are raw only because
+of this rule.
+
+The rule changes no line of any scene but `incompressible`, and there only
+in dual1080. In its frames 3 to 5, while the noise takes over, lines that
+code to 0.88 to 0.98 of raw have bounds above 2,602 and are now stored
+raw:
+
+    incompressible dual1080 0 3 1080 0.8864 1.0000 0.9079 31 31 0
+    incompressible dual1080 0 4 1080 0.9998 1.0000 0.9759 1077 1077 0
+    incompressible dual1080 0 5 1080 1.0000 1.0000 1.0264 1080 594 0
+
+| Scene, image, lane | Raw lines, word rule / with the clock rule | Clock-raw lines | Mean ratio, before / after |
+|---|---|---|---|
+| incompressible, dual1080, 0 | 27,486 / 29,188 | 1,702 | 0.978 / 0.980 |
+| incompressible, dual1080, 1 | 27,534 / 29,181 | 1,647 | 0.978 / 0.980 |
+| every other scene and lane | unchanged | 0 | unchanged |
+
+These lines are well above both dual1080 break-evens, so the channel
+could not carry them either way. The bound is loose by up to about 220
+clocks on heavy lines (see `doc/codec.rst`), so some of them would have
+coded in time. No RTL was run on these lines.
 
 ## The run that changed the coding
 
@@ -71,10 +106,13 @@ the result.
 | drifting_clocks | dual1080 | 0.335 / 0.331 | 0.352 / 0.344 | 0.518 / 0.459 | 0.63 / 0.76 |
 | seam_columns | dual1080 | 0.245 / 0.245 | 0.246 / 0.246 | 0.283 / 0.283 | 0.63 / 0.76 |
 | seam_churn | dual1080 | 0.327 / 0.328 | 0.336 / 0.336 | 0.354 / 0.354 | 0.63 / 0.76 |
-| incompressible | dual1080 | 0.968 / 0.978 | 1.000 / 1.000 | 1.000 / 1.000 | 0.63 / 0.76 |
+| incompressible | dual1080 | 0.968 / 0.978 (0.980 with the clock rule) | 1.000 / 1.000 | 1.000 / 1.000 | 0.63 / 0.76 |
+| binary_noise | quad720 | - / 0.646 | - / 0.676 | - / 0.703 | 0.72 / 0.87 |
+| binary_noise | dual1080 | - / 0.647 | - / 0.678 | - / 0.713 | 0.63 / 0.76 |
 
 Each dual1080 row gives the worse of the two lanes in each column. Bold
-figures are above a break-even.
+figures are above a break-even. The `binary_noise` scene was added after
+the run that changed the coding, so it has no figures before.
 
 ## What it means
 
@@ -102,11 +140,11 @@ under 85%, so these 19 lines are not expected to skip. The break-even of
 the channel carries 0.777 of raw both ways. At the 33 Mpix/s rate the
 same worst period comes to 0.852.
 
-The incompressible scene stores 85% of its lines raw and misses both
-break-evens, as intended. Its coded form is up to 1.31 of raw, against
-1.27 before, because offset prediction adds the noise of two unrelated
-pixels when the means do not follow each other. Every such line is stored
-raw anyway.
+The incompressible scene stores 85% of its lines raw (90% in dual1080
+with the clock rule) and misses both break-evens, as intended. Its coded
+form is up to 1.31 of raw, against 1.27 before, because offset prediction
+adds the noise of two unrelated pixels when the means do not follow each
+other. Every such line is stored raw anyway.
 
 Every decode of the run returned exactly what was written. Each frame
 compares the decoded pre-update state of every valid line with the records
