@@ -291,19 +291,28 @@ the models in ``tests/top_io/ecp5_models.sv``, PLLs included, so the
 clocks and resets come up as on the board. The SDRAM power-up wait is
 shortened to 20 us in simulation.
 
+The testbench takes the image as its ``IMAGE`` parameter. In dual1080
+only cameras 0 and 2 run, each feeding its pair, and the clock pins of
+cameras 1 and 3 stay low for the whole run. The host disables receivers 1
+and 3 (RX_CONTROL bit 0 clear), so they count no camera timeout. The line
+table of a pair lane is read from its place in the pair, which Verilator
+must resolve before it drops the other image's branch, so a dual1080
+build also defines ``DUAL_IMAGE``.
+
 A run goes as follows:
 
 1. The host reads ID until the register file answers, records the reset
    values of MATCH, MODEL, THRESHOLD, ADAPT and RX_CONTROL, and writes
-   FRAME_SIZE of every camera and ETH_CONTROL. The lanes run on the reset
-   values of the lane parameters.
+   FRAME_SIZE of every running camera (the whole line in dual1080) and
+   ETH_CONTROL. The lanes run on the reset values of the lane parameters.
 2. The cameras start at 120 us plus 7 us each, play their scene frames
    and are stopped after their last frame by holding the camera clock
    low. Once every camera runs, the camera timeout is set to 8 units of
-   64 lane clocks (5.7 us), which is longer than the longest gap between
-   timing codes at the test timing.
+   64 lane clocks (5.7 us) in quad720 and 16 units (11.4 us) in dual1080,
+   longer than the longest gap between timing codes at the test timing.
 3. The soft resets of the case are written to SOFT_RESET when the camera
-   of that unit reaches the given frame, line and column.
+   of that unit reaches the given frame, line and column. A THRESHOLD or
+   FRAME_SIZE write is timed the same way.
 4. The testbench also sends two good frames and one with a bad FCS into
    RGMII receive, and the same three again after every MAC reset, because
    that reset clears the receive counters.
@@ -314,9 +323,12 @@ A run goes as follows:
 Meanwhile it logs every frame that a lane starts (a frame start word taken
 while ``dma_up`` is high) with the camera's frame counter, every DMA
 command, and the line count at which a stream or DMA port went into
-reset. It counts an error when a port takes a transfer while the logic
-behind it is in reset, and logs the handshake signals of each port in the
-first lane clock after its reset ends.
+reset, and the line count when a FRAME_SIZE write reaches the lanes. In
+dual1080 a line counts only once both lanes of the pair have its line
+end. The testbench counts an error when a port takes a transfer while
+the logic behind it is in reset, and logs the handshake signals of each
+port in the first lane clock after its reset ends. The checker lists
+those in which a transfer was offered (a valid high).
 
 ``tests/top/check_top.py`` replays every camera on ``model/lane.py`` with
 the parameters that the registers held. For each frame a lane started it
@@ -328,8 +340,9 @@ runs ``run_frame`` on that camera frame, with:
   or channel reset the line count at which the port went down;
 * ``skip_from`` from the frame's statistics payload, accepted only for a
   camera that the case throttles and only from the resume line on;
-* ``table_clear`` on the frame after a channel reset, and a new model
-  lane after a lane reset.
+* ``table_clear`` on the frame after a channel reset or a FRAME_SIZE
+  write, ``clear_at`` for one during the frame, and a new model lane
+  after a lane reset.
 
 It then compares every mask and statistics payload word for word, in
 order, with nothing missing or left over (a MAC reset may lose the
@@ -337,7 +350,26 @@ payloads near it, and those present must still be exact), the line
 table and every stored word of every valid slot, the slots decoded
 against the model's state, the lane counters, THRESHOLD_NOW, RX_ERRORS
 (failed lines from the dropouts and one timeout per unplug, plus the one
-at the end of the run), the MAC counters and the receive counters.
+at the end of the run), the MAC counters and the receive counters. Each
+camera is judged on its own, so a failure on one still shows the result
+of the others.
+
+In dual1080 it replays each running camera on the ``Pair`` of
+``model/split.py`` in the same way. The left lane's frame starts stand
+for the pair, and the right lane must have started the same camera
+frames. A reset of either lane starts a new model pair, and a reset of
+either channel clears both tables. Each lane's masks are compared with
+its half of the whole-frame masks, with first column 0 or ``W/2``, and
+only the left lane may send statistics. Both line tables and every stored
+slot are compared with the pair's two stores, so the seam columns are
+covered on both sides. The lane counters of both lanes must hold the
+pair's figures, except LINES_RAW, which counts the raw lines of the
+lane's own half. A disabled receiver must read zero in RX_ERRORS.
+
+The pair decides a line once the right lane holds it, about a line after
+the left lane. When a channel drops or FRAME_SIZE is written at line
+``L``, line ``L - 2`` is still undecided and is skipped, so the checker
+accepts that skip on a camera at full bandwidth.
 
 .. list-table:: Cases (``tests/top/cases.py``)
    :header-rows: 1
@@ -379,16 +411,89 @@ at the end of the run), the MAC counters and the receive counters.
    * - ``full_720_two_frames``
      - the same over two frames
      - the full frame size in half the time
+   * - ``full_720_unplugged``
+     - ``unplugged`` drawn over ten frames and played for five, with
+       ``drifting_clocks`` and two steady scenes, at 1280 x 720
+     - camera 0 unplugged for half a frame period in line 360 of frame 1,
+       so it returns and relearns within the run, outside CI
+   * - ``full_720_incompressible``
+     - camera 0 incompressible at 1280 x 720, four frames
+     - skips counted on channel 0 while the other channels keep their
+       rate, outside CI
 
-``tests/top/run.sh`` builds the model once with Verilator, runs every case
-but ``steady_128x24`` and the two full-size cases (or the cases it is given), three at
-a time, and
-checks each. It also checks the register reset values of the steady run
-against the model's parameters and ``interface.rst``. Three runs must fail:
-the checker on the steady capture with one mask bit flipped (on that mask
-line), the reset-value check with THRESHOLD changed, and the steady case
-with a stream word forced valid while the receivers are in reset (on the
-testbench's reset check).
+The dual1080 cases run 640 x 16 frames, so the seam is at column 320. A
+line takes 800 samples (10.8 us, 970 lane clocks). Each lane gets 322
+window pixels at two lane clocks each (644), the four mask payloads of a
+line take 3.8 us on the link, and a steady channel moves about 500 coded
+words of a half line in its 1,437 SDRAM clocks. Per pixel this is more
+time than the real 1080p line gives (1.25 samples a pixel against 1.15).
+
+.. list-table:: dual1080 cases
+   :header-rows: 1
+
+   * - Case
+     - Cameras 0 and 2
+     - What it adds
+   * - ``d_steady``
+     - ``moving_objects`` and ``illumination``, six frames
+     - the normal path of both pairs, the illumination step in frame 2
+   * - ``d_seam``
+     - ``seam_columns`` and ``seam_churn``, five frames
+     - columns 318 to 321 stepped alone, and churn around the seam
+   * - ``d_dropouts``
+     - ``unplugged`` (unplug shortened to half a frame period in line 8 of
+       frame 1) and ``drifting_clocks`` with its four dropouts, six frames
+     - camera loss and return, failed lines, both halves abandoned together
+   * - ``d_incompressible``
+     - ``incompressible`` and ``sensor_noise``, five frames
+     - pair 0 cannot write back its half lines of about 530 coded words
+       within a line (13.2 us against 10.8 us) and skips, while pair 1 must
+       not
+   * - ``d_one_channel_skip``
+     - ``sensor_noise``, and ``moving_objects`` with an incompressible right
+       half, five frames
+     - only lane 3 falls behind with its write-back, and the left lane must
+       skip for both
+   * - ``d_lost_size``
+     - ``moving_objects`` and ``sensor_noise``, six frames
+     - camera 0 lost at column 480 of line 8 in frame 1, in the right half,
+       and FRAME_SIZE of camera 2 written again during frame 2
+   * - ``d_resets_lanes``
+     - ``moving_objects`` and ``sensor_noise``, six frames
+     - each lane reset alone in mid-traffic, then the MAC
+   * - ``d_resets_shell``
+     - ``sensor_noise`` and ``moving_objects``, seven frames
+     - each SDRAM channel and receivers 0 and 2 reset alone in
+       mid-traffic, and the idle receiver 1
+   * - ``full_1080``
+     - ``illumination`` and ``unplugged`` at 1920 x 1080, four frames,
+       2,200 samples per line and 1,125 lines
+     - the full frame size, camera 2 lost at column 1200 of line 540 for
+       half a frame period, outside CI
+
+Events on the two cameras of one case are placed eight lines apart,
+because an SDRAM channel reset takes about three lines to report done.
+
+``tests/top/run.sh`` builds the model once with Verilator and runs every
+case of its image but ``steady_128x24`` and the full-size cases (or the
+cases it is given), three at a time, and checks each. ``--image dual1080``
+selects the other image, whose model and case folders go into
+``dual1080`` under the build folder, and ``--jobs`` sets the number of
+simulations at a time (``TOP_JOBS``, 3 by default). It also checks the
+register reset values of the first case against the model's parameters
+and ``interface.rst``. Three runs must fail for each image: the checker
+on the first case's capture with one mask bit flipped (on that mask line),
+the reset-value check with THRESHOLD changed, and the first case with a
+stream word forced valid while the receivers are in reset (on the
+testbench's reset check). The checker must also reject the first case's
+capture with one slot word of lane 1 or one statistics word of lane 0
+changed, and in dual1080 with a receive error counted on an idle
+receiver.
+
+``tests/top/coverage.sh --image dual1080`` runs the dual1080 cases with
+line coverage and holds that image's lines, the lane pair included, to
+the 90% bar. quad720 does not instantiate the pair, so for that image the
+pair's lines come from an elaboration of the pair alone.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -535,11 +640,49 @@ placement picture.
      - pass: 257 payloads, 62 s. Before the lane's payload FIFO took the
        lane reset, the MAC sent the cut payload's header in front of the
        next payload
-   * - ``register_reset_values``, and the three runs that must fail
+   * - ``register_reset_values``, and the five runs that must fail
      - pass
    * - ``--icarus``
      - pass: 8,991 output checks after reset without an unknown, and the
        negative check reports unknown outputs before the clocks run
+
+The dual1080 cases were run with ``tests/top/run.sh --image dual1080
+--jobs 2`` on the dual1080 top level and the committed lane pair, whose
+lanes still decide their own lines (``pair.rst``). Times are those of a
+shared machine.
+
+.. list-table:: ``tests/top/run.sh --image dual1080``
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - ``d_seam``, ``d_incompressible``, ``d_resets_lanes``
+     - pass: 330, 330 and 296 payloads, both tables of both pairs equal to
+       the model, 93 to 112 s each
+   * - ``d_steady``
+     - fail on pair 2: lines 1 to 15 of the illumination step frame are
+       skipped at full bandwidth. Pair 0 passes all six frames
+   * - ``d_one_channel_skip``
+     - fail: only the right lane skips, so the statistics payload reports
+       3,939 coded words where the pair rule gives 11,806
+   * - ``d_dropouts``, ``d_lost_size``, ``d_resets_shell``
+     - fail: the assertion in ``detect`` stops the run at the first abandon
+       that reaches a right lane (``abandon at line 8 after 6 whole lines
+       and 2 pixels``)
+   * - ``register_reset_values``, and the six runs that must fail
+     - pass
+
+The skip in ``d_steady`` comes from the write-back rate. Over the writes
+of the run the time from command to completion fits 7.6 us plus 9.7 ns a
+word for a half line of 320 pixels, so a half line of 366 coded words
+takes 11.2 us against a line time of 10.8 us, and the next line is
+decided while that write-back is still open. If the fixed part scales
+with the half line, as two lane clocks a pixel do, a 960-pixel half line
+at the 1080p line time of 29.6 us leaves room for about 850 coded words,
+which the illumination step frame exceeds (about 1.17 words a pixel at
+640 x 16). This is an estimate from the short frames, and ``full_1080``
+will show it at full size. With 1,000 samples a line (13.5 us) the same
+``d_steady`` frames pass.
 
 Known limits
 ~~~~~~~~~~~~
@@ -570,3 +713,19 @@ Known limits
 * A channel reset drops CKE at once, which the SDRAM model would report as
   power-down. The testbench tells the model to expect a new initialization
   when the channel's reset source rises.
+* Only the MAC receive port is given a transfer in the first clock after
+  its reset ends. After a MAC reset the testbench sets up the first
+  nibble of the next receive frame for the first receive clock edge after
+  ``rst_rx`` falls, and the receive counters must still count that frame.
+  The other ports are fed by logic that the same reset clears, so the
+  testbench can only log their first clock, and no run so far has a
+  transfer offered there.
+* The PHY model allows a cut frame of one named lane. A reset of either
+  lane of a pair resets both, so in dual1080 the testbench allows a cut
+  of any lane during a lane reset. A lost payload of the other pair is
+  still caught by the checker.
+* The right lane of a pair sends no statistics payload, so after a lane
+  reset two frames of the same number follow each other in its capture.
+  The checker tells them apart by the mask line numbers starting again.
+* The FRAME_SIZE case writes the camera's own size again, because a new
+  size would need frames of that size from the camera model.

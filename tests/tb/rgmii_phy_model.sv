@@ -209,3 +209,158 @@ module rgmii_phy_model (
         return length;
     endfunction
 endmodule
+
+// Clause 22 management target of the PHY, on its MDC and MDIO pins
+module mdio_phy_model #(
+    parameter logic [4:0] ADDRESS = 5'd1
+) (
+    input logic mdc,
+    inout wire  mdio
+);
+    // the PHY drives MDIO this long after rising MDC (at most 300 ns in clause 22)
+    realtime     output_delay = 100.0;
+    realtime     min_period   = 400.0;
+
+    logic [15:0] registers [32];
+    logic        drive = 1'b0, drive_value = 1'b1;
+
+    assign mdio = drive ? drive_value : 1'bz;
+
+    int          errors = 0;
+    // every frame seen, for the testbench log: op, PHY, register, data
+    logic [1:0]  frame_op [$];
+    logic [4:0]  frame_phy [$], frame_register [$];
+    logic [15:0] frame_data [$];
+
+    initial begin
+        foreach (registers[i]) registers[i] = '0;
+        registers[0] = 16'h1140;
+        registers[1] = 16'h796D;
+        registers[2] = 16'h0141;
+        registers[3] = 16'h0DD1;
+        registers[4] = 16'h01E1;
+    end
+
+    function automatic void fail(input string message);
+        errors++;
+        $display("%t mdio_phy_model: ERROR %s", $realtime, message);
+    endfunction
+
+    typedef enum {PREAMBLE, START, FIELDS, WRITE_TURN, WRITE_DATA, READ_TURN, READ_DATA} state_t;
+
+    state_t      state = PREAMBLE;
+    int          ones = 0, count = 0;
+    logic [11:0] fields;
+    logic [15:0] data;
+    realtime     last_rise = -1.0e9;
+
+    task automatic drive_after(input logic value, input logic enable);
+        #(output_delay);
+        drive_value = value;
+        drive       = enable;
+    endtask
+
+    always @(posedge mdc) begin
+        logic sample;
+
+        sample = mdio;
+        if ($realtime - last_rise < min_period)
+            fail($sformatf("MDC period of %0.1f ns", $realtime - last_rise));
+        last_rise = $realtime;
+        if (sample !== 1'b0 && sample !== 1'b1) begin
+            fail($sformatf("MDIO is %b at rising MDC", sample));
+            state = PREAMBLE;
+            ones  = 0;
+        end else case (state)
+            PREAMBLE:
+                if (sample) ones++;
+                else if (ones >= 32) state = START;
+                else ones = 0;
+
+            START: begin
+                if (!sample) fail("second start bit is 0");
+                state = sample ? FIELDS : PREAMBLE;
+                ones  = 0;
+                count = 0;
+            end
+
+            // op, PHY address and register address
+            FIELDS: begin
+                fields = {fields[10:0], sample};
+                count++;
+                if (count == 12) begin
+                    count = 0;
+                    if (fields[11:10] == 2'b10 && fields[9:5] == ADDRESS) begin
+                        data  = registers[fields[4:0]];
+                        state = READ_TURN;
+                    end else if (fields[11:10] == 2'b01 || fields[11:10] == 2'b10) begin
+                        state = (fields[11:10] == 2'b01) ? WRITE_TURN : PREAMBLE;
+                        if (fields[11:10] == 2'b10) begin
+                            frame_op.push_back(2'b10);
+                            frame_phy.push_back(fields[9:5]);
+                            frame_register.push_back(fields[4:0]);
+                            frame_data.push_back(16'hFFFF);
+                        end
+                    end else begin
+                        fail($sformatf("op code %b", fields[11:10]));
+                        state = PREAMBLE;
+                    end
+                end
+            end
+
+            WRITE_TURN: begin
+                if (sample != (count == 0)) fail($sformatf("write turnaround bit %0d is %b", count, sample));
+                count++;
+                if (count == 2) begin
+                    count = 0;
+                    state = WRITE_DATA;
+                end
+            end
+
+            WRITE_DATA: begin
+                data = {data[14:0], sample};
+                count++;
+                if (count == 16) begin
+                    if (fields[9:5] == ADDRESS) registers[fields[4:0]] = data;
+                    frame_op.push_back(2'b01);
+                    frame_phy.push_back(fields[9:5]);
+                    frame_register.push_back(fields[4:0]);
+                    frame_data.push_back(data);
+                    state = PREAMBLE;
+                end
+            end
+
+            // The host releases MDIO for the first turnaround bit, which the
+            // pull-up then holds high, and the PHY drives 0 for the second.
+            READ_TURN: begin
+                if (count == 0) begin
+                    if (sample !== 1'b1) fail("MDIO not released in the first read turnaround bit");
+                    fork drive_after(1'b0, 1'b1); join_none
+                end else begin
+                    if (sample !== 1'b0) fail("second read turnaround bit is not 0");
+                    fork drive_after(data[15], 1'b1); join_none
+                end
+                count++;
+                if (count == 2) begin
+                    count = 0;
+                    state = READ_DATA;
+                end
+            end
+
+            READ_DATA: begin
+                if (sample !== data[15 - count]) fail($sformatf("read data bit %0d is %b on the wire", 15 - count, sample));
+                count++;
+                if (count == 16) begin
+                    fork drive_after(1'b1, 1'b0); join_none
+                    frame_op.push_back(2'b10);
+                    frame_phy.push_back(fields[9:5]);
+                    frame_register.push_back(fields[4:0]);
+                    frame_data.push_back(data);
+                    state = PREAMBLE;
+                end else begin
+                    fork drive_after(data[15 - count], 1'b1); join_none
+                end
+            end
+        endcase
+    end
+endmodule

@@ -150,6 +150,16 @@ module sdram_model #(
         refresh_on     = 1'b0;
     endtask
 
+    // A controller reset reaches the device t_out later, so commands issued
+    // before it can still arrive after the testbench sees the reset. The
+    // model waits for the CKE drop of that reset before it expects the
+    // initialization again.
+    bit reset_pending = 1'b0;
+
+    task automatic expect_reset();
+        reset_pending = 1'b1;
+    endtask
+
     // banks
     bit     bank_active [BANKS];
     int     bank_row    [BANKS];
@@ -296,6 +306,10 @@ module sdram_model #(
         end
         pipe_valid[CL] = 1'b0;
 
+        if (!cke && reset_pending) begin
+            reset_pending = 1'b0;
+            expect_reinit();
+        end
         if (!cke) begin
             if (init_state == I_DONE)
                 fail(E_PROTOCOL, "CKE low (power-down and self refresh are not modelled)");

@@ -16,6 +16,23 @@ from tests.cases.scenes import generate  # noqa: E402
 TIMING = {"htotal": 256, "vtotal": 24, "vstart": 4}
 TIMEOUT_UNITS = 8
 
+# dual1080 short frames, 640 x 16 with the seam at 320. A line takes 800
+# samples (10.8 us, 970 lane clocks). Each lane gets 322 window pixels, two
+# lane clocks each (644), and the four mask payloads of a line are four
+# 118-byte frames on the link (3.8 us). A steady channel moves up to about
+# 500 coded words of a 320-pixel half line (read and write) in its 1,437
+# SDRAM clocks. The longest gap between timing codes is 644 samples (780
+# lane clocks), so the camera timeout is 16 units of 64 lane clocks.
+TIMING_DUAL = {"htotal": 800, "vtotal": 24, "vstart": 4}
+TIMEOUT_UNITS_DUAL = 16
+TIMING_1080 = {"htotal": 2200, "vtotal": 1125, "vstart": 41}
+IDLE = {"idle": True}
+
+
+def dual(camera0, camera2):
+    """Cameras of a dual1080 case: receivers 1 and 3 have no camera."""
+    return [camera0, IDLE, camera2, IDLE]
+
 STEADY = [
     {"scene": "moving_objects", "size": [64, 16]},
     {"scene": "sensor_noise", "size": [64, 16]},
@@ -61,10 +78,71 @@ CASES = {
         # the reset value, 2.0 ms, because a shorter timeout fires in the line blanking
         "timeout_units": 0x0B00,
     },
+    # the unplug is shortened to half a frame period and placed in frame 1, so
+    # that the camera returns and relearns within five frames
+    "full_720_unplugged": {
+        "cameras": [{"scene": "unplugged", "size": [1280, 720], "events": True, "scene_frames": 10,
+                     "unplug": {"frame": 1, "line": 360, "column": 384, "periods": 0.5}},
+                    dict(STEADY[1], size=[1280, 720]),
+                    {"scene": "drifting_clocks", "size": [1280, 720], "events": True},
+                    dict(STEADY[0], size=[1280, 720])],
+        "frames": 5,
+        "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 240_000,
+        "timeout_units": 0x0B00,
+    },
+    "full_720_incompressible": {
+        "cameras": [{"scene": "incompressible", "size": [1280, 720]}]
+        + [dict(camera, size=[1280, 720]) for camera in STEADY[1:]],
+        "frames": 4,
+        "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 200_000,
+        "timeout_units": 0x0B00,
+    },
     "full_720_two_frames": {
         "cameras": [dict(camera, size=[1280, 720]) for camera in STEADY], "frames": 2,
         "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 120_000,
         "timeout_units": 0x0B00,
+    },
+    # MODEL written while frame 1 runs, RX_ER frames into the MAC, and MDIO
+    # accesses to the PHY while frame 2 runs. The new MODEL value lengthens
+    # coded lines to 113 words, whose write-back took 3.46 us against the
+    # 3.45 us line of the short timing and made lane 2 skip, so these lines
+    # are 310 samples (4.18 us) long.
+    "host_traffic": {
+        "cameras": STEADY, "frames": 5,
+        "timing": {"htotal": 310, "vtotal": 24, "vstart": 4},
+        "actions": [
+            {"kind": "model", "camera": 0, "frame": 1, "line": 8, "column": 0, "value": 0x00032114},
+            {"kind": "rx_error", "camera": 0, "frame": 2, "line": 1, "column": 0},
+            {"kind": "mdio", "camera": 0, "frame": 2, "line": 3, "column": 0},
+        ],
+    },
+    # A FRAME_SIZE write of lane 1 while its write-back queues words, and a
+    # reset of lane 3 while the MAC sends a frame of lane 3. Channel 0 is
+    # reset in the last blanking line of frame 4, five lines (17 us) before
+    # the next frame start, which is shorter than the 20 us power-up wait, so
+    # lane 0 takes frame 5 with its channel down and DROPPED counts it.
+    "abort_cut": {
+        "cameras": STEADY, "frames": 7,
+        "resets": [{"kind": "sdram", "unit": 0, "frame": 4, "line": 19, "column": 0}],
+        "actions": [
+            {"kind": "frame_size_abort", "camera": 1, "frame": 2, "line": 5, "column": 0},
+            {"kind": "lane_on_wire", "camera": 3, "frame": 3, "line": 5, "column": 0},
+        ],
+    },
+    # Camera 2 incompressible at 128 x 8 on the short timing, with nothing
+    # throttled. A line lasts 256 / 74.25 MHz = 3.45 us (310 lane clocks and
+    # 460 SDRAM clocks). The state of a 128-pixel line is at most 288 raw
+    # words, so reading and writing it back could need 576 SDRAM clocks, but
+    # this scene codes to about 119 words and the channel is mostly idle. What
+    # overruns is the write-back itself: the encoder takes at least two lane
+    # clocks a pixel (256 clocks), and the write completes only after its
+    # words have crossed to the channel and been written, 4.6 us after the
+    # command in the first run. Lane 2 therefore writes one line a frame and
+    # skips the rest, and the resume rule walks through the 8 lines in 8
+    # frames ("throttled" lets the check accept the skips).
+    "overrun_short": {
+        "cameras": STEADY[:2] + [{"scene": "incompressible", "size": [128, 8], "throttled": True}] + STEADY[3:],
+        "frames": 10, "overrun": 2,
     },
     "resets": {
         "cameras": STEADY, "frames": 8,
@@ -76,6 +154,101 @@ CASES = {
         ],
     },
 }
+
+
+DUAL_CASES = {
+    # acceptance scenes on both pairs, the illumination step in frame 2
+    "d_steady": {
+        "cameras": dual({"scene": "moving_objects", "size": [640, 16]},
+                        {"scene": "illumination", "size": [640, 16]}),
+        "frames": 6,
+    },
+    # single columns stepped at 318 to 321, and churn around the seam
+    "d_seam": {
+        "cameras": dual({"scene": "seam_columns", "size": [640, 16]},
+                        {"scene": "seam_churn", "size": [640, 16]}),
+        "frames": 5,
+    },
+    # the unplug shortened to half a frame period in frame 1, and the four
+    # dropouts of the drifting clock
+    "d_dropouts": {
+        "cameras": dual({"scene": "unplugged", "size": [640, 16], "events": True, "scene_frames": 10,
+                         "unplug": {"frame": 1, "line": 8, "column": 192, "periods": 0.5}},
+                        {"scene": "drifting_clocks", "size": [640, 16], "events": True}),
+        "frames": 6,
+    },
+    # An incompressible half line codes to about 530 words, whose write-back
+    # takes about 13.2 us against a 10.8 us line, so pair 0 skips while pair 1
+    # keeps its rate.
+    "d_incompressible": {
+        "cameras": dual({"scene": "incompressible", "size": [640, 16], "throttled": True},
+                        {"scene": "sensor_noise", "size": [640, 16]}),
+        "frames": 5,
+    },
+    # Only the right half of camera 2 is incompressible, so only lane 3
+    # falls behind with its write-back and the left lane must skip for both.
+    "d_one_channel_skip": {
+        "cameras": dual({"scene": "sensor_noise", "size": [640, 16]},
+                        {"scene": "moving_objects", "right_scene": "incompressible", "size": [640, 16],
+                         "throttled": True}),
+        "frames": 5,
+    },
+    # camera 0 lost in the right half of line 8, and FRAME_SIZE of camera 2
+    # written again in the middle of frame 2
+    "d_lost_size": {
+        "cameras": dual({"scene": "moving_objects", "size": [640, 16], "events": True,
+                         "unplug": {"frame": 1, "line": 8, "column": 480, "periods": 0.5}},
+                        {"scene": "sensor_noise", "size": [640, 16]}),
+        "frames": 6,
+        "resets": [{"kind": "frame_size", "unit": 2, "frame": 2, "line": 6, "column": 100}],
+    },
+    # Every lane alone, then receivers and channels, in mid-traffic. Events on
+    # the two cameras are eight lines apart, because an SDRAM channel reset
+    # takes about three lines to finish.
+    "d_resets_lanes": {
+        "cameras": dual({"scene": "moving_objects", "size": [640, 16]},
+                        {"scene": "sensor_noise", "size": [640, 16]}),
+        "frames": 6,
+        "resets": [
+            {"kind": "lane", "unit": 0, "frame": 1, "line": 3, "column": 100},
+            {"kind": "lane", "unit": 3, "frame": 1, "line": 11, "column": 500},
+            {"kind": "lane", "unit": 1, "frame": 3, "line": 5, "column": 400},
+            {"kind": "lane", "unit": 2, "frame": 3, "line": 13, "column": 40},
+            {"kind": "mac", "unit": 0, "frame": 4, "line": 9, "column": 200},
+        ],
+    },
+    "d_resets_shell": {
+        "cameras": dual({"scene": "sensor_noise", "size": [640, 16]},
+                        {"scene": "moving_objects", "size": [640, 16]}),
+        "frames": 7,
+        "resets": [
+            {"kind": "sdram", "unit": 1, "frame": 1, "line": 4, "column": 300},
+            {"kind": "sdram", "unit": 2, "frame": 1, "line": 12, "column": 200},
+            {"kind": "receiver", "unit": 0, "frame": 2, "line": 6, "column": 500},
+            {"kind": "receiver", "unit": 2, "frame": 2, "line": 13, "column": 100},
+            {"kind": "sdram", "unit": 0, "frame": 4, "line": 5, "column": 60},
+            {"kind": "sdram", "unit": 3, "frame": 4, "line": 13, "column": 600},
+            # an idle receiver, which must disturb nothing
+            {"kind": "receiver", "unit": 1, "frame": 5, "line": 8, "column": 0},
+        ],
+    },
+    # full size, outside CI: illumination on camera 0, and camera 2 unplugged
+    # for half a frame period in the right half of line 540 of frame 1
+    "full_1080": {
+        "cameras": dual({"scene": "illumination", "size": [1920, 1080]},
+                        {"scene": "unplugged", "size": [1920, 1080], "events": True, "scene_frames": 10,
+                         "unplug": {"frame": 1, "line": 540, "column": 1200, "periods": 0.5}}),
+        "frames": 4,
+        "timing": TIMING_1080, "limit_us": 200_000,
+        "timeout_units": 0x0B00,
+    },
+}
+
+for name, case in DUAL_CASES.items():
+    case.setdefault("timing", TIMING_DUAL)
+    case.setdefault("timeout_units", TIMEOUT_UNITS_DUAL)
+    case["image"] = "dual1080"
+CASES.update(DUAL_CASES)
 
 
 def camera_options(index, camera, scene, timing, frames, scene_dir):
@@ -97,7 +270,7 @@ def camera_options(index, camera, scene, timing, frames, scene_dir):
                            f"{dropout['length']},0")
             applied["dropouts"].append(dropout)
         # the camera model takes one unplug, so only the first one is played
-        unplugs = scene["timing"]["unplugs"]
+        unplugs = [camera["unplug"]] if "unplug" in camera else scene["timing"]["unplugs"]
         if unplugs:
             unplug = unplugs[0]
             options.append(f"+{name}_unplug={unplug['frame']},{unplug['line']},{unplug['column']},"
@@ -116,10 +289,23 @@ def write_case(name, out):
         options.append(f"+limit_us={case['limit_us']}")
     cameras = []
     for index, camera in enumerate(case["cameras"]):
-        width, height = camera["size"]
         scene_dir = out / f"cam{index}"
         scene_dir.mkdir(exist_ok=True)
-        frames, scene = generate(camera["scene"], width, height, case["frames"])
+        if camera.get("idle"):
+            # The camera model still reads a file, but its clock never starts.
+            (scene_dir / "frames.u8").write_bytes(bytes(16 * 8))
+            options += [f"+cam{index}_idle", f"+cam{index}_file={scene_dir / 'frames.u8'}", f"+cam{index}_width=16",
+                        f"+cam{index}_height=8", f"+cam{index}_frames=1", f"+cam{index}_start_ns=1e12"]
+            cameras.append({"idle": True})
+            continue
+        width, height = camera["size"]
+        # a scene can be drawn over more frames than are played, to keep its events apart
+        frames, scene = generate(camera["scene"], width, height, camera.get("scene_frames", case["frames"]))
+        frames = frames[:case["frames"]]
+        scene["frames"] = len(frames)
+        if "right_scene" in camera:
+            right, _ = generate(camera["right_scene"], width, height, case["frames"])
+            frames[:, :, width // 2:] = right[:, :, width // 2:]
         (scene_dir / "frames.u8").write_bytes(frames.tobytes())
         (scene_dir / "scene.json").write_text(json.dumps(scene, indent=1))
         camera_args, applied = camera_options(index, camera, scene, timing, case["frames"], scene_dir)
@@ -131,8 +317,12 @@ def write_case(name, out):
                        f"{reset['column']}")
         if "value" in reset:
             options.append(f"+threshold_value={reset['value']:08x}")
-    description = {"name": name, "timing": timing, "timeout_units": timeout_units, "cameras": cameras,
-                   "resets": case.get("resets", [])}
+    for number, action in enumerate(case.get("actions", [])):
+        options.append(f"+action{number}={action['kind']},{action['camera']},{action['frame']},{action['line']},"
+                       f"{action['column']}" + (f",{action['value']:x}" if "value" in action else ""))
+    description = {"name": name, "image": case.get("image", "quad720"), "timing": timing,
+                   "timeout_units": timeout_units, "cameras": cameras, "resets": case.get("resets", [])}
+    description.update({key: case[key] for key in ("actions", "overrun") if key in case})
     (out / "case.json").write_text(json.dumps(description, indent=1))
     (out / "plusargs.txt").write_text("\n".join(options) + "\n")
 
@@ -142,9 +332,11 @@ def main():
     parser.add_argument("case", nargs="?")
     parser.add_argument("--out", type=pathlib.Path)
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--image", choices=("quad720", "dual1080"), help="list only the cases of one image")
     args = parser.parse_args()
     if args.list:
-        print("\n".join(CASES))
+        print("\n".join(name for name, case in CASES.items()
+                        if args.image is None or case.get("image", "quad720") == args.image))
         return 0
     if args.case not in CASES or args.out is None:
         parser.error(f"give a case ({', '.join(CASES)}) and --out")

@@ -2,9 +2,6 @@
 # Line coverage of rtl/ by the top-level testbench, checked against the release bar
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-out=${COVERAGE_BUILD:-${BUILD_DIR:-build}/coverage}
-mkdir -p "$out"
-out=$(cd "$out" && pwd)
 passed=0
 failed=0
 
@@ -13,20 +10,36 @@ fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 finish() { echo "$passed passed, $failed failed"; [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]; exit; }
 
 bar=90
+image=quad720
 cases=""
 while [ $# -gt 0 ]; do
     case $1 in
         --bar) bar=$2; shift 2 ;;
-        -*) echo "usage: $0 [--bar PERCENT] [case ...]"; exit 2 ;;
+        --image) image=$2; shift 2 ;;
+        -*) echo "usage: $0 [--image quad720|dual1080] [--bar PERCENT] [case ...]"; exit 2 ;;
         *) cases="$cases $1"; shift ;;
     esac
 done
+if [ "$image" != quad720 ] && [ "$image" != dual1080 ]; then
+    echo "unknown image $image"; exit 2
+fi
+out=${COVERAGE_BUILD:-${BUILD_DIR:-build}/coverage}
+[ "$image" = dual1080 ] && out=$out/dual1080
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 # the bar can be raised, for example to see the check fail, but never lowered
 if ! awk -v bar="$bar" 'BEGIN { exit !(bar ~ /^[0-9]+(\.[0-9]+)?$/ && bar >= 90 && bar <= 100) }'; then
     echo "bar '$bar' must be a percentage from 90 to 100"; exit 2
 fi
 # every case simulates to the end even where its model check fails
-cases=${cases:-steady slow_sdram dropouts resets threshold_write lane_payload_reset}
+if [ "$image" = dual1080 ]; then
+    cases=${cases:-d_steady d_seam d_dropouts d_incompressible d_one_channel_skip d_lost_size d_resets_lanes
+        d_resets_shell}
+    image_options="-GIMAGE=\"dual1080\" +define+DUAL_IMAGE"
+else
+    cases=${cases:-steady slow_sdram dropouts resets threshold_write lane_payload_reset}
+    image_options=""
+fi
 jobs=${TOP_JOBS:-3}
 
 sources=$(python3 scripts/flow/sources.py)
@@ -36,27 +49,32 @@ models="tests/top_io/ecp5_models.sv tests/tb/bt1120_camera.sv tests/tb/sdram_mod
 # testbench build, the options of run.sh with line coverage
 rm -rf "$out/obj"
 if verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --coverage-line --top-module tb_top --Mdir "$out/obj" -o tb_top \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --coverage-line $image_options --top-module tb_top --Mdir "$out/obj" -o tb_top \
     $models $sources tests/top/tb_top.sv >"$out/build.log" 2>&1; then
     pass build
 else
     fail build; tail -30 "$out/build.log"; finish
 fi
 
-# The lane pair is elaborated alone and run for no cycle, only to learn
-# which of its lines carry points. quad720 never instantiates it. The C++
-# is built without optimization because the model never runs.
-rm -rf "$out/pair"
-mkdir -p "$out/pair"
-if verilator --binary -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    --coverage-line -CFLAGS -O0 --top-module lane_pair --Mdir "$out/pair/obj" -o lane_pair \
-    $sources >"$out/pair/build.log" 2>&1 \
-    && timeout 300 "$out/pair/obj/lane_pair" +verilator+coverage+file+"$out/pair/coverage.dat" \
-        >"$out/pair/sim.log" 2>&1 \
-    && [ -s "$out/pair/coverage.dat" ]; then
-    pass "pair_elaboration"
-else
-    fail "pair_elaboration"; tail -20 "$out/pair/build.log" "$out/pair/sim.log"; finish
+# For quad720 the lane pair is elaborated alone and run for no cycle, only
+# to learn which of its lines carry points, since that image never
+# instantiates it. The C++ is built without optimization because the model
+# never runs. dual1080 has the pair in its own model.
+pair_option=""
+if [ "$image" = quad720 ]; then
+    rm -rf "$out/pair"
+    mkdir -p "$out/pair"
+    if verilator --binary -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+        --coverage-line -CFLAGS -O0 --top-module lane_pair --Mdir "$out/pair/obj" -o lane_pair \
+        $sources >"$out/pair/build.log" 2>&1 \
+        && timeout 300 "$out/pair/obj/lane_pair" +verilator+coverage+file+"$out/pair/coverage.dat" \
+            >"$out/pair/sim.log" 2>&1 \
+        && [ -s "$out/pair/coverage.dat" ]; then
+        pass "pair_elaboration"
+    else
+        fail "pair_elaboration"; tail -20 "$out/pair/build.log" "$out/pair/sim.log"; finish
+    fi
+    pair_option="--pair $out/pair/coverage.dat"
 fi
 
 # one case: scene files, simulation with its own coverage file, then the
@@ -110,20 +128,20 @@ for name in $cases; do
 done
 
 # merge, annotate and the bar, over every case file whether or not its run passed
-if python3 tests/top/coverage_report.py --out "$out" --bar "$bar" --pair "$out/pair/coverage.dat" $data \
+if python3 tests/top/coverage_report.py --out "$out" --bar "$bar" --image "$image" $pair_option $data \
     >"$out/report.log" 2>&1; then
     pass "line coverage ($(tail -1 "$out/report.log" | cut -c6-))"
 else
     fail "line coverage ($(tail -1 "$out/report.log" | cut -c6-))"
 fi
-sed -n '/^quad720 image/,/^files without/p' "$out/report.log"
+sed -n "/^$image image/,/^files without/p" "$out/report.log"
 
 # the report must reject a coverage file with one damaged line
 first=$(echo $cases | cut -d' ' -f1)
 if [ -s "$out/$first/coverage.dat" ]; then
     mkdir -p "$out/negative"
     sed '3s/'"'"' \([0-9]*\)$/'"'"' x\1/' "$out/$first/coverage.dat" >"$out/negative/coverage.dat"
-    if python3 tests/top/coverage_report.py --out "$out/negative" --bar "$bar" --pair "$out/pair/coverage.dat" \
+    if python3 tests/top/coverage_report.py --out "$out/negative" --bar "$bar" --image "$image" $pair_option \
         "$out/negative/coverage.dat" >"$out/negative/report.log" 2>&1; then
         fail "report_negative (a damaged coverage file passed)"
     elif grep -q "negative/coverage.dat:3: unparsed line" "$out/negative/report.log"; then

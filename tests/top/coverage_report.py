@@ -146,14 +146,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--bar", type=float, default=90.0)
-    parser.add_argument("--pair", type=pathlib.Path, required=True,
-                        help="coverage file of the lane pair elaborated alone, which gives its lines")
+    parser.add_argument("--image", choices=("quad720", "dual1080"), default="quad720")
+    parser.add_argument("--pair", type=pathlib.Path,
+                        help="coverage file of the lane pair elaborated alone, which gives its lines (quad720)")
     parser.add_argument("cases", type=pathlib.Path, nargs="+")
     args = parser.parse_args()
     out = args.out.resolve()
     # the bar can be raised, for example to see the check fail, but never lowered
     if args.bar < 90.0:
         parser.error(f"a bar of {args.bar:g}% is below the release bar of 90%")
+    # dual1080 instantiates the pair itself, and quad720 needs its lines from elsewhere
+    if (args.pair is None) != (args.image == "dual1080"):
+        parser.error("give --pair for quad720, and only for quad720")
+    image = args.image
 
     try:
         cases = {path.resolve(): read_points(path) for path in args.cases}
@@ -165,7 +170,7 @@ def main():
         for path, keys in sets.items():
             if keys != sets[first]:
                 raise CoverageError(f"{path}: {len(keys ^ sets[first])} points differ from {first}")
-        pair = read_points(args.pair)
+        pair = read_points(args.pair) if args.pair else []
 
         # Counts of the pair run are set to zero, since it only elaborates the
         # pair and its initial blocks are no testbench activity.
@@ -185,10 +190,13 @@ def main():
 
         merged = out / "merged.dat"
         merge(cases, merged)
-        annotate(out / "annotated" / "quad720", merged)
-        annotate(out / "annotated" / "all", merged, zero)
-        quad = coverage_of(out / "annotated" / "quad720", quad_files)
-        whole = coverage_of(out / "annotated" / "all", every_file)
+        annotate(out / "annotated" / image, merged)
+        quad = coverage_of(out / "annotated" / image, quad_files)
+        if pair:
+            annotate(out / "annotated" / "all", merged, zero)
+            whole = coverage_of(out / "annotated" / "all", every_file)
+        else:
+            whole = quad
     except (CoverageError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL coverage report: {error}")
         return 1
@@ -197,11 +205,11 @@ def main():
     unseen = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.sv")
                     if str(path.relative_to(ROOT)) not in every_file)
 
-    report = ["Line coverage of rtl/ by tests/top/tb_top.sv (quad720)", "",
+    report = [f"Line coverage of rtl/ by tests/top/tb_top.sv ({image})", "",
               f"{'file':38} {'covered':>8} {'lines':>6} {'percent':>8} {'partial':>8}"]
     for name in every_file:
         covered, total, partial = quad[name][:3] if name in quad else (0, whole[name][1], 0)
-        note = "  not instantiated in quad720" if name in unbuilt else ""
+        note = f"  not instantiated in {image}" if name in unbuilt else ""
         report.append(f"{name:38} {covered:8} {total:6} {percent(covered, total):>8} {partial:8}{note}")
 
     def total(table, names):
@@ -211,13 +219,13 @@ def main():
     plus_covered = quad_covered
     plus_total = quad_total + sum(whole[name][1] for name in unbuilt)
     all_covered, all_total = total(whole, every_file)
-    report += ["",
-               f"quad720 image: {quad_covered}/{quad_total} lines, {percent(quad_covered, quad_total, 2)}",
-               f"with {', '.join(unbuilt) or 'no file'} counted as uncovered: {plus_covered}/{plus_total} lines, "
-               f"{percent(plus_covered, plus_total, 2)}",
-               f"with every line the lane pair elaborates: {all_covered}/{all_total} lines, "
-               f"{percent(all_covered, all_total, 2)}",
-               f"files without line points: {', '.join(unseen) or 'none'}"]
+    report += ["", f"{image} image: {quad_covered}/{quad_total} lines, {percent(quad_covered, quad_total, 2)}"]
+    if pair:
+        report += [f"with {', '.join(unbuilt) or 'no file'} counted as uncovered: {plus_covered}/{plus_total} lines, "
+                   f"{percent(plus_covered, plus_total, 2)}",
+                   f"with every line the lane pair elaborates: {all_covered}/{all_total} lines, "
+                   f"{percent(all_covered, all_total, 2)}"]
+    report.append(f"files without line points: {', '.join(unseen) or 'none'}")
 
     source = {name: (ROOT / name).read_text().split("\n") for name in every_file}
 
@@ -243,7 +251,7 @@ def main():
                       + ", ".join(f"{name} {len(numbers)}" for name, numbers in extra.items()))
 
     passed = quad_total > 0 and 100.0 * quad_covered >= args.bar * quad_total
-    report.append(f"{'PASS' if passed else 'FAIL'} quad720 line coverage {percent(quad_covered, quad_total, 2)} "
+    report.append(f"{'PASS' if passed else 'FAIL'} {image} line coverage {percent(quad_covered, quad_total, 2)} "
                   f"against the {args.bar:g}% bar")
     (out / "report.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))

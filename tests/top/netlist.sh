@@ -88,7 +88,7 @@ python3 tests/top/check_top.py --reset-values "$run" >"$run/reset_values.log" 2>
 echo "PASS $case_name on the netlist ($(tail -2 "$run/check.log" | head -1 | sed 's/^ *//'), $collisions block RAM collisions)"
 
 # the checker must reject this capture with one mask bit flipped
-if python3 tests/top/check_top.py --corrupt "$run" >"$run/check_corrupt.log" 2>&1; then
+if python3 tests/top/check_top.py --corrupt mask "$run" >"$run/check_corrupt.log" 2>&1; then
     fail "checker_negative (a corrupted capture passed)"
 fi
 grep -q "mask line" "$run/check_corrupt.log" || fail "checker_negative ($(grep -m1 FAIL "$run/check_corrupt.log"))"

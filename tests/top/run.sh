@@ -4,7 +4,27 @@
 # corrupted capture. --icarus runs only the four-state reset check.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+
+image=quad720
+jobs=${TOP_JOBS:-3}
+icarus=0
+cases=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --image) image=$2; shift 2 ;;
+        --jobs) jobs=$2; shift 2 ;;
+        --icarus) icarus=1; shift ;;
+        -*) echo "usage: $0 [--image quad720|dual1080] [--jobs N] [--icarus] [case ...]"; exit 2 ;;
+        *) cases="$cases $1"; shift ;;
+    esac
+done
+if [ "$image" != quad720 ] && [ "$image" != dual1080 ]; then
+    echo "unknown image $image"; exit 2
+fi
+
+# each image has its own model build and case folders
 out=${TOP_BUILD:-${BUILD_DIR:-build}/top}
+[ "$image" = dual1080 ] && out=$out/dual1080
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 passed=0
@@ -56,18 +76,30 @@ xcheck() {
     fi
 }
 
-if [ "${1:-}" = "--icarus" ]; then
+if [ "$icarus" = 1 ]; then
+    [ "$image" = quad720 ] || { echo "the four-state run is built for quad720 only"; exit 2; }
     xcheck
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
     exit
 fi
 
-cases=${*:-steady slow_sdram dropouts resets threshold_write lane_payload_reset}
+if [ "$image" = dual1080 ]; then
+    cases=${cases:-d_steady d_seam d_dropouts d_incompressible d_one_channel_skip d_lost_size d_resets_lanes
+        d_resets_shell}
+    image_options="-GIMAGE=\"dual1080\" +define+DUAL_IMAGE"
+else
+    cases=${cases:-steady slow_sdram dropouts resets threshold_write lane_payload_reset host_traffic abort_cut overrun_short}
+    image_options=""
+fi
+for name in $cases; do
+    case_image=$(python3 tests/top/cases.py --list --image "$image" | grep -x "$name")
+    [ -n "$case_image" ] || { echo "case $name is not a $image case"; exit 2; }
+done
 
 # the model build
-if verilator --binary --timing -j ${TOP_JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --top-module tb_top --Mdir "$out/obj" -o tb_top \
+if verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT $image_options --top-module tb_top --Mdir "$out/obj" -o tb_top \
     $models $sources tests/top/tb_top.sv >"$out/build.log" 2>&1; then
     pass build
 else
@@ -100,7 +132,6 @@ run_case() {
     fi
 }
 
-jobs=${TOP_JOBS:-3}
 running=0
 for name in $cases; do
     run_case "$name" &
@@ -123,16 +154,31 @@ for name in $cases; do
     fi
 done
 
-# the checker must reject a capture with one flipped mask bit
+# the checker must reject a capture with one flipped mask bit, one damaged
+# slot word or statistics word, and in dual1080 a receive error on an idle
+# receiver
 first=$(echo $cases | cut -d' ' -f1)
 if [ -f "$out/$first/payloads.txt" ]; then
-    if python3 tests/top/check_top.py --corrupt "$out/$first" >"$out/$first/check_corrupt.log" 2>&1; then
+    if python3 tests/top/check_top.py --corrupt mask "$out/$first" >"$out/$first/check_corrupt.log" 2>&1; then
         fail "checker_negative (a corrupted capture passed)"
     elif grep -q "mask line" "$out/$first/check_corrupt.log"; then
         pass "checker_negative ($(grep -m1 FAIL "$out/$first/check_corrupt.log" | cut -c1-90))"
     else
         fail "checker_negative (failed for another reason: $(grep -m1 FAIL "$out/$first/check_corrupt.log"))"
     fi
+    damages=("slot:lane 1 slot of line" "statistics:frame 0 [(]camera frame 0[)] statistics")
+    [ "$image" = dual1080 ] && damages+=("idle:idle receiver")
+    for damage in "${damages[@]}"; do
+        part=${damage%%:*}
+        log="$out/$first/check_corrupt_$part.log"
+        if python3 tests/top/check_top.py --corrupt "$part" "$out/$first" >"$log" 2>&1; then
+            fail "checker_negative_$part (a corrupted capture passed)"
+        elif grep -q "${damage#*:}" "$log"; then
+            pass "checker_negative_$part"
+        else
+            fail "checker_negative_$part (failed for another reason: $(grep -m1 FAIL "$log"))"
+        fi
+    done
     # the reset checks of the testbench must report a forced transfer
     mkdir -p "$out/$first/inject"
     if "$out/obj/tb_top" $(cat "$out/$first/plusargs.txt" | sed "s|+out=.*|+out=$out/$first/inject|") \

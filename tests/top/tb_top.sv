@@ -1,19 +1,39 @@
 // Top-level testbench of kbgs_top, whose captures check_top.py compares with the lane model
 `timescale 1ns/1ps
 
-module tb_top;
+module tb_top #(
+    parameter string IMAGE = "quad720"
+);
     localparam int LANES = 4;
-    localparam int MAX_EVENTS = 8;
+    localparam int MAX_EVENTS = 16;
+`ifdef __ICARUS__
+    // Icarus fails on comparing strings of unequal length, and it runs only
+    // the quad720 four-state check
+    localparam bit DUAL = 1'b0;
+`else
+    localparam bit DUAL = IMAGE == "dual1080";
+`endif
 
     // options
     string out_dir = ".";
     int    run_frames [LANES];
     int    width [LANES], height [LANES];
     int    timeout_units = 8;
+    bit    camera_idle [LANES];
     bit    check_lines = 1'b1;
     bit    xcheck = 1'b0;
     int    xcheck_lines = 4;
     int    errors = 0;
+
+    // camera that feeds lane k
+    function automatic int lane_camera(input int k);
+        return DUAL ? k & ~1 : k;
+    endfunction
+
+    // width of the line that lane k holds
+    function automatic int lane_width(input int k);
+        return DUAL ? width[lane_camera(k)] / 2 : width[k];
+    endfunction
 
     function automatic void error(input string message);
         errors++;
@@ -150,7 +170,7 @@ module tb_top;
     // the synthesized netlist keeps the default SDRAM power-up wait of 100 us
     kbgs_top dut (
 `else
-    kbgs_top #(.IMAGE("quad720"), .SDRAM_POWERUP_PS(20_000_000)) dut (
+    kbgs_top #(.IMAGE(IMAGE), .SDRAM_POWERUP_PS(20_000_000)) dut (
 `endif
         .ref_clk, .rst_n,
         .cam0_clk(cam_clk_pin[0]), .cam0_data(cam_data[0]),
@@ -198,7 +218,7 @@ module tb_top;
     endfunction
 
     // status registers of lane k at 0x0102 + 0x20 k on, named as check_top.py reads them
-    localparam int STATUS_COUNT = 9;
+    localparam int STATUS_COUNT = 10;
 
     function automatic string status_name(input int r);
         case (r)
@@ -210,7 +230,8 @@ module tb_top;
             5: return "RX_ERRORS";
             6: return "THRESHOLD_NOW";
             7: return "DMA_WORDS";
-            default: return "DMA_BUSY";
+            8: return "DMA_BUSY";
+            default: return "DROPPED";
         endcase
     endfunction
 
@@ -223,12 +244,17 @@ module tb_top;
     int line_ends [LANES];
     int frame_count_now [LANES];
 
-    always @(posedge dut.clk_lane) begin
-        frame_count_now[0] = u_cam0.frame_count;
-        frame_count_now[1] = u_cam1.frame_count;
-        frame_count_now[2] = u_cam2.frame_count;
-        frame_count_now[3] = u_cam3.frame_count;
-    end
+    always @(posedge dut.clk_lane)
+        for (int k = 0; k < LANES; k++) frame_count_now[k] = camera_frame(lane_camera(k));
+
+    // Lines that lane k has completed. A line of a pair is complete only
+    // when both lanes have its line end, and the right lane's comes about
+    // half a line after the left lane's, so the pair counts the smaller.
+    function automatic int lines_done(input int k);
+        int left = lane_camera(k);
+        if (!DUAL) return line_ends[k];
+        return line_ends[left] < line_ends[left + 1] ? line_ends[left] : line_ends[left + 1];
+    endfunction
 
     for (genvar k = 0; k < LANES; k++) begin : g_monitor
 `ifdef NETLIST
@@ -240,6 +266,8 @@ module tb_top;
                     if (dut.dma_up[k]) begin
                         started[k]++;
                         log_event($sformatf("start %0d %0d", k, frame_count_now[k]));
+                    end else begin
+                        log_event($sformatf("start_down %0d %0d", k, frame_count_now[k]));
                     end
                 end else if (dut.stream_data[10 * k + 8 +: 2] == 2'd2) begin
                     if (dut.stream_data[10 * k]) line_ends[k]++;
@@ -254,6 +282,8 @@ module tb_top;
                     if (dut.dma_up[k]) begin
                         started[k]++;
                         log_event($sformatf("start %0d %0d", k, frame_count_now[k]));
+                    end else begin
+                        log_event($sformatf("start_down %0d %0d", k, frame_count_now[k]));
                     end
                 end else if (dut.stream_data[k][9:8] == 2'd2) begin
                     if (dut.stream_data[k][0]) line_ends[k]++;
@@ -262,16 +292,30 @@ module tb_top;
             end
 `endif
 
+        // A payload with a word accepted and its last word not yet accepted
+        // is cut when the lane's payload FIFO goes into reset.
+        bit pay_open = 1'b0, pay_in_reset_before = 1'b0;
+
+        always @(posedge dut.clk_lane) begin
+            if (dut.pay_fifo_in_reset[k] && !pay_in_reset_before) begin
+                if (pay_open) log_event($sformatf("payload_cut %0d", k));
+                pay_open = 1'b0;
+            end else if (dut.pay_valid[k] && dut.pay_ready[k]) begin
+                pay_open = !dut.pay_last[k];
+            end
+            pay_in_reset_before = dut.pay_fifo_in_reset[k];
+        end
+
         // A channel reset drops CKE at once and the controller initializes
         // the device again, which the SDRAM model must be told before it
-        // sees the pins move.
+        // sees CKE fall.
         bit channel_was_up = 1'b0;
 
         always @(posedge dut.dma_up[k]) channel_was_up = 1'b1;
 
         always @(posedge dut.arst_sdram[k])
             if (channel_was_up) begin
-                g_sd[k].u_board.u_model.expect_reinit();
+                g_sd[k].u_board.u_model.expect_reset();
                 log_event($sformatf("sdram reset %0d", k));
             end
 
@@ -312,6 +356,11 @@ module tb_top;
                 error($sformatf("payload port %0d ready while the MAC is in reset", k));
         end
 
+        // a FRAME_SIZE write abandons the frame at the line in progress
+        always @(posedge dut.clk_lane)
+            if (dut.cfg_frame_size_write[k])
+                log_event($sformatf("size_write %0d line_ends %0d", k, lines_done(k)));
+
         // first lane clock after each reset
         logic lane_was_reset = 1'b1, dma_was_down = 1'b1, stream_was_reset = 1'b1, pay_was_reset = 1'b1;
 
@@ -327,9 +376,9 @@ module tb_top;
                 log_event($sformatf("release payload %0d valid %0d ready %0d", k, dut.pay_valid[k],
                                     dut.pay_ready[k]));
             if (!dma_was_down && !dut.dma_up[k])
-                log_event($sformatf("down dma %0d line_ends %0d", k, line_ends[k]));
+                log_event($sformatf("down dma %0d line_ends %0d", k, lines_done(k)));
             if (!stream_was_reset && dut.stream_in_reset[k])
-                log_event($sformatf("down stream %0d line_ends %0d", k, line_ends[k]));
+                log_event($sformatf("down stream %0d line_ends %0d", k, lines_done(k)));
             lane_was_reset   = dut.rst_lane[k];
             dma_was_down     = !dut.dma_up[k];
             stream_was_reset = dut.stream_in_reset[k];
@@ -405,6 +454,8 @@ module tb_top;
             "threshold": return 13;
             // a lane reset in the middle of a payload, without the register file
             "lane_payload": return 14;
+            // not a reset: a FRAME_SIZE write
+            "frame_size": return 15;
             default:    return -1;
         endcase
     endfunction
@@ -456,13 +507,15 @@ module tb_top;
     endtask
 
     bit   programmed = 1'b0;
-    event mac_reset_done;
 
 `ifndef __ICARUS__
-    // cut frames allowed during a lane reset, that lane's only
+    // Cut frames are allowed during a lane reset, that lane's only. A reset
+    // of either lane of a pair resets both, and the PHY model names one lane,
+    // so dual1080 allows any lane and check_top.py still wants every payload
+    // of the other pair.
     function automatic void allow_lane_cut(input int lane);
         u_phy.abort_allowed = 1'b1;
-        u_phy.abort_lane    = lane;
+        u_phy.abort_lane    = DUAL ? -1 : lane;
     endfunction
 
     function automatic void end_cut_allowance();
@@ -480,7 +533,8 @@ module tb_top;
 `endif
 
     task automatic apply_event(input int e);
-        int camera = event_unit[e] % LANES;
+        int unit = event_unit[e] % LANES;
+        int camera = lane_camera(unit);
         int target = camera_place(camera, event_line[e], event_column[e]);
         int bit_index = soft_reset_bit(event_kind[e], event_unit[e]);
         forever begin
@@ -490,6 +544,14 @@ module tb_top;
         if (event_kind[e] == "threshold") begin
             host_write(A_THRESHOLD, threshold_value);
             log_event($sformatf("register_write %04x %08x", A_THRESHOLD, threshold_value));
+            return;
+        end
+
+        // the camera's own size again, which restarts its lanes all the same
+        if (event_kind[e] == "frame_size") begin
+            host_write(lane_register(camera, 0), {4'd0, 12'(height[camera]), 4'd0, 12'(width[camera])});
+            log_event($sformatf("register_write %04x %08x", lane_register(camera, 0),
+                                {4'd0, 12'(height[camera]), 4'd0, 12'(width[camera])}));
             return;
         end
 `ifndef __ICARUS__
@@ -502,23 +564,23 @@ module tb_top;
             $fatal(1, "tb_top: the lane_payload case runs on the RTL only");
 `else
             do @(posedge dut.clk_lane);
-            while (!(dut.pay_valid[camera] && dut.pay_ready[camera] && !dut.pay_last[camera]));
-            log_event($sformatf("reset_start lane %0d", camera));
-            allow_lane_cut(camera);
-            case (camera)
+            while (!(dut.pay_valid[unit] && dut.pay_ready[unit] && !dut.pay_last[unit]));
+            log_event($sformatf("reset_start lane %0d", unit));
+            allow_lane_cut(unit);
+            case (unit)
                 0: force dut.u_clock_reset.soft_active[4] = 1'b1;
                 1: force dut.u_clock_reset.soft_active[5] = 1'b1;
                 2: force dut.u_clock_reset.soft_active[6] = 1'b1;
                 default: force dut.u_clock_reset.soft_active[7] = 1'b1;
             endcase
             repeat (16) @(posedge dut.clk_lane);
-            case (camera)
+            case (unit)
                 0: release dut.u_clock_reset.soft_active[4];
                 1: release dut.u_clock_reset.soft_active[5];
                 2: release dut.u_clock_reset.soft_active[6];
                 default: release dut.u_clock_reset.soft_active[7];
             endcase
-            log_event($sformatf("reset_done lane %0d", camera));
+            log_event($sformatf("reset_done lane %0d", unit));
             end_cut_allowance();
             return;
 `endif
@@ -529,7 +591,7 @@ module tb_top;
         // a MAC reset cuts the frame on the wire, as soon as the write lands
         if (event_kind[e] == "mac") u_phy.abort_allowed = 1'b1;
 
-        if (event_kind[e] == "lane") lane_cut_armed[camera] = 1'b1;
+        if (event_kind[e] == "lane") lane_cut_armed[unit] = 1'b1;
 `endif
         host_write(A_SOFT_RESET, 32'(1) << bit_index);
         log_event($sformatf("reset_start %s %0d", event_kind[e], event_unit[e]));
@@ -543,7 +605,6 @@ module tb_top;
         lane_cut_armed = '0;
         end_cut_allowance();
 `endif
-        if (event_kind[e] == "mac") ->mac_reset_done;
     endtask
 
     task automatic apply_events();
@@ -551,7 +612,9 @@ module tb_top;
     endtask
 
     // Two good frames and a bad one for the receive counters, sent again
-    // after every MAC reset because the reset clears the counters.
+    // after every MAC reset because the reset clears the counters. After a
+    // MAC reset the first nibble is set up for the first receive clock edge
+    // after the receive side leaves reset.
     initial begin
         wait (programmed);
         forever begin
@@ -559,9 +622,271 @@ module tb_top;
             rx_frame(1'b0);
             rx_frame(1'b1);
             log_event("rx_frames_sent");
-            @(mac_reset_done);
+            @(posedge dut.rst_rx);
+            @(negedge dut.rst_rx);
         end
     end
+
+`ifndef __ICARUS__
+    logic rx_was_reset = 1'b1;
+
+    always @(posedge dut.rx_clk) begin
+        if (rx_was_reset && !dut.rst_rx) log_event($sformatf("release rx 0 valid %0d", rgmii_rx_ctl));
+        rx_was_reset = dut.rst_rx;
+    end
+
+    // Actions placed at a camera position, like the events above, for the
+    // cases that need a held write, MDIO, RX_ER or a MODEL write:
+    // +action<n>=kind,camera,frame,line,column[,value in hex]
+    localparam int MAX_ACTIONS = 8;
+    localparam logic [15:0] A_MDIO  = 16'h0010;
+    localparam logic [15:0] A_MODEL = 16'h0021;
+
+    // state encodings of lane.sv (wb_state) and eth_tx.sv (state)
+    localparam int WB_DATA     = 3;
+    localparam int TX_PREAMBLE = 3;
+
+    string       action_kind [MAX_ACTIONS];
+    int          action_camera [MAX_ACTIONS], action_frame [MAX_ACTIONS], action_line [MAX_ACTIONS];
+    int          action_column [MAX_ACTIONS];
+    logic [31:0] action_value [MAX_ACTIONS];
+    int          action_count = 0;
+
+    function automatic bit known_action(input string kind);
+        case (kind)
+            "frame_size_abort", "model", "mdio", "rx_error", "lane_on_wire": return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    task automatic read_actions();
+        string text;
+        string fields [6];
+        int    count, start;
+        for (int a = 0; a < MAX_ACTIONS; a++) begin
+            if (!$value$plusargs($sformatf("action%0d=%%s", a), text)) continue;
+            count = 0;
+            start = 0;
+            for (int i = 0; i <= text.len(); i++)
+                if (i == text.len() || text[i] == ",") begin
+                    if (count < 6) fields[count] = text.substr(start, i - 1);
+                    count++;
+                    start = i + 1;
+                end
+            if (count < 5 || count > 6 || !known_action(fields[0]))
+                $fatal(1, "tb_top: bad action%0d '%s'", a, text);
+            action_kind[action_count]   = fields[0];
+            action_camera[action_count] = fields[1].atoi();
+            action_frame[action_count]  = fields[2].atoi();
+            action_line[action_count]   = fields[3].atoi();
+            action_column[action_count] = fields[4].atoi();
+            action_value[action_count]  = (count == 6) ? 32'(fields[5].atohex()) : 32'd0;
+            action_count++;
+        end
+    endtask
+
+    // lane and transmitter state seen by the held writes
+    int lane_wb_state [LANES], lane_wb_left [LANES], lane_wb_line [LANES];
+    int tx_state, tx_lane;
+
+`ifndef NETLIST
+`ifndef DUAL_IMAGE
+    for (genvar k = 0; k < LANES; k++) begin : g_wb_probe
+        always @(posedge dut.clk_lane) begin
+            lane_wb_state[k] = int'(dut.g_quad.g_lane[k].u_lane.wb_state);
+            lane_wb_left[k]  = int'(dut.g_quad.g_lane[k].u_lane.wb_left);
+            lane_wb_line[k]  = int'(dut.g_quad.g_lane[k].u_lane.wb_line);
+        end
+    end
+`endif
+
+    always @(posedge dut.clk_lane) begin
+        tx_state = int'(dut.u_shell.u_mac.u_tx.state);
+        tx_lane  = int'(dut.u_shell.u_mac.u_tx.lane);
+    end
+`endif
+
+`ifndef NETLIST
+    // The FRAME_SIZE write as the lane takes it, with the line count and the
+    // write-back it meets
+    for (genvar k = 0; k < LANES; k++) begin : g_size_write
+        always @(posedge dut.clk_lane)
+            if (dut.cfg_frame_size_write[k])
+                log_event($sformatf("frame_size_write %0d line_ends %0d wb_state %0d wb_left %0d wb_line %0d", k,
+                                    line_ends[k], lane_wb_state[k], lane_wb_left[k], lane_wb_line[k]));
+
+        // where the transmitter is when a lane's reset source rises
+        always @(posedge dut.arst_lane[k])
+            if (programmed)
+                log_event($sformatf("lane_reset_tx %0d tx_state %0d tx_lane %0d", k, tx_state, tx_lane));
+    end
+`endif
+
+    // Condition on which a held write lets its last SCK edge go
+    function automatic bit hold_met(input int a);
+        int k = action_camera[a];
+        if (action_kind[a] == "frame_size_abort")
+            return lane_wb_state[k] == WB_DATA && lane_wb_left[k] >= 12 && line_ends[k] >= 2
+                   && line_ends[k] + 4 < height[k];
+        return tx_state == TX_PREAMBLE && tx_lane == k;
+    endfunction
+
+    // A register write whose last SCK edge waits for hold_met. SPI is static,
+    // so the port simply waits with CS low, and the write lands about five
+    // lane clocks after the edge. Gives up after 200 us.
+    task automatic host_write_held(input logic [15:0] address, input logic [31:0] data, input int a);
+        logic [55:0] bits = {8'h02, address, data};
+        realtime     limit;
+        wait (!host_busy);
+        host_busy = 1'b1;
+        u_host.cs_n = 1'b0;
+        for (int i = 0; i < 56; i++) begin
+            u_host.mosi = bits[55 - i];
+            #(u_host.half_period);
+            if (i == 55) begin
+                limit = $realtime + 200_000;
+`ifdef NETLIST
+                $fatal(1, "tb_top: held writes run on the RTL only");
+`endif
+                do @(posedge dut.clk_lane);
+                while (!hold_met(a) && $realtime < limit);
+                if (!hold_met(a)) error($sformatf("action %0d: hold condition never met", a));
+            end
+            u_host.sck = 1'b1;
+            #(u_host.half_period);
+            u_host.sck = 1'b0;
+        end
+        #(u_host.half_period);
+        u_host.cs_n = 1'b1;
+        u_host.mosi = 1'b0;
+        #(u_host.half_period);
+        host_busy = 1'b0;
+    endtask
+
+    // RGMII receive byte with RX_ER on both edges when error is set
+    task automatic rx_byte_error(input logic [7:0] data, input logic valid, input logic error);
+        @(negedge rgmii_rxc);
+        #2 rgmii_rxd = data[3:0];
+        rgmii_rx_ctl = valid;
+        @(posedge rgmii_rxc);
+        #2 rgmii_rxd = data[7:4];
+        rgmii_rx_ctl = valid ^ error;
+    endtask
+
+    // A minimum-size frame with a good FCS and RX_ER on byte error_at
+    // (preamble and SFD count as bytes 0 to 7)
+    task automatic rx_frame_error(input int error_at);
+        logic [7:0]  frame [72];
+        logic [31:0] crc = '1;
+        for (int i = 0; i < 7; i++) frame[i] = 8'h55;
+        frame[7] = 8'hD5;
+        for (int i = 8; i < 68; i++) frame[i] = (i < 14) ? 8'hFF : 8'(i * 29);
+        for (int i = 8; i < 68; i++) begin
+            crc ^= 32'(frame[i]);
+            for (int b = 0; b < 8; b++) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+        end
+        crc = ~crc;
+        for (int i = 0; i < 4; i++) frame[68 + i] = crc[8*i +: 8];
+        for (int i = 0; i < 72; i++) rx_byte_error(frame[i], 1'b1, i == error_at);
+        for (int i = 0; i < 12; i++) rx_byte_error(8'h00, 1'b0, 1'b0);
+    endtask
+
+    // Two frames with RX_ER, one in the data and one in the preamble, each
+    // counted as a bad frame, and a false carrier (RX_ER without RX_DV),
+    // which is no frame and counts nothing
+    task automatic rx_errors_send();
+        rx_frame_error(30);
+        rx_frame_error(3);
+        for (int i = 0; i < 8; i++) rx_byte_error(8'h0E, 1'b0, 1'b1);
+        for (int i = 0; i < 12; i++) rx_byte_error(8'h00, 1'b0, 1'b0);
+        log_event("rx_error_frames_sent 2");
+    endtask
+
+    // One clause 22 frame through the MDIO register, then its result
+    task automatic mdio_access(input logic [1:0] op, input logic [4:0] phy, input logic [4:0] register,
+                               input logic [15:0] data);
+        logic [31:0] word = {2'b01, op, phy, register, 2'b10, data};
+        logic [31:0] reply;
+        int          polls = 0;
+        host_write(A_MDIO, word);
+        host_read(A_MDIO, reply);
+        if (!reply[31]) error("MDIO not busy right after the frame was written");
+        do begin
+            host_read(A_MDIO, reply);
+            polls++;
+        end while (reply[31] && polls < 100);
+        if (reply[31]) error("MDIO still busy after 100 reads");
+        log_event($sformatf("mdio_host %0d %0d %0d %04x %04x", op, phy, register, data, reply[15:0]));
+    endtask
+
+    // PHY registers read and written over MDIO during traffic: the PHY
+    // identifier, a write and its read-back, and a read of an absent PHY
+    task automatic mdio_sequence();
+        mdio_access(2'b10, 5'd1, 5'd2, 16'h0000);
+        mdio_access(2'b01, 5'd1, 5'd4, 16'h0DE1);
+        mdio_access(2'b10, 5'd1, 5'd4, 16'h0000);
+        mdio_access(2'b10, 5'd7, 5'd3, 16'h0000);
+    endtask
+
+    mdio_phy_model u_mdio_phy (.mdc, .mdio);
+
+    task automatic log_mdio_frames();
+        while (u_mdio_phy.frame_op.size() > 0)
+            log_event($sformatf("mdio_phy %0d %0d %0d %04x", u_mdio_phy.frame_op.pop_front(),
+                                u_mdio_phy.frame_phy.pop_front(), u_mdio_phy.frame_register.pop_front(),
+                                u_mdio_phy.frame_data.pop_front()));
+        log_event($sformatf("mdio_phy_errors %0d", u_mdio_phy.errors));
+    endtask
+
+    task automatic apply_action(input int a);
+        int camera = action_camera[a];
+        int target = camera_place(camera, action_line[a], action_column[a]);
+        int bit_index;
+        logic [31:0] reply;
+        forever begin
+            @(posedge cam_clk[camera]);
+            if (camera_position(camera) == target && camera_frame(camera) == action_frame[a]) break;
+            if (camera_frame(camera) > action_frame[a]) begin
+                error($sformatf("action %0d: camera %0d passed frame %0d before the action", a, camera,
+                                action_frame[a]));
+                return;
+            end
+        end
+        log_event($sformatf("action %0d %s", a, action_kind[a]));
+        case (action_kind[a])
+            "model": begin
+                host_write(A_MODEL, action_value[a]);
+                log_event($sformatf("register_write %04x %08x", A_MODEL, action_value[a]));
+            end
+            "mdio": begin
+                mdio_sequence();
+                log_mdio_frames();
+            end
+            "rx_error": rx_errors_send();
+            "frame_size_abort":
+                host_write_held(lane_register(camera, 0), {4'd0, 12'(height[camera]), 4'd0, 12'(width[camera])}, a);
+            default: begin
+                // lane reset while a frame of that lane is on the wire
+                bit_index = 4 + camera;
+                lane_cut_armed[camera] = 1'b1;
+                log_event($sformatf("reset_write lane %0d", camera));
+                host_write_held(A_SOFT_RESET, 32'(1) << bit_index, a);
+                log_event($sformatf("reset_start lane %0d", camera));
+                do host_read(A_SOFT_RESET, reply); while (reply[bit_index]);
+                log_event($sformatf("reset_done lane %0d", camera));
+                lane_cut_armed = '0;
+                end_cut_allowance();
+            end
+        endcase
+        log_event($sformatf("action_done %0d %s", a, action_kind[a]));
+    endtask
+
+    initial begin
+        read_actions();
+        wait (programmed);
+        for (int a = 0; a < action_count; a++) apply_action(a);
+    end
+`endif
 
     // end of run
     task automatic stop_cameras();
@@ -606,16 +931,30 @@ module tb_top;
 `endif
 
 `ifndef __ICARUS__
+    // The simulator looks up these names before it drops the other image's
+    // branch, so run.sh defines DUAL_IMAGE along with the parameter.
+`ifdef DUAL_IMAGE
+`define LINE_TABLE(k) dut.g_dual.g_pair[(k) / 2].u_pair.g_side[(k) % 2].u_lane.u_line_table.memory
+    if (!DUAL) begin : g_image_mismatch
+        initial $fatal(1, "tb_top: DUAL_IMAGE defined for IMAGE %s", IMAGE);
+    end
+`else
+`define LINE_TABLE(k) dut.g_quad.g_lane[k].u_lane.u_line_table.memory
+    if (DUAL) begin : g_image_mismatch
+        initial $fatal(1, "tb_top: dual1080 is built with +define+DUAL_IMAGE");
+    end
+`endif
+
     for (genvar k = 0; k < LANES; k++) begin : g_dump
         always @(dump_now) begin
             int          rows;
             logic [13:0] entry;
-            rows = (9 * width[k] + 2047) / 2048;
-            for (int line = 0; line < height[k]; line++) begin
+            rows = (9 * lane_width(k) + 2047) / 2048;
+            for (int line = 0; line < height[lane_camera(k)]; line++) begin
 `ifdef NETLIST
                 entry = line_table_entry(k, line);
 `else
-                entry = dut.g_quad.g_lane[k].u_lane.u_line_table.memory[line];
+                entry = `LINE_TABLE(k)[line];
 `endif
                 $fwrite(dump_file, "t %0d %0d %0d %0d %0d", k, line, entry[13], entry[12], entry[11:0]);
                 if (entry[13])
@@ -693,6 +1032,11 @@ module tb_top;
             if ($value$plusargs($sformatf("cam%0d_run=%%s", k), text))    run_frames[k] = text.atoi();
             if ($value$plusargs($sformatf("cam%0d_width=%%s", k), text))  width[k] = text.atoi();
             if ($value$plusargs($sformatf("cam%0d_height=%%s", k), text)) height[k] = text.atoi();
+            camera_idle[k] = $test$plusargs($sformatf("cam%0d_idle", k));
+            if (camera_idle[k]) begin
+                run_frames[k] = 0;
+                cam_stop[k]   = 1'b1;
+            end
         end
         read_events();
         void'($value$plusargs("threshold_value=%h", threshold_value));
@@ -739,17 +1083,21 @@ module tb_top;
 
         // The camera timeout stays at its long reset value until every camera
         // runs, so that a camera that has not started yet does not count one.
+        // An idle receiver (1 and 3 in dual1080) is disabled, so it counts no
+        // timeout, and its lane's FRAME_SIZE is the left lane's.
         for (int k = 0; k < LANES; k++) begin
-            host_write(lane_register(k, 0), {4'd0, 12'(height[k]), 4'd0, 12'(width[k])});
-            host_write(lane_register(k, 1), {16'h0B00, 14'd0, check_lines, 1'b1});
+            if (!camera_idle[k]) host_write(lane_register(k, 0), {4'd0, 12'(height[k]), 4'd0, 12'(width[k])});
+            host_write(lane_register(k, 1), {16'h0B00, 14'd0, check_lines, !camera_idle[k]});
         end
         host_write(A_ETH_CONTROL, 32'd1);
         log_event("programmed");
         programmed = 1'b1;
-        wait (u_cam0.frames_done + u_cam0.position > 0 && u_cam1.frames_done + u_cam1.position > 0
-              && u_cam2.frames_done + u_cam2.position > 0 && u_cam3.frames_done + u_cam3.position > 0);
+        wait ((camera_idle[0] || u_cam0.frames_done + u_cam0.position > 0)
+              && (camera_idle[1] || u_cam1.frames_done + u_cam1.position > 0)
+              && (camera_idle[2] || u_cam2.frames_done + u_cam2.position > 0)
+              && (camera_idle[3] || u_cam3.frames_done + u_cam3.position > 0));
         for (int k = 0; k < LANES; k++)
-            host_write(lane_register(k, 1), {16'(timeout_units), 14'd0, check_lines, 1'b1});
+            host_write(lane_register(k, 1), {16'(timeout_units), 14'd0, check_lines, !camera_idle[k]});
         log_event("timeouts set");
 
         // receive errors counted so far, from before the cameras ran
