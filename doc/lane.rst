@@ -174,6 +174,56 @@ The mixture unit computes the distance, ``SIGMA`` and both products
 it uses six multipliers, and ``lane_flag`` one more. Only the valid bits
 of both pipelines are reset, so a lane reset of any length empties them.
 
+The graded variance step needs no multiplier. Its bounds are fixed, and
+since ``d`` and ``s`` are integers, ``16 * d > c * s`` holds exactly when
+``d > floor(c * s / 16)`` and ``16 * d < 11 * s`` exactly when
+``d < ceil(11 * s / 16)``. Beside ``SIGMA``, ``rtl/lane/lane_sigma.sv``
+therefore holds the six up limits (``graded_up``) and the down limit
+(``graded_down``) of every code as 12-bit constants, which
+``tests/lane/gen_sigma.py`` writes from the bounds in ``model/params.py``.
+The unit looks the limits up from its input record, keeps them for one
+stage and compares the distance with all seven in the stage that forms
+the ``K * SIGMA`` products. In the stage after that, the code drops by one
+below the down limit, and otherwise gains one for every up limit that the
+distance exceeds, saturating at 63. For code 20 (``s = 37``) the up limits
+are 46, 62, 76, 90, 104 and 117 and the down limit is 26, so ``d = 80``
+gives code 23. The latency stays at 7 clocks.
+
+The up limits (72 bits a code) are placed in block RAM, two EBR per
+component, because in LUTs they would cost about 960 LUT4 more per
+mixture. The lookup is made from the input record, one stage before the
+limits are needed, so the block RAM output goes to a register before the
+compares (see the note on clock-to-output time below). The down limits
+stay in LUTs. ``gen_sigma.py --check`` reads all limits back from the
+committed file and compares each of them with the model's ``16 * d``
+comparison for all 64 codes and all 4,096 distances.
+
+.. list-table:: Mixture synthesized alone, ``synth_ecp5 -nowidelut``
+   :header-rows: 1
+
+   * - Mixture
+     - LUT4
+     - CCU2C
+     - FF
+     - EBR
+     - MULT18X18D
+   * - single step up or down
+     - 909
+     - 210
+     - 940
+     - 0
+     - 6
+   * - graded step
+     - 1,164
+     - 303
+     - 1,225
+     - 6
+     - 6
+
+Placed alone at 120 MHz on seeds 1 to 3, the mixture reaches 180.6, 181.6
+and 176.9 MHz (177.5, 180.4 and 181.7 MHz with the single step), and its
+critical path is still one of the ``K * SIGMA`` products.
+
 Ports
 -----
 
@@ -370,10 +420,13 @@ Verification
 ``tests/lane/run.sh`` runs every lane check, building into
 ``build/lane`` (or ``LANE_BUILD``). The mixture testbench compares the
 mixture and flag units with ``model/fixed.py`` on random records built
-around the two match limits, with empty components, saturated fields,
-equal weights, the sudden flag and the surrounding check both ways, at
-three issue paces. The lane testbench plays scenes from
-``tests/cases`` through the stream port, serves the DMA port from a
+around the two match limits and the graded-step limits, with empty
+components, saturated fields, equal weights, the sudden flag and the
+surrounding check both ways, at three issue paces. ``mixture_vectors.py``
+fails unless the matched components take every graded step from -1 to 6,
+saturate at both ends of the code range, and sit on both sides of every
+graded limit of every code (896 edges). The lane testbench plays scenes
+from ``tests/cases`` through the stream port, serves the DMA port from a
 behavioural channel (``tests/lane/dma_model.sv``) that also checks the
 lane's side of the line-slot protocol, and records every payload and, at
 the end, the line table and the slots. ``tests/lane/check_lane.py``

@@ -131,14 +131,51 @@ Update of a matched pixel
 
 * The mean of component ``j`` steps one LSB toward ``x``:
   ``m[j] + sign(x - m[j])``. This is the one-LSB step of equation 7.
-* Its variance code steps up by one (to at most 63) when ``d[j] > s[j]``,
-  down by one (to at least 0) when ``2 * d[j] < s[j]``, and otherwise
-  stays.
+* Its variance code takes the graded step ``n`` of the table below, which
+  depends on the ratio of ``d[j]`` to ``s[j]`` alone. The new code is
+  ``max(v[j] - 1, 0)`` when ``n = -1`` and ``min(v[j] + n, 63)`` otherwise.
 * Its weight code becomes ``min(w[j] + 1, 63)``. When the
   sudden-illumination flag is set for this frame, the result is raised to
   at least ``w[0]``, the strongest component's pre-update weight.
 * Every other component's weight code steps down by one, to at least 0.
   Their means and variance codes are kept.
+
+.. list-table:: Graded variance step of the matched component
+   :header-rows: 1
+
+   * - Step ``n``
+     - Condition, with ``d = d[j]`` and ``s = s[j]``
+   * - -1
+     - ``16 * d < 11 * s``
+   * - 0
+     - none of the other rows holds
+   * - 1
+     - ``16 * d > 20 * s``
+   * - 2
+     - ``16 * d > 27 * s``
+   * - 3
+     - ``16 * d > 33 * s``
+   * - 4
+     - ``16 * d > 39 * s``
+   * - 5
+     - ``16 * d > 45 * s``
+   * - 6
+     - ``16 * d > 51 * s``
+
+The step is the largest ``n`` whose condition holds. The down row and the
+up rows never hold together. For code 9 (``s = 16``), for example,
+``d`` up to 10 steps down, 11 to 20 keeps the code, 21 steps up by one, 28
+by two and 52 or more by six.
+
+The ratios are ours. A running estimate ``s'^2 = s^2 + alpha * (d^2 - s^2)``
+with ``alpha = 1 - 2 ** (-2 / 9)`` moves ``s`` by
+``4.5 * log2(1 + alpha * (r^2 - 1))`` codes in one frame, with ``r = d / s``,
+because neighbouring codes differ by a factor of ``2 ** (1 / 9)``. Row
+``n`` is the ratio at which that figure reaches ``n - 0.5`` (``-0.5`` for
+the down row), rounded to the nearest sixteenth. A single step up whenever
+``d > s`` would instead ratchet the code towards the largest deviations
+that a pixel sees. The up steps stop at six, which covers a level-2 match
+at the reset value of ``K2`` (3.5 standard deviations).
 
 Update of an unmatched pixel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

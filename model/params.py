@@ -51,4 +51,4 @@ class Params:
     q: tuple = (8, 12, 17)
     a: int = 26
     f: int = 77
-    graded_variance: bool = False
+    graded_variance: bool = True

@@ -86,8 +86,8 @@ def main(argv=None):
     parser.add_argument("--frames", type=int, default=31)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--scenes", nargs="*", default=None)
-    parser.add_argument("--graded-variance", action="store_true",
-                        help="fixed model with the graded variance step, figures to the _graded files")
+    parser.add_argument("--plain-variance", action="store_true",
+                        help="fixed model with the earlier one-code variance step, figures to the _plain files")
     parser.add_argument("--self-test", action="store_true", help="show that the bar fails on bad masks")
     args = parser.parse_args(argv)
     if args.self_test:
@@ -95,13 +95,13 @@ def main(argv=None):
 
     command = "tools/fixed_vs_float.py " + " ".join(sys.argv[1:] if argv is None else argv)
     scenes = args.scenes or list_scenes()
-    params = Params(graded_variance=args.graded_variance)
+    params = Params(graded_variance=not args.plain_variance)
     tasks = [(scene, args.width, args.height, args.frames, params) for scene in scenes]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(compare, tasks, chunksize=1)
 
     OUT.mkdir(parents=True, exist_ok=True)
-    suffix = "_graded" if args.graded_variance else ""
+    suffix = "_plain" if args.plain_variance else ""
     frame_fields = ["scene", "frame", "fixed_t", "float_t", "fixed_fg", "float_fg", "differing"]
     write_csv(OUT / f"frames{suffix}.csv", frame_fields, [row for result in results for row in result["rows"]],
               command)

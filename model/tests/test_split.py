@@ -6,7 +6,7 @@ from model.params import Params
 from model.split import Pair
 from model.tests import reference
 
-PARAMS = Params()
+PARAMS = Params(graded_variance=False)
 GRADED = Params(graded_variance=True)
 HEIGHT, WIDTH, SEAM = 10, 640, 320
 DECISION_FIELDS = ("frame_number", "abandoned", "lines_completed", "threshold_used", "threshold_next", "tg",

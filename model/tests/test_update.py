@@ -7,7 +7,7 @@ from model import fixed, floating
 from model.params import GRADED_DOWN, GRADED_UP, Params
 from model.tests import reference
 
-PARAMS = Params()
+PARAMS = Params(graded_variance=False)
 GRADED = Params(graded_variance=True)
 
 
@@ -130,8 +130,8 @@ def test_variance_step(code, distance, expected):
     assert post[0][1] == expected
 
 
-def test_plain_variance_step_is_the_default():
-    assert Params().graded_variance is False
+def test_graded_variance_step_is_the_default():
+    assert Params().graded_variance is True
 
 
 # SIGMA[9] = 16, so the graded bounds in sixteenths of sigma fall on whole LSBs of d

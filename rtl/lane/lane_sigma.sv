@@ -69,4 +69,149 @@ package lane_sigma;
             default: return 11'd0;
         endcase
     endfunction
+
+    // graded step: element k - 1 is floor(c * SIGMA / 16) for the k-th up bound,
+    // c = 20, 27, 33, 39, 45, 51, and d above it steps up at least k codes
+    function automatic logic [5:0][11:0] graded_up(input logic [5:0] code);
+        // Map this table to block RAM. In LUTs the three lookups of a mixture take about 960 LUT4 more.
+        (* rom_style = "block" *)
+        case (code)
+            6'd0: return {12'd25, 12'd22, 12'd19, 12'd16, 12'd13, 12'd10};
+            6'd1: return {12'd28, 12'd25, 12'd21, 12'd18, 12'd15, 12'd11};
+            6'd2: return {12'd28, 12'd25, 12'd21, 12'd18, 12'd15, 12'd11};
+            6'd3: return {12'd31, 12'd28, 12'd24, 12'd20, 12'd16, 12'd12};
+            6'd4: return {12'd35, 12'd30, 12'd26, 12'd22, 12'd18, 12'd13};
+            6'd5: return {12'd38, 12'd33, 12'd29, 12'd24, 12'd20, 12'd15};
+            6'd6: return {12'd41, 12'd36, 12'd31, 12'd26, 12'd21, 12'd16};
+            6'd7: return {12'd44, 12'd39, 12'd34, 12'd28, 12'd23, 12'd17};
+            6'd8: return {12'd47, 12'd42, 12'd36, 12'd30, 12'd25, 12'd18};
+            6'd9: return {12'd51, 12'd45, 12'd39, 12'd33, 12'd27, 12'd20};
+            6'd10: return {12'd54, 12'd47, 12'd41, 12'd35, 12'd28, 12'd21};
+            6'd11: return {12'd60, 12'd53, 12'd46, 12'd39, 12'd32, 12'd23};
+            6'd12: return {12'd63, 12'd56, 12'd48, 12'd41, 12'd33, 12'd25};
+            6'd13: return {12'd70, 12'd61, 12'd53, 12'd45, 12'd37, 12'd27};
+            6'd14: return {12'd76, 12'd67, 12'd58, 12'd49, 12'd40, 12'd30};
+            6'd15: return {12'd79, 12'd70, 12'd60, 12'd51, 12'd42, 12'd31};
+            6'd16: return {12'd86, 12'd75, 12'd65, 12'd55, 12'd45, 12'd33};
+            6'd17: return {12'd95, 12'd84, 12'd73, 12'd61, 12'd50, 12'd37};
+            6'd18: return {12'd102, 12'd90, 12'd78, 12'd66, 12'd54, 12'd40};
+            6'd19: return {12'd111, 12'd98, 12'd85, 12'd72, 12'd59, 12'd43};
+            6'd20: return {12'd117, 12'd104, 12'd90, 12'd76, 12'd62, 12'd46};
+            6'd21: return {12'd127, 12'd112, 12'd97, 12'd82, 12'd67, 12'd50};
+            6'd22: return {12'd140, 12'd123, 12'd107, 12'd90, 12'd74, 12'd55};
+            6'd23: return {12'd149, 12'd132, 12'd114, 12'd96, 12'd79, 12'd58};
+            6'd24: return {12'd162, 12'd143, 12'd124, 12'd105, 12'd86, 12'd63};
+            6'd25: return {12'd175, 12'd154, 12'd134, 12'd113, 12'd92, 12'd68};
+            6'd26: return {12'd188, 12'd165, 12'd143, 12'd121, 12'd99, 12'd73};
+            6'd27: return {12'd204, 12'd180, 12'd156, 12'd132, 12'd108, 12'd80};
+            6'd28: return {12'd219, 12'd194, 12'd168, 12'd142, 12'd116, 12'd86};
+            6'd29: return {12'd239, 12'd210, 12'd182, 12'd154, 12'd126, 12'd93};
+            6'd30: return {12'd258, 12'd227, 12'd197, 12'd167, 12'd136, 12'd101};
+            6'd31: return {12'd277, 12'd244, 12'd212, 12'd179, 12'd146, 12'd108};
+            6'd32: return {12'd299, 12'd264, 12'd229, 12'd193, 12'd158, 12'd117};
+            6'd33: return {12'd325, 12'd286, 12'd248, 12'd210, 12'd172, 12'd127};
+            6'd34: return {12'd350, 12'd309, 12'd268, 12'd226, 12'd185, 12'd137};
+            6'd35: return {12'd379, 12'd334, 12'd290, 12'd245, 12'd200, 12'd148};
+            6'd36: return {12'd408, 12'd360, 12'd312, 12'd264, 12'd216, 12'd160};
+            6'd37: return {12'd439, 12'd388, 12'd336, 12'd284, 12'd232, 12'd172};
+            6'd38: return {12'd474, 12'd419, 12'd363, 12'd307, 12'd251, 12'd186};
+            6'd39: return {12'd513, 12'd452, 12'd392, 12'd332, 12'd271, 12'd201};
+            6'd40: return {12'd554, 12'd489, 12'd424, 12'd358, 12'd293, 12'd217};
+            6'd41: return {12'd599, 12'd528, 12'd458, 12'd387, 12'd317, 12'd235};
+            6'd42: return {12'd647, 12'd570, 12'd494, 12'd418, 12'd342, 12'd253};
+            6'd43: return {12'd698, 12'd615, 12'd533, 12'd451, 12'd369, 12'd273};
+            6'd44: return {12'd755, 12'd666, 12'd577, 12'd488, 12'd399, 12'd296};
+            6'd45: return {12'd816, 12'd720, 12'd624, 12'd528, 12'd432, 12'd320};
+            6'd46: return {12'd879, 12'd776, 12'd672, 12'd569, 12'd465, 12'd345};
+            6'd47: return {12'd953, 12'd840, 12'd728, 12'd616, 12'd504, 12'd373};
+            6'd48: return {12'd1029, 12'd908, 12'd787, 12'd666, 12'd545, 12'd403};
+            6'd49: return {12'd1109, 12'd978, 12'd848, 12'd717, 12'd587, 12'd435};
+            6'd50: return {12'd1198, 12'd1057, 12'd916, 12'd775, 12'd634, 12'd470};
+            6'd51: return {12'd1294, 12'd1141, 12'd989, 12'd837, 12'd685, 12'd507};
+            6'd52: return {12'd1399, 12'd1234, 12'd1070, 12'd905, 12'd740, 12'd548};
+            6'd53: return {12'd1510, 12'd1333, 12'd1155, 12'd977, 12'd799, 12'd592};
+            6'd54: return {12'd1632, 12'd1440, 12'd1248, 12'd1056, 12'd864, 12'd640};
+            6'd55: return {12'd1762, 12'd1555, 12'd1347, 12'd1140, 12'd933, 12'd691};
+            6'd56: return {12'd1902, 12'd1679, 12'd1455, 12'd1231, 12'd1007, 12'd746};
+            6'd57: return {12'd2055, 12'd1814, 12'd1572, 12'd1330, 12'd1088, 12'd806};
+            6'd58: return {12'd2221, 12'd1960, 12'd1698, 12'd1437, 12'd1176, 12'd871};
+            6'd59: return {12'd2400, 12'd2117, 12'd1835, 12'd1553, 12'd1270, 12'd941};
+            6'd60: return {12'd2591, 12'd2286, 12'd1981, 12'd1676, 12'd1371, 12'd1016};
+            6'd61: return {12'd2798, 12'd2469, 12'd2140, 12'd1810, 12'd1481, 12'd1097};
+            6'd62: return {12'd3021, 12'd2666, 12'd2310, 12'd1955, 12'd1599, 12'd1185};
+            6'd63: return {12'd3264, 12'd2880, 12'd2496, 12'd2112, 12'd1728, 12'd1280};
+            default: return '0;
+        endcase
+    endfunction
+
+    // graded step: ceil(11 * SIGMA / 16), and d below it steps down one code
+    function automatic logic [11:0] graded_down(input logic [5:0] code);
+        case (code)
+            6'd0: return 12'd6;
+            6'd1: return 12'd7;
+            6'd2: return 12'd7;
+            6'd3: return 12'd7;
+            6'd4: return 12'd8;
+            6'd5: return 12'd9;
+            6'd6: return 12'd9;
+            6'd7: return 12'd10;
+            6'd8: return 12'd11;
+            6'd9: return 12'd11;
+            6'd10: return 12'd12;
+            6'd11: return 12'd14;
+            6'd12: return 12'd14;
+            6'd13: return 12'd16;
+            6'd14: return 12'd17;
+            6'd15: return 12'd18;
+            6'd16: return 12'd19;
+            6'd17: return 12'd21;
+            6'd18: return 12'd22;
+            6'd19: return 12'd25;
+            6'd20: return 12'd26;
+            6'd21: return 12'd28;
+            6'd22: return 12'd31;
+            6'd23: return 12'd33;
+            6'd24: return 12'd36;
+            6'd25: return 12'd38;
+            6'd26: return 12'd41;
+            6'd27: return 12'd44;
+            6'd28: return 12'd48;
+            6'd29: return 12'd52;
+            6'd30: return 12'd56;
+            6'd31: return 12'd60;
+            6'd32: return 12'd65;
+            6'd33: return 12'd71;
+            6'd34: return 12'd76;
+            6'd35: return 12'd82;
+            6'd36: return 12'd88;
+            6'd37: return 12'd95;
+            6'd38: return 12'd103;
+            6'd39: return 12'd111;
+            6'd40: return 12'd120;
+            6'd41: return 12'd130;
+            6'd42: return 12'd140;
+            6'd43: return 12'd151;
+            6'd44: return 12'd163;
+            6'd45: return 12'd176;
+            6'd46: return 12'd190;
+            6'd47: return 12'd206;
+            6'd48: return 12'd223;
+            6'd49: return 12'd240;
+            6'd50: return 12'd259;
+            6'd51: return 12'd280;
+            6'd52: return 12'd302;
+            6'd53: return 12'd326;
+            6'd54: return 12'd352;
+            6'd55: return 12'd381;
+            6'd56: return 12'd411;
+            6'd57: return 12'd444;
+            6'd58: return 12'd480;
+            6'd59: return 12'd518;
+            6'd60: return 12'd559;
+            6'd61: return 12'd604;
+            6'd62: return 12'd652;
+            6'd63: return 12'd704;
+            default: return '0;
+        endcase
+    endfunction
 endpackage

@@ -1,9 +1,10 @@
-// Match and update of one pixel's three-component mixture. The distances
-// and the K * SIGMA products are computed for all three components at once,
-// the hysteresis match picks a component, and the updated components are
-// sorted by weight with the empty ones put into canonical form. The pipeline
-// has no stalls and takes a new pixel every clock, so the lane only has to
-// delay its own side data by LATENCY clocks (the tag does that here).
+// Match and update of one pixel's three-component mixture. The distances,
+// the K * SIGMA products and the graded variance step's compares are computed
+// for all three components at once, the hysteresis match picks a component,
+// and the updated components are sorted by weight with the empty ones put into
+// canonical form. The pipeline has no stalls and takes a new pixel every clock,
+// so the lane only has to delay its own side data by LATENCY clocks (the tag
+// does that here).
 module mixture import lane_pkg::*; #(
     parameter int TAG_BITS = 1
 ) (
@@ -39,6 +40,9 @@ module mixture import lane_pkg::*; #(
     record_t             a_record;
     mean_t               a_x;
     logic [TAG_BITS-1:0] a_tag;
+    // packed, since yosys leaves an unpacked array out of the block RAM read port
+    logic [2:0][5:0][11:0] a_up_limit;
+    mean_t               a_down_limit [3];
 
     always_ff @(posedge clk) begin
         a_record   <= in_record;
@@ -46,6 +50,14 @@ module mixture import lane_pkg::*; #(
         a_surround <= in_surround;
         a_sudden   <= in_sudden;
         a_tag      <= in_tag;
+
+        // The graded limits are looked up from the input record, a stage
+        // early, so that the block RAM holding them feeds a register and not
+        // the compares.
+        for (int i = 0; i < 3; i++) begin
+            a_up_limit[i]   <= lane_sigma::graded_up(in_record[i].variance);
+            a_down_limit[i] <= lane_sigma::graded_down(in_record[i].variance);
+        end
     end
 
     // distances and standard deviations
@@ -55,6 +67,8 @@ module mixture import lane_pkg::*; #(
     logic [TAG_BITS-1:0] b_tag;
     mean_t               b_distance [3];
     logic [10:0]         b_sigma [3];
+    logic [5:0][11:0]    b_up_limit [3];
+    mean_t               b_down_limit [3];
     logic [2:0]          b_above, b_below;
 
     always_ff @(posedge clk) begin
@@ -68,17 +82,20 @@ module mixture import lane_pkg::*; #(
             b_below[i]    <= a_x < a_record[i].mean;
             b_distance[i] <= (a_x > a_record[i].mean) ? a_x - a_record[i].mean : a_record[i].mean - a_x;
             b_sigma[i]    <= sigma(a_record[i].variance);
+            b_up_limit[i]   <= a_up_limit[i];
+            b_down_limit[i] <= a_down_limit[i];
         end
     end
 
-    // match thresholds K * SIGMA, and the variance steps
+    // match thresholds K * SIGMA, and the graded step compares
     logic                c_valid, c_surround, c_sudden;
     record_t             c_record;
     mean_t               c_x;
     logic [TAG_BITS-1:0] c_tag;
     mean_t               c_distance [3];
     logic [18:0]         c_limit1 [3], c_limit2 [3];
-    logic [2:0]          c_above, c_below, c_wider, c_narrower;
+    logic [2:0]          c_above, c_below, c_narrower;
+    logic [5:0]          c_wider [3];
 
     always_ff @(posedge clk) begin
         c_record   <= b_record;
@@ -92,8 +109,8 @@ module mixture import lane_pkg::*; #(
         for (int i = 0; i < 3; i++) begin
             c_limit1[i]   <= k1 * b_sigma[i];
             c_limit2[i]   <= k2 * b_sigma[i];
-            c_wider[i]    <= {1'b0, b_distance[i]} > {2'b00, b_sigma[i]};
-            c_narrower[i] <= {b_distance[i], 1'b0} < {2'b00, b_sigma[i]};
+            c_narrower[i] <= b_distance[i] < b_down_limit[i];
+            for (int k = 0; k < 6; k++) c_wider[i][k] <= b_distance[i] > b_up_limit[i][k];
         end
     end
 
@@ -114,6 +131,7 @@ module mixture import lane_pkg::*; #(
             automatic code_t weight  = c_record[i].weight;
             automatic code_t raised  = (weight == code_t'(CODE_MAX)) ? weight : weight + 1'b1;
             automatic code_t heaviest = c_record[0].weight;
+            automatic logic [6:0] widened = 7'(c_record[i].variance);
 
             d_near1[i] <= present && {4'd0, c_distance[i], 3'd0} <= c_limit1[i];
             d_near2[i] <= present && {4'd0, c_distance[i], 3'd0} <= c_limit2[i];
@@ -122,13 +140,11 @@ module mixture import lane_pkg::*; #(
             d_stepped[i] <= c_above[i] ? c_record[i].mean + 1'b1 :
                             c_below[i] ? c_record[i].mean - 1'b1 : c_record[i].mean;
             d_variance[i] <= c_record[i].variance;
-            if (c_wider[i])
-                d_variance_next[i] <= (c_record[i].variance == code_t'(CODE_MAX)) ?
-                                      c_record[i].variance : c_record[i].variance + 1'b1;
-            else if (c_narrower[i])
+            for (int k = 0; k < 6; k++) widened += 7'(c_wider[i][k]);
+            if (c_narrower[i])
                 d_variance_next[i] <= (c_record[i].variance == 0) ? 6'd0 : c_record[i].variance - 1'b1;
             else
-                d_variance_next[i] <= c_record[i].variance;
+                d_variance_next[i] <= (widened > 7'(CODE_MAX)) ? code_t'(CODE_MAX) : widened[5:0];
 
             // the sudden-illumination flag raises a matched weight to the strongest one
             d_raised[i]  <= (c_sudden && heaviest > raised) ? heaviest : raised;

@@ -1,15 +1,28 @@
 #!/usr/bin/env python3
-"""Write rtl/lane/lane_sigma.sv, the variance-code table, from the model's SIGMA."""
+"""Write rtl/lane/lane_sigma.sv, the variance-code table and the graded-step limits, from model/params.py."""
 import argparse
 import pathlib
+import re
 import sys
+
+import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.params import CODE_BITS, SIGMA  # noqa: E402
+from model.params import CODE_BITS, GRADED_DOWN, GRADED_UP, MEAN_BITS, SIGMA  # noqa: E402
 
 TARGET = ROOT / "rtl" / "lane" / "lane_sigma.sv"
+CODES = 1 << CODE_BITS
+DISTANCES = np.arange(1 << MEAN_BITS, dtype=np.int64)
+
+
+def up_limit(bound, code):
+    return int(bound * SIGMA[code]) // 16
+
+
+def down_limit(code):
+    return -(-int(GRADED_DOWN * SIGMA[code]) // 16)
 
 
 def render():
@@ -19,10 +32,36 @@ def render():
         "    function automatic logic [10:0] lookup(input logic [5:0] code);",
         "        case (code)",
     ]
-    for code in range(1 << CODE_BITS):
+    for code in range(CODES):
         lines.append(f"            6'd{code}: return 11'd{int(SIGMA[code])};")
     lines += [
         "            default: return 11'd0;",
+        "        endcase",
+        "    endfunction",
+        "",
+        "    // graded step: element k - 1 is floor(c * SIGMA / 16) for the k-th up bound,",
+        f"    // c = {', '.join(str(bound) for bound in GRADED_UP)}, and d above it steps up at least k codes",
+        f"    function automatic logic [{len(GRADED_UP) - 1}:0][{MEAN_BITS - 1}:0] graded_up(input logic [5:0] code);",
+        "        // Map this table to block RAM. In LUTs the three lookups of a mixture take about 960 LUT4 more.",
+        "        (* rom_style = \"block\" *)",
+        "        case (code)",
+    ]
+    for code in range(CODES):
+        limits = ", ".join(f"{MEAN_BITS}'d{up_limit(bound, code)}" for bound in reversed(GRADED_UP))
+        lines.append(f"            6'd{code}: return {{{limits}}};")
+    lines += [
+        "            default: return '0;",
+        "        endcase",
+        "    endfunction",
+        "",
+        f"    // graded step: ceil({GRADED_DOWN} * SIGMA / 16), and d below it steps down one code",
+        f"    function automatic logic [{MEAN_BITS - 1}:0] graded_down(input logic [5:0] code);",
+        "        case (code)",
+    ]
+    for code in range(CODES):
+        lines.append(f"            6'd{code}: return {MEAN_BITS}'d{down_limit(code)};")
+    lines += [
+        "            default: return '0;",
         "        endcase",
         "    endfunction",
         "endpackage",
@@ -31,19 +70,59 @@ def render():
     return "\n".join(lines)
 
 
+def parse(text):
+    """Up and down limits per code as the file holds them."""
+    up, down = {}, {}
+    for match in re.finditer(r"6'd(\d+): return \{([^}]*)\};", text):
+        values = [int(value) for value in re.findall(r"\d+'d(\d+)", match.group(2))]
+        up[int(match.group(1))] = values[::-1]
+    section = text.split("graded_down", 1)[1] if "graded_down" in text else ""
+    for match in re.finditer(r"6'd(\d+): return \d+'d(\d+);", section):
+        down[int(match.group(1))] = int(match.group(2))
+    return up, down
+
+
+def equivalence_errors(up, down):
+    """Every code and every 12-bit distance: the table compares against the 16 d products of the model."""
+    errors = []
+    for code in range(CODES):
+        sigma = int(SIGMA[code])
+        if code not in up or len(up[code]) != len(GRADED_UP) or code not in down:
+            errors.append(f"code {code}: limits missing")
+            continue
+        for step, (bound, limit) in enumerate(zip(GRADED_UP, up[code]), start=1):
+            if limit >= 1 << MEAN_BITS:
+                errors.append(f"up step {step} code {code}: {limit} does not fit {MEAN_BITS} bits")
+            apart = np.flatnonzero((DISTANCES > limit) != (16 * DISTANCES > bound * sigma))
+            if apart.size:
+                errors.append(f"up step {step} code {code}: limit {limit} differs from 16 d > {bound} s "
+                              f"at d = {int(apart[0])}")
+        apart = np.flatnonzero((DISTANCES < down[code]) != (16 * DISTANCES < GRADED_DOWN * sigma))
+        if apart.size:
+            errors.append(f"down code {code}: limit {down[code]} differs from 16 d < {GRADED_DOWN} s "
+                          f"at d = {int(apart[0])}")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--check", action="store_true", help="fail if the committed file differs")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the committed file differs or its limits disagree with the model's compares")
     parser.add_argument("--out", type=pathlib.Path, default=TARGET)
     args = parser.parse_args()
 
     text = render()
     if args.check:
         current = args.out.read_text() if args.out.exists() else ""
+        errors = equivalence_errors(*parse(current))
+        for error in errors[:10]:
+            print(f"FAIL {error}")
         if current != text:
             print(f"FAIL {args.out.name} is not what gen_sigma.py writes")
+        if errors or current != text:
             return 1
-        print(f"PASS {args.out.name} is current")
+        print(f"PASS {args.out.name} is current, graded limits equal the 16 d compares "
+              f"for {CODES} codes and {DISTANCES.size} distances")
         return 0
     args.out.write_text(text)
     return 0

@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import fixed  # noqa: E402
-from model.params import CODE_MAX, MEAN, SIGMA, VARIANCE, WEIGHT, Params  # noqa: E402
+from model.params import CODE_MAX, GRADED_DOWN, GRADED_UP, MEAN, SIGMA, VARIANCE, WEIGHT, Params  # noqa: E402
 
 HEIGHT, WIDTH = 8, 16
 
@@ -26,7 +26,7 @@ def random_params(rng, case):
 
 
 def random_records(rng, luma, params):
-    """Records whose means sit around the two match limits, with many ties and extremes."""
+    """Records whose means sit around the match limits and the graded-step limits, with many ties and extremes."""
     shape = luma.shape + (3,)
     x = 16 * luma[..., None].astype(np.int64)
     variance = rng.integers(0, 64, shape)
@@ -41,7 +41,17 @@ def random_records(rng, luma, params):
     scale = rng.choice([params.k1, params.k2, 8], shape) * sigma / 8.0
     distance = np.round(scale * rng.uniform(0.0, 1.6, shape)).astype(np.int64)
     distance += rng.integers(-1, 2, shape)
+
+    # or on either side of one of the graded-step limits
+    bounds = np.array(GRADED_UP + (GRADED_DOWN,))
+    bound = rng.choice(bounds, shape)
+    edge = np.where(bound == GRADED_DOWN, -(-GRADED_DOWN * sigma // 16) - rng.integers(0, 2, shape),
+                    bound * sigma // 16 + rng.integers(0, 2, shape))
+    distance = np.where(rng.random(shape) < 0.3, edge, distance)
+
+    # the sign that keeps the mean in range, where one does
     sign = rng.choice([-1, 1], shape)
+    sign = np.where(x + distance > 4095, -1, np.where(x - distance < 0, 1, sign))
     mean = np.clip(x + sign * distance, 0, 4095)
     far = rng.random(shape) < 0.1
     mean = np.where(far, rng.choice([0, 4095, 1, 4094], shape), mean)
@@ -77,8 +87,10 @@ def pack_record(record):
 def build(frames, seed):
     rng = np.random.default_rng(seed)
     stimulus, expected = [], []
+    limits_seen = set()
     counts = {"matched1": 0, "matched2": 0, "surround_only": 0, "unmatched": 0, "sudden": 0,
-              "ties": 0, "secondary": 0, "weight_max": 0, "variance_max": 0, "variance_min": 0}
+              "ties": 0, "secondary": 0, "weight_max": 0, "variance_max": 0, "variance_min": 0,
+              "step_down": 0, **{f"step{step}": 0 for step in range(7)}, "clip_high": 0, "clip_low": 0}
     for case in range(frames):
         params = random_params(rng, case)
         luma = random_luma(rng)
@@ -108,6 +120,25 @@ def build(frames, seed):
         counts["variance_min"] += int(((pre[..., VARIANCE] == 0) & (post[..., VARIANCE] == 0)).sum())
         counts["secondary"] += int(((matched >= 0) & (bk != post[..., 0, MEAN])).sum())
 
+        # graded variance step of the matched component, counted from the 16 d compares
+        chosen = np.maximum(matched, 0)[..., None]
+        code = np.take_along_axis(pre[..., VARIANCE], chosen, axis=-1)[..., 0]
+        gap = np.take_along_axis(distance, chosen, axis=-1)[..., 0]
+        spread = SIGMA[code]
+        step = sum((16 * gap > bound * spread).astype(np.int64) for bound in GRADED_UP)
+        step = np.where(16 * gap < GRADED_DOWN * spread, -1, step)
+        step = np.where(matched >= 0, step, -2)
+        counts["step_down"] += int((step == -1).sum())
+        for value in range(7):
+            counts[f"step{value}"] += int((step == value).sum())
+        counts["clip_high"] += int(((step > 0) & (code + step > CODE_MAX)).sum())
+        counts["clip_low"] += int(((step == -1) & (code == 0)).sum())
+        for limit_index, bound in enumerate(GRADED_UP + (GRADED_DOWN,)):
+            edge = -(-bound * spread // 16) - 1 if bound == GRADED_DOWN else bound * spread // 16
+            for side in (0, 1):
+                hit = (matched >= 0) & (gap == edge + side)
+                limits_seen.update((int(value), limit_index, side) for value in np.unique(code[hit]))
+
         for y in range(HEIGHT):
             for x_ in range(WIDTH):
                 word = params.k1
@@ -127,6 +158,8 @@ def build(frames, seed):
                 result = (result << 2) | code
                 result = (result << 1) | int(background[y, x_])
                 expected.append(result)
+
+    counts["graded_edges"] = len(limits_seen)
     return stimulus, expected, counts
 
 
@@ -151,6 +184,12 @@ def main():
     missing = [key for key, value in counts.items() if value == 0]
     if missing:
         print(f"FAIL vectors lack cases: {', '.join(missing)}")
+        return 1
+
+    # both sides of every graded limit of every code, on a matched component
+    edges = (CODE_MAX + 1) * (len(GRADED_UP) + 1) * 2
+    if counts["graded_edges"] != edges:
+        print(f"FAIL vectors reach {counts['graded_edges']} of {edges} graded-limit edges")
         return 1
     return 0
 

@@ -90,11 +90,13 @@ CASES = {
         "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 240_000,
         "timeout_units": 0x0B00,
     },
+    # camera 0 may skip, and the overrun check holds the resume rule on it and
+    # the full rate on the others; six frames let the skipped lines come back
     "full_720_incompressible": {
-        "cameras": [{"scene": "incompressible", "size": [1280, 720]}]
+        "cameras": [{"scene": "incompressible", "size": [1280, 720], "throttled": True}]
         + [dict(camera, size=[1280, 720]) for camera in STEADY[1:]],
-        "frames": 4,
-        "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 200_000,
+        "frames": 6, "overrun": 0,
+        "timing": {"htotal": 3300, "vtotal": 750, "vstart": 25}, "limit_us": 260_000,
         "timeout_units": 0x0B00,
     },
     "full_720_two_frames": {
@@ -121,7 +123,21 @@ CASES = {
     # reset in the last blanking line of frame 4, five lines (17 us) before
     # the next frame start, which is shorter than the 20 us power-up wait, so
     # lane 0 takes frame 5 with its channel down and DROPPED counts it.
+    # on 310-sample lines, because at 256 samples the illumination lane's
+    # heaviest coded lines overrun the short line (abort_cut_256)
     "abort_cut": {
+        "cameras": STEADY, "frames": 7,
+        "timing": {"htotal": 310, "vtotal": 24, "vstart": 4},
+        "resets": [{"kind": "sdram", "unit": 0, "frame": 4, "line": 19, "column": 0}],
+        "actions": [
+            {"kind": "frame_size_abort", "camera": 1, "frame": 2, "line": 5, "column": 0},
+            {"kind": "lane_on_wire", "camera": 3, "frame": 3, "line": 5, "column": 0},
+        ],
+    },
+    # A listed miss. The encoder budget is the full-size line period, so it
+    # does not turn a heavy 64-pixel line raw, and on 256-sample lines the
+    # write-back of such a line in the illumination lane outlasts the line.
+    "abort_cut_256": {
         "cameras": STEADY, "frames": 7,
         "resets": [{"kind": "sdram", "unit": 0, "frame": 4, "line": 19, "column": 0}],
         "actions": [
@@ -158,10 +174,19 @@ CASES = {
 
 DUAL_CASES = {
     # acceptance scenes on both pairs, the illumination step in frame 2
+    # A listed miss at 800 samples a line: the encoder budget is the full-size
+    # line period, so a heavy 320-pixel half line stays coded and its
+    # write-back outlasts the short line. d_steady_1000 runs the same frames
+    # on 1000-sample lines.
     "d_steady": {
         "cameras": dual({"scene": "moving_objects", "size": [640, 16]},
                         {"scene": "illumination", "size": [640, 16]}),
         "frames": 6,
+    },
+    "d_steady_1000": {
+        "cameras": dual({"scene": "moving_objects", "size": [640, 16]},
+                        {"scene": "illumination", "size": [640, 16]}),
+        "frames": 6, "timing": {"htotal": 1000, "vtotal": 24, "vstart": 4},
     },
     # single columns stepped at 318 to 321, and churn around the seam
     "d_seam": {

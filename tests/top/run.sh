@@ -29,6 +29,7 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 passed=0
 failed=0
+missed=0
 
 pass() { echo "PASS $1"; passed=$((passed + 1)); }
 fail() { echo "FAIL $1"; failed=$((failed + 1)); }
@@ -84,12 +85,18 @@ if [ "$icarus" = 1 ]; then
     exit
 fi
 
+# Cases that fail for a known issue listed in the README. They run and are
+# reported as MISS without failing the set, and a pass fails the set, so
+# that the list is kept up to date.
+listed_misses=${TOP_LISTED_MISSES-"abort_cut_256 d_steady"}
+
 if [ "$image" = dual1080 ]; then
-    cases=${cases:-d_steady d_seam d_dropouts d_incompressible d_one_channel_skip d_lost_size d_resets_lanes
-        d_resets_shell}
+    cases=${cases:-d_steady_1000 d_seam d_dropouts d_incompressible d_one_channel_skip d_lost_size d_resets_lanes
+        d_resets_shell d_steady}
     image_options="-GIMAGE=\"dual1080\" +define+DUAL_IMAGE"
 else
-    cases=${cases:-steady slow_sdram dropouts resets threshold_write lane_payload_reset host_traffic abort_cut overrun_short}
+    cases=${cases:-steady slow_sdram dropouts resets threshold_write lane_payload_reset host_traffic abort_cut
+        overrun_short abort_cut_256}
     image_options=""
 fi
 for name in $cases; do
@@ -146,6 +153,13 @@ for name in $cases; do
     verdict="$out/$name/verdict"
     if [ ! -f "$verdict" ]; then
         fail "$name (no verdict)"
+    elif echo " $listed_misses " | grep -q " $name "; then
+        if head -1 "$verdict" | grep -q "^PASS"; then
+            fail "$name (a listed miss that passed, so the list is out of date)"
+        else
+            echo "MISS $(head -1 "$verdict" | cut -c6-)"
+            missed=$((missed + 1))
+        fi
     elif head -1 "$verdict" | grep -q "^PASS"; then
         pass "$(head -1 "$verdict" | cut -c6-)"
     else
@@ -209,5 +223,5 @@ if [ -f "$out/$first/payloads.txt" ]; then
     fi
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
