@@ -20,7 +20,46 @@ hour.
 | `full_720`, 4 frames | 5928c1f, with the timeout of the short cases | 26.7 ms | 1,356 s | stopped by hand: every stream went down and up in every line, no payload |
 | `full_720`, 4 frames | 5928c1f, camera timeout 2.0 ms | 101.37 ms | 6,152 s | failed: `E_BUS` in the SDRAM model of channel 2 in camera frame 3, "write data is not driven" |
 | `full_720_two_frames`, 2 frames | 2c5c2fd and this case, board wrapper before the fix below | 69 ms | 4,423 s simulation, 16 min check | **pass**: 5,768 payloads all accounted for, every line table (720 of 720 lines) and slot equal to the model, no line skipped or stored raw |
-| `full_720`, 4 frames | a2cef3c | 112.8 ms when this was written | 6,840 s so far | still running: no SDRAM model or testbench error, past the 101.37 ms of the earlier stop, so the fixed wrapper holds there; not checked against the model |
+| `full_720`, 4 frames | a2cef3c | 112.8 ms when the run was cut off | 6,840 s | stopped with the session, no SDRAM model or testbench error up to there; not checked against the model |
+| `full_720`, 4 frames | f650144 | 136 ms | 8,962 s simulation (19.1 us/s), about 30 min check | **pass**: 11,536 payloads all accounted for, every line table (720 of 720 lines per lane) and slot equal to the model, no line skipped or stored raw |
+| `full_720_incompressible`, 4 frames | f650144, camera 0 incompressible | 136 ms | 8,960 s simulation, about 30 min check | first check failed on its own case: camera 0 was not marked as allowed to skip. Checked again on the same capture with the mark set: **pass**, lanes 1 to 3 skip nothing, lane 0 skips 719 lines in frame 3 |
+
+## Four frames of four cameras
+
+The four-frame run on f650144 passed every check, with the fixed board
+wrapper. Every lane learned its 720 lines in frame 0 and read them back
+in frames 1 to 3, with no skip, no raw line and no abandoned frame:
+
+    lane 2 frame 3 (camera frame 3): 720 masks, T 17, fg 343746, raw 0, learned 0, skipped 0
+    lane 2: table 720 of 720 lines valid and equal to the model, registers equal, DMA 5205464 words in 12952144 clocks
+    11536 payloads, all accounted for
+    PASS full_720
+
+The busiest channel, lane 2 on the illumination step, was busy in 12.95
+million of the 18.1 million SDRAM clocks of the run (71%).
+
+## The incompressible scene at full size
+
+`full_720_incompressible` puts the incompressible scene on camera 0 and
+sensor noise, the illumination step and drifting clocks on cameras 1 to 3.
+The run on f650144 (the encoder before its clock bound) stored frames 1
+and 2 of camera 0 coded, at about 2,100 to 2,280 words a line, and in
+frame 3 the write-back of line 0 was still open when line 1 ended, so
+lines 1 to 719 skipped:
+
+    lane 0 frame 3 (camera frame 3): 720 masks, T 17, fg 921600, raw 0, learned 0, skipped 719
+    lane 0: table 720 of 720 lines valid and equal to the model, registers equal, DMA 7965232 words in 15336734 clocks
+
+The statistics payload of that frame gives first skipped line 1 and resume
+line 1, LINES_SKIPPED reads 719, and the other three lanes skip nothing,
+complete every frame and match the model. The case as first written did
+not mark camera 0 as allowed to skip, so the checker rejected the skip;
+the check was run again on the same capture with the mark set, which is
+how the case now stands in `tests/top/cases.py`. Four frames end before
+the resume rule brings the skipped lines back, so the case now runs six
+frames with the overrun check of the short case `overrun_short` (the
+resume line passed over, every line written back in turn, the other lanes
+at the camera rate). That six-frame run has not been made.
 
 ## The SDRAM bus error
 

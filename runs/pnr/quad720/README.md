@@ -4,6 +4,36 @@ The latest runs come first. Every run below used nextpnr-ecp5 0.11.1 with
 `--85k --package CABGA756 --speed 8`, `constraints/board.lpf`, one thread
 and no option that lets a timing failure through.
 
+## Commit 85df126: stream ready from a register
+
+Four heap seeds on 85df126, which adds to 6228afa the lane's two-entry
+input buffer (its stream ready is now a flop), the DROPPED counters, the
+register file's settings copy, the registered MAC FIFO output, the same-bank
+assertion (simulation only) and the shell synthesized on its own. After
+packing it holds 76,777 TRELLIS_COMB (91.8%), 45,160 flip-flops and 172
+DP16KD.
+
+| Placer, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| heap 1 | 94.46 | 155.47 | 137.34 | 198.02 | 108.8 to 121.4 | 0 | 3,282 s | meets every clock |
+| heap 2 | 99.37 | 138.81 | 152.39 | 208.33 | 102.7 to 126.5 | 0 | 2,683 s | meets every clock |
+| heap 3 | 93.99 | 154.42 | 141.64 | 199.60 | 111.2 to 124.6 | 0 | 3,105 s | meets every clock |
+| heap 4 | 93.82 | 139.86 | 156.10 | 195.50 | 116.0 to 117.8 | 0 | 2,735 s | meets every clock |
+
+Every seed meets every clock with no hold violation, against two of four
+on 6228afa. The loop through the register slice is gone from the reports.
+The lane clock is now limited on three seeds by the read FIFO's block RAM
+in the SDRAM channel, read on the lane side into the decoder's prefetch
+buffer, which sits in the lane across the device:
+
+    clk_lane -> clk_lane: 10.66 ns, 6 logic levels, u_shell.g_sdram[0].u_channel -> g_quad.g_lane[0]
+        from u_shell.g_sdram[0].u_channel.u_dma.u_read_fifo.mem.0.2
+        to   g_quad.g_lane[0].u_lane.u_decoder.u_prefetch.mem.0.8$DPRAM_COMB1
+
+`placement_85df126_seed4.png` shows seed 4. The four runs ran side by
+side with other jobs on the machine, so the run times are not comparable
+with the earlier tables.
+
 ## Commit 6228afa: reset bridges kept apart
 
 The same eight runs on 6228afa, whose only change to the netlist is that
