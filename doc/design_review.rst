@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins.
 A second review of the plan added DR-11 to DR-14, and the project's own
-runs and a review of the built shell units added DR-15 onwards. Each finding below
+runs and a review of the built shell units added DR-15 onwards. DR-20 to
+DR-24 come from a review of the pair's shared line decisions and of the
+coded or raw choice by encoder clocks, which worked concrete cases through
+both: the pair held on every case worked except DR-23, and the choice
+failed on the two cases in DR-20 and DR-21. Each finding below
 has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The status column says what has been
 run, and ``open`` means the covering test or run does not exist yet.
@@ -65,7 +69,8 @@ run, and ``open`` means the covering test or run does not exist yet.
        write-back with an exact decode afterwards; top-level resets
      - Murphi models pass and nine seeded faults are caught; the lane
        testbench resets the lane in mid write-back and decodes exactly;
-       top-level reset case fails (README)
+       the top-level ``resets`` and ``abort_cut`` cases and the dual1080
+       ``d_resets_lanes`` and ``d_resets_shell`` cases pass
    * - DR-5
      - A 1280-pixel line that codes to 2,879 words is known raw only at
        its last pixel, and a single raw buffer is overrun by 503 words.
@@ -82,8 +87,8 @@ run, and ``open`` means the covering test or run does not exist yet.
      - critical
      - The seam link carries the differences of two columns each way.
      - dual1080 seam scene (a), masks equal to the whole-frame model
-     - model split check and the lane-pair testbench's seam_columns
-       case pass (``tests/pair``)
+     - model split check, the lane-pair testbench's seam_columns case
+       (``tests/pair``) and the dual1080 top-level ``d_seam`` case pass
    * - DR-7
      - A seam store updated at write-back is read after the update by
        the other lane.
@@ -93,7 +98,8 @@ run, and ``open`` means the covering test or run does not exist yet.
      - dual1080 seam scene (b) over many frames, masks and stored state
        equal to the model
      - seam_churn and seam_steps pass in the lane-pair testbench over
-       several frames, masks and stored state equal to the model
+       several frames, masks and stored state equal to the model, and
+       ``d_seam`` at the top level
    * - DR-8
      - A camera lost mid-line in dual1080 lets one lane commit a line
        that the other invalidates.
@@ -102,7 +108,11 @@ run, and ``open`` means the covering test or run does not exist yet.
        either lane resets both.
      - Murphi pair variant; dual1080 testbench cases for camera loss,
        a skip on one channel and a reset of each lane
-     - open: the left lane does not yet decide for both lanes
+     - the left lane decides every line for both; pair cases
+       throttle_left, throttle_right, camera_lost, failed_line,
+       reset_left, reset_right, channel_code2 and size_write pass
+       against the whole-frame model, and the dual1080 top-level cases
+       ``d_one_channel_skip``, ``d_lost_size`` and ``d_resets_lanes``
    * - DR-9
      - A dropout shorter than the timeout shifts every later line of the
        frame by one, and an uncut line overruns its slot.
@@ -119,8 +129,9 @@ run, and ``open`` means the covering test or run does not exist yet.
      - The plan carries its own count, and the read buffer is sized by
        flow control.
      - synthesis reports of EBR per unit in both images
-     - 34 EBR per lane and 172 of 208 in all after synthesis
-       (``runs/pnr/quad720``); dual1080 open
+     - 40 EBR per lane and 196 of 208 in quad720 after synthesis on
+       d95200a (34 before the graded variance tables), and 168 of 208 in
+       dual1080 on 53f0684 (``runs/pnr``)
    * - DR-11
      - With all lines raw in quad720, line 0 is still being written when
        line 1 ends, so lines 1 to 719 skip in every frame and never learn.
@@ -141,7 +152,8 @@ run, and ``open`` means the covering test or run does not exist yet.
        released on its own clock. A channel reset abandons the frame.
      - FIFO users' testbenches with a reset of each side in mid-traffic
        (``tests/rx``, ``tests/mac``, ``tests/sdram``); top-level resets
-     - unit testbenches pass; the top-level reset case fails (README)
+     - unit testbenches pass; the top-level ``resets`` case (each domain
+       alone in mid-traffic) and the dual1080 ``d_resets_shell`` case pass
    * - DR-13
      - A frame abandoned at line 300 leaves open which lines are
        committed, which masks are sent and whether the partial
@@ -194,10 +206,12 @@ run, and ``open`` means the covering test or run does not exist yet.
        floating-point model in 2.86% of pixels, against the 1% bar.
      - major
      - Rounding of the block mean, Tg and the noise term and reset levels
-       away from the operating point took it to 1.39%. The rest comes
-       from the variance-code law during the ramp before the step.
+       away from the operating point took it to 1.39%. A graded variance
+       step, the floating update in the code domain rounded to the
+       nearest code, took it to 0.683%.
      - ``runs/fixed_vs_float``
-     - open, two attempts recorded
+     - every scene under 1% with the graded step, which the RTL and the
+       model use by default since d95200a
    * - DR-19
      - The first full synthesis of quad720 needs 116% of the device's
        logic cells, because the state codec alone takes 13.7k LUTs per
@@ -208,3 +222,56 @@ run, and ``open`` means the covering test or run does not exist yet.
      - synthesis utilization per unit; full place and route
      - codec time-shared, lanes at about 14.3k LUT sites, the placed
        image at 92% of the logic cells (``runs/pnr/quad720``)
+   * - DR-20
+     - A 960-pixel line codes to 2,041 words with an encoder bound of
+       2,598 clocks, under the 2,602 budget, so it is stored coded. The
+       DMA starts a write burst only when all its words are queued, so
+       code 2 comes 203 to 404 lane clocks after the last word, and
+       2,839 clocks after the command, past the 2,666-clock line.
+     - major
+     - None yet. The bound should add the DMA's completion tail for the
+       line's word count, or the DMA should send the end of a line in
+       short bursts, and the 64-clock margin should be a measured figure.
+     - encoder word times replayed into the channel testbench; a lane run
+       with the real channel that fails a coded line completing after the
+       line period
+     - open
+   * - DR-21
+     - The bound assumes every word waits up to 32 pixels for its fill,
+       which gives up to 458 clocks of slack when long codes sit in the
+       last pixels. A 960-pixel line of 702 words that the encoder codes
+       in 2,394 clocks has a bound of 2,852 and goes raw at 2,160 words,
+       and a frame of such lines stored raw needs 4,320 words a line
+       against 3,951 SDRAM clocks.
+     - major
+     - None yet. Track the pixel at which each stream fills its current
+       word, and state the remaining slack.
+     - an adversarial line set with a check that a line the encoder codes
+       within the budget is not sent raw
+     - open
+   * - DR-22
+     - In a pair the read-ahead of line t + 4 follows the write-back of
+       line t in the same bank, so the DMA holds every read until code 2
+       of the write, against the specification's statement that the two
+       use different banks.
+     - minor
+     - None yet. A pair bank map that separates t and t + 4, or the
+       serialization stated and the read prefetch sized for it.
+     - pair testbench requiring no bank wait in steady frames
+     - open
+   * - DR-23
+     - A FRAME_SIZE write or a channel reset in the drain lines of a pair
+       does not give up the frame. The RTL completes it with the last two
+       lines skipped, and the split model refuses a clear at line H.
+     - minor
+     - None yet. The outcome of a clear in the drain lines is to be
+       specified and taken by the model.
+     - pair cases with a clear after the last line end
+     - open
+   * - DR-24
+     - The dual1080 line period was given as 2,667 lane clocks in the
+       rates table and 2,666 in the budget table.
+     - minor
+     - One figure, 2,666 (2,666.7 rounded down).
+     - none needed
+     - fixed

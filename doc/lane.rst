@@ -7,9 +7,9 @@ state of every pixel in its own SDRAM. It runs on the 90 MHz lane clock
 and works one column at a time in raster order, at most one column every
 two clocks. This document describes the lane's internal structure. The
 rules it implements are in ``specification.rst`` and its ports toward the
-shell in ``interface.rst``. Only the single-lane form (quad720) is built so
-far. The parameters ``PAIRED`` and ``RIGHT`` are there for the dual1080
-pair and stop the elaboration when set.
+shell in ``interface.rst``. The parameters ``PAIRED`` and ``RIGHT`` build the two
+lanes of a dual1080 pair, whose seam link, shared line decisions and
+one-line lag are described in ``pair.rst``.
 
 Column pipeline
 ---------------

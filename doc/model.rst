@@ -57,7 +57,8 @@ A frame in a lane
 3. Each line that was matched is decided in turn: passed over below the
    resume line, skipped from the first line the channel could not write
    back, otherwise written. A written line is coded or raw, whichever is
-   fewer words, and its entry is set.
+   fewer words, and raw also when the encoder's clock bound for the line
+   passes the line budget (``doc/codec.rst``), and its entry is set.
 4. The masks of the lines that are sent, the statistics payload fields
    and the stored form of every line are returned, and the decisions for
    the next frame are taken.

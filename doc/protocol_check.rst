@@ -381,7 +381,8 @@ Where the cases run
 ~~~~~~~~~~~~~~~~~~~
 
 Every case but 6 runs in the lane testbench (``tests/lane/run.sh``),
-checked against the model. Cases 1 and 2 are checked on every write-back
+checked against the model, and case 6 runs in the lane-pair testbench
+(``tests/pair/run.sh``) against the whole-frame model. Cases 1 and 2 are checked on every write-back
 by the bound checker ``tests/lane/protocol_assertions.sv``, and case 3 by
 the testbench at every completion code 2, against the DMA model's storage
 rather than the SDRAM pins. Each case fails when the situation it was
@@ -403,7 +404,7 @@ written for did not occur.
    * - 5
      - ``size_in_read``, ``lost_in_read``
    * - 6
-     - not run, the dual1080 pair is not built
+     - ``channel_code2`` in ``tests/pair``
    * - 7
      - ``bank_wait_9``, ``bank_wait_lost_9``
    * - 8

@@ -660,7 +660,7 @@ line and vertical blanking cannot be banked.
      - 27.6 Mpix/s
    * - dual1080
      - 2,200 samples, 29.63 us
-     - 2,667
+     - 2,666 (2,666.7, rounded down)
      - 960
      - 2.78
      - 32.4 Mpix/s
