@@ -248,8 +248,8 @@ A payload is never lost because its FIFO is full. ``pay_ready`` stays low
 until there is room, and the FIFO holds the longest payload the MAC takes
 (368 of 512 words). The lane holds its payloads in a FIFO of its own
 meanwhile and drops a mask line or statistics payload whole when that FIFO
-has no room for it. Those drops are not visible at the lane's ports and
-are not counted.
+has no room for it, because detection cannot wait. These drops are counted
+in FULL_DROPPED ``k``.
 
 .. list-table:: Payload header word
    :header-rows: 1
@@ -561,12 +561,19 @@ writes.
      - bits 15..0 payloads that lane k had started when its payload FIFO
        went into reset, 31..16 frame starts that lane k took while
        ``dma_up`` was low. Cleared only by the register file reset
+   * - 0x010C + 0x20 k
+     - FULL_DROPPED
+     - RO
+     - 0
+     - bits 15..0 mask lines and statistics payloads that lane k dropped
+       because its own payload FIFO had no room, 31..16 zero. Cleared
+       only by the register file reset
 
 Counters wrap. In dual1080 the lane-level registers of lanes 1 and 3
-mirror the pair decisions of lanes 0 and 2, except DROPPED, which counts
-at each lane's own ports in both images. FRAME_SIZE of lanes 1 and 3
-reads the left lane's value and ignores writes, and a write to FRAME_SIZE
-0 or 2 clears the line tables of both lanes of the pair. Undefined
+mirror the pair decisions of lanes 0 and 2, except DROPPED and
+FULL_DROPPED, which count at each lane's own ports in both images.
+FRAME_SIZE of lanes 1 and 3 reads the left lane's value and ignores
+writes, and a write to FRAME_SIZE 0 or 2 clears the line tables of both lanes of the pair. Undefined
 register bits read as zero and ignore writes. The read snapshot is taken
 5 to 7 lane clocks after the last address bit. The host must keep SCK high
 and low, CS setup and CS high each at least 22.2 ns, and hold MOSI 25 ns
@@ -582,6 +589,22 @@ start word on its stream port while its ``dma_up`` is low, which is the
 frame the lane takes and drops without any state. A lane reset or a MAC
 reset does not clear DROPPED, because those resets are what cut payloads
 and hold ``dma_up`` low.
+
+FULL_DROPPED is also counted on the lane clock. Each lane gives a
+one-clock pulse on its ``payload_full_drop`` output for every payload it
+drops for want of room, and the shell registers the pulses once before the
+counter. A mask line is dropped when the lane's FIFO has no room for the
+whole line at its first mask bit, and a statistics payload when there is
+no room for its 11 words as it is about to be written. The lane keeps 4 of
+its 512 words spare for this decision, because the FIFO level is seen a
+clock late. In dual1080 each lane of a pair counts its own half lines, and
+only the left lane can drop a statistics payload, since the right lane
+sends none.
+
+For example, at 1280 pixels a mask line takes 43 words, so the lane's
+FIFO holds 11 lines and the FIFO toward the MAC 11 more. A lane therefore
+rides out a stall of the MAC of about 22 lines (1 ms at 720p30) before
+FULL_DROPPED counts.
 
 Requests that meet
 ------------------

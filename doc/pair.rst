@@ -55,12 +55,16 @@ queues the flag.
 A lane holds a slot that would send a word while the other side has no
 room, and a slot that must take a flag until the flag is there. The link
 has one register stage each way, because the two lanes are placed apart.
-The receiver's room is registered too, and it counts the flags held, the
-words inside the flag unit and the word arriving, so at most three flags
-are held in a queue of four. A word already on the link when room falls
-still fits, because a lane issues a slot at most every other clock. The
-testbench checks the bound on every clock and reports the largest queue
-seen.
+The receiver's room counts the flags held, the words inside the flag unit
+and the word arriving. It is registered in the receiver and once more in
+``lane_pair``, so the sender's slot decision starts from a flop of its
+own. The sender therefore sees the count two clocks late, and up to two
+words it has not seen can be on the way, because a lane issues a slot at
+most every other clock. Room is given only while the count is at most
+one, so at most three flags are held in a queue of four. The lanes do not
+need more room than that, because a lane sends the flag of row ``s`` only
+after the other lane has taken the flag of row ``s - 2``. The testbench
+checks the bound on every clock and reports the largest queue seen.
 
 One-line lag
 ------------
@@ -244,7 +248,11 @@ The two lanes exchange one control word each way (``pair_link_t`` in
 
 Lines go in order in both lanes and the right lane holds one line at a
 time, so the left lane decides its held line only when the right lane's
-last report names that line. The right lane's ``writing`` flag comes back
+last report names that line. That row compare is registered, so a line is
+decided at the earliest two clocks after it moved into the held slot or
+after the right lane's report arrived. The pass-over test is a flag set
+when the line moves into the held slot and cleared by a table clear,
+which sets the resume line to 0. The right lane's ``writing`` flag comes back
 three clocks after a write decision leaves the left lane, so the left
 lane also counts a write it sent in the last two clocks as open.
 
@@ -342,11 +350,16 @@ fails the simulation when:
        write for a lane whose write-back is still open
    * - left lane
      - the right lane reports lines out of order, a line at or past
-       ``y - 1`` is decided, or a line would fill a buffer in use
+       ``y - 1`` is decided, a line would fill a buffer in use, or the
+       pass-over flag or the registered row match of the held line
+       differs from its compare
    * - both lanes
      - the other lane stops outside this lane's frame, a frame start
-       comes while the right lane is busy, or seam differences are left
-       over at the start of a frame after a complete one
+       comes while the right lane is busy, seam differences are left
+       over at the start of a frame after a complete one, the edge column
+       flag, the feed's seam position or its row limit differs from its
+       compare, or detection is fed a row past ``y - 2`` or a pixel not
+       yet released
 
 Instantiation
 -------------
@@ -434,10 +447,11 @@ Resources and timing
 
 ``tests/pair/timing.sh`` synthesizes ``lane_pair`` with ``MAX_WIDTH = 960``
 (``synth_ecp5``) and places and routes it out of context with
-``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1``
-at 120 MHz, as ``tests/lane/timing.sh`` does for one lane. The figures for
-the shared decisions below come from the same synthesis and place and route
-commands, with seeds 1 to 3 run side by side on one thread each.
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`` at
+120 MHz, as ``tests/lane/timing.sh`` does for one lane. ``SEED`` takes one
+placer seed or a list (``SEED="1 2 3"``), and each seed is placed on one
+thread, side by side, after a single synthesis. The figures for the shared
+decisions below come from the same synthesis and place and route commands.
 
 .. list-table:: Cells of the pair, flattened
    :header-rows: 1
@@ -458,6 +472,18 @@ commands, with seeds 1 to 3 run side by side on one thread each.
      - 20,518
      - 18,820
      - 3,658
+     - 66
+     - 28
+   * - 840d836, before the link registers
+     - 21,141
+     - 19,020
+     - 3,727
+     - 66
+     - 28
+   * - link registers and registered compares
+     - 21,106
+     - 19,037
+     - 3,720
      - 66
      - 28
 
@@ -497,9 +523,61 @@ the change. The quad720 lane keeps its 8,312 FF, 1,643 CCU2C, 34 EBR and
        1), the right lane's slot decision from the seam room and the
        camera loss into the decoder (seed 2), the right lane's feed into
        the seam difference take (seed 3)
+   * - 840d836, before the link registers
+     - 1, 2, 3
+     - 95.9, 91.6, 94.2 MHz
+     - the right lane's noise statistics, from the pixel column compare
+       through the scan handshake into ``scanning`` (seed 1), the right
+       lane's seam take through the left lane's room register into its
+       slot decision and the enable of ``seam_column`` (seeds 2 and 3)
+   * - link registers and registered compares
+     - 1, 2, 3
+     - 106.5, 105.3, 103.8 MHz
+     - the right lane's noise statistics, from the pixel column compare
+       into the block column enable (seed 1), the right lane's
+       ``line_learned`` through its slot decision into the read enable of
+       the column record memory (seeds 2 and 3)
 
-In the last run the window's comparator no longer shows. About three
-quarters of each of the three paths is routing. The pass-over compare can
-be made when the line moves into the held slot, as the tail test already
-is, but a table clear between the move and the decision changes the resume
-line, so that needs care. The pair does not yet meet the 120 MHz target.
+The same script gives less on 840d836 than in the last run above, which
+was made on earlier sources. On seeds 2 and 3 the right lane's slot
+decision was placed next to the left lane's room register, 36 columns
+away from the rest of the right lane::
+
+   routing  2.25  4.14 Net g_side[1].u_lane.draining_LUT4_D_Z[3] (50,30) -> (86,43)
+   logic    0.18  4.32 Source g_side[0].u_lane.g_seam.room_LUT4_B.F
+   routing  2.79  8.13 Net cam_lost_LUT4_C_1_Z_LUT4_Z_C[2] (86,42) -> (21,42)
+   1.67 ns logic, 9.25 ns routing                                  (seed 2)
+
+We therefore gave the seam room a second register in ``lane_pair`` and
+tightened the room rule to keep the bound of three flags (see the seam
+link above). The edge column test of the seam slot is a flop beside the
+column counters. The left lane's pass-over test is a flag set when the
+line moves into the held slot, and its row compare with the right lane's
+report is registered, which costs one clock per decision. The feed into
+detection keeps its seam position and row limit in flops that step with
+its counters, and its release and abandon-row compares a clock old. A
+simulation check compares every one of these flops with its compare, and
+each check was seen to fail once on a source with the flop altered, except
+the check that detection takes no row past ``y - 2``. With the feed gate
+forced open, none of the pair cases feeds such a row, so the gate itself is
+not exercised by ``tests/pair``.
+
+The pair gains 10% to 15% but still misses 120 MHz on all three seeds.
+The remaining paths are almost all routing (77% to 86% of 9.4 to 9.6 ns)
+across a lane that spans about 65 columns::
+
+   logic    0.18  4.94 Source g_side[1].u_lane.slot_go_LUT4_Z.F
+   routing  2.79  7.73 Net ... (81,47) -> (16,47)
+   logic    0.18  7.91 Source g_side[1].u_lane.slot_read_LUT4_Z.F
+   routing  1.33  9.24 Net g_side[1].u_lane.slot_read (16,47) -> (17,22)
+   setup    0.26  9.50 Source g_side[1].u_lane.u_column_records.memory.0.0.CEB
+   1.37 ns logic, 8.13 ns routing                                  (seed 2)
+
+The slot decision has four LUTs and drives the column memories, the
+decoder's record take, the input buffer and the counters, which sit at
+both ends of the lane. The next step is to read the column memories of a
+pair lane on every clock, which takes ``slot_go`` off their enables (the
+pipeline after them takes the read data on every clock already), but it
+was not tried. Seed 1 is limited inside ``detect``, from its pixel column
+compare into the input of the noise statistics, which the pair logic does
+not reach.

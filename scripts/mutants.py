@@ -12,6 +12,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -41,6 +42,8 @@ TARGETS = [
     ("rtl/shell/bt1120_rx.sv", "rx"),
     ("rtl/shell/eth_tx.sv", "mac"),
     ("constraints/board.lpf", "lpf"),
+    ("rtl/lane/lane_pair.sv", "pair"),
+    ("rtl/lane/pair_window.sv", "pair"),
 ]
 
 
@@ -115,37 +118,38 @@ def run(only):
     if not rows:
         print("no rows to run")
         return 1
-    caught = missed = 0
-    for row in rows:
-        work = ROOT / "build" / "mutants" / str(row["id"])
-        if work.exists():
-            shutil.rmtree(work)
-        shutil.copytree(ROOT, work, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
-        target = work / row["file"]
-        lines = target.read_text().splitlines(keepends=True)
-        hits = [i for i, text in enumerate(lines) if text.rstrip("\n") == row["line"]]
-        if len(hits) != 1:
-            print(f"MISSED row {row['id']}: line not found once in {row['file']}")
-            missed += 1
-            continue
-        faulty = apply(row["operator"], lines[hits[0]].rstrip("\n"))
-        if faulty is None:
-            print(f"MISSED row {row['id']}: operator {row['operator']} does not apply")
-            missed += 1
-            continue
-        lines[hits[0]] = faulty + "\n"
-        target.write_text("".join(lines))
-        result = subprocess.run([sys.executable, "scripts/run_tests.py", "--jobs", "1", row["check"]],
-                                cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                env={**__import__("os").environ, "BUILD_DIR": str(work / "build")})
-        if result.returncode != 0:
-            caught += 1
-            print(f"CAUGHT row {row['id']} by {row['check']}: {row['file']}: {row['operator']}")
-        else:
-            missed += 1
-            print(f"MISSED row {row['id']}: {row['check']} passed with {row['file']}: {faulty.strip()}")
+    # rows run side by side, each in its own copy
+    with ThreadPoolExecutor(max_workers=3) as pool:
+        verdicts = list(pool.map(run_row, rows))
+    for verdict in verdicts:
+        print(verdict)
+    caught = sum(verdict.startswith("CAUGHT") for verdict in verdicts)
+    missed = len(verdicts) - caught
     print(f"{caught} caught, {missed} missed")
     return 0 if missed == 0 else 1
+
+
+def run_row(row):
+    work = ROOT / "build" / "mutants" / str(row["id"])
+    if work.exists():
+        shutil.rmtree(work)
+    shutil.copytree(ROOT, work, ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
+    target = work / row["file"]
+    lines = target.read_text().splitlines(keepends=True)
+    hits = [i for i, text in enumerate(lines) if text.rstrip("\n") == row["line"]]
+    if len(hits) != 1:
+        return f"MISSED row {row['id']}: line not found once in {row['file']}"
+    faulty = apply(row["operator"], lines[hits[0]].rstrip("\n"))
+    if faulty is None:
+        return f"MISSED row {row['id']}: operator {row['operator']} does not apply"
+    lines[hits[0]] = faulty + "\n"
+    target.write_text("".join(lines))
+    result = subprocess.run([sys.executable, "scripts/run_tests.py", "--jobs", "1", row["check"]],
+                            cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            env={**__import__("os").environ, "BUILD_DIR": str(work / "build")})
+    if result.returncode != 0:
+        return f"CAUGHT row {row['id']} by {row['check']}: {row['file']}: {row['operator']}"
+    return f"MISSED row {row['id']}: {row['check']} passed with {row['file']}: {faulty.strip()}"
 
 
 def main():

@@ -59,6 +59,7 @@ module lane import lane_pkg::*; #(
     output logic [31:0] pay_data,
     output logic        pay_last,
     input  logic        pay_fifo_in_reset,
+    output logic        payload_full_drop,
 
     // status
     output logic [31:0] frames_done,
@@ -355,13 +356,27 @@ module lane import lane_pkg::*; #(
         logic       flag_in_valid, flag_out_valid, flag_out;
         logic [2:0] flag_count, flag_pending;
         logic [3:0] flag_queue;
+        logic       edge_column;
+
+        // The edge column test is kept in a flop beside the column counters, to take
+        // a 12-bit compare off the slot decision. Only slots in LINE read it.
+        always_ff @(posedge clk)
+            if (rst) edge_column <= RIGHT;
+            else if (state == LINE_START) edge_column <= RIGHT ? 1'b1 : frame_width == 12'd1;
+            else if (slot_go) edge_column <= RIGHT ? column == 12'hFFF : columns_left == 12'd2;
+
+`ifndef SYNTHESIS
+        always @(posedge clk)
+            if (!rst && state == LINE && edge_column != (RIGHT ? column == 0 : columns_left == 12'd1))
+                $error("lane: edge column flag %0d at column %0d", edge_column, column);
+`endif
 
         if (RIGHT) begin : g_right
-            assign seam_send = input_row && !at_line_end && word_pixel && column == 0;
-            assign seam_slot = !at_line_end && column == 0;
+            assign seam_send = input_row && !at_line_end && word_pixel && edge_column;
+            assign seam_slot = !at_line_end && edge_column;
             assign seam_take = seam_slot && !first_row && (input_row || extra_drain || draining);
         end else begin : g_left
-            assign seam_send = input_row && !at_line_end && word_pixel && columns_left == 12'd1;
+            assign seam_send = input_row && !at_line_end && word_pixel && edge_column;
             assign seam_slot = at_line_end;
             assign seam_take = seam_slot && input_row;
         end
@@ -370,13 +385,14 @@ module lane import lane_pkg::*; #(
         assign seam_out_valid = slot_go && seam_send;
         assign seam_out_data  = {slot_record[0], word_data[7:0]};
 
-        // Room is registered, and it counts the words inside the flag unit and the
-        // one arriving, so at most three flags are held. A word already on the link
-        // when room falls still fits, because slots are at least two clocks apart.
+        // Room counts the flags held, the words inside the flag unit and the one
+        // arriving. It reaches the sender through two registers, so up to two words
+        // it has not seen can be on the way (slots are at least two clocks apart).
+        // Room is therefore given only up to one counted flag, to hold at most three.
         logic room;
 
         always_ff @(posedge clk)
-            room <= !rst && flag_count + flag_pending + 3'(flag_in_valid) <= 3'd2;
+            room <= !rst && flag_count + flag_pending + 3'(flag_in_valid) <= 3'd1;
 
         assign seam_in_ready = room;
         assign flag_in_valid = seam_in_valid && !rst;
@@ -725,11 +741,12 @@ module lane import lane_pkg::*; #(
         // the right lane holds its half too, about a line later, while the next line
         // fills the third buffer. Lines go in order on both sides, so the line the right
         // lane last reported is the only one that can match.
-        logic        held_valid, held_raw, held_learned, held_tail, partner_held;
+        logic        held_valid, held_raw, held_learned, held_tail, held_pass, partner_held;
         logic [11:0] held_row, held_count, partner_row;
         logic [12:0] held_slot_row;
         logic [1:0]  held_buffer, write_sent;
         logic        partner_open, line_move, drop_line, drop_held;
+        logic        partner_match, partner_stale;
 
         // The right lane opens a write the clock after the decision reaches it, and its
         // writing flag is back two clocks after that, so a write just sent counts as open.
@@ -739,8 +756,8 @@ module lane import lane_pkg::*; #(
         // speed with no input behind them, so both wait for open write-backs, not skip.
         assign drain_wait      = held_tail && (wb_open || partner_open) && !skipping
                                  && !decide_pass && !writeback_blocked && dma_up && pair_in.up;
-        assign decide          = held_valid && partner_held && partner_row == held_row && !drain_wait;
-        assign decide_pass     = held_row < resume_line;
+        assign decide          = held_valid && partner_held && partner_match && !partner_stale && !drain_wait;
+        assign decide_pass     = held_pass;
         assign decide_skip     = !decide_pass && (skipping || wb_open || partner_open || writeback_blocked || !dma_up
                                                   || !pair_in.up || channel_drop || clear_request);
         assign decide_raw      = held_raw;
@@ -782,7 +799,19 @@ module lane import lane_pkg::*; #(
                     held_tail     <= 13'(match_row) + 13'd2 >= 13'(frame_height);
                 end else if (decide || drop_held)
                     held_valid <= 1'b0;
+
+                // A table clear sets the resume line to 0 at the next edge, so a
+                // line held across it is no longer passed over.
+                if (line_move) held_pass <= match_row < resume_line && !(channel_drop || clear_request);
+                else if (channel_drop || clear_request) held_pass <= 1'b0;
             end
+
+        // The row compare is a clock old, so a line is not decided in the clock
+        // after either row has moved.
+        always_ff @(posedge clk) begin
+            partner_match <= partner_row == held_row;
+            partner_stale <= rst || start_frame || pair_in.line_valid || line_move;
+        end
 
         always_ff @(posedge clk) write_sent <= rst ? 2'b00 : {write_sent[0], decide_write};
 
@@ -798,6 +827,10 @@ module lane import lane_pkg::*; #(
                     $error("lane: the next line would fill buffer %0d, which is in use", fill_next);
                 if (mixture_valid && (wb_open && fill_buffer == wb_buffer || held_valid && fill_buffer == held_buffer))
                     $error("lane: a record written into the held line of the write-back or of the waiting line");
+                if (held_valid && held_pass != (held_row < resume_line))
+                    $error("lane: pass-over flag %0d for line %0d with resume line %0d", held_pass, held_row, resume_line);
+                if (held_valid && partner_held && !partner_stale && partner_match != (partner_row == held_row))
+                    $error("lane: registered row match %0d for lines %0d and %0d", partner_match, held_row, partner_row);
             end
 `endif
     end else begin : g_decide_right
@@ -1558,32 +1591,61 @@ module lane import lane_pkg::*; #(
 
     if (PAIRED) begin : g_feed
         logic [11:0] feed_position, feed_rows;
-        logic        at_seam, seam_due, feed_open;
+        logic        at_seam, rows_open, rows_below, settled_before, released, seam_due, feed_open;
         logic [3:0]  ad_count;
         logic [7:0]  ad_queue [8];
 
         // Once the pair has stopped at line y, detection takes rows 0 to y - 2 and no
         // more, though the left lane may have released row y - 1 already.
-        assign feed_open  = !pair_settled || feed_rows < pair_rows;
+        assign feed_open  = !pair_settled || settled_before && rows_below;
         assign feed_done  = feed_position == 0 && feed_rows == pair_rows;
 
-        assign at_seam    = RIGHT ? feed_position < 12'd2 : feed_position >= frame_width;
-        assign seam_due   = at_seam && state != IDLE && feed_rows < frame_height;
+        assign seam_due   = at_seam && state != IDLE && rows_open;
         assign seam_feed  = seam_due && ad_count != 0 && !pixel_taken_last && feed_open;
-        assign pixel_take = !at_seam && pixel_out_valid && release_count != 0 && !pixel_taken_last && feed_open;
+        assign pixel_take = !at_seam && pixel_out_valid && released && !pixel_taken_last && feed_open;
         assign feed_idle  = feed_position == 0;
 
+        // The feed's compares are kept in flops. The seam position and the row limit
+        // step with the counters. The row and release compares are a clock old, which
+        // only matters in the clock after a take, when pixel_taken_last holds the feed
+        // anyway. The clock in which the pair settles waits, since pair_rows is new.
         always_ff @(posedge clk)
             if (rst || start_frame) begin
                 feed_position <= '0;
                 feed_rows     <= '0;
+                at_seam       <= RIGHT ? 1'b1 : width == 0;
+                rows_open     <= height != 0;
             end else if (pixel_take || seam_feed) begin
                 if (feed_position == frame_width + 12'd1) begin
                     feed_position <= '0;
                     feed_rows     <= feed_rows + 1'b1;
-                end else
+                    at_seam       <= RIGHT ? 1'b1 : frame_width == 0;
+                    rows_open     <= 12'(feed_rows + 1'b1) < frame_height;
+                end else begin
                     feed_position <= feed_position + 1'b1;
+                    at_seam       <= RIGHT ? 12'(feed_position + 1'b1) < 12'd2 : 12'(feed_position + 1'b1) >= frame_width;
+                end
             end
+
+        always_ff @(posedge clk) begin
+            rows_below     <= feed_rows < pair_rows;
+            settled_before <= pair_settled;
+            released       <= release_count != 0 && !rst && state != IDLE;
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge clk)
+            if (!rst && state != IDLE) begin
+                if (at_seam != (RIGHT ? feed_position < 12'd2 : feed_position >= frame_width))
+                    $error("lane: seam position flag %0d at feed position %0d", at_seam, feed_position);
+                if (rows_open != (feed_rows < frame_height))
+                    $error("lane: row limit flag %0d at feed row %0d", rows_open, feed_rows);
+                if ((pixel_take || seam_feed) && pair_settled && feed_rows >= pair_rows)
+                    $error("lane: detection fed row %0d past the pair's last row %0d", feed_rows, pair_rows);
+                if (pixel_take && release_count == 0)
+                    $error("lane: detection fed a pixel that was not released");
+            end
+`endif
 
         // The other lane's values run at most two rows ahead (four entries), and a
         // simulation check below fails if the eight entries ever overflow.
@@ -1840,6 +1902,22 @@ module lane import lane_pkg::*; #(
     // the left lane sends the statistics of a pair
     assign statistics_push = !RIGHT_SIDE && (statistics_first || (statistics_index != 0 && statistics_index != 4'(STATISTICS_WORDS)))
                              && (statistics_first ? room_statistics : statistics_keep);
+
+    // payloads dropped for want of room, a pulse each
+    logic line_full, statistics_full;
+
+    assign line_full       = mask_valid && mask_column == 0 && !room_line;
+    assign statistics_full = !RIGHT_SIDE && statistics_first && !room_statistics;
+
+    always_ff @(posedge clk)
+        payload_full_drop <= !rst && (line_full || statistics_full);
+
+`ifndef SYNTHESIS
+    // a drop of each kind in one clock would be counted once
+    always @(posedge clk)
+        if (!rst && mask_valid && mask_column == 0 && statistics_first)
+            $error("lane: a mask line starts in the clock of the statistics header");
+`endif
 
     // one writer at a time: headers, mask words or the statistics
     always_comb begin

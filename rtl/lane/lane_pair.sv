@@ -54,6 +54,7 @@ module lane_pair import lane_pkg::*; #(
     output logic [31:0] pay_data [2],
     output logic [1:0]  pay_last,
     input  logic [1:0]  pay_fifo_in_reset,
+    output logic [1:0]  payload_full_drop,
 
     // status
     output logic [31:0] frames_done [2],
@@ -76,7 +77,7 @@ module lane_pair import lane_pkg::*; #(
 
     assign half_width = {1'b0, width[11:1]};
 
-    logic [1:0]  seam_valid, seam_ready;
+    logic [1:0]  seam_valid, seam_ready, seam_room;
     logic [31:0] seam_data [2];
     logic [1:0]  lane_valid, lane_ready;
     logic [9:0]  lane_data [2];
@@ -95,7 +96,10 @@ module lane_pair import lane_pkg::*; #(
     logic [47:0]  counts_data [2], counts_link_data [2];
     pair_link_t   control [2], control_link [2];
 
+    // The seam room is registered in the receiving lane and once more here, so
+    // the sender's slot decision starts from a flop near it.
     always_ff @(posedge clk) begin
+        seam_room         <= pair_reset ? 2'b00 : seam_ready;
         link_valid        <= pair_reset ? 2'b00 : seam_valid;
         link_data         <= seam_data;
         ad_link_valid     <= pair_reset ? 2'b00 : ad_valid;
@@ -173,6 +177,7 @@ module lane_pair import lane_pkg::*; #(
             .pay_data(pay_data[side]),
             .pay_last(pay_last[side]),
             .pay_fifo_in_reset(pay_fifo_in_reset[side]),
+            .payload_full_drop(payload_full_drop[side]),
             .frames_done(frames_done[side]),
             .frames_abandoned(frames_abandoned[side]),
             .lines_skipped(lines_skipped[side]),
@@ -184,7 +189,7 @@ module lane_pair import lane_pkg::*; #(
             .event_abandoned(event_abandoned[side]),
             .event_skip(event_skip[side]),
             .seam_out_valid(seam_valid[side]),
-            .seam_out_ready(seam_ready[1 - side]),
+            .seam_out_ready(seam_room[1 - side]),
             .seam_out_data(seam_data[side]),
             .seam_in_valid(link_valid[1 - side]),
             .seam_in_ready(seam_ready[side]),

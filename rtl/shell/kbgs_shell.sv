@@ -94,6 +94,7 @@ module kbgs_shell #(
     input  logic [3:0][31:0] pay_data,
     input  logic [3:0]       pay_last,
     output logic [3:0]       pay_fifo_in_reset,
+    input  logic [3:0]       payload_full_drop,
 
     output logic [3:0][11:0] cfg_width,
     output logic [3:0][11:0] cfg_height,
@@ -129,6 +130,7 @@ module kbgs_shell #(
     logic [15:0]      eth_tx_dropped, eth_tx_bad;
     logic [3:0][15:0] payload_cut;
     logic [3:0]       frame_start_down;
+    logic [3:0]       full_drop;
 
     spi_regs #(.VERSION(VERSION)) u_regs (
         .clk                   (clk_lane),
@@ -178,6 +180,7 @@ module kbgs_shell #(
         .dma_busy,
         .payload_cut,
         .frame_start_down,
+        .full_drop,
         .eth_tx_frames,
         .eth_tx_dropped,
         .eth_tx_bad,
@@ -310,6 +313,11 @@ module kbgs_shell #(
     always_ff @(posedge clk_lane or posedge rst_regfile)
         if (rst_regfile) frame_start_down <= '0;
         else             frame_start_down <= start_taken & ~dma_up;
+
+    // payloads dropped at a full lane FIFO, counted in the register file
+    always_ff @(posedge clk_lane or posedge rst_regfile)
+        if (rst_regfile) full_drop <= '0;
+        else             full_drop <= payload_full_drop;
 
     // SDRAM channels
     for (genvar k = 0; k < 4; k++) begin : g_sdram

@@ -65,6 +65,7 @@ module spi_regs #(
     input  logic [3:0][31:0] dma_busy,
     input  logic [3:0][15:0] payload_cut,
     input  logic [3:0]       frame_start_down,
+    input  logic [3:0]       full_drop,
 
     input  logic [31:0]      eth_tx_frames,
     input  logic [15:0]      eth_tx_dropped,
@@ -100,7 +101,7 @@ module spi_regs #(
     // per lane k at 0x0100 + 0x20 k + offset
     localparam logic [4:0] L_FRAME_SIZE    = 5'h00;
     localparam logic [4:0] L_RX_CONTROL    = 5'h01;
-    localparam logic [4:0] L_DROPPED       = 5'h0B;
+    localparam logic [4:0] L_FULL_DROPPED  = 5'h0C;
 
     // serial port
     logic [15:0] address;
@@ -281,6 +282,15 @@ module spi_regs #(
             for (int k = 0; k < 4; k++)
                 if (frame_start_down[k]) frames_down[k] <= frames_down[k] + 1'b1;
 
+    // payloads dropped at a full lane FIFO
+    logic [3:0][15:0] full_dropped;
+
+    always_ff @(posedge clk)
+        if (rst) full_dropped <= '0;
+        else
+            for (int k = 0; k < 4; k++)
+                if (full_drop[k]) full_dropped[k] <= full_dropped[k] + 1'b1;
+
     // Copy of the settings for reads
     // Settings change only by a write, and a read never overlaps one, so
     // they are read from this copy instead of through the AND-OR below. The
@@ -368,7 +378,7 @@ module spi_regs #(
 
     // readable status
     localparam int GLOBALS = 9;
-    localparam int OFFSETS = int'(L_DROPPED) - 1;
+    localparam int OFFSETS = int'(L_FULL_DROPPED) - 1;
 
     // listed last to first, so entry i of global_source is register i
     function automatic logic [15:0] global_address(input int i);
@@ -385,7 +395,7 @@ module spi_regs #(
         endcase
     endfunction
 
-    // lane status at offsets 2 to 11
+    // lane status at offsets 2 to 12
     function automatic logic [4:0] lane_offset(input int r);
         return 5'(r + 2);
     endfunction
@@ -406,6 +416,7 @@ module spi_regs #(
 
     for (genvar k = 0; k < 4; k++) begin : g_source
         assign lane_source[32*OFFSETS*k +: 32*OFFSETS] = {
+            {16'h0, full_dropped[k]},
             {frames_down[k], payload_cut[k]},
             dma_busy[k],
             dma_words[k],

@@ -168,6 +168,7 @@ module kbgs_top #(
     logic [3:0][31:0] dma_cmd_data, dma_wr_data, dma_rd_data;
     logic [3:0][1:0]  dma_done_code;
     logic [3:0]       pay_valid, pay_ready, pay_last, pay_fifo_in_reset;
+    logic [3:0]       payload_full_drop;
     logic [3:0][31:0] pay_data;
     logic [3:0][11:0] cfg_width, cfg_height;
     logic [3:0]       cfg_frame_size_write;
@@ -239,6 +240,7 @@ module kbgs_top #(
                 .pay_data          (pay_data[k]),
                 .pay_last          (pay_last[k]),
                 .pay_fifo_in_reset (pay_fifo_in_reset[k]),
+                .payload_full_drop (payload_full_drop[k]),
                 .frames_done       (status_frames_done[k]),
                 .frames_abandoned  (status_frames_abandoned[k]),
                 .lines_skipped     (status_lines_skipped[k]),
@@ -359,6 +361,7 @@ module kbgs_top #(
                 .pay_data          (pay_data_pair),
                 .pay_last          (pay_last[LEFT +: 2]),
                 .pay_fifo_in_reset (pay_fifo_in_reset[LEFT +: 2]),
+                .payload_full_drop (payload_full_drop[LEFT +: 2]),
                 .frames_done,
                 .frames_abandoned,
                 .lines_skipped,

@@ -63,10 +63,14 @@ def read_events(directory):
         fields = line.split()
         if line.startswith("read waits "):
             seen["read_wait"] = int(fields[2])
+        elif line.startswith("full drops "):
+            seen["full_drop"] = int(fields[2])
         elif fields and fields[0] == "seen":
             seen[fields[1]] = int(fields[2])
     if "read_wait" not in seen:
         raise Mismatch("events.txt has no read-wait count")
+    if "full_drop" not in seen:
+        raise Mismatch("events.txt has no count of full-FIFO drops")
     return seen
 
 
@@ -112,7 +116,16 @@ def new_lane(width, height, previous=None):
     return lane
 
 
-def check(directory, corrupt=False, corrupt_resume=False):
+def lose_mask(payloads):
+    """The bad input for the drop count: the first captured mask line goes missing."""
+    for index, words in enumerate(payloads):
+        if isinstance(words, list) and payload_kind(words) == MASK_PAYLOAD:
+            del payloads[index]
+            return
+    raise Mismatch("no mask payload to take out")
+
+
+def check(directory, corrupt=False, corrupt_resume=False, corrupt_drop=False):
     case = json.loads((directory / "case.json").read_text())
     videos = {path.stem[len("video_"):]: np.load(path) for path in directory.glob("video_*.npy")}
     payloads = read_payloads(directory / "payloads.txt")
@@ -127,16 +140,21 @@ def check(directory, corrupt=False, corrupt_resume=False):
                 break
     if corrupt_resume:
         skip_resume_line(payloads)
+    if corrupt_drop:
+        lose_mask(payloads)
 
     lane = None
     position = 0
     frames = {"done": 0, "abandoned": 0}
-    seen = {"skip": 0, "pass": 0, "raw": 0, "abandon": 0, "cut": 0, "resume_written": 0, "resume_return": 0}
+    seen = {"skip": 0, "pass": 0, "raw": 0, "abandon": 0, "cut": 0, "resume_written": 0, "resume_return": 0,
+            "full_statistics": 0}
+    full_lines = 0
     seen.update(read_events(directory))
     summary = []
 
     def take_masks(frame_number):
-        """Mask payloads up to the statistics, and how many a payload FIFO reset may have cut."""
+        """Mask payloads up to the statistics, or up to the next frame's masks when the
+        statistics were dropped, and how many a payload FIFO reset may have cut."""
         nonlocal position
         taken, cut = [], 0
         while position < len(payloads) and payloads[position] is not None \
@@ -147,7 +165,7 @@ def check(directory, corrupt=False, corrupt_resume=False):
                 continue
             words = payloads[position]
             if words[1] >> 16 != frame_number:
-                raise Mismatch(f"mask payload for frame {words[1] >> 16} while frame {frame_number} runs")
+                break
             taken.append(words)
             position += 1
         return taken, cut
@@ -179,17 +197,22 @@ def check(directory, corrupt=False, corrupt_resume=False):
 
         taken, cut = take_masks(frame_number)
         seen["cut"] += cut
-        if position >= len(payloads) or payloads[position] is None \
-                or payload_kind(payloads[position]) != STATISTICS_PAYLOAD:
-            raise Mismatch(f"{label}: no statistics payload after {len(taken)} mask lines")
-        statistics = payloads[position]
-        position += 1
-        if len(statistics) != 11:
-            raise Mismatch(f"{label}: statistics payload of {len(statistics)} words")
+        # A statistics payload that is not there must have been dropped at the lane's
+        # full FIFO, which the pulse count below settles. The frame is then replayed
+        # without a skip.
+        statistics = None
+        if position < len(payloads) and isinstance(payloads[position], list) \
+                and payload_kind(payloads[position]) == STATISTICS_PAYLOAD:
+            statistics = payloads[position]
+            position += 1
+            if len(statistics) != 11:
+                raise Mismatch(f"{label}: statistics payload of {len(statistics)} words")
+        else:
+            seen["full_statistics"] += 1
 
         # skip_from is the lane's own, and must be one the decision rule allows: a throttled
         # channel, or a line decided after a table clear gave the frame up
-        first_skipped = statistics[10] >> 16
+        first_skipped = NO_LINE if statistics is None else statistics[10] >> 16
         skip_from = None if first_skipped == NO_LINE else first_skipped
         if skip_from is not None:
             cleared = frame["clear_at"] is not None and skip_from >= frame["clear_at"] - 2
@@ -206,17 +229,20 @@ def check(directory, corrupt=False, corrupt_resume=False):
         result = lane.run_frame(luma, skip_from=skip_from, abandon_at=frame["abandon_at"],
                                 clear_at=frame["clear_at"])
 
-        # a payload cut by a payload FIFO reset is lost whole, and nothing else is
+        # A payload cut by a payload FIFO reset is lost whole, and the other lines missing
+        # were dropped at the lane's full FIFO.
         expected_lines = sorted(result.masks)
         got_lines = [words[1] & 0xFFFF for words in taken]
         lost = [line for line in expected_lines if line not in got_lines]
-        if [line for line in expected_lines if line in got_lines] != got_lines or len(lost) != cut:
+        if [line for line in expected_lines if line in got_lines] != got_lines or len(lost) < cut:
             raise Mismatch(f"{label}: mask lines {got_lines}, expected {expected_lines} with {cut} cut")
+        full_lines += len(lost) - cut
         for words, line in zip(taken, got_lines):
             compare_words(f"{label} mask line {line}", words,
                           mask_payload(frame_number, line, 0, result.masks[line], lane_id, camera))
-        compare_words(f"{label} statistics", statistics, statistics_payload(result.stats, lane_id, camera),
-                      STATISTICS_FIELDS)
+        if statistics is not None:
+            compare_words(f"{label} statistics", statistics, statistics_payload(result.stats, lane_id, camera),
+                          STATISTICS_FIELDS)
 
         stats = result.stats
         if resume_before > 0 and resume_before in result.written:
@@ -228,13 +254,25 @@ def check(directory, corrupt=False, corrupt_resume=False):
         seen["pass"] += stats["lines_passed"]
         seen["raw"] += stats["lines_raw"]
         seen["abandon"] += int(stats["abandoned"])
-        summary.append(f"{label}: {len(taken)} masks, T {stats['threshold_used']}, fg {stats['foreground']}, "
+        summary.append(f"{label}: {len(taken)} masks" + ("" if statistics is not None else ", no statistics")
+                       + f", T {stats['threshold_used']}, fg {stats['foreground']}, "
                        f"raw {stats['lines_raw']}, learned {stats['lines_learned']}, skipped "
                        f"{stats['lines_skipped']}, passed {stats['lines_passed']}, resume {stats['resume_line']}"
                        + (f", given up at {stats['lines_completed']}" if stats["abandoned"] else ""))
 
     if position != len(payloads):
         raise Mismatch(f"{len(payloads) - position} payloads left over after the last frame")
+
+    # every payload missing for want of room is one pulse of the lane, exactly
+    dropped = full_lines + seen["full_statistics"]
+    if dropped != seen["full_drop"]:
+        raise Mismatch(f"{dropped} payloads missing from the capture ({full_lines} mask lines, "
+                       f"{seen['full_statistics']} statistics), the lane reported {seen['full_drop']} full-FIFO drops")
+    if dropped and "full_drop" not in case["expect"]:
+        raise Mismatch(f"{dropped} payloads dropped at a full FIFO in a case that does not fill it")
+    if dropped:
+        summary.append(f"full-FIFO drops: {full_lines} mask lines and {seen['full_statistics']} statistics, "
+                       f"equal to the lane's {seen['full_drop']} pulses")
 
     # line table and slots against the model's store
     store = lane.store
@@ -273,12 +311,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", type=pathlib.Path)
     parser.add_argument("--corrupt", action="store_true", help="flip one captured mask bit first")
+    parser.add_argument("--corrupt-drop", action="store_true", help="take the first captured mask line out first")
     parser.add_argument("--corrupt-resume", action="store_true",
                         help="report a skipped resume line in the first frame that skips behind one")
     args = parser.parse_args()
     name = args.case.name
     try:
-        summary = check(args.case, args.corrupt, args.corrupt_resume)
+        summary = check(args.case, args.corrupt, args.corrupt_resume, args.corrupt_drop)
     except (Mismatch, OSError, ValueError, KeyError) as error:
         print(f"FAIL {name}: {error}")
         return 1

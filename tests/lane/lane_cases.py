@@ -68,6 +68,15 @@ CASES = {
         "scene": "moving_objects", "size": (64, 16), "frames": 4, "stall": 0, "pay_stall": 85,
         "events": [{"frame": 1, "line": 9, "column": 2, "kind": "mac"}], "expect": ["cut"],
     },
+    # pay_ready low from frame 1 to frame 4 fills the lane's own payload FIFO, which holds 22
+    # mask lines of 23 words at this width. Most of frame 2 and all of frame 3 are dropped,
+    # and once no line fits, the 11 words of a statistics payload soon do not fit either.
+    "payload_full": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 10, "pay_stall": 10,
+        "events": [{"frame": 1, "line": 0, "column": 0, "kind": "pay_ready", "ready": 0},
+                   {"frame": 4, "line": 0, "column": 0, "kind": "pay_ready", "ready": 1}],
+        "expect": ["full_drop", "full_statistics"],
+    },
     "channel_reset": {
         "scene": "moving_objects", "size": (64, 16), "frames": 6, "stall": 10, "pay_stall": 10,
         "events": [{"frame": 2, "line": 8, "column": 30, "kind": "channel"}],
@@ -225,6 +234,8 @@ def frame_program(luma, events=None, blanking=1):
                 lines.append(f"H {HOLDS[event['hold']]} -1 0")
             elif kind == "until":
                 lines.append(f"U {event['until']} {event['target']} {event.get('delay', 0)}")
+            elif kind == "pay_ready":
+                lines.append(f"P {event['ready']}")
             elif kind == "pause":
                 lines.append(f"h {event['clocks']}")
             else:

@@ -29,6 +29,7 @@ module lane_tb;
     logic [31:0] frames_done, frames_abandoned, lines_skipped, lines_passed, lines_raw, lines_learned;
     logic [7:0]  threshold_now;
     logic        event_done, event_abandoned, event_skip;
+    logic        payload_full_drop;
 
     lane #(.LANE(1), .CAMERA(2), .MAX_WIDTH(MAX_WIDTH), .MAX_HEIGHT(MAX_HEIGHT)) u_lane (
         .clk,
@@ -69,6 +70,7 @@ module lane_tb;
         .pay_data,
         .pay_last,
         .pay_fifo_in_reset,
+        .payload_full_drop,
         .frames_done,
         .frames_abandoned,
         .lines_skipped,
@@ -236,10 +238,10 @@ module lane_tb;
     // payload capture: the shell FIFO keeps whole payloads only
     int          capture;
     logic [31:0] payload [$];
-    logic        pay_reset_seen = 1'b0;
+    logic        pay_reset_seen = 1'b0, pay_held = 1'b0;
 
     always @(posedge clk) begin
-        pay_ready <= !pay_fifo_in_reset && $urandom_range(99) >= pay_stall_percent;
+        pay_ready <= !pay_fifo_in_reset && !pay_held && $urandom_range(99) >= pay_stall_percent;
         if (pay_fifo_in_reset && !pay_reset_seen) begin
             if (payload.size() != 0) $fwrite(capture, "m cut\n");
             else $fwrite(capture, "m\n");
@@ -256,6 +258,10 @@ module lane_tb;
             end
         end
     end
+
+    // payloads the lane reports dropped at its full FIFO
+    int full_drops = 0;
+    always @(posedge clk) if (payload_full_drop) full_drops++;
 
     // program
     int    program_file, log_file;
@@ -491,6 +497,11 @@ module lane_tb;
                     u_dma.write_period    = second;
                     u_dma.words_per_clock = third;
                 end
+                "P": begin
+                    void'($fscanf(program_file, "%d", value));
+                    pay_held = value == 0;
+                    $fwrite(log_file, "pay_ready %s at %0d\n", pay_held ? "held low" : "released", cycle);
+                end
                 "H": begin
                     void'($fscanf(program_file, "%s %d %d", kind, value, second));
                     set_hold(kind, value, second);
@@ -510,6 +521,7 @@ module lane_tb;
         wait_quiet();
         $fwrite(log_file, "read waits %0d\n", read_waits);
         $fwrite(log_file, "seen codes_checked %0d\n", codes_checked);
+        $fwrite(log_file, "full drops %0d\n", full_drops);
         $fwrite(log_file, "seen match_unfinished %0d\n", match_unfinished);
         $fwrite(log_file, "seen drain_wait %0d\n", drain_waits);
         $fwrite(log_file, "seen bank_wait %0d\n", u_dma.bank_waits);

@@ -76,6 +76,8 @@ for case_dir in "$out"/cases/*/; do
     seed=$((seed + 1))
 done
 expect_fail lane_check_negative "FAIL steady_64x16: .*mask line" python3 tests/lane/check_lane.py --corrupt "$out/cases/steady_64x16"
+expect_fail lane_full_drop_negative "FAIL payload_full: .*payloads missing from the capture" \
+    python3 tests/lane/check_lane.py --corrupt-drop "$out/cases/payload_full"
 
 # planted faults that the testbench's own checks must report
 registers=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['registers'])" "$out/cases/steady_64x16/case.json")

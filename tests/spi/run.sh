@@ -76,6 +76,7 @@ expect_fail tb_spi_regs_xcheck_planted "unknown output" vvp -n "$build/tb_spi_re
 expect_fail tb_spi_regs_late_miso "MISO changed" "$build/obj_tb_spi_regs/tb_spi_regs" +miso_delay=25
 expect_fail tb_spi_regs_planted "ID reset at 0000" "$build/obj_tb_spi_regs/tb_spi_regs" +plant_reset_value
 expect_fail tb_spi_regs_frames_down "DROPPED 2 after pulses" "$build/obj_tb_spi_regs/tb_spi_regs" +plant_frames_down
+expect_fail tb_spi_regs_full_dropped "FULL_DROPPED 1 after pulses" "$build/obj_tb_spi_regs/tb_spi_regs" +plant_full_dropped
 
 if [ "$failed" -ne 0 ]; then
     echo "FAIL tests/spi"

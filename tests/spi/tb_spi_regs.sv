@@ -31,6 +31,7 @@ module tb_spi_regs;
     logic [3:0][7:0]  threshold_now;
     logic [3:0][15:0] payload_cut;
     logic [3:0]       frame_start_down = '0;
+    logic [3:0]       full_drop = '0;
     logic [31:0]      eth_tx_frames = 32'h7100_0001, eth_rx_good = 32'h7300_0003, eth_rx_bad = 32'h7400_0004;
     logic [15:0]      eth_tx_dropped = 16'h7202, eth_tx_bad = 16'h72B2;
 
@@ -157,7 +158,7 @@ module tb_spi_regs;
 
     // checks
     int failures = 0;
-    bit plant_reset_value = 1'b0, plant_frames_down = 1'b0;
+    bit plant_reset_value = 1'b0, plant_frames_down = 1'b0, plant_full_dropped = 1'b0;
 
     function automatic void fail(input string message);
         failures++;
@@ -225,6 +226,7 @@ module tb_spi_regs;
                 if (r != 8) add(base + 16'(r), {8'h10 + 8'(k), 24'(r)}, 32'h0, RO, $sformatf("lane %0d status %0d", k, r));
             add(base + 8, {24'h0, 8'h50 + 8'(k)}, 32'h0, RO, $sformatf("THRESHOLD_NOW %0d", k));
             add(base + 11, {16'h0, 16'h2C00 + 16'(k)}, 32'h0, RO, $sformatf("DROPPED %0d", k));
+            add(base + 12, 32'h0, 32'h0, RO, $sformatf("FULL_DROPPED %0d", k));
         end
     endfunction
 
@@ -250,7 +252,7 @@ module tb_spi_regs;
     task automatic test_access();
         logic [523:0] earlier;
         logic [15:0]  unlisted [$] = '{16'h0005, 16'h0007, 16'h0015, 16'h001F, 16'h0024, 16'h00FF,
-                                       16'h010C, 16'h011F, 16'h0180, 16'h0200, 16'h8002, 16'hFFFF};
+                                       16'h010D, 16'h011F, 16'h0180, 16'h0200, 16'h8002, 16'hFFFF};
         $display("%t access types", $realtime);
         foreach (table_[i]) begin
             register_t r = table_[i];
@@ -453,6 +455,38 @@ module tb_spi_regs;
             fail("frames-down pattern");
     endtask
 
+    // Payloads dropped at a full lane FIFO, counted per lane. Lane 3 is then held
+    // high for 65,538 clocks, so its 16-bit count wraps past the one pulse before to 3.
+    int full_dropped [4] = '{0, 0, 0, 0};
+
+    task automatic pulse_full_drop(input logic [3:0] lanes, input int clocks);
+        @(negedge clk) full_drop = lanes;
+        repeat (clocks) @(negedge clk);
+        full_drop = '0;
+        foreach (full_dropped[k]) if (lanes[k]) full_dropped[k] += clocks;
+    endtask
+
+    task automatic check_full_dropped(input string what);
+        foreach (full_dropped[k])
+            expect_read(16'h010C + 16'(32 * k),
+                        32'(16'(full_dropped[k] + ((plant_full_dropped && k == 1) ? 1 : 0))),
+                        $sformatf("FULL_DROPPED %0d %s", k, what));
+    endtask
+
+    task automatic test_full_dropped();
+        $display("%t payloads dropped at a full lane FIFO", $realtime);
+        pulse_full_drop(4'b1000, 1);
+        pulse_full_drop(4'b0011, 1);
+        pulse_full_drop(4'b0110, 3);
+        for (int n = 0; n < 4; n++) pulse_full_drop(4'b0001, 1);
+        check_full_dropped("after pulses");
+        if (full_dropped[0] != 5 || full_dropped[1] != 4 || full_dropped[2] != 3 || full_dropped[3] != 1)
+            fail("full-drop pattern");
+        pulse_full_drop(4'b1000, 65536 + 2);
+        check_full_dropped("after a wrap");
+        expect_read(16'h016C, 32'd3, "FULL_DROPPED 3 wrapped");
+    endtask
+
     task automatic test_commands();
         logic [63:0] unused;
         logic [523:0] earlier = outputs();
@@ -521,6 +555,7 @@ module tb_spi_regs;
         if ($test$plusargs("split")) split_mode = 1'b1;
         if ($test$plusargs("plant_reset_value")) plant_reset_value = 1'b1;
         if ($test$plusargs("plant_frames_down")) plant_frames_down = 1'b1;
+        if ($test$plusargs("plant_full_dropped")) plant_full_dropped = 1'b1;
         void'($value$plusargs("miso_delay=%f", miso_delay));
         build_table();
 
@@ -536,6 +571,7 @@ module tb_spi_regs;
         test_interrupts();
         test_snapshot();
         test_frames_down();
+        test_full_dropped();
         test_commands();
         test_mdio();
         test_reset_mid_transfer();
@@ -543,6 +579,8 @@ module tb_spi_regs;
         // the register file reset clears the frame count
         foreach (frames_down[k]) frames_down[k] = 0;
         check_dropped("after the register file reset");
+        foreach (full_dropped[k]) full_dropped[k] = 0;
+        check_full_dropped("after the register file reset");
 
         // slow host
         host.half_period = 500.0;

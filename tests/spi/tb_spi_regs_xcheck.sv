@@ -43,7 +43,7 @@ module tb_spi_regs_xcheck;
         .frame_size(frame_size), .frame_size_write(frame_size_write), .rx_control(rx_control),
         .lane_frames('0), .lane_abandoned('0), .lane_lines_skipped('0), .lane_lines_passed('0),
         .lane_lines_raw('0), .rx_errors('0), .threshold_now('0), .dma_words('0), .dma_busy('0),
-        .payload_cut('0), .frame_start_down(4'h0),
+        .payload_cut('0), .frame_start_down(4'h0), .full_drop(4'h0),
         .eth_tx_frames(32'h0), .eth_tx_dropped(16'h0), .eth_tx_bad(16'h0),
         .eth_rx_good(32'h0), .eth_rx_bad(32'h0));
 

@@ -925,7 +925,7 @@ def check_overrun(case, cameras, registers):
 
 def damage(corrupt, payloads, tables, registers, idle):
     """One wrong word for the negative checks: a slot word of lane 1, a statistics word of lane 0,
-    or a receive error on an idle receiver."""
+    a receive error on an idle receiver, or a full-FIFO drop on lane 3."""
     if corrupt == "slot":
         line = next((line for line, entry in sorted(tables[1].items()) if entry[0]), None)
         if line is None:
@@ -941,6 +941,18 @@ def damage(corrupt, payloads, tables, registers, idle):
         if not idle:
             raise Mismatch("the case has no idle receiver to damage")
         registers[(str(idle[0]), "RX_ERRORS")] += 1
+    elif corrupt == "full_dropped":
+        registers[(str(LANES - 1), "FULL_DROPPED")] += 1
+
+
+def check_full_dropped(registers):
+    """No case holds the MAC back long enough to fill a lane's own payload FIFO."""
+    for k in range(LANES):
+        if (str(k), "FULL_DROPPED") not in registers:
+            raise Mismatch(f"registers.txt lacks FULL_DROPPED of lane {k}")
+        value = registers[(str(k), "FULL_DROPPED")]
+        if value != 0:
+            raise Mismatch(f"lane {k}: FULL_DROPPED reads {value}, no payload may be dropped at a full lane FIFO")
 
 
 def check(directory, corrupt=None):
@@ -968,6 +980,10 @@ def check(directory, corrupt=None):
     failures = []
     try:
         check_idle_receivers(registers, start_values, idle)
+    except Mismatch as error:
+        failures.append(str(error))
+    try:
+        check_full_dropped(registers)
     except Mismatch as error:
         failures.append(str(error))
     for camera in cameras:
@@ -1043,7 +1059,7 @@ def check_reset_values(directory):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", type=pathlib.Path)
-    parser.add_argument("--corrupt", choices=("mask", "slot", "statistics", "idle"),
+    parser.add_argument("--corrupt", choices=("mask", "slot", "statistics", "idle", "full_dropped"),
                         help="damage one captured word of this kind first")
     parser.add_argument("--reset-values", action="store_true", help="check only the register reset values")
     args = parser.parse_args()

@@ -180,7 +180,8 @@ if [ -f "$out/$first/payloads.txt" ]; then
     else
         fail "checker_negative (failed for another reason: $(grep -m1 FAIL "$out/$first/check_corrupt.log"))"
     fi
-    damages=("slot:lane 1 slot of line" "statistics:frame 0 [(]camera frame 0[)] statistics")
+    damages=("slot:lane 1 slot of line" "statistics:frame 0 [(]camera frame 0[)] statistics"
+             "full_dropped:FULL_DROPPED reads 1")
     [ "$image" = dual1080 ] && damages+=("idle:idle receiver")
     for damage in "${damages[@]}"; do
         part=${damage%%:*}

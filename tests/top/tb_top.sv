@@ -218,7 +218,7 @@ module tb_top #(
     endfunction
 
     // status registers of lane k at 0x0102 + 0x20 k on, named as check_top.py reads them
-    localparam int STATUS_COUNT = 10;
+    localparam int STATUS_COUNT = 11;
 
     function automatic string status_name(input int r);
         case (r)
@@ -231,7 +231,8 @@ module tb_top #(
             6: return "THRESHOLD_NOW";
             7: return "DMA_WORDS";
             8: return "DMA_BUSY";
-            default: return "DROPPED";
+            9: return "DROPPED";
+            default: return "FULL_DROPPED";
         endcase
     endfunction
 
