@@ -38,29 +38,34 @@ write-back only) too.
 
 | Scene | Image | Mean load | Largest load (frame, period) | Periods over 85% (longest run) | Periods over 96.9% (longest run) |
 |---|---|---|---|---|---|
-| sensor_noise | quad720 | 0.308 | 0.339 (27, 592) | 0 | 0 |
-| moving_objects | quad720 | 0.324 | 0.454 (21, 472) | 0 | 0 |
-| illumination | quad720 | 0.427 | 0.669 (19, 616) | 0 | 0 |
-| unplugged | quad720 | 0.306 | 0.440 (27, 520) | 0 | 0 |
-| drifting_clocks | quad720 | 0.291 | 0.383 (15, 589) | 0 | 0 |
+| sensor_noise | quad720 | 0.304 | 0.341 (28, 589) | 0 | 0 |
+| moving_objects | quad720 | 0.321 | 0.457 (21, 472) | 0 | 0 |
+| illumination | quad720 | 0.419 | 0.659 (19, 534) | 0 | 0 |
+| unplugged | quad720 | 0.302 | 0.438 (27, 520) | 0 | 0 |
+| drifting_clocks | quad720 | 0.287 | 0.383 (14, 592) | 0 | 0 |
 | seam_columns | quad720 | 0.235 | 0.275 (8, 588) | 0 | 0 |
-| seam_churn | quad720 | 0.311 | 0.341 (29, 591) | 0 | 0 |
-| incompressible | quad720 | 0.913 | 0.972 (6, 2) | 19,359 (717) | 17,688 (717) |
-| sensor_noise | dual1080 | 0.347 | 0.381 (30, 887) | 0 | 0 |
-| moving_objects | dual1080 | 0.364 | 0.616 (24, 724) | 0 | 0 |
-| illumination | dual1080 | 0.480 | 0.836 (19, 921) | 0 | 0 |
-| unplugged | dual1080 | 0.344 | 0.606 (27, 780) | 0 | 0 |
-| drifting_clocks | dual1080 | 0.330 | 0.491 (13, 990) | 0 | 0 |
-| seam_columns | dual1080 | 0.262 | 0.308 (20, 889) | 0 | 0 |
-| seam_churn | dual1080 | 0.350 | 0.385 (29, 758) | 0 | 0 |
-| incompressible | dual1080 | 1.031 | 1.093 (4, 45) | 30,156 (1,077) | 29,109 (1,077) |
+| seam_churn | quad720 | 0.307 | 0.345 (30, 590) | 0 | 0 |
+| incompressible | quad720 | 0.916 | 0.972 (5, 33) | 19,373 (717) | 17,972 (717) |
 | binary_noise | quad720 | 0.603 | 0.675 (29, 34) | 0 | 0 |
+| sensor_noise | dual1080 | 0.343 | 0.384 (30, 761) | 0 | 0 |
+| moving_objects | dual1080 | 0.361 | 0.625 (24, 708) | 0 | 0 |
+| illumination | dual1080 | 0.473 | 0.823 (19, 829) | 0 | 0 |
+| unplugged | dual1080 | 0.340 | 0.605 (27, 843) | 0 | 0 |
+| drifting_clocks | dual1080 | 0.326 | 0.490 (14, 890) | 0 | 0 |
+| seam_columns | dual1080 | 0.262 | 0.307 (20, 889) | 0 | 0 |
+| seam_churn | dual1080 | 0.346 | 0.387 (29, 758) | 0 | 0 |
+| incompressible | dual1080 | 1.036 | 1.093 (4, 1) | 30,610 (1,077) | 30,104 (1,077) |
 | binary_noise | dual1080 | 0.680 | 0.770 (30, 929) | 0 | 0 |
 
 Each dual1080 row gives the worse of the two lanes.
 
-These figures come from the ratio run with the encoder clock rule (see
-`runs/coded_ratio`). The rule changed only the incompressible dual1080
+These figures come from the ratio run on d95200a, with the graded
+variance step and the encoder clock rule (`tools/ratio.py --frames 31
+--jobs 3`, then `tools/occupancy.py`). The graded step moved the mean and
+largest loads by at most 0.02, and the largest load of a realistic scene is
+now 0.823 (dual1080 illumination, lane 0, period 829 of frame 19), against
+0.836 before. The paragraphs below give the figures of the earlier run with
+the encoder clock rule (see `runs/coded_ratio`). The rule changed only the incompressible dual1080
 rows. Its mean load went from 1.029 to 1.031 and its periods over 96.9%
 from 29,079 to 29,109, because 3,349 lines of frames 3 to 5 that coded to
 0.88 to 0.98 of raw are now raw. The largest load is the same 4,320 words,

@@ -20,6 +20,47 @@ read and written per line (in `build/model/lines/` unless `--lines-out`
 names another folder) for `tools/occupancy.py` (see
 `runs/channel_occupancy`).
 
+
+## Figures with the graded variance step
+
+`ratio.csv` and `frames.csv` were made again on d95200a, where the
+specification, the mixture RTL and the model use the graded variance step
+(`runs/fixed_vs_float`), with `tools/ratio.py --frames 31 --jobs 3`. Every
+decode is exact. The graded step moves the means by at most 0.01 and the
+worst lines by at most 0.02. The worst line of dual1080 illumination on
+lane 0 is 0.773 of raw, still above the 0.76 break-even at 85%. The tables
+further down are those of the earlier runs.
+
+| Scene | Image | Lane | Mean | Worst frame mean | Worst line | Raw lines | Clock-raw lines | Break-even 70% / 85% |
+|---|---|---|---|---|---|---|---|---|
+| sensor_noise | quad720 | 0 | 0.321 | 0.336 | 0.354 | 0 | 0 | 0.7200 / 0.8700 |
+| moving_objects | quad720 | 0 | 0.339 | 0.361 | 0.475 | 0 | 0 | 0.7200 / 0.8700 |
+| illumination | quad720 | 0 | 0.447 | 0.595 | 0.689 | 0 | 0 | 0.7200 / 0.8700 |
+| unplugged | quad720 | 0 | 0.331 | 0.354 | 0.461 | 0 | 0 | 0.7200 / 0.8700 |
+| drifting_clocks | quad720 | 0 | 0.325 | 0.340 | 0.400 | 0 | 0 | 0.7200 / 0.8700 |
+| seam_columns | quad720 | 0 | 0.247 | 0.247 | 0.285 | 0 | 0 | 0.7200 / 0.8700 |
+| seam_churn | quad720 | 0 | 0.324 | 0.339 | 0.356 | 0 | 0 | 0.7200 / 0.8700 |
+| incompressible | quad720 | 0 | 0.982 | 1.000 | 1.000 | 18,727 | 0 | 0.7200 / 0.8700 |
+| binary_noise | quad720 | 0 | 0.646 | 0.676 | 0.704 | 0 | 0 | 0.7200 / 0.8700 |
+| sensor_noise | dual1080 | 0 | 0.321 | 0.336 | 0.352 | 0 | 0 | 0.6300 / 0.7600 |
+| sensor_noise | dual1080 | 1 | 0.321 | 0.336 | 0.354 | 0 | 0 | 0.6300 / 0.7600 |
+| moving_objects | dual1080 | 0 | 0.339 | 0.377 | 0.573 | 0 | 0 | 0.6300 / 0.7600 |
+| moving_objects | dual1080 | 1 | 0.338 | 0.365 | 0.555 | 0 | 0 | 0.6300 / 0.7600 |
+| illumination | dual1080 | 0 | 0.448 | 0.602 | 0.773 | 0 | 0 | 0.6300 / 0.7600 |
+| illumination | dual1080 | 1 | 0.445 | 0.587 | 0.649 | 0 | 0 | 0.6300 / 0.7600 |
+| unplugged | dual1080 | 0 | 0.330 | 0.373 | 0.573 | 0 | 0 | 0.6300 / 0.7600 |
+| unplugged | dual1080 | 1 | 0.329 | 0.362 | 0.539 | 0 | 0 | 0.6300 / 0.7600 |
+| drifting_clocks | dual1080 | 0 | 0.327 | 0.342 | 0.461 | 0 | 0 | 0.6300 / 0.7600 |
+| drifting_clocks | dual1080 | 1 | 0.320 | 0.335 | 0.352 | 0 | 0 | 0.6300 / 0.7600 |
+| seam_columns | dual1080 | 0 | 0.245 | 0.246 | 0.281 | 0 | 0 | 0.6300 / 0.7600 |
+| seam_columns | dual1080 | 1 | 0.240 | 0.241 | 0.283 | 0 | 0 | 0.6300 / 0.7600 |
+| seam_churn | dual1080 | 0 | 0.324 | 0.338 | 0.357 | 0 | 0 | 0.6300 / 0.7600 |
+| seam_churn | dual1080 | 1 | 0.324 | 0.338 | 0.356 | 0 | 0 | 0.6300 / 0.7600 |
+| incompressible | dual1080 | 0 | 0.985 | 1.000 | 1.000 | 30,188 | 2,078 | 0.6300 / 0.7600 |
+| incompressible | dual1080 | 1 | 0.985 | 1.000 | 1.000 | 30,196 | 2,079 | 0.6300 / 0.7600 |
+| binary_noise | dual1080 | 0 | 0.647 | 0.677 | 0.710 | 0 | 0 | 0.6300 / 0.7600 |
+| binary_noise | dual1080 | 1 | 0.647 | 0.677 | 0.713 | 0 | 0 | 0.6300 / 0.7600 |
+
 ## The encoder clock rule
 
 The encoder could take longer than a line period on a coded line whose

@@ -7,9 +7,11 @@ both models learn it. The bar is under 1% of mask pixels.
 
     python3 tools/fixed_vs_float.py --frames 31 --jobs 4
 
-This took 5 minutes on 4 cores. `summary.csv` holds the table below and
-`frames.csv` the figures of every frame, with the threshold that each
-model used.
+The table below is the variance law the design used until d95200a, the
+plain one-code step, whose figures are now written with `--plain-variance`
+to `summary_plain.csv` and `frames_plain.csv`. The design now uses the
+graded step of the third attempt below, and `summary.csv` and `frames.csv`
+hold its figures, with the threshold that each model used in every frame.
 
 | Scene | Differing pixels, before / after | Worst frame, before / after | Foreground, fixed / float (after) | Bar (after) |
 |---|---|---|---|---|
@@ -194,23 +196,23 @@ step about as many.
 
 ### Decision and runs
 
-The graded step brings every scene under the bar and makes none worse, so
-it is in the model behind `Params.graded_variance`, off by default. With it
-off the model is unchanged and stays the reference of the RTL, which does
-not follow the rule yet. The half-level difference would take the scene to
+The graded step brings every scene under the bar and makes none worse.
+It was first put in the model behind `Params.graded_variance`, and since
+d95200a the specification, the mixture RTL (`rtl/lane/mixture.sv`) and the
+model's default use it. The half-level difference would take the scene to
 0.30%, but it widens the difference, the filters and the seam link, so we
-left it out of the model. It remains the next step if more margin is
-needed. To adopt the graded step, the specification's variance rule and
-the lane's mixture update change together, and the lane vectors are then
-made with the option on.
+left it out. It remains the next step if more margin is needed.
 
-    python3 tools/fixed_vs_float.py --frames 31 --jobs 4
-    python3 tools/fixed_vs_float.py --frames 31 --jobs 4 --graded-variance
+The figures were made again on d95200a, the graded step by default and the
+plain law for the record:
 
-The first run wrote `summary.csv` and `frames.csv`, the second
-`summary_graded.csv` and `frames_graded.csv`. They took 10 and 12 minutes
-on 4 cores of a loaded machine. The first exits with a failure
-because of the illumination scene, the second passes:
+    python3 tools/fixed_vs_float.py --frames 31 --jobs 3
+    python3 tools/fixed_vs_float.py --frames 31 --jobs 2 --plain-variance
+
+The first wrote `summary.csv` and `frames.csv`, the second
+`summary_plain.csv` and `frames_plain.csv`, with the same figures as the
+runs made while the option was off by default. The plain run exits with a
+failure because of the illumination scene, the graded one passes:
 
     illumination     overall 0.01387 worst frame 0.03832 fg fixed 0.0926 float 0.0915 threshold apart in 0 frames FAIL (238 s)
     illumination     overall 0.00683 worst frame 0.03514 fg fixed 0.0854 float 0.0915 threshold apart in 0 frames pass (323 s)
@@ -240,12 +242,15 @@ The graded step also changes the variance codes that are stored. A
 scratch run of `tools/ratio.py` on the illumination and sensor_noise
 scenes in both images, with the lane and the pair built on the option,
 moved the frame mean, worst frame and worst line by less than 0.02 either
-way. The figures in `runs/coded_ratio` remain those of the default.
+way. `runs/coded_ratio` and `runs/channel_occupancy` were made again on
+d95200a with the graded step.
 
 ## Not covered
 
-The comparison is 31 frames at 1280 x 720 only. The graded step was run
-in the model only, and no RTL follows it yet. The dual1080 masks equal
+The comparison is 31 frames at 1280 x 720 only. The RTL follows the
+graded step bit for bit in the lane, pair and top-level testbenches, which
+compare with the model, but the full-size top-level runs in `runs/top_full`
+were made before it. The dual1080 masks equal
 those of one lane on the whole frame (see `runs/coded_ratio`), so they were
 not compared separately. The illumination ramp of this scene moves 0.9 grey
 levels per frame in a 31-frame run and 0.09 in a 300-frame run, so a
