@@ -20,7 +20,7 @@ IMAGE ?= quad720
 SEED ?= 4
 FULL_SEEDS ?= 1 2 3 4
 
-.PHONY: lint top-test top-xcheck top-full coverage top-netlist synth pack pnr pnr-report shell-check full
+.PHONY: lint top-test top-xcheck top-full top-full-dual coverage top-netlist synth pack pnr pnr-report shell-check full
 
 lint:
 	scripts/flow/lint.sh $(IMAGE)
@@ -34,6 +34,10 @@ top-xcheck:
 # four lanes at 1280x720 over four frames, outside CI
 top-full:
 	TOP_TIMEOUT=14400 tests/top/run.sh full_720
+
+# two cameras at 1920 x 1080 over four frames, with the illumination step and an unplugged camera
+top-full-dual:
+	TOP_TIMEOUT=14400 tests/top/run.sh --image dual1080 full_1080
 
 # line coverage of rtl/ by the top-level testbench, against the 90% release bar
 coverage:

@@ -678,10 +678,11 @@ def check_receive_errors(cameras, registers, start_values):
         applied = camera.setup["applied"]
         started = set(frame for _, frame in camera.starts)
         # a dropout fails one line of a frame that was started, and the end of
-        # the run stops every camera clock for good
-        failed = sum(1 for dropout in applied["dropouts"]
-                     if dropout["frame"] in started
-                     and camera.abandon_for(dropout["frame"], True) is not None)
+        # the run stops every camera clock for good. After a failed line the
+        # receiver waits for the next frame, so a frame counts one at most.
+        failed = len({dropout["frame"] for dropout in applied["dropouts"]
+                      if dropout["frame"] in started
+                      and camera.abandon_for(dropout["frame"], True) is not None})
         timeouts = (1 if applied["unplug"] else 0) + 1
         # a receiver reset clears the counters, after the count taken at the start
         cleared = any(kind == "receiver" for _, kind in camera.resets)

@@ -31,7 +31,7 @@ The CI check set runs with
 
 It prints one line per check and closes with a count of passed and
 failed checks. `.ci/run` installs what the checks need and calls it. The
-set covers the scene generator, the model's 551 unit tests and the
+set covers the scene generator, the model's 594 unit tests and the
 tools' self-tests, the constraint checker, the clock, reset and I/O
 layer, the unit testbenches of the receiver, SDRAM channel, MAC,
 register file, change detection, state codec, lane and lane pair (each
@@ -44,12 +44,10 @@ level in Icarus, synthesis of both images with
 packing for the device, the comparison of the shell's netlist in the two
 images (with four comparisons that must fail), and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
-to `build/`. On this machine the set took about 21 minutes with 8 jobs
-before the dual1080 checks were added, bounded by the four-state run (16
-minutes). The longest checks now start first. On a loaded machine the
-dual1080 pack check took 25 minutes where the four-state run took 27, so
-it should take about as long as the four-state run, and the shell check
-adds about a minute after it. The whole set has not been timed since.
+to `build/`. The top-level runs report the cases listed in `run.sh` as
+known misses (see Known issues) as MISS, and fail if one of them passes.
+On this machine the set took 19 minutes with 8 jobs on a clean clone of 442fbb3, on a machine loaded
+with other runs, bounded by the four-state run and the dual1080 pack.
 
 Other targets, most of them outside CI:
 
@@ -58,6 +56,7 @@ Other targets, most of them outside CI:
 | `make model` | the Murphi models of the line-slot protocol, about 4 minutes |
 | `make ratio` | coded ratio, line-rate channel load and fixed against floating point on full-size scenes, about 25 minutes on 4 cores |
 | `make top-full` | the top-level testbench with four cameras at 1280 x 720 over four frames, about two and a half hours |
+| `make top-full-dual` | the dual1080 top-level testbench with two cameras at 1920 x 1080 over four frames |
 | `make coverage` | line coverage of `rtl/` by the top-level testbench against the 90% bar, about six minutes |
 | `make top-netlist` | the steady case on the synthesized quad720 netlist, about an hour |
 | `make synth IMAGE=dual1080`, `make pack IMAGE=dual1080` | synthesis and packing of one image (`quad720` by default), also run by CI |
@@ -68,113 +67,118 @@ Other targets, most of them outside CI:
 ## Status
 
 Figures come from the runs named in each row, recorded in `runs/` and in
-the unit documents, with the commit that each run was made on. The
-place-and-route figures come from commits 2c5c2fd and 6228afa. Of the
-commits after 6228afa only 98244c9 (NV in 18 bits) changes the RTL, and
-it was tested in CI and timed as a lane alone, but not placed and routed.
+the unit documents, with the commit that each run was made on. The RTL
+of this commit is that of 442fbb3. Place and route was last completed on
+85df126 for quad720; the runs on later commits are listed under Open.
+The commits after 85df126 add the pair's shared decisions, the encoder
+clock bound, the graded variance step, the FULL_DROPPED counter and the
+pair's registered link paths. They were tested in CI, and timed as units
+out of context where `runs/ooc` says so.
 
 ### Met
 
 | Target | Figure | Run |
 | --- | --- | --- |
-| decode of encode exact on every frame | every line of every frame of every scene, 22,320 to 118,075 line decodes per scene | `runs/coded_ratio` |
-| coded state below break-even on the acceptance scenes | mean 0.24 to 0.46 of raw per scene, worst frame mean 0.603, against 0.72 (quad720) and 0.63 (dual1080) at 70% channel efficiency | `runs/coded_ratio` |
-| line-rate channel load on the acceptance scenes | at most 0.836 of the channel per line period, under the 85% design point | `runs/channel_occupancy` |
+| fixed-point masks within 1% of floating point | every scene under 1%, the worst the illumination step at 0.683% (1.387% before the graded variance step), d95200a | `runs/fixed_vs_float` |
+| decode of encode exact on every frame | every line of every frame of every scene, 20,880 to 127,344 line decodes per scene, d95200a | `runs/coded_ratio` |
+| coded state below break-even on the acceptance scenes | mean 0.24 to 0.45 of raw per realistic scene, worst frame mean 0.602, against 0.72 (quad720) and 0.63 (dual1080) at 70% channel efficiency, d95200a | `runs/coded_ratio` |
+| line-rate channel load on the acceptance scenes | at most 0.823 of the channel per line period, under the 85% design point, d95200a | `runs/channel_occupancy` |
+| every coded line encoded within its line period | the worst-order lines at 960 and 1,280 pixels go raw and finish in 2,167 and 2,887 clocks against 2,666 and 4,000, held as a pass or fail check that fails on the earlier encoder, 840d836 | `tests/codec`, `doc/codec.rst` |
 | SDRAM controller efficiency of at least 85% | 86.5 to 97.4% on the line pattern | `tests/sdram`, `doc/sdram.rst` |
 | two-lane split equal to the whole frame (model) | 0 differences at 1920 x 1080 and 640 x 360 | `runs/coded_ratio` split check |
-| line-slot protocol model-checked | five configurations without error or deadlock, nine seeded faults caught | `make model`, `doc/protocol_check.rst` |
+| line-slot protocol model-checked | five configurations, the pair among them, without error or deadlock, nine seeded faults caught; protocol case 6 runs in the pair testbench | `make model`, `doc/protocol_check.rst` |
 | every port has its pin and I/O standard | 318 ports on 318 balls, checked against the package database | `scripts/check_lpf.py` |
-| quad720 top level against the model on short frames | steady, slow SDRAM, dropout, reset (each domain alone in mid-traffic, and a lane reset in the middle of a payload) and threshold-write cases: every mask and statistics payload, line table and stored slot equal to the model | `tests/top`, CI |
-| quad720 top level against the model at 1280 x 720 over several frames | two frames of four cameras: 5,768 payloads, every line table and slot equal to the model, no line skipped, 2c5c2fd | `runs/top_full` |
-| quad720 placed and routed at full size, every clock met | heap seeds 2, 3 and 4 and static seed 4 of 2c5c2fd, heap seeds 2 and 4 and static seed 4 of 6228afa: lane 90.6 to 97.3 MHz at 90, SDRAM 133.7 to 151.5 at 133.33, eth, rx and cameras with margin, no hold violation, 91% of the logic cells | `runs/pnr/quad720` |
-| no unknown control output after reset (four-state run) | 8,991 checks of every control output on the elaborated netlist in Icarus, none unknown | `tests/top/run.sh --icarus`, CI |
-| testbench passes on the synthesized netlist | steady case on the quad720 netlist of 5928c1f, every payload, table and slot equal to the model, and it fails with one LUT inverted | `runs/netlist` |
-| 90% of the RTL's lines covered by the top-level testbench | 94.88% of the quad720 image (2,926 of 3,084 lines) on 2c5c2fd | `runs/coverage` |
-| lane resets never put a cut payload on the wire | 40 lane resets per seed on four seeds at every phase of the payload path, 15 planted faults caught | `tests/mac` |
-| lane pair equal to the model on steady scenes | five cases at 640 and 1280 wide | `tests/pair` |
+| quad720 top level against the model on short frames | steady, slow SDRAM, dropouts, resets (each domain alone in mid-traffic), threshold write, lane reset in a payload, MDIO, MODEL write, RX_ER, a FRAME_SIZE write that aborts a write-back, a lane reset while its frame is on the wire, a channel reset before a frame start, and one camera incompressible while the others hold their rate: every payload, line table, slot and counter equal to the model | `tests/top`, CI |
+| dual1080 top level against the whole-frame model on short frames | steady, seam, dropouts and camera loss, incompressible, a skip forced on one channel of a pair, camera lost with a FRAME_SIZE write, each lane reset alone and each shell domain reset alone | `tests/top --image dual1080`, CI |
+| lane pair decides for both lanes | throttle on either channel, camera lost, failed line, either lane reset, protocol case 6, FRAME_SIZE write, all equal to the whole-frame model | `tests/pair`, CI |
+| four cameras at 1280 x 720 over four frames | 11,536 payloads, every line table and slot equal to the model, no line skipped, f650144 | `runs/top_full` |
+| incompressible scene counted while the other channels hold their rate (full size) | camera 0 skips 719 lines in its fourth frame, counted in LINES_SKIPPED and the statistics, lanes 1 to 3 skip nothing, f650144 | `runs/top_full` |
+| quad720 placed and routed, every clock met | all four heap seeds of 85df126: lane 93.8 to 99.4 MHz at 90, SDRAM 138.8 to 155.5 at 133.33, eth 137.3 to 156.1 at 125, no hold violation | `runs/pnr/quad720` |
+| the shell is the same netlist in both images | 11 modules, 23,038 cells, every name, type, parameter and net equal, and four planted changes caught | `scripts/flow/shell_check.sh`, CI |
+| no unknown control output after reset (four-state run, quad720) | 8,991 checks of every control output in Icarus, none unknown | `tests/top/run.sh --icarus`, CI |
+| 90% of the RTL's lines covered by the top-level testbench | 96.5% of quad720 and 96.1% of dual1080, measured on the working trees of this round before the last lane changes (the merged head was not measured) | `tests/top/coverage.sh` |
+| payload drops and frames taken with a channel down are counted | DROPPED (cut payloads, frame starts with the channel down) and FULL_DROPPED (payloads dropped at a full lane FIFO), each checked exactly in the unit testbenches and at the top level | `tests/spi`, `tests/mac`, `tests/lane`, `tests/top` |
+| lane resets never put a cut payload on the wire | 40 lane resets per seed on four seeds, 15 planted faults caught | `tests/mac` |
 
 ### Open
 
-- **Timing on every seed.** With the heap placer, now the default, every
-  clock is met on seeds 2, 3 and 4 of 2c5c2fd and on seeds 2 and 4 of
-  6228afa, which is what a release asks of the committed seed (4) and one
-  other. The other runs miss the lane clock (80.5 to 89.6 MHz), always on
-  the loop through the receiver-to-lane register slice and the lane's
-  stream ready, or the SDRAM clock (126.6 to 132.2 MHz on static seeds 2
-  and 3 of 2c5c2fd, from reset flops that synthesis had merged, and 126.9
-  on static seed 1 of 6228afa) (`runs/pnr/quad720`).
-- **dual1080.** The lane pair passes its steady cases, but the left lane
-  does not yet decide skips, abandons and table clears for both lanes, so
-  those cases are not built, and the pair meets 105.7 MHz alone against
-  120. The top level stops elaboration for `IMAGE = "dual1080"`, so the
-  shell's cell sites are not yet shared between two routed images.
-- **Four full-size frames.** The first four-frame run at 1280 x 720
-  stopped at 101 ms on an SDRAM bus error from the testbench's board
-  wrapper (fixed in a2cef3c), and the run on the fixed wrapper did not
-  finish within this round (`runs/top_full`).
-- **Release runs.** No full-length 1920 x 1080 run, and the netlist smoke
-  test takes about an hour (`make top-netlist`), so it runs outside CI.
+- **dual1080 place and route.** On 53f0684, packed to 80,246 TRELLIS_COMB
+  (95.9%), heap seed 3 meets every clock with no hold violation, and seeds
+  1, 2 and 4 miss the SDRAM clock (128.2 to 129.6 MHz, in channel 3's word
+  counter) and seeds 1 and 4 the lane clock (86.7 and 89.2 MHz). The
+  committed seed fails, so the release rule is not met. d95200a packs to
+  82,366 (98.5%) after the graded variance step; two of its seeds were
+  still running when this was written (`runs/pnr/dual1080`).
+- **quad720 after the graded variance step.** d95200a packs to 79,334
+  TRELLIS_COMB (94.9%) and 196 of 208 EBR; its four seeds were still
+  running when this was written (`runs/pnr/quad720`).
+- **Full-length dual1080.** `full_1080` (two cameras at 1920 x 1080,
+  illumination step and unplugged camera, four frames) on 53f0684 was
+  still running when this was written (`runs/top_full`).
+- **Full-length unplugged camera.** `full_720_unplugged` on f650144 (five
+  frames) matched the model on every mask, table and slot but failed its
+  receive-error count: camera 2 counted 3 failed lines where the checker
+  expected 4, because the checker counts every dropout of an abandoned
+  frame, and one of them lies in the horizontal blanking (`runs/top_full`).
+- **Incompressible scene over six frames.** The full-size case now runs
+  six frames with the overrun check, so that the resume rule is seen to
+  bring the skipped lines back; it has not been run. dual1080 has the
+  short case only.
+- **Netlist smoke test.** Last passed on the quad720 netlist of 5928c1f;
+  not run on the shell synthesized on its own or on dual1080.
+- **Four-state run in dual1080.** Icarus cannot elaborate the string
+  comparisons of the dual1080 testbench, so the run covers quad720 only.
 
 ### Known issues
 
-- Fixed against floating point misses the 1% bar on the illumination
-  scene: 1.39% of pixels (2.86% before the threshold rounding was
-  settled). The rest comes from the variance-code law during the ramp
-  before the step (`runs/fixed_vs_float`, DR-18). Two attempts are
-  recorded.
-- The worst line of the dual1080 illumination scene codes to 0.770 of
-  raw, above the 0.76 break-even at 85%. Its line period still loads the
-  channel to 0.836 only, because the line read in the same period is
-  cheaper.
-- Out of context, the SDRAM channel reaches 180.1, 166.9 and 167.9 MHz on
-  seeds 1 to 3 against its 177 MHz aim (limited by the write FIFO's block
-  RAM, read without its output register, into the DMA's head register),
-  and the MAC's eth clock meets 166 MHz with less than 1% to spare on two
-  seeds of three (`runs/ooc`).
-- The lane alone misses its 120 MHz aim on some seeds, limited inside the
-  state decoder and encoder: 117.0, 122.9 and 123.8 MHz on seeds 1 to 3
-  before the NV change, and 114.6, 117.6 and 117.5 MHz with it (2c5c2fd
-  with the change applied), although the change touches none of those
-  paths and makes the netlist smaller (`runs/ooc`).
-- In the full device the lane clock can be limited by the register slice
-  between a receiver and its lane, because the lane's stream ready depends
-  on the offered word (87.9 MHz on static seed 1 of 2c5c2fd).
-- The logic cells are at 91% after packing (76,085 TRELLIS_COMB on
-  2c5c2fd), against about 65% in the requirements' budget. A lane is
-  about 14.0k LUT sites against the 9,900 LUTs estimated, and the state
-  decoder, encoder and detection are each above their estimate
-  (`scripts/flow/lane_units.sh`, DR-19). At this fill the static placer
-  did not converge on two seeds of earlier netlists.
-- The register file takes 1.5k LUTs against the 1k estimate, mostly its
-  read multiplexer over the lane status wires.
-- The time-shared codec needs more than a line period for a line coded
-  just under break-even whose long codes all come first: 2,923 lane clocks
-  at 960 pixels against 2,667 and 4,023 at 1280 against 4,000. The
-  encoder's write-back of such a line can still be open when the next line
-  ends, so the rest of the frame would skip. The codec testbench measures
-  these lines without a limit, so this is a listed miss, while ordinary,
-  evenly coded break-even and raw lines are held to 2.5 clocks per pixel.
-  Alone, the encoder reaches 130.7, 119.9 and 126.0 MHz on seeds 1 to 3
-  against 120, and the decoder 120.3 to 122.4 (`doc/codec.rst`).
-- A lane reset while that lane's frame is on the wire cuts the frame.
-  The MAC testbench covers it, but no top-level case reaches it, so the
-  top-level coverage of `eth_tx.sv` fell to 88.2%.
-- No top-level case writes a line raw, aborts a write-back (FRAME_SIZE
-  written during traffic), drives MDIO, writes MODEL or sends RX_ER
-  (`runs/coverage`). The unit testbenches cover these.
-- The SDRAM board wrapper's missed DQ change (`runs/top_full`) has no
-  short regression case in `tests/sdram` yet.
+- Logic headroom: quad720 is at 94.9% of the logic cells after packing
+  and dual1080 at 98.5% (d95200a), against the aim of 85% and about 65%
+  in the requirements' budget. The graded variance step added about 640
+  cells and 6 EBR a lane, the pair's third held line and registered
+  decisions about 1,000 cells a pair. The register file's settings copy
+  saved about 60 cells. Nothing else was cut this round, and the units
+  above their estimates (state decoder, encoder, detection, the lane's own
+  glue) are where the cells are (`scripts/flow/lane_units.sh`, DR-19).
+- A line under the encoder budget can still complete after its line
+  period, because the DMA starts a write burst only when all its words are
+  queued, so code 2 comes 203 to 404 lane clocks after the last word
+  against the 64 allowed (DR-20). The bound's slack also sends some cheap
+  lines raw (DR-21).
+- The encoder budget is the full-size line period at any width, so short
+  frames on compressed line timing can overrun on heavy lines. The cases
+  `abort_cut_256` (quad720, 256-sample lines) and `d_steady` (dual1080,
+  800-sample lines) fail for this reason and run as listed misses; the
+  same frames pass on 310- and 1,000-sample lines. A budget scaled with the
+  width was tried and sent nearly every short lane-testbench line raw, so
+  it was not kept.
+- In a pair the read-ahead of line t + 4 waits for the write-back of line
+  t in the same bank (DR-22), and a clear in the drain lines is not
+  specified (DR-23).
+- The lane pair alone reaches 106.5, 105.3 and 103.8 MHz on seeds 1 to 3
+  against its 120 MHz aim, limited by the right lane's slot decision into
+  the column-memory read enables and by detection's noise unit
+  (`doc/pair.rst`).
+- The lane alone reaches 124.2, 120.2 and 117.5 MHz with the graded
+  variance step (125.7, 128.4 and 123.6 before it), missing 120 on seed 3
+  in detection's noise unit and the encoder (`runs/ooc`).
+- Out of context the SDRAM channel reaches 168.4, 171.8 and 172.1 MHz
+  against 177, limited by the write FIFO's block RAM into the DMA's head
+  register. Three attempts (a stage register after the RAM, and prefetch
+  buffers of one and two stages) were placed away from the RAM row; only
+  the RAM's own output register, which yosys does not infer, is left
+  (`runs/ooc`).
+- The MAC's eth clock alone reaches 167.9, 168.8 and 165.4 MHz against
+  166, limited by the FIFO RAM output routing (`runs/ooc`).
+- The worst line of the dual1080 illumination scene codes to 0.773 of
+  raw, above the 0.76 break-even at 85%; its line period loads the channel
+  to 0.823 only, because the line read in the same period is cheaper.
+- A receiver reset no longer drops the two words the lane has already
+  taken; a frame start among them starts a frame that is abandoned at row
+  0 (`doc/lane.rst`).
 - Paths between unrelated clocks are not bounded by the constraints, so
   the skew of Gray-coded buses is checked only in the receiver's own
   out-of-context run.
 - The MISO timing at 15 MHz leaves 2.3 ns with assumed host and board
   figures.
-- Payloads dropped for a full payload FIFO, and frames taken while an
-  SDRAM channel is down, are not counted.
-- Lint of the top level waives unused signals in the lane and detection
-  sources, because the pair's seam ports are unused in quad720, and
-  missing pins at the quad720 lane instances (`scripts/flow/lint.vlt`).
 - The lane feeds change detection one row late to meet the abandon
   rule, which costs 3 EBR and a line of mask latency.
-- The scene `binary_noise` joins the default scene list of `make ratio`,
-  whose recorded figures in `runs/` predate it.

@@ -1,0 +1,76 @@
+# dual1080 place and route
+
+Every run used nextpnr-ecp5 0.11.1 with `--85k --package CABGA756 --speed 8`,
+`constraints/board.lpf` (the same as quad720), the heap placer, one thread
+and no option that lets a timing failure through, through
+`scripts/flow/pnr.sh dual1080 <seed>`.
+
+## Commit 53f0684: the first dual1080 image
+
+The first full image of two lane pairs, with the shell synthesized on its
+own and equal cell for cell to the quad720 shell. The pair has its shared
+line decisions but not yet the graded variance step or the registered
+pair link paths of later commits.
+
+| Resource | Used | Device | Share |
+| --- | --- | --- | --- |
+| logic cells (TRELLIS_COMB) after packing | 80,246 | 83,640 | 95.9% |
+| flip-flops | 49,848 | 83,640 | 59.6% |
+| block RAM (DP16KD) | 168 | 208 | 80.8% |
+| multipliers (MULT18X18D) | 56 | 156 | 35.9% |
+
+| Unit | LUT4 | Carry | LUT RAM | FF | EBR | Mult | LUT sites |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| lane pair, each of 2 | 20,410 to 20,415 | 3,724 to 3,729 | 284 | 19,020 | 66 | 28 | 29,567 to 29,572 |
+| SDRAM channel, each of 4 | 1,004 to 1,015 | 269 | 9 | 1,221 | 6 | 0 | 1,596 to 1,607 |
+| receiver, each of 4 | 437 to 447 | 134 | 0 | 553 | 2 | 0 | 705 to 715 |
+| MAC | 1,999 | 314 | 0 | 2,610 | 4 | 0 | 2,627 |
+| register file | 1,491 | 64 | 16 | 876 | 0 | 0 | 1,715 |
+| shell glue | 621 | 64 | 0 | 1,040 | 0 | 0 | 749 |
+| clocks, resets, I/O cells | 165 | 5 | 0 | 730 | 0 | 0 | 175 |
+
+Synthesis took 748 s on 5 processes, most of it in the two pair runs.
+
+| Placer, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| heap 1 | **89.22** | **128.19** | 152.16 | 166.00 | 108.8 to 125.2 | 0 | 4,250 s | fails the lane and SDRAM clocks |
+| heap 2 | 97.79 | **129.35** | 150.74 | 181.62 | 111.5 to 123.8 | 0 | 4,333 s | fails the SDRAM clock |
+| heap 3 | 90.07 | 134.23 | 144.57 | 172.92 | 106.3 to 116.9 | 0 | 4,278 s | meets every clock |
+| heap 4 | **86.73** | **129.57** | 154.11 | 183.12 | 111.5 to 117.9 | 0 | 4,270 s | fails the lane and SDRAM clocks |
+
+Seed 3 meets every clock with no hold violation. The committed seed 4
+does not, so this commit does not meet the release rule of the committed
+seed and one other. `placement_53f0684_seed3.png` shows seed 3: the left
+pair takes the left half of the device, lane 0 above lane 1, and the right
+pair the right half.
+
+The SDRAM misses are all in channel 3, from the controller's write stage
+or the DMA's write-FIFO flag into the Gray-coded word counter that
+DMA_WORDS reads, two logic levels and mostly routing, because at 96% fill
+the channel's cells spread away from its bank:
+
+    clk_sdram -> clk_sdram: 7.80 ns, 2 logic levels, u_shell.g_sdram[3].u_channel -> u_shell.g_sdram[3].u_channel
+        from u_shell.g_sdram[3].u_channel.u_ctrl.stage_write_TRELLIS_FF_Q
+        to   u_shell.g_sdram[3].u_channel.words_gray_TRELLIS_FF_Q_9
+
+The lane misses are inside the right lane of pair 1 (detection's pixel
+column into the noise unit's scan address, 17 logic levels) and from the
+SDRAM channel's `dma_up` flop into the right lane's stream event queue:
+
+    clk_lane -> clk_lane: 11.53 ns, 17 logic levels, g_dual.g_pair[1] -> g_dual.g_pair[1]
+        from g_dual.g_pair[1].u_pair.g_side[1].u_lane.u_detect.pixel_column_TRELLIS_FF_Q_2
+        to   g_dual.g_pair[1].u_pair.g_side[1].u_lane.u_detect.u_noise.scan_address_TRELLIS_FF_Q_6
+    clk_lane -> clk_lane: 11.21 ns, 8 logic levels, u_shell.g_sdram[3].u_channel -> g_dual.g_pair[1]
+        from u_shell.g_sdram[3].u_channel.dma_up_TRELLIS_FF_Q
+        to   g_dual.g_pair[1].u_pair.g_side[1].u_lane.event_ahead_TRELLIS_FF_Q
+
+What the next run should change: register the word counter's increment
+in the SDRAM channel before its Gray code, take `dma_up` into the lane
+through a register, and split detection's column compare from the noise
+unit's scan address. The fill is the larger problem, since the later
+commits add about 2,100 cells (the graded variance step) and pack to
+98.5% (d95200a).
+
+Not checked in these runs: the shell's cell sites against a quad720
+placement (the shell netlists are equal, but their placements are not yet
+shared), and the SDRAM and RGMII pad timing, which nextpnr does not model.
