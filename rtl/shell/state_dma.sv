@@ -407,20 +407,27 @@ module state_dma #(
         end
 
     // statistics, Gray coded for the register file
+    // The counts step a clock after the event, because in a full device the
+    // controller's write stage sat too far from the counters for one clock.
     logic [31:0] words_bin, busy_bin;
+    logic        word_seen, busy_seen;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
+            word_seen  <= 1'b0;
+            busy_seen  <= 1'b0;
             words_bin  <= '0;
             busy_bin   <= '0;
             words_gray <= '0;
             busy_gray  <= '0;
         end else begin
-            if (bus_word) begin
+            word_seen <= bus_word;
+            busy_seen <= r_open || w_open;
+            if (word_seen) begin
                 words_bin  <= words_bin + 1'b1;
                 words_gray <= (words_bin + 1'b1) ^ ((words_bin + 1'b1) >> 1);
             end
-            if (r_open || w_open) begin
+            if (busy_seen) begin
                 busy_bin  <= busy_bin + 1'b1;
                 busy_gray <= (busy_bin + 1'b1) ^ ((busy_bin + 1'b1) >> 1);
             end

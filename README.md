@@ -92,6 +92,7 @@ out of context where `runs/ooc` says so.
 | dual1080 top level against the whole-frame model on short frames | steady, seam, dropouts and camera loss, incompressible, a skip forced on one channel of a pair, camera lost with a FRAME_SIZE write, each lane reset alone and each shell domain reset alone | `tests/top --image dual1080`, CI |
 | lane pair decides for both lanes | throttle on either channel, camera lost, failed line, either lane reset, protocol case 6, FRAME_SIZE write, all equal to the whole-frame model | `tests/pair`, CI |
 | four cameras at 1280 x 720 over four frames | 11,536 payloads, every line table and slot equal to the model, no line skipped, f650144 | `runs/top_full` |
+| unplugged camera and dropouts at 1280 x 720 over five frames | camera 0 unplugged mid-line for half a frame and relearned from its stored state, camera 2 abandoning three frames on dropouts, 13,147 payloads equal to the model, f650144 (checked again after a checker fix) | `runs/top_full` |
 | incompressible scene counted while the other channels hold their rate (full size) | camera 0 skips 719 lines in its fourth frame, counted in LINES_SKIPPED and the statistics, lanes 1 to 3 skip nothing, f650144 | `runs/top_full` |
 | quad720 placed and routed, every clock met | all four heap seeds of 85df126: lane 93.8 to 99.4 MHz at 90, SDRAM 138.8 to 155.5 at 133.33, eth 137.3 to 156.1 at 125, no hold violation | `runs/pnr/quad720` |
 | the shell is the same netlist in both images | 11 modules, 23,038 cells, every name, type, parameter and net equal, and four planted changes caught | `scripts/flow/shell_check.sh`, CI |
@@ -115,11 +116,6 @@ out of context where `runs/ooc` says so.
 - **Full-length dual1080.** `full_1080` (two cameras at 1920 x 1080,
   illumination step and unplugged camera, four frames) on 53f0684 was
   still running when this was written (`runs/top_full`).
-- **Full-length unplugged camera.** `full_720_unplugged` on f650144 (five
-  frames) matched the model on every mask, table and slot but failed its
-  receive-error count: camera 2 counted 3 failed lines where the checker
-  expected 4, because the checker counts every dropout of an abandoned
-  frame, and one of them lies in the horizontal blanking (`runs/top_full`).
 - **Incompressible scene over six frames.** The full-size case now runs
   six frames with the overrun check, so that the resume rule is seen to
   bring the skipped lines back; it has not been run. dual1080 has the

@@ -9,10 +9,12 @@ after routing. The scripts are the `timing.sh` of each test folder.
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | receiver | `tests/rx/timing.sh` | camera (100), lane (120) | 140.8 / - / -, 158.3 / - / - | 489 + 114 carry | 443 | 2 | 0 |
 | SDRAM channel | `tests/sdram/timing.sh` | sdram (177), lane (120) | 168.4 / 171.8 / 172.1, 235.0 / 251.3 / 227.6 | 1,077 + 269 carry | 1,221 | 6 | 0 |
-| MAC | `tests/mac/timing.sh` | eth (166), lane (120), rx (166) | 170.1 / 166.8 / 166.7, 149.5 / 150.4 / 145.3, 226.7 / 246.3 / 191.1 | 1,790 | 2,142 | 4 | 0 |
-| register file | `tests/spi/timing.sh` | lane (120) | 189.5 / - / - | 1,571 | 790 | 0 | 0 |
+| MAC | `tests/mac/timing.sh` | eth (166), lane (120), rx (166) | eth 167.9 / 168.8 / **165.4** (4068289, one thread a seed; 171.1 / 164.5 / 163.6 before on the same script) | 2,093 | 2,610 | 4 | 0 |
+| register file | `tests/spi/timing.sh` | lane (120) | 167.2 / - / - (442fbb3, with FULL_DROPPED; 148.6 on 4068289) | 1,628 + 16 LUT RAM | 944 | 0 | 0 |
 | change detection | `tests/detect/timing.sh` | lane (120) | 132.4 / - / - | 2,078 + 647 carry | 2,643 | 9 | 6 |
-| lane, quad720 | `tests/lane/timing.sh` | lane (120) | 125.7 / 128.4 / 123.6 | 10,191 + 1,643 carry | 8,338 | 34 | 13 |
+| lane, quad720 | `tests/lane/timing.sh` | lane (120) | 124.2 / 120.2 / **117.5** with the graded variance step (d95200a), 125.7 / 128.4 / 123.6 before it (85df126) | 10,515 + 1,736 carry | 8,623 | 40 | 13 |
+| mixture | a scratch out-of-context run of `mixture` | lane (120) | 180.6 / 181.6 / 176.9 with the graded step, 177.5 / 180.4 / 181.7 before | 1,164 + 303 carry | 1,225 | 6 | 6 |
+| lane pair, dual1080 | `tests/pair/timing.sh` | lane (120) | **106.5 / 105.3 / 103.8** (442fbb3), 95.9 / 91.6 / 94.2 on 840d836 | 21,106 + 3,720 carry | 19,037 | 66 | 28 |
 | clock and reset unit | `tests/top_io/ooc.sh` | lane (120) | 343.8 / - / - | 239 | 198 | 0 | 0 |
 
 The lane row comes from `SEED="1 2 3" tests/lane/timing.sh full`, one

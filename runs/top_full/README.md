@@ -22,6 +22,7 @@ hour.
 | `full_720_two_frames`, 2 frames | 2c5c2fd and this case, board wrapper before the fix below | 69 ms | 4,423 s simulation, 16 min check | **pass**: 5,768 payloads all accounted for, every line table (720 of 720 lines) and slot equal to the model, no line skipped or stored raw |
 | `full_720`, 4 frames | a2cef3c | 112.8 ms when the run was cut off | 6,840 s | stopped with the session, no SDRAM model or testbench error up to there; not checked against the model |
 | `full_720`, 4 frames | f650144 | 136 ms | 8,962 s simulation (19.1 us/s), about 30 min check | **pass**: 11,536 payloads all accounted for, every line table (720 of 720 lines per lane) and slot equal to the model, no line skipped or stored raw |
+| `full_720_unplugged`, 5 frames | f650144, camera 0 unplugged for half a frame in frame 1, camera 2 with four dropouts | 170 ms | 10,494 s simulation (20.3 us/s), about 35 min check | first check failed on its own receive-error count (3 failed lines counted, 4 expected); with the checker fixed, checked again on the same capture: **pass**, 13,147 payloads, every table and slot equal to the model |
 | `full_720_incompressible`, 4 frames | f650144, camera 0 incompressible | 136 ms | 8,960 s simulation, about 30 min check | first check failed on its own case: camera 0 was not marked as allowed to skip. Checked again on the same capture with the mark set: **pass**, lanes 1 to 3 skip nothing, lane 0 skips 719 lines in frame 3 |
 
 ## Four frames of four cameras
@@ -37,6 +38,27 @@ in frames 1 to 3, with no skip, no raw line and no abandoned frame:
 
 The busiest channel, lane 2 on the illumination step, was busy in 12.95
 million of the 18.1 million SDRAM clocks of the run (71%).
+
+## The unplugged camera and dropouts at full size
+
+`full_720_unplugged` plays the unplugged scene on camera 0, drawn over ten
+frames and played for five, with its first unplug shortened to half a
+frame period in frame 1 so that the camera returns within the run, and the
+drifting-clock scene with its dropouts on camera 2. Lane 0 abandoned frame
+1 at line 360, froze, and relearned nothing: frame 2 decoded every line
+from the stored state. Lane 2 abandoned frames 1 to 3 at lines 180, 360
+and 719:
+
+    lane 0 frame 1 (camera frame 1): 357 masks, T 8, fg 0, raw 0, learned 0, skipped 0, abandoned at 360
+    lane 0 frame 2 (camera frame 2): 720 masks, T 8, fg 16467, raw 0, learned 0, skipped 0
+    lane 2 frame 3 (camera frame 3): 716 masks, T 8, fg 0, raw 0, learned 0, skipped 0, abandoned at 719
+
+The first check failed on the receive-error count of camera 2: the
+receiver counted 3 failed lines and the checker expected 4. Frame 2 has
+two dropouts, at lines 360 and 540, and after the failed line 360 the
+receiver waits for the next frame, so it never sees the second. The
+checker counted every dropout of an abandoned frame. It now counts one
+failed line at most per frame, and the check on the same capture passes.
 
 ## The incompressible scene at full size
 
