@@ -45,8 +45,8 @@ million of the 18.1 million SDRAM clocks of the run (71%).
 frames and played for five, with its first unplug shortened to half a
 frame period in frame 1 so that the camera returns within the run, and the
 drifting-clock scene with its dropouts on camera 2. Lane 0 abandoned frame
-1 at line 360, froze, and relearned nothing: frame 2 decoded every line
-from the stored state. Lane 2 abandoned frames 1 to 3 at lines 180, 360
+1 at line 360, froze, restarted at the next frame start and took every
+line of frame 2 from the stored state, learning none. Lane 2 abandoned frames 1 to 3 at lines 180, 360
 and 719:
 
     lane 0 frame 1 (camera frame 1): 357 masks, T 8, fg 0, raw 0, learned 0, skipped 0, abandoned at 360
