@@ -59,13 +59,15 @@ receiver or per lane, all in the lane clock domain.
 Every receiver port that either image reads leaves the shell through a
 two-word register slice of its own (``kbgs_stream_slice``), which
 registers valid, data and ready. That makes six slices: port A of every
-receiver and port B of receivers 0 and 2. The lane's ready depends on the
-word it is offered, and without the slice the loop from the line FIFO's
-block RAM across the device into the lane and back to the FIFO's read
-pointer ran 17.4 ns in the first routed run. The slice passes one word per
-clock and is emptied whenever its receiver's ``rx_reset`` is high, together
-with the line FIFOs behind it, so no word outlives a receiver or lane
-reset. Port B of receivers 1 and 3 is read by neither image. Its ready is
+receiver and port B of receivers 0 and 2. When the lane's ready still
+depended on the word it was offered, the loop from the line FIFO's block
+RAM across the device into the lane and back to the FIFO's read pointer
+ran 17.4 ns in the first routed run; the lane now takes every word into a
+buffer of its own and its ready is a flop (``lane.rst``). The slice passes
+one word per clock and is emptied whenever its receiver's ``rx_reset`` is
+high, together with the line FIFOs behind it. The lane's own buffer keeps
+the up to two words it took before a receiver reset, and a lane reset
+empties it. Port B of receivers 1 and 3 is read by neither image. Its ready is
 tied high in the shell, so an idle receiver in dual1080 drains its second
 FIFO instead of filling it.
 

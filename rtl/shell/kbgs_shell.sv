@@ -240,7 +240,7 @@ module kbgs_shell #(
     // line FIFO's block RAM through the lane and back to the FIFO's read
     // pointer would otherwise cross the device twice in one lane clock.
     for (genvar k = 0; k < 4; k++) begin : g_port_a
-        // emptied with the FIFOs behind it, so no word outlives a receiver reset
+        // emptied with the FIFOs behind it when the receiver is reset
         kbgs_stream_slice u_slice (
             .clk       (clk_lane),
             .rst       (rx_in_reset[k]),

@@ -46,7 +46,7 @@ images (with four comparisons that must fail), and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
 to `build/`. The top-level runs report the cases listed in `run.sh` as
 known misses (see Known issues) as MISS, and fail if one of them passes.
-On this machine the set took 19 minutes with 8 jobs on a clean clone of 442fbb3, on a machine loaded
+On this machine the set took 18 minutes with 8 jobs on a clean clone of 0e0ef91, on a machine loaded
 with other runs, bounded by the four-state run and the dual1080 pack.
 
 Other targets, most of them outside CI:
@@ -68,12 +68,13 @@ Other targets, most of them outside CI:
 
 Figures come from the runs named in each row, recorded in `runs/` and in
 the unit documents, with the commit that each run was made on. The RTL
-of this commit is that of 442fbb3. Place and route was last completed on
-85df126 for quad720; the runs on later commits are listed under Open.
-The commits after 85df126 add the pair's shared decisions, the encoder
-clock bound, the graded variance step, the FULL_DROPPED counter and the
-pair's registered link paths. They were tested in CI, and timed as units
-out of context where `runs/ooc` says so.
+of this commit is that of 6373a17. Place and route was last completed on
+85df126 for quad720 and on 53f0684 for dual1080; the runs on later commits
+are listed under Open. The commits after 85df126 add the pair's shared
+decisions, the encoder clock bound, the graded variance step, the
+FULL_DROPPED counter, the pair's registered link paths and the registered
+enables of the SDRAM channel's statistics counters. They were tested in
+CI, and timed as units out of context where `runs/ooc` says so.
 
 ### Met
 
@@ -105,8 +106,9 @@ out of context where `runs/ooc` says so.
 
 - **dual1080 place and route.** On 53f0684, packed to 80,246 TRELLIS_COMB
   (95.9%), heap seed 3 meets every clock with no hold violation, and seeds
-  1, 2 and 4 miss the SDRAM clock (128.2 to 129.6 MHz, in channel 3's word
-  counter) and seeds 1 and 4 the lane clock (86.7 and 89.2 MHz). The
+  1, 2 and 4 miss the SDRAM clock (128.2 to 129.6 MHz, into channel 3's
+  word counter, whose enable is registered since 6373a17 but not placed
+  and routed) and seeds 1 and 4 the lane clock (86.7 and 89.2 MHz). The
   committed seed fails, so the release rule is not met. d95200a packs to
   82,366 (98.5%) after the graded variance step; two of its seeds were
   still running when this was written (`runs/pnr/dual1080`).
