@@ -69,11 +69,10 @@ Other targets, most of them outside CI:
 Figures come from the runs named in each row, recorded in `runs/` and in
 the unit documents, with the commit that each run was made on. The RTL
 of this commit is that of 6373a17. Place and route was last completed on
-85df126 for quad720 and on 53f0684 for dual1080; the runs on later commits
-are listed under Open. The commits after 85df126 add the pair's shared
-decisions, the encoder clock bound, the graded variance step, the
-FULL_DROPPED counter, the pair's registered link paths and the registered
-enables of the SDRAM channel's statistics counters. They were tested in
+d95200a for quad720 and on 53f0684 for dual1080; the runs on later commits
+are listed under Open. The commits after d95200a add the FULL_DROPPED
+counter, the pair's registered link paths and the registered enables of
+the SDRAM channel's statistics counters. They were tested in
 CI, and timed as units out of context where `runs/ooc` says so.
 
 ### Met
@@ -95,7 +94,7 @@ CI, and timed as units out of context where `runs/ooc` says so.
 | four cameras at 1280 x 720 over four frames | 11,536 payloads, every line table and slot equal to the model, no line skipped, f650144 | `runs/top_full` |
 | unplugged camera and dropouts at 1280 x 720 over five frames | camera 0 unplugged mid-line for half a frame and relearned from its stored state, camera 2 abandoning three frames on dropouts, 13,147 payloads equal to the model, f650144 (checked again after a checker fix) | `runs/top_full` |
 | incompressible scene counted while the other channels hold their rate (full size) | camera 0 skips 719 lines in its fourth frame, counted in LINES_SKIPPED and the statistics, lanes 1 to 3 skip nothing, f650144 | `runs/top_full` |
-| quad720 placed and routed, every clock met | all four heap seeds of 85df126: lane 93.8 to 99.4 MHz at 90, SDRAM 138.8 to 155.5 at 133.33, eth 137.3 to 156.1 at 125, no hold violation | `runs/pnr/quad720` |
+| quad720 placed and routed, every clock met | heap seeds 1, 2 and 4 (the committed seed) of d95200a, with the graded variance step at 94.9% of the logic cells: lane 92.8 to 96.3 MHz at 90, SDRAM 143.2 to 155.0 at 133.33, no hold violation; seed 3 misses SDRAM at 121.5. All four heap seeds of 85df126 met every clock | `runs/pnr/quad720` |
 | the shell is the same netlist in both images | 11 modules, 23,038 cells, every name, type, parameter and net equal, and four planted changes caught | `scripts/flow/shell_check.sh`, CI |
 | no unknown control output after reset (four-state run, quad720) | 8,991 checks of every control output in Icarus, none unknown | `tests/top/run.sh --icarus`, CI |
 | 90% of the RTL's lines covered by the top-level testbench | 96.5% of quad720 and 96.1% of dual1080, measured on the working trees of this round before the last lane changes (the merged head was not measured) | `tests/top/coverage.sh` |
@@ -112,9 +111,6 @@ CI, and timed as units out of context where `runs/ooc` says so.
   committed seed fails, so the release rule is not met. d95200a packs to
   82,366 (98.5%) after the graded variance step; two of its seeds were
   still running when this was written (`runs/pnr/dual1080`).
-- **quad720 after the graded variance step.** d95200a packs to 79,334
-  TRELLIS_COMB (94.9%) and 196 of 208 EBR; its four seeds were still
-  running when this was written (`runs/pnr/quad720`).
 - **Full-length dual1080.** `full_1080` (two cameras at 1920 x 1080,
   illumination step and unplugged camera, four frames) on 53f0684 was
   still running when this was written (`runs/top_full`).

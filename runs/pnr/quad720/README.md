@@ -4,6 +4,38 @@ The latest runs come first. Every run below used nextpnr-ecp5 0.11.1 with
 `--85k --package CABGA756 --speed 8`, `constraints/board.lpf`, one thread
 and no option that lets a timing failure through.
 
+## Commit d95200a: graded variance step
+
+Four heap seeds on d95200a, which adds to 85df126 the pair's shared
+decisions (not in this image), the encoder clock bound and the graded
+variance step (six limit compares a component, and its up-limit table in
+6 EBR a lane). After packing it holds 79,334 TRELLIS_COMB (94.9%), 46,596
+flip-flops and 196 of 208 DP16KD.
+
+| Placer, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| heap 1 | 93.52 | 145.20 | 162.07 | 192.64 | 109.6 to 126.8 | 0 | 4,775 s | meets every clock |
+| heap 2 | 96.29 | 155.01 | 150.24 | 199.52 | 109.5 to 122.2 | 0 | 4,830 s | meets every clock |
+| heap 3 | 96.18 | **121.49** | 163.69 | 195.96 | 109.6 to 115.3 | 0 | 5,016 s | fails the SDRAM clock |
+| heap 4 | 92.75 | 143.23 | 148.21 | 208.12 | 114.7 to 122.4 | 0 | 4,614 s | meets every clock |
+
+The committed seed 4 and seeds 1 and 2 meet every clock, so this commit
+meets the release rule too. Seed 3 misses the SDRAM clock on the write
+FIFO's block RAM into the DMA's head register, the path that also limits
+the channel out of context (`runs/ooc`), here with 3.9 ns of routing:
+
+    clk_sdram -> clk_sdram: 8.23 ns, 0 logic levels, u_shell.g_sdram[0].u_channel -> u_shell.g_sdram[0].u_channel
+        from u_shell.g_sdram[0].u_channel.u_dma.u_write_fifo.mem.0.1
+        to   u_shell.g_sdram[0].u_channel.u_dma.wf_data_TRELLIS_FF_Q_26
+
+The other SDRAM worst paths end in the Gray-coded word counter, whose
+enable is registered since 6373a17, and the lane clock is limited by the
+read FIFO's block RAM into the decoder's prefetch buffer, by `dma_up` into
+the lane's stream event queue and by the noise unit's selected count into
+the NV divider. Routing took about 40 minutes a seed at this fill, against
+about 15 on 85df126, with eight runs sharing the machine.
+`placement_d95200a_seed4.png` shows seed 4.
+
 ## Commit 85df126: stream ready from a register
 
 Four heap seeds on 85df126, which adds to 6228afa the lane's two-entry
