@@ -220,8 +220,10 @@ run, and ``open`` means the covering test or run does not exist yet.
      - Time-shared stream engines in the decoder, encoder and
        coded-length counter.
      - synthesis utilization per unit; full place and route
-     - codec time-shared, lanes at about 14.3k LUT sites, the placed
-       image at 92% of the logic cells (``runs/pnr/quad720``)
+     - codec time-shared; quad720 placed and routed at 94.9% of the logic
+       cells on d95200a and dual1080 at 95.9% on 53f0684
+       (``runs/pnr``); 98.5% for dual1080 after the graded variance step,
+       against the 85% aim
    * - DR-20
      - A 960-pixel line codes to 2,041 words with an encoder bound of
        2,598 clocks, under the 2,602 budget, so it is stored coded. The
