@@ -112,8 +112,11 @@ CI, and timed as units out of context where `runs/ooc` says so.
   82,366 (98.5%) after the graded variance step; two of its seeds were
   still running when this was written (`runs/pnr/dual1080`).
 - **Full-length dual1080.** `full_1080` (two cameras at 1920 x 1080,
-  illumination step and unplugged camera, four frames) on 53f0684 was
-  still running when this was written (`runs/top_full`).
+  illumination step and unplugged camera, four frames) on 53f0684 failed
+  on two mask bits, each in the last column of a lane's half line (the
+  frame's right edge in lane 1, the seam column in lane 2), in frames 2
+  and 3. The 640 x 16 dual1080 cases pass, so the fault is specific to
+  960-pixel half lines; its cause was not found (`runs/top_full`).
 - **Incompressible scene over six frames.** The full-size case now runs
   six frames with the overrun check, so that the resume rule is seen to
   bring the skipped lines back; it has not been run. dual1080 has the

@@ -23,6 +23,7 @@ hour.
 | `full_720`, 4 frames | a2cef3c | 112.8 ms when the run was cut off | 6,840 s | stopped with the session, no SDRAM model or testbench error up to there; not checked against the model |
 | `full_720`, 4 frames | f650144 | 136 ms | 8,962 s simulation (19.1 us/s), about 30 min check | **pass**: 11,536 payloads all accounted for, every line table (720 of 720 lines per lane) and slot equal to the model, no line skipped or stored raw |
 | `full_720_unplugged`, 5 frames | f650144, camera 0 unplugged for half a frame in frame 1, camera 2 with four dropouts | 170 ms | 10,494 s simulation (20.3 us/s), about 35 min check | first check failed on its own receive-error count (3 failed lines counted, 4 expected); with the checker fixed, checked again on the same capture: **pass**, 13,147 payloads, every table and slot equal to the model |
+| `full_1080`, 4 frames (dual1080) | 53f0684, camera 0 illumination step, camera 2 unplugged for half a frame in frame 1 | 136 ms | 7,228 s simulation (23.8 us/s), about 40 min check | **failed**: two mask bits differ from the whole-frame model, each the last column of a lane's half line; the payloads before them agreed, the checker stopped each camera there, and no line was skipped |
 | `full_720_incompressible`, 4 frames | f650144, camera 0 incompressible | 136 ms | 8,960 s simulation, about 30 min check | first check failed on its own case: camera 0 was not marked as allowed to skip. Checked again on the same capture with the mark set: **pass**, lanes 1 to 3 skip nothing, lane 0 skips 719 lines in frame 3 |
 
 ## Four frames of four cameras
@@ -38,6 +39,29 @@ in frames 1 to 3, with no skip, no raw line and no abandoned frame:
 
 The busiest channel, lane 2 on the illumination step, was busy in 12.95
 million of the 18.1 million SDRAM clocks of the run (71%).
+
+## Two cameras at 1920 x 1080
+
+`full_1080` (`make top-full-dual`) runs the dual1080 image on 53f0684 with
+the illumination step on camera 0 and the unplugged scene on camera 2,
+four frames. Both pairs learned their 1,080 lines in frame 0, pair 2
+abandoned frame 1 at line 540 where its camera was unplugged and took
+frame 2 from the stored state, and no line was skipped or stored raw.
+The check failed on two mask bits:
+
+    FAIL full_1080: pair 0 (lanes 0 and 1) frame 2 (camera frame 2) lane 1 mask line 155: 33 words, expected 33
+      word 32: got fffffffe, expected ffffffff
+    pair 2 (lanes 2 and 3) frame 3 (camera frame 3) lane 2 mask line 776: 33 words, expected 33
+      word 32: got 00000000, expected 00000001
+
+Both are the last bit of a half line, column 959 of the lane: in lane 1
+the right edge of the frame (column 1,919), and in lane 2 the left lane's
+column at the seam. Every dual1080 case on 640 x 16 frames passes, so the
+fault shows only at 960-pixel half lines, and it was not found before the
+round ended. The checker stops a camera at its first differing payload,
+so later frames of those cameras were not compared. The negative slot
+check of this run failed for the same reason, because the first
+difference it met was the mask bit.
 
 ## The unplugged camera and dropouts at full size
 
