@@ -213,7 +213,10 @@ module detect #(
     logic [11:0] sum_row, sum_column;
     logic [7:0]  sum_top, sum_middle, sum_bottom;
 
-    detect_column #(.MAX_WIDTH(MAX_WIDTH)) u_difference_lines (
+    // A pair lane's filter line holds two columns from beyond the seam.
+    localparam int FILTER_WIDTH = PAIRED ? MAX_WIDTH + 2 : MAX_WIDTH;
+
+    detect_column #(.MAX_WIDTH(FILTER_WIDTH)) u_difference_lines (
         .clk,
         .rst,
         .last_row,
@@ -284,7 +287,7 @@ module detect #(
     logic [11:0] column_row, column_column;
     logic [7:0]  column_top, column_middle, column_bottom, column_max;
 
-    detect_column #(.MAX_WIDTH(MAX_WIDTH)) u_mean_lines (
+    detect_column #(.MAX_WIDTH(FILTER_WIDTH)) u_mean_lines (
         .clk,
         .rst,
         .last_row,

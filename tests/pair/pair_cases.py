@@ -29,6 +29,9 @@ CASES = {
                    "latency": 12},
     "moving_objects": {"scene": "moving_objects", "size": (640, 16), "frames": 4, "stall": 30, "pay_stall": 10},
     "wide_moving": {"scene": "moving_objects", "size": (1280, 8), "frames": 3, "stall": 10, "pay_stall": 10},
+    # the full 960-pixel half line, whose filter line reaches columns 960 and 961,
+    # with single columns stepped beside the seam
+    "full_width": {"scene": "seam_columns", "size": (1920, 8), "frames": 5, "stall": 10, "pay_stall": 10},
 
     # One channel too slow for its write-back, the other at full speed. The pair must skip
     # both halves of a line together and resume both at the same line.

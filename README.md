@@ -69,7 +69,7 @@ Other targets, most of them outside CI:
 Figures come from the runs named in each row, recorded in `runs/` and in
 the unit documents, with the commit that each run was made on. The RTL
 of this commit is that of 6373a17. Place and route was last completed on
-d95200a for quad720 and on 53f0684 for dual1080; the runs on later commits
+d95200a for both images; the runs on later commits
 are listed under Open. The commits after d95200a add the FULL_DROPPED
 counter, the pair's registered link paths and the registered enables of
 the SDRAM channel's statistics counters. They were tested in
@@ -109,14 +109,19 @@ CI, and timed as units out of context where `runs/ooc` says so.
   word counter, whose enable is registered since 6373a17 but not placed
   and routed) and seeds 1 and 4 the lane clock (86.7 and 89.2 MHz). The
   committed seed fails, so the release rule is not met. d95200a packs to
-  82,366 (98.5%) after the graded variance step; two of its seeds were
-  still running when this was written (`runs/pnr/dual1080`).
+  82,366 (98.5%) after the graded variance step and routes on seeds 2 and
+  4, but misses the lane clock on both (86.6 and 88.3 MHz, an SDRAM read
+  FIFO into a lane's decoder prefetch buffer across the device) and the
+  SDRAM clock on seed 4 (125.0 MHz) (`runs/pnr/dual1080`).
 - **Full-length dual1080.** `full_1080` (two cameras at 1920 x 1080,
   illumination step and unplugged camera, four frames) on 53f0684 failed
   on two mask bits, each in the last column of a lane's half line (the
   frame's right edge in lane 1, the seam column in lane 2), in frames 2
-  and 3. The 640 x 16 dual1080 cases pass, so the fault is specific to
-  960-pixel half lines; its cause was not found (`runs/top_full`).
+  and 3. The cause was detection's two line memories, sized for the
+  lane's 960 columns where a pair lane's filter line holds 962; the pair
+  case `full_width` (1920 x 8) fails the same way before the fix and
+  passes after it, but the full-size run was not repeated
+  (`runs/top_full`).
 - **Incompressible scene over six frames.** The full-size case now runs
   six frames with the overrun check, so that the resume rule is seen to
   bring the skipped lines back; it has not been run. dual1080 has the

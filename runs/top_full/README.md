@@ -23,7 +23,7 @@ hour.
 | `full_720`, 4 frames | a2cef3c | 112.8 ms when the run was cut off | 6,840 s | stopped with the session, no SDRAM model or testbench error up to there; not checked against the model |
 | `full_720`, 4 frames | f650144 | 136 ms | 8,962 s simulation (19.1 us/s), about 30 min check | **pass**: 11,536 payloads all accounted for, every line table (720 of 720 lines per lane) and slot equal to the model, no line skipped or stored raw |
 | `full_720_unplugged`, 5 frames | f650144, camera 0 unplugged for half a frame in frame 1, camera 2 with four dropouts | 170 ms | 10,494 s simulation (20.3 us/s), about 35 min check | first check failed on its own receive-error count (3 failed lines counted, 4 expected); with the checker fixed, checked again on the same capture: **pass**, 13,147 payloads, every table and slot equal to the model |
-| `full_1080`, 4 frames (dual1080) | 53f0684, camera 0 illumination step, camera 2 unplugged for half a frame in frame 1 | 136 ms | 7,228 s simulation (23.8 us/s), about 40 min check | **failed**: two mask bits differ from the whole-frame model, each the last column of a lane's half line; the payloads before them agreed, the checker stopped each camera there, and no line was skipped |
+| `full_1080`, 4 frames (dual1080) | 53f0684, camera 0 illumination step, camera 2 unplugged for half a frame in frame 1 | 136 ms | 7,228 s simulation (23.8 us/s), about 40 min check | **failed**: two mask bits differ from the whole-frame model, each the last column of a lane's half line (detection's line memories one filter line too short, fixed since, not rerun); the payloads before them agreed, the checker stopped each camera there, and no line was skipped |
 | `full_720_incompressible`, 4 frames | f650144, camera 0 incompressible | 136 ms | 8,960 s simulation, about 30 min check | first check failed on its own case: camera 0 was not marked as allowed to skip. Checked again on the same capture with the mark set: **pass**, lanes 1 to 3 skip nothing, lane 0 skips 719 lines in frame 3 |
 
 ## Four frames of four cameras
@@ -56,9 +56,15 @@ The check failed on two mask bits:
 
 Both are the last bit of a half line, column 959 of the lane: in lane 1
 the right edge of the frame (column 1,919), and in lane 2 the left lane's
-column at the seam. Every dual1080 case on 640 x 16 frames passes, so the
-fault shows only at 960-pixel half lines, and it was not found before the
-round ended. The checker stops a camera at its first differing payload,
+column at the seam. Every dual1080 case on 640 x 16 frames passed, so the
+fault showed only at 960-pixel half lines. The cause: a pair lane's filter
+line holds two columns from beyond the seam, 962 in all at full width, but
+detection's two line memories (`detect_column`) were sized for the lane's
+960, so columns 960 and 961 of the lines above fell outside them. The pair
+case `full_width` (seam_columns at 1920 x 8) fails the same way on the
+RTL before the fix, in the last word of the left lane's mask lines, and
+passes with the memories sized for the filter line. The full-size run was
+not repeated on the fix. The checker stops a camera at its first differing payload,
 so later frames of those cameras were not compared. The negative slot
 check of this run failed for the same reason, because the first
 difference it met was the mask bit.

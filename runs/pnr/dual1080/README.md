@@ -5,6 +5,35 @@ Every run used nextpnr-ecp5 0.11.1 with `--85k --package CABGA756 --speed 8`,
 and no option that lets a timing failure through, through
 `scripts/flow/pnr.sh dual1080 <seed>`.
 
+## Commit d95200a: graded variance step, at 98.5%
+
+Two heap seeds, the committed seed 4 and seed 2, on d95200a, which adds
+the encoder clock bound and the graded variance step to 53f0684. After
+packing it holds 82,366 TRELLIS_COMB (98.5%), 50,988 flip-flops and 192
+of 208 DP16KD. Both placed and routed.
+
+| Placer, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| heap 2 | **86.62** | 144.89 | 143.16 | 178.83 | 108.4 to 121.5 | 0 | 4,231 s | fails the lane clock |
+| heap 4 | **88.25** | **124.97** | 152.23 | 164.39 | 102.7 to 116.1 | 0 | 4,734 s | fails the lane and SDRAM clocks |
+
+The lane misses on both seeds are the read FIFO's block RAM in an SDRAM
+channel into the decoder's prefetch buffer of a left lane, across the
+device; the SDRAM miss on seed 4 is again the Gray-coded word counter of
+channel 3, whose enable is registered since 6373a17:
+
+    clk_lane -> clk_lane: 11.33 ns, 6 logic levels, u_shell.g_sdram[2].u_channel -> g_dual.g_pair[1]
+        from u_shell.g_sdram[2].u_channel.u_dma.u_read_fifo.mem.0.2
+        to   g_dual.g_pair[1].u_pair.g_side[0].u_lane.u_decoder.u_prefetch.mem.0.8$DPRAM_COMB1
+    clk_sdram -> clk_sdram: 8.00 ns, 2 logic levels, u_shell.g_sdram[3].u_channel -> u_shell.g_sdram[3].u_channel
+        from u_shell.g_sdram[3].u_channel.u_dma.wf_valid_TRELLIS_FF_Q
+        to   u_shell.g_sdram[3].u_channel.words_gray_TRELLIS_FF_Q_13
+
+Seeds 1 and 3 were not run. `placement_d95200a_seed4.png` shows seed 4.
+A register between the read FIFO and the lane's prefetch buffer, on the
+lane side, would take the device-wide route out of one clock; the fill
+leaves the placer little room, which is the larger problem.
+
 ## Commit 53f0684: the first dual1080 image
 
 The first full image of two lane pairs, with the shell synthesized on its
