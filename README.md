@@ -68,11 +68,12 @@ Other targets, most of them outside CI:
 
 Figures come from the runs named in each row, recorded in `runs/` and in
 the unit documents, with the commit that each run was made on. The RTL
-of this commit is that of 6373a17. Place and route was last completed on
+of this commit is that of a3ce9f5. Place and route was last completed on
 d95200a for both images; the runs on later commits
 are listed under Open. The commits after d95200a add the FULL_DROPPED
-counter, the pair's registered link paths and the registered enables of
-the SDRAM channel's statistics counters. They were tested in
+counter, the pair's registered link paths, the registered enables of the
+SDRAM channel's statistics counters and the full-width line memories of
+a pair lane's detection. They were tested in
 CI, and timed as units out of context where `runs/ooc` says so.
 
 ### Met
