@@ -8,7 +8,8 @@ runs and a review of the built shell units added DR-15 onwards. DR-20 to
 DR-24 come from a review of the pair's shared line decisions and of the
 coded or raw choice by encoder clocks, which worked concrete cases through
 both: the pair held on every case worked except DR-23, and the choice
-failed on the two cases in DR-20 and DR-21. Each finding below
+failed on the two cases in DR-20 and DR-21. DR-25 comes from the first
+full-size dual1080 run. Each finding below
 has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The status column says what has been
 run, and ``open`` means the covering test or run does not exist yet.
@@ -277,3 +278,14 @@ run, and ``open`` means the covering test or run does not exist yet.
      - One figure, 2,666 (2,666.7 rounded down).
      - none needed
      - fixed
+   * - DR-25
+     - At full width a pair lane filters a line of 962 columns, but
+       detection's two line memories held 960, so the lines above were
+       lost at columns 960 and 961 and the mask of column 959 could
+       differ from the whole-frame model (two bits in the first
+       full-size dual1080 run).
+     - major
+     - The line memories are sized for the filter line.
+     - pair case ``full_width`` (1920 x 8), which fails on the earlier
+       RTL; the full-size dual1080 run
+     - fixed in the pair testbench; the full-size run not repeated
