@@ -107,6 +107,26 @@ def compare_words(label, got, want, names=None):
     raise Mismatch("\n".join(lines))
 
 
+def check_store(label, table, store, height, width):
+    """A dumped line table and its slots against the model's store; label names the lane, or is empty."""
+    prefix = f"{label} " if label else ""
+    for line in range(height):
+        if line not in table:
+            raise Mismatch(f"{prefix}dump lacks line {line}")
+        valid, raw, count, words = table[line]
+        if valid != bool(store.valid[line]):
+            raise Mismatch(f"{prefix}line {line}: table valid {valid}, model {bool(store.valid[line])}")
+        if not valid:
+            continue
+        if raw != bool(store.raw[line]) or count != int(store.count[line]):
+            raise Mismatch(f"{prefix}line {line}: table raw {raw} count {count}, model raw "
+                           f"{bool(store.raw[line])} count {int(store.count[line])}")
+        compare_words(f"{prefix}slot of line {line}", words, store.slots[line][:count])
+        decoded = codec.load_line(raw, words, width)
+        if not np.array_equal(decoded, store.state(line)):
+            raise Mismatch(f"{prefix}line {line}: decoded slot differs from the model's state")
+
+
 def new_lane(width, height, previous=None):
     lane = Lane(width, height)
     if previous is not None:
@@ -276,21 +296,7 @@ def check(directory, corrupt=False, corrupt_resume=False, corrupt_drop=False):
 
     # line table and slots against the model's store
     store = lane.store
-    for line in range(lane.height):
-        if line not in table:
-            raise Mismatch(f"dump lacks line {line}")
-        valid, raw, count, words = table[line]
-        if valid != bool(store.valid[line]):
-            raise Mismatch(f"line {line}: table valid {valid}, model {bool(store.valid[line])}")
-        if not valid:
-            continue
-        if raw != bool(store.raw[line]) or count != int(store.count[line]):
-            raise Mismatch(f"line {line}: table raw {raw} count {count}, model raw {bool(store.raw[line])} "
-                           f"count {int(store.count[line])}")
-        compare_words(f"slot of line {line}", words, store.slots[line][:count])
-        decoded = codec.load_line(raw, words, lane.width)
-        if not np.array_equal(decoded, store.state(line)):
-            raise Mismatch(f"line {line}: decoded slot differs from the model's state")
+    check_store("", table, store, lane.height, lane.width)
 
     want = [frames["done"], frames["abandoned"], lane.counters["skipped"], lane.counters["passed"],
             lane.counters["raw"], lane.counters["learned"]]

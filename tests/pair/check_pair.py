@@ -11,10 +11,9 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model import codec  # noqa: E402
 from model.lane import MASK_PAYLOAD, NO_LINE, STATISTICS_PAYLOAD, mask_payload, statistics_payload  # noqa: E402
 from model.split import Pair  # noqa: E402
-from tests.lane.check_lane import STATISTICS_FIELDS, Mismatch, compare_words, payload_kind  # noqa: E402
+from tests.lane.check_lane import STATISTICS_FIELDS, Mismatch, check_store, compare_words, payload_kind  # noqa: E402
 
 SIDES = ("left", "right")
 PARTS = ("state", "masks", "statistics", "decisions")
@@ -91,20 +90,7 @@ def carried(pair, width, height):
 
 def check_state(pair, tables):
     for side, (store, table) in enumerate(zip(pair.stores, tables)):
-        for line in range(pair.height):
-            if line not in table:
-                raise Mismatch(f"{SIDES[side]} dump lacks line {line}")
-            valid, raw, count, words = table[line]
-            if valid != bool(store.valid[line]):
-                raise Mismatch(f"{SIDES[side]} line {line}: table valid {valid}, model {bool(store.valid[line])}")
-            if not valid:
-                continue
-            if raw != bool(store.raw[line]) or count != int(store.count[line]):
-                raise Mismatch(f"{SIDES[side]} line {line}: table raw {raw} count {count}, model raw "
-                               f"{bool(store.raw[line])} count {int(store.count[line])}")
-            compare_words(f"{SIDES[side]} slot of line {line}", words, store.slots[line][:count])
-            if not np.array_equal(codec.load_line(raw, words, pair.half), store.state(line)):
-                raise Mismatch(f"{SIDES[side]} line {line}: decoded slot differs from the model's state")
+        check_store(SIDES[side], table, store, pair.height, pair.half)
     return f"tables and slots of both lanes equal to the model, {int(pair.stores[0].valid.sum())} lines valid"
 
 

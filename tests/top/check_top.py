@@ -12,11 +12,10 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model import codec  # noqa: E402
 from model.lane import MASK_PAYLOAD, NO_LINE, STATISTICS_PAYLOAD, Lane, mask_payload, statistics_payload  # noqa: E402
 from model.params import Params  # noqa: E402
 from model.split import Pair  # noqa: E402
-from tests.lane.check_lane import STATISTICS_FIELDS, Mismatch, compare_words  # noqa: E402
+from tests.lane.check_lane import STATISTICS_FIELDS, Mismatch, check_store, compare_words  # noqa: E402
 
 LANES = 4
 A_MATCH, A_MODEL, A_THRESHOLD, A_ADAPT = 0x0020, 0x0021, 0x0022, 0x0023
@@ -422,22 +421,7 @@ def check_pair_camera(camera, params, registers, tables, corrupt, notes, writes=
 
     # both line tables and every slot against the model's stores, seam columns included
     for side, lane in enumerate(lanes):
-        table, store = tables[lane], pair.stores[side]
-        for line in range(camera.height):
-            if line not in table:
-                raise Mismatch(f"lane {lane}: dump lacks line {line}")
-            valid, raw, count, words = table[line]
-            if valid != bool(store.valid[line]):
-                raise Mismatch(f"lane {lane} line {line}: table valid {valid}, model {bool(store.valid[line])}")
-            if not valid:
-                continue
-            if raw != bool(store.raw[line]) or count != int(store.count[line]):
-                raise Mismatch(f"lane {lane} line {line}: table raw {raw} count {count}, model raw "
-                               f"{bool(store.raw[line])} count {int(store.count[line])}")
-            compare_words(f"lane {lane} slot of line {line}", words, store.slots[line][:count])
-            decoded = codec.load_line(raw, words, camera.half)
-            if not np.array_equal(decoded, store.state(line)):
-                raise Mismatch(f"lane {lane} line {line}: decoded slot differs from the model's state")
+        check_store(f"lane {lane}", tables[lane], pair.stores[side], camera.height, camera.half)
 
     # The lane counters of both lanes hold the pair's decisions, and each
     # lane counts the raw lines of its own half.
@@ -620,21 +604,7 @@ def check_camera(camera, params, registers, tables, corrupt, notes, writes=()):
     # line table and slots against the model's store
     table = tables[k]
     store = lane.store
-    for line in range(camera.height):
-        if line not in table:
-            raise Mismatch(f"{label_lane}: dump lacks line {line}")
-        valid, raw, count, words = table[line]
-        if valid != bool(store.valid[line]):
-            raise Mismatch(f"{label_lane} line {line}: table valid {valid}, model {bool(store.valid[line])}")
-        if not valid:
-            continue
-        if raw != bool(store.raw[line]) or count != int(store.count[line]):
-            raise Mismatch(f"{label_lane} line {line}: table raw {raw} count {count}, model raw "
-                           f"{bool(store.raw[line])} count {int(store.count[line])}")
-        compare_words(f"{label_lane} slot of line {line}", words, store.slots[line][:count])
-        decoded = codec.load_line(raw, words, camera.width)
-        if not np.array_equal(decoded, store.state(line)):
-            raise Mismatch(f"{label_lane} line {line}: decoded slot differs from the model's state")
+    check_store(label_lane, table, store, camera.height, camera.width)
     valid_lines = int(sum(1 for line in range(camera.height) if table[line][0]))
 
     # status registers
