@@ -25,6 +25,7 @@ inputs="scripts/flow/shell_boundary.py scripts/flow/shell_cells.py"
 # The shell goes to the sites of the committed sites file, when there is one.
 # SHELL_SITES= (empty) places it freely, for a new sites file.
 sites=${SHELL_SITES-constraints/shell_sites.json}
+floorplan_used=
 if [ -n "$sites" ] && [ -f "$sites" ]; then
     if [ "$placer" = sa ]; then
         echo "pnr $image seed $seed: the sa placer moves bound cells, so it cannot hold the shell sites"
@@ -36,6 +37,18 @@ if [ -n "$sites" ] && [ -f "$sites" ]; then
 elif [ -n "$sites" ] && [ "$sites" != constraints/shell_sites.json ]; then
     echo "pnr $image seed $seed: no sites file $sites"
     exit 1
+else
+    # A free run keeps each shell unit to its region of the floorplan, so
+    # that the sites it gives leave the middle of the device to the lanes.
+    # SHELL_FLOORPLAN= (empty) places the shell without regions.
+    floorplan=${SHELL_FLOORPLAN-constraints/shell_floorplan.json}
+    if [ -n "$floorplan" ]; then
+        [ -f "$floorplan" ] || { echo "pnr $image seed $seed: no floorplan $floorplan"; exit 1; }
+        inputs="$inputs $floorplan scripts/flow/floorplan.py"
+        options="$options --pre-place scripts/flow/floorplan.py"
+        export KBGS_SHELL_FLOORPLAN=$floorplan
+        floorplan_used=$floorplan
+    fi
 fi
 
 key=$(python3 scripts/flow/input_key.py "$netlist" constraints/board.lpf scripts/flow/pnr.sh $inputs \
@@ -44,7 +57,8 @@ if [ -f "$out/kbgs_top.bit" ] && [ "$(cat "$out/key" 2>/dev/null)" = "$key" ]; t
     echo "pnr $image seed $seed: up to date ($out)"
     exit 0
 fi
-rm -f "$out/key" "$out/kbgs_top.bit" "$out/kbgs_top.config" "$out/report.json" "$out/routed.json" "$out/lock.txt"
+rm -f "$out/key" "$out/kbgs_top.bit" "$out/kbgs_top.config" "$out/report.json" "$out/routed.json" "$out/lock.txt" \
+      "$out/floorplan.txt"
 
 start=$(date +%s)
 status=0
@@ -52,10 +66,15 @@ nextpnr-ecp5 $options --lpf constraints/board.lpf --json "$netlist" \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/kbgs_top.config" \
     -l "$out/nextpnr.log" > /dev/null 2> "$out/nextpnr.stderr" || status=$?
 echo "nextpnr run time $(( $(date +%s) - start )) s, exit $status" > "$out/time.txt"
-awk '/^(shell_boundary|lock_shell)/ { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' \
+awk '/^(shell_boundary|lock_shell|floorplan)/ { keep = 1; print; next } keep && /^  / { print; next } { keep = 0 }' \
     "$out/nextpnr.stderr" | tee "$out/lock.txt"
 
 python3 scripts/flow/report.py "$out" | tee "$out/summary.txt" || true
+# The detail placer moves a few cells out of their regions, so the count is
+# reported and does not fail the run.
+if [ -n "$floorplan_used" ] && [ -f "$out/routed.json" ]; then
+    python3 scripts/flow/floorplan.py "$floorplan_used" "$out/routed.json" | tee "$out/floorplan.txt" || true
+fi
 if [ -f "$out/routed.json" ]; then
     python3 scripts/flow/picture.py "$out/routed.json" "$out/placement.png" "$image seed $seed" || true
 fi
