@@ -65,8 +65,9 @@ shell-check:
 	scripts/flow/shell_check.sh
 
 # Shell sites taken from the routed IMAGE on SEED into the committed
-# constraints. For a new shell, that run is placed freely first:
-# make pnr IMAGE=quad720 SEED=4 SHELL_SITES=
+# constraints. For a new shell, that run is placed first with the shell
+# kept to constraints/shell_floorplan.json:
+# make pnr IMAGE=quad720 SEED=1 SHELL_SITES=
 shell-sites:
 	$(PYTHON) scripts/flow/shell_sites.py $(BUILD_DIR)/pnr/$(IMAGE)/seed$(SEED) constraints/shell_sites.json \
 	    --image $(IMAGE) --seed $(SEED)

@@ -245,11 +245,14 @@ order in which yosys works through them. Two elaborations of the shell
 alone gave byte-identical RTLIL.
 
 Place and route runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8``
-with ``constraints/board.lpf``, ``--placer heap`` and one thread, and
-``PNR_PLACER=static`` selects the other placer. At 91% of the logic cells
-the static placer did not converge on two seeds of earlier netlists, and
-on 2c5c2fd it met every clock on one seed of four where heap met three
-(``runs/pnr/quad720``). The committed seed is 4. The
+with ``constraints/board.lpf`` and one thread, with ``--placer heap`` for
+quad720 and ``--placer static`` for dual1080; ``PNR_PLACER`` selects
+another. At 91% of the logic cells the static placer did not converge on
+two seeds of earlier quad720 netlists, and on 2c5c2fd it met every clock
+on one seed of four where heap met three (``runs/pnr/quad720``). dual1080,
+at 98.8% with the shell held to the committed sites, met every clock on
+two seeds of four with the static placer and on none with heap
+(``runs/pnr/dual1080``). The committed seed is 4. The
 LPF gives every clock pin its frequency and nextpnr derives the PLL
 outputs, so no clock is left unconstrained, and no option lets a timing
 failure through. ``report.py`` takes the last figure per clock from the
@@ -263,17 +266,15 @@ Shell placement
 ~~~~~~~~~~~~~~~
 
 Both images put every shell cell on the same site. The sites come from
-one routed quad720 run, from which ``shell_sites.py`` writes the site of
-each shell cell into ``constraints/shell_sites.json``. The file's first
-field says that it is generated and names the image, the seed and the
-commit of that run. When the file exists, ``pnr.sh`` gives nextpnr
-``lock_shell.py`` as its pre-place script. It binds every listed cell to
-its site at user strength, the strength of an LPF LOCATE, and the placer
-then places the lane region around the shell. The sites file and the
-scripts are inputs of the run's key, so a new sites file places both
-images again. The shell's sites are wherever the placer put it in the
-source run, as no region constraint guides that run, and
-``placement.png`` of the run shows them.
+one routed quad720 run placed with the shell floorplan (below), from
+which ``shell_sites.py`` writes the site of each shell cell into
+``constraints/shell_sites.json``. The file's first field says that it is
+generated and names the image, the seed and the commit of that run. When
+the file exists, ``pnr.sh`` gives nextpnr ``lock_shell.py`` as its
+pre-place script. It binds every listed cell to its site at user
+strength, the strength of an LPF LOCATE, and the placer then places the
+lane region around the shell. The sites file and the scripts are inputs
+of the run's key, so a new sites file places both images again.
 
 A shell cell is a cell whose name starts with ``u_shell.``. nextpnr keeps
 the instance path of every cell of the netlist, and the cells that its
@@ -323,12 +324,16 @@ shell cell is not listed, when a pair still crosses the boundary, or when
 a bind fails (no such site, the wrong site type, a site already taken, or
 a broken slice or tile rule). Its messages are in ``nextpnr.stderr`` and
 ``lock.txt``. Any change to the shell's netlist therefore needs a new
-sites file, made from a quad720 run placed freely:
+sites file, made from a quad720 run placed with the floorplan:
 
 .. code-block:: sh
 
-   make pnr IMAGE=quad720 SEED=4 SHELL_SITES=
-   make shell-sites IMAGE=quad720 SEED=4
+   make pnr IMAGE=quad720 SEED=1 SHELL_SITES=
+   make shell-sites IMAGE=quad720 SEED=1
+
+The committed file was made this way, and running the two commands again
+gave a byte-identical file, since nextpnr places the same way on the same
+seed and inputs.
 
 ``site_check.py`` compares two routed netlists and fails on a shell cell
 whose type or site differs, on a shell cell found in only one of them, on
@@ -338,7 +343,8 @@ small made-up images, where a moved shell cell, a moved feed cell and a
 missing cell must fail and a moved lane cell must pass. It also runs the
 boundary buffers and the lock through nextpnr on a small design with
 pairs across the boundary, including a pair that the sites file has
-apart and every way the lock must fail.
+apart and every way the lock must fail, and the floorplan script on the
+same design (below).
 
 The lock holds with the heap and static placers. nextpnr's
 simulated-annealing placer still moved bound cells in the small design,
@@ -347,11 +353,83 @@ so ``pnr.sh`` refuses ``PNR_PLACER=sa`` when a sites file is in use.
 Floorplan
 ~~~~~~~~~
 
-The committed sites come from quad720 seed 2 of 284db72, placed freely
-with the boundary buffers (``runs/pnr/quad720``, where
-``placement_284db72_seed2.png`` shows it). The device grid runs from X 0
-to 126 and Y 0 to 95, with Y 0 at the top. The table gives the span that
-holds 90% of each unit's cells.
+The run that gives the sites (``SHELL_SITES=``) keeps each shell unit to
+a region of ``constraints/shell_floorplan.json``, so that the shell lies
+along the edges next to its banks and leaves the middle of the device to
+the lanes. ``SHELL_FLOORPLAN=`` places it without regions.
+``floorplan.py``, nextpnr's pre-place script in that run, gives each
+shell cell the first region with a prefix of its stable name. A region is
+a union of rectangles of the device grid, which runs from X 0 to 126 and
+Y 0 to 95 with Y 0 at the top. A flip-flop packed with its LUT and a
+carry chain move as one piece in nextpnr, so such a group takes the
+region of its LUT or of the chain's first cell; in quad720 this moves 94
+cells, most of them receiver setting flip-flops packed with a frame size
+LUT of the register file. The script fails the run on a shell cell that
+no region takes, on a prefix that takes no cell, on two regions of the
+same name, on a rectangle off the grid, on a region without logic sites
+and on a group whose leader has no region.
+
+.. list-table:: Regions of the committed floorplan
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - X
+     - Y
+     - Next to
+   * - receivers
+     - ``g_rx[0..3]``
+     - 18 to 110
+     - 1 to 24
+     - camera pins, top banks
+   * - SDRAM 0, 1
+     - ``g_sdram[0|1].u_channel``
+     - 1 to 40
+     - 1 to 56, 40 to 94
+     - left banks
+   * - SDRAM 2, 3
+     - ``g_sdram[2|3].u_channel``
+     - 86 to 125
+     - 1 to 56, 40 to 94
+     - right banks
+   * - MAC
+     - ``u_mac``
+     - 84 to 125
+     - 28 to 72
+     - RGMII pins, right side, Y 47 to 56
+   * - register file
+     - ``u_regs``, the receiver error counters, the DMA word and busy
+       counters, ``frame_start_down``, ``full_drop``
+     - 10 to 116
+     - 72 to 94
+     - SPI pins, bottom left
+   * - anywhere
+     - the six stream slices, ``rx_lost``, the boundary constant LUTs
+     - whole device
+     - whole device
+     -
+
+A region only bounds its own cells: lane cells may take the free sites
+inside it, as the lanes need at 95% to 99% of the logic cells. Smaller
+regions did not place: with the MAC in X 96 (or 100) to 125 and the SDRAM
+regions 18 (or 14) columns wide, nextpnr found no legal site for some of
+the MAC's flip-flops in seven of nine runs, and without the SDRAM regions the SDRAM clock estimate after
+placement fell to 86 MHz (``runs/pnr/quad720``).
+
+The regions are not held exactly. nextpnr's detail placer swaps a cell
+out of the way without looking at its region, so a few shell cells end
+up outside. Run as a program on a routed netlist (``floorplan.py
+FLOORPLAN routed.json``), the script lists them and exits with 1;
+``pnr.sh`` writes its output to ``floorplan.txt`` in a run with the
+floorplan and does not fail the run on it. In the run of the committed
+sites, 28 of the 27,989 shell cells are outside their region, most of
+them one row off its edge and four of them reset LUTs of the receivers
+in the middle of the device. The sites file holds them where they are.
+
+The committed sites come from quad720 seed 1 on bf853b7's flow with the
+RTL of 940921d (``runs/pnr/quad720``, ``placement_bf853b7_free_seed1.png``).
+The table gives the span that holds 90% of each unit's cells, and the
+cells in the middle of the device (X 32 to 94, Y 24 to 72).
 
 .. list-table::
    :header-rows: 1
@@ -360,45 +438,51 @@ holds 90% of each unit's cells.
      - Cells
      - X
      - Y
-   * - SDRAM channel 0 (left banks)
-     - 3,410
-     - 2 to 42
-     - 2 to 53
-   * - SDRAM channel 1 (left and bottom banks)
-     - 3,411
-     - 2 to 48
+     - In the middle
+   * - receivers 0 to 3
+     - 1,356 to 1,366 each
+     - 43 to 92
+     - 2 to 23
+     - 65
+   * - SDRAM channel 0
+     - 3,093
+     - 2 to 37
+     - 7 to 54
+     - 262
+   * - SDRAM channel 1
+     - 3,094
+     - 2 to 37
      - 49 to 92
-   * - SDRAM channel 2 (right banks)
-     - 3,413
-     - 45 to 124
-     - 2 to 51
-   * - SDRAM channel 3 (right and bottom banks)
-     - 3,408
-     - 47 to 124
-     - 66 to 93
-   * - receivers 0 and 2 (top banks)
-     - 1,356 and 1,366
-     - 50 to 78
-     - 2 to 40
-   * - receivers 1 and 3
-     - 1,366 each
-     - 35 to 90
-     - 33 to 48
+     - 0
+   * - SDRAM channel 2
+     - 3,094
+     - 93 to 124
+     - 2 to 54
+     - 244
+   * - SDRAM channel 3
+     - 3,094
+     - 90 to 124
+     - 59 to 93
+     - 0
    * - MAC
      - 5,447
-     - 40 to 120
-     - 41 to 68
+     - 84 to 99
+     - 35 to 71
+     - 4,679
    * - register file
      - 2,880
-     - 48 to 79
-     - 42 to 68
+     - 45 to 90
+     - 72 to 92
+     - 268
 
-The SDRAM channels sit in the four corners next to their banks and the
-lanes take the quadrants between them, as planned. The placer put the MAC,
-the register file and receivers 1 and 3 in the middle of the device,
-where the lanes' ports meet, and not at the lower right, the bottom centre
-and the top edge. Receivers 1 and 3 keep their sites in dual1080, where
-they have no camera.
+Of the 27,989 shell cells 5,589 lie in that middle box, against 13,613
+with the sites taken from a run placed freely. The MAC takes the west edge
+of its region, toward the four lanes whose payloads it takes, so it sits
+between lanes 2 and 3 and their SDRAM channels rather than at the edge.
+The register file along the bottom costs the longest quad720 lane path
+on the committed seed: a FRAME_SIZE write pulse into lane 0 at the top,
+10.74 ns. Receivers 1 and 3 keep their sites in dual1080, where they
+have no camera.
 
 Shell-netlist check
 ~~~~~~~~~~~~~~~~~~~
@@ -854,8 +938,13 @@ Known limits
 ~~~~~~~~~~~~
 
 * With the shell held to the committed sites, quad720 meets every clock
-  on one heap seed of four and dual1080 (98.8% of the logic cells after
-  packing) on none, both missing the lane clock (``runs/pnr``).
+  on all four heap seeds, and dual1080 (98.8% of the logic cells after
+  packing, static placer) on seeds 2 and 3; the committed seed 4 misses
+  the lane clock at 89.03 MHz, inside the right lane of a pair
+  (``runs/pnr``).
+* nextpnr's detail placer moves a few shell cells out of their floorplan
+  regions (28 in the run of the committed sites); ``floorplan.py``
+  reports them and does not prevent it (Floorplan, above).
 * ``synth.sh`` repeats by hand the parameters that ``kbgs_top`` gives each
   lane unit, and ``merge_netlists.py`` checks only the ports. For the
   shell, ``synth.sh`` checks the text of the instance line in

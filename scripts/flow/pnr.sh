@@ -12,9 +12,16 @@ out=${BUILD_DIR:-build}/pnr/$image/seed$seed${PNR_PLACER:+_$PNR_PLACER}
 mkdir -p "$out"
 
 # Every clock comes from the LPF, and no timing failure is let through.
-# heap is the default placer, because at 91% of the logic cells the static
-# placer did not always converge and met every clock on fewer seeds.
-placer=${PNR_PLACER:-heap}
+# heap places quad720, because at 91% of the logic cells the static placer
+# did not always converge and met every clock on fewer seeds. dual1080, at
+# 98.8% with the shell held, met every clock on two of four seeds with the
+# static placer and on none with heap (bf853b7), so it takes static.
+# PNR_PLACER overrides both.
+case "$image" in
+    dual1080) default_placer=static ;;
+    *)        default_placer=heap ;;
+esac
+placer=${PNR_PLACER:-$default_placer}
 options="--85k --package CABGA756 --speed 8 --seed $seed --placer $placer --threads 1"
 
 # No LUT and flip-flop pair may cross the shell boundary, locked or not, so

@@ -42,8 +42,8 @@ models, the PHY model and an SPI host, every payload and the stored
 state checked against the model), the four-state reset run of the top
 level in Icarus, synthesis of both images with
 packing for the device, the comparison of the shell's netlist in the two
-images (with four comparisons that must fail), the shell-site lock and
-site check on small designs (`tests/flow`), and the planted-fault table
+images (with four comparisons that must fail), the shell-site lock, the
+site check and the shell floorplan on small designs (`tests/flow`), and the planted-fault table
 (`tests/mutants/table.json`, every row must be caught). Build output goes
 to `build/`. The top-level runs report the cases listed in `run.sh` as
 known misses (see Known issues) as MISS, and fail if one of them passes.
@@ -63,8 +63,8 @@ Other targets, most of them outside CI:
 | `make top-netlist` | the steady case on the synthesized quad720 netlist, about an hour |
 | `make synth IMAGE=dual1080`, `make pack IMAGE=dual1080` | synthesis and packing of one image (`quad720` by default), also run by CI |
 | `make shell-check` | the shell's netlist in quad720 against dual1080, and the four comparisons that must fail, also run by CI |
-| `make pnr IMAGE=quad720 SEED=n` | full place and route of one image on one seed, with the shell held to `constraints/shell_sites.json`, about an hour and a half |
-| `make shell-sites IMAGE=quad720 SEED=n` | the shell sites file from a routed image placed freely (`make pnr ... SHELL_SITES=`) |
+| `make pnr IMAGE=quad720 SEED=n` | full place and route of one image on one seed, with the shell held to `constraints/shell_sites.json`, 40 to 90 minutes |
+| `make shell-sites IMAGE=quad720 SEED=n` | the shell sites file from a routed image placed with the shell floorplan (`make pnr ... SHELL_SITES=`) |
 | `make site-check SEED=n` | every shell cell's site in the routed quad720 against dual1080 of one seed |
 | `make full` | synthesis, packing and place and route of both images on seeds 1 to 4, then the shell check and the site check of each seed |
 
@@ -72,11 +72,12 @@ Other targets, most of them outside CI:
 
 Figures come from the runs named in each row, recorded in `runs/` and in
 the unit documents, with the commit that each run was made on. The RTL
-of this commit is that of 940921d. Both images were placed and routed on
-940921d with the shell held to the committed sites, which come from
-quad720 placed freely on 284db72 (the same quad720 netlist), and with the
-flow scripts of 445df8b. No ECO was applied to either layout. Coverage
-and the netlist smoke test ran on 940921d too.
+of this commit is that of 940921d. Both images were placed and routed
+with the RTL of 940921d and the flow of bf853b7, with the shell held to
+the committed sites, which come from quad720 placed with the shell
+floorplan (`constraints/shell_floorplan.json`); dual1080 with the static
+placer. No ECO was applied to either layout. Coverage and the netlist
+smoke test ran on 940921d, whose RTL is unchanged.
 
 ### Met
 
@@ -99,7 +100,9 @@ and the netlist smoke test ran on 940921d too.
 | unplugged camera and dropouts at 1280 x 720 over five frames | camera 0 unplugged mid-line for half a frame and relearned from its stored state, camera 2 abandoning three frames on dropouts, 13,147 payloads equal to the model, f650144 (checked again after a checker fix) | `runs/top_full` |
 | incompressible scene counted while the other channels hold their rate (full size) | camera 0 skips 719 lines in its fourth frame, counted in LINES_SKIPPED and the statistics, lanes 1 to 3 skip nothing, f650144 | `runs/top_full` |
 | the shell is the same netlist in both images | 11 modules, 23,947 cells, every name, type, parameter and net equal, and four planted changes caught | `scripts/flow/shell_check.sh`, CI |
-| shell cells on the same sites in both routed images | every one of the 27,989 shell cells bound to the committed sites in all eight runs of 940921d, and `site_check.py` equal between quad720 and dual1080 on seeds 2, 3 and 4; a copy with one cell moved one tile fails, and `tests/flow` fails on moved, missing and unplaced cells | `runs/pnr/quad720`, `doc/top.rst`, CI |
+| shell cells on the same sites in both routed images | every one of the 27,989 shell cells bound to the committed sites in all twelve locked runs of bf853b7, and `site_check.py` equal between quad720 and dual1080 on seeds 1 to 4; a copy with one cell moved one tile fails, and `tests/flow` fails on moved, missing and unplaced cells | `runs/pnr`, `doc/top.rst`, CI |
+| shell along the edges, the middle left to the lanes | the committed sites come from a quad720 run with the shell kept to regions next to its banks; 5,589 shell cells in the middle of the device against 13,613 before, and the same commands give a byte-identical sites file | `runs/pnr/quad720`, `doc/top.rst` Floorplan |
+| quad720 meets every clock, hold too, on the committed seed and at least one other | all four heap seeds with the shell held: lane 93.01 to 94.30 MHz, SDRAM 159.1 to 168.9 MHz, no hold violation, bf853b7 | `runs/pnr/quad720` |
 | no unknown control output after reset (four-state run, quad720) | 8,991 checks of every control output in Icarus, none unknown | `tests/top/run.sh --icarus`, CI |
 | 90% of the RTL's lines covered by the top-level testbench | 94.32% of quad720 and 95.75% of dual1080, 940921d | `runs/coverage` |
 | the testbench passes on the synthesized netlist | the steady case on the quad720 netlist of 940921d, 391 payloads equal to the model, and the checker's negative run fails | `runs/netlist` |
@@ -113,23 +116,13 @@ and the netlist smoke test ran on 940921d too.
 
 ### Open
 
-- **Timing with the shell held (quad720).** Placed freely on 284db72 all
-  four heap seeds meet every clock (lane 92.1 to 100.9 MHz). With every
-  shell cell held to the committed sites, 940921d meets every clock on
-  seed 1 only (lane 90.73 MHz). Seeds 2, 3 and the committed seed 4 miss
-  the lane clock at 84.96, 88.76 and 89.19 MHz on long routes inside a
-  lane's detection (the noise unit's selected count into the NV divider,
-  the threshold unit's bin RAM), so the release rule is not met. The held
-  sites keep the MAC, the register file and receivers 1 and 3 in the
-  middle of the device, where the free run put them (`runs/pnr/quad720`).
 - **dual1080 place and route.** 940921d packs to 82,637 TRELLIS_COMB
-  (98.8%). With the shell held, seeds 2, 3 and the committed seed 4 route
-  and miss the lane clock at 76.79, 84.93 and 81.02 MHz (a channel's
-  `dma_up` into a right lane's event queue across the device, and the
-  noise figures into the NV divider), with the SDRAM clock at 140.8 MHz
-  and no hold violation. Seed 1 was still routing when this was written,
-  with about 41,000 overused wires left, and has no figures. The release
-  rule is not met (`runs/pnr/dual1080`).
+  (98.8%). With the shell held to the committed sites and the static
+  placer, seeds 2 and 3 meet every clock (lane 90.26 and 92.63 MHz), and
+  the committed seed 4 and seed 1 miss the lane clock at 89.03 and 84.86
+  MHz inside the right lane of a pair, so the release rule is not met.
+  With heap all four seeds miss (70.76 to 84.48 MHz). The committed seed
+  stood at 81.02 MHz before this round (`runs/pnr/dual1080`).
 - **Full-length dual1080.** `full_1080` (two cameras at 1920 x 1080,
   illumination step and unplugged camera, four frames) on 53f0684 failed
   on two mask bits, each in the last column of a lane's half line (the
@@ -207,10 +200,20 @@ and the netlist smoke test ran on 940921d too.
   budgets must be checked against them before release.
 - The lane feeds change detection one row late to meet the abandon
   rule, which costs 3 EBR and a line of mask latency.
-- The committed shell sites are those of a free quad720 run, not the
-  plan's edge floorplan: the MAC, the register file and receivers 1 and 3
-  sit in the middle of the device. Holding them there costs the lanes the
-  room they had when placed freely (see Open).
+- The shell floorplan's regions are not held exactly: nextpnr's detail
+  placer swaps cells without looking at their region, so 28 of the
+  27,989 shell cells of the committed sites lie outside their region,
+  four of them receiver reset LUTs in the middle of the device.
+  `floorplan.py` reports them and the free run does not fail on it, and
+  the test that every shell cell stays inside its region is kept as an
+  expected failure in `tests/flow` (it fails on four of five seeds of the
+  small design).
+- The MAC takes the west edge of its region, between lanes 2 and 3 and
+  their SDRAM channels, and the register file along the bottom gives the
+  longest quad720 lane path (a FRAME_SIZE write pulse into lane 0, 10.74
+  ns on seed 4).
+- `floorplan.py` and `lock_shell.py` each collect the carry links from
+  nextpnr's context in the same few lines; the lock was left as it ran.
 - To pack the shell alike in both images, `shell_boundary.py` adds a
   buffer LUT to each flip-flop fed across the shell boundary (56 in
   quad720, 8 in dual1080), one LUT delay on those paths that the

@@ -4,6 +4,53 @@ Every run used nextpnr-ecp5 0.11.1 with `--85k --package CABGA756 --speed 8`,
 `constraints/board.lpf` (the same as quad720), the heap placer, one thread
 and no option that lets a timing failure through, through
 `scripts/flow/pnr.sh dual1080 <seed>`.
+Runs before bf853b7 used the heap placer; since bf853b7 `pnr.sh` places
+dual1080 with the static placer.
+
+## Commit bf853b7: shell sites from the floorplan, and the static placer
+
+The netlist is that of 940921d (82,637 TRELLIS_COMB after packing,
+98.8%). The shell is bound to the sites of quad720 seed 1 placed with the
+floorplan (`runs/pnr/quad720`); the lock bound all 27,989 cells in every
+run and took four flip-flops off the LUT they were packed with.
+
+| Locked, placer and seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| heap 1 | **74.64** | 164.58 | 151.56 | 222.12 | 98.4 to 121.0 | 0 | 2,966 s | fails the lane clock |
+| heap 2 | **74.01** | 156.08 | 158.53 | 219.39 | 102.5 to 124.2 | 0 | 2,938 s | fails the lane clock |
+| heap 3 | **84.48** | 160.85 | 158.63 | 222.07 | 101.3 to 125.2 | 0 | 3,101 s | fails the lane clock |
+| heap 4 | **70.76** | 160.72 | 157.11 | 229.04 | 102.5 to 125.0 | 0 | 2,766 s | fails the lane clock |
+| static 1 | **84.86** | 156.25 | 157.46 | 202.39 | 98.9 to 123.3 | 0 | 2,243 s | fails the lane clock |
+| static 2 | 90.26 | 159.95 | 158.53 | 193.12 | 98.4 to 125.2 | 0 | 2,210 s | meets every clock |
+| static 3 | 92.63 | 167.08 | 159.67 | 207.08 | 101.4 to 125.4 | 0 | 2,382 s | meets every clock |
+| static 4 | **89.03** | 156.08 | 158.53 | 202.02 | 102.5 to 124.4 | 0 | 2,448 s | fails the lane clock |
+
+With heap every seed missed the lane clock, slower than with the earlier
+sites (81.02 MHz on seed 4 of 940921d). Every heap path was a channel's
+`dma_up` into the right lane of a pair, about 3.7 ns of routing from the
+channel at the lower right to a right lane that heap had spread over the
+upper right, then seven LUTs spread over Y 16 to 59:
+
+    clk_lane -> clk_lane: 14.13 ns, 8 logic levels, u_shell.g_sdram[3].u_channel -> g_dual.g_pair[1]
+        from u_shell.g_sdram[3].u_channel.dma_up_TRELLIS_FF_Q
+        to   g_dual.g_pair[1].u_pair.g_side[1].u_lane.event_ahead_TRELLIS_FF_Q
+
+The static placer's estimate after placement was better on every seed
+(lane 62.5 to 69.0 MHz against 48.8 to 64.0 with heap), so the same four
+seeds ran with it. Seeds 2 and 3 meet every clock; the committed seed 4
+misses the lane clock by 0.97 MHz, and seed 1 by 5.1 MHz, inside the right
+lane of pair 1:
+
+    clk_lane -> clk_lane: 11.23 ns, 8 logic levels, g_dual.g_pair[1] -> g_dual.g_pair[1]
+        from g_dual.g_pair[1].u_pair.g_side[1].u_lane.last_line_TRELLIS_FF_Q
+        to   g_dual.g_pair[1].u_pair.g_side[1].u_lane.event_ahead_TRELLIS_FF_Q
+
+The committed seed still fails, so dual1080 does not meet the release
+rule; its lane clock on seed 4 is 89.03 MHz, against 81.02 (940921d) and
+88.3 (d95200a, placed freely) before. `pnr.sh` now takes the static
+placer for dual1080. `site_check.py` finds the 27,989 shell cells on the
+same sites in locked quad720 (heap) and dual1080 (both placers) of each
+seed. `placement_bf853b7_seed4.png` shows static seed 4.
 
 ## Commit 940921d: shell held to the committed sites, at 98.8%
 

@@ -4,6 +4,78 @@ The latest runs come first. Every run below used nextpnr-ecp5 0.11.1 with
 `--85k --package CABGA756 --speed 8`, `constraints/board.lpf`, one thread
 and no option that lets a timing failure through.
 
+## Commit bf853b7: shell sites from the floorplan
+
+The RTL is that of 940921d, so the netlists are those of the previous
+round (79,770 TRELLIS_COMB after packing, 95.4%). This round changes only
+where the shell's sites come from: a free quad720 run that keeps each
+shell unit to a region of `constraints/shell_floorplan.json`
+(`scripts/flow/floorplan.py`, `doc/top.rst`, Floorplan). It ran in two
+steps. The free runs of step 1 also wrote the shell's sites once placement
+had ended (a pre-route script outside the tree), so that step 2 could
+start before step 1 had routed.
+
+Step 1, the floorplan. Each try is a free run of `pnr.sh` with
+`SHELL_SITES=` and the floorplan named:
+
+| Try | Regions | Runs | Outcome |
+| --- | --- | --- | --- |
+| 1 | those of tries 2 and 3, without grouping | quad720 and dual1080, seeds 1 and 2, both region sets | no legal site for a register file LUT whose flip-flop is a receiver's (a packed pair across two regions); the script now moves such pairs and carry chains into one region |
+| 2 "tight" | SDRAM 14 columns, MAC X 100 to 125, Y 40 to 64, receivers Y 1 to 12 | quad720 and dual1080, seeds 1 and 2 | all four: no legal site for a MAC FIFO flip-flop |
+| 3 "generous" | SDRAM 18 columns, MAC X 96 to 125, Y 36 to 68 | quad720 seeds 1 to 3, dual1080 seeds 1 and 2 | quad720: all three the same failure; dual1080 placed, stopped unfinished |
+| 4 (V, committed) | receivers X 18 to 110, Y 1 to 24; SDRAM 40 columns a side; MAC X 84 to 125, Y 28 to 72; register file X 10 to 116, Y 72 to 94 | quad720 seed 1, dual1080 seed 1 | both routed (below) |
+| 5 (W) | as V without SDRAM regions | quad720 seed 1, dual1080 seed 1 | stopped after placement: SDRAM clock estimate 86.36 MHz (V: 132.22) |
+
+| Free with floorplan V, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| quad720 heap 1 | 95.60 | 160.88 | 158.53 | 213.49 | 98.8 to 127.6 | 0 | 2,639 s | meets every clock |
+| dual1080 heap 1 | **77.69** | 162.31 | 151.91 | 209.34 | 98.1 to 123.2 | 0 | 3,844 s | fails the lane clock |
+
+`shell_sites.py` took the 27,989 shell cells of quad720 seed 1 into
+`constraints/shell_sites.json` (`placement_bf853b7_free_seed1.png`). The
+same run repeated with the committed `pnr.sh`, `floorplan.py` (before
+two input checks were added to its reader and to its check mode, which
+do not touch placement) and floorplan file met every clock with the same
+figures, and `shell_sites.py` wrote a byte-identical file from it.
+`floorplan.py` as a check on that run:
+
+    floorplan check: 28 of 27989 shell cells outside their region
+      u_shell.g_rx[0].u_rx.rx_arst_LUT4_Z at X58/Y33/SLICED.K0, outside region receivers
+      ...
+      u_shell.g_rx_errors[1].failed_end_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z at X46/Y59/SLICED.K0, outside region registers
+
+Step 2 placed both images with every shell cell bound to those sites
+(`pnr.sh` as committed in bf853b7 but for the report after a free run;
+the path of a locked run is the same). The lock bound all 27,989 cells in
+every run and took no flip-flop off its LUT in quad720 (four in
+dual1080).
+
+| Locked, seed | lane (90) | sdram (133.33) | eth (125) | rx (125) | cameras (74.25) | hold | run time | verdict |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| heap 1 | 94.30 | 167.53 | 158.53 | 217.01 | 98.9 to 125.0 | 0 | 5,172 s | meets every clock |
+| heap 2 | 93.01 | 159.11 | 158.73 | 220.36 | 103.2 to 121.1 | 0 | 3,577 s | meets every clock |
+| heap 3 | 93.78 | 168.86 | 159.85 | 218.10 | 100.1 to 125.5 | 0 | 3,465 s | meets every clock |
+| heap 4 | 93.10 | 167.45 | 158.33 | 226.65 | 101.5 to 125.0 | 0 | 4,465 s | meets every clock |
+
+Before this round (940921d, sites from the run placed freely) only seed 1
+met every clock, with the lane at 84.96 to 90.73 MHz; now all four do,
+lane 93.01 to 94.30 MHz, and the SDRAM clock rose from about 140 to 159
+to 169 MHz. The committed seed 4 and three others meet every clock, so
+quad720 meets the release rule. The worst lane path on seed 4 now runs
+from the register file at the bottom into lane 0 at the top:
+
+    clk_lane -> clk_lane: 10.74 ns, 8 logic levels, u_shell.u_regs.frame_size_write_TRELLIS_FF_Q_3 -> g_quad.g_lane[0]
+        from u_shell.u_regs.frame_size_write_TRELLIS_FF_Q_3
+        to   g_quad.g_lane[0].u_lane.last_line_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_Q
+
+`site_check.py` finds the 27,989 shell cells on the same sites in locked
+quad720 and dual1080 of each seed 1 to 4, and between the free run that
+gave the sites and locked dual1080 seed 4:
+
+    shell sites equal: 27989 shell cells, each of the same type at the same site
+
+`placement_bf853b7_seed4.png` shows locked seed 4.
+
 ## Commit 940921d: shell held to the committed sites
 
 This round places the shell once and holds both images to it. It ran in
