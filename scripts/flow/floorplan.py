@@ -106,20 +106,8 @@ def inside(x, y, rectangles):
 
 def apply(context, path):
     regions = read(path)
-    names = []
-    carry_in = {}
-    leader = {}
-    for name, cell in context.cells:
-        names.append(name)
-        if "FCI" in cell.ports:
-            net = cell.ports["FCI"].net
-            if net is not None and net.driver.cell is not None and str(net.driver.port) == "FCO":
-                carry_in[name] = net.driver.cell.name
-                leader[name] = net.driver.cell.name
-        if cell.type == "TRELLIS_FF" and "DI" in cell.ports:
-            net = cell.ports["DI"].net
-            if net is not None and net.driver.cell is not None and str(net.driver.port) == "F":
-                leader[name] = net.driver.cell.name
+    names, carry_in, pair_lut = shell_cells.context_links(context)
+    leader = {**carry_in, **pair_lut}
     try:
         stable = shell_cells.stable_names(names, carry_in)
     except ValueError as error:
@@ -174,47 +162,19 @@ def apply(context, path):
         print("  " + line, file=sys.stderr)
 
 
-def links(cells):
-    """Stable names and the cell each cell moves with, from the cells of a netlist file."""
-    drivers = {}
-    for name, cell in cells.items():
-        for port in ("F", "FCO"):
-            for bit in cell.get("connections", {}).get(port, []):
-                drivers[bit] = (name, port)
-    carry_in = {}
-    leader = {}
-    for name, cell in cells.items():
-        connections = cell.get("connections", {})
-        for bit in connections.get("FCI", []):
-            if drivers.get(bit, (None, None))[1] == "FCO":
-                carry_in[name] = leader[name] = drivers[bit][0]
-        if cell["type"] == "TRELLIS_FF":
-            for bit in connections.get("DI", []):
-                if drivers.get(bit, (None, None))[1] == "F":
-                    leader[name] = drivers[bit][0]
-    return shell_cells.stable_names(cells, carry_in), leader
-
-
 def check(floorplan_path, netlist_path):
     """Shell cells of a placed netlist outside the region the floorplan gives them."""
     regions = read(floorplan_path)
     try:
-        with open(netlist_path) as stream:
-            modules = json.load(stream)["modules"]
-        tops = [module for module in modules.values()
-                if int(str(module.get("attributes", {}).get("top", "0")), 2)]
-        if len(tops) != 1:
-            raise ValueError(f"{len(tops)} top modules, expected one")
-        cells = tops[0]["cells"]
-        if not isinstance(cells, dict):
-            raise ValueError("cells is not an object")
-    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
-        raise FloorplanError(f"{netlist_path}: not a nextpnr netlist ({error})") from error
-
+        cells = shell_cells.top_cells(netlist_path)
+    except ValueError as error:
+        raise FloorplanError(str(error)) from error
     try:
-        stable, leader = links(cells)
+        carry_in, pair_lut = shell_cells.netlist_links(cells)
+        stable = shell_cells.stable_names(cells, carry_in)
     except (ValueError, TypeError, AttributeError, KeyError) as error:
         raise FloorplanError(f"{netlist_path}: not a nextpnr netlist ({error})") from error
+    leader = {**carry_in, **pair_lut}
     taken, problems = assign(regions, stable)
     _, grouped = follow(taken, leader, stable)
     problems += grouped

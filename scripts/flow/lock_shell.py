@@ -26,14 +26,7 @@ def lock(context, path):
         raise LockError(f"cannot read the shell sites from {path}: {error}") from error
 
     # carry links by driver, as the name of a feed cell depends on them
-    names = []
-    carry_in = {}
-    for name, cell in context.cells:
-        names.append(name)
-        if "FCI" in cell.ports:
-            net = cell.ports["FCI"].net
-            if net is not None and net.driver.cell is not None and str(net.driver.port) == "FCO":
-                carry_in[name] = net.driver.cell.name
+    names, carry_in, _ = shell_cells.context_links(context)
     try:
         stable = shell_cells.stable_names(names, carry_in)
     except ValueError as error:

@@ -50,32 +50,73 @@ def is_shell(stable_name):
     return stable_name.startswith(SHELL_PREFIX)
 
 
-def read_placed(path):
-    """Shell cells of a placed or routed design written by nextpnr --write, as
-    {stable name: (cell name, type, site)}. The site is None for an unplaced cell."""
+def context_links(context):
+    """Cell names, carry links and packed pairs of a packed nextpnr design, as
+    (names, carry_in, pair_lut): carry_in maps a cell to the cell whose FCO
+    drives its FCI, pair_lut a flip-flop to the LUT whose F drives its DI."""
+    names = []
+    carry_in = {}
+    pair_lut = {}
+    for name, cell in context.cells:
+        names.append(name)
+        if "FCI" in cell.ports:
+            net = cell.ports["FCI"].net
+            if net is not None and net.driver.cell is not None and str(net.driver.port) == "FCO":
+                carry_in[name] = net.driver.cell.name
+        if cell.type == "TRELLIS_FF" and "DI" in cell.ports:
+            net = cell.ports["DI"].net
+            if net is not None and net.driver.cell is not None and str(net.driver.port) == "F":
+                pair_lut[name] = net.driver.cell.name
+    return names, carry_in, pair_lut
+
+
+def netlist_links(cells):
+    """carry_in and pair_lut, as context_links gives them, from the cells of a
+    netlist written by nextpnr --write."""
+    drivers = {}
+    for name, cell in cells.items():
+        for port in ("F", "FCO"):
+            for bit in cell.get("connections", {}).get(port, []):
+                drivers[bit] = (name, port)
+    carry_in = {}
+    pair_lut = {}
+    for name, cell in cells.items():
+        if "type" not in cell:
+            raise ValueError(f"cell {name} has no type")
+        connections = cell.get("connections", {})
+        for bit in connections.get("FCI", []):
+            if drivers.get(bit, (None, None))[1] == "FCO":
+                carry_in[name] = drivers[bit][0]
+        if cell["type"] == "TRELLIS_FF":
+            for bit in connections.get("DI", []):
+                if drivers.get(bit, (None, None))[1] == "F":
+                    pair_lut[name] = drivers[bit][0]
+    return carry_in, pair_lut
+
+
+def top_cells(path):
+    """The cells of the one top module of a netlist written by nextpnr --write."""
     try:
         with open(path) as stream:
             design = json.load(stream)
         modules = design["modules"]
-    except (OSError, ValueError, KeyError) as error:
+        tops = [module for module in modules.values()
+                if int(str(module.get("attributes", {}).get("top", "0")), 2)]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         raise ValueError(f"{path}: not a nextpnr netlist ({error})") from error
-    tops = [module for module in modules.values()
-            if int(str(module.get("attributes", {}).get("top", "0")), 2)]
     if len(tops) != 1:
         raise ValueError(f"{path}: {len(tops)} top modules, expected one")
     cells = tops[0].get("cells", {})
+    if not isinstance(cells, dict):
+        raise ValueError(f"{path}: not a nextpnr netlist (cells is not an object)")
+    return cells
 
-    drivers = {}
-    for name, cell in cells.items():
-        if "FCO" in cell.get("connections", {}):
-            for bit in cell["connections"]["FCO"]:
-                drivers[bit] = name
-    carry_in = {}
-    for name, cell in cells.items():
-        for bit in cell.get("connections", {}).get("FCI", []):
-            if bit in drivers:
-                carry_in[name] = drivers[bit]
 
+def read_placed(path):
+    """Shell cells of a placed or routed design written by nextpnr --write, as
+    {stable name: (cell name, type, site)}. The site is None for an unplaced cell."""
+    cells = top_cells(path)
+    carry_in, _ = netlist_links(cells)
     shell = {}
     for cell, stable in stable_names(cells, carry_in).items():
         if is_shell(stable):

@@ -17,7 +17,7 @@ BUILD = Path(os.environ.get("BUILD_DIR", ROOT / "build")) / "flow"
 sys.path.insert(0, str(FLOW))
 import floorplan  # noqa: E402
 import shell_cells  # noqa: E402
-from test_shell_sites import DESIGN  # noqa: E402
+from test_shell_sites import synthesize  # noqa: E402
 
 
 def region(name, prefixes, rectangles):
@@ -158,15 +158,7 @@ def inside(site, rectangles):
 def netlist():
     if not shutil.which("yosys") or not shutil.which("nextpnr-ecp5"):
         pytest.fail("yosys and nextpnr-ecp5 are needed for the floorplan runs")
-    folder = BUILD / "floorplan" / "runs"
-    shutil.rmtree(folder, ignore_errors=True)
-    folder.mkdir(parents=True)
-    (folder / "design.v").write_text(DESIGN)
-    path = folder / "design.json"
-    subprocess.run(["yosys", "-q", "-p", f"read_verilog {folder / 'design.v'}; hierarchy -top top; "
-                    "setattr -mod -set keep_hierarchy 1 part; "
-                    f"synth_ecp5 -nowidelut -top top -json {path}"], check=True, timeout=120)
-    return path
+    return synthesize(BUILD / "floorplan" / "runs")
 
 
 def place(netlist, tag, seed=1, regions=None, boundary=True, timeout=120):

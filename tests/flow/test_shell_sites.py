@@ -217,11 +217,8 @@ def nextpnr(folder, netlist, seed, tag, sites=None, boundary=True):
     return subprocess.run(command, capture_output=True, text=True, env=environment, timeout=120)
 
 
-@pytest.fixture(scope="module")
-def placed():
-    if not shutil.which("yosys") or not shutil.which("nextpnr-ecp5"):
-        pytest.fail("yosys and nextpnr-ecp5 are needed for the lock test")
-    folder = BUILD / "lock"
+def synthesize(folder):
+    """DESIGN synthesized for the device in a fresh folder, with the two parts kept apart."""
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     (folder / "design.v").write_text(DESIGN)
@@ -229,6 +226,15 @@ def placed():
     subprocess.run(["yosys", "-q", "-p", f"read_verilog {folder / 'design.v'}; hierarchy -top top; "
                     "setattr -mod -set keep_hierarchy 1 part; "
                     f"synth_ecp5 -nowidelut -top top -json {netlist}"], check=True, timeout=120)
+    return netlist
+
+
+@pytest.fixture(scope="module")
+def placed():
+    if not shutil.which("yosys") or not shutil.which("nextpnr-ecp5"):
+        pytest.fail("yosys and nextpnr-ecp5 are needed for the lock test")
+    folder = BUILD / "lock"
+    netlist = synthesize(folder)
     result = nextpnr(folder, netlist, 1, "free")
     assert result.returncode == 0, result.stderr[-2000:]
     sites = folder / "shell_sites.json"

@@ -211,8 +211,6 @@ smoke test ran on 940921d, whose RTL is unchanged.
   their SDRAM channels, and the register file along the bottom gives the
   longest quad720 lane path (a FRAME_SIZE write pulse into lane 0, 10.74
   ns on seed 4).
-- `floorplan.py` and `lock_shell.py` each collect the carry links from
-  nextpnr's context in the same few lines; the lock was left as it ran.
 - To pack the shell alike in both images, `shell_boundary.py` adds a
   buffer LUT to each flip-flop fed across the shell boundary (56 in
   quad720, 8 in dual1080), one LUT delay on those paths that the
