@@ -3,7 +3,7 @@ PYTHON ?= python3
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test model model-test ratio
+.PHONY: test model model-test ratio input-pause
 
 test:
 	$(PYTHON) scripts/run_tests.py
@@ -100,3 +100,8 @@ ratio:
 	$(PYTHON) tools/ratio.py --frames 31 --jobs 4
 	$(PYTHON) tools/occupancy.py
 	$(PYTHON) tools/fixed_vs_float.py --frames 31 --jobs 4
+
+# how long a lane takes no input while it gives a frame up, at the widest line
+# of each image, over twelve event times of a line period (runs/input_pause)
+input-pause:
+	$(PYTHON) tools/input_pause.py --jobs 14

@@ -25,7 +25,7 @@ CHECKS = [
     ("scenes", ["python3", "-m", "pytest", "-q", "tests/cases"], 600),
     ("model", ["python3", "-m", "pytest", "-q", "-p", "no:cacheprovider", "model/tests"], 900),
     ("model-tools", ["sh", "-c", "python3 tools/ratio.py --self-test && python3 tools/fixed_vs_float.py --self-test"
-                     " && python3 tools/occupancy.py --self-test"], 600),
+                     " && python3 tools/occupancy.py --self-test && python3 tools/input_pause.py --self-test"], 600),
     ("top_io", ["python3", "-m", "pytest", "-q", "tests/top_io"], 900),
     ("flow", ["python3", "-m", "pytest", "-q", "tests/flow"], 300),
     ("lpf", ["python3", "scripts/check_lpf.py"], 120),

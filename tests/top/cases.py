@@ -305,6 +305,36 @@ for name, case in DUAL_CASES.items():
     case["image"] = "dual1080"
 CASES.update(DUAL_CASES)
 
+# Input pause while a lane gives a frame up, outside CI (tools/input_pause.py):
+# camera 0 alone at the widest line of its image and the full line period,
+# a FRAME_SIZE write of the same size or an SDRAM channel reset at one of
+# PAUSE_STEPS places spread over the line period of line 5 of frame 1. Frame
+# 1 reads what frame 0 stored, and frame 2 shows that the next frame is whole.
+PAUSE_STEPS = 12
+PAUSE_IMAGES = {
+    "720": {"image": "quad720", "size": [1280, 10], "timing": {"htotal": 3300, "vtotal": 14, "vstart": 2},
+            "kinds": {"size": ("frame_size", 0), "sdram0": ("sdram", 0)}},
+    "1080": {"image": "dual1080", "size": [1920, 10], "timing": {"htotal": 2200, "vtotal": 14, "vstart": 2},
+             "kinds": {"size": ("frame_size", 0), "sdram0": ("sdram", 0), "sdram1": ("sdram", 1)}},
+}
+PAUSE_SCENES = {"moving": "moving_objects", "raw": "incompressible"}
+PAUSE_CASES = {}
+for image_name, setting in PAUSE_IMAGES.items():
+    htotal, width = setting["timing"]["htotal"], setting["size"][0]
+    for scene_name, scene in PAUSE_SCENES.items():
+        for kind_name, (kind, unit) in setting["kinds"].items():
+            for step in range(PAUSE_STEPS):
+                column = -(htotal - width) + step * htotal // PAUSE_STEPS
+                camera = {"scene": scene, "size": setting["size"], "throttled": scene_name == "raw"}
+                # dual1080 runs both pairs
+                cameras = dual(camera, camera) if setting["image"] == "dual1080" else [camera, IDLE, IDLE, IDLE]
+                PAUSE_CASES[f"pause_{image_name}_{scene_name}_{kind_name}_{step}"] = {
+                    "cameras": cameras, "frames": 3, "image": setting["image"],
+                    "timing": setting["timing"], "timeout_units": 0x0B00,
+                    "resets": [{"kind": kind, "unit": unit, "frame": 1, "line": 5, "column": column}],
+                }
+CASES.update(PAUSE_CASES)
+
 
 def camera_options(index, camera, scene, timing, frames, scene_dir):
     width, height = camera["size"]

@@ -660,7 +660,26 @@ def check_idle_receivers(registers, start_values, idle):
                            f"at the end")
 
 
-def check_receive_errors(cameras, registers, start_values):
+def frames_failed_after_stop(camera, events):
+    """Camera frames given up by a FRAME_SIZE write or a channel reset after which a
+    port of the camera showed a failed line end before the next frame start.
+
+    The lane takes no input until it has given the frame up, while the camera goes
+    on, so the receiver's line FIFO can fill and fail the line in progress
+    (lane.rst, Abandon). In dual1080 at the widest line it does."""
+    ports = getattr(camera, "lanes", (camera.index,))
+    stops = [time for time, _ in camera.size_writes] + [time for time, kind, _ in camera.downs if kind == "dma"]
+    failed_ends = [time for time, kind, args in events if kind == "failed_line" and int(args[0]) in ports]
+    frames = set()
+    for stop in stops:
+        begun = [(time, frame) for time, frame in camera.starts if time <= stop]
+        following = min((time for time, _ in camera.starts if time > stop), default=1 << 62)
+        if begun and any(stop < time < following for time in failed_ends):
+            frames.add(max(begun)[1])
+    return frames
+
+
+def check_receive_errors(cameras, registers, start_values, events):
     for camera in cameras:
         k = camera.index
         applied = camera.setup["applied"]
@@ -670,7 +689,8 @@ def check_receive_errors(cameras, registers, start_values):
         # receiver waits for the next frame, so a frame counts one at most.
         failed = len({dropout["frame"] for dropout in applied["dropouts"]
                       if dropout["frame"] in started
-                      and camera.abandon_for(dropout["frame"], True) is not None})
+                      and camera.abandon_for(dropout["frame"], True) is not None}
+                     | frames_failed_after_stop(camera, events))
         timeouts = (1 if applied["unplug"] else 0) + 1
         # a receiver reset clears the counters, after the count taken at the start
         cleared = any(kind in ("receiver", "board") for _, kind in camera.resets)
@@ -985,7 +1005,7 @@ def check(directory, corrupt=None):
         for note in notes:
             print(f"  {note}")
         raise Mismatch("\n".join(failures))
-    check_receive_errors(cameras, registers, start_values)
+    check_receive_errors(cameras, registers, start_values, events)
     check_actions_done(case, events)
     notes += check_frame_size_abort(case, events, cameras)
     notes += check_model_write(case, cameras, writes, params)

@@ -388,6 +388,35 @@ module tb_top #(
             stream_was_reset = dut.stream_in_reset[k];
             pay_was_reset    = dut.pay_fifo_in_reset[k];
         end
+
+        // Runs of lane clocks in which the lane holds its stream ready low
+        // outside reset, from 128 clocks up, with the clock the run began in
+        // and the number of those clocks with a word offered. Also every run
+        // of 128 clocks or more without a word taken, logged at the clock of
+        // the next word taken. tools/input_pause.py reads both.
+        int unsigned pause_clocks = 0, pause_offered = 0, gap_clocks = 0;
+        longint pause_began = 0, gap_began = 0;
+
+        always @(posedge dut.clk_lane) begin
+            if (!dut.rst_lane[k] && !dut.stream_ready[k]) begin
+                if (pause_clocks == 0) pause_began = longint'($realtime);
+                pause_clocks++;
+                if (dut.stream_valid[k]) pause_offered++;
+            end else begin
+                if (pause_clocks >= 128)
+                    log_event($sformatf("input_pause %0d %0d %0d %0d", k, pause_clocks, pause_offered, pause_began));
+                pause_clocks  = 0;
+                pause_offered = 0;
+            end
+            if (dut.rst_lane[k] || (dut.stream_valid[k] && dut.stream_ready[k])) begin
+                if (!dut.rst_lane[k] && gap_clocks >= 128)
+                    log_event($sformatf("input_gap %0d %0d %0d", k, gap_clocks, gap_began));
+                gap_clocks = 0;
+            end else begin
+                if (gap_clocks == 0) gap_began = longint'($realtime);
+                gap_clocks++;
+            end
+        end
     end
 
     // A stream word forced valid while the receivers are still in reset must
