@@ -37,9 +37,9 @@ from tests.top.check_top import Mismatch, read_events as read_event_file  # noqa
 OUT = ROOT / "runs" / "input_pause"
 LANE_MHZ = 90.0
 IMAGES = ("quad720", "dual1080")
-# the testbench logs pauses and gaps from this length up, and their fields
+# the testbench logs pauses from this length up, with these fields
 LOGGED_FROM = 128
-FIELDS = {"input_pause": 6, "input_gap": 5}
+FIELDS = {"input_pause": 6}
 # an SDRAM model stop this soon after the channel reset is the known miss
 MODEL_STOP_NS = 1000
 
@@ -132,15 +132,9 @@ def measure(directory, name):
         if not pauses:
             raise RunError(f"{name}: lane {lane} logged no pause of {LOGGED_FROM} clocks or more at the event")
         clocks, began = max(pauses)
-        # the run without a word taken that holds the event, up to the next word taken
-        gaps = [int(args[2]) + int(args[1]) * 1000.0 / LANE_MHZ for time, kind, args in events
-                if kind == "input_gap" and int(args[0]) == lane and int(args[2]) <= at <= time]
-        if len(gaps) != 1:
-            raise RunError(f"{name}: lane {lane} logged {len(gaps)} runs without input over the event, one expected")
         failed = sorted({int(args[0]) for time, kind, args in events
                          if kind == "failed_line" and int(args[0]) in lanes and at < time < following})
-        rows.append(dict(base, lane=lane, no_input_clocks=round((gaps[0] - at) * LANE_MHZ / 1000.0),
-                         pause_clocks=clocks, pause_us=round(clocks / LANE_MHZ, 1),
+        rows.append(dict(base, lane=lane, pause_clocks=clocks, pause_us=round(clocks / LANE_MHZ, 1),
                          began_ns=began - at, failed_ports=" ".join(map(str, failed)), outcome="PASS"))
     return rows
 
@@ -177,10 +171,8 @@ def summary(rows):
         top = max(measured, key=lambda row: row["pause_clocks"])
         failed = len({row["case"] for row in measured if row["failed_ports"]})
         cases = len({row["case"] for row in measured})
-        still = max(row["no_input_clocks"] for row in measured)
         lines.append(f"{label}: ready low for {top['pause_clocks']} clocks at most ({top['pause_us']} us, "
-                     f"lane {top['lane']}, column {top['column']}), no word taken for {still} clocks at most; "
-                     f"a failed line in {failed} of {cases} cases"
+                     f"lane {top['lane']}, column {top['column']}); a failed line in {failed} of {cases} cases"
                      + (f"; {missed} stopped by the SDRAM model" if missed else ""))
     return lines
 
@@ -206,13 +198,11 @@ def self_test():
     sdram = next(name for name, case in PAUSE_CASES.items()
                  if case["image"] == "quad720" and case["resets"][0]["kind"] == "sdram")
     good = ["100 start 0 0", "5000 start 0 1", "6000 size_write 0 line_ends 4",
-            "40000 input_pause 0 3000 2990 6010", "40001 input_gap 0 3100 5990", "90000 start 0 2"]
+            "40000 input_pause 0 3000 2990 6010", "90000 start 0 2"]
     trials = {
         "good": (name, good, ["PASS x"], [], True),
         "unparsed": (name, good[:3] + ["40000 input_pause 0 3000 2990"] + good[4:], ["PASS x"], [], False),
         "no pause": (name, good[:3] + good[4:], ["PASS x"], [], False),
-        "no gap": (name, good[:4] + good[5:], ["PASS x"], [], False),
-        "unparsed gap": (name, good[:4] + ["40001 input_gap 0 3100"] + good[5:], ["PASS x"], [], False),
         "pause before the event": (name, good[:3] + ["5900 input_pause 0 200 200 3000"] + good[4:], ["PASS x"], [],
                                    False),
         "checker failed": (name, good, ["FAIL x (check)"], [], False),
@@ -236,8 +226,7 @@ def self_test():
                 rows, result = [], f"rejected ({error})"
             passed = bool(rows) == accepted
             if label == "good" and rows:
-                passed = passed and rows[0]["pause_clocks"] == 3000 and rows[0]["began_ns"] == 10 \
-                    and rows[0]["no_input_clocks"] == round((5990 + 3100 / 0.09 - 6000) * 0.09)
+                passed = passed and rows[0]["pause_clocks"] == 3000 and rows[0]["began_ns"] == 10
             print(f"{'PASS' if passed else 'FAIL'} self-test {label}: {result}")
             ok = ok and passed
     return ok
@@ -258,7 +247,9 @@ def main(argv=None):
     images = args.image or list(IMAGES)
     build = args.build.resolve()
     if not args.no_run:
-        shares = {image: max(1, args.jobs * (2 if image == "dual1080" else 1) // (3 if len(images) == 2 else 1))
+        # the dual1080 cases take about twice the simulation time
+        dual = max(1, round(args.jobs * 0.65)) if len(images) == 2 else args.jobs
+        shares = {image: dual if image == "dual1080" else max(1, args.jobs - dual) if len(images) == 2 else args.jobs
                   for image in images}
         with ThreadPoolExecutor(len(images)) as pool:
             futures = [pool.submit(run_image, image, [name for name, case in PAUSE_CASES.items()
@@ -268,8 +259,7 @@ def main(argv=None):
                 future.result()
     rows, errors = collect(build, images)
     command = " ".join(["tools/input_pause.py"] + (sys.argv[1:] if argv is None else argv))
-    fields = ["case", "image", "scene", "event", "unit", "column", "lane", "no_input_clocks", "pause_clocks",
-              "pause_us", "began_ns",
+    fields = ["case", "image", "scene", "event", "unit", "column", "lane", "pause_clocks", "pause_us", "began_ns",
               "failed_ports", "outcome"]
     args.out.mkdir(parents=True, exist_ok=True)
     write_csv(args.out / "pause.csv", fields, rows, command)

@@ -391,13 +391,12 @@ module tb_top #(
 
         // Runs of lane clocks in which the lane holds its stream ready low
         // outside reset, from 128 clocks up, with the clock the run began in
-        // and the number of those clocks with a word offered. Also every run
-        // of 128 clocks or more without a word taken, logged at the clock of
-        // the next word taken. tools/input_pause.py reads both.
-        int unsigned pause_clocks = 0, pause_offered = 0, gap_clocks = 0;
-        longint pause_began = 0, gap_began = 0;
+        // and the number of those clocks with a word offered.
+        // tools/input_pause.py reads them.
+        int unsigned pause_clocks = 0, pause_offered = 0;
+        longint pause_began = 0;
 
-        always @(posedge dut.clk_lane) begin
+        always @(posedge dut.clk_lane)
             if (!dut.rst_lane[k] && !dut.stream_ready[k]) begin
                 if (pause_clocks == 0) pause_began = longint'($realtime);
                 pause_clocks++;
@@ -408,15 +407,6 @@ module tb_top #(
                 pause_clocks  = 0;
                 pause_offered = 0;
             end
-            if (dut.rst_lane[k] || (dut.stream_valid[k] && dut.stream_ready[k])) begin
-                if (!dut.rst_lane[k] && gap_clocks >= 128)
-                    log_event($sformatf("input_gap %0d %0d %0d", k, gap_clocks, gap_began));
-                gap_clocks = 0;
-            end else begin
-                if (gap_clocks == 0) gap_began = longint'($realtime);
-                gap_clocks++;
-            end
-        end
     end
 
     // A stream word forced valid while the receivers are still in reset must
