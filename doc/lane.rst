@@ -391,6 +391,50 @@ An event after the line end of the last row does not abandon the frame,
 since every row has arrived. A table clear in that drain still skips the
 lines left to decide and sets the resume line to 0.
 
+From step 1 to step 5 the lane takes no stream word once its input
+buffer is full, so what the camera sends meanwhile waits in the
+receiver's line FIFO. The steps set this time, not the event. Detection
+takes the rest of the released row ``y - 2`` at one pixel every two
+clocks, up to ``2W`` clocks. It then clears its histograms in about 1,030
+clocks, while the lane drains the read words still to come at one a
+clock, which takes longest when the stored lines are raw. In a pair the
+right lane first matches its own last row without input and then feeds
+that row to detection, which doubles the first part. We measured the
+longest run with ``s_ready`` low at the widest line and the full line
+period of each image, with a FRAME_SIZE write or a channel reset at
+twelve places over a line period (``tools/input_pause.py``, on ada25d5,
+recorded in ``runs/input_pause``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Lane width
+     - Longest ``s_ready`` low
+     - Line FIFO room
+     - Receiver
+   * - quad720
+     - 1,280
+     - 3,591 clocks (39.9 us)
+     - 2,040 words
+     - no failed line
+   * - dual1080
+     - 962
+     - 5,598 clocks (62.2 us)
+     - 1,016 words per port
+     - fails the line in progress
+
+An event in the camera's horizontal blanking starts the steps before any
+word waits, so the time from the event to step 5 can be longer than the
+time with ``s_ready`` low (4,714 clocks against 3,591 in the quad720 case
+above), but the FIFO fills only while ``s_ready`` is low.
+
+In dual1080 a port's FIFO has room for only about 14 us of camera pixels
+beyond its peak (``receiver.rst``), so the receiver fails the line in
+progress, counts it in RX_ERRORS and sends nothing more until the next
+frame start. Nothing is lost that the lane would have used, since it gives
+the frame up anyway, and the next frame is taken whole.
+
 Payloads
 --------
 

@@ -592,7 +592,9 @@ payloads near it, and those present must still be exact), the line
 table and every stored word of every valid slot, the slots decoded
 against the model's state, the lane counters, THRESHOLD_NOW, RX_ERRORS
 (failed lines from the dropouts and one timeout per unplug, plus the one
-at the end of the run), the MAC counters and the receive counters. Each
+at the end of the run, and one failed line in a frame given up by a
+FRAME_SIZE write or a channel reset when a port showed a failed line end
+after it), the MAC counters and the receive counters. Each
 camera is judged on its own, so a failure on one still shows the result
 of the others.
 
@@ -724,8 +726,9 @@ because an SDRAM channel reset takes about three lines to report done.
 
 ``tests/top/run.sh`` builds the model once with Verilator (twice when
 ``board_reset`` is among its cases) and runs every case of its image but
-``steady_128x24``, the blanking cases ``blank_*`` (``runs/vblank``) and
-the full-size cases (or the cases it is given),
+``steady_128x24``, the blanking cases ``blank_*`` (``runs/vblank``), the
+input-pause cases ``pause_*`` (``make input-pause``, ``runs/input_pause``)
+and the full-size cases (or the cases it is given),
 three at a time, and checks each. ``--image dual1080``
 selects the other image, whose model and case folders go into
 ``dual1080`` under the build folder, and ``--jobs`` sets the number of

@@ -65,6 +65,7 @@ Other targets, most of them outside CI:
 | `make pnr IMAGE=quad720 SEED=n` | full place and route of one image on one seed, with the shell held to `constraints/shell_sites.json`, 40 to 90 minutes |
 | `make shell-sites IMAGE=quad720 SEED=n` | the shell sites file from a routed image placed with the shell floorplan (`make pnr ... SHELL_SITES=`) |
 | `make site-check SEED=n` | every shell cell's site in the routed quad720 against dual1080 of one seed |
+| `make input-pause` | how long a lane holds its stream input while it gives a frame up, at the widest line of each image, 120 top-level runs, about 40 minutes on 14 cores (`runs/input_pause`) |
 | `make full` | synthesis, packing and place and route of both images on seeds 1 to 4, then the shell check and the site check of each seed |
 
 ## Status
@@ -183,6 +184,21 @@ smoke test ran on 940921d, whose RTL is unchanged.
 - The worst line of the dual1080 illumination scene codes to 0.773 of
   raw, above the 0.76 break-even at 85%; its line period loads the channel
   to 0.823 only, because the line read in the same period is cheaper.
+- A FRAME_SIZE write or an SDRAM channel reset in mid-frame fails a line
+  of the camera's receiver in dual1080 at the widest line, which RX_ERRORS
+  counts with no camera fault. The pair holds its input for up to 5,598
+  lane clocks (62 us) while it gives the frame up, and a port's line FIFO
+  has room for about 14 us beyond its peak. quad720 holds its input for
+  up to 3,591 clocks and fails no line (`runs/input_pause`,
+  `doc/lane.rst`). Bounding the pause would be an RTL change.
+- The SDRAM model stops the run when a channel reset changes the command
+  pins within the setup or hold window of a clock edge, or drops the
+  data drivers inside a write burst. `doc/sdram.rst` accepts both, since
+  the PRECHARGE ALL and the initialization that follow clear whatever
+  the device made of that cycle, and the table is cleared. The CI cases'
+  reset times miss the window, but 26 of the 72 channel-reset runs of the
+  input-pause sweep stopped this way, so those have no figure
+  (`runs/input_pause`).
 - A receiver reset no longer drops the two words the lane has already
   taken; a frame start among them starts a frame that is abandoned at row
   0 (`doc/lane.rst`).
