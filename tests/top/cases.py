@@ -306,7 +306,8 @@ for name, case in DUAL_CASES.items():
 CASES.update(DUAL_CASES)
 
 # Input pause while a lane gives a frame up, outside CI (tools/input_pause.py):
-# camera 0 alone at the widest line of its image and the full line period,
+# camera 0 at the widest line of its image and the full line period (in
+# dual1080 camera 2 runs the same frames, since both pairs must run), and
 # a FRAME_SIZE write of the same size or an SDRAM channel reset at one of
 # PAUSE_STEPS places spread over the line period of line 5 of frame 1. Frame
 # 1 reads what frame 0 stored, and frame 2 shows that the next frame is whole.

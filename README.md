@@ -65,7 +65,7 @@ Other targets, most of them outside CI:
 | `make pnr IMAGE=quad720 SEED=n` | full place and route of one image on one seed, with the shell held to `constraints/shell_sites.json`, 40 to 90 minutes |
 | `make shell-sites IMAGE=quad720 SEED=n` | the shell sites file from a routed image placed with the shell floorplan (`make pnr ... SHELL_SITES=`) |
 | `make site-check SEED=n` | every shell cell's site in the routed quad720 against dual1080 of one seed |
-| `make input-pause` | how long a lane holds its stream input while it gives a frame up, at the widest line of each image, 120 top-level runs, about 40 minutes on 14 cores (`runs/input_pause`) |
+| `make input-pause` | how long a lane holds its stream input while it gives a frame up, at the widest line of each image, 120 top-level runs, about 25 minutes on 14 cores (`runs/input_pause`) |
 | `make full` | synthesis, packing and place and route of both images on seeds 1 to 4, then the shell check and the site check of each seed |
 
 ## Status
