@@ -5,8 +5,9 @@ Runs the top-level testbench's input-pause cases (pause_* in tests/top/cases.py)
 camera 0 at the widest line of its image and the full line period, with a
 FRAME_SIZE write of the same size or an SDRAM channel reset at twelve places
 spread over one line period. For each case and each lane of camera 0 it takes
-the longest run of lane clocks with the lane's stream ready low that covers the
-event (the testbench logs every run of 128 clocks or more as input_pause), the
+the longest run of lane clocks with the lane's stream ready low that ends after
+the event and begins before the lane's next frame start (the testbench logs every
+run of 128 clocks or more as input_pause), the
 failed line ends of the camera's receiver ports before the next frame start, and
 the checker's verdict. It writes runs/input_pause/pause.csv and prints the longest
 pause of each image, scene and event.
@@ -17,7 +18,6 @@ failure, a missing file, an unparsed line or a case without a pause fails the ru
 """
 
 import argparse
-import json
 import os
 import pathlib
 import re
@@ -56,7 +56,7 @@ def read_lines(path):
 
 def read_events(path):
     """(time in ns, kind, fields) of each line of a testbench event file, as the checker reads them,
-    with the fields of the pause and gap lines checked too."""
+    with the fields of the pause lines checked too."""
     try:
         events = read_event_file(path)
     except Mismatch as error:
