@@ -32,14 +32,14 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 from occupancy import write_csv  # noqa: E402
 from tests.top.cases import PAUSE_CASES  # noqa: E402
-from tests.top.check_top import Mismatch, read_events as read_event_file  # noqa: E402
+from tests.top.check_top import Mismatch, read_events as read_event_file, read_lines  # noqa: E402
 
 OUT = ROOT / "runs" / "input_pause"
 LANE_MHZ = 90.0
 IMAGES = ("quad720", "dual1080")
-# the testbench logs pauses from this length up, with these fields
+# the testbench logs pauses from this length up: lane, clocks, clocks offered, start
 LOGGED_FROM = 128
-FIELDS = {"input_pause": 6}
+PAUSE_FIELDS = 4
 # an SDRAM model stop this soon after the channel reset is the known miss
 MODEL_STOP_NS = 1000
 
@@ -48,22 +48,13 @@ class RunError(Exception):
     pass
 
 
-def read_lines(path):
-    if not path.is_file():
-        raise RunError(f"missing {path}")
-    return path.read_text().splitlines()
-
-
 def read_events(path):
     """(time in ns, kind, fields) of each line of a testbench event file, as the checker reads them,
     with the fields of the pause lines checked too."""
-    try:
-        events = read_event_file(path)
-    except Mismatch as error:
-        raise RunError(f"{path}: {error}")
+    events = read_event_file(path)
     for time, kind, args in events:
-        if kind in FIELDS and (len(args) != FIELDS[kind] - 2 or not all(field.isdigit() for field in args)):
-            raise RunError(f"{path}: unparsed {kind} line {' '.join([str(time), kind] + args)!r}")
+        if kind == "input_pause" and (len(args) != PAUSE_FIELDS or not all(field.isdigit() for field in args)):
+            raise RunError(f"unparsed input_pause line {' '.join([str(time), kind] + args)!r}")
     return events
 
 
@@ -102,7 +93,7 @@ def measure(directory, name):
     lanes = camera_lanes(image)
     verdict = read_lines(directory / "verdict")
     if not verdict:
-        raise RunError(f"{name}: empty verdict")
+        raise RunError("empty verdict")
     events = read_events(directory / "events.txt")
     at = event_time(events, reset, lanes)
     base = {"case": name, "image": image, "scene": case["cameras"][0]["scene"], "event": reset["kind"],
@@ -112,15 +103,15 @@ def measure(directory, name):
         if reset["kind"] == "sdram" and stop is not None and 0 <= stop[1] <= MODEL_STOP_NS:
             return [dict(base, lane=lane, outcome=f"MISS sdram model {stop[0]} {stop[1]} ns after the reset")
                     for lane in lanes]
-        raise RunError(f"{name}: {' '.join(verdict[:2])}")
+        raise RunError(' '.join(verdict[:2]))
     if not verdict[0].startswith("PASS"):
-        raise RunError(f"{name}: {' '.join(verdict[:3])}")
+        raise RunError(' '.join(verdict[:3]))
     rows = []
     for lane in lanes:
         following = min((time for time, kind, args in events
                          if kind == "start" and int(args[0]) == lane and time > at), default=None)
         if following is None:
-            raise RunError(f"{name}: lane {lane} took no frame start after the event")
+            raise RunError(f"lane {lane} took no frame start after the event")
         pauses = []
         for time, kind, args in events:
             if kind != "input_pause" or int(args[0]) != lane:
@@ -130,7 +121,7 @@ def measure(directory, name):
             if ended >= at and began < following:
                 pauses.append((clocks, began))
         if not pauses:
-            raise RunError(f"{name}: lane {lane} logged no pause of {LOGGED_FROM} clocks or more at the event")
+            raise RunError(f"lane {lane} logged no pause of {LOGGED_FROM} clocks or more at the event")
         clocks, began = max(pauses)
         failed = sorted({int(args[0]) for time, kind, args in events
                          if kind == "failed_line" and int(args[0]) in lanes and at < time < following})
@@ -185,8 +176,8 @@ def collect(build, images):
                 continue
             try:
                 rows += measure(case_folder(build, image, name), name)
-            except (RunError, ValueError, KeyError, IndexError) as error:
-                errors.append(str(error))
+            except (RunError, Mismatch, ValueError, KeyError, IndexError) as error:
+                errors.append(f"{name}: {error}")
     return rows, errors
 
 
@@ -222,7 +213,7 @@ def self_test():
             try:
                 rows = measure(folder, case)
                 result = "read" if rows else "empty"
-            except RunError as error:
+            except (RunError, Mismatch) as error:
                 rows, result = [], f"rejected ({error})"
             passed = bool(rows) == accepted
             if label == "good" and rows:
@@ -247,10 +238,11 @@ def main(argv=None):
     images = args.image or list(IMAGES)
     build = args.build.resolve()
     if not args.no_run:
-        # the dual1080 cases take about twice the simulation time
-        dual = max(1, round(args.jobs * 0.65)) if len(images) == 2 else args.jobs
-        shares = {image: dual if image == "dual1080" else max(1, args.jobs - dual) if len(images) == 2 else args.jobs
-                  for image in images}
+        shares = {images[0]: args.jobs}
+        if len(images) == 2:
+            # the dual1080 cases take about twice the simulation time
+            dual = max(1, round(args.jobs * 0.65))
+            shares = {"dual1080": dual, "quad720": max(1, args.jobs - dual)}
         with ThreadPoolExecutor(len(images)) as pool:
             futures = [pool.submit(run_image, image, [name for name, case in PAUSE_CASES.items()
                                                       if case["image"] == image], shares[image], build)
