@@ -283,7 +283,12 @@ Read-ahead
 The read-ahead looks up the table entry of line ``t + 2`` while row
 ``t + 1`` is decoded, so at most two lines are queued for the decoder. A
 valid entry gives a read command for the stored word count, and an
-invalid one a learned line. A line whose write-back is still open is not
+invalid one a learned line. The read shares the command register with the
+write-back (see Write-back), so it may find the register taken: by a
+command the DMA has not yet taken, or by a write-back command granted in
+the same clock. The read-ahead then waits with that line until the read
+is granted, and only then moves to the next line, so every valid entry
+gets its read command. A line whose write-back is still open is not
 looked up until its completion has set the entry, and the check is made
 in the clock of the table read itself, so a completion in that clock
 cannot slip past it. Within a frame this never happens, because the
@@ -479,7 +484,15 @@ graded limit of every code (896 edges). The lane testbench plays scenes
 from ``tests/cases`` through the stream port, serves the DMA port from a
 behavioural channel (``tests/lane/dma_model.sv``) that also checks the
 lane's side of the line-slot protocol, and records every payload and, at
-the end, the line table and the slots. ``tests/lane/check_lane.py``
+the end, the line table and the slots. The channel can leave each command
+in the lane's register for a set number of clocks before ``cmd_ready``
+takes it, as a command FIFO that is slow to show room would. The checker
+bound into the lane (``tests/lane/protocol_assertions.sv``) keeps its own
+account of the table from the table ports, and among its rules is that a
+lookup which finds an entry valid is followed by that line's read command
+before the next lookup, unless a table clear, a flush or a frame start
+comes first (a read granted in the clock of one of those still shows on
+the port a clock later). ``tests/lane/check_lane.py``
 replays the same frames and events on ``model/lane.py`` and compares
 every payload, the table, every stored slot word and the decoded slots.
 A line skipped by the lane is given to the model as ``skip_from``, and it
@@ -527,6 +540,11 @@ decided after a table clear, and never below the resume line.
      - frame-size writes of the same size from the clock before the
        lookup of line 0 to eight clocks after it, each frame given up at
        line 0 and followed by a whole one
+   * - ``slow_commands``
+     - five frames of moving objects with every command left in the
+       lane's register for eight clocks, so the read-ahead comes to its
+       read command while the write-back command before it still waits
+       there; the case fails unless that happens
 
 Each check is also shown to fail on a bad input. The mixture testbench
 gets one expected vector with a flipped bit, the checker gets a capture
@@ -534,7 +552,10 @@ with one flipped mask bit, the ``SIGMA`` check gets a tampered table, and
 the lane testbench is run with six planted faults (an abort marker with
 no write open, a read of the line under write-back, a command outside
 the slot map, a port that handshakes in reset, two pixels to detection in
-consecutive clocks, an ``s_ready`` that follows the offered word). Each
+consecutive clocks, an ``s_ready`` that follows the offered word). It is
+also run with 21 planted faults for the bound checker, each on a case
+that reaches its situation, among them a looked-up line with a valid
+entry taken as a learned one, so that its read is never issued. Each
 must fail with its own report.
 
 .. list-table:: Results of ``tests/lane/run.sh``
@@ -545,9 +566,9 @@ must fail with its own report.
    * - mixture and flag units
      - 51,200 vectors at each of three paces, no mismatch, latency 7 and 4
    * - lane cases
-     - 24 cases, every payload, table entry and slot word equal to the model
+     - 28 cases, every payload, table entry and slot word equal to the model
    * - negative checks
-     - 30 bad inputs and planted faults, each reported
+     - 32 bad inputs and planted faults, each reported
    * - run time
      - 1.5 to 2 min on two cores, building included
 

@@ -436,6 +436,12 @@ masks of both lanes and the statistics payload.
        by 28 grey levels, between the two match levels, so the edge column
        matches only through the flag from across the seam, 640 x 16,
        five frames
+   * - ``slow_commands``
+     - four frames of moving objects at 640 x 16, with both channels
+       leaving every command in the lane's register for eight clocks
+       before ``cmd_ready`` takes it, so that each lane's read-ahead comes
+       to its read command while the write-back command before it still
+       waits there; the case fails unless that happens in both lanes
 
 These cases run whole frames at full channel speed, so none of them stops
 a frame, skips a line, clears a table or drops a frame, and the checker

@@ -3,7 +3,9 @@
 
 A row names a file, the text of one line in it, the operator applied to
 that line and the check that must fail on the faulty copy. Rows are only
-ever added. A row whose line has been moved is found again by its text.
+ever added: drawn at random ("drawn"), or added for a fault reported
+against the design ("reported"). A row whose line has been moved is found
+again by its text.
 """
 import argparse
 import json

@@ -33,6 +33,11 @@ module dma_model (
 
     int read_period = 1, write_period = 1, latency = 4, words_per_clock = 1;
 
+    // Clocks a command stays in the lane's register before cmd_ready takes it, as from
+    // a command FIFO that is slow to show room. 0 takes a command in its first clock.
+    int command_delay = 0;
+    int command_waited;
+
     // Holds set by the testbench program, each on the slot of one line (the address of
     // its first word, -1 for none). A held write keeps its words in the FIFO, a held
     // write FIFO stops taking words once the lane has queued hold_fifo_words of that
@@ -99,7 +104,8 @@ module dma_model (
     // every output comes from a register, as from the dual-clock FIFOs
     task automatic update_outputs();
         automatic bit live = up && !rst;
-        cmd_ready  <= live && command_queue.size() < COMMAND_DEPTH - 1 && !hold_commands;
+        cmd_ready  <= live && command_queue.size() < COMMAND_DEPTH - 1 && !hold_commands
+                      && command_waited >= command_delay;
         wr_ready   <= live && write_queue.size() < WRITE_DEPTH - 1
                       && !(hold_fifo_slot >= 0 && fifo_counting && fifo_words >= hold_fifo_words);
         rd_valid   <= live && read_queue.size() != 0 && !read_queue[0].is_done
@@ -116,6 +122,7 @@ module dma_model (
 
     always @(posedge clk) begin
         now <= now + 1;
+        command_waited = cmd_valid && !cmd_ready ? command_waited + 1 : 0;
         if (rst || !up) begin
             command_queue.delete();
             write_queue.delete();
@@ -296,6 +303,7 @@ module dma_model (
         done_valid = 0;
         now = 0;
         errors = 0;
+        command_waited = 0;
         read_in_buffer = 0;
         bank_waits = 0;
         writes_behind_read = 0;

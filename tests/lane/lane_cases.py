@@ -196,6 +196,13 @@ CASES = {
         "events": at_first_lookup(range(1, 11), {"kind": "size", "size": (64, 8)}),
         "expect": ["abandon"],
     },
+    # The DMA leaves every command in the lane's register for eight clocks before taking
+    # it, so the read-ahead comes to its read command while the write-back command before
+    # it still waits there, and the read must wait for the register, not go unissued.
+    "slow_commands": {
+        "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
+        "command_delay": 8, "expect": ["read_behind_command"],
+    },
     "resume_growth": {
         "scene": "moving_objects", "size": (32, 8), "frames": 13, "stall": 0, "pay_stall": 0,
         "bandwidth": {1: (1, 16, 1), 11: (1, 1, 1)}, "throttled": list(range(1, 12)),
@@ -352,6 +359,7 @@ def build(name, out):
     description = {"name": name, "lane": 1, "camera": 2, "first_size": list(case["size"]),
                    "throttled": case.get("throttled", []), "expect": case.get("expect", []),
                    "stall": case["stall"], "pay_stall": case["pay_stall"], "latency": case.get("latency", 4),
+                   "command_delay": case.get("command_delay", 0),
                    "registers": register_arguments(Params()),
                    "frames": schedule}
     if noise is not None:

@@ -176,6 +176,15 @@ module lane_tb;
             && u_lane.ra_line < u_lane.frame_height && u_lane.state inside {1, 2, 3})
             read_waits++;
 
+    // read-ahead lines whose read found the command register taken when it came to its
+    // command (ra_state 3), by a command not yet taken or by a write-back granted then
+    longint command_busy = 0;
+    logic   ra_command_before = 1'b0;
+    always @(posedge clk) begin
+        ra_command_before <= u_lane.ra_state == 3;
+        if (u_lane.ra_state == 3 && !ra_command_before && (cmd_valid || u_lane.write_wanted)) command_busy++;
+    end
+
     // Code 2 only once the last word of the write is in the slot: every word the lane
     // queued must have been stored after the write command, in order.
     int          write_base = -1, write_count = 0;
@@ -415,6 +424,7 @@ module lane_tb;
         void'($value$plusargs("pay_stall=%d", pay_stall_percent));
         if ($value$plusargs("seed=%d", value)) void'($urandom(value));
         if ($value$plusargs("latency=%d", value)) u_dma.latency = value;
+        if ($value$plusargs("command_delay=%d", value)) u_dma.command_delay = value;
 
         // register fields, every one of them required
         if (!$value$plusargs("k1=%d", value)) $fatal(1, "no +k1");
@@ -536,6 +546,7 @@ module lane_tb;
         $fwrite(log_file, "seen stale_read %0d\n", u_lane.u_protocol.stale_reads);
         $fwrite(log_file, "seen busy_fill %0d\n", u_lane.u_protocol.busy_fills);
         $fwrite(log_file, "seen code2_at_lookup %0d\n", u_lane.u_protocol.code2_at_lookup);
+        $fwrite(log_file, "seen read_behind_command %0d\n", command_busy);
         dump({directory, "/dump.txt"});
         $fclose(capture);
         $fclose(log_file);
@@ -555,6 +566,7 @@ module lane_tb;
     logic        forced_fill_buffer;
     logic        forced_line_pending;
     logic        forced_ra_allowed;
+    logic [13:0] forced_ra_entry;
     logic [15:0] forced_reads_outstanding;
     logic        forced_s_ready;
     logic        forced_table_read;
@@ -711,6 +723,13 @@ module lane_tb;
                 force u_lane.line_pending = forced_line_pending;
                 wait (u_lane.state == 6);
             end
+            // a looked-up line with a valid entry taken as one to learn, so its read is never issued
+            "skip_read": begin
+                wait (u_lane.ra_state == 2 && u_lane.ra_entry[13] && !u_lane.clearing);
+                forced_ra_entry = u_lane.ra_entry & ~14'h2000;
+                force u_lane.ra_entry = forced_ra_entry;
+                next_edge();
+            end
             // DMA model sends code 2 when the last burst starts
             "early_done": u_dma.early_done = 1;
             default: $fatal(1, "unknown fault %s", name);
@@ -729,6 +748,7 @@ module lane_tb;
         release u_lane.fill_buffer;
         release u_lane.table_read;
         release u_lane.line_pending;
+        release u_lane.ra_entry;
         $display("planted fault %s at %0d", name, cycle);
     endtask
 

@@ -68,6 +68,9 @@ module lane_protocol_check #(
 
     logic [MAX_HEIGHT-1:0] entry_valid, entry_before, looked_up;
     int     decided, last_fill_half;
+    // the line whose lookup found its entry valid and whose read command is still to
+    // come, and the one whose wait ended in the clock before, -1 for none
+    int     read_due, read_late;
     bit     command_seen, flushing_before, discard_seen;
     longint cycle;
 
@@ -107,6 +110,8 @@ module lane_protocol_check #(
         entry_valid  = '0;
         entry_before = '0;
         looked_up    = '0;
+        read_due     = -1;
+        read_late    = -1;
         cycle        = 0;
     end
 
@@ -120,13 +125,20 @@ module lane_protocol_check #(
             reads.delete();
             command_seen = 0;
             looked_up    = '0;
+            read_due     = -1;
+            read_late    = -1;
             if (rst) decided = 0;
         end else begin
-            // lookups, counting a table write in the lookup's own clock
+            // Lookups, counting a table write in the lookup's own clock. A lookup that
+            // finds the entry valid is followed by that line's read command before the
+            // next lookup, unless a table clear, a flush or a frame start comes between.
             if (table_read) begin
                 if (open_writeback(int'(ra_line)) >= 0)
                     fail($sformatf("line %0d looked up while its write-back is open", ra_line));
+                if (read_due >= 0)
+                    fail($sformatf("line %0d looked up before the read command of line %0d", ra_line, read_due));
                 looked_up[ra_line] = 1'b1;
+                read_due = entry_during[ra_line] ? int'(ra_line) : -1;
             end
 
             // table writes other than the clear walk
@@ -194,6 +206,11 @@ module lane_protocol_check #(
                 end else if (cmd_data[31:30] == 2'd1) begin
                     if (open_writeback(line) >= 0)
                         fail($sformatf("read command for line %0d while its write-back is open", line));
+                    if (read_due != line && read_late != line)
+                        fail($sformatf("read command for line %0d where %s", line, read_due < 0
+                                       ? "no lookup found a valid entry" : $sformatf("line %0d was due", read_due)));
+                    read_due  = -1;
+                    read_late = -1;
                     foreach (reads[i])
                         if (reads[i].stale) begin
                             fail($sformatf("read command for line %0d before the read of line %0d %s", line,
@@ -273,6 +290,8 @@ module lane_protocol_check #(
                 fail($sformatf("frame given up at line %0d with %0d lines decided", abandon_line, decided));
             if (frame_complete && decided != int'(frame_height))
                 fail($sformatf("frame ended with %0d of %0d lines decided", decided, frame_height));
+            if (frame_complete && read_due >= 0)
+                fail($sformatf("frame ended without the read command of line %0d", read_due));
             if (flushing && !flushing_before)
                 foreach (reads[i]) begin
                     reads[i].stale = 1;
@@ -292,6 +311,14 @@ module lane_protocol_check #(
             if (start_frame) begin
                 looked_up = '0;
                 decided   = 0;
+            end
+
+            // A table clear, a flush or a frame start ends the wait for a read. A read
+            // granted in that clock still shows on the port in the next one.
+            read_late = -1;
+            if (table_clear || flushing || start_frame) begin
+                read_late = read_due;
+                read_due  = -1;
             end
         end
         flushing_before = flushing && !rst;

@@ -55,11 +55,11 @@ run lane_cases python3 tests/lane/lane_cases.py --out "$out/cases"
 run lane_build verilator --binary --timing -j 2 $lint_off --Mdir "$out/obj_lane" --top-module lane_tb -o lane_tb \
     $packages $units tests/lane/dma_model.sv tests/lane/protocol_assertions.sv tests/lane/lane_tb.sv
 
-# testbench arguments of a case: size, stalls, latency and register fields
+# testbench arguments of a case: size, stalls, latency, command delay and register fields
 case_arguments() {
     python3 -c "import json,sys; c=json.load(open(sys.argv[1]));
 print('+width={} +height={}'.format(*c['first_size']), f\"+stall={c['stall']} +pay_stall={c['pay_stall']}\",
-      f\"+latency={c['latency']}\", c['registers'])" "$1/case.json"
+      f\"+latency={c['latency']} +command_delay={c['command_delay']}\", c['registers'])" "$1/case.json"
 }
 
 seed=1
@@ -115,7 +115,8 @@ other_buffer|held_fifo|encoder read a held line that no write-back owns
 early_lookup|lookup_code2|looked up while its write-back is open
 extra_decide|steady_64x16|line [0-9]+ decided where line [0-9]+ was due
 extra_decide|steady_64x16|frame ended with 17 of 16 lines decided
-give_up|lost_before_match|given up at line 2 with 0 lines decided"
+give_up|lost_before_match|given up at line 2 with 0 lines decided
+skip_read|steady_64x16|line [0-9]+ looked up before the read command of line [0-9]+"
 number=0
 while IFS='|' read -r fault case_name report; do
     number=$((number + 1))

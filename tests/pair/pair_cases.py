@@ -97,6 +97,14 @@ CASES = {
         "throttled": [0], "expect": ["abandon", "code2_split", "code2_after_reset"],
     },
 
+    # Both DMA models leave every command in its lane's register for eight clocks before
+    # taking it, so each lane's read-ahead comes to its read command while the write-back
+    # command before it still waits there. The read must wait for the register.
+    "slow_commands": {
+        "scene": "moving_objects", "size": (640, 16), "frames": 4, "stall": 10, "pay_stall": 10,
+        "command_delay": 8, "expect": ["read_behind_command_left", "read_behind_command_right"],
+    },
+
     "size_write": {
         "scene": "moving_objects", "size": (640, 16), "frames": 6, "stall": 10, "pay_stall": 10,
         "events": [{"frame": 2, "line": 6, "column": 200, "kind": "size", "size": (640, 12)}],
@@ -360,7 +368,8 @@ def build(name, out):
         np.save(out / f"video_{key}.npy", video)
     description = {"name": name, "size": list(case["size"]), "frames": schedule, "camera": 0,
                    "lanes": [0, 1], "stall": case["stall"], "pay_stall": case["pay_stall"],
-                   "latency": case.get("latency", 4), "timeout": case.get("timeout", 400_000),
+                   "latency": case.get("latency", 4), "command_delay": case.get("command_delay", 0),
+                   "timeout": case.get("timeout", 400_000),
                    "registers": register_arguments(Params()),
                    "throttled": case.get("throttled", []), "expect": case.get("expect", [])}
     (out / "case.json").write_text(json.dumps(description, indent=1) + "\n")

@@ -373,6 +373,20 @@ module pair_tb;
 
     // covers counted while the case runs, written as "seen" lines at the end
     longint resets_in_write = 0, first_accesses = 0, code2_splits = 0, code2_after_reset = 0;
+
+    // Read-ahead lines of either lane whose read found the command register taken when
+    // it came to its command (ra_state 3), by a command not yet taken or by a write-back
+    // granted then.
+    longint command_busy [2] = '{0, 0};
+    for (genvar side = 0; side < 2; side++) begin : g_command_busy
+        logic ra_command_before = 1'b0;
+        always @(posedge clk) begin
+            ra_command_before <= u_pair.g_side[side].u_lane.ra_state == 3;
+            if (u_pair.g_side[side].u_lane.ra_state == 3 && !ra_command_before
+                && (cmd_valid[side] || u_pair.g_side[side].u_lane.write_wanted))
+                command_busy[side]++;
+        end
+    end
     bit     channel_was_reset = 0;
 
     // A soft reset of one lane while its own DMA holds part of a write-back. The
@@ -542,6 +556,8 @@ module pair_tb;
         $fwrite(log_file, "seen first_access %0d\n", first_accesses);
         $fwrite(log_file, "seen code2_split %0d\n", code2_splits);
         $fwrite(log_file, "seen code2_after_reset %0d\n", code2_after_reset);
+        $fwrite(log_file, "seen read_behind_command_left %0d\n", command_busy[0]);
+        $fwrite(log_file, "seen read_behind_command_right %0d\n", command_busy[1]);
         dump({case_directory, "/dump.txt"});
         $fclose(capture[0]);
         $fclose(capture[1]);
@@ -560,6 +576,10 @@ module pair_tb;
         if ($value$plusargs("latency=%d", value)) begin
             u_dma_left.latency  = value;
             u_dma_right.latency = value;
+        end
+        if ($value$plusargs("command_delay=%d", value)) begin
+            u_dma_left.command_delay  = value;
+            u_dma_right.command_delay = value;
         end
         if (!$value$plusargs("k1=%d", value)) $fatal(1, "no +k1");
         k1 = 8'(value);

@@ -41,19 +41,20 @@ run pair_build verilator --binary --timing -j 2 $lint_off --Mdir "$out/obj_pair"
 
 settings() {
     python3 -c "import json, sys; c = json.load(open(sys.argv[1]));
-print(*c['size'], c['stall'], c['pay_stall'], c['latency'], c['timeout'], c['registers'])" "$1/case.json"
+print(*c['size'], c['stall'], c['pay_stall'], c['latency'], c['command_delay'], c['timeout'], c['registers'])" \
+        "$1/case.json"
 }
 
 # An assertion in the RTL does not stop the run, so the capture up to the time-out
 # still reaches the checker. Any error in the log fails the simulation.
 simulate() {
     local case_dir=$1 seed=$2 log=$3; shift 3
-    local width height stall pay_stall latency timeout registers
-    read -r width height stall pay_stall latency timeout registers < <(settings "$case_dir")
+    local width height stall pay_stall latency command_delay timeout registers
+    read -r width height stall pay_stall latency command_delay timeout registers < <(settings "$case_dir")
     rm -f "$case_dir"/payloads_*.txt "$case_dir"/dump.txt "$case_dir"/status.txt "$case_dir"/events.txt
     "$out/obj_pair/pair_tb" +case="$case_dir" +width=$width +height=$height +stall=$stall +pay_stall=$pay_stall \
-        +latency=$latency +timeout=$timeout +seed=$seed +verilator+error+limit+100 $registers "$@" >"$log" 2>&1 \
-        && ! grep -q "%Error" "$log"
+        +latency=$latency +command_delay=$command_delay +timeout=$timeout +seed=$seed +verilator+error+limit+100 \
+        $registers "$@" >"$log" 2>&1 && ! grep -q "%Error" "$log"
 }
 
 seed=1

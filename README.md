@@ -112,6 +112,7 @@ smoke test ran on 940921d, whose RTL is unchanged.
 | an open SDRAM row closed within tRAS(max) at a board reset | `rst_n` low for 2 us during a row burst at the top level and the same at the SDRAM level, checked by the model's tRAS(max) check; both fail on 550b1e9 (143 us) | `tests/top`, `tests/sdram`, CI |
 | least vertical blanking stated | 2 lines in quad720, 3 in dual1080 at the full line period (2 fail in dual1080), 550b1e9 | `runs/vblank` |
 | payload drops and frames taken with a channel down are counted | DROPPED (cut payloads, frame starts with the channel down) and FULL_DROPPED (payloads dropped at a full lane FIFO), each checked exactly in the unit testbenches and at the top level | `tests/spi`, `tests/mac`, `tests/lane`, `tests/top` |
+| a read that finds the command register taken waits for it | with every command left eight clocks in the lane's register, the read-ahead finds it taken 56 times in the lane case and 38 and 39 times in the pair's lanes, every payload and slot equal to the model, and in the lane every valid lookup followed by its read command; the inverted wait (planted-fault rows 7 and 8) fails both, where before these cases it passed every check | `tests/lane`, `tests/pair` `slow_commands`, CI, `runs/planted_faults` |
 | lane resets never put a cut payload on the wire | 40 lane resets per seed on four seeds, 15 planted faults caught | `tests/mac` |
 
 ### Open
