@@ -570,7 +570,7 @@ must fail with its own report.
    * - negative checks
      - 32 bad inputs and planted faults, each reported
    * - run time
-     - 1.5 to 2 min on two cores, building included
+     - 2.2 min on 097ffae, building included, two build threads
 
 Resources and timing
 --------------------

@@ -47,8 +47,8 @@ site check and the shell floorplan on small designs (`tests/flow`), and the plan
 (`tests/mutants/table.json`, every row must be caught). Build output goes
 to `build/`. The top-level runs report the cases listed in `run.sh` as
 known misses (see Known issues) as MISS, and fail if one of them passes.
-On this machine the set took 11.1 minutes with 8 jobs on a clean clone of
-a63e2c0, every check passing, with the machine otherwise idle.
+On this machine `.ci/run` took 10.1 minutes with 8 jobs on a clean clone
+of 097ffae, every check passing, with the machine otherwise idle.
 
 Other targets, most of them outside CI:
 
