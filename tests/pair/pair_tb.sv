@@ -373,6 +373,7 @@ module pair_tb;
 
     // covers counted while the case runs, written as "seen" lines at the end
     longint resets_in_write = 0, first_accesses = 0, code2_splits = 0, code2_after_reset = 0;
+    bit     channel_was_reset = 0;
 
     // Read-ahead lines of either lane whose read found the command register taken when
     // it came to its command (ra_state 3), by a command not yet taken or by a write-back
@@ -387,7 +388,6 @@ module pair_tb;
                 command_busy[side]++;
         end
     end
-    bit     channel_was_reset = 0;
 
     // A soft reset of one lane while its own DMA holds part of a write-back. The
     // window programs send the next frame start as soon as it ends, which is the
