@@ -283,12 +283,10 @@ Read-ahead
 The read-ahead looks up the table entry of line ``t + 2`` while row
 ``t + 1`` is decoded, so at most two lines are queued for the decoder. A
 valid entry gives a read command for the stored word count, and an
-invalid one a learned line. The read shares the command register with the
-write-back (see Write-back), so it may find the register taken: by a
-command the DMA has not yet taken, or by a write-back command granted in
-the same clock. The read-ahead then waits with that line until the read
-is granted, and only then moves to the next line, so every valid entry
-gets its read command. A line whose write-back is still open is not
+invalid one a learned line. When the command register is taken, by a
+command the DMA has not yet taken or by a write-back granted in the same
+clock, the read-ahead keeps the line until its read is granted and only
+then moves on. A line whose write-back is still open is not
 looked up until its completion has set the entry, and the check is made
 in the clock of the table read itself, so a completion in that clock
 cannot slip past it. Within a frame this never happens, because the
@@ -355,9 +353,11 @@ read is issued and no frame start is taken. The read-ahead's go condition
 is registered, so the lookup also tests the clear in its own clock. The
 first clock of a clear writes entry 0, and the block RAM has no bypass
 for a read of the address being written. A lookup made just before a
-clear can still return a valid entry, so no read command is issued after
-a clear until the next frame. A completion never sets an entry during a
-clear.
+clear can still return a valid entry, so no read command is granted after
+the clock of the clear request until the next frame. A read granted in
+that very clock still goes out a clock later, and the flush that follows
+drains its words (a falling ``dma_up`` drops it with the channel). A
+completion never sets an entry during a clear.
 
 When the table is cleared with a write-back open, the write is voided: its
 completion will not set the entry. A write whose command has not gone out
@@ -488,11 +488,10 @@ the end, the line table and the slots. The channel can leave each command
 in the lane's register for a set number of clocks before ``cmd_ready``
 takes it, as a command FIFO that is slow to show room would. The checker
 bound into the lane (``tests/lane/protocol_assertions.sv``) keeps its own
-account of the table from the table ports, and among its rules is that a
-lookup which finds an entry valid is followed by that line's read command
-before the next lookup, unless a table clear, a flush or a frame start
-comes first (a read granted in the clock of one of those still shows on
-the port a clock later). ``tests/lane/check_lane.py``
+account of the table from the table ports. Among its rules, a lookup that
+finds an entry valid must be followed by that line's read command before
+the next lookup, unless a table clear, a flush or a frame start comes
+first. ``tests/lane/check_lane.py``
 replays the same frames and events on ``model/lane.py`` and compares
 every payload, the table, every stored slot word and the decoded slots.
 A line skipped by the lane is given to the model as ``skip_from``, and it
@@ -542,9 +541,9 @@ decided after a table clear, and never below the resume line.
        line 0 and followed by a whole one
    * - ``slow_commands``
      - five frames of moving objects with every command left in the
-       lane's register for eight clocks, so the read-ahead comes to its
-       read command while the write-back command before it still waits
-       there; the case fails unless that happens
+       lane's register for 24 clocks, so that reads wait behind write-back
+       commands and write words are queued before their command is taken
+       (the case fails unless both happen)
 
 Each check is also shown to fail on a bad input. The mixture testbench
 gets one expected vector with a flipped bit, the checker gets a capture
@@ -553,9 +552,10 @@ the lane testbench is run with six planted faults (an abort marker with
 no write open, a read of the line under write-back, a command outside
 the slot map, a port that handshakes in reset, two pixels to detection in
 consecutive clocks, an ``s_ready`` that follows the offered word). It is
-also run with 21 planted faults for the bound checker, each on a case
-that reaches its situation, among them a looked-up line with a valid
-entry taken as a learned one, so that its read is never issued. Each
+also run 22 times with planted faults for the bound checker, each on a
+case that reaches its situation. Two of them concern the read rule above.
+One takes a looked-up valid entry for a learned line, so that its read is
+never issued, and the other lets reads be granted after a clear. Each
 must fail with its own report.
 
 .. list-table:: Results of ``tests/lane/run.sh``
@@ -568,9 +568,10 @@ must fail with its own report.
    * - lane cases
      - 28 cases, every payload, table entry and slot word equal to the model
    * - negative checks
-     - 32 bad inputs and planted faults, each reported
+     - 33 bad inputs and planted faults, each reported
    * - run time
-     - 2.2 min on 097ffae, building included, two build threads
+     - 1.6 min with the machine otherwise idle, building included, two
+       build threads
 
 Resources and timing
 --------------------

@@ -439,13 +439,12 @@ masks of both lanes and the statistics payload.
    * - ``slow_commands``
      - four frames of moving objects at 640 x 16, with both channels
        leaving every command in the lane's register for eight clocks
-       before ``cmd_ready`` takes it, so that each lane's read-ahead comes
-       to its read command while the write-back command before it still
-       waits there; the case fails unless that happens in both lanes
+       before ``cmd_ready`` takes it (the case fails unless reads wait
+       behind write-back commands in both lanes)
 
-These cases run whole frames at full channel speed, so none of them stops
-a frame, skips a line, clears a table or drops a frame, and the checker
-expects exactly that. The simulation checks above watch every case that
+These cases run whole frames with the channels moving words at full
+speed, so none of them stops a frame, skips a line, clears a table or
+drops a frame, and the checker expects exactly that. The simulation checks above watch every case that
 does.
 
 The cases below cover row 0 at the seam, table clears at the first
@@ -501,13 +500,13 @@ seam is set there anyway.
 
    * - Check
      - Result
-   * - stored state, five cases
+   * - stored state, the six cases above
      - both line tables, every slot word and the counters equal to the
        model at the end of every case (every line valid)
    * - masks
-     - every mask payload of both lanes equal to the model, 22 frames
+     - every mask payload of both lanes equal to the model, 26 frames
    * - statistics
-     - every statistics payload equal to the model, 22 frames
+     - every statistics payload equal to the model, 26 frames
    * - queues
      - at most one seam flag held in the left lane and two in the right,
        one seam difference held, detection FIFO at most 321 (left) and 318

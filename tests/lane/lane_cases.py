@@ -196,12 +196,12 @@ CASES = {
         "events": at_first_lookup(range(1, 11), {"kind": "size", "size": (64, 8)}),
         "expect": ["abandon"],
     },
-    # The DMA leaves every command in the lane's register for eight clocks before taking
-    # it, so the read-ahead comes to its read command while the write-back command before
-    # it still waits there, and the read must wait for the register, not go unissued.
+    # The DMA leaves every command in the lane's register for 24 clocks before taking it.
+    # The read-ahead then comes to its read command while the write-back command before it
+    # still waits there, and the lane queues write words before its command is taken.
     "slow_commands": {
         "scene": "moving_objects", "size": (64, 16), "frames": 5, "stall": 10, "pay_stall": 10,
-        "command_delay": 8, "expect": ["read_behind_command"],
+        "command_delay": 24, "expect": ["read_behind_write", "words_before_command"],
     },
     "resume_growth": {
         "scene": "moving_objects", "size": (32, 8), "frames": 13, "stall": 0, "pay_stall": 0,

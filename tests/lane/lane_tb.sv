@@ -176,30 +176,41 @@ module lane_tb;
             && u_lane.ra_line < u_lane.frame_height && u_lane.state inside {1, 2, 3})
             read_waits++;
 
-    // read-ahead lines whose read found the command register taken when it came to its
-    // command (ra_state 3), by a command not yet taken or by a write-back granted then
-    longint command_busy = 0;
+    // reads that find the command register taken (ra_state 3 is the command state)
+    longint reads_behind_write = 0, reads_behind_read = 0, reads_beside_write = 0;
     logic   ra_command_before = 1'b0;
     always @(posedge clk) begin
         ra_command_before <= u_lane.ra_state == 3;
-        if (u_lane.ra_state == 3 && !ra_command_before && (cmd_valid || u_lane.write_wanted)) command_busy++;
+        if (u_lane.ra_state == 3 && !ra_command_before) begin
+            if (cmd_valid && cmd_data[31:30] == 2'd2) reads_behind_write++;
+            else if (cmd_valid) reads_behind_read++;
+            else if (u_lane.write_wanted) reads_beside_write++;
+        end
     end
 
     // Code 2 only once the last word of the write is in the slot: every word the lane
-    // queued must have been stored after the write command, in order.
+    // queued must have been stored after the write command, in order. The lane may queue
+    // words while its command still waits for cmd_ready, so the words are collected from
+    // the clock the command first shows.
     int          write_base = -1, write_count = 0;
     longint      write_issued;
     logic [31:0] write_words [$];
-    longint      codes_checked = 0;
+    longint      codes_checked = 0, words_before_command = 0;
+    bit          command_shown = 0;
 
     always @(posedge clk)
-        if (lane_reset || !dma_up) write_base = -1;
-        else begin
+        if (lane_reset || !dma_up) begin
+            write_base    = -1;
+            command_shown = 0;
+        end else begin
+            if (cmd_valid && !command_shown && cmd_data[31:30] == 2'd2) write_words.delete();
+            if (cmd_valid && !cmd_ready && cmd_data[31:30] == 2'd2 && wr_valid && wr_ready && !wr_abort)
+                words_before_command++;
+            command_shown = cmd_valid && !cmd_ready;
             if (cmd_valid && cmd_ready && cmd_data[31:30] == 2'd2) begin
                 write_base   = (int'(cmd_data[29:28]) * 8192 + int'(cmd_data[27:15])) * 512;
                 write_count  = int'(cmd_data[11:0]);
                 write_issued = u_dma.now;
-                write_words.delete();
             end
             if (wr_valid && wr_ready && !wr_abort) write_words.push_back(wr_data);
             if (done_valid && done_code == 2'd2 && write_base >= 0) begin
@@ -546,7 +557,10 @@ module lane_tb;
         $fwrite(log_file, "seen stale_read %0d\n", u_lane.u_protocol.stale_reads);
         $fwrite(log_file, "seen busy_fill %0d\n", u_lane.u_protocol.busy_fills);
         $fwrite(log_file, "seen code2_at_lookup %0d\n", u_lane.u_protocol.code2_at_lookup);
-        $fwrite(log_file, "seen read_behind_command %0d\n", command_busy);
+        $fwrite(log_file, "seen words_before_command %0d\n", words_before_command);
+        $fwrite(log_file, "seen read_behind_write %0d\n", reads_behind_write);
+        $fwrite(log_file, "seen read_behind_read %0d\n", reads_behind_read);
+        $fwrite(log_file, "seen read_beside_write %0d\n", reads_beside_write);
         dump({directory, "/dump.txt"});
         $fclose(capture);
         $fclose(log_file);
@@ -567,6 +581,7 @@ module lane_tb;
     logic        forced_line_pending;
     logic        forced_ra_allowed;
     logic [13:0] forced_ra_entry;
+    logic        forced_writeback_blocked;
     logic [15:0] forced_reads_outstanding;
     logic        forced_s_ready;
     logic        forced_table_read;
@@ -730,6 +745,12 @@ module lane_tb;
                 force u_lane.ra_entry = forced_ra_entry;
                 next_edge();
             end
+            // reads granted after a clear, until the checker reports one
+            "late_read": begin
+                forced_writeback_blocked = 1'b0;
+                force u_lane.writeback_blocked = forced_writeback_blocked;
+                wait (u_lane.u_protocol.errors != 0);
+            end
             // DMA model sends code 2 when the last burst starts
             "early_done": u_dma.early_done = 1;
             default: $fatal(1, "unknown fault %s", name);
@@ -749,6 +770,7 @@ module lane_tb;
         release u_lane.table_read;
         release u_lane.line_pending;
         release u_lane.ra_entry;
+        release u_lane.writeback_blocked;
         $display("planted fault %s at %0d", name, cycle);
     endtask
 

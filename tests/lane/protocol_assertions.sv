@@ -68,8 +68,7 @@ module lane_protocol_check #(
 
     logic [MAX_HEIGHT-1:0] entry_valid, entry_before, looked_up;
     int     decided, last_fill_half;
-    // the line whose lookup found its entry valid and whose read command is still to
-    // come, and the one whose wait ended in the clock before, -1 for none
+    // reads owed by valid lookups, -1 for none
     int     read_due, read_late;
     bit     command_seen, flushing_before, discard_seen;
     longint cycle;
@@ -313,8 +312,7 @@ module lane_protocol_check #(
                 decided   = 0;
             end
 
-            // A table clear, a flush or a frame start ends the wait for a read. A read
-            // granted in that clock still shows on the port in the next one.
+            // a read granted in the clock its wait ends shows on the port a clock later
             read_late = -1;
             if (table_clear || flushing || start_frame) begin
                 read_late = read_due;

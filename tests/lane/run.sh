@@ -116,7 +116,8 @@ early_lookup|lookup_code2|looked up while its write-back is open
 extra_decide|steady_64x16|line [0-9]+ decided where line [0-9]+ was due
 extra_decide|steady_64x16|frame ended with 17 of 16 lines decided
 give_up|lost_before_match|given up at line 2 with 0 lines decided
-skip_read|steady_64x16|line [0-9]+ looked up before the read command of line [0-9]+"
+skip_read|steady_64x16|line [0-9]+ looked up before the read command of line [0-9]+
+late_read|size_at_lookup|read command for line [0-9]+ where no lookup found a valid entry"
 number=0
 while IFS='|' read -r fault case_name report; do
     number=$((number + 1))

@@ -102,7 +102,7 @@ CASES = {
     # command before it still waits there. The read must wait for the register.
     "slow_commands": {
         "scene": "moving_objects", "size": (640, 16), "frames": 4, "stall": 10, "pay_stall": 10,
-        "command_delay": 8, "expect": ["read_behind_command_left", "read_behind_command_right"],
+        "command_delay": 8, "expect": ["read_behind_write_left", "read_behind_write_right"],
     },
 
     "size_write": {

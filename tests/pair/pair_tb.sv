@@ -375,17 +375,17 @@ module pair_tb;
     longint resets_in_write = 0, first_accesses = 0, code2_splits = 0, code2_after_reset = 0;
     bit     channel_was_reset = 0;
 
-    // Read-ahead lines of either lane whose read found the command register taken when
-    // it came to its command (ra_state 3), by a command not yet taken or by a write-back
-    // granted then.
-    longint command_busy [2] = '{0, 0};
-    for (genvar side = 0; side < 2; side++) begin : g_command_busy
+    // reads that find the command register taken (ra_state 3 is the command state)
+    longint reads_behind_write [2] = '{0, 0}, reads_behind_read [2] = '{0, 0}, reads_beside_write [2] = '{0, 0};
+    for (genvar side = 0; side < 2; side++) begin : g_command_taken
         logic ra_command_before = 1'b0;
         always @(posedge clk) begin
             ra_command_before <= u_pair.g_side[side].u_lane.ra_state == 3;
-            if (u_pair.g_side[side].u_lane.ra_state == 3 && !ra_command_before
-                && (cmd_valid[side] || u_pair.g_side[side].u_lane.write_wanted))
-                command_busy[side]++;
+            if (u_pair.g_side[side].u_lane.ra_state == 3 && !ra_command_before) begin
+                if (cmd_valid[side] && cmd_data[side][31:30] == 2'd2) reads_behind_write[side]++;
+                else if (cmd_valid[side]) reads_behind_read[side]++;
+                else if (u_pair.g_side[side].u_lane.write_wanted) reads_beside_write[side]++;
+            end
         end
     end
 
@@ -556,8 +556,12 @@ module pair_tb;
         $fwrite(log_file, "seen first_access %0d\n", first_accesses);
         $fwrite(log_file, "seen code2_split %0d\n", code2_splits);
         $fwrite(log_file, "seen code2_after_reset %0d\n", code2_after_reset);
-        $fwrite(log_file, "seen read_behind_command_left %0d\n", command_busy[0]);
-        $fwrite(log_file, "seen read_behind_command_right %0d\n", command_busy[1]);
+        for (int side = 0; side < 2; side++) begin
+            automatic string name = side == 0 ? "left" : "right";
+            $fwrite(log_file, "seen read_behind_write_%s %0d\n", name, reads_behind_write[side]);
+            $fwrite(log_file, "seen read_behind_read_%s %0d\n", name, reads_behind_read[side]);
+            $fwrite(log_file, "seen read_beside_write_%s %0d\n", name, reads_beside_write[side]);
+        end
         dump({case_directory, "/dump.txt"});
         $fclose(capture[0]);
         $fclose(capture[1]);

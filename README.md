@@ -44,7 +44,8 @@ level in Icarus, synthesis of both images with
 packing for the device, the comparison of the shell's netlist in the two
 images (with four comparisons that must fail), the shell-site lock, the
 site check and the shell floorplan on small designs (`tests/flow`), and the planted-fault table
-(`tests/mutants/table.json`, every row must be caught). Build output goes
+(`tests/mutants/table.json`, rows drawn by `scripts/mutants.py` and rows
+added for reported faults, every row must be caught). Build output goes
 to `build/`. The top-level runs report the cases listed in `run.sh` as
 known misses (see Known issues) as MISS, and fail if one of them passes.
 On this machine `.ci/run` took 10.1 minutes with 8 jobs on a clean clone
@@ -108,11 +109,11 @@ smoke test ran on 940921d, whose RTL is unchanged.
 | the testbench passes on the synthesized netlist | the steady case on the quad720 netlist of 940921d, 391 payloads equal to the model, and the checker's negative run fails | `runs/netlist` |
 | a pair given up early in a frame takes the next frame | stops of every kind in either lane from 1.5 to 1.9 line times into a frame, and at the clock in which the right lane leaves a line end, each frame abandoned at line 1 or 2 and the next one equal to the model; the cases hang on 550b1e9 | `tests/pair`, `runs/regressions`, CI |
 | row 0 never sees the previous frame as its upper neighbour | flat frames of luma 100 then 127, no pixel of the second matching, in a lane and at a pair's seam columns; fails on 550b1e9 | `tests/lane`, `tests/pair`, CI |
-| no line-table read beside a clear, and no read command after one | frame-size writes and `dma_up` falls from the clock before the lookup of line 0 to eight clocks after it, in a lane and in either lane of a pair; fails on 550b1e9 | `tests/lane`, `tests/pair`, CI |
+| no line-table read beside a clear, and no read command granted after one | frame-size writes and `dma_up` falls from the clock before the lookup of line 0 to eight clocks after it, in a lane and in either lane of a pair; fails on 550b1e9 | `tests/lane`, `tests/pair`, CI |
 | an open SDRAM row closed within tRAS(max) at a board reset | `rst_n` low for 2 us during a row burst at the top level and the same at the SDRAM level, checked by the model's tRAS(max) check; both fail on 550b1e9 (143 us) | `tests/top`, `tests/sdram`, CI |
 | least vertical blanking stated | 2 lines in quad720, 3 in dual1080 at the full line period (2 fail in dual1080), 550b1e9 | `runs/vblank` |
 | payload drops and frames taken with a channel down are counted | DROPPED (cut payloads, frame starts with the channel down) and FULL_DROPPED (payloads dropped at a full lane FIFO), each checked exactly in the unit testbenches and at the top level | `tests/spi`, `tests/mac`, `tests/lane`, `tests/top` |
-| a read that finds the command register taken waits for it | with every command left eight clocks in the lane's register, the read-ahead finds it taken 56 times in the lane case and 38 and 39 times in the pair's lanes, every payload and slot equal to the model, and in the lane every valid lookup followed by its read command; the inverted wait (planted-fault rows 7 and 8) fails both, where before these cases it passed every check | `tests/lane`, `tests/pair` `slow_commands`, CI, `runs/planted_faults` |
+| a read that finds the command register taken waits for it | with every command left 24 clocks in the register of the lane and 8 in those of the pair, reads wait behind a write-back command 52 times in the lane and 35 and 36 times in the pair's lanes, every payload and slot equal to the model, and in the lane every valid lookup followed by its read command. The inverted wait (planted-fault rows 7 and 8) fails both cases, and before them it passed every check | `slow_commands` in `tests/lane` and `tests/pair`, CI, `runs/planted_faults` |
 | lane resets never put a cut payload on the wire | 40 lane resets per seed on four seeds, 15 planted faults caught | `tests/mac` |
 
 ### Open
@@ -200,6 +201,12 @@ smoke test ran on 940921d, whose RTL is unchanged.
   reset times miss the window, but 26 of the 72 channel-reset runs of the
   input-pause sweep stopped this way, so those have no figure
   (`runs/input_pause`).
+- No lane or pair case brings a read to the lane's command register in
+  the clock a write-back command is granted there, so that path of the
+  read's wait is not exercised. The testbenches count it, and it is 0 in
+  every case and at command delays from 0 to 24 clocks. The pair
+  testbench has no bound line-slot checker, so a read the pair never
+  issues shows there only as a hang (`runs/planted_faults`).
 - A receiver reset no longer drops the two words the lane has already
   taken; a frame start among them starts a frame that is abandoned at row
   0 (`doc/lane.rst`).

@@ -3,39 +3,53 @@
 Rows of `tests/mutants/table.json` whose status is `reported` were added
 for a one-line fault reported against the design, together with the test
 that catches it. `python3 scripts/mutants.py run <id>` applies a row to a
-copy of the tree and runs its check there; CI runs every row.
+copy of the tree and runs its check there, and CI runs every row.
 
 ## Rows 7 and 8: the read-ahead's wait for the command register
 
-Fault: in `rtl/lane/lane.sv`, the read-ahead's command state takes
-`if (!grant_read)` for `if (grant_read)`. A read that finds the shared
-command register taken then moves to the next line without its read
-command, and the line's descriptor is never queued. A read granted at
-once only leaves the state a clock later, so the fault shows only when
-the read finds the register taken.
+The fault inverts the test in the read-ahead's command state of
+`rtl/lane/lane.sv` (`if (!grant_read)` for `if (grant_read)`). A read
+that finds the shared command register taken then moves on to the next
+line without its read command, and the line's descriptor is never
+queued. A read granted at once leaves the state only a clock later, so
+the fault shows only when the read finds the register taken.
 
-Before the new cases, on 36eb01a with the fault in place, `tests/pair/run.sh`
-passed 126 of 126 checks and `tests/lane/run.sh` 66 of 66. No case of
-either set ever brought a read to a taken register: the cover that counts
-it is 0 in every case but the two new ones, and the pair case run with
-the command delay set to 0 fails its cover check
-(`the case never showed: read_behind_command_left, read_behind_command_right`).
+No lane or pair case brought a read to a taken register, because the DMA
+model took every command in its first clock and the read of line t + 4
+comes four or more clocks after the write-back command of line t. We
+gave the DMA model a command delay (`command_delay`, clocks a command
+waits in the lane's register before `cmd_ready` takes it) and added
+`slow_commands` to both sets. The lane's bound checker also gained a
+rule that a lookup which finds its entry valid is followed by that
+line's read command before the next lookup, unless a table clear, a
+flush or a frame start comes first.
 
-The new cases, `slow_commands` in both sets, have the DMA model leave
-every command in the lane's register for eight clocks. The counts below
-and the failing lines are from `tests/lane/run.sh`, `tests/pair/run.sh`
-and `scripts/mutants.py run 7 8` on the tree of the commit that added
-this record.
+| | Before (36eb01a) | After |
+| --- | --- | --- |
+| `tests/lane/run.sh` with the fault | 66 of 66 pass | `slow_commands` fails: `PROTOCOL ERROR at 6553: line 2 looked up before the read command of line 1`, then `timed out at 2000001 cycles` |
+| `tests/pair/run.sh` with the fault | 126 of 126 pass | `slow_commands` fails in all four parts: `timed out at 400001 cycles`, `frame 1 (pair frame 1): no statistics payload from the left lane after 0 mask lines` |
+| reads behind a write-back command, without the fault | 0 in every case | 52 in the lane case (24 clocks of delay), 35 and 36 in the pair's lanes (8 clocks) |
+| `scripts/mutants.py run 7 8` | rows absent | both caught |
 
-| Row | Check | Reads that found the register taken | With the fault |
-| --- | --- | --- | --- |
-| 7 | pair | 38 (left lane), 39 (right lane) | `timed out at 400001 cycles`; `frame 1 (pair frame 1): no statistics payload from the left lane after 0 mask lines` in all four parts |
-| 8 | lane | 56 | `PROTOCOL ERROR at 6537: line 2 looked up before the read command of line 1`, then `timed out at 2000001 cycles` |
+The lane set passes 69 of 69 and the pair set 130 of 130 without the
+fault. The pair case run with the delay at 0 fails its cover check
+(`the case never showed: read_behind_write_left, read_behind_write_right`).
+Two planted faults show the new rule failing: `skip_read` on
+`steady_64x16` (a valid entry taken for a learned line) and `late_read`
+on `size_at_lookup` (reads granted after a clear). A read granted in the
+very clock of a clear request still shows on the port a clock later, and
+the rule accepts that one read.
 
-The lane's bound checker (`tests/lane/protocol_assertions.sv`) gained the
-rule that reports row 8 first: a lookup that finds an entry valid is
-followed by that line's read command before the next lookup, unless a
-table clear, a flush or a frame start comes first. A planted fault that
-takes a valid entry for a learned line (`skip_read` on `steady_64x16`) is
-reported by it. A read granted in the clock of a table clear still shows
-on the port a clock later, as in `size_at_lookup`, and the rule accepts it.
+At 24 clocks of delay the lane testbench's code-2 check failed
+(`code 2 for the write at bank 0 row 0 before its word 0 of 43 was
+written`) with no fault in the RTL. The lane may queue write words while
+its command still waits for `cmd_ready`, and the check collected words
+only from the command's handshake. It now collects them from the clock
+the command first shows, and `slow_commands` must show such words (80 in
+its run).
+
+Not covered: a read that meets a write-back granted in its own clock.
+The testbenches count it, and it is 0 in every lane and pair case. The
+pair testbench has no bound protocol checker, so it catches the fault
+only through the hang that follows. The top level was not run with a
+command delay.
