@@ -570,8 +570,8 @@ must fail with its own report.
    * - negative checks
      - 33 bad inputs and planted faults, each reported
    * - run time
-     - 1.6 min with the machine otherwise idle, building included, two
-       build threads
+     - 1.6 min on e84b6d0 with the machine otherwise idle, building
+       included, two build threads
 
 Resources and timing
 --------------------

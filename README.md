@@ -113,7 +113,7 @@ smoke test ran on 940921d, whose RTL is unchanged.
 | an open SDRAM row closed within tRAS(max) at a board reset | `rst_n` low for 2 us during a row burst at the top level and the same at the SDRAM level, checked by the model's tRAS(max) check; both fail on 550b1e9 (143 us) | `tests/top`, `tests/sdram`, CI |
 | least vertical blanking stated | 2 lines in quad720, 3 in dual1080 at the full line period (2 fail in dual1080), 550b1e9 | `runs/vblank` |
 | payload drops and frames taken with a channel down are counted | DROPPED (cut payloads, frame starts with the channel down) and FULL_DROPPED (payloads dropped at a full lane FIFO), each checked exactly in the unit testbenches and at the top level | `tests/spi`, `tests/mac`, `tests/lane`, `tests/top` |
-| a read that finds the command register taken waits for it | with every command left 24 clocks in the register of the lane and 8 in those of the pair, reads wait behind a write-back command 52 times in the lane and 35 and 36 times in the pair's lanes, every payload and slot equal to the model, and in the lane every valid lookup followed by its read command. The inverted wait (planted-fault rows 7 and 8) fails both cases, and before them it passed every check | `slow_commands` in `tests/lane` and `tests/pair`, CI, `runs/planted_faults` |
+| a read that finds the command register taken waits for it | with every command left 24 clocks in the register of the lane and 8 in those of the pair, reads wait behind a write-back command 52 times in the lane and 35 and 36 times in the pair's lanes (e84b6d0), every payload and slot equal to the model, and in the lane every valid lookup followed by its read command. The inverted wait (planted-fault rows 7 and 8) fails both cases, and before them it passed every check | `slow_commands` in `tests/lane` and `tests/pair`, CI, `runs/planted_faults` |
 | lane resets never put a cut payload on the wire | 40 lane resets per seed on four seeds, 15 planted faults caught | `tests/mac` |
 
 ### Open
@@ -204,7 +204,7 @@ smoke test ran on 940921d, whose RTL is unchanged.
 - No lane or pair case brings a read to the lane's command register in
   the clock a write-back command is granted there, so that path of the
   read's wait is not exercised. The testbenches count it, and it is 0 in
-  every case and at command delays from 0 to 24 clocks. The pair
+  every case. The pair
   testbench has no bound line-slot checker, so a read the pair never
   issues shows there only as a hang (`runs/planted_faults`).
 - A receiver reset no longer drops the two words the lane has already

@@ -24,7 +24,7 @@ rule that a lookup which finds its entry valid is followed by that
 line's read command before the next lookup, unless a table clear, a
 flush or a frame start comes first.
 
-| | Before (36eb01a) | After |
+| | Before (36eb01a) | After (e84b6d0) |
 | --- | --- | --- |
 | `tests/lane/run.sh` with the fault | 66 of 66 pass | `slow_commands` fails: `PROTOCOL ERROR at 6553: line 2 looked up before the read command of line 1`, then `timed out at 2000001 cycles` |
 | `tests/pair/run.sh` with the fault | 126 of 126 pass | `slow_commands` fails in all four parts: `timed out at 400001 cycles`, `frame 1 (pair frame 1): no statistics payload from the left lane after 0 mask lines` |
