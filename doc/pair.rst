@@ -513,7 +513,7 @@ seam is set there anyway.
        (right) at ``W/2 = 320``, 640 and 638 at ``W/2 = 640``, 960 and 958
        at ``W/2 = 960``, and 509 (left) in the cases at camera pace
    * - negative checks
-     - five, each reported
+     - 16 bad inputs and planted faults, each reported (e84b6d0)
    * - run time
      - about 4 min on two cores, building included
 
