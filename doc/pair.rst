@@ -444,8 +444,8 @@ masks of both lanes and the statistics payload.
 
 These cases run whole frames with the channels moving words at full
 speed, so none of them stops a frame, skips a line, clears a table or
-drops a frame, and the checker expects exactly that. The simulation checks above watch every case that
-does.
+drops a frame, and the checker expects exactly that. The simulation
+checks above watch every case that does.
 
 The cases below cover row 0 at the seam, table clears at the first
 lookup of a frame and stops early in a frame.
