@@ -543,9 +543,10 @@ writes.
      - bits 15..0 failed lines, 31..16 camera timeouts. A FRAME_SIZE
        write or an SDRAM channel reset in mid-frame can fail one line
        for want of FIFO room, because the lane takes no input while it
-       gives the frame up (``lane.rst``, Abandon). In dual1080 at the
-       widest line it does. That line counts here, and the receiver
-       then sends nothing until the next frame start
+       gives the frame up (``lane.rst``, Abandon). This can happen in
+       either image, and in dual1080 at the widest line it does. That
+       line counts here, and the receiver then sends nothing until the
+       next frame start
    * - 0x0108 + 0x20 k
      - THRESHOLD_NOW
      - RO

@@ -398,47 +398,83 @@ lines left to decide and sets the resume line to 0.
 
 From step 1 to step 5 the lane takes no stream word once its input
 buffer is full, so what the camera sends meanwhile waits in the
-receiver's line FIFO. The steps set this time, not the event. Detection
-takes the rest of the released row ``y - 2`` at one pixel every two
-clocks, up to ``2W`` clocks. It then clears its histograms in about 1,030
-clocks, while the lane drains the read words still to come at one a
-clock, which takes longest when the stored lines are raw. In a pair the
-right lane first matches its own last row without input and then feeds
-that row to detection, which doubles the first part. We measured the
-longest run with ``s_ready`` low at the widest line and the full line
-period of each image, with a FRAME_SIZE write or a channel reset at
-twelve places over a line period (``tools/input_pause.py``, on ada25d5,
-recorded in ``runs/input_pause``):
+receiver's line FIFO. The steps set this time, not the event, and they
+give a bound at the widest line:
+
+* Detection takes the rest of the released row ``y - 2`` at one pixel
+  every two clocks, at most ``2W`` clocks when the event comes just after
+  the line end of row ``y - 1``.
+* The lane then drains the read words still to come at one a clock,
+  while detection clears its histograms in about 1,030 clocks. The
+  read-ahead has at most two lines queued, the row being received and
+  the next, and a line holds at most its raw length ``R`` = 9W/4 words,
+  rounded up (2,880 at 1,280 pixels, 2,165 at 962), so this takes at
+  most ``2R`` clocks. The SDRAM channel reads at up to 133 Mwords/s into
+  the lane's 2,048-word read buffer, faster than the drain, and in every
+  probe run the drain took one clock a word.
+* In a pair the right lane first matches the rest of its own last row
+  without input, at most ``2(W + 1)`` clocks, and then feeds that row to
+  detection with the two seam items, ``2(W + 2)`` clocks. Its drain comes
+  after that, and the left lane's statistics payload follows the right
+  lane's.
+* Fixed steps add about 15 clocks in a lane alone, for the event's
+  register, the flush and the 12-clock statistics payload. A pair adds
+  about 60, since the right lane's pipeline runs about 33 clocks past its
+  last row and the left lane ends up to 14 clocks after the right lane.
+  We counted these in probe runs on f4135ee (``runs/input_pause``).
+
+This gives the longest time from the event to step 5, in which
+``s_ready`` is low once words arrive:
 
 .. list-table::
    :header-rows: 1
 
    * - Image
      - Lane width
-     - Longest ``s_ready`` low
+     - Event to step 5, at most
      - Line FIFO room
      - Receiver
    * - quad720
      - 1,280
-     - 3,591 clocks (39.9 us)
+     - 2W + 2R + 15 = 8,335 clocks (92.6 us)
      - 2,040 words
-     - no failed line
+     - can fail a line
    * - dual1080
      - 962
-     - 5,598 clocks (62.2 us)
+     - 2(W + 1) + 2(W + 2) + 2R + 60 = 8,244 clocks (91.6 us)
      - 1,016 words per port
      - fails the line in progress
 
+The bound is arithmetic, not a measurement, and takes both queued lines
+stored raw. The sweep of ``runs/input_pause`` (``tools/input_pause.py``,
+on ada25d5) puts the event at twelve places over a line period of frame 1
+and stays well below it, with ``s_ready`` low for at most 3,591 clocks in
+quad720 and 5,598 in dual1080, because frame 1 reads the lines that frame
+0 stored from learned records, which code far below raw length. Probe
+runs on f4135ee with the event in frame 3 or 5 (recorded there, not
+committed) came closer. From the event to step 5 they took up to 7,068
+clocks in quad720, whose stored lines coded to about 2,330 words, and
+8,169 in dual1080, whose frame 4 stored every line raw.
+
+``s_ready`` can already be low at the event, while the lane is between
+lines or waits for a decoded record, and the run with ``s_ready`` low
+then starts before the event. In the dual1080 probe runs it lasted up to
+8,765 clocks, from the left lane's line end 596 clocks before the event.
+
 An event in the camera's horizontal blanking starts the steps before any
 word waits, so the time from the event to step 5 can be longer than the
-time with ``s_ready`` low (4,714 clocks against 3,591 in the quad720 case
-above), but the FIFO fills only while ``s_ready`` is low.
+time with ``s_ready`` low (4,714 clocks against 3,591 in the sweep's
+longest quad720 case), but the FIFO fills only while ``s_ready`` is low.
 
 In dual1080 a port's FIFO has room for only about 14 us of camera pixels
 beyond its peak (``receiver.rst``), so the receiver fails the line in
 progress, counts it in RX_ERRORS and sends nothing more until the next
-frame start. Nothing is lost that the lane would have used, since it gives
-the frame up anyway, and the next frame is taken whole.
+frame start. In quad720 the FIFO's 2,040 words hold one line and 760
+words of the next. A pause longer than a line period (4,000 lane clocks,
+44.4 us) can fill it with the rest of the line in progress and the next
+line, and the receiver then fails that line in the same way. Nothing is
+lost that the lane would have used, since it gives the frame up anyway,
+and the next frame is taken whole.
 
 Payloads
 --------

@@ -665,8 +665,8 @@ def frames_failed_after_stop(camera, events):
     port of the camera showed a failed line end before the next frame start.
 
     The lane takes no input until it has given the frame up, while the camera goes
-    on, so the receiver's line FIFO can fill and fail the line in progress
-    (lane.rst, Abandon). In dual1080 at the widest line it does."""
+    on, so the receiver's line FIFO can fill and fail the line in progress in
+    either image (lane.rst, Abandon). In dual1080 at the widest line it does."""
     ports = getattr(camera, "lanes", (camera.index,))
     stops = [time for time, _ in camera.size_writes] + [time for time, kind, _ in camera.downs if kind == "dma"]
     failed_ends = [time for time, kind, args in events if kind == "failed_line" and int(args[0]) in ports]

@@ -187,13 +187,19 @@ smoke test ran on 940921d, whose RTL is unchanged.
 - The worst line of the dual1080 illumination scene codes to 0.773 of
   raw, above the 0.76 break-even at 85%; its line period loads the channel
   to 0.823 only, because the line read in the same period is cheaper.
-- A FRAME_SIZE write or an SDRAM channel reset in mid-frame fails a line
-  of the camera's receiver in dual1080 at the widest line, which RX_ERRORS
-  counts with no camera fault. The pair holds its input for up to 5,598
-  lane clocks (62 us) while it gives the frame up, and a port's line FIFO
-  has room for about 14 us beyond its peak. quad720 holds its input for
-  up to 3,591 clocks and fails no line (`runs/input_pause`,
-  `doc/lane.rst`). Bounding the pause would be an RTL change.
+- A FRAME_SIZE write or an SDRAM channel reset in mid-frame can fail a
+  line of the camera's receiver in either image, which RX_ERRORS counts
+  with no camera fault. While a lane gives the frame up at the widest
+  line, it holds its input for at most 8,335 lane clocks (92.6 us) from
+  the event in quad720 and a pair for 8,244 (91.6 us) in dual1080. This is
+  a bound worked out from the abandon's steps with both queued lines
+  stored raw (`doc/lane.rst`). A port's line FIFO in dual1080 has room for
+  about 14 us beyond its peak, so the pair fails the line in progress.
+  quad720's FIFO holds a line and 760 words, so a pause longer than a line
+  period (44.4 us) can fail a line there too. Probe runs on f4135ee took
+  up to 7,068 clocks in quad720, with ready low for up to 6,109 and a
+  failed line, and 8,169 in dual1080 (`runs/input_pause`). Bounding the
+  pause would be an RTL change.
 - The SDRAM model stops the run when a channel reset changes the command
   pins within the setup or hold window of a clock edge, or drops the
   data drivers inside a write burst. `doc/sdram.rst` accepts both, since

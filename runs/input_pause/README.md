@@ -19,11 +19,15 @@ In frame 1, which reads what frame 0 stored, the case writes FRAME_SIZE
 again with the same size or resets an SDRAM channel (channel 0 in
 quad720, either channel of pair 0 in dual1080) at one of twelve places
 spread over the line period of line 5. Each place runs on
-`moving_objects` and on `incompressible`, whose stored lines are raw and
-so the longest to read back. Every case is checked against the model as
-in CI, frame 2 included. The testbench logs every run of 128 lane clocks
-or more with a lane's stream ready low, and the tool keeps the longest
-one that covers the event.
+`moving_objects` and on `incompressible`, whose pixels are random and
+new in every frame. Frame 1 reads back the lines that frame 0 stored
+from learned records, and these code far below raw length, so this sweep
+does not reach the longest reads. `pause_720_raw_size_3`, run again on
+f4135ee, counts no line stored raw in any of its frames, and in a probe
+run (below) frame 1 read about 1,160 words a line. Every case is checked
+against the model as in CI, frame 2 included. The testbench logs every
+run of 128 lane clocks or more with a lane's stream ready low, and the
+tool keeps the longest one that covers the event.
 
 Run on ada25d5 (RTL of 940921d), 120 cases, 25 minutes on 14 cores.
 
@@ -53,12 +57,14 @@ not run. A channel reset gives the same pause
 as a FRAME_SIZE write or a shorter one, because the lane drops the read
 words still to come at once.
 
-quad720 never fails a line, because its FIFO holds 2,040 words and the
-camera writes at most 1,280 a line. In dual1080 every case that ran
-failed the line in progress on both ports (the receiver counts it once),
-since a port's FIFO has room for about 14 us of pixels beyond its peak.
-Every payload and stored word still matched the model, and frame 2 was
-taken whole.
+No quad720 case of this sweep failed a line. Its longest pause, 3,591
+clocks, is shorter than a line period (4,000 lane clocks), in which the
+camera sends at most one line of 1,280 words against the FIFO's 2,040
+words of room. The probe runs below paused longer and failed lines in
+quad720 too. In dual1080 every case that ran failed the line in progress
+on both ports (the receiver counts it once), since a port's FIFO has
+room for about 14 us of pixels beyond its peak. Every payload and stored
+word still matched the model, and frame 2 was taken whole.
 
 ## Where the time goes
 
@@ -81,6 +87,59 @@ arrived, and stayed
 low for 3,591 clocks. In the pair the right lane's extra row and its own
 feed to detection double the first part, which is why dual1080 pauses
 longer at a narrower lane.
+
+## Probe runs with the event in a later frame
+
+These runs check the bound in `doc/lane.rst` (Abandon) and were run on
+f4135ee with two changes that are not committed. The pause cases in
+`tests/top/cases.py` ran on `incompressible` only, first with the event
+in frame 3 of 5 frames at 24 places over the line period (FRAME_SIZE in
+both images, a reset of channel 1 in dual1080), then in frame 5 of 7
+frames at places 6 to 13 of the 24 in quad720 and 6 to 11 in dual1080
+(FRAME_SIZE, and a channel 1 reset at places 7 and 8). A testbench probe
+logged each lane's frame state and its count of outstanding read words
+at every change of state. Every case passed the checker, except seven
+channel resets that the SDRAM model stopped (the known miss below).
+
+| Event | Image | Cases | Read words at the flush, most | Event to step 5, longest | Longest ready low | Cases with a failed line |
+| --- | --- | --- | --- | --- | --- | --- |
+| frame 3, FRAME_SIZE | quad720 | 24 | 4,661 | 7,067 | 6,108 (67.9 us) | 11 |
+| frame 3, FRAME_SIZE | dual1080 | 24 | 3,505 | 7,378 | 7,378 (82.0 us) | 24 |
+| frame 3, channel 1 reset | dual1080 | 18 (6 stopped) | 3,350 | 5,313 | 5,312 | 18 |
+| frame 5, FRAME_SIZE | quad720 | 8 | 4,661 | 7,068 | 6,109 | 7 |
+| frame 5, FRAME_SIZE | dual1080 | 6 | 4,296 | 8,169 | 8,765 (97.4 us) | 6 |
+| frame 5, channel 1 reset | dual1080 | 1 (1 stopped) | 4,251 | 6,214 | 6,212 | 1 |
+
+Figures are in lane clocks. What the probe showed:
+
+- Frame 1 read about 1,160 words a line in quad720 and frame 3 about
+  2,330, 81% of raw. No quad720 frame stored a line raw, and frames 3
+  and 4 skipped most lines, so frame 5 read mostly lines that frame 2
+  stored. In dual1080 frame 4 stored every line raw, and in frame 5 the
+  right lane had 4,296 read words to drain of the 4,330 that two raw
+  lines hold.
+- The drain took one clock a word plus one in every case whose queued
+  words outlasted detection, whose clear alone took 1,038 clocks. The
+  statistics state took 12 clocks in quad720 and in the right lane.
+- In quad720 the lane stayed in the abandon state for 2,559 clocks less
+  the time since the line end of row `y - 1`, and for about 10 clocks
+  once that time was longer. Two lines were queued at a flush when the
+  event came 167 clocks or more after that line end, one when it came 1
+  or 2 clocks after it.
+- In dual1080 the right lane reached the abandon state 35 to 1,959 clocks
+  after a FRAME_SIZE write, the rest of its row, and left it 1,897 clocks
+  later in every case. The left lane reached idle 12 to 14 clocks after
+  the right lane.
+- In two dual1080 frame 5 runs ready was already low at the event,
+  since the left lane was between lines, from its line end up to 596
+  clocks before the event. That is why the longest ready low exceeds the
+  time from the event to step 5 there.
+- Every quad720 case whose ready low lasted 4,808 clocks or more failed a
+  line, and none of those with 4,502 or less did.
+
+Not from these runs: a pause with both queued lines raw in quad720,
+which no run reached, so the bound in `doc/lane.rst` is higher than any
+figure here.
 
 ## Failed and changed runs
 
@@ -107,4 +166,5 @@ longer at a narrower lane.
   reports these runs as misses of the model and fails on any other stop.
 
 Not run: the lane pair testbench with the same events, heights beyond 10
-lines, and scenes other than the two above.
+lines, scenes other than the two above, and a quad720 case whose queued
+lines are stored raw.
