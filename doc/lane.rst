@@ -404,27 +404,29 @@ give a bound at the widest line:
 * Detection takes the rest of the released row ``y - 2`` at one pixel
   every two clocks, at most ``2W`` clocks when the event comes just after
   the line end of row ``y - 1``.
-* The lane then drains the read words still to come at one a clock,
-  while detection clears its histograms in about 1,030 clocks. The
-  read-ahead has at most two lines queued, the row being received and
-  the next, and a line holds at most its raw length ``R`` = 9W/4 words,
-  rounded up (2,880 at 1,280 pixels, 2,165 at 962), so this takes at
-  most ``2R`` clocks. The SDRAM channel reads at up to 133 Mwords/s into
-  the lane's 2,048-word read buffer, faster than the drain, and in every
-  probe run the drain took one clock a word.
+* The lane then drains the read words still to come at one a clock, while
+  detection clears its histograms in about 1,030 clocks. The read-ahead
+  has at most two lines queued, the row being received and the next, and a
+  line holds at most its raw length ``R`` = 9W/4 words, rounded up (2,880
+  at 1,280 pixels, 2,160 at a pair lane's 960). The drain therefore takes
+  at most ``2R`` clocks. The SDRAM channel reads at up to 133 Mwords/s
+  into the lane's 2,048-word read buffer, faster than the drain, and in
+  every probe run the drain took one clock a word. A channel reset drops
+  the reset lane's read words at once, which only shortens this part.
 * In a pair the right lane first matches the rest of its own last row
-  without input, at most ``2(W + 1)`` clocks, and then feeds that row to
-  detection with the two seam items, ``2(W + 2)`` clocks. Its drain comes
-  after that, and the left lane's statistics payload follows the right
-  lane's.
+  without input, up to a whole row of ``2(W + 1)`` clocks, and then feeds
+  that row to detection, ``2(W + 2)`` clocks for its ``W`` pixels and the
+  two seam items. Its drain follows. The left lane drains its own reads
+  meanwhile and sends the pair's statistics payload once the right lane
+  has passed it its counts.
 * Fixed steps add about 15 clocks in a lane alone, for the event's
   register, the flush and the 12-clock statistics payload. A pair adds
-  about 60, since the right lane's pipeline runs about 33 clocks past its
-  last row and the left lane ends up to 14 clocks after the right lane.
-  We counted these in probe runs on f4135ee (``runs/input_pause``).
+  about 65, for the right lane's pipeline, which runs up to 37 clocks
+  past its last row, and the left lane's end, up to 14 clocks after the
+  right lane's. We counted these in probe runs on f4135ee
+  (``runs/input_pause``).
 
-This gives the longest time from the event to step 5, in which
-``s_ready`` is low once words arrive:
+The time from the event to step 5 is then at most:
 
 .. list-table::
    :header-rows: 1
@@ -440,31 +442,35 @@ This gives the longest time from the event to step 5, in which
      - 2,040 words
      - can fail a line
    * - dual1080
-     - 962
-     - 2(W + 1) + 2(W + 2) + 2R + 60 = 8,244 clocks (91.6 us)
+     - 960
+     - 2(W + 1) + 2(W + 2) + 2R + 65 = 8,231 clocks (91.5 us)
      - 1,016 words per port
      - fails the line in progress
 
-The bound is arithmetic, not a measurement, and takes both queued lines
-stored raw. The sweep of ``runs/input_pause`` (``tools/input_pause.py``,
-on ada25d5) puts the event at twelve places over a line period of frame 1
-and stays well below it, with ``s_ready`` low for at most 3,591 clocks in
-quad720 and 5,598 in dual1080, because frame 1 reads the lines that frame
-0 stored from learned records, which code far below raw length. Probe
-runs on f4135ee with the event in frame 3 or 5 (recorded there, not
-committed) came closer. From the event to step 5 they took up to 7,068
-clocks in quad720, whose stored lines coded to about 2,330 words, and
-8,169 in dual1080, whose frame 4 stored every line raw.
+The bound comes from the steps rather than from a run, and it takes both
+queued lines stored raw. Only its fixed parts were counted. The sweep of
+``runs/input_pause`` (``tools/input_pause.py``, on ada25d5) puts the
+event at twelve places over a line period of frame 1 and stays well below
+it, with ``s_ready`` low for at most 3,591 clocks in quad720 and 5,598 in
+dual1080, because frame 1 reads the lines that frame 0 stored from
+learned records, which code far below raw length. Probe runs on f4135ee
+with the event in frame 3 or 5 (recorded there, not committed) came
+closer. From the event to step 5 they took up to 7,068 clocks in quad720,
+whose stored lines coded to about 2,330 words, and 8,169 in dual1080,
+whose frame 4 stored every line raw.
 
-``s_ready`` can already be low at the event, while the lane is between
-lines or waits for a decoded record, and the run with ``s_ready`` low
-then starts before the event. In the dual1080 probe runs it lasted up to
-8,765 clocks, from the left lane's line end 596 clocks before the event.
+``s_ready`` is low for this time once words arrive. In a pair it can
+already be low at the event, because the left lane holds its input at
+each line end until the right lane reaches its own (442 to 695 clocks in
+the probe runs). The run with ``s_ready`` low then starts before the
+event and can be longer than the table's figure. The longest seen was
+8,765 clocks (97.4 us), 596 of them before the event.
 
 An event in the camera's horizontal blanking starts the steps before any
 word waits, so the time from the event to step 5 can be longer than the
-time with ``s_ready`` low (4,714 clocks against 3,591 in the sweep's
-longest quad720 case), but the FIFO fills only while ``s_ready`` is low.
+time with ``s_ready`` low (4,714 clocks against 3,591 in
+``pause_720_raw_size_3``, split into its steps in ``runs/input_pause``),
+but the FIFO fills only while ``s_ready`` is low.
 
 In dual1080 a port's FIFO has room for only about 14 us of camera pixels
 beyond its peak (``receiver.rst``), so the receiver fails the line in

@@ -191,23 +191,25 @@ smoke test ran on 940921d, whose RTL is unchanged.
   line of the camera's receiver in either image, which RX_ERRORS counts
   with no camera fault. While a lane gives the frame up at the widest
   line, it holds its input for at most 8,335 lane clocks (92.6 us) from
-  the event in quad720 and a pair for 8,244 (91.6 us) in dual1080. This is
+  the event in quad720 and a pair for 8,231 (91.5 us) in dual1080. This is
   a bound worked out from the abandon's steps with both queued lines
   stored raw (`doc/lane.rst`). A port's line FIFO in dual1080 has room for
   about 14 us beyond its peak, so the pair fails the line in progress.
   quad720's FIFO holds a line and 760 words, so a pause longer than a line
   period (44.4 us) can fail a line there too. Probe runs on f4135ee took
   up to 7,068 clocks in quad720, with ready low for up to 6,109 and a
-  failed line, and 8,169 in dual1080 (`runs/input_pause`). Bounding the
-  pause would be an RTL change.
+  failed line, and 8,169 in dual1080. A pair can already be holding its
+  input at a line end when the event comes, and the longest held run seen,
+  counted from there, was 8,765 clocks (97.4 us) (`runs/input_pause`).
+  Bounding the pause would be an RTL change.
 - The SDRAM model stops the run when a channel reset changes the command
-  pins within the setup or hold window of a clock edge, or drops the
-  data drivers inside a write burst. `doc/sdram.rst` accepts both, since
-  the PRECHARGE ALL and the initialization that follow clear whatever
-  the device made of that cycle, and the table is cleared. The CI cases'
-  reset times miss the window, but 26 of the 72 channel-reset runs of the
-  input-pause sweep stopped this way, so those have no figure
-  (`runs/input_pause`).
+  pins or the write data within the setup or hold window of a clock edge,
+  or drops the data drivers inside a write burst. `doc/sdram.rst` accepts
+  both, since the PRECHARGE ALL and the initialization that follow clear
+  whatever the device made of that cycle, and the table is cleared. The CI
+  cases' reset times miss the window, but 26 of the 72 channel-reset runs
+  of the input-pause sweep and 7 of the 26 channel resets of its probe
+  runs stopped this way, so those have no figure (`runs/input_pause`).
 - No lane or pair case brings a read to the lane's command register in
   the clock a write-back command is granted there, so that path of the
   read's wait is not exercised. The testbenches count it, and it is 0 in

@@ -99,16 +99,19 @@ frames at places 6 to 13 of the 24 in quad720 and 6 to 11 in dual1080
 (FRAME_SIZE, and a channel 1 reset at places 7 and 8). A testbench probe
 logged each lane's frame state and its count of outstanding read words
 at every change of state. Every case passed the checker, except seven
-channel resets that the SDRAM model stopped (the known miss below).
+channel resets that the SDRAM model stopped within a microsecond of the
+reset (the known miss below). Five of these were `E_SETUP_HOLD` on the
+command pins, from 1,365 ps before to 159 ps after a clock edge, one was
+`E_SETUP_HOLD` on write data inside its hold time and one was `E_BUS`.
 
 | Event | Image | Cases | Read words at the flush, most | Event to step 5, longest | Longest ready low | Cases with a failed line |
 | --- | --- | --- | --- | --- | --- | --- |
 | frame 3, FRAME_SIZE | quad720 | 24 | 4,661 | 7,067 | 6,108 (67.9 us) | 11 |
 | frame 3, FRAME_SIZE | dual1080 | 24 | 3,505 | 7,378 | 7,378 (82.0 us) | 24 |
-| frame 3, channel 1 reset | dual1080 | 18 (6 stopped) | 3,350 | 5,313 | 5,312 | 18 |
+| frame 3, channel 1 reset | dual1080 | 24, 6 of them stopped | 3,350 | 5,313 | 5,312 | 18 |
 | frame 5, FRAME_SIZE | quad720 | 8 | 4,661 | 7,068 | 6,109 | 7 |
 | frame 5, FRAME_SIZE | dual1080 | 6 | 4,296 | 8,169 | 8,765 (97.4 us) | 6 |
-| frame 5, channel 1 reset | dual1080 | 1 (1 stopped) | 4,251 | 6,214 | 6,212 | 1 |
+| frame 5, channel 1 reset | dual1080 | 2, 1 of them stopped | 4,251 | 6,214 | 6,212 | 1 |
 
 Figures are in lane clocks. What the probe showed:
 
@@ -116,30 +119,34 @@ Figures are in lane clocks. What the probe showed:
   2,330, 81% of raw. No quad720 frame stored a line raw, and frames 3
   and 4 skipped most lines, so frame 5 read mostly lines that frame 2
   stored. In dual1080 frame 4 stored every line raw, and in frame 5 the
-  right lane had 4,296 read words to drain of the 4,330 that two raw
+  right lane had 4,296 read words to drain of the 4,320 that two raw
   lines hold.
 - The drain took one clock a word plus one in every case whose queued
-  words outlasted detection, whose clear alone took 1,038 clocks. The
+  words outlasted detection. A flush with no reads to drain took 1,038
+  clocks, the time detection needs to clear its histograms. The
   statistics state took 12 clocks in quad720 and in the right lane.
 - In quad720 the lane stayed in the abandon state for 2,559 clocks less
   the time since the line end of row `y - 1`, and for about 10 clocks
   once that time was longer. Two lines were queued at a flush when the
   event came 167 clocks or more after that line end, one when it came 1
   or 2 clocks after it.
-- In dual1080 the right lane reached the abandon state 35 to 1,959 clocks
-  after a FRAME_SIZE write, the rest of its row, and left it 1,897 clocks
-  later in every case. The left lane reached idle 12 to 14 clocks after
-  the right lane.
-- In two dual1080 frame 5 runs ready was already low at the event,
-  since the left lane was between lines, from its line end up to 596
-  clocks before the event. That is why the longest ready low exceeds the
-  time from the event to step 5 there.
+- In dual1080 the right lane reached the abandon state 35 to 1,959
+  clocks after a FRAME_SIZE write, depending on how much of its last row
+  was left to match, and left it 1,897 clocks later in every case. The
+  left lane reached idle 12 to 14 clocks after the right lane. After a
+  reset of channel 1 the right lane had no reads to drain, and the left
+  lane, which drained its own, reached idle up to 1,316 clocks after it.
+- In 11 dual1080 runs ready was already low at the event on the left
+  lane, for 10 to 596 clocks (for a clock in a few other runs), because
+  the left lane holds its input at a line end until the right lane
+  reaches its own. Such holds took 442 to 695 clocks at
+  ordinary line ends. In two frame 5 runs the longest ready low is
+  therefore longer than the time from the event to step 5.
 - Every quad720 case whose ready low lasted 4,808 clocks or more failed a
   line, and none of those with 4,502 or less did.
 
-Not from these runs: a pause with both queued lines raw in quad720,
-which no run reached, so the bound in `doc/lane.rst` is higher than any
-figure here.
+No run queued two raw lines in quad720, and the bound in `doc/lane.rst`
+stays above every quad720 figure here.
 
 ## Failed and changed runs
 
@@ -166,5 +173,6 @@ figure here.
   reports these runs as misses of the model and fails on any other stop.
 
 Not run: the lane pair testbench with the same events, heights beyond 10
-lines, scenes other than the two above, and a quad720 case whose queued
-lines are stored raw.
+lines, scenes other than the two above, a quad720 case whose queued
+lines are stored raw, and channel resets of a quad720 lane or of the left
+lane's channel in a later frame than frame 1.
