@@ -48,8 +48,8 @@ site check and the shell floorplan on small designs (`tests/flow`), and the plan
 added for reported faults, every row must be caught). Build output goes
 to `build/`. The top-level runs report the cases listed in `run.sh` as
 known misses (see Known issues) as MISS, and fail if one of them passes.
-On this machine `.ci/run` took 7.0 minutes with 8 jobs on a clean clone
-of 85e4e49, every check passing, with the machine otherwise idle (10.1
+On this machine `.ci/run` took 6.8 minutes with 8 jobs on a clean clone
+of b6912ca, every check passing, with the machine otherwise idle (10.1
 minutes on 097ffae, also idle).
 
 Other targets, most of them outside CI:
