@@ -210,12 +210,11 @@ smoke test ran on 940921d, whose RTL is unchanged.
   cases' reset times miss the window, but 26 of the 72 channel-reset runs
   of the input-pause sweep and 7 of the 26 channel resets of its probe
   runs stopped this way, so those have no figure (`runs/input_pause`).
-- No lane or pair case brings a read to the lane's command register in
-  the clock a write-back command is granted there, so that path of the
-  read's wait is not exercised. The testbenches count it, and it is 0 in
-  every case. The pair
-  testbench has no bound line-slot checker, so a read the pair never
-  issues shows there only as a hang (`runs/planted_faults`).
+- No lane or pair case brings a read to the lane's command register in the
+  clock a write-back command is granted there, so that path of the read's
+  wait is not exercised. The testbenches count it, and it is 0 in every
+  case. The pair testbench has no bound line-slot checker, so a read the
+  pair never issues shows there only as a hang (`runs/planted_faults`).
 - A receiver reset no longer drops the two words the lane has already
   taken; a frame start among them starts a frame that is abandoned at row
   0 (`doc/lane.rst`).
